@@ -1,0 +1,393 @@
+Rebuild engine interface
+========================
+
+This document gives everything that you can see at the ports and registers of
+``rebuild_engine``. A testbench or a driver can be written from it alone. The
+internal structure is described in the specification (the block plan).
+
+The engine rebuilds the stride-8 chunks of a route table below a directly
+indexed first level. You send it updates, it reads the chunk's current image
+from its own mirror memories, applies the change, writes a new image to a newly
+allocated block of the run pool over the table-write bus, and then writes the
+chunk's pointer as the atomic swap. The old block is freed once the lookup
+pipeline acknowledges the swap.
+
+Data formats
+------------
+
+A chunk covers 256 slots. Each slot holds a 16-bit entry:
+
+=========  ======================================
+bits       field
+=========  ======================================
+15:12      prefix depth within the stride, 0 to 8
+11:0       next-hop index
+=========  ======================================
+
+A chunk is stored as a 256-bit bitmap and a run array. Bit ``s`` of the bitmap
+is set where a run of equal entries starts at slot ``s``. Bit 0 is always set.
+Two neighbouring slots belong to one run exactly when their 16-bit entries are
+equal, so the encoding is canonical and has 1 to 256 runs. Slot ``s`` reads run
+``popcount(bitmap[s:0]) - 1``.
+
+The run array lies in a block of the run pool. The pool has 1,024 words of 128
+bits, each holding eight entries (run ``8w + i`` of a block in bits
+``16i+15:16i`` of the block's word ``w``). A block has 2^k words, k = 0 to 5
+(the order), and its base word is a multiple of its size. A chunk of ``R`` runs
+lives in a block of the smallest order with ``8 * 2^k >= R``. Entries past the
+last run of the last written word are zero. Words of the block past
+``ceil(R/8)`` are not written.
+
+A pointer is a 16-bit lane:
+
+=========  =================================================
+bits       field
+=========  =================================================
+15         valid
+14:12      order of the block, 0 to 5
+11:10      zero
+9:0        base word of the block
+=========  =================================================
+
+A chunk whose pointer is not valid reads as one run that holds the covering
+entry of the update.
+
+Ports
+-----
+
+=====================  =====  =====  ============  =====================================
+port                   dir    width  clock         edge and use
+=====================  =====  =====  ============  =====================================
+``upd_valid``          in     1      ``clk_core``  north, update stream
+``upd_ready``          out    1      ``clk_core``  north, update stream
+``upd_data``           in     64     ``clk_core``  north, update command
+``swap_ack``           in     1      ``clk_core``  north, one cycle per acknowledge
+``swap_ack_chunk``     in     10     ``clk_core``  north, chunk of the acknowledged swap
+``status_busy``        out    1      ``clk_core``  north
+``status_error``       out    1      ``clk_core``  north
+``tw_valid``           out    1      ``clk_core``  north, table-write bus
+``tw_ready``           in     1      ``clk_core``  north, table-write bus
+``tw_kind``            out    2      ``clk_core``  north, table-write bus
+``tw_mask``            out    2      ``clk_core``  north, table-write bus
+``tw_addr``            out    16     ``clk_core``  north, table-write bus
+``tw_data``            out    256    ``clk_core``  north, table-write bus
+``cfg_req``            in     1      ``clk_cfg``   west, control port
+``cfg_we``             in     1      ``clk_cfg``   west, control port
+``cfg_addr``           in     16     ``clk_cfg``   west, control port
+``cfg_wdata``          in     32     ``clk_cfg``   west, control port
+``cfg_ack``            out    1      ``clk_cfg``   west, control port
+``cfg_rdata``          out    32     ``clk_cfg``   west, control port
+``clk_core``           in     1                    south, 1.1 GHz (909 ps)
+``clk_cfg``            in     1                    south, 200 MHz, asynchronous to ``clk_core``
+``rst_core_n``         in     1      none          south, asynchronous, active low
+``rst_cfg_n``          in     1      none          south, asynchronous, active low
+``scan_en``            in     1      none          south, shift enable, 0 in functional mode
+``scan_in``            in     8      shift clocks  south, chains 0 to 6 on ``clk_core``, 7 on ``clk_cfg``
+``scan_out``           out    8      shift clocks  south
+=====================  =====  =====  ============  =====================================
+
+Every output is driven directly by a flip-flop. Both clocks must run whenever
+either reset is asserted or released.
+
+Update stream
+-------------
+
+An update is transferred in a cycle in which ``upd_valid`` and ``upd_ready`` are
+both high on a rising edge of ``clk_core``. This cycle is the acceptance cycle
+(cycle 0) of the update. ``upd_ready`` does not depend on ``upd_valid``. While
+``upd_valid`` is high and ``upd_ready`` low, ``upd_data`` must be held.
+
+=========  ====================================================
+bits       field of ``upd_data``
+=========  ====================================================
+63:62      operation: 0 add, 1 delete, 2 and 3 are rejected
+61:52      chunk
+51:44      first slot
+43:36      slot count minus one
+35:32      depth
+31:20      next hop
+19:16      covering depth
+15:4       covering next hop
+3:0        reserved, must be zero
+=========  ====================================================
+
+An update is rejected when its operation is 2 or 3, when first slot plus slot
+count minus one is above 255, when depth or covering depth is above 8, or when
+the reserved bits are not zero. A rejected update is accepted by the handshake
+and then dropped. It sets ``BAD_COMMAND`` in ``ERROR``, increments
+``BAD_COMMANDS``, and causes no bus beat.
+
+Every other update is carried out as follows. Let ``e[s]`` be the old entry of
+slot ``s`` (the covering entry for every slot when the chunk's pointer is not
+valid). The new entry is ``{depth, next hop}`` for an add and ``{covering depth,
+covering next hop}`` for a delete. For every slot ``s`` from first slot to first
+slot plus slot count minus one, the slot takes the new entry when
+``e[s][15:12] <= depth``, and keeps ``e[s]`` otherwise. Slots outside the range
+keep their entries. The result is encoded canonically and written as described
+under Table-write bus. An update that changes no slot still writes a new image
+and swaps.
+
+Updates take effect in acceptance order. An update on a chunk always starts from
+the image written by the previous update on that chunk that was neither rejected
+nor dropped, even when that image has not been swapped yet.
+
+Table-write bus
+---------------
+
+A beat is transferred in a cycle in which ``tw_valid`` and ``tw_ready`` are both
+high. Once ``tw_valid`` is high, the beat is held unchanged until it is
+transferred, except that a core reset withdraws it (see Resets).
+
+==========  ===========================================  ==============================  =========
+``tw_kind``  ``tw_addr``                                  ``tw_data``                     ``tw_mask``
+==========  ===========================================  ==============================  =========
+0 (runs)    ``RUN_BASE`` + pool word of bits 127:0        bits 127:0 word ``a``,          bit 0 low word valid,
+                                                          bits 255:128 word ``a + 1``     bit 1 high word valid
+1 (bitmap)  ``BITMAP_BASE`` + base word of the new block  bitmap, bit ``s`` is slot ``s``  0
+2 (swap)    ``POINTER_BASE`` + chunk                      bits 15:0 pointer lane, rest 0  0
+==========  ===========================================  ==============================  =========
+
+Each update gives, in this order and with no beat of another update between
+them: its run words in word order, two words a beat starting at the block's
+base (``tw_mask`` is 3, and 1 on a last beat that has one word), then one bitmap
+beat, then one swap beat. The swap beat's lane is valid, holds the exact order
+of the new run count and the base of the new block. Addresses wrap at 16 bits.
+``tw_kind`` 3 is never sent.
+
+The new block never overlaps a block that is named by a pointer that the engine
+has written, by the old pointer of a swap that is not yet acknowledged, or by
+another update in progress. It lies inside the pool, below ``32 *
+POOL_BLOCKS`` words, and its base is a multiple of its size. Which free block
+is chosen is not specified.
+
+Swap acknowledge
+----------------
+
+The lookup pipeline acknowledges every swap beat, in swap order, with a one-cycle
+pulse on ``swap_ack`` and the swap's chunk on ``swap_ack_chunk``. The
+acknowledge tells the engine that no lookup can still use the old pointer. It
+may come in any cycle after the cycle in which the swap beat was transferred.
+
+An acknowledge retires the oldest outstanding swap. When the chunk matches, the
+swap's old block (the block that the chunk's pointer named just before the
+swap, if that pointer was valid) is freed. An error is raised in these cases:
+
+==================  ===========================================================
+``ERROR`` bit        cause
+==================  ===========================================================
+``ACK_TIMEOUT``      the oldest outstanding swap has waited more than
+                     ``ACK_TIMEOUT`` cycles since its swap beat was transferred
+``ACK_MISMATCH``     the acknowledge carries another chunk than the oldest swap
+``ACK_EXTRA``        an acknowledge arrives while no swap is outstanding
+==================  ===========================================================
+
+On any of these the engine increments ``ACK_ERRORS``, retires every outstanding
+swap without freeing its old block (``LEAKED_BLOCKS`` counts each valid old
+block so lost), and enters recovery. In recovery it ignores ``swap_ack`` and
+holds back every swap beat for ``ACK_QUIET`` cycles, then resumes with no swap
+outstanding. Set ``ACK_QUIET`` longer than the longest acknowledge delay of the
+lookup pipeline, because an acknowledge that arrives after recovery would
+otherwise retire the wrong swap. Run and bitmap beats may continue during
+recovery. A leaked block stays out of the pool until the next initialization.
+
+At most 16 swaps can be outstanding. The engine holds back the next swap beat
+while 16 are.
+
+Allocation and pool exhaustion
+------------------------------
+
+The pool is built by initialization from ``POOL_BLOCKS`` blocks of order 5 at
+words 0, 32, 64 and so on. One of them is kept as a reserve. Any other free
+block serves an ordinary update. An update may take the reserve only when its
+chunk does not grow beyond the order of its old block and no other block
+serves it. The reserve is refilled from the next order-5 block that becomes
+free.
+
+When no block serves an update, the engine waits while any swap is outstanding
+or any freed block is still being returned to the pool. Otherwise the update is
+dropped. It sets ``POOL_EXHAUSTED`` in ``ERROR``, increments
+``POOL_EXHAUSTED_COUNT`` and causes no bus beat. Note that after a reserve has
+been used by a small chunk, fragmentation can leave no order-5 block, so a later
+delete on a full chunk can be dropped.
+
+Initialization
+--------------
+
+After a core reset the engine is disabled: ``upd_ready`` is low, no beat is
+sent and ``swap_ack`` is ignored. Write the table bases and ``POOL_BLOCKS``,
+then write 1 to ``CONTROL.INIT``. Initialization then
+
+1. sends a swap beat with lane 0 (not valid) for every chunk from 0 to 1,023 in
+   order, and clears the engine's own pointer table,
+2. waits until all 1,024 swaps are acknowledged or retired by recovery,
+3. builds the pool (one cycle per order-5 block or more),
+
+and sets ``STATUS.READY``. Initialization frees no block. ``CONTROL.INIT`` is
+accepted only while ``STATUS.BUSY`` is 0 and ``POOL_BLOCKS`` is from 2 to 32.
+Otherwise the write sets ``INIT_REJECTED`` and nothing else happens. An
+initialization while ready makes ``upd_ready`` low until it completes. Leaked
+blocks return to the pool.
+
+Control port
+------------
+
+The control port is a four-phase request and acknowledge handshake on
+``clk_cfg``:
+
+1. The host drives ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and raises
+   ``cfg_req``, holding all of them until step 3.
+2. The engine carries out the access in the core domain and raises ``cfg_ack``.
+   For a read, ``cfg_rdata`` is valid while ``cfg_ack`` is high.
+3. The host drops ``cfg_req``.
+4. The engine drops ``cfg_ack``. The host may raise ``cfg_req`` again in any
+   later cycle.
+
+``cfg_rdata`` is zero while ``cfg_ack`` is low. An access takes about eight
+``clk_cfg`` cycles. Reads have no side effects. Addresses are byte addresses of
+32-bit registers, and every address not in the table reads 0 and ignores writes.
+Bits not listed read 0.
+
+Registers
+---------
+
+=======  ======================  ======  ==========  ===============================================
+address  name                    access  reset       contents
+=======  ======================  ======  ==========  ===============================================
+0x0000   ``ID``                  RO      0x52420001  block identification
+0x0004   ``CONTROL``             W       0           bit 0 ``INIT``: write 1 to start initialization
+0x0008   ``STATUS``              RO      0           bit 0 ``READY``, bit 1 ``INIT_ACTIVE``,
+                                                     bit 2 ``BUSY``, bit 3 ``RECOVERY``
+0x000C   ``ERROR``               RW1C    0           bit 0 ``BAD_COMMAND``, bit 1 ``POOL_EXHAUSTED``,
+                                                     bit 2 ``ACK_TIMEOUT``, bit 3 ``ACK_MISMATCH``,
+                                                     bit 4 ``ACK_EXTRA``, bit 5 ``INIT_REJECTED``
+0x0010   ``RUN_BASE``            RW      0           bits 15:0, added to run word addresses
+0x0014   ``BITMAP_BASE``         RW      0           bits 15:0, added to bitmap addresses
+0x0018   ``POINTER_BASE``        RW      0           bits 15:0, added to pointer addresses
+0x001C   ``POOL_BLOCKS``         RW      32          bits 5:0, order-5 blocks in the pool
+0x0020   ``ACK_TIMEOUT``         RW      0x0400      bits 15:0, cycles, 0 disables the timeout
+0x0024   ``ACK_QUIET``           RW      0x0800      bits 15:0, cycles of recovery
+0x0040   ``UPDATES_ACCEPTED``    RC      0           updates accepted and not rejected
+0x0044   ``SWAPS_DONE``          RC      0           swap beats of updates transferred
+0x0048   ``ACKS_DONE``           RC      0           swaps retired by a matching acknowledge
+0x004C   ``BAD_COMMANDS``        RC      0           rejected updates
+0x0050   ``POOL_EXHAUSTED_COUNT``  RC    0           updates dropped for lack of a block
+0x0054   ``ACK_ERRORS``          RC      0           acknowledge errors
+0x0058   ``LEAKED_BLOCKS``       RC      0           old blocks lost in recovery
+0x005C   ``LINK_ACCESSES``       RC      0           reads and writes of the allocator's link RAM
+0x0060   ``FREE_WORDS``          RO      0           bits 10:0, free words of the pool
+=======  ======================  ======  ==========  ===============================================
+
+RC counters are 32 bits wide, wrap, and are cleared by any write. ``STATUS``
+bits:
+
+- ``READY`` is set when initialization completes and cleared by a core reset or
+  a new initialization.
+- ``INIT_ACTIVE`` is set from the accepted ``CONTROL.INIT`` write until
+  ``READY``.
+- ``BUSY`` equals ``status_busy``: an update is between acceptance and its swap
+  beat, a swap is outstanding, a freed block is still being returned to the
+  pool, initialization is active, or recovery is running.
+- ``RECOVERY`` is set during the ``ACK_QUIET`` cycles of recovery.
+
+``status_error`` is the OR of the ``ERROR`` bits. ``FREE_WORDS`` counts every
+pool word that is not in a block held by a chunk, by an update in progress, by
+an outstanding swap or by a leak. Init swaps and init's own pointer writes are
+not counted in ``SWAPS_DONE`` and ``ACKS_DONE``. ``LINK_ACCESSES`` counts each
+read and each write of the link RAM once.
+
+Requests that meet
+------------------
+
+=========================================  ==========================================================
+case                                       outcome
+=========================================  ==========================================================
+two updates on one chunk                   the second starts from the first's image, in every timing
+updates on chunks that share a pointer     each swap beat carries only its own chunk's lane, and the
+row (chunks ``4r`` to ``4r + 3``)          engine's pointer table keeps the other lanes
+updates whose blocks share a RAM bank      no effect on the result, only on timing
+an acknowledge in the cycle of a swap      the acknowledge retires the older swap, the new swap waits
+beat                                       for the next acknowledge
+an acknowledge for a swap whose old        the block is freed after the acknowledge, never before;
+block is wanted by a waiting update        the waiting update then proceeds
+an acknowledge during recovery             ignored, and not counted
+a register write in the cycle that the     the write and the engine's own change take effect in the
+engine changes the same register           order given below
+a base register written while ``BUSY``     each beat uses the value of the register when the beat is
+                                           first presented, so the split between old and new values
+                                           is free
+``CONTROL.INIT`` while ``BUSY``            rejected, ``INIT_REJECTED`` is set
+a register access during initialization    carried out normally, initialization uses the
+                                           ``POOL_BLOCKS`` value of the ``CONTROL.INIT`` write
+=========================================  ==========================================================
+
+Where a write and a hardware event meet on one register in one core cycle:
+an ``ERROR`` write-one-to-clear loses to a bit being set in that cycle (the bit
+stays set), and a counter write loses to an increment in that cycle (the counter
+reads 1 afterwards).
+
+Resets
+------
+
+Each reset input is asynchronous and is synchronized inside the engine. Both
+clocks must run while a reset is asserted. Each reset must be held low for at
+least 20 ns (four ``clk_cfg`` periods). This covers the two-stage synchronizers
+in both clock domains.
+
+Core reset (``rst_core_n``)
+  Every core register returns to its reset value, and the engine is disabled as
+  after power-up (see Initialization). ``upd_ready``, ``tw_valid``,
+  ``status_busy`` and ``status_error`` are low from the third ``clk_core``
+  edge after ``rst_core_n`` falls until initialization is started again, so an
+  update offered in the first cycle after the reset ends is not accepted. A
+  beat that was offered on the table-write bus and not transferred is withdrawn.
+  Its update is lost, and the block it was written into is named by no pointer,
+  so lookups are not affected. Outstanding swaps are forgotten. The engine's
+  memories keep their contents, but nothing is read from them before
+  initialization has rewritten the pointer table. The lookup side must accept
+  that the engine re-initializes every pointer after a core reset.
+
+Control reset (``rst_cfg_n``)
+  The control port's own registers return to their reset values, ``cfg_ack``
+  and ``cfg_rdata`` are low, and a transfer in progress is abandoned. Its access
+  has been carried out once or not at all. A read has no side effect, so repeat
+  it. The core is not reset. After the reset ends, the port serves a request as
+  soon as the core has finished the abandoned access, so a ``cfg_req`` raised in
+  the first cycle after the reset ends is served normally.
+
+Core reset during a control transfer
+  The control port forwards no request while it sees the core in reset. A
+  request that was forwarded and not yet carried out is forwarded again after
+  the core reset ends, and then carried out once. A request that the core
+  carried out before its reset completes normally, with the data that the core
+  returned. A write so completed is then overwritten by the reset, so the
+  register reads its reset value. A request raised during the core reset waits
+  and is served after it.
+
+Both resets together
+  As after power-up. A request raised in the first cycle after both resets end
+  waits until the core domain has left reset and is then served.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop. With ``scan_en`` high, each of the eight
+chains shifts from ``scan_in[i]`` to ``scan_out[i]`` on its clock's rising edge.
+Chains 0 to 6 run on ``clk_core`` and chain 7 on ``clk_cfg``. ``scan_out``
+carries the inverted value of the last flip-flop of the chain (the scan
+flip-flops have an inverting output), and the chain lengths are given in the
+run record of the final netlist. ``scan_en`` must be low in functional mode.
+
+Figures of the testbench
+------------------------
+
+=============================  ==============================================================
+figure                         definition
+=============================  ==============================================================
+``interval_cycles``            mean ``clk_core`` cycles between accepted updates in a sustained
+                               workload of chunks of up to 64 runs, with ``tw_ready`` high and
+                               prompt acknowledges; the requirement is at most 10
+``full_interval_cycles``       the same for full chunks of 256 runs; at most 18
+``latency_cycles``             the largest number of cycles from an update's acceptance cycle to
+                               the cycle in which its swap beat is transferred, for isolated
+                               updates on chunks of up to 64 runs; at most 40
+=============================  ==============================================================

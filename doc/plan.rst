@@ -1,0 +1,341 @@
+Rebuild engine specification
+============================
+
+``rebuild_engine`` is the route-table rebuild engine of the lookup pipeline. It
+takes route updates, rebuilds the affected stride-8 chunk in compressed form
+(a 256-bit run-start bitmap and an array of 16-bit runs), writes the new image
+to a new block of the run pool and swaps the chunk's pointer. The chip carries
+two copies, one beside each lookup pipeline, placed in the same orientation. The
+block is one flat level of about 50,000 placed cells with ten SRAM macros, at
+1.1 GHz in ASAP7.
+
+Everything seen at the ports and registers is given in the interface
+description (Rebuild engine interface). This document gives the structure
+behind it: units, pipeline, memories, ordering rules, clocking, resets and the
+floorplan, with the sizes and margins that follow from them.
+
+Sizing parameter
+----------------
+
+``SLOTS_PER_BEAT`` (S) is 32. A chunk is processed in 256/S = 8 beats. For
+chunks of up to 64 runs the update interval is the larger of 256/S + 2 = 10 and
+the table-write beats of a 66-run image (five run beats, one bitmap beat and one
+swap beat, so 7), which gives 10 cycles. A full chunk needs 16 run beats, a
+bitmap beat and a swap beat, so it takes 18 cycles at any S. The value is kept in
+``rebuild_pkg`` so that the trial synthesis can compare 16, 32 and 64.
+
+Units
+-----
+
+=====================  ====================================================================
+module                 job
+=====================  ====================================================================
+``command_intake``     skid buffer, field checks, in-flight table and chunk hazards,
+                       pointer and bitmap reads, beat run counts, allocation bound,
+                       allocation request, job issue
+``chunk_reader``       run-word prefetch into a window buffer, realignment of runs to
+                       slots, S slots a beat
+``slot_expander``      range and depth compare and replace, forwarding buffer of the
+                       previous image
+``run_encoder``        run-start marks, compaction, packing into 128-bit words, new
+                       bitmap, exact run count
+``buddy_allocator``    ready block per order, free lists in the link RAM, free queue,
+                       reserve, pool build
+``table_writer``       image FIFO, run-bank and bitmap writes, table-write bus, pointer
+                       write-back, swap FIFO, acknowledges and recovery, initialization
+``control_port``       cfg-side handshake, request and acknowledge synchronizers
+``register_file``      registers and counters in the core domain
+``bitmap_bank``        wrapper of fakeram7_256x256 (four instances)
+``run_bank``           wrapper of fakeram_256x128 (four instances)
+``pointer_ram``        wrapper of fakeram_256x64
+``link_ram``           wrapper of fakeram_256x64
+``clock_gate``         wrapper of the kit's integrated clock gate
+``sync_cell``          two-stage synchronizer of one bit
+``reset_sync``         reset synchronizer of one domain
+=====================  ====================================================================
+
+Common definitions (entry, pointer and job formats, S and the beat count) are in
+``rebuild_pkg``.
+
+Pipeline
+--------
+
+The cycle plan for an isolated update on a chunk of up to 64 runs, counted from
+the acceptance cycle (cycle 0), is the target of the implementation:
+
+=========  =====================================================================
+cycle      event
+=========  =====================================================================
+1          command registered, checks, in-flight lookup, pointer read requested
+2 to 4     pointer read (wrapper latency 3)
+5 to 7     bitmap read at the old block's base
+8 to 9     beat popcounts, beat offsets, old run count, bound and order
+10         allocation from the ready register of that order, job issued
+10 to 12   first run words requested and received
+12 to 19   beats 0 to 7 in the realignment network (two stages)
+14 to 21   expander (one stage), run-start marks, compaction (two stages)
+17 to 24   packing, run words into the image FIFO
+18 to 26   run beats on the table-write bus
+27         bitmap beat
+28         swap beat, pointer RAM written
+=========  =====================================================================
+
+This leaves 12 of the 40 cycles for added pipeline stages. For an invalid
+pointer the bitmap read is skipped. Cycles 1 to 10 of the next update overlap the
+beats of the current one, so the reader is busy for 8 of every 10 cycles.
+
+The run offset of beat b is the number of runs that start before the beat, so
+``offset[b+1] = offset[b] + count[b]``, where ``count[b]`` is the popcount of the
+beat's S bitmap bits. Slot ``Sb + j`` reads run ``offset[b] +
+popcount(bitmap[Sb+j:Sb]) - 1``. The intake computes all offsets before the job
+is issued. The packer's fill pointer is the only loop carried from beat to beat,
+a 3-bit add that closes in one cycle.
+
+The datapath stages from the reader to the packer hold together when the writer
+lowers ``datapath_enable``. The writer lowers it, one cycle ahead, when the image
+FIFO could not take every word that the stages hold. The stage registers are
+clock-gated by that enable.
+
+Job format
+----------
+
+The intake issues one job per update to the reader. It travels with the beats.
+
+================  ========  =============================================================
+field             width     meaning
+================  ========  =============================================================
+``chunk``         10        chunk
+``first``         8         first slot of the range
+``last``          8         last slot of the range
+``depth``         4         compare depth (the update's depth)
+``entry``         16        new entry (``{depth, next hop}`` or the covering entry)
+``cover``         16        covering entry, the old image when ``old_valid`` is 0
+``forward``       1         the old image is the forwarding buffer (direct follower)
+``old_valid``     1         the old block exists
+``old_base``      10        base word of the old block
+``old_bitmap``    256       old bitmap (only bit 0 set when ``old_valid`` is 0)
+``offset``        8 x 9     runs that start before each beat
+``new_base``      10        base word of the allocated block
+``new_order``     3         allocated order (the bound's order)
+================  ========  =============================================================
+
+Memories
+--------
+
+All ten macros are single-port, without write mask, and sit behind wrappers.
+Each wrapper registers the request (chip enable, write enable, address, write
+data) in flip-flops beside the macro pins and registers the read data. A read
+requested in cycle t returns data in cycle t + 3. A write requested in cycle t
+is seen by a read requested in cycle t + 1 or later.
+
+=================  =====  ======================================  ==========================
+wrapper            count  contents                                mapping
+=================  =====  ======================================  ==========================
+``bitmap_bank``    4      bitmap of each block, by base word w    row w[9:2], bank the XOR of
+                                                                  w[1:0], w[3:2], w[5:4],
+                                                                  w[7:6] and w[9:8]
+``run_bank``       4      run pool, 1,024 words                   word w: bank w[1:0],
+                                                                  row w[9:2]
+``pointer_ram``    1      pointer of each chunk                   chunk c: row c[9:2],
+                                                                  lane c[1:0]
+``link_ram``       1      free-list links                         word w: row w[9:2],
+                                                                  lane w[1:0]
+=================  =====  ======================================  ==========================
+
+A lane is bits ``16l+15:16l`` of a row. Because a block is aligned to its size,
+four consecutive words of a block lie in the four run banks and one cycle reads
+or writes them all. The bitmap mapping is a bijection (two bases in one row
+differ in bits 1:0 and so in bank), and it spreads blocks of order 2 and more,
+whose bits 1:0 are zero, over the four banks. Bitmaps are kept by block base on
+both sides, so a new bitmap never overwrites a live one and the pointer write
+is the only commit.
+
+Access priorities:
+
+- Run banks: reader reads win over writer writes, which wait in the image FIFO.
+- Bitmap banks: writer writes win over intake reads.
+- Pointer RAM: writer and initialization accesses win over intake reads.
+- Link RAM: the allocator alone.
+
+Same-chunk updates
+------------------
+
+The intake keeps an in-flight table of four entries, one for each update from
+allocation to its swap beat: chunk, new base, allocated order, and a flag that
+is set once the update's run words and bitmap are in the RAMs. An update whose
+chunk is in flight does not read the pointer RAM.
+
+Direct follower
+  When the previous job issued was on the same chunk, the new job has
+  ``forward`` set. The expander keeps its output of the last job beat by beat in
+  the forwarding buffer (256 entries) and uses it as the old image, so no run or
+  bitmap is read. The bound is the previous job's bound plus two, capped at 256,
+  because the previous exact count is not known yet.
+
+Later follower
+  Otherwise the intake waits until the flag of the chunk's newest in-flight
+  entry is set, then reads that entry's block from the RAMs.
+
+The writer writes run words and the bitmap to the RAMs independently of the
+table-write bus, and presents a swap beat only after its update's RAM writes
+are done. The pointer RAM is written in the cycle that the swap beat is
+transferred, and the in-flight entry is removed after that write, so a later
+read of the pointer RAM returns the new pointer.
+
+Allocation
+----------
+
+Runs can only split at the two ends of the range, since every run inside the
+range is replaced whole or kept whole. The bound is therefore ``old_runs`` plus
+one for the first slot when it is not 0 and its bitmap bit is 0, plus one for
+the last slot when it is not 255 and the bit after it is 0, capped at 256. The
+allocated order is the bound's order. After the last beat the exact order is
+known. It goes into the swap lane, and the unused upper part of the block
+(blocks of orders exact to allocated minus one) goes to the free queue at once,
+because nothing has published it.
+
+The allocator keeps one doubly linked free list per order, with heads in
+registers. A free block's next pointer is in its own lane of the link RAM and
+its previous pointer in lane ``w ^ 1``. A free flag per block and order is kept
+in flip-flops, so a buddy test needs no link-RAM access. Freed blocks are merged
+with a free buddy at once at every order. So an order-0 free block always has an
+allocated buddy, and lane ``w ^ 1`` is free for its previous pointer. Each order
+has a ready register with one block that is off the lists, so allocation does
+not wait on the link RAM. The row of each list head is held in registers.
+
+The block to free after an acknowledge is taken from the pointer lane that the
+writer reads just before the swap, which holds the exact order. A copy taken at
+acceptance could name a block whose upper part has been freed and reused.
+
+Acknowledges and recovery
+-------------------------
+
+The swap FIFO holds 16 swaps (chunk, old lane). The rules are given in the
+interface description under Swap acknowledge. After an acknowledge error every
+outstanding swap is retired with its old block leaked, because any of them may
+be acknowledged late and a block freed early would be reused while lookups
+still read it. During recovery acknowledges are ignored and swaps are held for
+``ACK_QUIET`` cycles.
+
+Control port
+------------
+
+The register file lives in the core domain. The cfg domain holds the request
+and response registers of a four-phase handshake with the core. The request bit
+crosses through a ``sync_cell``. Write enable, address and write data are held
+stable while the request is up and cross as qualified data. The core's
+acknowledge crosses back the same way, with the read data held stable in
+response registers that have no reset. The cfg side also synchronizes
+``rst_core_n`` itself and forwards no request while it sees the core in reset.
+
+Clocks
+------
+
+=============  ============  ==========  =============================
+clock          functional    scan shift  source
+=============  ============  ==========  =============================
+``clk_core``   909 ps        10 ns       south edge, middle
+``clk_cfg``    5 ns          10 ns       south edge, west
+=============  ============  ==========  =============================
+
+The clocks are asynchronous. Setup uncertainty is 27 ps and hold uncertainty
+8 ps in both modes. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and
+FF, with 5% derates on cells and nets and 10% on the fakeram views, which exist
+for the typical corner only (figures that rest on them are estimates).
+
+Port budgets count from the mean clock arrival at the registers:
+
+=====================  ========  ============  ====================================
+ports                  clock     external      inside the block at 909 ps
+=====================  ========  ============  ====================================
+``upd_*`` inputs       core      360 ps        522 ps after uncertainty
+``upd_ready``          core      360 ps        522 ps
+``swap_ack*``          core      360 ps        522 ps
+``tw_*`` outputs       core      410 ps        472 ps
+``tw_ready``           core      410 ps        472 ps
+``status_*``           core      410 ps        472 ps
+``cfg_*``              cfg       2.5 ns        2.473 ns
+=====================  ========  ============  ====================================
+
+Inputs are driven by a BUFx4_ASAP7_75t_R and every output drives 3 fF. Every
+output comes from a flip-flop and every input reaches a flip-flop through little
+logic. ``tw_ready`` drives only the clock-gate enables of the output stage.
+
+Per stage, 909 ps less 27 ps uncertainty, 70 ps placement margin, about 80 ps of
+flip-flop clock-to-output and setup and 5% derates leaves about 650 ps of logic
+at SS, about 12 to 15 gates.
+
+The crossings between ``clk_core`` and ``clk_cfg`` and the reset inputs are
+bounded by ``set_max_delay -ignore_clock_latency`` of one ``clk_core`` period,
+with hold not checked, because they end on synchronizers or on data held stable
+by a synchronized request.
+
+Modes and scan
+--------------
+
+The modes are ``func`` and ``shift``. Every flip-flop is a scan flip-flop. The
+kit's scan flip-flops have no asynchronous reset, so every reset is synchronous,
+and each reset input passes through a ``reset_sync`` of its own domain. Clock
+gates are the kit's ICG behind ``clock_gate``, whose test enable is ``scan_en``
+and whose enable includes the domain's synchronized reset, so that gated
+registers see their reset. There are eight chains, each within one clock
+domain: chains 0 to 6 on ``clk_core`` and chain 7 on ``clk_cfg``. No chain ends
+on the first stage of a synchronizer.
+
+Resets
+------
+
+Each reset is held for at least 20 ns (four ``clk_cfg`` periods), which covers
+two synchronizer stages in the slower domain plus one sampling period. A core
+reset clears every core register, withdraws the table-write bus and leaves the
+engine disabled until initialization. Memories are not cleared. The behavior at
+each port is given in the interface description under Resets.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with its long edge north, at 46% utilization of
+the core by standard cells and macros. The macros take 18,194 um2 (four 33.25 by
+84 um, four 16.72 by 84 um and two 16.72 by 42 um). With about 8,000 um2 of
+standard cells the core is about 57,000 um2, near 338 by 169 um. The outline is
+fixed at RTL freeze from the measured cell area.
+
+The ten macros stand in one row along the south edge, flush with it. West to
+east: the pointer RAM over the link RAM (one column 84 um high), the four bitmap
+banks and the four run banks. Their pins lie on one vertical edge on M4, and
+each macro faces its pin edge to a channel of about 12 um of its own, which
+holds the wrapper's registers and the hold buffers that its 50 ps hold time
+needs. The logic fills the band above the row: intake and allocator in the
+west, reader over the bitmap banks, expander and encoder over the run banks,
+and the writer's output stage along the north edge under its pins. The control
+port sits at the west edge.
+
+North pins, west to east, follow the lookup pipeline's interface: ``upd_valid``,
+``upd_ready``, ``upd_data[0..63]``, ``swap_ack``, ``swap_ack_chunk[0..9]``,
+``status_busy``, ``status_error``, ``tw_valid``, ``tw_ready``, ``tw_kind``,
+``tw_mask``, ``tw_addr[0..15]``, then ``tw_data`` interleaved by entry: entry e
+of the low word (bits 16e+15:16e) then entry e of the high word (bits
+128+16e+15:128+16e), for e from 0 to 7. The west edge holds ``cfg_*`` and the
+south edge the clocks, resets and scan ports.
+
+Signals route on M2 to M7. The power grid has M1 rails, straps on M5 to M7 and
+M8 and M9 for power only, with M5 straps over each macro. The block's supply
+pins are its M9 straps. Static IR drop stays within 2% per rail, with SRAM power
+taken as 2.5, 1.5 and 0.8 mW per 256x256, 256x128 and 256x64 macro. At most 25%
+of the cells are SLVT.
+
+Budgets
+-------
+
+==================  ===========================================================
+item                budget
+==================  ===========================================================
+setup margin at SS  70 ps after placement, 40 ps after the clock tree, 20 ps at
+                    global route, 0 on the routed and extracted block
+logic per stage     about 650 ps at SS
+link RAM            8 accesses per update on average, reported by the workload
+cells               reader 7,000, encoder 9,000, expander 2,500 plus the 4,096-bit
+                    forwarding buffer, writer 4,000, intake 2,000, allocator
+                    2,500 plus 2,016 free flags, control 2,500, SRAM interface
+                    registers 3,500
+==================  ===========================================================
