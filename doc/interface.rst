@@ -187,8 +187,13 @@ block so lost), and enters recovery. In recovery it ignores ``swap_ack`` and
 holds back every swap beat for ``ACK_QUIET`` cycles, then resumes with no swap
 outstanding. Set ``ACK_QUIET`` longer than the longest acknowledge delay of the
 lookup pipeline, because an acknowledge that arrives after recovery would
-otherwise retire the wrong swap. Run and bitmap beats may continue during
-recovery. A leaked block stays out of the pool until the next initialization.
+otherwise retire the wrong swap. Updates accepted during recovery still
+allocate and write their run and bitmap beats, and only their swap beats wait.
+
+The chunk check catches an extra acknowledge only when no swap is outstanding
+or when it names another chunk than the oldest swap. An extra acknowledge that
+names the oldest swap's chunk cannot be told from the real one, so the lookup
+pipeline must never send one. A leaked block stays out of the pool until the next initialization.
 
 At most 16 swaps can be outstanding. The engine holds back the next swap beat
 while 16 are.
@@ -203,12 +208,16 @@ chunk does not grow beyond the order of its old block and no other block
 serves it. The reserve is refilled from the next order-5 block that becomes
 free.
 
-When no block serves an update, the engine waits while any swap is outstanding
-or any freed block is still being returned to the pool. Otherwise the update is
-dropped. It sets ``POOL_EXHAUSTED`` in ``ERROR``, increments
+When no block serves an update, the engine waits while an earlier update is
+still in progress, any swap is outstanding or any freed block is still being
+returned to the pool. Otherwise the update is dropped. It sets ``POOL_EXHAUSTED`` in ``ERROR``, increments
 ``POOL_EXHAUSTED_COUNT`` and causes no bus beat. Note that after a reserve has
 been used by a small chunk, fragmentation can leave no order-5 block, so a later
-delete on a full chunk can be dropped.
+delete on a full chunk can be dropped. An update is dropped only when no free
+block of its order or a larger one exists on the free lists, in the ready
+registers or, where allowed, in the reserve. A smaller block held in a ready
+register is not merged, so an update can be dropped while ``FREE_WORDS`` shows
+enough words.
 
 Initialization
 --------------
@@ -217,12 +226,18 @@ After a core reset the engine is disabled: ``upd_ready`` is low, no beat is
 sent and ``swap_ack`` is ignored. Write the table bases and ``POOL_BLOCKS``,
 then write 1 to ``CONTROL.INIT``. Initialization then
 
-1. sends a swap beat with lane 0 (not valid) for every chunk from 0 to 1,023 in
+1. ignores ``swap_ack`` for ``ACK_QUIET`` cycles, so that acknowledges of
+   swaps sent before a core reset cannot be taken for its own,
+2. sends a swap beat with lane 0 (not valid) for every chunk from 0 to 1,023 in
    order, and clears the engine's own pointer table,
-2. waits until all 1,024 swaps are acknowledged or retired by recovery,
-3. builds the pool (one cycle per order-5 block or more),
+3. waits until all 1,024 swaps are acknowledged or retired by recovery, and
+   until any recovery has ended,
+4. builds the pool (one cycle per order-5 block or more),
 
-and sets ``STATUS.READY``. Initialization frees no block. ``CONTROL.INIT`` is
+and sets ``STATUS.READY``. Initialization frees no block. An acknowledge error during initialization is
+handled as at any other time. The invalidation swaps that it retires hold no
+old block, so nothing leaks, and initialization goes on with the next chunk
+after recovery. ``CONTROL.INIT`` is
 accepted only while ``STATUS.BUSY`` is 0 and ``POOL_BLOCKS`` is from 2 to 32.
 Otherwise the write sets ``INIT_REJECTED`` and nothing else happens. An
 initialization while ready makes ``upd_ready`` low until it completes. Leaked

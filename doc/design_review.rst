@@ -1,0 +1,174 @@
+Design review
+=============
+
+The block plan was reviewed twice before design work, by readers who had only
+the requirements and the plan. Each finding below was worked through as a
+concrete case. The table gives the case, its severity, the fix that the
+specification now carries (or the reason for none), and the testbench run or
+flow run that covers it. Testbench runs are named by their plusargs. A row whose
+cover says "open" has no passing evidence yet, and stands in the README's list
+of open items.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A burst of adds to one 64-run chunk at 10-cycle spacing waited for each
+       write-back, about 22 cycles per update.
+     - serious
+     - The direct follower takes the previous image from the expander's
+       forwarding buffer, and a later follower reads the newest in-flight block
+       once its image is in the RAMs.
+     - ``+test=workload`` (same-chunk bursts and alternations, interval at most
+       10), ``+test=hazard``
+   * - R2
+     - Run-word writes took the run banks in the cycles where the next update
+       prefetched, so beats slipped (10.5 to 12 cycles per update).
+     - serious
+     - Run-bank reads win over writes, which wait in the image FIFO. Write-backs
+       of pointers and bitmaps win over reads.
+     - ``+test=workload`` on dense 64-run chunks
+   * - R3
+     - With bitmap bits {0, 5}, slot 32 read run 0 because beat 1's own count was
+       added into its offset.
+     - serious
+     - ``offset[b+1] = offset[b] + count[b]``, and slot ``32b+j`` reads run
+       ``offset[b] + popcount(bitmap[32b+j:32b]) - 1``.
+     - ``+test=hazard`` (run across a beat boundary from inside the previous
+       beat), reference model
+   * - R4
+     - A 64-run chunk was always given 16 words, and a full pool rejected every
+       update, deletes too.
+     - serious
+     - The bound is the old run count plus one for each range end inside a run,
+       the exact order goes into the pointer, the unused upper part is freed at
+       once, and one order-5 block is kept as a reserve.
+     - every run checks the exact order in each swap beat, ``+test=pool``
+   * - R5
+     - A 256-bit popcount, the bound and the allocation in one stage took 1.2 to
+       1.6 ns at SS.
+     - serious
+     - The bitmap is registered, beat and slot counts take two stages, and
+       allocation a third.
+     - placed timing at SS (run record of the first placement)
+   * - R6
+     - The single-port link RAM had exactly the ten accesses per update that the
+       plan's average needed.
+     - serious
+     - Head rows are held in registers, free flags are flip-flops, and whole rows
+       are written without a read from order 2 up. The budget is eight accesses
+       per update.
+     - ``+test=workload`` prints ``link_accesses_per_update``
+   * - R7
+     - At 64 slots per beat a 66-run image needs 7 bus cycles, not 6.
+     - minor
+     - The interval is the larger of 256/S + 2 and the bus beats of a 66-run
+       image.
+     - sizing record of the first synthesis
+   * - R8
+     - After a core reset the engine rebuilt its pool while the lookup side still
+       held live pointers, and overwrote a live block.
+     - serious
+     - The pointer RAM is written when the swap beat is transferred, bitmaps are
+       kept by block base, and initialization invalidates every chunk and waits
+       for the acknowledges before it builds the pool. The engine stays disabled
+       after a core reset.
+     - ``+test=core_reset`` with the lookup-side shadow
+   * - R9
+     - The host saw a completed write whose value a core reset had already
+       cleared.
+     - serious
+     - The cfg side synchronizes ``rst_core_n`` and forwards no request while it
+       sees the core in reset. The interface description gives the outcome in
+       every cycle of a transfer.
+     - ``+test=resets``
+   * - R10
+     - A lost acknowledge hung the engine, or leaked or stalled every later free.
+     - serious
+     - Overdue or wrong acknowledges set an error and start recovery.
+     - ``+test=acks``
+   * - R11
+     - A gated counter kept its power-up value through reset, because its gate
+       stayed closed.
+     - serious
+     - ``clock_gate`` ORs the domain's synchronized reset into its enable.
+     - ``+test=registers``, gate-level runs from random starts
+   * - R12
+     - ``tw_ready`` fanned out to 277 register enables about 260 um away.
+     - minor
+     - ``tw_ready`` drives only the clock-gate enables of the output stage.
+     - placed timing of the ``tw_ready`` paths
+   * - R13
+     - A mirrored second copy reverses the north pin order.
+     - minor
+     - Both copies are placed in the same orientation.
+     - integration notes
+   * - R14
+     - The SRAM interface registers were about 3,400 flip-flops, not 2,000.
+     - minor
+     - The estimate carries 3,500 and 43,000 to 48,000 placed cells.
+     - cell count of the first synthesis
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Two free order-0 buddies, both unmerged, wrote their links over each
+       other, because the previous pointer of an order-0 block lies in its
+       buddy's lane.
+     - serious
+     - Free blocks are merged with a free buddy at once at every order, so an
+       order-0 free block always has an allocated buddy.
+     - ``+test=random``, ``+test=pool`` (block reuse checked by the shadow)
+   * - S2
+     - A same-chunk follower freed its old block at the allocated order after the
+       upper half had been freed and reused by another chunk.
+     - serious
+     - The block to free is taken from the pointer lane that the writer reads
+       just before the swap, which holds the exact order.
+     - ``+test=hazard`` (delete that shrinks a chunk, followed at once)
+   * - S3
+     - A later same-chunk update read the newest block before its run words had
+       left the image FIFO, with ``tw_ready`` held low.
+     - serious
+     - Run words and bitmaps go to the RAMs independently of the bus, and a later
+       follower waits until its in-flight entry shows them written.
+     - ``+test=hazard`` (X, Y, X with ``tw_ready`` low), pipeline model
+   * - S4
+     - A direct follower needed run words and a run count of the previous update
+       that did not exist yet.
+     - serious
+     - Slot-level forwarding from the expander, and a bound of the previous
+       bound plus two.
+     - ``+test=hazard`` (one-run chunk followed at once), ``+test=workload``
+   * - S5
+     - One late or lost acknowledge shifted every later one, and freed a block
+       still in use.
+     - serious
+     - On any acknowledge error every outstanding swap is retired with its block
+       leaked, and acknowledges are ignored for ``ACK_QUIET`` cycles.
+     - ``+test=acks``, message model
+   * - S6
+     - After a small chunk used the reserve, no order-5 block could be formed, so
+       a delete on a full chunk was dropped.
+     - serious
+     - None yet. The interface description states the limitation.
+     - open
