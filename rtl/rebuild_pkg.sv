@@ -38,7 +38,7 @@ package rebuild_pkg;
     logic [7:0] last;
     logic [3:0] depth;
     entry_t entry;
-    entry_t cover;
+    entry_t cover_entry;
     logic forward;
     logic old_valid;
     logic [9:0] old_base;

@@ -1,0 +1,707 @@
+// Buddy allocator
+
+module buddy_allocator
+  import rebuild_pkg::MAX_ORDER;
+  import rebuild_pkg::POOL_WORDS;
+(
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+
+  input  logic        alloc_valid,
+  input  logic [2:0]  alloc_order,
+  input  logic        alloc_reserve_ok,
+  output logic        alloc_grant,
+  output logic [9:0]  alloc_base,
+  output logic        alloc_fail,
+  input  logic        frees_expected,
+
+  input  logic        free_valid,
+  input  logic [9:0]  free_base,
+  input  logic [2:0]  free_order,
+  output logic        free_ready,
+
+  input  logic        build_start,
+  input  logic [5:0]  build_blocks,
+  output logic        build_done,
+
+  output logic        link_request,
+  output logic        link_write,
+  output logic [7:0]  link_address,
+  output logic [63:0] link_write_data,
+  input  logic        link_read_valid,
+  input  logic [63:0] link_read_data,
+
+  output logic [10:0] free_words,
+  output logic        link_access,
+  output logic        busy
+);
+
+  localparam int ORDERS = MAX_ORDER + 1;
+  localparam int FLAG_ORDERS = MAX_ORDER;
+  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    DECIDE,
+    PUSH_READ,
+    UNLINK_READ,
+    NEXT_ISSUE,
+    PREVIOUS_READ,
+    NEXT_READ,
+    HEAD_READ
+  } engine_state_t;
+
+  // A link lane holds a valid bit and a block base
+  typedef struct packed {
+    logic       valid;
+    logic [4:0] zero;
+    logic [9:0] base;
+  } link_t;
+
+  localparam link_t NULL_LINK = '0;
+
+  function automatic link_t make_link(input logic [9:0] base);
+    make_link = '{valid: 1'b1, zero: 5'd0, base: base};
+  endfunction
+
+  function automatic link_t lane_of(input logic [63:0] row, input logic [1:0] lane);
+    lane_of = link_t'(row[16*lane +: 16]);
+  endfunction
+
+  function automatic logic [63:0] with_lane(input logic [63:0] row, input logic [1:0] lane, input link_t value);
+    with_lane = row;
+    with_lane[16*lane +: 16] = value;
+  endfunction
+
+  // Ready blocks, list heads and reserve
+  logic [ORDERS-1:0]      ready_valid;
+  logic [ORDERS-1:0][9:0] ready_base;
+  logic [ORDERS-1:0]      head_valid;
+  logic [ORDERS-1:0][9:0] head_base;
+  link_t [ORDERS-1:0]     head_next;
+  logic                   reserve_valid;
+  logic [9:0]             reserve_base;
+
+  // Free queue
+  logic [QUEUE_DEPTH-1:0][9:0] queue_base;
+  logic [QUEUE_DEPTH-1:0][2:0] queue_order;
+  logic [QUEUE_BITS:0]         queue_count;
+  logic                        queue_empty;
+  logic                        free_accept;
+  logic [9:0]                  queue_head_base;
+  logic [2:0]                  queue_head_order;
+
+  // Engine registers
+  engine_state_t          state;
+  logic                   building;
+  logic [9:0]             work_base;
+  logic [2:0]             work_order;
+  logic [ORDERS-1:0]      work_select;
+  logic [2:0]             list_order;
+  logic                   return_to_decide;
+  logic [1:0]             unlink_lane;
+  link_t                  unlink_previous;
+  link_t                  unlink_next;
+  logic                   unlink_previous_head;
+  logic [5:0]             build_index;
+  logic [5:0]             build_count;
+  logic [1:0]             reads_outstanding;
+
+  // Engine step decode
+  logic                   pop_active;
+  logic [2:0]             pop_order;
+  logic                   queue_load;
+  logic                   queue_pop;
+  logic                   decide_go;
+  logic [FLAG_ORDERS-1:0] buddy_listed;
+  logic [ORDERS-1:0]      ready_match;
+  logic [ORDERS-1:0]      head_match;
+  logic                   selected_ready_valid;
+  logic                   selected_head_valid;
+  logic [9:0]             decide_buddy;
+  logic [9:0]             decide_merged;
+  logic                   decide_ready_hit;
+  logic                   decide_list_hit;
+  logic                   decide_head_hit;
+  logic                   decide_place;
+  logic                   decide_place_reserve;
+  logic                   decide_place_ready;
+  logic                   decide_place_empty;
+  logic                   decide_push_row;
+  logic                   decide_push_read;
+  logic                   decide_finish;
+  logic                   decide_chain;
+  link_t                  read_next;
+  link_t                  read_previous;
+  logic                   read_previous_head;
+  logic                   issue_request;
+  logic                   issue_write;
+  logic [7:0]             issue_address;
+  logic [63:0]            issue_write_data;
+  logic                   issued_request;
+  logic                   issued_write;
+  logic [7:0]             issued_address;
+  logic [63:0]            issued_write_data;
+
+  // Free flags of blocks on the lists, orders 0 to 4
+  logic                   flag_write;
+  logic [2:0]             flag_order;
+  logic [9:0]             flag_block;
+  logic                   flag_value;
+  logic                   flag_clear;
+  logic                   buddy_clk;
+  logic                   decide_flag_write;
+  logic [9:0]             decide_flag_block;
+  logic                   stored_write;
+  logic [2:0]             stored_order;
+  logic [9:0]             stored_block;
+  logic                   stored_value;
+  logic                   stored_clear;
+
+  assign queue_empty = queue_count == '0;
+  assign free_ready = queue_count != (QUEUE_BITS + 1)'(QUEUE_DEPTH) && !building;
+  assign free_accept = free_valid && free_ready;
+  assign queue_head_base = queue_base[0];
+  assign queue_head_order = queue_order[0];
+  assign busy = !queue_empty || state != IDLE || building;
+  assign link_access = link_request;
+
+  // Pick the source of a pending request
+  logic                     request_pending;
+  logic [ORDERS-1:0]        order_available;
+  logic                     source_found;
+  logic [2:0]               source_order;
+  logic                     ready_found;
+  logic [2:0]               ready_order;
+  logic                     refill_found;
+  logic [2:0]               refill_order;
+  logic                     refill_background;
+  logic                     grant_ready;
+  logic                     pop_request;
+  logic                     grant_reserve;
+  logic                     fail_now;
+  logic                     grant_fire;
+  logic [9:0]               grant_block;
+  logic [2:0]               split_top;
+
+  assign request_pending = alloc_valid && !alloc_grant && !alloc_fail && !building;
+
+  always_comb begin
+    for (int order = 0; order < ORDERS; order++) begin
+      order_available[order] = 3'(order) >= alloc_order && (ready_valid[order] || head_valid[order]);
+    end
+  end
+
+  always_comb begin
+    source_found = 1'b0;
+    source_order = 3'd0;
+    ready_found = 1'b0;
+    ready_order = 3'd0;
+    refill_found = 1'b0;
+    refill_order = 3'd0;
+    for (int order = ORDERS - 1; order >= 0; order--) begin
+      if (order_available[order]) begin
+        source_found = 1'b1;
+        source_order = 3'(order);
+      end
+      if (order_available[order] && ready_valid[order]) begin
+        ready_found = 1'b1;
+        ready_order = 3'(order);
+      end
+      if (!ready_valid[order] && head_valid[order]) begin
+        refill_found = 1'b1;
+        refill_order = 3'(order);
+      end
+    end
+  end
+
+  // Pop an exact-size list block before splitting a larger one, unless the engine is busy and the pop would wait
+  assign grant_ready = request_pending && ready_found && (ready_valid[source_order] || state != IDLE);
+  assign pop_request = request_pending && source_found && !ready_valid[source_order] && !grant_ready;
+  assign grant_reserve = request_pending && !source_found && alloc_reserve_ok && reserve_valid && state == IDLE && queue_empty;
+  assign fail_now = request_pending && !source_found && !(alloc_reserve_ok && reserve_valid) && state == IDLE && queue_empty && !frees_expected;
+  assign grant_fire = grant_ready || grant_reserve;
+  assign grant_block = grant_reserve ? reserve_base : ready_base[ready_order];
+  assign split_top = grant_reserve ? 3'(MAX_ORDER) : ready_order;
+
+  // Refill an empty ready register from its list when the engine has nothing else to do
+  assign refill_background = state == IDLE && queue_empty && !pop_request && !grant_fire && refill_found && !building;
+
+  // Free flags, one bank per order
+  for (genvar order = 0; order < FLAG_ORDERS; order++) begin : flag_bank
+    localparam int COUNT = POOL_WORDS >> order;
+    localparam int INDEX_BITS = 10 - order;
+    localparam int GROUPS = COUNT / 32;
+
+    logic [COUNT-1:0]      flags;
+    logic [INDEX_BITS-1:0] write_index;
+    logic [INDEX_BITS-1:0] test_index;
+    logic [GROUPS-1:0]     group_select;
+    logic [31:0]           bit_select;
+
+    logic [31:0]           test_group;
+    logic [31:0]           buddy_group;
+    logic [4:0]            buddy_position;
+    logic                  decide_group_hit;
+    logic                  stored_group_hit;
+
+    assign write_index = stored_block[9:order];
+    assign test_index = queue_head_base[9:order] ^ INDEX_BITS'(1);
+    assign test_group = flags[32*test_index[INDEX_BITS-1:5] +: 32];
+    assign decide_group_hit = decide_flag_write && work_select[order] && decide_flag_block[9:order+5] == test_index[INDEX_BITS-1:5];
+    assign stored_group_hit = stored_write && stored_order == 3'(order) && write_index[INDEX_BITS-1:5] == test_index[INDEX_BITS-1:5];
+
+    // Keep the flag group of the buddy at load, with the writes still on their way, and select the flag when deciding
+    always_ff @(posedge buddy_clk) begin
+      for (int position = 0; position < 32; position++) begin
+        if (decide_group_hit && decide_flag_block[order+4:order] == 5'(position)) begin
+          buddy_group[position] <= !decide_list_hit;
+        end else if (stored_group_hit && write_index[4:0] == 5'(position)) begin
+          buddy_group[position] <= stored_value;
+        end else begin
+          buddy_group[position] <= test_group[position];
+        end
+      end
+      buddy_position <= test_index[4:0];
+    end
+
+    assign buddy_listed[order] = buddy_group[buddy_position];
+
+    // Decode the stored write in two fields, with the clear enabling every flag
+    always_comb begin
+      for (int group = 0; group < GROUPS; group++) begin
+        group_select[group] = stored_clear || (stored_write && stored_order == 3'(order) && write_index[INDEX_BITS-1:5] == (INDEX_BITS-5)'(group));
+      end
+      for (int position = 0; position < 32; position++) begin
+        bit_select[position] = stored_clear || write_index[4:0] == 5'(position);
+      end
+    end
+
+    for (genvar group = 0; group < GROUPS; group++) begin : flag_group
+      logic        gated_clk;
+      logic [31:0] group_flags;
+
+      assign flags[32*group +: 32] = group_flags;
+
+      clock_gate u_gate (
+        .clk(clk),
+        .enable(group_select[group]),
+        .reset(reset),
+        .scan_en(scan_en),
+        .gated_clk(gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        for (int position = 0; position < 32; position++) begin
+          if (bit_select[position]) begin
+            group_flags[position] <= stored_value && !stored_clear;
+          end
+        end
+      end
+    end
+  end
+
+  // Decode the engine step
+  assign pop_active = state == IDLE && (pop_request || refill_background);
+  assign pop_order = pop_request ? source_order : refill_order;
+  assign queue_load = state == IDLE && !pop_active && !queue_empty && !building;
+
+  assign decide_go = state == DECIDE && !grant_fire;
+
+  // Compare the buddy with the ready block and list head of every order, then select by the one-hot order
+  always_comb begin
+    for (int order = 0; order < ORDERS; order++) begin
+      ready_match[order] = order < MAX_ORDER && ready_valid[order] && ready_base[order] == (work_base ^ (10'd1 << order));
+      head_match[order] = head_base[order] == (work_base ^ (10'd1 << order));
+    end
+  end
+
+  assign selected_ready_valid = |(ready_valid & work_select);
+  assign selected_head_valid = |(head_valid & work_select);
+  assign decide_buddy = work_base ^ 10'(work_select);
+  assign decide_merged = work_base & ~10'(work_select);
+  assign decide_ready_hit = |(ready_match & work_select);
+  assign decide_list_hit = |(buddy_listed & work_select[FLAG_ORDERS-1:0]) && !decide_ready_hit;
+  assign decide_head_hit = |(head_match & work_select);
+  assign decide_place = !decide_ready_hit && !decide_list_hit;
+  assign decide_place_reserve = decide_place && work_select[MAX_ORDER] && !reserve_valid;
+  assign decide_place_ready = decide_place && !decide_place_reserve && !selected_ready_valid;
+  assign decide_place_empty = decide_place && !decide_place_reserve && selected_ready_valid && !selected_head_valid;
+  assign decide_push_row = decide_place && !decide_place_reserve && selected_ready_valid && selected_head_valid && !(work_select[0] || work_select[1]);
+  assign decide_push_read = decide_place && !decide_place_reserve && selected_ready_valid && selected_head_valid && (work_select[0] || work_select[1]);
+  assign decide_finish = decide_go && decide_place && !decide_push_read;
+
+  // Start the next queued free in the cycle that ends the current one, unless a request waits for a pop
+  assign decide_chain = decide_finish && !queue_empty && !pop_request;
+  assign queue_pop = queue_load || decide_chain;
+
+  assign read_next = lane_of(link_read_data, unlink_lane);
+  assign read_previous = lane_of(link_read_data, unlink_lane ^ 2'd1);
+  assign read_previous_head = read_previous.base == head_base[list_order];
+
+  clock_gate u_buddy_gate (
+    .clk(clk),
+    .enable(queue_pop),
+    .reset(reset),
+    .scan_en(scan_en),
+    .gated_clk(buddy_clk)
+  );
+
+  // Store each flag write for a cycle, because its decode fans out to every flag
+  always_ff @(posedge clk) begin
+    stored_write <= flag_write && !reset;
+    stored_order <= flag_order;
+    stored_block <= flag_block;
+    stored_value <= flag_value;
+    stored_clear <= flag_clear;
+  end
+
+  // Write one free flag a cycle
+  assign decide_flag_write = decide_go && (decide_list_hit || ((decide_place_empty || decide_push_row) && !work_select[MAX_ORDER]));
+  assign decide_flag_block = decide_list_hit ? decide_buddy : work_base;
+
+  always_comb begin
+    flag_write = decide_flag_write;
+    flag_order = work_order;
+    flag_block = decide_flag_block;
+    flag_value = !decide_list_hit;
+    flag_clear = reset || build_start;
+    if (pop_active) begin
+      flag_write = pop_order < 3'(MAX_ORDER);
+      flag_order = pop_order;
+      flag_block = head_base[pop_order];
+      flag_value = 1'b0;
+    end else if (state == PUSH_READ) begin
+      flag_write = link_read_valid;
+      flag_block = work_base;
+      flag_value = 1'b1;
+    end
+  end
+
+  // Decide the accesses of the idle and decide steps, which leave from registers in the next cycle
+  always_comb begin
+    issue_request = 1'b0;
+    issue_write = 1'b0;
+    issue_address = 8'd0;
+    issue_write_data = 64'd0;
+    if (pop_active) begin
+      issue_request = head_next[pop_order].valid;
+      issue_address = head_next[pop_order].base[9:2];
+    end else if (decide_go && decide_list_hit && decide_head_hit) begin
+      issue_request = head_next[work_order].valid;
+      issue_address = head_next[work_order].base[9:2];
+    end else if (decide_go && decide_list_hit) begin
+      issue_request = 1'b1;
+      issue_address = decide_buddy[9:2];
+    end else if (decide_go && decide_push_row) begin
+      // Write the old head's row whole, because a block of order 2 or more owns its row
+      issue_request = 1'b1;
+      issue_write = 1'b1;
+      issue_address = head_base[work_order][9:2];
+      issue_write_data = {32'd0, make_link(work_base), head_next[work_order]};
+    end else if (decide_go && decide_push_read) begin
+      issue_request = 1'b1;
+      issue_address = head_base[work_order][9:2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issued_request <= issue_request && !reset && !build_start;
+    issued_write <= issue_write;
+    issued_address <= issue_address;
+    issued_write_data <= issue_write_data;
+  end
+
+  // Issue link RAM accesses, those that follow read data directly
+  always_comb begin
+    link_request = issued_request;
+    link_write = issued_write;
+    link_address = issued_address;
+    link_write_data = issued_write_data;
+    if (building) begin
+      link_request = build_index < build_count;
+      link_write = 1'b1;
+      link_address = {build_index[4:0], 3'd0};
+      link_write_data = 64'd0;
+      link_write_data[15:0] = build_index + 6'd1 < build_count ? make_link({build_index[4:0] + 5'd1, 5'd0}) : NULL_LINK;
+      link_write_data[31:16] = make_link({build_index[4:0] - 5'd1, 5'd0});
+    end else if (link_read_valid) begin
+      case (state)
+        PUSH_READ: begin
+          link_request = 1'b1;
+          link_write = 1'b1;
+          link_address = head_base[work_order][9:2];
+          link_write_data = with_lane(with_lane(link_read_data, head_base[work_order][1:0], head_next[work_order]), head_base[work_order][1:0] ^ 2'd1, make_link(work_base));
+        end
+
+        UNLINK_READ: begin
+          link_request = !read_previous_head || read_next.valid;
+          link_write = 1'b0;
+          link_address = read_previous_head ? read_next.base[9:2] : read_previous.base[9:2];
+        end
+
+        PREVIOUS_READ: begin
+          link_request = 1'b1;
+          link_write = 1'b1;
+          link_address = unlink_previous.base[9:2];
+          link_write_data = with_lane(link_read_data, unlink_previous.base[1:0], unlink_next);
+        end
+
+        NEXT_READ: begin
+          // Repeat the previous block's change when both share a row, because this row was read before that write
+          link_request = 1'b1;
+          link_write = 1'b1;
+          link_address = unlink_next.base[9:2];
+          link_write_data = with_lane(link_read_data, unlink_next.base[1:0] ^ 2'd1, unlink_previous);
+          if (!unlink_previous_head && unlink_previous.base[9:2] == unlink_next.base[9:2]) begin
+            link_write_data = with_lane(link_write_data, unlink_previous.base[1:0], unlink_next);
+          end
+        end
+
+        default: begin
+        end
+      endcase
+    end else if (state == NEXT_ISSUE && unlink_next.valid) begin
+      link_request = 1'b1;
+      link_write = 1'b0;
+      link_address = unlink_next.base[9:2];
+    end
+    if (reset || build_start) begin
+      link_request = 1'b0;
+    end
+  end
+
+  // Check requests, frees and the lists
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!alloc_valid || alloc_order <= 3'(MAX_ORDER));
+      assert (!free_valid || (free_order <= 3'(MAX_ORDER) && (free_base & ((10'd1 << free_order) - 10'd1)) == 10'd0));
+      assert (!(state == UNLINK_READ && link_read_valid) || read_previous.valid);
+    end
+  end
+
+  // Run the engine, the grant path and the free queue
+  always_ff @(posedge clk) begin
+    alloc_grant <= 1'b0;
+    alloc_fail <= 1'b0;
+    build_done <= 1'b0;
+
+    // Track link reads in flight
+    if (link_request && !link_write && !link_read_valid) begin
+      reads_outstanding <= reads_outstanding + 2'd1;
+    end else if (link_read_valid && !(link_request && !link_write)) begin
+      reads_outstanding <= reads_outstanding - 2'd1;
+    end
+
+    // Count free words
+    free_words <= free_words + (free_accept ? 11'd1 << free_order : 11'd0) - (grant_fire ? 11'd1 << alloc_order : 11'd0);
+
+    // Queue a free, shifting on a pop so that the head is always entry 0 and drives the flag test from flip-flops
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      if (free_accept && (QUEUE_BITS + 1)'(entry) == queue_count - (QUEUE_BITS + 1)'(queue_pop)) begin
+        queue_base[entry] <= free_base;
+        queue_order[entry] <= free_order;
+      end else if (queue_pop && entry < QUEUE_DEPTH - 1) begin
+        queue_base[entry] <= queue_base[entry + 1];
+        queue_order[entry] <= queue_order[entry + 1];
+      end
+    end
+    if (free_accept && !queue_pop) begin
+      queue_count <= queue_count + (QUEUE_BITS + 1)'(1);
+    end else if (!free_accept && queue_pop) begin
+      queue_count <= queue_count - (QUEUE_BITS + 1)'(1);
+    end
+
+    // Grant from a ready register or the reserve, splitting the rest into ready registers
+    if (grant_fire) begin
+      alloc_grant <= 1'b1;
+      alloc_base <= grant_block;
+      if (grant_reserve) begin
+        reserve_valid <= 1'b0;
+      end else begin
+        ready_valid[ready_order] <= 1'b0;
+      end
+      for (int order = 0; order < MAX_ORDER; order++) begin
+        if (3'(order) >= alloc_order && 3'(order) < split_top) begin
+          ready_valid[order] <= 1'b1;
+          ready_base[order] <= grant_block | (10'd1 << order);
+        end
+      end
+    end
+    if (fail_now) begin
+      alloc_fail <= 1'b1;
+    end
+
+    // Load the next free
+    if (queue_pop) begin
+      work_base <= queue_head_base;
+      work_order <= queue_head_order;
+      work_select <= ORDERS'(1) << queue_head_order;
+    end
+
+    case (state)
+      IDLE: begin
+        if (pop_active) begin
+          ready_valid[pop_order] <= 1'b1;
+          ready_base[pop_order] <= head_base[pop_order];
+          head_base[pop_order] <= head_next[pop_order].base;
+          head_valid[pop_order] <= head_next[pop_order].valid;
+          list_order <= pop_order;
+          return_to_decide <= 1'b0;
+          if (head_next[pop_order].valid) begin
+            state <= HEAD_READ;
+          end
+        end else if (queue_load) begin
+          state <= DECIDE;
+        end
+      end
+
+      DECIDE: begin
+        if (!decide_go) begin
+          state <= DECIDE;
+        end else if (decide_ready_hit) begin
+          ready_valid[work_order] <= 1'b0;
+          work_base <= decide_merged;
+          work_order <= work_order + 3'd1;
+          work_select <= work_select << 1;
+        end else if (decide_list_hit) begin
+          work_base <= decide_merged;
+          work_order <= work_order + 3'd1;
+          work_select <= work_select << 1;
+          list_order <= work_order;
+          unlink_lane <= decide_buddy[1:0];
+          if (decide_head_hit) begin
+            head_base[work_order] <= head_next[work_order].base;
+            head_valid[work_order] <= head_next[work_order].valid;
+            return_to_decide <= 1'b1;
+            if (head_next[work_order].valid) begin
+              state <= HEAD_READ;
+            end
+          end else begin
+            state <= UNLINK_READ;
+          end
+        end else if (decide_push_read) begin
+          state <= PUSH_READ;
+        end else begin
+          if (decide_place_reserve) begin
+            reserve_valid <= 1'b1;
+            reserve_base <= work_base;
+          end
+          if (decide_place_ready) begin
+            ready_valid[work_order] <= 1'b1;
+            ready_base[work_order] <= work_base;
+          end
+          if (decide_place_empty) begin
+            head_valid[work_order] <= 1'b1;
+            head_base[work_order] <= work_base;
+            head_next[work_order] <= NULL_LINK;
+          end
+          if (decide_push_row) begin
+            head_base[work_order] <= work_base;
+            head_next[work_order] <= make_link(head_base[work_order]);
+          end
+          if (!decide_chain) begin
+            state <= IDLE;
+          end
+        end
+      end
+
+      PUSH_READ: begin
+        if (link_read_valid) begin
+          head_base[work_order] <= work_base;
+          head_next[work_order] <= make_link(head_base[work_order]);
+          state <= IDLE;
+        end
+      end
+
+      UNLINK_READ: begin
+        if (link_read_valid) begin
+          unlink_next <= read_next;
+          unlink_previous <= read_previous;
+          unlink_previous_head <= read_previous_head;
+          if (read_previous_head) begin
+            head_next[list_order] <= read_next;
+            state <= read_next.valid ? NEXT_READ : DECIDE;
+          end else begin
+            state <= NEXT_ISSUE;
+          end
+        end
+      end
+
+      NEXT_ISSUE: begin
+        state <= PREVIOUS_READ;
+      end
+
+      PREVIOUS_READ: begin
+        if (link_read_valid) begin
+          state <= unlink_next.valid ? NEXT_READ : DECIDE;
+        end
+      end
+
+      NEXT_READ: begin
+        if (link_read_valid) begin
+          state <= DECIDE;
+        end
+      end
+
+      HEAD_READ: begin
+        if (link_read_valid) begin
+          head_next[list_order] <= lane_of(link_read_data, head_base[list_order][1:0]);
+          state <= return_to_decide ? DECIDE : IDLE;
+        end
+      end
+
+      default: begin
+        state <= IDLE;
+      end
+    endcase
+
+    // Write the list of order-5 blocks, one row a cycle
+    if (building) begin
+      if (build_index < build_count) begin
+        build_index <= build_index + 6'd1;
+      end else if (reads_outstanding == 2'd0) begin
+        building <= 1'b0;
+        build_done <= 1'b1;
+      end
+    end
+
+    // Build the pool: block 0 is the reserve, block 1 the order-5 ready block, block 2 the list head
+    if (build_start) begin
+      building <= 1'b1;
+      state <= IDLE;
+      alloc_grant <= 1'b0;
+      alloc_fail <= 1'b0;
+      queue_count <= '0;
+      free_words <= {build_blocks[5:0], 5'd0};
+      ready_valid <= '0;
+      head_valid <= '0;
+      reserve_valid <= build_blocks != 6'd0;
+      reserve_base <= 10'd0;
+      ready_valid[MAX_ORDER] <= build_blocks > 6'd1;
+      ready_base[MAX_ORDER] <= 10'd32;
+      head_valid[MAX_ORDER] <= build_blocks > 6'd2;
+      head_base[MAX_ORDER] <= 10'd64;
+      head_next[MAX_ORDER] <= build_blocks > 6'd3 ? make_link(10'd96) : NULL_LINK;
+      build_index <= 6'd3;
+      build_count <= build_blocks;
+    end
+
+    if (reset) begin
+      state <= IDLE;
+      building <= 1'b0;
+      alloc_grant <= 1'b0;
+      alloc_fail <= 1'b0;
+      build_done <= 1'b0;
+      reads_outstanding <= '0;
+      free_words <= '0;
+      queue_count <= '0;
+      ready_valid <= '0;
+      head_valid <= '0;
+      reserve_valid <= 1'b0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,104 @@
+// Slot expander
+
+module slot_expander
+  import rebuild_pkg::*;
+(
+  input  logic          clk,
+  input  logic          reset,
+  input  logic          scan_en,
+  input  logic          datapath_enable,
+
+  input  logic          aligned_valid,
+  input  logic [3:0]    aligned_token,
+  input  entry_t [31:0] aligned_entries,
+  input  logic [7:0]    aligned_first,
+  input  logic [7:0]    aligned_last,
+  input  logic [3:0]    aligned_depth,
+  input  entry_t        aligned_entry,
+  input  entry_t        aligned_cover,
+  input  logic          aligned_forward,
+  input  logic          aligned_old_valid,
+
+  output logic          expanded_valid,
+  output logic [3:0]    expanded_token,
+  output entry_t [31:0] expanded_entries,
+  output entry_t [31:0] expanded_previous
+);
+
+  // The forwarding buffer holds the last eight beats, newest in entry 7. It
+  // shifts only on beats, so entry 0 is always the same beat of the previous
+  // job, and entry 7 doubles as the output register.
+  entry_t [7:0][31:0] history;
+  entry_t [31:0]      old_entries;
+  entry_t [31:0]      new_entries;
+  logic               shift;
+
+  // Pick the old image of each slot and apply the update
+  always_comb begin
+    for (int slot = 0; slot < 32; slot++) begin
+      logic [7:0] index;
+      logic       in_range;
+      index = {aligned_token[2:0], 5'(slot)};
+      in_range = index >= aligned_first && index <= aligned_last;
+      if (aligned_forward) begin
+        old_entries[slot] = history[0][slot];
+      end else if (aligned_old_valid) begin
+        old_entries[slot] = aligned_entries[slot];
+      end else begin
+        old_entries[slot] = aligned_cover;
+      end
+      if (in_range && old_entries[slot][15:12] <= aligned_depth) begin
+        new_entries[slot] = aligned_entry;
+      end else begin
+        new_entries[slot] = old_entries[slot];
+      end
+    end
+  end
+
+  // Register the token
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      expanded_valid <= 1'b0;
+    end else if (datapath_enable) begin
+      expanded_valid <= aligned_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (datapath_enable) begin
+      expanded_token <= aligned_token;
+    end
+  end
+
+  // Shift the forwarding buffer, one clock gate per beat
+  assign shift = datapath_enable & aligned_valid & !aligned_token[3];
+
+  for (genvar beat = 0; beat < 8; beat++) begin : g_history
+    logic          history_clk;
+    entry_t [31:0] entries;
+
+    clock_gate u_history_gate (
+      .clk(clk),
+      .enable(shift),
+      .reset(reset),
+      .scan_en(scan_en),
+      .gated_clk(history_clk)
+    );
+
+    if (beat < 7) begin : g_older
+      always_ff @(posedge history_clk) begin
+        entries <= history[beat + 1];
+      end
+    end else begin : g_newest
+      always_ff @(posedge history_clk) begin
+        entries <= new_entries;
+      end
+    end
+
+    assign history[beat] = entries;
+  end
+
+  assign expanded_entries = history[7];
+  assign expanded_previous = history[6];
+
+endmodule

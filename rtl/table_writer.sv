@@ -1,0 +1,868 @@
+// Table writer
+
+module table_writer
+  import rebuild_pkg::*;
+(
+  input  logic              clk,
+  input  logic              reset,
+  input  logic              scan_en,
+
+  // Table-write bus
+  output logic              tw_valid,
+  input  logic              tw_ready,
+  output logic [1:0]        tw_kind,
+  output logic [1:0]        tw_mask,
+  output logic [15:0]       tw_addr,
+  output logic [255:0]      tw_data,
+
+  // Swap acknowledge
+  input  logic              swap_ack,
+  input  logic [9:0]        swap_ack_chunk,
+
+  // Encoder output
+  output logic              datapath_enable,
+  input  logic              words_valid,
+  input  logic [2:0]        words_count,
+  input  logic [4:0]        words_index,
+  input  logic [3:0][127:0] words_data,
+  input  logic              image_valid,
+  input  logic [255:0]      image_bitmap,
+  input  logic [8:0]        image_runs,
+  input  logic [2:0]        image_order,
+
+  // In-flight table
+  input  logic [3:0]        inflight_valid,
+  input  logic [3:0][9:0]   inflight_chunk,
+  input  logic [3:0][9:0]   inflight_base,
+  input  logic [3:0][2:0]   inflight_order,
+  output logic              inflight_written,
+  output logic [1:0]        inflight_written_slot,
+  output logic              inflight_retire,
+  output logic [1:0]        inflight_retire_slot,
+
+  // Run bank writes
+  output logic [3:0]        run_write_request,
+  output logic [3:0][7:0]   run_write_address,
+  output logic [3:0][127:0] run_write_data,
+  input  logic [3:0]        run_write_grant,
+
+  // Bitmap bank writes
+  output logic [3:0]        bitmap_write_request,
+  output logic [7:0]        bitmap_write_address,
+  output logic [255:0]      bitmap_write_data,
+
+  // Pointer RAM
+  output logic              pointer_request,
+  output logic              pointer_write,
+  output logic [7:0]        pointer_address,
+  output logic [63:0]       pointer_write_data,
+  input  logic [63:0]       pointer_read_data,
+
+  // Allocator
+  output logic              free_valid,
+  output logic [9:0]        free_base,
+  output logic [2:0]        free_order,
+  input  logic              free_ready,
+  output logic              frees_expected,
+  output logic              build_start,
+  output logic [5:0]        build_blocks,
+  input  logic              build_done,
+
+  // Configuration
+  input  logic [15:0]       run_base,
+  input  logic [15:0]       bitmap_base,
+  input  logic [15:0]       pointer_base,
+  input  logic [5:0]        pool_blocks,
+  input  logic [15:0]       ack_timeout,
+  input  logic [15:0]       ack_quiet,
+  input  logic              init_start,
+
+  // Events and status
+  output logic              ev_swap_done,
+  output logic              ev_ack_done,
+  output logic              ev_ack_timeout,
+  output logic              ev_ack_mismatch,
+  output logic              ev_ack_extra,
+  output logic              ev_leaked,
+  output logic              ready,
+  output logic              init_active,
+  output logic              recovery,
+  output logic              busy
+);
+
+  typedef enum logic [2:0] {
+    INIT_OFF,
+    INIT_QUIET,
+    INIT_SEND,
+    INIT_DRAIN,
+    INIT_BUILD,
+    INIT_READY
+  } init_state_t;
+
+  typedef enum logic [1:0] {
+    SWAP_READ,
+    SWAP_WAIT,
+    SWAP_HOLD,
+    SWAP_SENT
+  } swap_state_t;
+
+  localparam int LANE_DEPTH = 4;
+
+  // Run-word FIFO, one lane per run bank
+  logic [3:0][LANE_DEPTH-1:0][127:0] lane_data;
+  logic [3:0][LANE_DEPTH-1:0][7:0]   lane_row;
+  logic [3:0][LANE_DEPTH-1:0][1:0]   lane_slot;
+  logic [3:0][2:0]   lane_write;
+  logic [3:0][2:0]   lane_ram;
+  logic [3:0][2:0]   lane_bus;
+  logic [3:0][2:0]   lane_used;
+  logic [3:0]        lane_room;
+  logic [3:0]        lane_push;
+  logic [3:0][1:0]   lane_element;
+  logic [3:0][7:0]   push_row;
+  logic [3:0]        write_fire;
+  logic [9:0]        fill_address;
+
+  // Images, by in-flight slot
+  logic [1:0]        fill_slot;
+  logic [3:0]        image_done;
+  logic [3:0][5:0]   image_words;
+  logic [3:0][2:0]   image_exact;
+  logic [3:0][4:0]   unwritten;
+  logic [3:0]        written_now;
+  logic [3:0]        reported;
+  logic [3:0]        swapped;
+  logic [1:0]        retire_slot;
+  logic [1:0][255:0] bitmap_buffer;
+  logic [1:0]        bitmaps_pending;
+  logic [2:0]        push_count;
+
+  // Upper-part frees
+  logic [3:0]        upper_active;
+  logic [3:0][2:0]   upper_next;
+  logic              upper_any;
+  logic [1:0]        upper_slot;
+  logic              upper_fire;
+
+  // Output stage, clocked only when a beat moves
+  logic              output_clk;
+  logic              output_data_clk;
+  logic [1:0]        bus_slot;
+  logic [5:0]        bus_word;
+  logic              bus_swap_phase;
+  logic              load_toggle;
+  logic              sent_toggle;
+  logic              beat_load;
+  logic [1:0]        beat_kind;
+  logic [1:0]        beat_mask;
+  logic [15:0]       beat_address;
+  logic [255:0]      beat_data;
+  logic [3:0]        beat_advance;
+  logic [1:0]        next_slot;
+  logic [5:0]        next_word;
+  logic              next_swap_phase;
+  logic [9:0]        run_address;
+  logic [1:0]        low_lane;
+  logic [1:0]        high_lane;
+  logic [3:0][127:0] lane_bus_word;
+  logic [5:0]        words_left;
+  logic              bus_image_done;
+  logic              swap_offered;
+
+  // Swap unit
+  swap_state_t       swap_state;
+  logic [1:0]        swap_slot;
+  logic [2:0]        read_pending;
+  logic [63:0]       swap_row;
+  logic              offer_toggle;
+  logic [9:0]        offer_chunk;
+  logic [15:0]       offer_lane;
+  logic              offer_now;
+  logic              sent_seen;
+  logic              transfer_seen;
+  logic [9:0]        swap_chunk;
+  logic              old_valid;
+  logic [2:0]        old_order;
+  logic [9:0]        old_base;
+  logic [15:0]       new_lane;
+  logic [63:0]       new_row;
+  logic              swap_read;
+  logic              swap_leak;
+  logic              offer_clk;
+
+  // Swap FIFO
+  logic [15:0][9:0]  fifo_chunk;
+  logic [15:0]       fifo_old_valid;
+  logic [15:0][2:0]  fifo_old_order;
+  logic [15:0][9:0]  fifo_old_base;
+  logic [15:0]       fifo_init;
+  logic [15:0][16:0] fifo_stamp;
+  logic [4:0]        fifo_push;
+  logic [4:0]        fifo_ack;
+  logic [4:0]        fifo_free;
+  logic              fifo_room;
+  logic              fifo_push_now;
+  logic              outstanding;
+  logic [16:0]       now;
+  logic [16:0]       head_age;
+  logic [16:0]       next_head_age;
+  logic [3:0]        head_index;
+  logic [3:0]        after_head;
+  logic [3:0]        free_index;
+
+  // Acknowledges and recovery
+  logic              ack_seen;
+  logic [9:0]        ack_chunk;
+  logic              acks_open;
+  logic              ack_match;
+  logic              ack_retire;
+  logic              error_extra;
+  logic              error_mismatch;
+  logic              error_timeout;
+  logic              error_any;
+  logic [15:0]       quiet_count;
+  logic              walk;
+
+  // Initialization
+  init_state_t       init_state;
+  logic              init_sending;
+  logic [10:0]       init_chunk;
+  logic [5:0]        init_blocks;
+
+  // Ack frees
+  logic              ack_free_pending;
+  logic              ack_free_needed;
+  logic              ack_free_step;
+
+  // Place each word of the group in the lane of its run bank
+  assign fill_address = inflight_base[fill_slot] + 10'(words_index);
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_element[lane] = 2'(lane) - fill_address[1:0];
+      lane_push[lane] = words_valid & {1'b0, lane_element[lane]} < words_count;
+      push_row[lane] = fill_address[9:2] + 8'(2'(lane) < fill_address[1:0]);
+    end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    for (genvar entry = 0; entry < LANE_DEPTH; entry++) begin : g_entry
+      logic         entry_clk;
+      logic [127:0] data;
+      logic [7:0]   row;
+      logic [1:0]   slot;
+
+      clock_gate u_entry_gate (
+        .clk(clk),
+        .enable(lane_push[lane] & lane_write[lane][1:0] == 2'(entry)),
+        .reset(reset),
+        .scan_en(scan_en),
+        .gated_clk(entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        data <= words_data[lane_element[lane]];
+        row <= push_row[lane];
+        slot <= fill_slot;
+      end
+
+      assign lane_data[lane][entry] = data;
+      assign lane_row[lane][entry] = row;
+      assign lane_slot[lane][entry] = slot;
+    end
+
+    // Write the run bank from the lane's oldest unwritten word
+    assign run_write_request[lane] = lane_write[lane] != lane_ram[lane];
+    assign run_write_address[lane] = lane_row[lane][lane_ram[lane][1:0]];
+    assign run_write_data[lane] = lane_data[lane][lane_ram[lane][1:0]];
+    assign write_fire[lane] = run_write_request[lane] & run_write_grant[lane];
+    assign lane_bus_word[lane] = lane_data[lane][lane_bus[lane][1:0]];
+
+    // Free an entry once both the bank and the bus have taken it
+    always_comb begin
+      logic [2:0] used_ram;
+      logic [2:0] used_bus;
+      used_ram = lane_write[lane] - lane_ram[lane];
+      used_bus = lane_write[lane] - lane_bus[lane];
+      lane_used[lane] = used_ram > used_bus ? used_ram : used_bus;
+      lane_room[lane] = lane_used[lane] + 3'(lane_push[lane]) < 3'(LANE_DEPTH);
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        lane_write[lane] <= 3'd0;
+        lane_ram[lane] <= 3'd0;
+      end else begin
+        lane_write[lane] <= lane_write[lane] + 3'(lane_push[lane]);
+        lane_ram[lane] <= lane_ram[lane] + 3'(write_fire[lane]);
+      end
+    end
+  end
+
+  // Hold the datapath one cycle ahead when a lane or the bitmap buffers
+  // could not take its next output
+  assign bitmaps_pending = fill_slot - bus_slot - 2'(bus_swap_phase);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      datapath_enable <= 1'b0;
+    end else begin
+      datapath_enable <= &lane_room & bitmaps_pending + 2'(image_valid) < 2'd2;
+    end
+  end
+
+  // Count the words of each image still to be written
+  assign push_count = 3'(lane_push[0]) + 3'(lane_push[1]) + 3'(lane_push[2]) + 3'(lane_push[3]);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      unwritten <= '0;
+    end else begin
+      for (int slot = 0; slot < 4; slot++) begin
+        logic [4:0] count;
+        count = unwritten[slot];
+        if (fill_slot == 2'(slot)) begin
+          count = count + 5'(push_count);
+        end
+        for (int lane = 0; lane < 4; lane++) begin
+          if (write_fire[lane] & lane_slot[lane][lane_ram[lane][1:0]] == 2'(slot)) begin
+            count = count - 5'd1;
+          end
+        end
+        unwritten[slot] <= count;
+      end
+    end
+  end
+
+  // Close the image. Its bitmap goes to the bank in the same cycle, since
+  // bitmap writes always win.
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      bitmap_write_request[bank] = image_valid & bitmap_bank_of(inflight_base[fill_slot]) == 2'(bank);
+    end
+  end
+
+  assign bitmap_write_address = inflight_base[fill_slot][9:2];
+  assign bitmap_write_data = image_bitmap;
+
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_bitmap
+    logic         bitmap_clk;
+    logic [255:0] bits;
+
+    clock_gate u_bitmap_gate (
+      .clk(clk),
+      .enable(image_valid & fill_slot[0] == 1'(buffer)),
+      .reset(reset),
+      .scan_en(scan_en),
+      .gated_clk(bitmap_clk)
+    );
+
+    always_ff @(posedge bitmap_clk) begin
+      bits <= image_bitmap;
+    end
+
+    assign bitmap_buffer[buffer] = bits;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fill_slot <= 2'd0;
+      image_done <= 4'd0;
+      swapped <= 4'd0;
+      reported <= 4'd0;
+      retire_slot <= 2'd0;
+    end else begin
+      if (image_valid) begin
+        fill_slot <= fill_slot + 2'd1;
+        image_done[fill_slot] <= 1'b1;
+      end
+      if (inflight_written) begin
+        reported[inflight_written_slot] <= 1'b1;
+      end
+      if (swap_state == SWAP_SENT & transfer_seen & !init_sending) begin
+        swapped[swap_slot] <= 1'b1;
+      end
+      if (inflight_retire) begin
+        image_done[retire_slot] <= 1'b0;
+        swapped[retire_slot] <= 1'b0;
+        reported[retire_slot] <= 1'b0;
+        retire_slot <= retire_slot + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (image_valid) begin
+      image_words[fill_slot] <= 6'((image_runs + 9'd7) >> 3);
+      image_exact[fill_slot] <= image_order;
+    end
+  end
+
+  // Report each image once its words and bitmap are in the RAMs, and retire
+  // a slot once its swap is done and its upper part is freed, because the
+  // frees read the slot's base
+  always_comb begin
+    inflight_written = 1'b0;
+    inflight_written_slot = 2'd0;
+    for (int slot = 3; slot >= 0; slot--) begin
+      written_now[slot] = image_done[slot] & unwritten[slot] == 5'd0;
+      if (written_now[slot] & !reported[slot]) begin
+        inflight_written = 1'b1;
+        inflight_written_slot = 2'(slot);
+      end
+    end
+  end
+
+  assign inflight_retire = swapped[retire_slot] & !upper_active[retire_slot];
+  assign inflight_retire_slot = retire_slot;
+
+  // Free the upper part of each block down to the exact order
+  always_comb begin
+    upper_any = |upper_active;
+    upper_slot = 2'd0;
+    for (int slot = 3; slot >= 0; slot--) begin
+      if (upper_active[slot]) begin
+        upper_slot = 2'(slot);
+      end
+    end
+  end
+
+  assign upper_fire = upper_any & free_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      upper_active <= 4'd0;
+    end else begin
+      if (upper_fire) begin
+        upper_next[upper_slot] <= upper_next[upper_slot] + 3'd1;
+        upper_active[upper_slot] <= upper_next[upper_slot] + 3'd1 < inflight_order[upper_slot];
+      end
+      if (image_valid) begin
+        upper_next[fill_slot] <= image_order;
+        upper_active[fill_slot] <= image_order < inflight_order[fill_slot];
+      end
+    end
+  end
+
+  // Free old blocks of acknowledged swaps, skipping invalid lanes
+  assign free_index = fifo_free[3:0];
+  assign ack_free_pending = fifo_free != fifo_ack;
+  assign ack_free_needed = ack_free_pending & fifo_old_valid[free_index];
+  assign ack_free_step = ack_free_pending & (!fifo_old_valid[free_index] | !upper_any & free_ready);
+
+  assign free_valid = upper_any | ack_free_needed;
+  assign free_base = upper_any ? inflight_base[upper_slot] | 10'd1 << upper_next[upper_slot]
+                               : fifo_old_base[free_index];
+  assign free_order = upper_any ? upper_next[upper_slot] : fifo_old_order[free_index];
+  assign frees_expected = fifo_push != fifo_free | upper_any;
+
+  // Choose the next beat of the bus
+  assign run_address = inflight_base[bus_slot] + 10'(bus_word);
+  assign low_lane = run_address[1:0];
+  assign high_lane = low_lane + 2'd1;
+  assign words_left = image_words[bus_slot] - bus_word;
+
+  // A slot that is swapped and not yet retired still shows its old image
+  assign bus_image_done = image_done[bus_slot] & !swapped[bus_slot];
+  assign swap_offered = offer_toggle != load_toggle & !recovery & (bus_swap_phase | init_sending);
+
+  always_comb begin
+    beat_load = 1'b0;
+    beat_kind = KIND_RUNS;
+    beat_mask = 2'd0;
+    beat_address = run_base + 16'(run_address);
+    beat_data = {lane_bus_word[high_lane], lane_bus_word[low_lane]};
+    beat_advance = 4'd0;
+    next_slot = bus_slot;
+    next_word = bus_word;
+    next_swap_phase = bus_swap_phase;
+    if (swap_offered) begin
+      beat_load = 1'b1;
+      beat_kind = KIND_SWAP;
+      beat_address = pointer_base + 16'(offer_chunk);
+      beat_data = {240'd0, offer_lane};
+      if (!init_sending) begin
+        next_slot = bus_slot + 2'd1;
+        next_word = 6'd0;
+        next_swap_phase = 1'b0;
+      end
+    end else if (!bus_swap_phase & !init_sending & bus_image_done & words_left == 6'd0) begin
+      beat_load = 1'b1;
+      beat_kind = KIND_BITMAP;
+      beat_address = bitmap_base + 16'(inflight_base[bus_slot]);
+      beat_data = bitmap_buffer[bus_slot[0]];
+      next_swap_phase = 1'b1;
+    end else if (!bus_swap_phase & !init_sending & bus_image_done & words_left == 6'd1) begin
+      beat_load = 1'b1;
+      beat_mask = 2'b01;
+      beat_data[255:128] = 128'd0;
+      beat_advance[low_lane] = 1'b1;
+      next_word = bus_word + 6'd1;
+    end else if (!bus_swap_phase & !init_sending
+                 & lane_write[low_lane] != lane_bus[low_lane]
+                 & lane_write[high_lane] != lane_bus[high_lane]
+                 & (!bus_image_done | words_left > 6'd1)) begin
+      beat_load = 1'b1;
+      beat_mask = 2'b11;
+      beat_advance[low_lane] = 1'b1;
+      beat_advance[high_lane] = 1'b1;
+      next_word = bus_word + 6'd2;
+    end
+  end
+
+  // Move the output stage only when the bus takes a beat or is idle, so that
+  // tw_ready reaches nothing but these clock-gate enables
+  clock_gate u_output_gate (
+    .clk(clk),
+    .enable(tw_ready | !tw_valid),
+    .reset(reset),
+    .scan_en(scan_en),
+    .gated_clk(output_clk)
+  );
+
+  clock_gate u_output_data_gate (
+    .clk(clk),
+    .enable((tw_ready | !tw_valid) & beat_load),
+    .reset(reset),
+    .scan_en(scan_en),
+    .gated_clk(output_data_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    if (reset) begin
+      tw_valid <= 1'b0;
+      tw_kind <= KIND_RUNS;
+      tw_mask <= 2'd0;
+      tw_addr <= 16'd0;
+      bus_slot <= 2'd0;
+      bus_word <= 6'd0;
+      bus_swap_phase <= 1'b0;
+      lane_bus <= '0;
+      load_toggle <= 1'b0;
+      sent_toggle <= 1'b0;
+    end else begin
+      if (tw_valid & tw_kind == KIND_SWAP) begin
+        sent_toggle <= !sent_toggle;
+      end
+      tw_valid <= beat_load;
+      if (beat_load) begin
+        tw_kind <= beat_kind;
+        tw_mask <= beat_mask;
+        tw_addr <= beat_address;
+      end
+      if (swap_offered) begin
+        load_toggle <= !load_toggle;
+      end
+      bus_slot <= next_slot;
+      bus_word <= next_word;
+      bus_swap_phase <= next_swap_phase;
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_bus[lane] <= lane_bus[lane] + 3'(beat_advance[lane]);
+      end
+    end
+  end
+
+  always_ff @(posedge output_data_clk) begin
+    tw_data <= beat_data;
+  end
+
+  // Notice a swap transfer one cycle later
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sent_seen <= 1'b0;
+    end else begin
+      sent_seen <= sent_toggle;
+    end
+  end
+
+  assign transfer_seen = sent_seen != sent_toggle;
+
+  // Read the chunk's pointer row after the previous swap's write, offer the
+  // swap once the image is in the RAMs, and write the row when the swap
+  // beat has been transferred
+  assign init_sending = init_state == INIT_SEND;
+  assign swap_chunk = init_sending ? init_chunk[9:0] : inflight_chunk[swap_slot];
+  assign swap_read = swap_state == SWAP_READ & !init_sending & inflight_valid[swap_slot];
+  assign fifo_room = fifo_push - fifo_free != 5'd16;
+  assign old_valid = swap_row[16 * swap_chunk[1:0] + 15];
+  assign old_order = swap_row[16 * swap_chunk[1:0] + 12 +: 3];
+  assign old_base = swap_row[16 * swap_chunk[1:0] +: 10];
+  assign new_lane = {1'b1, image_exact[swap_slot], 2'b00, inflight_base[swap_slot]};
+
+  always_comb begin
+    new_row = swap_row;
+    new_row[16 * swap_chunk[1:0] +: 16] = new_lane;
+  end
+
+  always_comb begin
+    offer_now = 1'b0;
+    if (swap_state == SWAP_HOLD & !recovery & fifo_room) begin
+      if (init_sending) begin
+        offer_now = init_chunk != 11'(CHUNKS);
+      end else begin
+        offer_now = written_now[swap_slot];
+      end
+    end
+  end
+
+  assign pointer_write = swap_state == SWAP_SENT & transfer_seen;
+  assign pointer_request = swap_read | pointer_write;
+  assign pointer_address = swap_chunk[9:2];
+  assign pointer_write_data = init_sending ? 64'd0 : new_row;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      swap_state <= SWAP_READ;
+      swap_slot <= 2'd0;
+      read_pending <= 3'd0;
+      offer_toggle <= 1'b0;
+      init_chunk <= 11'd0;
+    end else begin
+      read_pending <= {read_pending[1:0], swap_read};
+      if (init_start) begin
+        init_chunk <= 11'd0;
+      end
+      case (swap_state)
+        SWAP_READ: begin
+          if (init_sending & init_chunk != 11'(CHUNKS)) begin
+            swap_state <= SWAP_HOLD;
+          end else if (swap_read) begin
+            swap_state <= SWAP_WAIT;
+          end
+        end
+        SWAP_WAIT: begin
+          if (read_pending[2]) begin
+            swap_state <= SWAP_HOLD;
+          end
+        end
+        SWAP_HOLD: begin
+          if (offer_now) begin
+            offer_toggle <= !offer_toggle;
+            swap_state <= SWAP_SENT;
+          end
+        end
+        default: begin
+          if (transfer_seen) begin
+            swap_state <= SWAP_READ;
+            if (init_sending) begin
+              init_chunk <= init_chunk + 11'd1;
+            end else begin
+              swap_slot <= swap_slot + 2'd1;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (swap_state == SWAP_WAIT & read_pending[2]) begin
+      swap_row <= pointer_read_data;
+    end
+  end
+
+  clock_gate u_offer_gate (
+    .clk(clk),
+    .enable(offer_now),
+    .reset(reset),
+    .scan_en(scan_en),
+    .gated_clk(offer_clk)
+  );
+
+  always_ff @(posedge offer_clk) begin
+    offer_chunk <= swap_chunk;
+    offer_lane <= init_sending ? 16'd0 : new_lane;
+  end
+
+  // Push the swap, or leak its old block when it went out during recovery
+  assign swap_leak = pointer_write & recovery & !init_sending & old_valid;
+  assign fifo_push_now = pointer_write & !recovery;
+  assign ev_swap_done = pointer_write & !init_sending;
+
+  for (genvar entry = 0; entry < SWAP_DEPTH; entry++) begin : g_swap_entry
+    logic        entry_clk;
+    logic [9:0]  chunk;
+    logic [2:0]  order;
+    logic [9:0]  base;
+    logic        initial_swap;
+    logic [16:0] stamp;
+
+    clock_gate u_swap_entry_gate (
+      .clk(clk),
+      .enable(fifo_push_now & fifo_push[3:0] == 4'(entry)),
+      .reset(reset),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      chunk <= swap_chunk;
+      order <= old_order;
+      base <= old_base;
+      initial_swap <= init_sending;
+      stamp <= now;
+    end
+
+    assign fifo_chunk[entry] = chunk;
+    assign fifo_old_order[entry] = order;
+    assign fifo_old_base[entry] = base;
+    assign fifo_init[entry] = initial_swap;
+    assign fifo_stamp[entry] = stamp;
+  end
+
+  // Register the acknowledge at the pin
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ack_seen <= 1'b0;
+    end else begin
+      ack_seen <= swap_ack;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ack_chunk <= swap_ack_chunk;
+  end
+
+  // Check the acknowledge against the oldest outstanding swap. An
+  // acknowledge in the cycle in which its swap becomes overdue is late.
+  assign head_index = fifo_ack[3:0];
+  assign after_head = head_index + 4'd1;
+  assign outstanding = fifo_push != fifo_ack;
+  assign acks_open = (init_sending | init_state == INIT_DRAIN | init_state == INIT_BUILD | ready) & !recovery;
+  assign ack_match = fifo_chunk[head_index] == ack_chunk;
+  assign error_extra = acks_open & ack_seen & !outstanding;
+  assign error_mismatch = acks_open & ack_seen & outstanding & !ack_match;
+  assign error_timeout = acks_open & !ack_seen & outstanding & ack_timeout != 16'd0
+                         & head_age >= 17'(ack_timeout);
+  assign error_any = error_extra | error_mismatch | error_timeout;
+  assign ack_retire = acks_open & ack_seen & outstanding & ack_match;
+  assign walk = recovery & outstanding & !swap_leak;
+
+  assign ev_ack_done = ack_retire & !fifo_init[head_index];
+  assign ev_ack_timeout = error_timeout;
+  assign ev_ack_mismatch = error_mismatch;
+  assign ev_ack_extra = error_extra;
+  assign ev_leaked = swap_leak | walk & fifo_old_valid[head_index];
+
+  // Age the oldest outstanding swap
+  always_comb begin
+    if (ack_retire | walk) begin
+      if (fifo_ack + 5'd1 == fifo_push) begin
+        next_head_age = 17'd1;
+      end else begin
+        next_head_age = now + 17'd1 - fifo_stamp[after_head];
+      end
+    end else if (!outstanding) begin
+      next_head_age = 17'd1;
+    end else if (head_age != '1) begin
+      next_head_age = head_age + 17'd1;
+    end else begin
+      next_head_age = head_age;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      now <= 17'd0;
+      head_age <= 17'd0;
+      fifo_push <= 5'd0;
+      fifo_ack <= 5'd0;
+      fifo_free <= 5'd0;
+    end else begin
+      now <= now + 17'd1;
+      head_age <= next_head_age;
+      if (fifo_push_now) begin
+        fifo_push <= fifo_push + 5'd1;
+      end
+      if (ack_retire | walk) begin
+        fifo_ack <= fifo_ack + 5'd1;
+      end
+      if (ack_free_step) begin
+        fifo_free <= fifo_free + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_push_now) begin
+      fifo_old_valid[fifo_push[3:0]] <= old_valid & !init_sending;
+    end
+    if (walk) begin
+      fifo_old_valid[head_index] <= 1'b0;
+    end
+  end
+
+  // Recover from an acknowledge error, and run the quiet time that starts
+  // initialization, because acknowledges of swaps sent before a core reset
+  // may still arrive
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      recovery <= 1'b0;
+      quiet_count <= 16'd0;
+    end else begin
+      if (error_any) begin
+        recovery <= 1'b1;
+        quiet_count <= ack_quiet;
+      end else if (init_start) begin
+        quiet_count <= ack_quiet;
+      end else begin
+        if (quiet_count != 16'd0) begin
+          quiet_count <= quiet_count - 16'd1;
+        end
+        if (recovery & quiet_count == 16'd0 & !outstanding) begin
+          recovery <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Step initialization
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      init_state <= INIT_OFF;
+      build_start <= 1'b0;
+    end else begin
+      build_start <= 1'b0;
+      case (init_state)
+        INIT_QUIET: begin
+          if (quiet_count == 16'd0) begin
+            init_state <= INIT_SEND;
+          end
+        end
+        INIT_SEND: begin
+          if (init_chunk == 11'(CHUNKS)) begin
+            init_state <= INIT_DRAIN;
+          end
+        end
+        INIT_DRAIN: begin
+          if (!outstanding & !ack_free_pending & !recovery) begin
+            build_start <= 1'b1;
+            init_state <= INIT_BUILD;
+          end
+        end
+        INIT_BUILD: begin
+          if (build_done) begin
+            init_state <= INIT_READY;
+          end
+        end
+        default: begin
+          if (init_start) begin
+            init_state <= INIT_QUIET;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (init_start) begin
+      init_blocks <= pool_blocks;
+    end
+  end
+
+  assign build_blocks = init_blocks;
+  assign ready = init_state == INIT_READY;
+  assign init_active = init_state != INIT_OFF & init_state != INIT_READY;
+  assign busy = fifo_push != fifo_free | upper_any | init_active | recovery;
+
+endmodule

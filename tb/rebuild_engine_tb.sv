@@ -1,0 +1,2647 @@
+// Rebuild engine testbench
+
+`timescale 1ns / 1ps
+
+interface rebuild_engine_pins;
+  logic clk_core = 1'b0;
+  logic clk_cfg = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_cfg_n = 1'b0;
+  logic upd_valid = 1'b0;
+  logic upd_ready;
+  logic [63:0] upd_data = '0;
+  logic swap_ack = 1'b0;
+  logic [9:0] swap_ack_chunk = '0;
+  logic status_busy;
+  logic status_error;
+  logic tw_valid;
+  logic tw_ready = 1'b0;
+  logic [1:0] tw_kind;
+  logic [1:0] tw_mask;
+  logic [15:0] tw_addr;
+  logic [255:0] tw_data;
+  logic cfg_req = 1'b0;
+  logic cfg_we = 1'b0;
+  logic [15:0] cfg_addr = '0;
+  logic [31:0] cfg_wdata = '0;
+  logic cfg_ack;
+  logic [31:0] cfg_rdata;
+endinterface
+
+import rebuild_model_pkg::*;
+
+class rebuild_bench;
+
+  // Register map
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_CONTROL = 16'h0004;
+  localparam logic [15:0] REG_STATUS = 16'h0008;
+  localparam logic [15:0] REG_ERROR = 16'h000C;
+  localparam logic [15:0] REG_RUN_BASE = 16'h0010;
+  localparam logic [15:0] REG_BITMAP_BASE = 16'h0014;
+  localparam logic [15:0] REG_POINTER_BASE = 16'h0018;
+  localparam logic [15:0] REG_POOL_BLOCKS = 16'h001C;
+  localparam logic [15:0] REG_ACK_TIMEOUT = 16'h0020;
+  localparam logic [15:0] REG_ACK_QUIET = 16'h0024;
+  localparam logic [15:0] REG_COUNTERS = 16'h0040;
+  localparam logic [15:0] REG_LINK_ACCESSES = 16'h005C;
+  localparam logic [15:0] REG_FREE_WORDS = 16'h0060;
+
+  localparam logic [31:0] ID_VALUE = 32'h5242_0001;
+
+  localparam int STATUS_READY = 0;
+  localparam int STATUS_INIT_ACTIVE = 1;
+  localparam int STATUS_BUSY = 2;
+  localparam int STATUS_RECOVERY = 3;
+
+  localparam int ERROR_BAD_COMMAND = 0;
+  localparam int ERROR_POOL_EXHAUSTED = 1;
+  localparam int ERROR_ACK_TIMEOUT = 2;
+  localparam int ERROR_ACK_MISMATCH = 3;
+  localparam int ERROR_ACK_EXTRA = 4;
+  localparam int ERROR_INIT_REJECTED = 5;
+
+  // Counters from 0x0040, one word apart
+  localparam int COUNT_UPDATES = 0;
+  localparam int COUNT_SWAPS = 1;
+  localparam int COUNT_ACKS = 2;
+  localparam int COUNT_BAD = 3;
+  localparam int COUNT_EXHAUSTED = 4;
+  localparam int COUNT_ACK_ERRORS = 5;
+  localparam int COUNT_LEAKED = 6;
+  localparam int COUNTERS = 7;
+
+  localparam real RESET_NS = 20.0;
+  localparam int CORE_RESET_EDGES = 4;
+  localparam int CFG_RESET_EDGES = 3;
+  localparam int SWAP_LIMIT = 16;
+  localparam int SETTLE_CYCLES = 8;
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  virtual rebuild_engine_pins vif;
+
+  function new(virtual rebuild_engine_pins pins);
+    vif = pins;
+  endfunction
+
+  // Run settings
+  string test_name = "";
+  int seed = 1;
+  int max_errors = 5;
+  bit debug = 0;
+  int error_count = 0;
+  real core_period_ns = 0.909;
+  real cfg_period_ns = 4.97;
+  longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  // Reporting
+  function automatic void note(string message);
+    $display("[%10.3f ns] %s: %s", $realtime, test_name, message);
+  endfunction
+
+  function automatic void fail(string message);
+    error_count++;
+    $display("[%10.3f ns] BENCH FAIL %s: %s", $realtime, test_name, message);
+    if (error_count >= max_errors) begin
+      $display("BENCH FAIL: %0d errors in %s", error_count, test_name);
+      $finish;
+    end
+  endfunction
+
+  // Random source (xorshift, seeded from +seed and the test name)
+  function automatic logic [31:0] random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[31:0] ^ random_state[63:32];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    logic [31:0] span;
+    if (high <= low)
+      return low;
+    span = 32'(high - low + 1);
+    return low + int'(random_word() % span);
+  endfunction
+
+  function automatic bit random_chance(int percent);
+    return random_range(0, 99) < percent;
+  endfunction
+
+  function automatic int minimum(int a, int b);
+    return (a < b) ? a : b;
+  endfunction
+
+  function automatic int maximum(int a, int b);
+    return (a > b) ? a : b;
+  endfunction
+
+  // Bench state
+
+  longint cycle = 0;
+  longint cfg_cycle = 0;
+  int core_reset_edges = 0;
+  int cfg_reset_edges = 0;
+  bit core_alive = 0;
+  bit cfg_alive = 0;
+
+  // Engine state as the bench predicts it
+  typedef enum int {ENGINE_DISABLED, ENGINE_INITIALIZING, ENGINE_READY} engine_state_t;
+  engine_state_t engine_state = ENGINE_DISABLED;
+  bit init_expected = 0;
+  int init_next_chunk = 0;
+  longint ready_cycle = 0;
+  longint recovery_start = -1;
+  longint recovery_end = -1;
+  int pool_words = 0;
+
+  // Register values that the bench expects
+  logic [15:0] run_base = '0;
+  logic [15:0] bitmap_base = '0;
+  logic [15:0] pointer_base = '0;
+  int pool_blocks_register = 32;
+  int ack_timeout = 16'h0400;
+  int ack_quiet = 16'h0800;
+  logic [31:0] expected_count [COUNTERS];
+  logic [5:0] expected_error = '0;
+  longint error_deadline = NEVER;
+  longint error_clear_cycle = 0;
+  bit error_write_open = 0;
+
+  // Lookup-side tables, addressed without their bases
+  logic [15:0] shadow_pointer [CHUNKS];
+  bitmap_t shadow_bitmap [POOL_WORDS];
+  logic [127:0] shadow_pool [POOL_WORDS];
+  int word_refs [POOL_WORDS];
+  int leaked_words = 0;
+
+  // Lookups held on a block by the lookup-side model
+  logic [15:0] held_lookups [$];
+
+  // Swaps, kept for the whole run
+  typedef struct {
+    int chunk;
+    logic [15:0] old_lane;
+    logic [15:0] new_lane;
+    bit init;
+    longint cycle;
+    bit leaked;
+    bit protected_old;
+  } swap_record_t;
+  swap_record_t swap_log [$];
+  int engine_swaps [$];
+
+  // Acknowledges of the lookup side
+  typedef struct {
+    int id;
+    longint due;
+  } ack_item_t;
+  ack_item_t ack_queue [$];
+  int ack_delay_min = 1;
+  int ack_delay_max = 1;
+  bit ack_hold = 0;
+  int ack_allow = 0;
+  int ack_drop_count = 0;
+  bit ack_corrupt_next = 0;
+  int ack_block_chunk = -1;
+  bit extra_ack_request = 0;
+  int extra_ack_chunk = 0;
+  int ack_sent_id = -1;
+  longint last_ack_due = 0;
+
+  // Update driver
+  typedef struct {
+    logic [63:0] data;
+    int gap;
+  } update_item_t;
+  update_item_t update_items [$];
+  bit presenting = 0;
+  logic [63:0] presented = '0;
+
+  // Table-write bus driver and monitor
+  int ready_percent = 100;
+  longint ready_low_until = 0;
+  int ready_low_after_accept = 0;
+  longint last_accept_cycle = 0;
+  longint last_swap_cycle = 0;
+  bit offer_open = 0;
+  logic [1:0] offer_kind = '0;
+  logic [1:0] offer_mask = '0;
+  logic [15:0] offer_addr = '0;
+  logic [255:0] offer_data = '0;
+  int beats_seen = 0;
+  bit sequence_active = 0;
+  int sequence_base = 0;
+  int sequence_next = 0;
+  int sequence_words = 0;
+  bit sequence_short = 0;
+  bit sequence_bitmap = 0;
+
+  // Scoreboard
+  typedef struct {
+    command_t command;
+    longint accepted;
+  } pending_t;
+  pending_t pending_updates [$];
+  bit drops_allowed = 0;
+  route_model committed;
+  route_model predicted;
+  int swaps_checked = 0;
+  int updates_dropped = 0;
+  longint latency_max = 0;
+  bit record_acceptances = 0;
+  longint acceptance_cycles [$];
+  real acceptance_times [$];
+
+  // Control port host
+  bit cfg_open = 0;
+  logic cfg_ack_before = 1'b0;
+  logic [31:0] cfg_rdata_before = '0;
+
+  // Live blocks of the lookup side
+
+  function automatic int lane_size(logic [15:0] lane);
+    return 1 << int'(lane[14:12]);
+  endfunction
+
+  function automatic void reference_block(logic [15:0] lane, int delta);
+    int base;
+    if (!lane[15] || lane[14:12] > 3'(MAX_ORDER))
+      return;
+    base = int'(lane[9:0]);
+    for (int w = base; w < base + lane_size(lane) && w < POOL_WORDS; w++)
+      word_refs[w] += delta;
+  endfunction
+
+  function automatic void release_old_block(int id);
+    if (swap_log[id].protected_old) begin
+      reference_block(swap_log[id].old_lane, -1);
+      swap_log[id].protected_old = 0;
+    end
+  endfunction
+
+  // Drop every leak protection, because a new pool is built
+  function automatic void release_leaks();
+    for (int id = 0; id < swap_log.size(); id++)
+      release_old_block(id);
+    leaked_words = 0;
+  endfunction
+
+  // A lookup that has read a chunk's pointer and will read its block later
+  function automatic int hold_lookup(int chunk);
+    held_lookups.push_back(shadow_pointer[chunk]);
+    reference_block(shadow_pointer[chunk], 1);
+    note($sformatf("lookup holds chunk %0d's block (lane %h)", chunk, shadow_pointer[chunk]));
+    return held_lookups.size() - 1;
+  endfunction
+
+  function automatic void end_lookup(int id);
+    reference_block(held_lookups[id], -1);
+    held_lookups[id] = '0;
+  endfunction
+
+  function automatic int expected_free_words();
+    int held;
+    held = leaked_words;
+    for (int c = 0; c < CHUNKS; c++)
+      if (shadow_pointer[c][15])
+        held += lane_size(shadow_pointer[c]);
+    return pool_words - held;
+  endfunction
+
+  // Chunk checks
+
+  function automatic image_t gather_runs(int base, int run_count);
+    image_t runs;
+    runs = '0;
+    for (int i = 0; i < run_count; i++)
+      runs[i] = shadow_pool[(base + i / 8) % POOL_WORDS][16 * (i % 8) +: 16];
+    return runs;
+  endfunction
+
+  function automatic void compare_image(int chunk, image_t expected_image, logic [15:0] lane, string when);
+    int base;
+    int run_count;
+    bitmap_t bitmap;
+    image_t runs;
+    image_t seen;
+    encoding_t encoding;
+    int mismatches;
+    string detail;
+    base = int'(lane[9:0]);
+    bitmap = shadow_bitmap[base];
+    run_count = $countones(bitmap);
+    runs = gather_runs(base, run_count);
+    seen = decode(bitmap, runs);
+    encoding = encode(expected_image);
+    mismatches = 0;
+    detail = "";
+    if (!bitmap[0])
+      fail($sformatf("%s chunk %0d: bitmap bit 0 is clear at base %0d", when, chunk, base));
+    for (int s = 0; s < SLOTS; s++) begin
+      if (seen[s] !== expected_image[s]) begin
+        if (mismatches < 4)
+          detail = {detail, $sformatf(" slot %0d read %04h expected %04h;", s, seen[s], expected_image[s])};
+        mismatches++;
+      end
+    end
+    if (mismatches > 0)
+      fail($sformatf("%s chunk %0d: %0d slots differ from the model (%0d runs seen, %0d expected):%s",
+                     when, chunk, mismatches, run_count, encoding.run_count, detail));
+    else if (bitmap != encoding.bitmap)
+      fail($sformatf("%s chunk %0d: image is not canonical (%0d runs seen, %0d expected)",
+                     when, chunk, run_count, encoding.run_count));
+  endfunction
+
+  // Decode every chunk from the lookup-side tables
+  function automatic void verify_all_chunks();
+    for (int c = 0; c < CHUNKS; c++) begin
+      if (committed.valid[c] != shadow_pointer[c][15])
+        fail($sformatf("chunk %0d: pointer valid is %0d, model says %0d", c, shadow_pointer[c][15], committed.valid[c]));
+      else if (committed.valid[c])
+        compare_image(c, committed.image[c], shadow_pointer[c], "idle check");
+    end
+  endfunction
+
+  // Engine view of acknowledges and errors
+
+  function automatic bit recovering();
+    return recovery_start >= 0 && cycle <= recovery_end;
+  endfunction
+
+  // Acknowledge and INIT errors are timed by the bench, command errors only at idle
+  function automatic void set_error(int index, string why, bit timed = 1);
+    if (timed && cycle + SETTLE_CYCLES < error_deadline)
+      error_deadline = cycle + SETTLE_CYCLES;
+    expected_error[index] = 1'b1;
+    if (why != "")
+      note(why);
+  endfunction
+
+  function automatic void acknowledge_error(int index, string why);
+    int leaked;
+    set_error(index, why);
+    expected_count[COUNT_ACK_ERRORS]++;
+    leaked = 0;
+    foreach (engine_swaps[i]) begin
+      int id = engine_swaps[i];
+      swap_log[id].leaked = 1;
+      if (!swap_log[id].init && swap_log[id].old_lane[15]) begin
+        expected_count[COUNT_LEAKED]++;
+        leaked_words += lane_size(swap_log[id].old_lane);
+        leaked++;
+      end
+    end
+    engine_swaps.delete();
+    recovery_start = cycle;
+    recovery_end = cycle + ack_quiet;
+    note($sformatf("recovery expected from cycle %0d to %0d, %0d blocks leaked", recovery_start, recovery_end, leaked));
+  endfunction
+
+  function automatic void engine_acknowledge(logic [9:0] chunk);
+    int id;
+    if (engine_state == ENGINE_DISABLED || recovering())
+      return;
+
+    // Initialization ignores acknowledges until its first swap, after ACK_QUIET cycles
+    if (init_expected && init_next_chunk == 0)
+      return;
+    if (engine_swaps.size() == 0) begin
+      acknowledge_error(ERROR_ACK_EXTRA, $sformatf("acknowledge of chunk %0d with no swap outstanding", chunk));
+      return;
+    end
+    id = engine_swaps[0];
+    if (swap_log[id].chunk != int'(chunk)) begin
+      acknowledge_error(ERROR_ACK_MISMATCH, $sformatf("acknowledge of chunk %0d for a swap of chunk %0d",
+                                                      chunk, swap_log[id].chunk));
+      return;
+    end
+    void'(engine_swaps.pop_front());
+    if (!swap_log[id].init)
+      expected_count[COUNT_ACKS]++;
+  endfunction
+
+  function automatic void check_timeout();
+    int id;
+    if (engine_state == ENGINE_DISABLED || recovering() || ack_timeout == 0 || engine_swaps.size() == 0)
+      return;
+    id = engine_swaps[0];
+    if (cycle - swap_log[id].cycle > ack_timeout)
+      acknowledge_error(ERROR_ACK_TIMEOUT, $sformatf("swap of chunk %0d from cycle %0d timed out",
+                                                     swap_log[id].chunk, swap_log[id].cycle));
+  endfunction
+
+  function automatic void schedule_ack(int id);
+    ack_item_t item;
+    item.id = id;
+    item.due = cycle + random_range(ack_delay_min, ack_delay_max);
+    if (item.due <= last_ack_due)
+      item.due = last_ack_due + 1;
+    last_ack_due = item.due;
+    ack_queue.push_back(item);
+  endfunction
+
+  function automatic int record_swap(int chunk, logic [15:0] lane, bit init);
+    swap_record_t record;
+    record.chunk = chunk;
+    record.old_lane = shadow_pointer[chunk];
+    record.new_lane = lane;
+    record.init = init;
+    record.cycle = cycle;
+    record.leaked = 0;
+    record.protected_old = shadow_pointer[chunk][15];
+    swap_log.push_back(record);
+    shadow_pointer[chunk] = lane;
+    reference_block(lane, 1);
+    engine_swaps.push_back(swap_log.size() - 1);
+    if (engine_swaps.size() > SWAP_LIMIT)
+      fail($sformatf("%0d swaps outstanding, the limit is %0d", engine_swaps.size(), SWAP_LIMIT));
+    if (recovery_start >= 0 && cycle > recovery_start + 2 && cycle < recovery_end - 2)
+      fail($sformatf("swap beat of chunk %0d during recovery (cycles %0d to %0d)", chunk, recovery_start, recovery_end));
+    schedule_ack(swap_log.size() - 1);
+    return swap_log.size() - 1;
+  endfunction
+
+  // Table-write beats
+
+  function automatic void write_run_word(int word, logic [127:0] data);
+    if (word >= pool_words) begin
+      fail($sformatf("run word %0d lies outside the pool of %0d words", word, pool_words));
+      return;
+    end
+    if (word_refs[word] > 0)
+      fail($sformatf("run word %0d written while its block is live", word));
+    shadow_pool[word] = data;
+    sequence_words++;
+  endfunction
+
+  function automatic void run_beat();
+    int word;
+    word = int'(16'(vif.tw_addr - run_base));
+    if (engine_state != ENGINE_READY)
+      fail("run beat while the engine is not ready");
+    if (!sequence_active) begin
+      sequence_active = 1;
+      sequence_base = word;
+      sequence_next = word;
+      sequence_words = 0;
+      sequence_short = 0;
+      sequence_bitmap = 0;
+    end
+    if (sequence_bitmap)
+      fail("run beat after the bitmap beat of its update");
+    if (sequence_short)
+      fail("run beat after a beat with one word");
+    if (word != sequence_next)
+      fail($sformatf("run beat at word %0d, expected word %0d", word, sequence_next));
+    if (vif.tw_mask != 2'b11 && vif.tw_mask != 2'b01)
+      fail($sformatf("run beat with tw_mask %b", vif.tw_mask));
+    write_run_word(word, vif.tw_data[127:0]);
+    if (vif.tw_mask[1])
+      write_run_word(word + 1, vif.tw_data[255:128]);
+    else
+      sequence_short = 1;
+    sequence_next = word + 2;
+  endfunction
+
+  function automatic void bitmap_beat();
+    int word;
+    word = int'(16'(vif.tw_addr - bitmap_base));
+    if (!sequence_active || sequence_bitmap)
+      fail("bitmap beat without run beats before it");
+    else if (word != sequence_base)
+      fail($sformatf("bitmap beat for base %0d after run words from %0d", word, sequence_base));
+    if (vif.tw_mask != 2'b00)
+      fail($sformatf("bitmap beat with tw_mask %b", vif.tw_mask));
+    if (word >= pool_words) begin
+      fail($sformatf("bitmap base %0d lies outside the pool", word));
+      return;
+    end
+    if (word_refs[word] > 0)
+      fail($sformatf("bitmap written at base %0d while that word is live", word));
+    shadow_bitmap[word] = vif.tw_data;
+    sequence_bitmap = 1;
+  endfunction
+
+  function automatic void initialization_swap(int chunk, logic [15:0] lane);
+    if (!init_expected) begin
+      fail($sformatf("swap with an invalid lane for chunk %0d outside initialization", chunk));
+      return;
+    end
+    if (sequence_active)
+      fail("initialization swap inside an update's beats");
+    if (lane != 16'h0000)
+      fail($sformatf("initialization lane %h is not zero", lane));
+    if (chunk != init_next_chunk)
+      fail($sformatf("initialization swap of chunk %0d, expected chunk %0d", chunk, init_next_chunk));
+    init_next_chunk = chunk + 1;
+    if (engine_state != ENGINE_INITIALIZING) begin
+      engine_state = ENGINE_INITIALIZING;
+      note("first initialization swap");
+    end
+    void'(record_swap(chunk, 16'h0000, 1));
+  endfunction
+
+  function automatic void update_swap(int chunk, logic [15:0] lane);
+    int base;
+    int order;
+    int size;
+    int run_count;
+    bitmap_t bitmap;
+    image_t runs;
+    image_t expected_image;
+    pending_t item;
+    base = int'(lane[9:0]);
+    order = int'(lane[14:12]);
+    if (engine_state != ENGINE_READY)
+      fail($sformatf("swap of chunk %0d while the engine is not ready", chunk));
+    if (!sequence_active || !sequence_bitmap) begin
+      fail($sformatf("swap of chunk %0d without its run and bitmap beats", chunk));
+      return;
+    end
+    if (lane[11:10] != 2'b00)
+      fail($sformatf("swap lane %h has bits 11:10 set", lane));
+    if (order > MAX_ORDER) begin
+      fail($sformatf("swap lane %h has order %0d", lane, order));
+      return;
+    end
+    size = 1 << order;
+    if (base != sequence_base)
+      fail($sformatf("swap names base %0d, run words started at %0d", base, sequence_base));
+    if (base % size != 0)
+      fail($sformatf("block at %0d of order %0d is not aligned", base, order));
+    if (base + size > pool_words)
+      fail($sformatf("block at %0d of order %0d runs past the pool of %0d words", base, order, pool_words));
+    for (int w = base; w < base + size && w < POOL_WORDS; w++)
+      if (word_refs[w] > 0) begin
+        fail($sformatf("new block at %0d of order %0d overlaps live word %0d", base, order, w));
+        break;
+      end
+
+    // Check the block's structure
+    bitmap = shadow_bitmap[base];
+    run_count = $countones(bitmap);
+    runs = gather_runs(base, run_count);
+    if (order != order_of_runs(run_count))
+      fail($sformatf("chunk %0d: order %0d in the swap for %0d runs, exact order is %0d",
+                     chunk, order, run_count, order_of_runs(run_count)));
+    if (sequence_words != words_of_runs(run_count))
+      fail($sformatf("chunk %0d: %0d run words written for %0d runs", chunk, sequence_words, run_count));
+    if (run_count % 8 != 0)
+      for (int i = run_count % 8; i < 8; i++)
+        if (shadow_pool[(base + run_count / 8) % POOL_WORDS][16 * i +: 16] != 16'h0000)
+          fail($sformatf("chunk %0d: entry %0d of the last run word is not zero", chunk, i));
+
+    // Match the oldest accepted update
+    while (pending_updates.size() > 0 && int'(pending_updates[0].command.chunk) != chunk) begin
+      if (!drops_allowed) begin
+        fail($sformatf("swap of chunk %0d, the oldest update in progress is on chunk %0d (accepted at cycle %0d)",
+                       chunk, pending_updates[0].command.chunk, pending_updates[0].accepted));
+        break;
+      end
+      record_drop(pending_updates.pop_front());
+    end
+    if (pending_updates.size() == 0 || int'(pending_updates[0].command.chunk) != chunk)
+      fail($sformatf("swap of chunk %0d with no accepted update on it", chunk));
+    else begin
+      item = pending_updates.pop_front();
+      expected_image = committed.expected(item.command);
+      compare_image(chunk, expected_image, lane, $sformatf("swap at cycle %0d", cycle));
+      committed.commit(item.command);
+      if (cycle - item.accepted > latency_max)
+        latency_max = cycle - item.accepted;
+    end
+
+    // Publish
+    last_swap_cycle = cycle;
+    void'(record_swap(chunk, lane, 0));
+    expected_count[COUNT_SWAPS]++;
+    swaps_checked++;
+    sequence_active = 0;
+  endfunction
+
+  function automatic void swap_beat();
+    int chunk;
+    chunk = int'(16'(vif.tw_addr - pointer_base));
+    if (vif.tw_mask != 2'b00)
+      fail($sformatf("swap beat with tw_mask %b", vif.tw_mask));
+    if (vif.tw_data[255:16] != '0)
+      fail("swap beat with data above bit 15");
+    if (chunk >= CHUNKS) begin
+      fail($sformatf("swap address names chunk %0d", chunk));
+      return;
+    end
+    if (vif.tw_data[15])
+      update_swap(chunk, vif.tw_data[15:0]);
+    else
+      initialization_swap(chunk, vif.tw_data[15:0]);
+  endfunction
+
+  function automatic void take_beat();
+    beats_seen++;
+    if (debug)
+      note($sformatf("cycle %0d beat kind %0d mask %b addr %h data %h", cycle, vif.tw_kind, vif.tw_mask, vif.tw_addr, vif.tw_data));
+    case (vif.tw_kind)
+      2'd0: run_beat();
+      2'd1: bitmap_beat();
+      2'd2: swap_beat();
+      default: fail("tw_kind 3 on the table-write bus");
+    endcase
+  endfunction
+
+  // Updates
+
+  function automatic void record_drop(pending_t item);
+    updates_dropped++;
+    expected_count[COUNT_EXHAUSTED]++;
+    set_error(ERROR_POOL_EXHAUSTED, $sformatf("update on chunk %0d accepted at cycle %0d was dropped",
+                                              item.command.chunk, item.accepted), 0);
+  endfunction
+
+  function automatic void take_update(logic [63:0] data);
+    command_t command;
+    pending_t item;
+    command = command_t'(data);
+    last_accept_cycle = cycle;
+    if (ready_low_after_accept > 0) begin
+      ready_low_until = cycle + ready_low_after_accept;
+      ready_low_after_accept = 0;
+    end
+    if (engine_state != ENGINE_READY || cycle <= ready_cycle)
+      fail($sformatf("update on chunk %0d accepted while the engine is not ready", command.chunk));
+    if (record_acceptances) begin
+      acceptance_cycles.push_back(cycle);
+      acceptance_times.push_back($realtime);
+    end
+    if (command_rejected(command)) begin
+      expected_count[COUNT_BAD]++;
+      set_error(ERROR_BAD_COMMAND, "", 0);
+      return;
+    end
+    expected_count[COUNT_UPDATES]++;
+    item.command = command;
+    item.accepted = cycle;
+    pending_updates.push_back(item);
+  endfunction
+
+  // Core reset bookkeeping
+
+  function automatic void reset_register_expectations();
+    run_base = '0;
+    bitmap_base = '0;
+    pointer_base = '0;
+    pool_blocks_register = 32;
+    ack_timeout = 16'h0400;
+    ack_quiet = 16'h0800;
+    for (int i = 0; i < COUNTERS; i++)
+      expected_count[i] = '0;
+    expected_error = '0;
+    error_clear_cycle = cycle;
+    error_deadline = NEVER;
+  endfunction
+
+  // The core reset has acted: the engine forgets every update and swap
+  function automatic void forget_engine();
+    if (pending_updates.size() > 0)
+      note($sformatf("%0d accepted updates lost in the core reset", pending_updates.size()));
+    pending_updates.delete();
+    engine_swaps.delete();
+    sequence_active = 0;
+    offer_open = 0;
+    engine_state = ENGINE_DISABLED;
+    init_expected = 0;
+    recovery_start = -1;
+    recovery_end = -1;
+    reset_register_expectations();
+  endfunction
+
+  // Core-domain agent
+
+  function automatic void check_status_outputs();
+    bit checkable;
+    checkable = !error_write_open && !(cfg_open && vif.cfg_we);
+    if (checkable && expected_error == 0 && vif.status_error && !drops_allowed && cycle > error_clear_cycle + 4)
+      fail("status_error is high with no ERROR bit expected");
+    if (checkable && expected_error != 0 && !vif.status_error && cycle > error_deadline)
+      fail($sformatf("status_error is low with ERROR %b expected", expected_error));
+    if (!vif.status_busy) begin
+      if (engine_swaps.size() > 0 && cycle > swap_log[engine_swaps[0]].cycle + 3)
+        fail("status_busy is low while a swap is outstanding");
+      if (!drops_allowed && pending_updates.size() > 0 && cycle > pending_updates[0].accepted + 3)
+        fail("status_busy is low while an update is in progress");
+      if (recovering() && cycle > recovery_start + 3 && cycle < recovery_end - 3)
+        fail("status_busy is low during recovery");
+      if (engine_state == ENGINE_INITIALIZING && init_next_chunk > 0)
+        fail("status_busy is low during initialization");
+    end
+    if (engine_state == ENGINE_DISABLED && !init_expected) begin
+      if (vif.upd_ready)
+        fail("upd_ready is high while the engine is disabled");
+      if (vif.tw_valid)
+        fail("tw_valid is high while the engine is disabled");
+      if (vif.status_busy)
+        fail("status_busy is high while the engine is disabled");
+    end
+    if (engine_state == ENGINE_INITIALIZING && vif.upd_ready)
+      fail("upd_ready is high during initialization");
+  endfunction
+
+  function automatic void check_outputs_in_reset();
+    if (vif.upd_ready || vif.tw_valid || vif.status_busy || vif.status_error)
+      fail($sformatf("core in reset: upd_ready %b tw_valid %b status_busy %b status_error %b",
+                     vif.upd_ready, vif.tw_valid, vif.status_busy, vif.status_error));
+  endfunction
+
+  function automatic void observe_bus();
+    // A core reset withdraws an offered beat
+    if (offer_open && core_reset_edges == 0) begin
+      if (!vif.tw_valid)
+        fail("tw_valid dropped before its beat was transferred");
+      else if (vif.tw_kind != offer_kind || vif.tw_mask != offer_mask || vif.tw_addr != offer_addr || vif.tw_data != offer_data)
+        fail("beat changed before it was transferred");
+    end
+    offer_open = vif.tw_valid && !vif.tw_ready;
+    offer_kind = vif.tw_kind;
+    offer_mask = vif.tw_mask;
+    offer_addr = vif.tw_addr;
+    offer_data = vif.tw_data;
+    if (vif.tw_valid && vif.tw_ready)
+      take_beat();
+  endfunction
+
+  function automatic void observe_ack();
+    if (!vif.swap_ack)
+      return;
+    if (debug)
+      note($sformatf("cycle %0d acknowledge of chunk %0d", cycle, vif.swap_ack_chunk));
+    engine_acknowledge(vif.swap_ack_chunk);
+    if (ack_sent_id >= 0 && !swap_log[ack_sent_id].leaked)
+      release_old_block(ack_sent_id);
+  endfunction
+
+  function automatic void check_initialization_done();
+    if (engine_state == ENGINE_INITIALIZING && init_next_chunk == CHUNKS && engine_swaps.size() == 0
+        && (recovery_start < 0 || cycle > recovery_end - 3)) begin
+      engine_state = ENGINE_READY;
+      ready_cycle = cycle;
+      init_expected = 0;
+      note("every initialization swap acknowledged");
+    end
+  endfunction
+
+  function automatic void drive_update();
+    if (!presenting && update_items.size() > 0) begin
+      if (update_items[0].gap > 0)
+        update_items[0].gap = update_items[0].gap - 1;
+      else begin
+        presented = update_items[0].data;
+        void'(update_items.pop_front());
+        presenting = 1;
+      end
+    end
+    vif.upd_valid <= presenting;
+    vif.upd_data <= presenting ? presented : {random_word(), random_word()};
+  endfunction
+
+  function automatic void drive_ack();
+    ack_item_t item;
+    int chunk;
+    ack_sent_id = -1;
+    vif.swap_ack <= 1'b0;
+    vif.swap_ack_chunk <= 10'(random_word());
+    if (extra_ack_request) begin
+      extra_ack_request = 0;
+      vif.swap_ack <= 1'b1;
+      vif.swap_ack_chunk <= 10'(extra_ack_chunk);
+    end else if ((!ack_hold || ack_allow > 0) && ack_queue.size() > 0 && ack_queue[0].due <= cycle + 1
+                 && swap_log[ack_queue[0].id].chunk != ack_block_chunk) begin
+      item = ack_queue.pop_front();
+      if (ack_hold)
+        ack_allow--;
+      if (ack_drop_count > 0) begin
+        ack_drop_count--;
+        note($sformatf("acknowledge of chunk %0d dropped", swap_log[item.id].chunk));
+      end else begin
+        chunk = swap_log[item.id].chunk;
+        if (ack_corrupt_next) begin
+          ack_corrupt_next = 0;
+          chunk = chunk ^ 1;
+          note($sformatf("acknowledge of chunk %0d sent as chunk %0d", swap_log[item.id].chunk, chunk));
+        end
+        vif.swap_ack <= 1'b1;
+        vif.swap_ack_chunk <= 10'(chunk);
+        ack_sent_id = item.id;
+      end
+    end
+  endfunction
+
+  function automatic void drive_ready();
+    if (cycle < ready_low_until)
+      vif.tw_ready <= 1'b0;
+    else if (ready_percent >= 100)
+      vif.tw_ready <= 1'b1;
+    else
+      vif.tw_ready <= random_chance(ready_percent);
+  endfunction
+
+  task automatic core_agent();
+    forever begin
+      @(posedge vif.clk_core);
+      cycle++;
+      if (!vif.rst_core_n)
+        core_reset_edges++;
+      else
+        core_reset_edges = 0;
+
+      // Judge outputs only once the reset has acted
+      if (core_alive && core_reset_edges > CORE_RESET_EDGES)
+        check_outputs_in_reset();
+      else if (core_alive) begin
+        if (core_reset_edges == 0)
+          check_status_outputs();
+        observe_ack();
+        check_timeout();
+        if (vif.upd_valid && vif.upd_ready) begin
+          take_update(vif.upd_data);
+          presenting = 0;
+        end
+        observe_bus();
+        check_initialization_done();
+      end
+      if (core_reset_edges == CORE_RESET_EDGES) begin
+        if (core_alive)
+          forget_engine();
+        core_alive = 1;
+      end
+
+      drive_update();
+      drive_ready();
+      drive_ack();
+    end
+  endtask
+
+  // Control port host and monitor
+
+  task automatic cfg_monitor();
+    forever begin
+      @(posedge vif.clk_cfg);
+      cfg_cycle++;
+      if (!vif.rst_cfg_n)
+        cfg_reset_edges++;
+      else
+        cfg_reset_edges = 0;
+      if (cfg_alive && cfg_reset_edges > CFG_RESET_EDGES) begin
+        if (vif.cfg_ack || vif.cfg_rdata != '0)
+          fail($sformatf("control port in reset: cfg_ack %b cfg_rdata %h", vif.cfg_ack, vif.cfg_rdata));
+      end else if (cfg_alive && cfg_reset_edges == 0) begin
+        if (!vif.cfg_ack && vif.cfg_rdata != '0)
+          fail($sformatf("cfg_rdata %h while cfg_ack is low", vif.cfg_rdata));
+        if (vif.cfg_ack && !cfg_open)
+          fail("cfg_ack high with no transfer open");
+        if (vif.cfg_ack && vif.cfg_we && vif.cfg_rdata != '0)
+          fail($sformatf("cfg_rdata %h for a write", vif.cfg_rdata));
+        if (vif.cfg_ack && cfg_ack_before && vif.cfg_rdata != cfg_rdata_before)
+          fail("cfg_rdata changed while cfg_ack was high");
+      end
+      if (cfg_reset_edges == CFG_RESET_EDGES)
+        cfg_alive = 1;
+      cfg_ack_before = vif.cfg_ack;
+      cfg_rdata_before = vif.cfg_rdata;
+    end
+  endtask
+
+  // One four-phase transfer; completed is 0 when a control reset abandoned it
+  task automatic cfg_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output bit completed);
+    int waited;
+    completed = 0;
+    read_data = '0;
+    @(posedge vif.clk_cfg);
+    vif.cfg_we <= write;
+    vif.cfg_addr <= address;
+    vif.cfg_wdata <= data;
+    vif.cfg_req <= 1'b1;
+    cfg_open = 1;
+
+    // Wait for the acknowledge
+    waited = 0;
+    do begin
+      @(posedge vif.clk_cfg);
+      waited++;
+      if (!vif.rst_cfg_n) begin
+        vif.cfg_req <= 1'b0;
+        cfg_open = 0;
+        return;
+      end
+      if (waited > 400) begin
+        fail($sformatf("no cfg_ack for the access to %h", address));
+        vif.cfg_req <= 1'b0;
+        cfg_open = 0;
+        return;
+      end
+    end while (!vif.cfg_ack);
+    read_data = vif.cfg_rdata;
+    completed = 1;
+    if (debug)
+      note($sformatf("%s %h data %h", write ? "write" : "read", address, write ? data : read_data));
+    vif.cfg_req <= 1'b0;
+
+    // Wait for the acknowledge to drop
+    waited = 0;
+    do begin
+      @(posedge vif.clk_cfg);
+      waited++;
+      if (!vif.rst_cfg_n)
+        break;
+      if (waited > 400) begin
+        fail($sformatf("cfg_ack stays high after the access to %h", address));
+        break;
+      end
+    end while (vif.cfg_ack);
+    cfg_open = 0;
+    vif.cfg_we <= random_word() % 2;
+    vif.cfg_addr <= 16'(random_word());
+    vif.cfg_wdata <= random_word();
+  endtask
+
+  function automatic void register_written(logic [15:0] address, logic [31:0] data);
+    case (address)
+      REG_ERROR: begin
+        expected_error &= ~data[5:0];
+        error_clear_cycle = cycle;
+        if (expected_error == 0)
+          error_deadline = NEVER;
+      end
+      REG_RUN_BASE: run_base = data[15:0];
+      REG_BITMAP_BASE: bitmap_base = data[15:0];
+      REG_POINTER_BASE: pointer_base = data[15:0];
+      REG_POOL_BLOCKS: pool_blocks_register = int'(data[5:0]);
+      REG_ACK_TIMEOUT: ack_timeout = int'(data[15:0]);
+      REG_ACK_QUIET: ack_quiet = int'(data[15:0]);
+      default:
+        if (address >= REG_COUNTERS && address < REG_COUNTERS + 4 * COUNTERS && address[1:0] == 2'b00)
+          expected_count[(address - REG_COUNTERS) / 4] = '0;
+    endcase
+  endfunction
+
+  task automatic write_register(logic [15:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    bit completed;
+    error_write_open = (address == REG_ERROR) || (address == REG_CONTROL);
+    cfg_transfer(1, address, data, unused, completed);
+    if (!completed)
+      fail($sformatf("write of %h to %h not completed", data, address));
+    register_written(address, data);
+    error_write_open = 0;
+  endtask
+
+  task automatic read_register(logic [15:0] address, output logic [31:0] data);
+    bit completed;
+    cfg_transfer(0, address, '0, data, completed);
+    if (!completed)
+      fail($sformatf("read of %h not completed", address));
+  endtask
+
+  task automatic expect_register(logic [15:0] address, logic [31:0] expected, string name);
+    logic [31:0] data;
+    read_register(address, data);
+    if (data !== expected)
+      fail($sformatf("%s (%h) reads %h, expected %h", name, address, data, expected));
+  endtask
+
+  function automatic string counter_name(int index);
+    case (index)
+      COUNT_UPDATES: return "UPDATES_ACCEPTED";
+      COUNT_SWAPS: return "SWAPS_DONE";
+      COUNT_ACKS: return "ACKS_DONE";
+      COUNT_BAD: return "BAD_COMMANDS";
+      COUNT_EXHAUSTED: return "POOL_EXHAUSTED_COUNT";
+      COUNT_ACK_ERRORS: return "ACK_ERRORS";
+      default: return "LEAKED_BLOCKS";
+    endcase
+  endfunction
+
+  task automatic check_counters();
+    for (int i = 0; i < COUNTERS; i++)
+      expect_register(REG_COUNTERS + 16'(4 * i), expected_count[i], counter_name(i));
+  endtask
+
+  task automatic check_error_register();
+    expect_register(REG_ERROR, {26'd0, expected_error}, "ERROR");
+  endtask
+
+  task automatic check_free_words();
+    if (engine_state == ENGINE_READY)
+      expect_register(REG_FREE_WORDS, 32'(expected_free_words()), "FREE_WORDS");
+  endtask
+
+  task automatic clear_errors();
+    write_register(REG_ERROR, 32'h3F);
+  endtask
+
+  task automatic check_reset_values(string when);
+    note($sformatf("reset values %s", when));
+    expect_register(REG_ID, ID_VALUE, "ID");
+    expect_register(REG_CONTROL, 0, "CONTROL");
+    expect_register(REG_STATUS, 0, "STATUS");
+    expect_register(REG_ERROR, 0, "ERROR");
+    expect_register(REG_RUN_BASE, 0, "RUN_BASE");
+    expect_register(REG_BITMAP_BASE, 0, "BITMAP_BASE");
+    expect_register(REG_POINTER_BASE, 0, "POINTER_BASE");
+    expect_register(REG_POOL_BLOCKS, 32, "POOL_BLOCKS");
+    expect_register(REG_ACK_TIMEOUT, 32'h0400, "ACK_TIMEOUT");
+    expect_register(REG_ACK_QUIET, 32'h0800, "ACK_QUIET");
+    for (int i = 0; i < COUNTERS; i++)
+      expect_register(REG_COUNTERS + 16'(4 * i), 0, counter_name(i));
+    expect_register(REG_LINK_ACCESSES, 0, "LINK_ACCESSES");
+    expect_register(REG_FREE_WORDS, 0, "FREE_WORDS");
+  endtask
+
+  // Sequencing tasks
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge vif.clk_core);
+  endtask
+
+  task automatic wait_acks_drained();
+    longint start;
+    start = cycle;
+    while (ack_queue.size() > 0) begin
+      @(posedge vif.clk_core);
+      if (cycle - start > 20000) begin
+        fail("acknowledges not drained");
+        return;
+      end
+    end
+    wait_cycles(2);
+  endtask
+
+  task automatic wait_swaps(int count, int limit = 5000);
+    longint start;
+    int target;
+    start = cycle;
+    target = swaps_checked + count;
+    while (swaps_checked < target) begin
+      @(posedge vif.clk_core);
+      if (cycle - start > limit) begin
+        fail($sformatf("%0d swaps expected within %0d cycles, %0d seen", count, limit, count - (target - swaps_checked)));
+        return;
+      end
+    end
+  endtask
+
+  // Wait until nothing is queued, offered, outstanding or busy
+  task automatic wait_idle(int limit = 30000);
+    int quiet;
+    longint start;
+    quiet = 0;
+    start = cycle;
+    while (quiet < SETTLE_CYCLES) begin
+      @(posedge vif.clk_core);
+      if (update_items.size() == 0 && !presenting && ack_queue.size() == 0 && engine_swaps.size() == 0
+          && !vif.status_busy && !vif.tw_valid && !recovering())
+        quiet++;
+      else
+        quiet = 0;
+      if (cycle - start > limit) begin
+        fail($sformatf("engine not idle after %0d cycles (%0d updates in progress, %0d swaps outstanding, status_busy %b)",
+                       limit, pending_updates.size(), engine_swaps.size(), vif.status_busy));
+        return;
+      end
+    end
+    while (pending_updates.size() > 0) begin
+      if (drops_allowed)
+        record_drop(pending_updates.pop_front());
+      else begin
+        fail($sformatf("update on chunk %0d accepted at cycle %0d was never swapped",
+                       pending_updates[0].command.chunk, pending_updates[0].accepted));
+        void'(pending_updates.pop_front());
+      end
+    end
+    if (sequence_active)
+      fail("engine idle inside an update's beats");
+    if (expected_error != 0 && error_deadline > cycle + SETTLE_CYCLES)
+      error_deadline = cycle + SETTLE_CYCLES;
+  endtask
+
+  task automatic checkpoint(string label);
+    wait_idle();
+    note($sformatf("checkpoint %s: %0d swaps checked", label, swaps_checked));
+    verify_all_chunks();
+    predicted.copy_from(committed);
+    check_free_words();
+    check_counters();
+    check_error_register();
+    expect_register(REG_STATUS, (engine_state == ENGINE_READY) ? 32'h1 : 32'h0, "STATUS");
+  endtask
+
+  function automatic void queue_command(command_t command, int gap = 0);
+    update_item_t item;
+    item.data = command;
+    item.gap = gap;
+    update_items.push_back(item);
+    if (!command_rejected(command))
+      predicted.commit(command);
+  endfunction
+
+  task automatic wait_queue_empty();
+    while (update_items.size() > 0 || presenting)
+      @(posedge vif.clk_core);
+  endtask
+
+  // Start initialization and wait for READY
+  task automatic initialize(int blocks, bit random_bases = 1, int quiet = 128);
+    logic [31:0] status;
+    int polls;
+    wait_acks_drained();
+    write_register(REG_ACK_QUIET, quiet);
+    if (random_bases) begin
+      write_register(REG_RUN_BASE, random_chance(30) ? 32'(16'hFF00 + random_range(0, 255)) : 32'(random_word() & 32'hFFFF));
+      write_register(REG_BITMAP_BASE, random_word() & 32'hFFFF);
+      write_register(REG_POINTER_BASE, random_chance(30) ? 32'(16'hFE00 + random_range(0, 511)) : 32'(random_word() & 32'hFFFF));
+    end
+    write_register(REG_POOL_BLOCKS, blocks);
+    note($sformatf("initialize: %0d blocks, bases run %h bitmap %h pointer %h", blocks, run_base, bitmap_base, pointer_base));
+    start_initialization(blocks);
+    write_register(REG_CONTROL, 1);
+    polls = 0;
+    do begin
+      read_register(REG_STATUS, status);
+      if (!status[STATUS_READY] && (!status[STATUS_INIT_ACTIVE] || !status[STATUS_BUSY]))
+        fail($sformatf("STATUS %h during initialization", status));
+      polls++;
+      if (polls > 200) begin
+        fail("initialization did not complete");
+        return;
+      end
+    end while (!status[STATUS_READY]);
+    if (engine_state != ENGINE_READY)
+      fail($sformatf("READY with %0d of %0d initialization swaps seen", init_next_chunk, CHUNKS));
+
+    // Updates left waiting through a reset may start at once
+    if (update_items.size() == 0 && !presenting) begin
+      if (status != 32'h1)
+        fail($sformatf("STATUS %h after initialization", status));
+      check_free_words();
+    end else if (status[STATUS_INIT_ACTIVE] || status[STATUS_RECOVERY])
+      fail($sformatf("STATUS %h after initialization", status));
+  endtask
+
+  function automatic void start_initialization(int blocks);
+    release_leaks();
+    init_expected = 1;
+    init_next_chunk = 0;
+    pool_words = 32 * blocks;
+    committed.clear();
+    predicted.clear();
+  endfunction
+
+  // Stimulus
+
+  function automatic int random_next_hop();
+    return int'(random_word() & 32'hFFF);
+  endfunction
+
+  function automatic command_t random_command(int chunk, int max_span, int delete_percent);
+    int first;
+    int count;
+    int depth;
+    first = random_range(0, SLOTS - 1);
+    count = random_range(1, minimum(max_span, SLOTS - first));
+    depth = random_range(0, MAX_DEPTH);
+    if (random_chance(delete_percent))
+      return make_delete(chunk, first, count, depth, random_range(0, depth), random_next_hop());
+    return make_add(chunk, first, count, depth, random_next_hop(), random_range(0, depth), random_next_hop());
+  endfunction
+
+  // An update that leaves the chunk's slots as they are
+  function automatic command_t unchanged_command(int chunk);
+    int slot;
+    entry_t entry;
+    slot = random_range(0, SLOTS - 1);
+    if (!predicted.valid[chunk])
+      return make_add(chunk, slot, 1, 0, 7, 0, 7);
+    entry = predicted.image[chunk][slot];
+    return make_add(chunk, slot, 1, int'(entry[15:12]), int'(entry[11:0]), 0, 0);
+  endfunction
+
+  function automatic command_t limited_command(int chunk, int max_runs, int max_span, int delete_percent = 25);
+    command_t command;
+    for (int attempt = 0; attempt < 12; attempt++) begin
+      command = random_command(chunk, max_span, delete_percent);
+      if (count_runs(predicted.expected(command)) <= max_runs)
+        return command;
+    end
+    return unchanged_command(chunk);
+  endfunction
+
+  // A short, deep add that splits a run
+  function automatic command_t split_command(int chunk, int max_runs);
+    command_t command;
+    int runs;
+    int first;
+    runs = predicted.runs(chunk);
+    for (int attempt = 0; attempt < 12; attempt++) begin
+      first = random_range(0, SLOTS - 1);
+      command = make_add(chunk, first, random_range(1, minimum(3, SLOTS - first)), MAX_DEPTH,
+                         random_next_hop(), random_range(0, 3), random_next_hop());
+      if (count_runs(predicted.expected(command)) > runs && count_runs(predicted.expected(command)) <= max_runs)
+        return command;
+    end
+    return unchanged_command(chunk);
+  endfunction
+
+  function automatic command_t bad_command(int chunk);
+    command_t command;
+    command = random_command(chunk, 16, 30);
+    case (random_range(0, 5))
+      0: command.operation = 2'd2;
+      1: command.operation = 2'd3;
+      2: begin
+        command.first = 8'(random_range(1, 255));
+        command.count_minus_one = 8'(random_range(256 - int'(command.first), 255));
+      end
+      3: command.depth = 4'(random_range(9, 15));
+      4: command.cover_depth = 4'(random_range(9, 15));
+      default: command.reserved = 4'(random_range(1, 15));
+    endcase
+    return command;
+  endfunction
+
+  // Distinct chunks, the first four sharing one pointer row
+  function automatic void pick_chunks(int count, ref int chunks[$]);
+    int row;
+    int chunk;
+    bit used [CHUNKS];
+    chunks.delete();
+    for (int c = 0; c < CHUNKS; c++)
+      used[c] = 0;
+    row = random_range(0, CHUNKS / 4 - 1);
+    for (int i = 0; i < minimum(4, count); i++) begin
+      chunks.push_back(4 * row + i);
+      used[4 * row + i] = 1;
+    end
+    while (chunks.size() < count) begin
+      chunk = random_range(0, CHUNKS - 1);
+      if (!used[chunk]) begin
+        used[chunk] = 1;
+        chunks.push_back(chunk);
+      end
+    end
+  endfunction
+
+  // Grow chunks by splits until each holds its target run count
+  task automatic grow_chunks(int chunks[$], int low, int high);
+    int target [$];
+    bit growing;
+    foreach (chunks[i])
+      target.push_back(random_range(low, high));
+    do begin
+      growing = 0;
+      foreach (chunks[i]) begin
+        if (predicted.runs(chunks[i]) < target[i]) begin
+          queue_command(split_command(chunks[i], target[i]));
+          growing = 1;
+        end
+      end
+      wait_queue_empty();
+    end while (growing);
+  endtask
+
+  // Mean spacing of the recorded acceptances
+  function automatic real mean_interval();
+    if (acceptance_cycles.size() < 2)
+      return 0.0;
+    return real'(acceptance_cycles[acceptance_cycles.size() - 1] - acceptance_cycles[0])
+         / real'(acceptance_cycles.size() - 1);
+  endfunction
+
+  function automatic void report_figure(string name, real value, real limit);
+    $display("FIGURE %s %0.2f", name, value);
+    if (value > limit)
+      $display("NOTE: %s %0.2f misses the requirement of at most %0.0f", name, value, limit);
+    else
+      note($sformatf("%s %0.2f meets the requirement of at most %0.0f", name, value, limit));
+  endfunction
+
+  // Hold tw_ready low in random stretches while a flag stays set
+  bit ready_shaping = 0;
+
+  task automatic shape_ready(int gap_low, int gap_high, int low_min, int low_max);
+    ready_shaping = 1;
+    fork
+      begin
+        while (ready_shaping) begin
+          wait_cycles(random_range(gap_low, gap_high));
+          if (ready_shaping)
+            ready_low_until = cycle + random_range(low_min, low_max);
+        end
+      end
+    join_none
+  endtask
+
+  // Reset pulses at the minimum length, started away from a clock edge
+  task automatic pulse_resets(bit core, bit control, real length_ns = RESET_NS);
+    if (core)
+      vif.rst_core_n = 1'b0;
+    if (control)
+      vif.rst_cfg_n = 1'b0;
+    note($sformatf("reset %s%s for %0.1f ns", core ? "core " : "", control ? "control" : "", length_ns));
+    #(length_ns);
+    if (core)
+      vif.rst_core_n = 1'b1;
+    if (control)
+      vif.rst_cfg_n = 1'b1;
+  endtask
+
+  task automatic off_edge_delay();
+    #(core_period_ns * (0.15 + 0.6 * real'(random_range(0, 1000)) / 1000.0));
+  endtask
+
+  // Runs
+
+  // Sustained traffic on chunks of up to 64 runs
+  task automatic test_workload();
+    int chunks [$];
+    int count;
+    int chunk;
+    int other;
+    logic [31:0] link_accesses;
+    real interval;
+    ack_delay_min = 2;
+    ack_delay_max = 2;
+    initialize(32);
+    pick_chunks(24, chunks);
+    note("grow 24 chunks to 24..60 runs");
+    grow_chunks(chunks, 24, 60);
+    checkpoint("grown");
+    write_register(REG_LINK_ACCESSES, 0);
+
+    // Mix distinct chunks, same-chunk bursts and two-chunk alternations
+    note("measured window of 400 updates");
+    count = 0;
+    while (count < 400) begin
+      chunk = chunks[random_range(0, chunks.size() - 1)];
+      case (random_range(0, 3))
+        0: for (int i = 0; i < random_range(2, 4); i++) begin
+          queue_command(limited_command(chunk, 64, 24));
+          count++;
+        end
+        1: begin
+          other = chunks[random_range(0, chunks.size() - 1)];
+          while (other == chunk)
+            other = chunks[random_range(0, chunks.size() - 1)];
+          for (int i = 0; i < random_range(4, 6); i++) begin
+            queue_command(limited_command((i % 2 == 0) ? chunk : other, 64, 24));
+            count++;
+          end
+        end
+        default: begin
+          queue_command(limited_command(chunk, 64, 24));
+          count++;
+        end
+      endcase
+    end
+    acceptance_cycles.delete();
+    acceptance_times.delete();
+    record_acceptances = 1;
+    wait_idle();
+    record_acceptances = 0;
+    read_register(REG_LINK_ACCESSES, link_accesses);
+    interval = mean_interval();
+    $display("FIGURE measure_start_ns %0.1f", acceptance_times[0]);
+    $display("FIGURE measure_end_ns %0.1f", acceptance_times[acceptance_times.size() - 1]);
+    report_figure("interval_cycles", interval, 10.0);
+    $display("FIGURE link_accesses_per_update %0.2f", real'(link_accesses) / real'(acceptance_cycles.size()));
+    if (real'(link_accesses) / real'(acceptance_cycles.size()) > 8.0)
+      $display("NOTE: link_accesses_per_update misses the budget of 8");
+    checkpoint("workload");
+  endtask
+
+  // Sustained full chunks
+  task automatic test_full();
+    int chunks [$];
+    int order [$];
+    int last;
+    int slot;
+    entry_t left;
+    entry_t right;
+    int next_hop;
+    ack_delay_min = 2;
+    ack_delay_max = 2;
+    initialize(32);
+    pick_chunks(8, chunks);
+    chunks = chunks[4:7];
+    note($sformatf("grow chunks %0d %0d %0d %0d to 256 runs", chunks[0], chunks[1], chunks[2], chunks[3]));
+    for (int k = 0; k < SLOTS / 2; k++)
+      foreach (chunks[i])
+        queue_command(make_add(chunks[i], 2 * k + 1, 1, MAX_DEPTH, random_next_hop(), 0, 12'h100 + i));
+    checkpoint("full chunks built");
+    foreach (chunks[i])
+      if (committed.runs(chunks[i]) != SLOTS)
+        fail($sformatf("chunk %0d holds %0d runs after the build", chunks[i], committed.runs(chunks[i])));
+
+    // Replace one slot with an entry unlike both neighbours
+    note("measured window of 160 updates on full chunks");
+    last = -1;
+    for (int round = 0; round < 40; round++) begin
+      order = chunks;
+      order.shuffle();
+      if (order[0] == last) begin
+        order[0] = order[3];
+        order[3] = last;
+      end
+      last = order[3];
+      foreach (order[i]) begin
+        slot = random_range(0, SLOTS - 1);
+        left = (slot > 0) ? predicted.image[order[i]][slot - 1] : 16'hFFFF;
+        right = (slot < SLOTS - 1) ? predicted.image[order[i]][slot + 1] : 16'hFFFF;
+        do
+          next_hop = random_next_hop();
+        while (make_entry(MAX_DEPTH, next_hop) == left || make_entry(MAX_DEPTH, next_hop) == right);
+        queue_command(make_add(order[i], slot, 1, MAX_DEPTH, next_hop, 0, 0));
+      end
+    end
+    acceptance_cycles.delete();
+    record_acceptances = 1;
+    wait_idle();
+    record_acceptances = 0;
+    foreach (chunks[i])
+      if (committed.runs(chunks[i]) != SLOTS)
+        fail($sformatf("chunk %0d fell to %0d runs in the measured window", chunks[i], committed.runs(chunks[i])));
+    report_figure("full_interval_cycles", mean_interval(), 18.0);
+    checkpoint("full");
+  endtask
+
+  // Isolated updates on chunks of up to 64 runs
+  task automatic test_latency();
+    int chunks [$];
+    int grown [$];
+    int chunk;
+    ack_delay_min = 1;
+    ack_delay_max = 3;
+    initialize(32);
+    pick_chunks(8, chunks);
+    grown = chunks[0:3];
+    note("grow four chunks to 48..64 runs");
+    grow_chunks(grown, 48, 64);
+    checkpoint("grown");
+    latency_max = 0;
+    note("40 isolated updates");
+    for (int i = 0; i < 40; i++) begin
+      chunk = chunks[random_range(0, chunks.size() - 1)];
+      queue_command(limited_command(chunk, 64, 32), random_range(0, 3));
+      wait_idle();
+    end
+    report_figure("latency_cycles", real'(latency_max), 40.0);
+    checkpoint("latency");
+  endtask
+
+  // Random commands, backpressure and acknowledge delays
+  task automatic test_random();
+    int chunks [$];
+    int chunk;
+    ack_delay_min = 1;
+    ack_delay_max = random_range(8, 40);
+    ready_percent = random_range(50, 90);
+    initialize(32);
+    pick_chunks(8, chunks);
+    note($sformatf("tw_ready high %0d%% of cycles, acknowledges after 1..%0d cycles", ready_percent, ack_delay_max));
+    shape_ready(100, 400, 20, 150);
+    for (int batch = 0; batch < 4; batch++) begin
+      for (int i = 0; i < 90; i++) begin
+        chunk = chunks[random_range(0, chunks.size() - 1)];
+        if (random_chance(8))
+          queue_command(bad_command(chunk), random_chance(60) ? 0 : random_range(1, 6));
+        else
+          queue_command(random_command(chunk, random_chance(50) ? 16 : 256, 30),
+                        random_chance(60) ? 0 : random_range(1, 6));
+      end
+      checkpoint($sformatf("batch %0d", batch));
+    end
+    ready_shaping = 0;
+  endtask
+
+  // Directed hazards of the pipeline
+  task automatic test_hazard();
+    int chunks [$];
+    int chunk;
+    int other;
+    int row [$];
+    int single [$];
+    int first_swaps;
+    command_t first_command;
+    ack_delay_min = 1;
+    ack_delay_max = 4;
+    initialize(32);
+    pick_chunks(32, chunks);
+    row = chunks[0:3];
+
+    // Runs that start inside the previous beat, followed directly and later
+    note("runs across beat boundaries");
+    for (int beat = 1; beat < 8; beat++) begin
+      chunk = chunks[3 + beat];
+      queue_command(make_add(chunk, 32 * beat - 27, SLOTS - 32 * beat + 27, 3, 12'h0B0 + beat, 0, 12'h0A0));
+      queue_command(make_add(chunk, 32 * beat, 1, MAX_DEPTH, 12'h0C0 + beat, 0, 12'h0A0));
+      chunk = chunks[10 + beat];
+      queue_command(make_add(chunk, 32 * beat - 27, SLOTS - 32 * beat + 27, 3, 12'h0B0 + beat, 0, 12'h0A0));
+      queue_command(make_add(chunk, 32 * beat - 2, 8, 4, 12'h0D0 + beat, 0, 12'h0A0), 40);
+      queue_command(make_add(chunk, 16 * beat, 1, MAX_DEPTH, 12'h0E0 + beat, 0, 12'h0A0), 20);
+    end
+    checkpoint("beat boundaries");
+
+    // One-run chunks and their followers
+    note("one-run chunks and followers");
+    chunk = chunks[18];
+    queue_command(make_add(chunk, 0, SLOTS, 0, 12'h011, 0, 12'h011));
+    queue_command(make_add(chunk, 0, SLOTS, 2, 12'h022, 0, 12'h011));
+    queue_command(make_delete(chunk, 0, SLOTS, 2, 1, 12'h033));
+    queue_command(make_add(chunk, 100, 1, MAX_DEPTH, 12'h044, 0, 0));
+    queue_command(make_delete(chunk, 100, 1, MAX_DEPTH, 1, 12'h033));
+    queue_command(make_add(chunk, 0, 1, 0, 12'h055, 0, 0));
+    queue_command(make_add(chunk, 255, 1, 1, 12'h066, 0, 0), 5);
+    checkpoint("one-run chunks");
+
+    // Same-chunk followers at every spacing
+    note("same-chunk followers at gaps 0..30");
+    chunk = chunks[19];
+    other = chunks[20];
+    single.delete();
+    single.push_back(chunk);
+    grow_chunks(single, 40, 60);
+    single[0] = other;
+    grow_chunks(single, 90, 110);
+    checkpoint("followers grown");
+    for (int i = 0; i < 6; i++)
+      queue_command(limited_command(chunk, 64, 16));
+    for (int gap = 0; gap <= 30; gap++) begin
+      queue_command(limited_command(chunk, 64, 16), 40);
+      queue_command(limited_command(chunk, 64, 16), gap);
+    end
+    for (int gap = 0; gap <= 30; gap += 3) begin
+      queue_command(random_command(other, 8, 20), 60);
+      queue_command(random_command(other, 8, 20), gap);
+    end
+    checkpoint("followers");
+
+    // X-Y-X with long stretches of tw_ready low
+    note("X-Y-X patterns with tw_ready held low");
+    chunk = chunks[21];
+    other = chunks[22];
+    shape_ready(5, 60, 30, 200);
+    for (int i = 0; i < 12; i++) begin
+      queue_command(limited_command(chunk, 64, 16));
+      queue_command(limited_command(other, 64, 16));
+      queue_command(limited_command(chunk, 64, 16));
+      queue_command(limited_command(other, 64, 16), random_range(0, 20));
+    end
+    wait_queue_empty();
+    ready_shaping = 0;
+    checkpoint("X-Y-X");
+
+    // Four chunks of one pointer row
+    note($sformatf("chunks %0d..%0d share a pointer row", row[0], row[3]));
+    for (int round = 0; round < 6; round++) begin
+      row.shuffle();
+      foreach (row[i])
+        queue_command(limited_command(row[i], 64, 32));
+      queue_command(limited_command(row[0], 64, 32));
+      queue_command(limited_command(row[1], 64, 32));
+    end
+    checkpoint("pointer row");
+
+    // Sixteen outstanding swaps hold back the seventeenth
+    note("swap limit with acknowledges held");
+    ack_hold = 1;
+    first_swaps = swaps_checked;
+    for (int i = 0; i < 20; i++)
+      queue_command(limited_command(chunks[i], 64, 16));
+    wait_cycles(600);
+    if (swaps_checked - first_swaps != SWAP_LIMIT)
+      fail($sformatf("%0d swaps sent with every acknowledge held, expected %0d", swaps_checked - first_swaps, SWAP_LIMIT));
+    ack_hold = 0;
+    checkpoint("swap limit");
+
+    // Exact order across every order boundary, growing and shrinking
+    note("order boundaries");
+    chunk = chunks[23];
+    for (int runs = 1; runs < 70; ) begin
+      first_command = split_command(chunk, runs + 2);
+      queue_command(first_command);
+      runs = predicted.runs(chunk);
+      if (runs == 8 || runs == 9 || runs == 16 || runs == 17 || runs == 32 || runs == 33 || runs == 64 || runs == 65)
+        queue_command(unchanged_command(chunk), 30);
+    end
+    queue_command(make_add(chunk, 0, SLOTS, MAX_DEPTH, 12'h077, 0, 0));
+    queue_command(make_add(chunk, 7, 1, MAX_DEPTH, 12'h078, 0, 0), 30);
+    checkpoint("order boundaries");
+  endtask
+
+  // Small pool driven to exhaustion
+  task automatic test_pool();
+    int chunks [$];
+    int bad_before;
+    int beats_before;
+    logic [31:0] data;
+    ack_delay_min = 1;
+    ack_delay_max = 2;
+    initialize(2);
+    pick_chunks(80, chunks);
+
+    // Fill the ordinary block: one chunk of 8 runs and 31 of 3 runs
+    note("fill the ordinary block with 32 one-word chunks");
+    queue_command(make_add(chunks[0], 10, 1, MAX_DEPTH, 1, 0, 12'h100));
+    queue_command(make_add(chunks[0], 20, 1, MAX_DEPTH, 2, 0, 12'h100));
+    queue_command(make_add(chunks[0], 30, 1, MAX_DEPTH, 3, 0, 12'h100));
+    queue_command(make_add(chunks[0], 250, 6, MAX_DEPTH, 4, 0, 12'h100));
+    for (int i = 1; i < 32; i++) begin
+      wait_idle();
+      queue_command(make_add(chunks[i], 5, 1, MAX_DEPTH, i, 0, 12'h100 + i));
+    end
+    checkpoint("ordinary block full");
+    if (committed.runs(chunks[0]) != 8)
+      fail("the first chunk does not hold 8 runs");
+
+    // A chunk that grows past its order finds no block
+    note("growing update with no free block is dropped");
+    drops_allowed = 1;
+    queue_command(make_add(chunks[0], 60, 1, MAX_DEPTH, 5, 0, 0));
+    wait_idle();
+    drops_allowed = 0;
+    if (updates_dropped != 1)
+      fail($sformatf("%0d updates dropped, expected 1", updates_dropped));
+    checkpoint("first drop");
+    clear_errors();
+
+    // A delete that keeps its order takes the reserve
+    note("delete proceeds from the reserve");
+    queue_command(make_delete(chunks[1], 5, 1, MAX_DEPTH, 0, 12'h101));
+    checkpoint("delete from the reserve");
+
+    // Use up every free word but one
+    note("fill the split reserve");
+    for (int i = 32; i < 63; i++) begin
+      queue_command(make_add(chunks[i], 5, 1, MAX_DEPTH, i, 0, 12'h100 + i));
+      wait_idle();
+    end
+    checkpoint("one word free");
+
+    // The last word goes to an update whose acknowledge is held
+    note("stall while an acknowledge is pending");
+    ack_hold = 1;
+    queue_command(make_add(chunks[2], 100, 1, MAX_DEPTH, 6, 0, 0));
+    wait_swaps(1);
+    beats_before = beats_seen;
+    queue_command(make_add(chunks[3], 100, 1, MAX_DEPTH, 7, 0, 0));
+    wait_cycles(200);
+    if (beats_seen != beats_before)
+      fail("beats sent with no free block while an acknowledge was pending");
+    if (pending_updates.size() + (presenting ? 1 : 0) != 1)
+      fail("the waiting update was dropped");
+    if (!vif.status_busy)
+      fail("status_busy low while an update waits for a block");
+    read_register(REG_ERROR, data);
+    if (data[ERROR_POOL_EXHAUSTED])
+      fail("POOL_EXHAUSTED set while an acknowledge was pending");
+    read_register(REG_STATUS, data);
+    if (!data[STATUS_BUSY])
+      fail("STATUS.BUSY clear while an update waits for a block");
+    ack_hold = 0;
+    wait_swaps(1);
+    checkpoint("stall released");
+
+    // Every rejected kind, counted with no beat
+    note("rejected commands of every kind");
+    for (int kind = 0; kind < 6; kind++) begin
+      command_t command;
+      command = make_add(chunks[4], 9, 2, 3, 8, 0, 0);
+      case (kind)
+        0: command.operation = 2'd2;
+        1: command.operation = 2'd3;
+        2: command.count_minus_one = 8'd247;
+        3: command.depth = 4'd9;
+        4: command.cover_depth = 4'd15;
+        default: command.reserved = 4'd8;
+      endcase
+      bad_before = int'(expected_count[COUNT_BAD]);
+      beats_before = beats_seen;
+      queue_command(command);
+      wait_idle();
+      if (beats_seen != beats_before)
+        fail($sformatf("rejected command of kind %0d caused a beat", kind));
+      if (int'(expected_count[COUNT_BAD]) != bad_before + 1)
+        fail($sformatf("rejected command of kind %0d not recognized by the bench", kind));
+      expect_register(REG_COUNTERS + 16'(4 * COUNT_BAD), expected_count[COUNT_BAD], "BAD_COMMANDS");
+    end
+    checkpoint("rejected commands");
+
+    // The last free word serves one new chunk, the next ones are dropped
+    note("new chunks until the pool is used up");
+    for (int i = 63; i < 66; i++) begin
+      int dropped_before;
+      dropped_before = updates_dropped;
+      drops_allowed = 1;
+      queue_command(make_add(chunks[i], 5, 1, MAX_DEPTH, i, 0, 12'h100 + i));
+      wait_idle();
+      drops_allowed = 0;
+      if (i == 63 && updates_dropped != dropped_before)
+        fail("a new chunk was dropped while a word was free");
+      if (i > 63 && updates_dropped != dropped_before + 1)
+        fail("a new chunk was not dropped on a used-up pool");
+    end
+    checkpoint("pool used up");
+
+    // Initialization returns every block
+    clear_errors();
+    initialize(3, 0);
+    for (int i = 0; i < 12; i++)
+      queue_command(limited_command(chunks[i], 40, 32));
+    checkpoint("three blocks");
+  endtask
+
+  // Dropped, extra and mismatched acknowledges
+  task automatic test_acks();
+    int chunks [$];
+    logic [31:0] data;
+    ack_delay_min = 2;
+    ack_delay_max = 6;
+    initialize(4);
+    write_register(REG_ACK_TIMEOUT, 80);
+    write_register(REG_ACK_QUIET, 300);
+    pick_chunks(6, chunks);
+    for (int round = 0; round < 3; round++)
+      foreach (chunks[i])
+        queue_command(limited_command(chunks[i], 20, 16));
+    checkpoint("chunks built");
+
+    // Dropped acknowledge, found by the timeout
+    note("dropped acknowledge");
+    ack_drop_count = 1;
+    queue_command(limited_command(chunks[0], 20, 16));
+    wait_swaps(1);
+    ack_hold = 1;
+    queue_command(limited_command(chunks[1], 20, 16));
+    queue_command(limited_command(chunks[2], 20, 16));
+    wait_swaps(2);
+    wait (recovery_start >= 0);
+    wait_cycles(10);
+    ack_hold = 0;
+    queue_command(limited_command(chunks[3], 20, 16));
+    wait_cycles(20);
+    read_register(REG_STATUS, data);
+    if (!data[STATUS_RECOVERY] || !data[STATUS_BUSY])
+      fail($sformatf("STATUS %h during recovery", data));
+    checkpoint("timeout");
+    clear_errors();
+
+    // Extra acknowledge while nothing is outstanding
+    note("extra acknowledge");
+    recovery_start = -1;
+    extra_ack_chunk = chunks[4];
+    extra_ack_request = 1;
+    wait (recovery_start >= 0);
+    queue_command(limited_command(chunks[4], 20, 16));
+    wait_cycles(60);
+    extra_ack_chunk = chunks[5];
+    extra_ack_request = 1;
+    checkpoint("extra");
+    clear_errors();
+
+    // Mismatched acknowledge with three swaps outstanding
+    note("mismatched acknowledge");
+    recovery_start = -1;
+    ack_hold = 1;
+    queue_command(limited_command(chunks[5], 20, 16));
+    queue_command(limited_command(chunks[0], 20, 16));
+    queue_command(limited_command(chunks[1], 20, 16));
+    wait_swaps(3);
+    ack_corrupt_next = 1;
+    ack_hold = 0;
+    wait (recovery_start >= 0);
+    checkpoint("mismatch");
+    clear_errors();
+
+    // A zero timeout never fires
+    note("ACK_TIMEOUT 0 disables the timeout");
+    recovery_start = -1;
+    write_register(REG_ACK_TIMEOUT, 0);
+    ack_hold = 1;
+    queue_command(limited_command(chunks[2], 20, 16));
+    wait_swaps(1);
+    wait_cycles(400);
+    ack_hold = 0;
+    checkpoint("no timeout");
+    write_register(REG_ACK_TIMEOUT, 80);
+
+    // Cycle blocks through the small pool around the leaked ones
+    note("traffic around leaked blocks");
+    ack_delay_max = 30;
+    for (int i = 0; i < 60; i++)
+      queue_command(limited_command(chunks[random_range(0, 5)], 24, 32), random_range(0, 3));
+    checkpoint("after leaks");
+
+    // Initialization returns the leaked blocks
+    initialize(4, 0, 300);
+    queue_command(limited_command(chunks[0], 24, 32));
+    checkpoint("re-initialized");
+  endtask
+
+  // Traffic that keeps the engine busy for a while
+  task automatic queue_traffic(int chunks[$], int count);
+    for (int i = 0; i < count; i++)
+      queue_command(random_command(chunks[random_range(0, chunks.size() - 1)], random_chance(50) ? 16 : 256, 25),
+                    random_chance(70) ? 0 : random_range(1, 4));
+  endtask
+
+  // Core reset in mid-traffic, then initialization and traffic
+  task automatic test_core_reset();
+    int chunks [$];
+    ack_delay_min = 1;
+    ack_delay_max = 20;
+    ready_percent = 70;
+    initialize(32);
+    pick_chunks(10, chunks);
+    queue_traffic(chunks, 80);
+    checkpoint("before the reset");
+
+    // Reset with a beat held on the bus
+    note("core reset with a beat held");
+    queue_traffic(chunks, 150);
+    wait_cycles(random_range(300, 600));
+    ready_low_until = cycle + 40;
+    wait_cycles(10);
+    off_edge_delay();
+    pulse_resets(1, 0);
+    if (!presenting)
+      fail("no update offered as the core reset ended");
+    wait_cycles(20);
+    if (swaps_checked == 0)
+      fail("no swap before the reset");
+    check_reset_values("after the core reset");
+    initialize(32);
+    checkpoint("traffic after the reset");
+
+    // Reset during initialization
+    note("core reset during initialization");
+    wait_acks_drained();
+    write_register(REG_POOL_BLOCKS, 32);
+    start_initialization(32);
+    write_register(REG_CONTROL, 1);
+    wait (init_next_chunk > 300);
+    off_edge_delay();
+    pulse_resets(1, 0);
+    wait_cycles(20);
+    initialize(32);
+    queue_traffic(chunks, 60);
+    checkpoint("after the second reset");
+
+    // Reset with prompt traffic and tw_ready high
+    note("core reset with tw_ready high");
+    ready_percent = 100;
+    queue_traffic(chunks, 100);
+    wait_cycles(random_range(200, 400));
+    off_edge_delay();
+    pulse_resets(1, 0);
+    if (!presenting)
+      fail("no update offered as the core reset ended");
+    wait_cycles(20);
+    initialize(32);
+    checkpoint("after the third reset");
+  endtask
+
+  // Register behavior
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [15:0] unmapped [$];
+    logic [15:0] read_write [$];
+    int rejected_sizes [$];
+    int chunks [$];
+    check_reset_values("after power-up");
+    read_write = '{REG_RUN_BASE, REG_BITMAP_BASE, REG_POINTER_BASE, REG_ACK_TIMEOUT, REG_ACK_QUIET};
+    rejected_sizes = '{0, 1, 33, 63};
+
+    // Read and write masks
+    note("read/write registers");
+    foreach (read_write[i]) begin
+      write_register(read_write[i], 32'hFFFF_FFFF);
+      expect_register(read_write[i], 32'h0000_FFFF, "RW register");
+      write_register(read_write[i], 32'h5A5A_1230 + 32'(i));
+      expect_register(read_write[i], 32'h0000_1230 + 32'(i), "RW register");
+    end
+    write_register(REG_ACK_TIMEOUT, 32'h0400);
+    write_register(REG_ACK_QUIET, 32'h0800);
+    write_register(REG_POOL_BLOCKS, 32'hFFFF_FFFF);
+    expect_register(REG_POOL_BLOCKS, 32'h3F, "POOL_BLOCKS");
+    write_register(REG_POOL_BLOCKS, 32'h0000_0105);
+    expect_register(REG_POOL_BLOCKS, 32'h05, "POOL_BLOCKS");
+
+    // Read-only registers ignore writes
+    write_register(REG_ID, 0);
+    write_register(REG_STATUS, 32'hF);
+    write_register(REG_FREE_WORDS, 32'h7FF);
+    expect_register(REG_ID, ID_VALUE, "ID");
+    expect_register(REG_STATUS, 0, "STATUS");
+    expect_register(REG_FREE_WORDS, 0, "FREE_WORDS");
+
+    // Unmapped and unaligned addresses
+    note("unmapped addresses");
+    unmapped = '{16'h0028, 16'h002C, 16'h0030, 16'h0038, 16'h003C, 16'h0064, 16'h0080, 16'h0100,
+                 16'h1010, 16'h4040, 16'h8008, 16'hFFFC, 16'h0001, 16'h0012, 16'h0043, 16'h001E};
+    foreach (unmapped[i]) begin
+      write_register(unmapped[i], 32'hFFFF_FFFF);
+      expect_register(unmapped[i], 0, "unmapped address");
+    end
+    expect_register(REG_RUN_BASE, 32'h1230, "RUN_BASE after unmapped writes");
+    expect_register(REG_POOL_BLOCKS, 32'h05, "POOL_BLOCKS after unmapped writes");
+    expect_register(REG_ERROR, 0, "ERROR after unmapped writes");
+
+    // Initialization rejected for a pool size out of range
+    note("INIT rejection");
+    foreach (rejected_sizes[i]) begin
+      write_register(REG_POOL_BLOCKS, rejected_sizes[i]);
+      write_register(REG_CONTROL, 1);
+      set_error(ERROR_INIT_REJECTED, "");
+      wait_cycles(100);
+      expect_register(REG_STATUS, 0, "STATUS after a rejected INIT");
+      expect_register(REG_ERROR, 32'h20, "ERROR after a rejected INIT");
+    end
+    if (beats_seen != 0)
+      fail("a rejected INIT sent beats");
+    write_register(REG_ERROR, 32'h1F);
+    expect_register(REG_ERROR, 32'h20, "ERROR after clearing other bits");
+    clear_errors();
+    expect_register(REG_ERROR, 0, "ERROR after clearing");
+
+    // Accesses during initialization, with slow acknowledges
+    note("accesses during initialization");
+    ack_delay_min = 30;
+    ack_delay_max = 30;
+    write_register(REG_ACK_QUIET, 128);
+    write_register(REG_RUN_BASE, 16'hFFF0);
+    write_register(REG_BITMAP_BASE, 16'h0400);
+    write_register(REG_POINTER_BASE, 16'hFC00);
+    write_register(REG_POOL_BLOCKS, 5);
+    start_initialization(5);
+    write_register(REG_CONTROL, 1);
+    read_register(REG_STATUS, data);
+    if (data != 32'h6)
+      fail($sformatf("STATUS %h during initialization, expected INIT_ACTIVE and BUSY", data));
+    write_register(REG_POOL_BLOCKS, 7);
+    write_register(REG_CONTROL, 1);
+    set_error(ERROR_INIT_REJECTED, "");
+    expect_register(REG_ERROR, 32'h20, "ERROR after INIT during initialization");
+    wait (engine_state == ENGINE_READY);
+    wait_cycles(40);
+    expect_register(REG_STATUS, 1, "STATUS after initialization");
+    expect_register(REG_FREE_WORDS, 160, "FREE_WORDS of five blocks");
+    expect_register(REG_POOL_BLOCKS, 7, "POOL_BLOCKS written during initialization");
+    clear_errors();
+
+    // Counters and error bits from traffic
+    note("counters");
+    ack_delay_min = 1;
+    ack_delay_max = 4;
+    pick_chunks(6, chunks);
+    for (int i = 0; i < 30; i++)
+      queue_command(limited_command(chunks[i % 6], 40, 32));
+    queue_command(bad_command(chunks[0]));
+    queue_command(bad_command(chunks[1]));
+    checkpoint("traffic");
+    read_register(REG_LINK_ACCESSES, data);
+    note($sformatf("LINK_ACCESSES %0d after 30 updates", data));
+    for (int i = 0; i < COUNTERS; i++)
+      write_register(REG_COUNTERS + 16'(4 * i), random_word());
+    write_register(REG_LINK_ACCESSES, 32'hFFFF_FFFF);
+    check_counters();
+    expect_register(REG_LINK_ACCESSES, 0, "LINK_ACCESSES after a write");
+    write_register(REG_ERROR, 32'h2);
+    check_error_register();
+    clear_errors();
+
+    // Bases change between updates
+    note("base registers changed while idle");
+    write_register(REG_RUN_BASE, 16'h0123);
+    write_register(REG_POINTER_BASE, 16'hFFFF);
+    queue_command(limited_command(chunks[2], 40, 32));
+    checkpoint("new bases");
+
+    // Busy while a swap is outstanding, INIT rejected then
+    note("INIT while busy");
+    ack_hold = 1;
+    queue_command(limited_command(chunks[3], 40, 32));
+    wait_swaps(1);
+    read_register(REG_STATUS, data);
+    if (data != 32'h5)
+      fail($sformatf("STATUS %h with a swap outstanding, expected READY and BUSY", data));
+    if (!vif.status_busy)
+      fail("status_busy low with a swap outstanding");
+    write_register(REG_CONTROL, 1);
+    set_error(ERROR_INIT_REJECTED, "");
+    ack_hold = 0;
+    checkpoint("INIT while busy");
+    clear_errors();
+
+    // Initialization while ready invalidates every chunk and holds updates back
+    note("INIT while ready");
+    wait_acks_drained();
+    write_register(REG_POOL_BLOCKS, 4);
+    start_initialization(4);
+    write_register(REG_CONTROL, 1);
+    wait (init_next_chunk > 0);
+    foreach (chunks[i])
+      queue_command(limited_command(chunks[i], 40, 32));
+    wait (engine_state == ENGINE_READY);
+    checkpoint("after the second initialization");
+  endtask
+
+  // Resets alone, together and across a control transfer
+  task automatic test_resets();
+    int chunks [$];
+    logic [31:0] data;
+    logic [31:0] value;
+    bit completed;
+    ack_delay_min = 1;
+    ack_delay_max = 10;
+    ready_percent = 80;
+    initialize(32);
+    pick_chunks(8, chunks);
+
+    // Control reset alone in mid-traffic, with a transfer abandoned
+    note("control reset in mid-traffic");
+    queue_traffic(chunks, 120);
+    wait_cycles(random_range(100, 300));
+    fork
+      begin
+        cfg_transfer(1, REG_ACK_QUIET, 32'h0900, data, completed);
+      end
+      begin
+        repeat (random_range(1, 6)) @(posedge vif.clk_cfg);
+        off_edge_delay();
+        pulse_resets(0, 1);
+      end
+    join
+    if (!vif.rst_cfg_n)
+      @(posedge vif.rst_cfg_n);
+    cfg_transfer(0, REG_ID, 0, data, completed);
+    if (!completed || data != ID_VALUE)
+      fail($sformatf("ID read in the first cycle after the control reset returned %h", data));
+    read_register(REG_ACK_QUIET, value);
+    if (value != 32'h0800 && value != 32'h0900)
+      fail($sformatf("ACK_QUIET reads %h after an abandoned write of 0900", value));
+    ack_quiet = int'(value);
+    checkpoint("control reset");
+
+    // Core reset alone in mid-traffic, with an access right after it
+    note("core reset in mid-traffic");
+    queue_traffic(chunks, 120);
+    wait_cycles(random_range(100, 300));
+    off_edge_delay();
+    fork
+      pulse_resets(1, 0);
+      begin
+        @(posedge vif.rst_core_n);
+        cfg_transfer(0, REG_ID, 0, data, completed);
+        if (!completed || data != ID_VALUE)
+          fail($sformatf("ID read in the first cycle after the core reset returned %h", data));
+      end
+    join
+    expect_register(REG_STATUS, 0, "STATUS after the core reset");
+    initialize(32);
+    queue_traffic(chunks, 60);
+    checkpoint("core reset");
+
+    // Both resets together from a random state
+    note("both resets from a random state");
+    queue_traffic(chunks, 100);
+    write_register(REG_ACK_TIMEOUT, 16'h0200 + random_range(0, 255));
+    wait_cycles(random_range(50, 400));
+    fork
+      begin
+        cfg_transfer(random_range(0, 1), REG_ACK_QUIET, 32'h0A00, data, completed);
+      end
+      begin
+        repeat (random_range(0, 8)) @(posedge vif.clk_cfg);
+        off_edge_delay();
+        pulse_resets(1, 1);
+        cfg_transfer(0, REG_ID, 0, data, completed);
+        if (!completed || data != ID_VALUE)
+          fail($sformatf("ID read in the first cycle after both resets returned %h", data));
+      end
+    join
+    check_reset_values("after both resets");
+    initialize(32);
+    queue_traffic(chunks, 40);
+    checkpoint("both resets");
+
+    // A reset in each cycle of a control transfer
+    sweep_transfer_resets();
+  endtask
+
+  task automatic sweep_transfer_resets();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [15:0] old_value;
+    logic [15:0] new_value;
+    bit completed;
+    bit acked_before_reset;
+    bit transfer_finished;
+    for (int kind = 0; kind < 3; kind++) begin
+      note($sformatf("sweep a %s reset over a write transfer", kind == 0 ? "core" : kind == 1 ? "control" : "combined"));
+      for (int offset = (kind == 0) ? -1 : 0; offset <= ((kind == 2) ? 6 : 10); offset++) begin
+        old_value = 16'h1000 + 16'(offset + 4);
+        new_value = 16'h2000 + 16'(random_range(0, 255));
+        write_register(REG_RUN_BASE, old_value);
+        transfer_finished = 0;
+        acked_before_reset = 0;
+        fork
+          begin
+            if (offset < 0)
+              wait (!vif.rst_core_n);
+            cfg_transfer(1, REG_RUN_BASE, new_value, data, completed);
+            transfer_finished = 1;
+          end
+          begin
+            if (offset < 0) begin
+              @(posedge vif.clk_cfg);
+              #(cfg_period_ns * 0.3);
+            end else begin
+              wait (vif.cfg_req);
+              repeat (offset) @(posedge vif.clk_cfg);
+              #(cfg_period_ns * (0.1 + 0.8 * real'(random_range(0, 100)) / 100.0));
+            end
+            acked_before_reset = transfer_finished || (cfg_open && !vif.cfg_req);
+            pulse_resets(kind != 1, kind != 0);
+          end
+        join
+        wait_cycles(40);
+        read_register(REG_RUN_BASE, value);
+        case (kind)
+          0: begin
+            if (value != 32'(new_value) && value != 0)
+              fail($sformatf("core reset at transfer cycle %0d: RUN_BASE %h, expected %h or 0", offset, value, new_value));
+            if (offset < 0 && value != 32'(new_value))
+              fail($sformatf("write raised during the core reset left RUN_BASE %h", value));
+            if (acked_before_reset && value != 0)
+              fail($sformatf("write acknowledged before the core reset survived it (RUN_BASE %h)", value));
+            if (!completed)
+              fail($sformatf("write not completed across a core reset at transfer cycle %0d", offset));
+          end
+          1: begin
+            if (value != 32'(new_value) && value != 32'(old_value))
+              fail($sformatf("control reset at transfer cycle %0d: RUN_BASE %h, expected %h or %h",
+                             offset, value, old_value, new_value));
+            if ((completed || acked_before_reset) && value != 32'(new_value))
+              fail($sformatf("acknowledged write lost by a control reset at transfer cycle %0d", offset));
+          end
+          default:
+            if (value != 0)
+              fail($sformatf("both resets at transfer cycle %0d: RUN_BASE %h, expected 0", offset, value));
+        endcase
+        run_base = value[15:0];
+        if (kind == 0) begin
+          cfg_transfer(0, REG_ID, 0, data, completed);
+          if (data != ID_VALUE)
+            fail($sformatf("ID reads %h after the sweep step", data));
+        end
+      end
+    end
+
+    // Reads across a core reset return either a value from before or after it
+    note("sweep a core reset over a read transfer");
+    for (int offset = 0; offset <= 10; offset += 2) begin
+      fork
+        begin
+          cfg_transfer(0, REG_ID, 0, data, completed);
+        end
+        begin
+          wait (vif.cfg_req);
+          repeat (offset) @(posedge vif.clk_cfg);
+          #(cfg_period_ns * 0.45);
+          pulse_resets(1, 0);
+        end
+      join
+      if (!completed || data != ID_VALUE)
+        fail($sformatf("ID read across a core reset at transfer cycle %0d returned %h", offset, data));
+    end
+    wait_cycles(40);
+    check_reset_values("after the sweeps");
+  endtask
+
+  // Counterexamples of the protocol models, one case each
+  task automatic test_replay();
+    ack_delay_min = 1;
+    ack_delay_max = 4;
+    initialize(8, 1, 512);
+    write_register(REG_ACK_TIMEOUT, 64);
+    replay_late_acknowledge();
+    replay_three_updates();
+    replay_later_follower();
+    replay_swap_before_written();
+    replay_shrunk_block();
+    replay_init_overdue_acknowledge();
+    replay_init_waits_for_acknowledges();
+    replay_acknowledges_before_reset();
+    replay_same_chunk_after_wait();
+  endtask
+
+  // Late acknowledge after a timeout
+  task automatic replay_late_acknowledge();
+    int chunk;
+    int lookup;
+    longint first_swap;
+    note("case: late acknowledge after a timeout");
+    chunk = random_range(0, CHUNKS - 1);
+    recovery_start = -1;
+    ack_hold = 1;
+    queue_command(make_add(chunk, 10, 20, 4, 12'h0A1, 0, 12'h0A0));
+    wait_swaps(1);
+    first_swap = last_swap_cycle;
+    lookup = hold_lookup(chunk);
+    wait (recovery_start >= 0);
+
+    // The second update's swap waits for the end of recovery
+    queue_command(make_add(chunk, 40, 20, 4, 12'h0A2, 0, 12'h0A0));
+    wait (cycle >= first_swap + 200);
+    ack_allow = 1;
+    wait_swaps(1);
+    if (last_swap_cycle < recovery_end - 2)
+      fail("second swap sent during recovery");
+    wait_cycles(30);
+    end_lookup(lookup);
+    ack_hold = 0;
+    checkpoint("late acknowledge");
+    clear_errors();
+  endtask
+
+  // Three updates on one chunk, the last two back to back
+  task automatic replay_three_updates();
+    int chunk;
+    note("case: three updates on one chunk");
+    chunk = random_range(0, CHUNKS - 1);
+    queue_command(make_add(chunk, 3, 5, 2, 12'h0B1, 0, 12'h0B0));
+    wait_idle();
+    queue_command(make_add(chunk, 100, 5, 2, 12'h0B2, 0, 0));
+    queue_command(make_add(chunk, 200, 5, 2, 12'h0B3, 0, 0));
+    checkpoint("three updates");
+  endtask
+
+  // Later follower while the first image is still on its way to the RAMs
+  task automatic replay_later_follower();
+    int first;
+    int other;
+    note("case: later follower before the first image is written");
+    first = random_range(0, CHUNKS / 2 - 1);
+    other = first + CHUNKS / 2;
+    ready_low_after_accept = 40;
+    queue_command(make_add(first, 7, 30, 3, 12'h0C1, 0, 12'h0C0));
+    queue_command(make_add(other, 9, 30, 3, 12'h0C2, 0, 12'h0C0));
+    queue_command(make_add(first, 20, 30, 5, 12'h0C3, 0, 0));
+    checkpoint("later follower");
+
+    // Again with the middle update on a full chunk
+    note("grow a full chunk for the second run of the case");
+    for (int k = 0; k < SLOTS / 2; k++)
+      queue_command(make_add(other, 2 * k + 1, 1, MAX_DEPTH, random_next_hop(), 0, 12'h0C4));
+    checkpoint("full chunk");
+    ready_low_after_accept = 40;
+    queue_command(make_add(first, 60, 30, 6, 12'h0C5, 0, 0));
+    queue_command(make_add(other, 64, 1, MAX_DEPTH, 12'h0C6, 0, 0));
+    queue_command(make_add(first, 70, 30, 7, 12'h0C7, 0, 0));
+    checkpoint("later follower behind a full chunk");
+  endtask
+
+  // A follower offered in each cycle of a window that ends with the first swap beat
+  task automatic replay_swap_before_written();
+    int first;
+    int other;
+    longint accepted;
+    int latency;
+    int spacing;
+    note("case: swap beat before the RAM writes");
+    first = random_range(0, CHUNKS / 2 - 1);
+    other = first + CHUNKS / 2;
+    queue_command(make_add(first, 5, 10, 3, 12'h0D0, 0, 12'h0D0));
+    wait_queue_empty();
+    accepted = last_accept_cycle;
+    queue_command(make_add(other, 5, 10, 3, 12'h0D1, 0, 12'h0D0));
+    wait_queue_empty();
+    spacing = int'(last_accept_cycle - accepted);
+    wait_swaps(1);
+    latency = int'(last_swap_cycle - accepted);
+    wait_idle();
+    for (int offset = 0; offset < 8; offset++) begin
+      queue_command(make_add(first, 30 + offset, 4, 4, 12'h0D2 + offset, 0, 0));
+      queue_command(make_add(other, 30 + offset, 4, 4, 12'h0D2 + offset, 0, 0));
+      queue_command(make_add(first, 60 + offset, 4, 5, 12'h0DA + offset, 0, 0),
+                    maximum(0, latency - offset - spacing - 1));
+      wait_idle();
+    end
+    checkpoint("swap before written");
+  endtask
+
+  // Follower of an update whose block shrank to its exact order
+  task automatic replay_shrunk_block();
+    int chunk;
+    int other;
+    int dropped_before;
+    int fill;
+    logic [31:0] free_words;
+    note("case: follower of an update whose block shrank");
+    initialize(2, 0, 512);
+    chunk = random_range(0, CHUNKS / 2 - 1);
+    other = chunk + CHUNKS / 2;
+    queue_command(make_add(chunk, 10, 1, MAX_DEPTH, 12'h0E1, 0, 12'h0E0));
+    queue_command(make_add(chunk, 20, 21, MAX_DEPTH, 12'h0E2, 0, 12'h0E0));
+    queue_command(make_add(chunk, 50, 1, MAX_DEPTH, 12'h0E3, 0, 12'h0E0));
+    queue_command(make_add(chunk, 250, 6, MAX_DEPTH, 12'h0E4, 0, 12'h0E0));
+    checkpoint("eight runs");
+    if (committed.runs(chunk) != 8)
+      fail($sformatf("chunk %0d holds %0d runs, expected 8", chunk, committed.runs(chunk)));
+
+    // Inside the fourth run with its own entry: bound 10 runs, exact 8
+    queue_command(make_add(chunk, 25, 6, MAX_DEPTH, 12'h0E2, 0, 0));
+    queue_command(make_add(other, 1, 1, MAX_DEPTH, 12'h0E5, 0, 12'h0E0));
+    queue_command(make_add(chunk, 100, 1, MAX_DEPTH, 12'h0E6, 0, 0));
+    checkpoint("shrunk block and follower");
+    read_register(REG_FREE_WORDS, free_words);
+
+    // Use every free word, one new chunk at a time
+    fill = int'(free_words) - 32;
+    for (int i = 0; i < fill; i++) begin
+      queue_command(make_add((other + 1 + i) % CHUNKS, 1, 1, MAX_DEPTH, 12'h0E7, 0, 12'h0E0));
+      wait_idle();
+    end
+    checkpoint("pool filled");
+    initialize(8, 0, 512);
+    write_register(REG_ACK_TIMEOUT, 64);
+  endtask
+
+  // Overdue acknowledge of the last invalidation swap
+  task automatic replay_init_overdue_acknowledge();
+    int lookup;
+    int chunks [$];
+    note("case: overdue acknowledge at the end of initialization");
+    pick_chunks(6, chunks);
+    chunks.push_back(CHUNKS - 1);
+    foreach (chunks[i])
+      queue_command(make_add(chunks[i], 1, 3, 2, 12'h0F0 + i, 0, 12'h0F0));
+    checkpoint("pointers to invalidate");
+    recovery_start = -1;
+    wait_acks_drained();
+    start_initialization(8);
+    write_register(REG_CONTROL, 1);
+    wait (init_next_chunk >= CHUNKS - 8);
+    ack_block_chunk = CHUNKS - 1;
+    lookup = hold_lookup(CHUNKS - 1);
+    queue_command(make_add(chunks[0], 200, 3, 2, 12'h0F8, 0, 12'h0F0));
+    wait (init_next_chunk == CHUNKS);
+    wait_cycles(200);
+    end_lookup(lookup);
+    ack_block_chunk = -1;
+    if (recovery_start < 0)
+      fail("no timeout for the overdue invalidation acknowledge");
+    wait (engine_state == ENGINE_READY);
+    checkpoint("initialization after the overdue acknowledge");
+    clear_errors();
+  endtask
+
+  // Pool build waits for every invalidation acknowledge
+  task automatic replay_init_waits_for_acknowledges();
+    int lookup;
+    note("case: pool build waits for the invalidation acknowledges");
+    queue_command(make_add(1, 0, 4, 1, 12'h111, 0, 12'h110));
+    checkpoint("chunk 1 valid");
+    write_register(REG_ACK_TIMEOUT, 0);
+    wait_acks_drained();
+    start_initialization(8);
+    write_register(REG_CONTROL, 1);
+    wait (init_next_chunk == 1);
+    ack_block_chunk = 1;
+    lookup = hold_lookup(1);
+    queue_command(make_add(1, 100, 4, 1, 12'h112, 0, 12'h110));
+    wait_cycles(200);
+    if (engine_state == ENGINE_READY)
+      fail("initialization completed with an invalidation unacknowledged");
+    end_lookup(lookup);
+    ack_block_chunk = -1;
+    wait (engine_state == ENGINE_READY);
+    checkpoint("initialization waited");
+    write_register(REG_ACK_TIMEOUT, 64);
+  endtask
+
+  // Acknowledges of swaps sent before a core reset arrive during the initial quiet
+  task automatic replay_acknowledges_before_reset();
+    int lookup;
+    note("case: acknowledges of swaps sent before a core reset");
+    ack_hold = 1;
+    queue_command(make_add(0, 5, 5, 3, 12'h121, 0, 12'h120));
+    queue_command(make_add(1, 5, 5, 3, 12'h122, 0, 12'h120));
+    wait_swaps(2);
+    off_edge_delay();
+    pulse_resets(1, 0);
+    wait_cycles(10);
+    write_register(REG_ACK_QUIET, 512);
+    write_register(REG_RUN_BASE, 16'h3000);
+    write_register(REG_BITMAP_BASE, 16'h5000);
+    write_register(REG_POINTER_BASE, 16'h7000);
+    write_register(REG_POOL_BLOCKS, 8);
+    start_initialization(8);
+    write_register(REG_CONTROL, 1);
+    lookup = hold_lookup(1);
+    wait_cycles(100);
+    if (init_next_chunk != 0)
+      fail("invalidation swaps sent during the initial quiet");
+    ack_hold = 0;
+    wait (init_next_chunk > 2);
+    end_lookup(lookup);
+    wait (engine_state == ENGINE_READY);
+    checkpoint("acknowledges before the reset");
+    write_register(REG_ACK_TIMEOUT, 64);
+  endtask
+
+  // An update that finds no block waits while an earlier one is in progress
+  task automatic replay_same_chunk_after_wait();
+    int chunk;
+    int other;
+    logic [31:0] free_words;
+    note("case: same chunk after an update that waited for a block");
+    initialize(2, 0, 512);
+    chunk = random_range(0, CHUNKS / 2 - 1);
+    other = chunk + CHUNKS / 2;
+    queue_command(make_add(chunk, 1, 1, 2, 12'h131, 0, 12'h130));
+    checkpoint("first update");
+    read_register(REG_FREE_WORDS, free_words);
+    for (int i = 0; i < int'(free_words) - 33; i++) begin
+      queue_command(make_add((other + 1 + i) % CHUNKS, 1, 1, 2, 12'h132, 0, 12'h130));
+      wait_idle();
+    end
+    checkpoint("one block left besides the reserve");
+
+    // The waiting update must start from its own chunk's image
+    ready_low_after_accept = 200;
+    queue_command(make_add(chunk, 1, 1, 2, 12'h133, 0, 0));
+    queue_command(make_add(other, 7, 3, 4, 12'h134, 0, 12'h135));
+    wait_cycles(220);
+    queue_command(make_add(other, 9, 3, 5, 12'h136, 0, 12'h137));
+    checkpoint("same chunk after a wait");
+    if (updates_dropped != 0)
+      fail("an update was dropped while an earlier update was in progress");
+  endtask
+
+  // Main sequence
+
+  task automatic power_up();
+    #(RESET_NS + 10.0 * real'(random_range(0, 10)) / 10.0);
+    vif.rst_cfg_n = 1'b1;
+    #(core_period_ns * 0.37 + 0.1 * real'(random_range(0, 30)));
+    vif.rst_core_n = 1'b1;
+    wait_cycles(20);
+    if (!core_alive || !cfg_alive)
+      fail("clocks did not run during the power-up reset");
+  endtask
+
+  function automatic longint unsigned hash_name(string name);
+    longint unsigned value;
+    value = 64'hCBF2_9CE4_8422_2325;
+    for (int i = 0; i < name.len(); i++)
+      value = (value ^ 64'(name[i])) * 64'h0000_0100_0000_01B3;
+    return value;
+  endfunction
+
+  real period_argument;
+  real cfg_phase_ns;
+  int core_high_ps;
+  int core_low_ps;
+  longint watchdog_cycles;
+
+  task automatic run();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if ($value$plusargs("period_ns=%f", period_argument))
+      core_period_ns = period_argument;
+    void'($value$plusargs("max_errors=%d", max_errors));
+    debug = $test$plusargs("debug");
+    random_state = hash_name(test_name) ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15) ^ 64'h1;
+    for (int i = 0; i < 8; i++)
+      void'(random_word());
+    committed = new();
+    predicted = new();
+    for (int c = 0; c < CHUNKS; c++)
+      shadow_pointer[c] = '0;
+    for (int w = 0; w < POOL_WORDS; w++) begin
+      shadow_bitmap[w] = '0;
+      shadow_pool[w] = '0;
+      word_refs[w] = 0;
+    end
+    reset_register_expectations();
+
+    // Control clock slightly under 5 ns, so that the ratio to the core clock drifts
+    cfg_period_ns = 4.96 + 0.001 * real'(random_range(0, 30));
+    cfg_phase_ns = cfg_period_ns * real'(random_range(0, 999)) / 1000.0;
+    note($sformatf("seed %0d, clk_core %0.3f ns, clk_cfg %0.3f ns with phase %0.3f ns",
+                   seed, core_period_ns, cfg_period_ns, cfg_phase_ns));
+    core_high_ps = int'(core_period_ns * 1000.0) / 2;
+    core_low_ps = int'(core_period_ns * 1000.0) - core_high_ps;
+    fork
+      forever begin
+        #(real'(core_low_ps) / 1000.0);
+        vif.clk_core = 1'b1;
+        #(real'(core_high_ps) / 1000.0);
+        vif.clk_core = 1'b0;
+      end
+      begin
+        #(cfg_phase_ns);
+        forever begin
+          #(cfg_period_ns / 2.0);
+          vif.clk_cfg = ~vif.clk_cfg;
+        end
+      end
+      core_agent();
+      cfg_monitor();
+    join_none
+
+    // Watchdog
+    watchdog_cycles = 80000;
+    fork
+      begin
+        while (cycle < watchdog_cycles)
+          #(core_period_ns * 1000.0);
+        fail($sformatf("watchdog after %0d cycles", watchdog_cycles));
+        $display("BENCH FAIL: watchdog in %s", test_name);
+        $finish;
+      end
+    join_none
+
+    power_up();
+    note("start");
+    case (test_name)
+      "workload": test_workload();
+      "full": test_full();
+      "latency": test_latency();
+      "random": test_random();
+      "hazard": test_hazard();
+      "pool": test_pool();
+      "acks": test_acks();
+      "core_reset": test_core_reset();
+      "registers": test_registers();
+      "resets": test_resets();
+      "replay": test_replay();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    note($sformatf("done after %0d cycles, %0d swaps checked, %0d updates dropped",
+                   cycle, swaps_checked, updates_dropped));
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in %s", error_count, test_name);
+    $finish;
+  endtask
+
+endclass
+
+module rebuild_engine_tb;
+
+  rebuild_engine_pins pins ();
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  rebuild_engine dut (
+    .clk_core(pins.clk_core),
+    .clk_cfg(pins.clk_cfg),
+    .rst_core_n(pins.rst_core_n),
+    .rst_cfg_n(pins.rst_cfg_n),
+    .upd_valid(pins.upd_valid),
+    .upd_ready(pins.upd_ready),
+    .upd_data(pins.upd_data),
+    .swap_ack(pins.swap_ack),
+    .swap_ack_chunk(pins.swap_ack_chunk),
+    .status_busy(pins.status_busy),
+    .status_error(pins.status_error),
+    .tw_valid(pins.tw_valid),
+    .tw_ready(pins.tw_ready),
+    .tw_kind(pins.tw_kind),
+    .tw_mask(pins.tw_mask),
+    .tw_addr(pins.tw_addr),
+    .tw_data(pins.tw_data),
+    .cfg_req(pins.cfg_req),
+    .cfg_we(pins.cfg_we),
+    .cfg_addr(pins.cfg_addr),
+    .cfg_wdata(pins.cfg_wdata),
+    .cfg_ack(pins.cfg_ack),
+    .cfg_rdata(pins.cfg_rdata),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  rebuild_bench bench;
+
+  initial begin
+    bench = new(pins);
+    bench.run();
+  end
+
+endmodule
