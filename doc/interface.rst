@@ -257,7 +257,7 @@ The control port is a four-phase request and acknowledge handshake on
 4. The engine drops ``cfg_ack``. The host may raise ``cfg_req`` again in any
    later cycle.
 
-``cfg_rdata`` is zero while ``cfg_ack`` is low. An access takes about eight
+``cfg_rdata`` is zero while ``cfg_ack`` is low, and zero for a write. An access takes about eight
 ``clk_cfg`` cycles. Reads have no side effects. Addresses are byte addresses of
 32-bit registers, and every address not in the table reads 0 and ignores writes.
 Bits not listed read 0.
@@ -351,7 +351,7 @@ in both clock domains.
 Core reset (``rst_core_n``)
   Every core register returns to its reset value, and the engine is disabled as
   after power-up (see Initialization). ``upd_ready``, ``tw_valid``,
-  ``status_busy`` and ``status_error`` are low from the third ``clk_core``
+  ``status_busy`` and ``status_error`` are low from the fourth ``clk_core``
   edge after ``rst_core_n`` falls until initialization is started again, so an
   update offered in the first cycle after the reset ends is not accepted. A
   beat that was offered on the table-write bus and not transferred is withdrawn.
@@ -363,7 +363,8 @@ Core reset (``rst_core_n``)
 
 Control reset (``rst_cfg_n``)
   The control port's own registers return to their reset values, ``cfg_ack``
-  and ``cfg_rdata`` are low, and a transfer in progress is abandoned. Its access
+  and ``cfg_rdata`` are low from the third ``clk_cfg`` edge after ``rst_cfg_n``
+  falls, and a transfer in progress is abandoned. Its access
   has been carried out once or not at all. A read has no side effect, so repeat
   it. The core is not reset. After the reset ends, the port serves a request as
   soon as the core has finished the abandoned access, so a ``cfg_req`` raised in
@@ -371,8 +372,8 @@ Control reset (``rst_cfg_n``)
 
 Core reset during a control transfer
   The control port forwards no request while it sees the core in reset. A
-  request that was forwarded and not yet carried out is forwarded again after
-  the core reset ends, and then carried out once. A request that the core
+  request that was forwarded and not yet carried out is held, and carried out
+  once after the core reset ends. A request that the core
   carried out before its reset completes normally, with the data that the core
   returned. A write so completed is then overwritten by the reset, so the
   register reads its reset value. A request raised during the core reset waits

@@ -109,7 +109,7 @@ field             width     meaning
 ``last``          8         last slot of the range
 ``depth``         4         compare depth (the update's depth)
 ``entry``         16        new entry (``{depth, next hop}`` or the covering entry)
-``cover``         16        covering entry, the old image when ``old_valid`` is 0
+``cover_entry``   16        covering entry, the old image when ``old_valid`` is 0
 ``forward``       1         the old image is the forwarding buffer (direct follower)
 ``old_valid``     1         the old block exists
 ``old_base``      10        base word of the old block

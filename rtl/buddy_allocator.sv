@@ -102,19 +102,22 @@ module buddy_allocator
   logic [2:0]             list_order;
   logic                   return_to_decide;
   logic [1:0]             unlink_lane;
+  logic [9:0]             unlink_head;
+  logic [3:0]             lane_is_head;
   link_t                  unlink_previous;
   link_t                  unlink_next;
   logic                   unlink_previous_head;
   logic [5:0]             build_index;
   logic [5:0]             build_count;
   logic [1:0]             reads_outstanding;
+  logic [2:0]             granted_order;
 
   // Engine step decode
   logic                   pop_active;
   logic [2:0]             pop_order;
   logic                   queue_load;
   logic                   queue_pop;
-  logic                   decide_go;
+  logic                   deciding;
   logic [FLAG_ORDERS-1:0] buddy_listed;
   logic [ORDERS-1:0]      ready_match;
   logic [ORDERS-1:0]      head_match;
@@ -218,7 +221,7 @@ module buddy_allocator
   end
 
   // Pop an exact-size list block before splitting a larger one, unless the engine is busy and the pop would wait
-  assign grant_ready = request_pending && ready_found && (ready_valid[source_order] || state != IDLE);
+  assign grant_ready = request_pending && ready_found && (ready_valid[source_order] || state != IDLE || !queue_empty);
   assign pop_request = request_pending && source_found && !ready_valid[source_order] && !grant_ready;
   assign grant_reserve = request_pending && !source_found && alloc_reserve_ok && reserve_valid && state == IDLE && queue_empty;
   assign fail_now = request_pending && !source_found && !(alloc_reserve_ok && reserve_valid) && state == IDLE && queue_empty && !frees_expected;
@@ -250,14 +253,15 @@ module buddy_allocator
     assign write_index = stored_block[9:order];
     assign test_index = queue_head_base[9:order] ^ INDEX_BITS'(1);
     assign test_group = flags[32*test_index[INDEX_BITS-1:5] +: 32];
-    assign decide_group_hit = decide_flag_write && work_select[order] && decide_flag_block[9:order+5] == test_index[INDEX_BITS-1:5];
+    // A chained load follows a step that lists the current block, so that flag is the only write of a decide step to bypass
+    assign decide_group_hit = deciding && work_select[order] && work_base[9:order+5] == test_index[INDEX_BITS-1:5];
     assign stored_group_hit = stored_write && stored_order == 3'(order) && write_index[INDEX_BITS-1:5] == test_index[INDEX_BITS-1:5];
 
     // Keep the flag group of the buddy at load, with the writes still on their way, and select the flag when deciding
     always_ff @(posedge buddy_clk) begin
       for (int position = 0; position < 32; position++) begin
-        if (decide_group_hit && decide_flag_block[order+4:order] == 5'(position)) begin
-          buddy_group[position] <= !decide_list_hit;
+        if (decide_group_hit && work_base[order+4:order] == 5'(position)) begin
+          buddy_group[position] <= 1'b1;
         end else if (stored_group_hit && write_index[4:0] == 5'(position)) begin
           buddy_group[position] <= stored_value;
         end else begin
@@ -304,11 +308,12 @@ module buddy_allocator
   end
 
   // Decode the engine step
-  assign pop_active = state == IDLE && (pop_request || refill_background);
+  // Serve queued frees before pops, so that a queue load does not wait on the request logic
+  assign pop_active = state == IDLE && queue_empty && (pop_request || refill_background);
   assign pop_order = pop_request ? source_order : refill_order;
-  assign queue_load = state == IDLE && !pop_active && !queue_empty && !building;
+  assign queue_load = state == IDLE && !queue_empty && !building;
 
-  assign decide_go = state == DECIDE && !grant_fire;
+  assign deciding = state == DECIDE;
 
   // Compare the buddy with the ready block and list head of every order, then select by the one-hot order
   always_comb begin
@@ -331,15 +336,22 @@ module buddy_allocator
   assign decide_place_empty = decide_place && !decide_place_reserve && selected_ready_valid && !selected_head_valid;
   assign decide_push_row = decide_place && !decide_place_reserve && selected_ready_valid && selected_head_valid && !(work_select[0] || work_select[1]);
   assign decide_push_read = decide_place && !decide_place_reserve && selected_ready_valid && selected_head_valid && (work_select[0] || work_select[1]);
-  assign decide_finish = decide_go && decide_place && !decide_push_read;
+  assign decide_finish = deciding && (decide_place_empty || decide_push_row);
 
-  // Start the next queued free in the cycle that ends the current one, unless a request waits for a pop
-  assign decide_chain = decide_finish && !queue_empty && !pop_request;
+  // Start the next queued free in the cycle that ends the current one on a list
+  assign decide_chain = decide_finish && !queue_empty;
   assign queue_pop = queue_load || decide_chain;
 
   assign read_next = lane_of(link_read_data, unlink_lane);
   assign read_previous = lane_of(link_read_data, unlink_lane ^ 2'd1);
-  assign read_previous_head = read_previous.base == head_base[list_order];
+  // Compare every lane with the list head in parallel, then select, because the lane select fans out widely
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_is_head[lane] = link_read_data[16*lane +: 10] == unlink_head;
+    end
+  end
+
+  assign read_previous_head = lane_is_head[unlink_lane ^ 2'd1];
 
   clock_gate u_buddy_gate (
     .clk(clk),
@@ -359,7 +371,7 @@ module buddy_allocator
   end
 
   // Write one free flag a cycle
-  assign decide_flag_write = decide_go && (decide_list_hit || ((decide_place_empty || decide_push_row) && !work_select[MAX_ORDER]));
+  assign decide_flag_write = deciding && (decide_list_hit || ((decide_place_empty || decide_push_row) && !work_select[MAX_ORDER]));
   assign decide_flag_block = decide_list_hit ? decide_buddy : work_base;
 
   always_comb begin
@@ -389,19 +401,19 @@ module buddy_allocator
     if (pop_active) begin
       issue_request = head_next[pop_order].valid;
       issue_address = head_next[pop_order].base[9:2];
-    end else if (decide_go && decide_list_hit && decide_head_hit) begin
+    end else if (deciding && decide_list_hit && decide_head_hit) begin
       issue_request = head_next[work_order].valid;
       issue_address = head_next[work_order].base[9:2];
-    end else if (decide_go && decide_list_hit) begin
+    end else if (deciding && decide_list_hit) begin
       issue_request = 1'b1;
       issue_address = decide_buddy[9:2];
-    end else if (decide_go && decide_push_row) begin
+    end else if (deciding && decide_push_row) begin
       // Write the old head's row whole, because a block of order 2 or more owns its row
       issue_request = 1'b1;
       issue_write = 1'b1;
       issue_address = head_base[work_order][9:2];
       issue_write_data = {32'd0, make_link(work_base), head_next[work_order]};
-    end else if (decide_go && decide_push_read) begin
+    end else if (deciding && decide_push_read) begin
       issue_request = 1'b1;
       issue_address = head_base[work_order][9:2];
     end
@@ -496,16 +508,21 @@ module buddy_allocator
     end
 
     // Count free words
-    free_words <= free_words + (free_accept ? 11'd1 << free_order : 11'd0) - (grant_fire ? 11'd1 << alloc_order : 11'd0);
+    free_words <= free_words + (free_accept ? 11'd1 << free_order : 11'd0) - (alloc_grant ? 11'd1 << granted_order : 11'd0);
 
     // Queue a free, shifting on a pop so that the head is always entry 0 and drives the flag test from flip-flops
     for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-      if (free_accept && (QUEUE_BITS + 1)'(entry) == queue_count - (QUEUE_BITS + 1)'(queue_pop)) begin
+      if (queue_pop) begin
+        if (free_accept && queue_count == (QUEUE_BITS + 1)'(entry + 1)) begin
+          queue_base[entry] <= free_base;
+          queue_order[entry] <= free_order;
+        end else if (entry < QUEUE_DEPTH - 1) begin
+          queue_base[entry] <= queue_base[entry + 1];
+          queue_order[entry] <= queue_order[entry + 1];
+        end
+      end else if (free_accept && queue_count == (QUEUE_BITS + 1)'(entry)) begin
         queue_base[entry] <= free_base;
         queue_order[entry] <= free_order;
-      end else if (queue_pop && entry < QUEUE_DEPTH - 1) begin
-        queue_base[entry] <= queue_base[entry + 1];
-        queue_order[entry] <= queue_order[entry + 1];
       end
     end
     if (free_accept && !queue_pop) begin
@@ -518,6 +535,7 @@ module buddy_allocator
     if (grant_fire) begin
       alloc_grant <= 1'b1;
       alloc_base <= grant_block;
+      granted_order <= alloc_order;
       if (grant_reserve) begin
         reserve_valid <= 1'b0;
       end else begin
@@ -559,19 +577,21 @@ module buddy_allocator
       end
 
       DECIDE: begin
-        if (!decide_go) begin
-          state <= DECIDE;
-        end else if (decide_ready_hit) begin
-          ready_valid[work_order] <= 1'b0;
-          work_base <= decide_merged;
-          work_order <= work_order + 3'd1;
-          work_select <= work_select << 1;
+        // Hold a step that changes a ready register or the reserve while a grant does
+        if (decide_ready_hit) begin
+          if (!grant_fire) begin
+            ready_valid[work_order] <= 1'b0;
+            work_base <= decide_merged;
+            work_order <= work_order + 3'd1;
+            work_select <= work_select << 1;
+          end
         end else if (decide_list_hit) begin
           work_base <= decide_merged;
           work_order <= work_order + 3'd1;
           work_select <= work_select << 1;
           list_order <= work_order;
           unlink_lane <= decide_buddy[1:0];
+          unlink_head <= head_base[work_order];
           if (decide_head_hit) begin
             head_base[work_order] <= head_next[work_order].base;
             head_valid[work_order] <= head_next[work_order].valid;
@@ -584,15 +604,18 @@ module buddy_allocator
           end
         end else if (decide_push_read) begin
           state <= PUSH_READ;
+        end else if (decide_place_reserve || decide_place_ready) begin
+          if (!grant_fire) begin
+            if (decide_place_reserve) begin
+              reserve_valid <= 1'b1;
+              reserve_base <= work_base;
+            end else begin
+              ready_valid[work_order] <= 1'b1;
+              ready_base[work_order] <= work_base;
+            end
+            state <= IDLE;
+          end
         end else begin
-          if (decide_place_reserve) begin
-            reserve_valid <= 1'b1;
-            reserve_base <= work_base;
-          end
-          if (decide_place_ready) begin
-            ready_valid[work_order] <= 1'b1;
-            ready_base[work_order] <= work_base;
-          end
           if (decide_place_empty) begin
             head_valid[work_order] <= 1'b1;
             head_base[work_order] <= work_base;

@@ -64,14 +64,19 @@ module command_intake
   } front_state_t;
 
   typedef enum logic [2:0] {
-    STAGE_IDLE,
-    STAGE_LAND,
-    STAGE_COUNT,
-    STAGE_SUM,
-    STAGE_ORDER,
-    STAGE_ALLOC,
-    STAGE_GRANTED
-  } stage_state_t;
+    COUNT_IDLE,
+    COUNT_LAND,
+    COUNT_HALVES,
+    COUNT_PAIRS,
+    COUNT_SUM
+  } count_state_t;
+
+  typedef enum logic [1:0] {
+    JOB_IDLE,
+    JOB_ORDER,
+    JOB_ALLOC,
+    JOB_OFFER
+  } job_state_t;
 
   // Count the ones of a 16-bit half beat
   function automatic logic [4:0] count_ones(input logic [15:0] bits);
@@ -105,10 +110,10 @@ module command_intake
   front_state_t front_state;
   logic         front_old_valid;
   logic [9:0]   front_old_base;
+  logic [1:0]   front_bank;
   logic [2:0]   pointer_pending;
   logic         pointer_lane_valid;
   logic [9:0]   pointer_lane_base;
-
   logic         lookup;
   logic         stall_same;
   logic         direct;
@@ -116,9 +121,9 @@ module command_intake
   logic         newest_found;
   logic [1:0]   newest_slot;
   logic         resolved;
-  logic         read_old;
-  logic [9:0]   old_base_now;
-  logic [1:0]   old_bank_now;
+  logic         resolved_valid;
+  logic [9:0]   resolved_base;
+  logic [1:0]   resolved_bank;
   logic         handover;
   logic         handover_direct;
 
@@ -129,42 +134,60 @@ module command_intake
   logic [2:0]   last_order;
   logic [8:0]   last_bound;
 
-  // Allocation stage
-  stage_state_t stage_state;
-  logic         stage_busy;
-  logic         stage_granted;
-  logic [9:0]   stage_chunk;
-  logic [7:0]   stage_first;
-  logic [7:0]   stage_last;
-  logic [3:0]   stage_depth;
-  entry_t       stage_entry;
-  entry_t       stage_cover;
-  logic         stage_forward;
-  logic         stage_old_valid;
-  logic [9:0]   stage_old_base;
-  logic [1:0]   stage_bank;
-  logic [255:0] stage_bitmap;
-  logic [15:0][4:0] stage_halves;
-  logic         stage_split_first;
-  logic         stage_split_last;
-  logic [3:0][5:0] stage_even_counts;
-  logic [3:0][6:0] stage_pairs;
-  logic [7:0][8:0] stage_offsets;
-  logic [8:0]   stage_bound;
-  logic [2:0]   stage_old_order;
-  logic [9:0]   stage_new_base;
-  logic [2:0]   stage_order;
-  logic         stage_reserve_ok;
-  logic         stage_land;
-  logic [255:0] land_bitmap;
+  // Counting section: old bitmap, run counts and bound
+  count_state_t count_state;
+  logic         count_busy;
+  logic [9:0]   count_chunk;
+  logic [7:0]   count_first;
+  logic [7:0]   count_last;
+  logic [3:0]   count_depth;
+  entry_t       count_entry;
+  entry_t       count_cover;
+  logic         count_old_valid;
+  logic [9:0]   count_old_base;
+  logic [1:0]   count_bank;
+  logic [255:0] count_bitmap;
+  logic [15:0][4:0] count_halves;
+  logic         count_split_first;
+  logic         count_split_last;
+  logic [3:0][5:0] count_even;
+  logic [3:0][6:0] count_pairs;
+  logic         count_land;
+  logic         count_move;
   logic [8:0]   sum_total;
-  logic [8:0]   sum_bound;
-  logic         slot_free;
-  logic         stage_done;
-  logic         stage_clk;
+  logic [7:0][8:0] sum_offsets;
+  logic         command_clk;
   logic         land_clk;
-  logic         count_clk;
-  logic         sum_clk;
+  logic         halves_clk;
+  logic         pairs_clk;
+
+  // Allocation section, which holds the job until the reader takes it
+  job_state_t   job_state;
+  logic         job_busy;
+  logic         job_offered;
+  logic [9:0]   job_chunk;
+  logic [7:0]   job_first;
+  logic [7:0]   job_last;
+  logic [3:0]   job_depth;
+  entry_t       job_entry;
+  entry_t       job_cover;
+  logic         job_forward;
+  logic         job_old_valid;
+  logic [9:0]   job_old_base;
+  logic [255:0] job_bitmap;
+  logic [7:0][8:0] job_offsets;
+  logic [8:0]   job_bound;
+  logic [8:0]   job_old_runs;
+  logic [2:0]   job_last_order;
+  logic [2:0]   job_order;
+  logic         job_reserve_ok;
+  logic [9:0]   job_new_base;
+  logic [1:0]   job_slot_index;
+  logic [2:0]   job_old_order;
+  logic         job_granted_now;
+  logic         slot_free;
+  logic         job_load_clk;
+  logic         job_count_clk;
 
   // In-flight table, a ring in allocation order
   logic [3:0]   table_valid;
@@ -172,19 +195,9 @@ module command_intake
   logic [3:0][9:0] table_base;
   logic [3:0][2:0] table_order;
   logic [3:0]   table_written;
+  logic [3:0]   table_newest;
+  logic [3:0][1:0] table_bank;
   logic [1:0]   table_next;
-
-  // Job register
-  logic         job_held;
-  logic         job_free;
-  logic         job_load;
-  logic         job_direct;
-  logic [1:0]   stage_slot;
-  logic [1:0]   job_stage_slot;
-  job_t         job_stage;
-  job_t         job_register;
-  logic [1:0]   job_register_slot;
-  logic         job_clk;
 
   // Decode the command
   assign command_operation = command[63:62];
@@ -228,75 +241,68 @@ module command_intake
   assign ev_update_accepted = command_fresh & !command_bad;
   assign ev_bad_command = command_fresh & command_bad;
 
-  // Find the newest in-flight entry of the chunk
+  // Find the newest in-flight entry of the chunk, which at most one entry
+  // is marked as
   always_comb begin
-    for (int slot = 0; slot < 4; slot++) begin
-      chunk_match[slot] = table_valid[slot] & table_chunk[slot] == command_chunk;
-    end
     newest_found = 1'b0;
     newest_slot = 2'd0;
-    for (int age = 4; age >= 1; age--) begin
-      if (chunk_match[table_next - 2'(age)]) begin
+    for (int slot = 0; slot < 4; slot++) begin
+      chunk_match[slot] = table_valid[slot] & table_newest[slot] & table_chunk[slot] == command_chunk;
+      if (chunk_match[slot]) begin
         newest_found = 1'b1;
-        newest_slot = table_next - 2'(age);
+        newest_slot = 2'(slot);
       end
     end
   end
 
-  // Decide where the old image comes from. A command on the chunk of the
-  // update in the allocation stage waits for its allocation, because that
-  // update may still be dropped.
-  assign stage_busy = stage_state != STAGE_IDLE;
-  assign stage_granted = stage_state == STAGE_GRANTED;
+  // Decide where the old image comes from. A command on the chunk of an
+  // update that is not yet allocated waits, because that update may still
+  // be dropped. A direct follower enters the allocation section at once, so
+  // the counting section must be empty for it.
+  assign count_busy = count_state != COUNT_IDLE;
+  assign job_busy = job_state != JOB_IDLE;
   assign lookup = front_state == FRONT_LOOKUP & command_valid & !command_bad;
-  assign stall_same = stage_busy & !stage_granted & stage_chunk == command_chunk;
-  assign direct = last_valid & last_chunk == command_chunk & (!stage_busy | stage_granted);
+  assign stall_same = (count_busy & count_chunk == command_chunk)
+                      | (job_busy & !job_offered & job_chunk == command_chunk);
+  assign direct = last_valid & last_chunk == command_chunk & !count_busy & (!job_busy | job_offered);
+  assign handover_direct = lookup & !stall_same & direct & !job_busy;
 
   always_comb begin
-    resolved = 1'b0;
-    read_old = 1'b0;
-    old_base_now = front_old_base;
     pointer_request = 1'b0;
-    case (front_state)
-      FRONT_LOOKUP: begin
-        if (lookup & !stall_same & !direct) begin
-          if (newest_found) begin
-            resolved = table_written[newest_slot];
-            read_old = 1'b1;
-            old_base_now = table_base[newest_slot];
-          end else begin
-            pointer_request = 1'b1;
-          end
-        end
+    resolved = 1'b0;
+    resolved_valid = pointer_lane_valid;
+    resolved_base = pointer_lane_base;
+    resolved_bank = bitmap_bank_of(pointer_lane_base);
+    if (front_state == FRONT_POINTER) begin
+      resolved = pointer_pending[2];
+    end else if (lookup & !stall_same & !direct) begin
+      if (newest_found) begin
+        resolved = table_written[newest_slot];
+        resolved_valid = 1'b1;
+        resolved_base = table_base[newest_slot];
+        resolved_bank = table_bank[newest_slot];
+      end else begin
+        pointer_request = 1'b1;
       end
-      FRONT_POINTER: begin
-        resolved = pointer_pending[2];
-        read_old = pointer_lane_valid;
-        old_base_now = pointer_lane_base;
-      end
-      default: begin
-        resolved = 1'b1;
-        read_old = front_old_valid;
-      end
-    endcase
+    end
   end
 
   assign pointer_address = command_chunk[9:2];
   assign pointer_lane_valid = pointer_read_data[16 * command_chunk[1:0] + 15];
   assign pointer_lane_base = pointer_read_data[16 * command_chunk[1:0] +: 10];
-  assign old_bank_now = bitmap_bank_of(old_base_now);
 
-  // Read the old bitmap only when the stage can land it
+  // Read the old bitmap only when the counting section can land it
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      bitmap_request[bank] = resolved & read_old & !stage_busy & old_bank_now == 2'(bank);
-      bitmap_address[bank] = old_base_now[9:2];
+      bitmap_request[bank] = front_state == FRONT_BITMAP & front_old_valid & !count_busy
+                             & front_bank == 2'(bank);
+      bitmap_address[bank] = front_old_base[9:2];
     end
   end
 
-  assign handover_direct = lookup & direct & !stage_busy;
   assign handover = handover_direct
-                    | (resolved & !stage_busy & (!read_old | |(bitmap_request & bitmap_grant)));
+                    | (front_state == FRONT_BITMAP & !count_busy
+                       & (!front_old_valid | |(bitmap_request & bitmap_grant)));
 
   // Step the front
   always_ff @(posedge clk) begin
@@ -309,13 +315,13 @@ module command_intake
         FRONT_LOOKUP: begin
           if (pointer_request & pointer_grant) begin
             front_state <= FRONT_POINTER;
-          end else if (resolved & !handover) begin
+          end else if (resolved) begin
             front_state <= FRONT_BITMAP;
           end
         end
         FRONT_POINTER: begin
           if (resolved) begin
-            front_state <= handover ? FRONT_LOOKUP : FRONT_BITMAP;
+            front_state <= FRONT_BITMAP;
           end
         end
         default: begin
@@ -329,196 +335,282 @@ module command_intake
 
   always_ff @(posedge clk) begin
     if (resolved) begin
-      front_old_valid <= read_old;
-      front_old_base <= old_base_now;
+      front_old_valid <= resolved_valid;
+      front_old_base <= resolved_base;
+      front_bank <= resolved_bank;
     end
   end
 
-  // Take the command into the allocation stage
-  clock_gate u_stage_gate (
+  // Take the command into the counting section
+  clock_gate u_command_gate (
     .clk(clk),
-    .enable(handover),
+    .enable(handover & !handover_direct),
     .reset(reset),
     .scan_en(scan_en),
-    .gated_clk(stage_clk)
+    .gated_clk(command_clk)
   );
 
-  always_ff @(posedge stage_clk) begin
-    stage_chunk <= command_chunk;
-    stage_first <= command_first;
-    stage_last <= command_end[7:0];
-    stage_depth <= command_depth;
-    stage_entry <= command_entry;
-    stage_cover <= command_cover;
-    stage_forward <= handover_direct;
-    stage_bank <= old_bank_now;
-    if (handover_direct) begin
-      stage_old_valid <= 1'b1;
-      stage_old_base <= last_base;
-    end else begin
-      stage_old_valid <= read_old;
-      stage_old_base <= old_base_now;
-    end
+  always_ff @(posedge command_clk) begin
+    count_chunk <= command_chunk;
+    count_first <= command_first;
+    count_last <= command_end[7:0];
+    count_depth <= command_depth;
+    count_entry <= command_entry;
+    count_cover <= command_cover;
+    count_old_valid <= front_old_valid;
+    count_old_base <= front_old_base;
+    count_bank <= front_bank;
   end
 
-  // Land the old bitmap, or the single run of an empty chunk, and count the
-  // ones of each half beat
-  assign stage_land = stage_state == STAGE_LAND & (!stage_old_valid | bitmap_read_valid[stage_bank]);
-  assign land_bitmap = stage_old_valid ? bitmap_read_data[stage_bank] : 256'd1;
+  // Land the old bitmap, or the single run of an empty chunk
+  assign count_land = count_state == COUNT_LAND & (!count_old_valid | bitmap_read_valid[count_bank]);
 
   clock_gate u_land_gate (
     .clk(clk),
-    .enable(stage_land),
+    .enable(count_land),
     .reset(reset),
     .scan_en(scan_en),
     .gated_clk(land_clk)
   );
 
   always_ff @(posedge land_clk) begin
-    stage_bitmap <= land_bitmap;
+    count_bitmap <= count_old_valid ? bitmap_read_data[count_bank] : 256'd1;
+  end
+
+  // Count the ones of each half beat, and find the range ends that split a run
+  clock_gate u_halves_gate (
+    .clk(clk),
+    .enable(count_state == COUNT_HALVES),
+    .reset(reset),
+    .scan_en(scan_en),
+    .gated_clk(halves_clk)
+  );
+
+  always_ff @(posedge halves_clk) begin
     for (int half = 0; half < 16; half++) begin
-      stage_halves[half] <= count_ones(land_bitmap[16 * half +: 16]);
+      count_halves[half] <= count_ones(count_bitmap[16 * half +: 16]);
     end
-    stage_split_first <= stage_first != 8'd0 & !land_bitmap[stage_first];
-    stage_split_last <= stage_last != 8'd255 & !land_bitmap[stage_last + 8'd1];
+    count_split_first <= count_first != 8'd0 & !count_bitmap[count_first];
+    count_split_last <= count_last != 8'd255 & !count_bitmap[count_last + 8'd1];
   end
 
   // Add the halves into counts of the even beats and of beat pairs
-  clock_gate u_count_gate (
+  clock_gate u_pairs_gate (
     .clk(clk),
-    .enable(stage_state == STAGE_COUNT),
+    .enable(count_state == COUNT_PAIRS),
     .reset(reset),
     .scan_en(scan_en),
-    .gated_clk(count_clk)
+    .gated_clk(pairs_clk)
   );
 
-  always_ff @(posedge count_clk) begin
+  always_ff @(posedge pairs_clk) begin
     for (int pair = 0; pair < 4; pair++) begin
-      stage_even_counts[pair] <= 6'(stage_halves[4 * pair]) + 6'(stage_halves[4 * pair + 1]);
-      stage_pairs[pair] <= 7'(stage_halves[4 * pair]) + 7'(stage_halves[4 * pair + 1])
-                           + 7'(stage_halves[4 * pair + 2]) + 7'(stage_halves[4 * pair + 3]);
+      count_even[pair] <= 6'(count_halves[4 * pair]) + 6'(count_halves[4 * pair + 1]);
+      count_pairs[pair] <= 7'(count_halves[4 * pair]) + 7'(count_halves[4 * pair + 1])
+                           + 7'(count_halves[4 * pair + 2]) + 7'(count_halves[4 * pair + 3]);
     end
   end
 
-  // Form the beat offsets, the old run count and the bound
-  assign sum_total = 9'(stage_pairs[0]) + 9'(stage_pairs[1]) + 9'(stage_pairs[2]) + 9'(stage_pairs[3]);
-  assign sum_bound = sum_total + 9'(stage_split_first) + 9'(stage_split_last);
+  // Form the beat offsets and the old run count
+  assign sum_total = 9'(count_pairs[0]) + 9'(count_pairs[1]) + 9'(count_pairs[2]) + 9'(count_pairs[3]);
+  assign sum_offsets[0] = 9'd0;
+  assign sum_offsets[1] = 9'(count_even[0]);
+  assign sum_offsets[2] = 9'(count_pairs[0]);
+  assign sum_offsets[3] = 9'(count_pairs[0]) + 9'(count_even[1]);
+  assign sum_offsets[4] = 9'(count_pairs[0]) + 9'(count_pairs[1]);
+  assign sum_offsets[5] = 9'(count_pairs[0]) + 9'(count_pairs[1]) + 9'(count_even[2]);
+  assign sum_offsets[6] = 9'(count_pairs[0]) + 9'(count_pairs[1]) + 9'(count_pairs[2]);
+  assign sum_offsets[7] = 9'(count_pairs[0]) + 9'(count_pairs[1]) + 9'(count_pairs[2]) + 9'(count_even[3]);
 
-  clock_gate u_sum_gate (
-    .clk(clk),
-    .enable(stage_state == STAGE_SUM | (handover_direct)),
-    .reset(reset),
-    .scan_en(scan_en),
-    .gated_clk(sum_clk)
-  );
+  assign count_move = count_state == COUNT_SUM & !job_busy;
 
-  // A direct follower takes the previous bound plus two, since the previous
-  // exact run count is not known yet
-  always_ff @(posedge sum_clk) begin
-    if (handover_direct) begin
-      stage_bound <= last_bound > 9'd254 ? 9'd256 : last_bound + 9'd2;
-      stage_old_order <= last_order;
-    end else begin
-      stage_offsets[0] <= 9'd0;
-      stage_offsets[1] <= 9'(stage_even_counts[0]);
-      stage_offsets[2] <= 9'(stage_pairs[0]);
-      stage_offsets[3] <= 9'(stage_pairs[0]) + 9'(stage_even_counts[1]);
-      stage_offsets[4] <= 9'(stage_pairs[0]) + 9'(stage_pairs[1]);
-      stage_offsets[5] <= 9'(stage_pairs[0]) + 9'(stage_pairs[1]) + 9'(stage_even_counts[2]);
-      stage_offsets[6] <= 9'(stage_pairs[0]) + 9'(stage_pairs[1]) + 9'(stage_pairs[2]);
-      stage_offsets[7] <= 9'(stage_pairs[0]) + 9'(stage_pairs[1]) + 9'(stage_pairs[2])
-                          + 9'(stage_even_counts[3]);
-      stage_bound <= sum_bound;
-      stage_old_order <= order_of_runs(sum_total);
-    end
-  end
-
-  // Request the block of the bound's order once an in-flight slot is free
-  assign slot_free = !table_valid[table_next];
-  assign stage_done = alloc_grant | alloc_fail;
-
-  always_ff @(posedge clk) begin
-    if (stage_state == STAGE_ORDER) begin
-      stage_order <= order_of_runs(stage_bound);
-      stage_reserve_ok <= stage_old_valid & order_of_runs(stage_bound) <= stage_old_order;
-    end
-    if (alloc_grant) begin
-      stage_new_base <= alloc_base;
-      stage_slot <= table_next;
-    end
-  end
-
-  assign alloc_order = stage_order;
-  assign alloc_reserve_ok = stage_reserve_ok;
-
-  // Step the allocation stage
+  // Step the counting section
   always_ff @(posedge clk) begin
     if (reset) begin
-      stage_state <= STAGE_IDLE;
-      alloc_valid <= 1'b0;
+      count_state <= COUNT_IDLE;
     end else begin
-      case (stage_state)
-        STAGE_IDLE: begin
-          if (handover_direct) begin
-            stage_state <= STAGE_ORDER;
-          end else if (handover) begin
-            stage_state <= STAGE_LAND;
+      case (count_state)
+        COUNT_IDLE: begin
+          if (handover & !handover_direct) begin
+            count_state <= COUNT_LAND;
           end
         end
-        STAGE_LAND: begin
-          if (stage_land) begin
-            stage_state <= STAGE_COUNT;
+        COUNT_LAND: begin
+          if (count_land) begin
+            count_state <= COUNT_HALVES;
           end
         end
-        STAGE_COUNT: begin
-          stage_state <= STAGE_SUM;
+        COUNT_HALVES: begin
+          count_state <= COUNT_PAIRS;
         end
-        STAGE_SUM: begin
-          stage_state <= STAGE_ORDER;
-        end
-        STAGE_ORDER: begin
-          if (slot_free) begin
-            alloc_valid <= 1'b1;
-            stage_state <= STAGE_ALLOC;
-          end
-        end
-        STAGE_ALLOC: begin
-          if (stage_done) begin
-            alloc_valid <= 1'b0;
-          end
-          if (alloc_fail) begin
-            stage_state <= STAGE_IDLE;
-          end else if (alloc_grant) begin
-            stage_state <= job_free ? STAGE_IDLE : STAGE_GRANTED;
-          end
+        COUNT_PAIRS: begin
+          count_state <= COUNT_SUM;
         end
         default: begin
-          if (job_free) begin
-            stage_state <= STAGE_IDLE;
+          if (count_move) begin
+            count_state <= COUNT_IDLE;
           end
         end
       endcase
     end
   end
 
-  assign ev_pool_exhausted = stage_state == STAGE_ALLOC & alloc_fail;
+  // Load the allocation section from the counting section, or straight from
+  // the front for a direct follower
+  clock_gate u_job_load_gate (
+    .clk(clk),
+    .enable(count_move | handover_direct),
+    .reset(reset),
+    .scan_en(scan_en),
+    .gated_clk(job_load_clk)
+  );
+
+  always_ff @(posedge job_load_clk) begin
+    if (handover_direct) begin
+      job_chunk <= command_chunk;
+      job_first <= command_first;
+      job_last <= command_end[7:0];
+      job_depth <= command_depth;
+      job_entry <= command_entry;
+      job_cover <= command_cover;
+      job_forward <= 1'b1;
+      job_old_valid <= 1'b1;
+      job_old_base <= last_base;
+    end else begin
+      job_chunk <= count_chunk;
+      job_first <= count_first;
+      job_last <= count_last;
+      job_depth <= count_depth;
+      job_entry <= count_entry;
+      job_cover <= count_cover;
+      job_forward <= 1'b0;
+      job_old_valid <= count_old_valid;
+      job_old_base <= count_old_base;
+    end
+  end
+
+  // A direct follower takes the previous bound plus two, since the previous
+  // exact run count is not known yet
+  always_ff @(posedge job_load_clk) begin
+    if (handover_direct) begin
+      job_bound <= last_bound > 9'd254 ? 9'd256 : last_bound + 9'd2;
+      job_last_order <= last_order;
+    end else begin
+      job_bound <= sum_total + 9'(count_split_first) + 9'(count_split_last);
+      job_old_runs <= sum_total;
+    end
+  end
+
+  // Keep the bitmap and offsets of a counted job, for the reader
+  clock_gate u_job_count_gate (
+    .clk(clk),
+    .enable(count_move),
+    .reset(reset),
+    .scan_en(scan_en),
+    .gated_clk(job_count_clk)
+  );
+
+  always_ff @(posedge job_count_clk) begin
+    job_bitmap <= count_bitmap;
+    job_offsets <= sum_offsets;
+  end
+
+  // Request the block of the bound's order once an in-flight slot is free.
+  // The reserve may serve only an update that does not outgrow its old block.
+  assign job_old_order = job_forward ? job_last_order : order_of_runs(job_old_runs);
+  assign slot_free = !table_valid[table_next];
+  assign job_granted_now = job_state == JOB_ALLOC & alloc_grant;
+  assign job_offered = job_state == JOB_OFFER;
+
+  always_ff @(posedge clk) begin
+    if (job_state == JOB_ORDER) begin
+      job_order <= order_of_runs(job_bound);
+      job_reserve_ok <= job_old_valid & order_of_runs(job_bound) <= job_old_order;
+    end
+    if (job_granted_now) begin
+      job_new_base <= alloc_base;
+      job_slot_index <= table_next;
+    end
+  end
+
+  assign alloc_order = job_order;
+  assign alloc_reserve_ok = job_reserve_ok;
+
+  // Step the allocation section
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      job_state <= JOB_IDLE;
+      alloc_valid <= 1'b0;
+    end else begin
+      case (job_state)
+        JOB_IDLE: begin
+          if (count_move | handover_direct) begin
+            job_state <= JOB_ORDER;
+          end
+        end
+        JOB_ORDER: begin
+          if (slot_free) begin
+            alloc_valid <= 1'b1;
+            job_state <= JOB_ALLOC;
+          end
+        end
+        JOB_ALLOC: begin
+          if (alloc_grant | alloc_fail) begin
+            alloc_valid <= 1'b0;
+          end
+          if (alloc_fail) begin
+            job_state <= JOB_IDLE;
+          end else if (alloc_grant) begin
+            job_state <= job_ready ? JOB_IDLE : JOB_OFFER;
+          end
+        end
+        default: begin
+          if (job_ready) begin
+            job_state <= JOB_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign ev_pool_exhausted = job_state == JOB_ALLOC & alloc_fail;
+
+  // Offer the job from the cycle of its grant until the reader takes it
+  assign job_valid = job_granted_now | job_offered;
+  assign job_slot = job_offered ? job_slot_index : table_next;
+
+  always_comb begin
+    job.chunk = job_chunk;
+    job.first = job_first;
+    job.last = job_last;
+    job.depth = job_depth;
+    job.entry = job_entry;
+    job.cover_entry = job_cover;
+    job.forward = job_forward;
+    job.old_valid = job_old_valid;
+    job.old_base = job_old_base;
+    job.old_bitmap = job_bitmap;
+    job.offset = job_offsets;
+    job.new_base = job_offered ? job_new_base : alloc_base;
+    job.new_order = job_order;
+  end
 
   // Remember the last job for the direct follower. A disabled engine
   // forgets it, because initialization invalidates every chunk.
   always_ff @(posedge clk) begin
     if (reset | !enable) begin
       last_valid <= 1'b0;
-    end else if (stage_state == STAGE_ALLOC & alloc_grant) begin
+    end else if (job_granted_now) begin
       last_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage_state == STAGE_ALLOC & alloc_grant) begin
-      last_chunk <= stage_chunk;
+    if (job_granted_now) begin
+      last_chunk <= job_chunk;
       last_base <= alloc_base;
-      last_order <= stage_order;
-      last_bound <= stage_bound;
+      last_order <= job_order;
+      last_bound <= job_bound;
     end
   end
 
@@ -526,24 +618,32 @@ module command_intake
   always_ff @(posedge clk) begin
     if (reset) begin
       table_valid <= 4'd0;
+      table_newest <= 4'd0;
       table_next <= 2'd0;
     end else begin
       if (inflight_retire) begin
         table_valid[inflight_retire_slot] <= 1'b0;
       end
-      if (stage_state == STAGE_ALLOC & alloc_grant) begin
+      if (job_granted_now) begin
         table_valid[table_next] <= 1'b1;
         table_next <= table_next + 2'd1;
+        for (int slot = 0; slot < 4; slot++) begin
+          if (table_chunk[slot] == job_chunk) begin
+            table_newest[slot] <= 1'b0;
+          end
+        end
+        table_newest[table_next] <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage_state == STAGE_ALLOC & alloc_grant) begin
-      table_chunk[table_next] <= stage_chunk;
+    if (job_granted_now) begin
+      table_chunk[table_next] <= job_chunk;
       table_base[table_next] <= alloc_base;
-      table_order[table_next] <= stage_order;
+      table_order[table_next] <= job_order;
       table_written[table_next] <= 1'b0;
+      table_bank[table_next] <= bitmap_bank_of(alloc_base);
     end
     if (inflight_written) begin
       table_written[inflight_written_slot] <= 1'b1;
@@ -555,54 +655,6 @@ module command_intake
   assign inflight_base = table_base;
   assign inflight_order = table_order;
 
-  // Offer the job from the allocation stage in the cycle of its grant, and
-  // hold it in the job register until the reader takes it
-  always_comb begin
-    job_stage.chunk = stage_chunk;
-    job_stage.first = stage_first;
-    job_stage.last = stage_last;
-    job_stage.depth = stage_depth;
-    job_stage.entry = stage_entry;
-    job_stage.cover_entry = stage_cover;
-    job_stage.forward = stage_forward;
-    job_stage.old_valid = stage_old_valid;
-    job_stage.old_base = stage_old_base;
-    job_stage.old_bitmap = stage_bitmap;
-    job_stage.offset = stage_offsets;
-    job_stage.new_base = stage_granted ? stage_new_base : alloc_base;
-    job_stage.new_order = stage_order;
-  end
-
-  assign job_load = (stage_state == STAGE_ALLOC & alloc_grant) | stage_granted;
-  assign job_stage_slot = stage_granted ? stage_slot : table_next;
-  assign job_free = !job_held | job_ready;
-  assign job_direct = !job_held & job_ready;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      job_held <= 1'b0;
-    end else if (job_free) begin
-      job_held <= job_load & !job_direct;
-    end
-  end
-
-  clock_gate u_job_gate (
-    .clk(clk),
-    .enable(job_free & job_load & !job_direct),
-    .reset(reset),
-    .scan_en(scan_en),
-    .gated_clk(job_clk)
-  );
-
-  always_ff @(posedge job_clk) begin
-    job_register <= job_stage;
-    job_register_slot <= job_stage_slot;
-  end
-
-  assign job_valid = job_held | job_load;
-  assign job = job_held ? job_register : job_stage;
-  assign job_slot = job_held ? job_register_slot : job_stage_slot;
-
-  assign busy = command_valid | front_state != FRONT_LOOKUP | stage_busy | job_held | |table_valid;
+  assign busy = command_valid | front_state != FRONT_LOOKUP | count_busy | job_busy | |table_valid;
 
 endmodule

@@ -391,6 +391,7 @@ module rebuild_engine
   buddy_allocator u_buddy_allocator (
     .clk(clk_core),
     .reset(core_reset),
+    .scan_en(scan_en),
     .alloc_valid(alloc_valid),
     .alloc_order(alloc_order),
     .alloc_reserve_ok(alloc_reserve_ok),

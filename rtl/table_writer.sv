@@ -121,7 +121,11 @@ module table_writer
   logic [3:0][1:0]   lane_element;
   logic [3:0][7:0]   push_row;
   logic [3:0]        write_fire;
+  logic [9:0]        fill_base;
+  logic              fill_first;
   logic [9:0]        fill_address;
+  logic [9:0]        fill_now;
+  logic [7:0]        fill_next_row;
 
   // Images, by in-flight slot
   logic [1:0]        fill_slot;
@@ -161,11 +165,21 @@ module table_writer
   logic [1:0]        next_slot;
   logic [5:0]        next_word;
   logic              next_swap_phase;
-  logic [9:0]        run_address;
+  logic [1:0]        run_lane;
+  logic              bus_first;
+  logic [1:0]        bus_lane;
+  logic [1:0]        next_lane;
+  logic [1:0]        address_slot;
+  logic [15:0]       image_address;
+  logic [15:0]       next_image_address;
+  logic [15:0]       first_address;
+  logic [15:0]       bitmap_address;
+  logic              words_end;
+  logic              words_one;
+  logic              next_first;
   logic [1:0]        low_lane;
   logic [1:0]        high_lane;
   logic [3:0][127:0] lane_bus_word;
-  logic [5:0]        words_left;
   logic              bus_image_done;
   logic              swap_offered;
 
@@ -175,7 +189,8 @@ module table_writer
   logic [2:0]        read_pending;
   logic [63:0]       swap_row;
   logic              offer_toggle;
-  logic [9:0]        offer_chunk;
+  logic [15:0]       offer_address;
+  logic [15:0]       swap_address;
   logic [15:0]       offer_lane;
   logic              offer_now;
   logic              sent_seen;
@@ -208,12 +223,18 @@ module table_writer
   logic [16:0]       next_head_age;
   logic [3:0]        head_index;
   logic [3:0]        after_head;
+  logic [9:0]        head_chunk;
+  logic [16:0]       now_plus_one;
+  logic              advance;
+  logic              last_outstanding;
+  logic              head_is_push;
   logic [3:0]        free_index;
 
   // Acknowledges and recovery
   logic              ack_seen;
   logic [9:0]        ack_chunk;
   logic              acks_open;
+  logic              acks_expected;
   logic              ack_match;
   logic              ack_retire;
   logic              error_extra;
@@ -229,19 +250,30 @@ module table_writer
   logic [10:0]       init_chunk;
   logic [5:0]        init_blocks;
 
-  // Ack frees
+  // Frees after acknowledges
   logic              ack_free_pending;
   logic              ack_free_needed;
   logic              ack_free_step;
 
-  // Place each word of the group in the lane of its run bank
-  assign fill_address = inflight_base[fill_slot] + 10'(words_index);
+  // Place each word of the group in the lane of its run bank. The first
+  // group of an image is addressed from the block's base and every later
+  // group from a register, so that no adder sits before the lanes.
+  assign fill_base = inflight_base[fill_slot];
+  assign fill_first = words_index == 5'd0;
+  assign fill_now = fill_first ? fill_base : fill_address;
+  assign fill_next_row = fill_first ? fill_base[9:2] + 8'd1 : fill_address[9:2] + 8'd1;
+
+  always_ff @(posedge clk) begin
+    if (words_valid) begin
+      fill_address <= fill_now + 10'(words_count);
+    end
+  end
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      lane_element[lane] = 2'(lane) - fill_address[1:0];
+      lane_element[lane] = 2'(lane) - fill_now[1:0];
       lane_push[lane] = words_valid & {1'b0, lane_element[lane]} < words_count;
-      push_row[lane] = fill_address[9:2] + 8'(2'(lane) < fill_address[1:0]);
+      push_row[lane] = 2'(lane) < fill_now[1:0] ? fill_next_row : fill_now[9:2];
     end
   end
 
@@ -312,7 +344,7 @@ module table_writer
   end
 
   // Count the words of each image still to be written
-  assign push_count = 3'(lane_push[0]) + 3'(lane_push[1]) + 3'(lane_push[2]) + 3'(lane_push[3]);
+  assign push_count = words_valid ? words_count : 3'd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -320,16 +352,13 @@ module table_writer
     end else begin
       for (int slot = 0; slot < 4; slot++) begin
         logic [4:0] count;
-        count = unwritten[slot];
-        if (fill_slot == 2'(slot)) begin
-          count = count + 5'(push_count);
-        end
+        logic [2:0] done;
+        done = 3'd0;
         for (int lane = 0; lane < 4; lane++) begin
-          if (write_fire[lane] & lane_slot[lane][lane_ram[lane][1:0]] == 2'(slot)) begin
-            count = count - 5'd1;
-          end
+          done = done + 3'(write_fire[lane] & lane_slot[lane][lane_ram[lane][1:0]] == 2'(slot));
         end
-        unwritten[slot] <= count;
+        count = unwritten[slot] + (fill_slot == 2'(slot) ? 5'(push_count) : 5'd0);
+        unwritten[slot] <= count - 5'(done);
       end
     end
   end
@@ -456,11 +485,24 @@ module table_writer
   assign free_order = upper_any ? upper_next[upper_slot] : fifo_old_order[free_index];
   assign frees_expected = fifo_push != fifo_free | upper_any;
 
+  // Add the table bases ahead of the beats. The first run beat of an image
+  // may follow its predecessor's swap at once, so the address of the next
+  // slot is ready too.
+  always_ff @(posedge clk) begin
+    address_slot <= bus_slot;
+    image_address <= run_base + 16'(inflight_base[bus_slot]);
+    next_image_address <= run_base + 16'(inflight_base[bus_slot + 2'd1]);
+    bitmap_address <= bitmap_base + 16'(inflight_base[bus_slot]);
+  end
+
+  assign first_address = address_slot == bus_slot ? image_address : next_image_address;
+
   // Choose the next beat of the bus
-  assign run_address = inflight_base[bus_slot] + 10'(bus_word);
-  assign low_lane = run_address[1:0];
+  assign run_lane = bus_first ? inflight_base[bus_slot][1:0] : bus_lane;
+  assign low_lane = run_lane;
   assign high_lane = low_lane + 2'd1;
-  assign words_left = image_words[bus_slot] - bus_word;
+  assign words_end = image_words[bus_slot] == bus_word;
+  assign words_one = image_words[bus_slot] == bus_word + 6'd1;
 
   // A slot that is swapped and not yet retired still shows its old image
   assign bus_image_done = image_done[bus_slot] & !swapped[bus_slot];
@@ -470,43 +512,50 @@ module table_writer
     beat_load = 1'b0;
     beat_kind = KIND_RUNS;
     beat_mask = 2'd0;
-    beat_address = run_base + 16'(run_address);
+    beat_address = bus_first ? first_address : tw_addr + 16'd2;
     beat_data = {lane_bus_word[high_lane], lane_bus_word[low_lane]};
     beat_advance = 4'd0;
     next_slot = bus_slot;
     next_word = bus_word;
     next_swap_phase = bus_swap_phase;
+    next_lane = bus_lane;
+    next_first = bus_first;
     if (swap_offered) begin
       beat_load = 1'b1;
       beat_kind = KIND_SWAP;
-      beat_address = pointer_base + 16'(offer_chunk);
+      beat_address = offer_address;
       beat_data = {240'd0, offer_lane};
       if (!init_sending) begin
         next_slot = bus_slot + 2'd1;
         next_word = 6'd0;
         next_swap_phase = 1'b0;
+        next_first = 1'b1;
       end
-    end else if (!bus_swap_phase & !init_sending & bus_image_done & words_left == 6'd0) begin
+    end else if (!bus_swap_phase & !init_sending & bus_image_done & words_end) begin
       beat_load = 1'b1;
       beat_kind = KIND_BITMAP;
-      beat_address = bitmap_base + 16'(inflight_base[bus_slot]);
+      beat_address = bitmap_address;
       beat_data = bitmap_buffer[bus_slot[0]];
       next_swap_phase = 1'b1;
-    end else if (!bus_swap_phase & !init_sending & bus_image_done & words_left == 6'd1) begin
+    end else if (!bus_swap_phase & !init_sending & bus_image_done & words_one) begin
       beat_load = 1'b1;
       beat_mask = 2'b01;
       beat_data[255:128] = 128'd0;
       beat_advance[low_lane] = 1'b1;
       next_word = bus_word + 6'd1;
+      next_lane = run_lane + 2'd1;
+      next_first = 1'b0;
     end else if (!bus_swap_phase & !init_sending
                  & lane_write[low_lane] != lane_bus[low_lane]
                  & lane_write[high_lane] != lane_bus[high_lane]
-                 & (!bus_image_done | words_left > 6'd1)) begin
+                 & (!bus_image_done | !words_one)) begin
       beat_load = 1'b1;
       beat_mask = 2'b11;
       beat_advance[low_lane] = 1'b1;
       beat_advance[high_lane] = 1'b1;
       next_word = bus_word + 6'd2;
+      next_lane = run_lane + 2'd2;
+      next_first = 1'b0;
     end
   end
 
@@ -537,6 +586,7 @@ module table_writer
       bus_slot <= 2'd0;
       bus_word <= 6'd0;
       bus_swap_phase <= 1'b0;
+      bus_first <= 1'b1;
       lane_bus <= '0;
       load_toggle <= 1'b0;
       sent_toggle <= 1'b0;
@@ -556,6 +606,8 @@ module table_writer
       bus_slot <= next_slot;
       bus_word <= next_word;
       bus_swap_phase <= next_swap_phase;
+      bus_first <= next_first;
+      bus_lane <= next_lane;
       for (int lane = 0; lane < 4; lane++) begin
         lane_bus[lane] <= lane_bus[lane] + 3'(beat_advance[lane]);
       end
@@ -655,6 +707,12 @@ module table_writer
     end
   end
 
+  // Form the swap address a cycle ahead, while the swap waits in SWAP_READ
+  // or SWAP_WAIT
+  always_ff @(posedge clk) begin
+    swap_address <= pointer_base + 16'(swap_chunk);
+  end
+
   always_ff @(posedge clk) begin
     if (swap_state == SWAP_WAIT & read_pending[2]) begin
       swap_row <= pointer_read_data;
@@ -670,7 +728,7 @@ module table_writer
   );
 
   always_ff @(posedge offer_clk) begin
-    offer_chunk <= swap_chunk;
+    offer_address <= swap_address;
     offer_lane <= init_sending ? 16'd0 : new_lane;
   end
 
@@ -728,8 +786,8 @@ module table_writer
   assign head_index = fifo_ack[3:0];
   assign after_head = head_index + 4'd1;
   assign outstanding = fifo_push != fifo_ack;
-  assign acks_open = (init_sending | init_state == INIT_DRAIN | init_state == INIT_BUILD | ready) & !recovery;
-  assign ack_match = fifo_chunk[head_index] == ack_chunk;
+  assign acks_open = acks_expected & !recovery;
+  assign ack_match = head_chunk == ack_chunk;
   assign error_extra = acks_open & ack_seen & !outstanding;
   assign error_mismatch = acks_open & ack_seen & outstanding & !ack_match;
   assign error_timeout = acks_open & !ack_seen & outstanding & ack_timeout != 16'd0
@@ -744,13 +802,26 @@ module table_writer
   assign ev_ack_extra = error_extra;
   assign ev_leaked = swap_leak | walk & fifo_old_valid[head_index];
 
-  // Age the oldest outstanding swap
+  // Keep the chunk and age of the oldest outstanding swap in registers, so
+  // that the acknowledge check reads no FIFO entry
+  assign advance = ack_retire | walk;
+  assign last_outstanding = fifo_ack + 5'd1 == fifo_push;
+  assign head_is_push = fifo_push_now & (advance ? last_outstanding : !outstanding);
+
+  always_ff @(posedge clk) begin
+    if (head_is_push) begin
+      head_chunk <= swap_chunk;
+    end else if (advance) begin
+      head_chunk <= fifo_chunk[after_head];
+    end
+  end
+
   always_comb begin
-    if (ack_retire | walk) begin
-      if (fifo_ack + 5'd1 == fifo_push) begin
+    if (advance) begin
+      if (last_outstanding) begin
         next_head_age = 17'd1;
       end else begin
-        next_head_age = now + 17'd1 - fifo_stamp[after_head];
+        next_head_age = now_plus_one - fifo_stamp[after_head];
       end
     end else if (!outstanding) begin
       next_head_age = 17'd1;
@@ -764,17 +835,19 @@ module table_writer
   always_ff @(posedge clk) begin
     if (reset) begin
       now <= 17'd0;
+      now_plus_one <= 17'd1;
       head_age <= 17'd0;
       fifo_push <= 5'd0;
       fifo_ack <= 5'd0;
       fifo_free <= 5'd0;
     end else begin
-      now <= now + 17'd1;
+      now <= now_plus_one;
+      now_plus_one <= now_plus_one + 17'd1;
       head_age <= next_head_age;
       if (fifo_push_now) begin
         fifo_push <= fifo_push + 5'd1;
       end
-      if (ack_retire | walk) begin
+      if (advance) begin
         fifo_ack <= fifo_ack + 5'd1;
       end
       if (ack_free_step) begin
@@ -820,6 +893,7 @@ module table_writer
   always_ff @(posedge clk) begin
     if (reset) begin
       init_state <= INIT_OFF;
+      acks_expected <= 1'b0;
       build_start <= 1'b0;
     end else begin
       build_start <= 1'b0;
@@ -827,6 +901,7 @@ module table_writer
         INIT_QUIET: begin
           if (quiet_count == 16'd0) begin
             init_state <= INIT_SEND;
+            acks_expected <= 1'b1;
           end
         end
         INIT_SEND: begin
@@ -848,6 +923,7 @@ module table_writer
         default: begin
           if (init_start) begin
             init_state <= INIT_QUIET;
+            acks_expected <= 1'b0;
           end
         end
       endcase

@@ -26,6 +26,66 @@ interface rebuild_engine_pins;
   logic [31:0] cfg_wdata = '0;
   logic cfg_ack;
   logic [31:0] cfg_rdata;
+
+  // Clocks
+  //
+  // Generate the clocks here rather than in the bench class. When the source
+  // of a gated clock is written from a class through a virtual interface, the
+  // simulator gives the registers behind the clock gate no edge.
+  real core_low_ns = 0.455;
+  real core_high_ns = 0.454;
+  real cfg_half_ns = 2.5;
+  real cfg_phase_ns = 0.0;
+  bit clocks_on = 1'b0;
+
+  initial begin
+    wait (clocks_on);
+    fork
+      forever begin
+        #(core_low_ns);
+        clk_core = 1'b1;
+        #(core_high_ns);
+        clk_core = 1'b0;
+      end
+      begin
+        #(cfg_phase_ns);
+        forever begin
+          #(cfg_half_ns);
+          clk_cfg = ~clk_cfg;
+        end
+      end
+    join
+  end
+
+  // Outputs as the design drives them
+  logic upd_ready_pin;
+  logic status_busy_pin;
+  logic status_error_pin;
+  logic tw_valid_pin;
+  logic [1:0] tw_kind_pin;
+  logic [1:0] tw_mask_pin;
+  logic [15:0] tw_addr_pin;
+  logic [255:0] tw_data_pin;
+  logic cfg_ack_pin;
+  logic [31:0] cfg_rdata_pin;
+
+  // Sample the outputs between rising edges, so that a check made at a rising
+  // edge sees the value that this edge samples and never races the update
+  always @(negedge clk_core) begin
+    upd_ready = upd_ready_pin;
+    status_busy = status_busy_pin;
+    status_error = status_error_pin;
+    tw_valid = tw_valid_pin;
+    tw_kind = tw_kind_pin;
+    tw_mask = tw_mask_pin;
+    tw_addr = tw_addr_pin;
+    tw_data = tw_data_pin;
+  end
+
+  always @(negedge clk_cfg) begin
+    cfg_ack = cfg_ack_pin;
+    cfg_rdata = cfg_rdata_pin;
+  end
 endinterface
 
 import rebuild_model_pkg::*;
@@ -2544,20 +2604,12 @@ class rebuild_bench;
                    seed, core_period_ns, cfg_period_ns, cfg_phase_ns));
     core_high_ps = int'(core_period_ns * 1000.0) / 2;
     core_low_ps = int'(core_period_ns * 1000.0) - core_high_ps;
+    vif.core_low_ns = real'(core_low_ps) / 1000.0;
+    vif.core_high_ns = real'(core_high_ps) / 1000.0;
+    vif.cfg_half_ns = cfg_period_ns / 2.0;
+    vif.cfg_phase_ns = cfg_phase_ns;
+    vif.clocks_on = 1'b1;
     fork
-      forever begin
-        #(real'(core_low_ps) / 1000.0);
-        vif.clk_core = 1'b1;
-        #(real'(core_high_ps) / 1000.0);
-        vif.clk_core = 1'b0;
-      end
-      begin
-        #(cfg_phase_ns);
-        forever begin
-          #(cfg_period_ns / 2.0);
-          vif.clk_cfg = ~vif.clk_cfg;
-        end
-      end
       core_agent();
       cfg_monitor();
     join_none
@@ -2614,24 +2666,24 @@ module rebuild_engine_tb;
     .rst_core_n(pins.rst_core_n),
     .rst_cfg_n(pins.rst_cfg_n),
     .upd_valid(pins.upd_valid),
-    .upd_ready(pins.upd_ready),
+    .upd_ready(pins.upd_ready_pin),
     .upd_data(pins.upd_data),
     .swap_ack(pins.swap_ack),
     .swap_ack_chunk(pins.swap_ack_chunk),
-    .status_busy(pins.status_busy),
-    .status_error(pins.status_error),
-    .tw_valid(pins.tw_valid),
+    .status_busy(pins.status_busy_pin),
+    .status_error(pins.status_error_pin),
+    .tw_valid(pins.tw_valid_pin),
     .tw_ready(pins.tw_ready),
-    .tw_kind(pins.tw_kind),
-    .tw_mask(pins.tw_mask),
-    .tw_addr(pins.tw_addr),
-    .tw_data(pins.tw_data),
+    .tw_kind(pins.tw_kind_pin),
+    .tw_mask(pins.tw_mask_pin),
+    .tw_addr(pins.tw_addr_pin),
+    .tw_data(pins.tw_data_pin),
     .cfg_req(pins.cfg_req),
     .cfg_we(pins.cfg_we),
     .cfg_addr(pins.cfg_addr),
     .cfg_wdata(pins.cfg_wdata),
-    .cfg_ack(pins.cfg_ack),
-    .cfg_rdata(pins.cfg_rdata),
+    .cfg_ack(pins.cfg_ack_pin),
+    .cfg_rdata(pins.cfg_rdata_pin),
     .scan_en(scan_en),
     .scan_in(scan_in),
     .scan_out(scan_out)
