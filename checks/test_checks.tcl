@@ -1,0 +1,161 @@
+# Checks on bad inputs
+
+if {[llength $argv] != 1 || ![file isfile [lindex $argv 0]]} {
+    puts "test_checks: FAIL usage: tclsh checks/test_checks.tcl PLACED.odb"
+    exit 1
+}
+set good [lindex $argv 0]
+set work build/scratch/test_checks
+file mkdir $work
+set openroad {openroad -no_init -no_splash -threads 6 -exit}
+set passed 0
+set failed 0
+
+proc note {ok name detail} {
+    global passed failed
+    if {$ok} { incr passed } else { incr failed }
+    puts "test_checks: [expr {$ok ? "PASS" : "FAIL"}] $name: $detail"
+}
+
+# Run one openroad script and return its exit code and output
+proc run {script environment} {
+    global openroad work
+    set path $work/script.tcl
+    set stream [open $path w]
+    puts $stream $script
+    close $stream
+    set command [list env {*}$environment {*}$openroad $path]
+    set code [catch {exec {*}$command 2>@1} output]
+    return [list [expr {$code ? 1 : 0}] $output]
+}
+
+# Damage a copy of the database and expect one item of the floorplan check to fail
+proc floorplan_case {name item edit} {
+    global good work
+    set bad $work/$name.odb
+    lassign [run "read_db $good\nset block \[ord::get_db_block\]\nset dbu \[\$block getDbUnitsPerMicron\]\n$edit\nwrite_db $bad" {}] code output
+    if {$code} {
+        note 0 $name "could not damage the database: [lindex [split $output \n] end]"
+        return
+    }
+    lassign [run "source checks/check_floorplan.tcl" [list DB=$bad]] code output
+    set hit [regexp "FAIL $item:\[^\n\]*" $output line]
+    note [expr {$code && $hit}] $name [expr {$hit ? $line : "check did not report $item"}]
+}
+
+puts "test_checks: clean database"
+lassign [run "source checks/check_floorplan.tcl" [list DB=$good]] code output
+note [expr {!$code}] clean [lindex [split [string trim $output] \n] end]
+
+floorplan_case wide_die outline {
+    set die [$block getDieArea]
+    $block setDieArea [odb::Rect_bbox [$die xMin] [$die yMin] [expr {[$die xMax] + 40 * $dbu}] [$die yMax]]
+}
+floorplan_case fewer_cells utilization {
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[string match BUF* [[$inst getMaster] getName]] && [incr count] % 2} { odb::dbInst_destroy $inst }
+    }
+    foreach inst [$block getInsts] {
+        if {[string match INV* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
+    }
+}
+floorplan_case flipped_bank macro_row {
+    [$block findInst u_bitmap_bank2.u_macro] setOrient MX
+}
+floorplan_case narrow_channel channels {
+    set inst [$block findInst u_run_bank1.u_macro]
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x - 8 * $dbu}] $y
+}
+floorplan_case cell_at_macro keep_outs {
+    set macro [[$block findInst u_bitmap_bank0.u_macro] getBBox]
+    foreach inst [$block getInsts] {
+        if {[string match BUF* [[$inst getMaster] getName]]} break
+    }
+    $inst setLocation [expr {[$macro xMax] + round(0.3 * $dbu)}] [expr {[$macro yMin] + 20 * $dbu}]
+}
+floorplan_case moved_pin pin_sides {
+    set pin [lindex [[$block findBTerm cfg_ack] getBPins] 0]
+    odb::dbBox_destroy [lindex [$pin getBoxes] 0]
+    set die [$block getDieArea]
+    set x [expr {round(10.012 * $dbu)}]
+    odb::dbBox_create $pin [[[ord::get_db] getTech] findLayer M5] $x [expr {[$die yMax] - round(0.4 * $dbu)}] [expr {$x + round(0.024 * $dbu)}] [$die yMax]
+}
+floorplan_case swapped_pins north_order {
+    set first [lindex [[lindex [[$block findBTerm tw_data\[0\]] getBPins] 0] getBoxes] 0]
+    set second [lindex [[lindex [[$block findBTerm tw_data\[128\]] getBPins] 0] getBoxes] 0]
+    set x1 [$first xMin]
+    set x2 [$second xMin]
+    set layer [$first getTechLayer]
+    set y1 [$first yMin]
+    set y2 [$first yMax]
+    set width [expr {[$first xMax] - $x1}]
+    odb::dbBox_destroy $first
+    odb::dbBox_destroy $second
+    odb::dbBox_create [lindex [[$block findBTerm tw_data\[0\]] getBPins] 0] $layer $x2 $y1 [expr {$x2 + $width}] $y2
+    odb::dbBox_create [lindex [[$block findBTerm tw_data\[128\]] getBPins] 0] $layer $x1 $y1 [expr {$x1 + $width}] $y2
+}
+floorplan_case pin_on_m8 routing_layers {
+    set pin [lindex [[$block findBTerm upd_valid] getBPins] 0]
+    set box [lindex [$pin getBoxes] 0]
+    set coordinates [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBox_destroy $box
+    odb::dbBox_create $pin [[[ord::get_db] getTech] findLayer M8] {*}$coordinates
+}
+floorplan_case broken_chain scan_chains {
+    foreach inst [$block getInsts] {
+        set si [$inst findITerm SI]
+        if {$si ne "NULL" && [$si getNet] ne "NULL"} break
+    }
+    $si disconnect
+}
+
+# Flow checks on a damaged database or constraint
+proc flow_case {name wanted script} {
+    global good
+    lassign [run "source flow/setup.tcl\nread_db $good\napply_settings\n$script" {}] code output
+    set hit [regexp "FLOW FAIL: \[^\n\]*" $output line]
+    note [expr {$code && $hit && [string match *$wanted* $line]}] $name [expr {$hit ? $line : "no FLOW FAIL"}]
+}
+set sdc [open constraints/func.sdc r]
+set text [read $sdc]
+close $sdc
+set stream [open $work/unmatched.sdc w]
+puts $stream "$text\nset_false_path -to \[get_ports tw_dat\]"
+close $stream
+set stream [open $work/unconstrained.sdc w]
+puts $stream [regsub -all {set_output_delay [^\n]*\$write_outputs} $text {}]
+close $stream
+
+flow_case unmatched_constraint "matches nothing" "read_constraints $work/unmatched.sdc"
+flow_case unconstrained_endpoint "check_setup" "read_constraints $work/unconstrained.sdc\ncheck_constrained"
+flow_case overlapping_macro "overlaps" {
+    set block [ord::get_db_block]
+    set inst [$block findInst u_bitmap_bank1.u_macro]
+    lassign [[$block findInst u_bitmap_bank0.u_macro] getLocation] x y
+    $inst setLocation [expr {$x + 1000}] $y
+    check_macros
+}
+flow_case open_supply "supply pins" {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {[string match BUF* [[$inst getMaster] getName]]} break
+    }
+    [$inst findITerm VDD] disconnect
+    check_supplies
+}
+flow_case open_grid "grid check of VDD" {
+    set block [ord::get_db_block]
+    set macro [[$block findInst u_run_bank3.u_macro] getBBox]
+    foreach swire [[$block findNet VDD] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+            if {[$box xMin] >= [$macro xMin] && [$box xMax] <= [$macro xMax]} { odb::dbSBox_destroy $box }
+        }
+    }
+    if {[catch {check_power_grid -net VDD} message]} { stage_fail "grid check of VDD: $message" }
+}
+
+puts "test_checks: $passed passed, $failed failed"
+exit [expr {$failed ? 1 : 0}]

@@ -1,0 +1,98 @@
+# Physical flow
+
+NUM_CORES ?= 6
+DESIGN_JSON ?= design.json
+MARGIN_CHECK ?= fail
+PLACE_GROWTH ?= 1.04
+PLACE_DENSITY ?= 0.60
+PYTHON_EXE ?= python3
+export NUM_CORES DESIGN_JSON MARGIN_CHECK PLACE_GROWTH PLACE_DENSITY
+export TMPDIR := /tmp
+
+OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+STAMPS := build/flow/stamps
+LOGS := build/flow/logs
+TOP := $(shell $(PYTHON_EXE) -c "import json; print(json.load(open('$(DESIGN_JSON)'))['top'])" 2>/dev/null)
+RTL := $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))" 2>/dev/null)
+MACROS := $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['macros']))" 2>/dev/null)
+
+# Keep the whole log and show the flow's own progress lines
+PROGRESS := awk '/^(flow|make_tech|synth|floorplan|pdn|scan|check|global_place|place|picture|FLOW|ERROR)|\[ERROR|^Error/ { print; fflush() }'
+define run_logged
+	@mkdir -p $(LOGS)
+	@echo "flow: $(1) started, log in $(LOGS)/$(1).log"
+	@bash -o pipefail -c "/usr/bin/time -f 'flow: $(1) took %e s, peak memory %M kB' $(2) 2>&1 | tee $(LOGS)/$(1).log | $(PROGRESS)"
+endef
+
+# Record the content of a stage's inputs
+#
+# A stamp is rewritten only when the md5 sums of the inputs or the settings
+# change, so a stage reruns on new content and never on a new date alone.
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ md5sum $(2); echo "settings: $(3)"; } > $(STAMPS)/$(1).md5.new
+	@if cmp -s $(STAMPS)/$(1).md5.new $(STAMPS)/$(1).md5; then rm $(STAMPS)/$(1).md5.new; \
+	else mv $(STAMPS)/$(1).md5.new $(STAMPS)/$(1).md5; fi
+endef
+
+.PHONY: tech synth floorplan pdn gpl place check_floorplan test_checks flow_stamp_force
+flow_stamp_force:
+
+tech: build/tech/tech.tcl
+synth: build/synth/$(TOP).v
+floorplan: build/flow/1_floorplan.odb
+pdn: build/flow/2_pdn.odb
+gpl: build/flow/3_gpl.odb
+place: build/flow/3_place.odb
+
+# Technology set-up
+$(STAMPS)/tech.md5: flow_stamp_force
+	$(call stamp,tech,tech/make_tech.tcl $(FLOW_HOME)/platforms/asap7/config.mk,$(MACROS))
+
+build/tech/tech.tcl: $(STAMPS)/tech.md5
+	$(call run_logged,tech,tclsh tech/make_tech.tcl build/tech $(MACROS))
+
+# Synthesis
+$(STAMPS)/synth.md5: flow_stamp_force | build/tech/tech.tcl
+	$(call stamp,synth,flow/synth.tcl $(DESIGN_JSON) $(RTL) build/tech/tech.tcl,)
+
+build/synth/$(TOP).v: $(STAMPS)/synth.md5
+	$(call run_logged,synth,yosys -c flow/synth.tcl)
+
+# Floorplan, scan swap and pins
+$(STAMPS)/floorplan.md5: flow_stamp_force | build/synth/$(TOP).v
+	$(call stamp,floorplan,flow/floorplan.tcl flow/setup.tcl constraints/func.sdc build/synth/$(TOP).v build/tech/tech.tcl,$(PLACE_GROWTH))
+
+build/flow/1_floorplan.odb: $(STAMPS)/floorplan.md5
+	$(call run_logged,floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+# Power grid
+$(STAMPS)/pdn.md5: flow_stamp_force | build/flow/1_floorplan.odb
+	$(call stamp,pdn,flow/pdn.tcl flow/setup.tcl build/flow/1_floorplan.odb,)
+
+build/flow/2_pdn.odb: $(STAMPS)/pdn.md5
+	$(call run_logged,pdn,$(OPENROAD) flow/pdn.tcl)
+
+# Global placement and scan stitching
+$(STAMPS)/gpl.md5: flow_stamp_force | build/flow/2_pdn.odb
+	$(call stamp,gpl,flow/global_place.tcl flow/scan_stitch.tcl flow/setup.tcl constraints/func.sdc build/flow/2_pdn.odb,$(PLACE_DENSITY))
+
+build/flow/3_gpl.odb: $(STAMPS)/gpl.md5
+	$(call run_logged,global_place,$(OPENROAD) flow/global_place.tcl)
+
+# Repair, legalization and the stage report
+$(STAMPS)/place.md5: flow_stamp_force | build/flow/3_gpl.odb
+	$(call stamp,place,flow/place.tcl flow/picture.py flow/setup.tcl constraints/func.sdc build/flow/3_gpl.odb,$(MARGIN_CHECK))
+
+build/flow/3_place.odb: $(STAMPS)/place.md5
+	$(call run_logged,place,$(OPENROAD) flow/place.tcl)
+	$(call run_logged,picture,$(PYTHON_EXE) flow/picture.py build/flow/3_place.def build/flow/3_place.png)
+
+# Floorplan and scan targets of a placed database (DB=build/flow/3_gpl.odb in CI)
+DB ?= build/flow/3_place.odb
+check_floorplan: $(DB)
+	$(call run_logged,check_floorplan,env DB=$(DB) $(OPENROAD) checks/check_floorplan.tcl)
+
+# Every check above on damaged copies of a placed database, outside CI
+test_checks: $(DB)
+	$(call run_logged,test_checks,tclsh checks/test_checks.tcl $(DB))

@@ -1,0 +1,61 @@
+# Power grid
+
+source flow/setup.tcl
+read_db $flow_dir/1_floorplan.odb
+apply_settings
+set block [ord::get_db_block]
+
+# Connect supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard-cell grid
+#
+# The rails run on M1, doubled on M2 as in the kit's own grid, and the straps
+# rise through M5 to M7. M8 and M9 carry power only, and the M9 straps are the
+# block's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Space the upper via arrays out, because pdngen's default arrays break the
+# via spacing rules above M6
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Macro grid
+#
+# The SRAM supplies are M4 bars across each macro, so M5 straps run over each
+# macro and join them to the M6 straps of the core grid.
+set masters {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend masters [[$inst getMaster] getName] }
+}
+set masters [lsort -unique $masters]
+define_pdn_grid -name sram -macro -cells $masters -voltage_domains CORE -halo {1.0 1.0 1.0 1.0} \
+    -orient {R0 MY MX R180}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+pdngen
+
+# Check every supply pin and the grid
+check_supplies
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net -floorplanning} message]} { stage_fail "grid check of $net: $message" }
+}
+
+write_db $flow_dir/2_pdn.odb
+puts "pdn: wrote $flow_dir/2_pdn.odb"

@@ -1,0 +1,110 @@
+# Placement
+
+source flow/setup.tcl
+read_db $flow_dir/3_gpl.odb
+apply_settings
+read_constraints constraints/func.sdc
+set block [ord::get_db_block]
+set margin 70
+set margin_check [expr {[info exists env(MARGIN_CHECK)] ? $env(MARGIN_CHECK) : "fail"}]
+if {$margin_check ni {fail warn}} { stage_fail "MARGIN_CHECK must be fail or warn, not $margin_check" }
+
+# Buffer the ports and repair slew, capacitance and fanout
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+global_connect
+
+# Legalize before timing repair
+detailed_placement
+estimate_parasitics -placement
+
+# Repair setup at SS with the FF views loaded too
+#
+# SLVT is released only when LVT and RVT cannot reach the margin, and its
+# share is held to the cap afterwards.
+repair_timing -setup -setup_margin $margin -repair_tns 100
+set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
+puts "place: worst setup slack [format %.1f $worst] ps without SLVT"
+if {$worst < $margin} {
+    unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    set_dont_use $tech(dont_use)
+    repair_timing -setup -setup_margin $margin -repair_tns 100
+}
+global_connect
+
+# Legalize
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Count cells and flavors
+set cells 0
+set slvt 0
+set taps 0
+set cell_area 0.0
+set macro_area 0.0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    if {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]]} {
+        incr taps
+        continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set slvt_pct [expr {100.0 * $slvt / $cells}]
+
+# Report
+set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
+set total [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+set report [open $flow_dir/3_place.rpt w]
+foreach line [list \
+    "worst setup slack at SS: [format %.1f $worst] ps" \
+    "total negative setup slack at SS: [format %.1f $total] ps" \
+    "stage margin: $margin ps, [expr {$worst >= $margin ? "met" : "missed by [format %.1f [expr {$margin - $worst}]] ps"}]" \
+    "placed cells: $cells, plus $taps taps" \
+    "SLVT cells: $slvt ([format %.1f $slvt_pct]%, cap $tech(slvt_max_pct)%)" \
+    "cell area with taps: [format %.1f $cell_area] um2" \
+    "macro area: [format %.1f $macro_area] um2" \
+    "core area: [format %.1f $core_area] um2" \
+    "utilization: [format %.2f $utilization]%"] {
+    puts "place: $line"
+    puts $report $line
+}
+puts $report ""
+puts $report "Worst paths at SS"
+close $report
+report_checks -path_delay max -corner SS -group_path_count 5 -fields {fanout capacitance slew} -digits 1 >> $flow_dir/3_place.rpt
+
+# Check the stage
+check_macros
+check_supplies
+check_constrained
+if {$slvt_pct > $tech(slvt_max_pct)} { stage_fail "SLVT share [format %.1f $slvt_pct]% is over the cap" }
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} { stage_fail "grid check of $net: $message" }
+}
+
+write_db $flow_dir/3_place.odb
+write_def $flow_dir/3_place.def
+puts "place: wrote $flow_dir/3_place.odb"
+
+# Hold the stage margin last, so that an exploratory run keeps its database
+if {$worst < $margin} {
+    if {$margin_check eq "warn"} {
+        puts "place: WARNING setup margin missed, kept because MARGIN_CHECK=warn"
+    } else {
+        stage_fail "setup slack [format %.1f $worst] ps misses the $margin ps margin"
+    }
+}
