@@ -1,0 +1,18 @@
+Runs
+====
+
+Each row is a run that decided something. Setup figures are at SS (0.63 V,
+100 C) with 27 ps uncertainty, 5% derates and 10% on the fakeram views, before
+extraction. Hold, overflow and DRC are given once the stage that measures them
+has run.
+
+=============  ==================  ===========  ==========  ====  ========  ===  ==========================
+run            stage reached       WNS (ps)     TNS (ns)    hold  overflow  DRC  area
+=============  ==================  ===========  ==========  ====  ========  ===  ==========================
+synth-1        synthesis           not timed    not timed   n/a   n/a       n/a  92,539 cells, 30,670 um2
+                                                                                 with macros
+place-1        placement, repair   -155.6       -55.55      n/a   n/a       n/a  92,709 cells, 44.82%
+                                                                                 utilization
+=============  ==================  ===========  ==========  ====  ========  ===  ==========================
+
+Records: ``sizing.rst`` (synth-1) and ``place_1.rst`` (place-1).
