@@ -1,6 +1,7 @@
 # Rebuild engine build
 
 CONFIG := signoff/rebuild_engine.toml
+export FLOW_HOME ?= /opt/orfs/flow
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 JOBS ?= 8
 

@@ -9,20 +9,41 @@ are freed once the lookup pipeline acknowledges the swap. The block is one flat
 level in ASAP7 at 1.1 GHz, with ten SRAM macros, built from SystemVerilog
 through the project's own Yosys and OpenROAD Tcl flow.
 
-**Status: not signed off.** The design is at its first integration. The table
-below gives what has been measured so far, and the list of open items what is
-missing.
+**Status: not signed off.** The full design simulates and places, but it has
+not been through clock tree, routing or sign-off, and three performance figures
+and placed timing miss their targets. Figures below come from the runs named in
+the last column (records in `runs/`).
+
+![placed layout](runs/place_1.png)
 
 ## Targets and results
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| update interval, chunks of up to 64 runs | at most 10 cycles | not yet measured | |
-| update interval, full chunks | at most 18 cycles | not yet measured | |
-| latency, acceptance to swap | at most 40 cycles | not yet measured | |
-| setup at SS after placement | 70 ps margin | not yet run | |
-| utilization | 46% | not yet run | |
-| SLVT share | at most 25% of cells | not yet run | |
+| update interval, chunks of up to 64 runs | at most 10 cycles | 13.33 cycles | bench `+test=workload` |
+| update interval, full chunks | at most 18 cycles | 18.23 cycles | bench `+test=full` |
+| latency, acceptance to swap | at most 40 cycles | 41 cycles | bench `+test=latency` |
+| link-RAM accesses per update | 8 on average (plan) | 1.64 | bench `+test=workload` |
+| testbench runs | 12 pass | 11 pass, `+test=replay` fails | `signoff run --only bench` |
+| setup at SS after placement | margin of 70 ps | -155.6 ps | place-1 |
+| utilization | 46% | 44.82% | place-1 |
+| SLVT share | at most 25% of cells | 0.0% | place-1 |
+| cells | about 50,000 (estimate) | 92,709 placed | place-1 |
+| clock tree, routing, IR drop, DRC, LVS | sign-off | not run | |
+
+## Open items
+
+- `+test=replay` fails: after the replayed late-acknowledge case the engine
+  still shows `STATUS.BUSY` after initialization.
+- The interval (13.33 against 10), the full-chunk interval (18.23 against 18)
+  and the latency (41 against 40) miss the specification.
+- Placed setup misses the stage margin by 225.6 ps.
+- Mutants and coverage are not in CI yet, because the bench does not pass whole.
+- After a reserve use by a small chunk, fragmentation can leave no order-5 block
+  (design review finding S6).
+- Clock tree, routing, extraction, power, IR drop, DRC, LVS, the hand-off views
+  and `make signoff` are not built yet.
+- The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Documents
 
