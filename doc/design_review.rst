@@ -165,10 +165,49 @@ Second review
      - serious
      - On any acknowledge error every outstanding swap is retired with its block
        leaked, and acknowledges are ignored for ``ACK_QUIET`` cycles.
-     - ``+test=acks``, message model
+     - ``+test=acks`` (passes), message model; open, because the replayed
+       late-acknowledge case in ``+test=replay`` fails
    * - S6
      - After a small chunk used the reserve, no order-5 block could be formed, so
        a delete on a full chunk was dropped.
      - serious
      - None yet. The interface description states the limitation.
      - open
+
+Protocol models
+---------------
+
+The Murphi models (Protocol models) found three faults in the plan as first
+written. Each is fixed in the interface description and replayed by
+``+test=replay``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - An invalidation acknowledge came late at the end of initialization, and
+       the pool was built during recovery while a lookup still held the old
+       block.
+     - serious
+     - The pool is built only after every invalidation swap is retired and
+       recovery has ended.
+     - message model, ``+test=replay``
+   * - P2
+     - Acknowledges of swaps sent before a core reset were taken for the
+       invalidation swaps of the next initialization.
+     - serious
+     - Initialization starts with ``ACK_QUIET`` cycles in which acknowledges
+       are ignored.
+     - message model, ``+test=replay``
+   * - P3
+     - An update was dropped as pool exhausted while an earlier update, about to
+       free its upper part, was still in progress.
+     - minor
+     - An update waits while any earlier update is in progress.
+     - pipeline model, ``+test=replay``
