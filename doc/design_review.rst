@@ -179,7 +179,8 @@ Protocol models
 
 The Murphi models (Protocol models) found three faults in the plan as first
 written. Each is fixed in the interface description and replayed by
-``+test=replay``.
+``+test=replay``. That run fails at its first case (late acknowledge after a
+timeout), so these cases have no passing testbench run yet.
 
 .. list-table::
    :header-rows: 1
