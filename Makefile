@@ -42,7 +42,8 @@ early: build/flow/3_gpl.odb
 #
 # Mutants join once every bench run passes, since a mutant is judged against
 # passing runs.
-ci: bench gpl early check_floorplan
+ci: bench gpl early
+	$(MAKE) check_floorplan DB=build/flow/3_gpl.odb
 
 # Full sign-off from a clean checkout
 signoff: final

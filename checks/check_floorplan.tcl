@@ -159,21 +159,39 @@ foreach inst $macros {
 }
 verdict channels $channel_ok [expr {$channel_ok ? "every pin edge faces its own channel of at least $channel_min um" : [string trim $channel_detail]}]
 
-# Look for cells in the keep-outs
+# Look for rows in the keep-outs
+#
+# Rows decide where cells can be legalized, so they are judged at every stage.
+# Cells are judged only once they are legalized, because global placement
+# still overlaps them freely.
+set reach [expr {round($keep_out * $dbu) - 1}]
+proc in_keep_out {box mbox reach} {
+    expr {[$box xMax] > [$mbox xMin] - $reach && [$box xMin] < [$mbox xMax] + $reach && [$box yMax] > [$mbox yMin] - $reach && [$box yMin] < [$mbox yMax] + $reach}
+}
 set intruders {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
+foreach row [$block getRows] {
+    set box [$row getBBox]
     foreach macro $macros {
-        set mbox [$macro getBBox]
-        set reach [expr {round($keep_out * $dbu) - 1}]
-        if {[$box xMax] > [$mbox xMin] - $reach && [$box xMin] < [$mbox xMax] + $reach && [$box yMax] > [$mbox yMin] - $reach && [$box yMin] < [$mbox yMax] + $reach} {
-            lappend intruders "[$inst getName] at [$macro getName]"
+        if {[in_keep_out $box [$macro getBBox] $reach]} {
+            lappend intruders "row [$row getName] at [$macro getName]"
         }
     }
 }
+set legalized [expr {![string match *gpl* [file tail $env(DB)]]}]
+if {$legalized} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        foreach macro $macros {
+            if {[in_keep_out [$inst getBBox] [$macro getBBox] $reach]} {
+                lappend intruders "[$inst getName] at [$macro getName]"
+            }
+        }
+    }
+} else {
+    puts "check_floorplan: NOTE keep_outs: cells of a global placement are not judged, only rows"
+}
 verdict keep_outs [expr {![llength $intruders]}] \
-    [expr {[llength $intruders] ? "[llength $intruders] cells within $keep_out um of a macro, first [lindex $intruders 0]" : "no cell within $keep_out um of a macro"}]
+    [expr {[llength $intruders] ? "[llength $intruders] rows or cells within $keep_out um of a macro, first [lindex $intruders 0]" : "nothing within $keep_out um of a macro"}]
 
 # Check the pin sides
 proc pin_box {bterm} {
@@ -278,6 +296,7 @@ set supply_layers {}
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
+            if {[$box isVia]} continue
             set layer [[$box getTechLayer] getName]
             if {$layer in $power_layers} {
                 dict set supply_layers $layer 1

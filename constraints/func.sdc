@@ -67,12 +67,16 @@ set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
 
 # Scan ports
 #
-# The scan ports are static in functional mode. Time them against their chain
-# clocks with no external delay, so that every scan endpoint keeps a check.
-# Their budgets are set in the shift mode.
+# The scan ports are static in functional mode. Give them a token external
+# delay of 100 ps on their chain clocks, so that every scan endpoint keeps a
+# check. Their real budgets are set in the shift mode.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core_edge 0 $core_scan_in
-set_output_delay {*}$core_edge 0 $core_scan_out
-set_input_delay {*}$cfg_edge 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$cfg_edge 0 [get_ports {scan_out[7]}]
+set_input_delay {*}$core_edge -max 100 $core_scan_in
+set_input_delay {*}$core_edge -min 0 $core_scan_in
+set_output_delay {*}$core_edge -max 100 $core_scan_out
+set_output_delay {*}$core_edge -min 0 $core_scan_out
+set_input_delay {*}$cfg_edge -max 100 [get_ports {scan_in[7]}]
+set_input_delay {*}$cfg_edge -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$cfg_edge -max 100 [get_ports {scan_out[7]}]
+set_output_delay {*}$cfg_edge -min 0 [get_ports {scan_out[7]}]

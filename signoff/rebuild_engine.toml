@@ -23,6 +23,55 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Status outputs, on the table-write bus's budget
+[[timing.port]]
+name = "status_*"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.410]
+
+# Functional budgets, held in shift mode too
+[[timing.port]]
+name = "upd_*"
+modes = ["shift"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = "swap_ack*"
+modes = ["shift"]
+input_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = "tw_*"
+modes = ["shift"]
+input_ns = [0.0, 0.410]
+output_ns = [0.0, 0.410]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# Scan ports, idle in functional mode with scan_en held low
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Drivers and loads of the specification
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
