@@ -165,8 +165,8 @@ Second review
      - serious
      - On any acknowledge error every outstanding swap is retired with its block
        leaked, and acknowledges are ignored for ``ACK_QUIET`` cycles.
-     - ``+test=acks`` (passes), message model; open, because the replayed
-       late-acknowledge case in ``+test=replay`` fails
+     - ``+test=acks``, ``+test=replay`` (late acknowledge after a timeout),
+       message model
    * - S6
      - After a small chunk used the reserve, no order-5 block could be formed, so
        a delete on a full chunk was dropped.
@@ -179,8 +179,7 @@ Protocol models
 
 The Murphi models (Protocol models) found three faults in the plan as first
 written. Each is fixed in the interface description and replayed by
-``+test=replay``. That run fails at its first case (late acknowledge after a
-timeout), so these cases have no passing testbench run yet.
+``+test=replay``, which passes.
 
 .. list-table::
    :header-rows: 1

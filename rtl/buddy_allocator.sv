@@ -307,7 +307,6 @@ module buddy_allocator
     end
   end
 
-  // Decode the engine step
   // Serve queued frees before pops, so that a queue load does not wait on the request logic
   assign pop_active = state == IDLE && queue_empty && (pop_request || refill_background);
   assign pop_order = pop_request ? source_order : refill_order;
@@ -344,6 +343,7 @@ module buddy_allocator
 
   assign read_next = lane_of(link_read_data, unlink_lane);
   assign read_previous = lane_of(link_read_data, unlink_lane ^ 2'd1);
+
   // Compare every lane with the list head in parallel, then select, because the lane select fans out widely
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
@@ -353,6 +353,7 @@ module buddy_allocator
 
   assign read_previous_head = lane_is_head[unlink_lane ^ 2'd1];
 
+  // Gate the buddy groups, which load only with a free
   clock_gate u_buddy_gate (
     .clk(clk),
     .enable(queue_pop),

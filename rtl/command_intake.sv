@@ -34,6 +34,11 @@ module command_intake
   input  logic [9:0]        alloc_base,
   input  logic              alloc_fail,
 
+  // Closing images of the encoder
+  input  logic              image_valid,
+  input  logic [1:0]        image_slot,
+  input  logic [255:0]      image_bitmap,
+
   // Jobs to the reader
   output logic              job_valid,
   output job_t              job,
@@ -73,7 +78,7 @@ module command_intake
 
   typedef enum logic [1:0] {
     JOB_IDLE,
-    JOB_ORDER,
+    JOB_SLOT,
     JOB_ALLOC,
     JOB_OFFER
   } job_state_t;
@@ -126,6 +131,21 @@ module command_intake
   logic [1:0]   resolved_bank;
   logic         handover;
   logic         handover_direct;
+  logic         early_request;
+  logic         handover_snoop;
+  logic         snoop_valid;
+  logic [1:0]   snoop_slot;
+  logic         snoop_capture;
+  logic         count_snooped;
+  logic [1:0]   count_old_slot;
+  logic         job_snooped;
+  logic [1:0]   job_old_slot;
+  logic         job_old_written;
+  logic         job_old_seen;
+  logic         job_old_done;
+  logic         job_take;
+  logic         bitmap_granted;
+  logic         front_requested;
 
   // Last job that was granted a block
   logic         last_valid;
@@ -151,10 +171,18 @@ module command_intake
   logic         count_split_first;
   logic         count_split_last;
   logic [3:0][5:0] count_even;
-  logic [3:0][6:0] count_pairs;
+  logic [2:0][6:0] count_pairs;
+  logic [1:0][7:0] count_quads;
   logic         count_land;
   logic         count_move;
   logic [8:0]   sum_total;
+  logic [8:0]   sum_bound;
+  logic [8:0]   direct_bound;
+  logic [8:0]   load_bound;
+  logic [2:0]   load_order;
+  logic [2:0]   load_old_order;
+  logic         load_reserve_ok;
+  logic         job_load;
   logic [7:0][8:0] sum_offsets;
   logic         command_clk;
   logic         land_clk;
@@ -177,13 +205,10 @@ module command_intake
   logic [255:0] job_bitmap;
   logic [7:0][8:0] job_offsets;
   logic [8:0]   job_bound;
-  logic [8:0]   job_old_runs;
-  logic [2:0]   job_last_order;
   logic [2:0]   job_order;
   logic         job_reserve_ok;
   logic [9:0]   job_new_base;
   logic [1:0]   job_slot_index;
-  logic [2:0]   job_old_order;
   logic         job_granted_now;
   logic         slot_free;
   logic         job_load_clk;
@@ -241,8 +266,7 @@ module command_intake
   assign ev_update_accepted = command_fresh & !command_bad;
   assign ev_bad_command = command_fresh & command_bad;
 
-  // Find the newest in-flight entry of the chunk, which at most one entry
-  // is marked as
+  // Find the chunk's newest in-flight entry, the only one marked newest
   always_comb begin
     newest_found = 1'b0;
     newest_slot = 2'd0;
@@ -267,6 +291,13 @@ module command_intake
   assign direct = last_valid & last_chunk == command_chunk & !count_busy & (!job_busy | job_offered);
   assign handover_direct = lookup & !stall_same & direct & !job_busy;
 
+  // A later follower takes the old bitmap from the encoder's closing image
+  // when the counting section caught it, rather than read it back once the
+  // image is written. Its job then waits for the written flag, because the
+  // reader fetches the old run words from the RAMs.
+  assign handover_snoop = lookup & !stall_same & !direct & newest_found & !count_busy
+                          & snoop_valid & snoop_slot == newest_slot;
+
   always_comb begin
     pointer_request = 1'b0;
     resolved = 1'b0;
@@ -275,7 +306,7 @@ module command_intake
     resolved_bank = bitmap_bank_of(pointer_lane_base);
     if (front_state == FRONT_POINTER) begin
       resolved = pointer_pending[2];
-    end else if (lookup & !stall_same & !direct) begin
+    end else if (lookup & !stall_same & !direct & !handover_snoop) begin
       if (newest_found) begin
         resolved = table_written[newest_slot];
         resolved_valid = 1'b1;
@@ -291,18 +322,29 @@ module command_intake
   assign pointer_lane_valid = pointer_read_data[16 * command_chunk[1:0] + 15];
   assign pointer_lane_base = pointer_read_data[16 * command_chunk[1:0] +: 10];
 
-  // Read the old bitmap only when the counting section can land it
+  // Read the old bitmap only when the counting section can land it. The
+  // read goes out with the pointer data where it can, a cycle ahead of the
+  // handover, because the counting section takes commands from the front
+  // alone and so is still free when the data returns.
+  assign early_request = front_state == FRONT_POINTER & pointer_pending[2] & pointer_lane_valid & !count_busy;
+
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      bitmap_request[bank] = front_state == FRONT_BITMAP & front_old_valid & !count_busy
-                             & front_bank == 2'(bank);
-      bitmap_address[bank] = front_old_base[9:2];
+      if (early_request) begin
+        bitmap_request[bank] = resolved_bank == 2'(bank);
+        bitmap_address[bank] = pointer_lane_base[9:2];
+      end else begin
+        bitmap_request[bank] = front_state == FRONT_BITMAP & front_old_valid & !front_requested
+                               & !count_busy & front_bank == 2'(bank);
+        bitmap_address[bank] = front_old_base[9:2];
+      end
     end
   end
 
-  assign handover = handover_direct
+  assign bitmap_granted = |(bitmap_request & bitmap_grant);
+  assign handover = handover_direct | handover_snoop
                     | (front_state == FRONT_BITMAP & !count_busy
-                       & (!front_old_valid | |(bitmap_request & bitmap_grant)));
+                       & (!front_old_valid | front_requested | bitmap_granted));
 
   // Step the front
   always_ff @(posedge clk) begin
@@ -338,6 +380,7 @@ module command_intake
       front_old_valid <= resolved_valid;
       front_old_base <= resolved_base;
       front_bank <= resolved_bank;
+      front_requested <= early_request & bitmap_granted;
     end
   end
 
@@ -357,24 +400,60 @@ module command_intake
     count_depth <= command_depth;
     count_entry <= command_entry;
     count_cover <= command_cover;
-    count_old_valid <= front_old_valid;
-    count_old_base <= front_old_base;
+    count_snooped <= handover_snoop;
+    count_old_slot <= newest_slot;
     count_bank <= front_bank;
+    if (handover_snoop) begin
+      count_old_valid <= 1'b1;
+      count_old_base <= table_base[newest_slot];
+    end else begin
+      count_old_valid <= front_old_valid;
+      count_old_base <= front_old_base;
+    end
   end
 
   // Land the old bitmap, or the single run of an empty chunk
   assign count_land = count_state == COUNT_LAND & (!count_old_valid | bitmap_read_valid[count_bank]);
 
+  // Catch every closing image while the section is idle, except in the
+  // cycle in which a follower takes the image caught before
+  assign snoop_capture = image_valid & !count_busy & !handover_snoop;
+
   clock_gate u_land_gate (
     .clk(clk),
-    .enable(count_land),
+    .enable(count_land | snoop_capture),
     .reset(reset),
     .scan_en(scan_en),
     .gated_clk(land_clk)
   );
 
   always_ff @(posedge land_clk) begin
-    count_bitmap <= count_old_valid ? bitmap_read_data[count_bank] : 256'd1;
+    if (!count_busy) begin
+      count_bitmap <= image_bitmap;
+    end else if (count_old_valid) begin
+      count_bitmap <= bitmap_read_data[count_bank];
+    end else begin
+      count_bitmap <= 256'd1;
+    end
+  end
+
+  // A command that enters the section to land its own bitmap ends the catch
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      snoop_valid <= 1'b0;
+    end else if (handover & !handover_direct) begin
+      snoop_valid <= 1'b0;
+    end else if (snoop_capture) begin
+      snoop_valid <= 1'b1;
+    end else if (inflight_retire & inflight_retire_slot == snoop_slot) begin
+      snoop_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (snoop_capture) begin
+      snoop_slot <= image_slot;
+    end
   end
 
   // Count the ones of each half beat, and find the range ends that split a run
@@ -394,7 +473,8 @@ module command_intake
     count_split_last <= count_last != 8'd255 & !count_bitmap[count_last + 8'd1];
   end
 
-  // Add the halves into counts of the even beats and of beat pairs
+  // Add the halves into counts of the even beats, of beat pairs and of
+  // half chunks
   clock_gate u_pairs_gate (
     .clk(clk),
     .enable(count_state == COUNT_PAIRS),
@@ -406,13 +486,24 @@ module command_intake
   always_ff @(posedge pairs_clk) begin
     for (int pair = 0; pair < 4; pair++) begin
       count_even[pair] <= 6'(count_halves[4 * pair]) + 6'(count_halves[4 * pair + 1]);
+    end
+    for (int pair = 0; pair < 3; pair++) begin
       count_pairs[pair] <= 7'(count_halves[4 * pair]) + 7'(count_halves[4 * pair + 1])
                            + 7'(count_halves[4 * pair + 2]) + 7'(count_halves[4 * pair + 3]);
     end
+    for (int quad = 0; quad < 2; quad++) begin
+      logic [7:0] total;
+      total = 8'd0;
+      for (int half = 0; half < 8; half++) begin
+        total = total + 8'(count_halves[8 * quad + half]);
+      end
+      count_quads[quad] <= total;
+    end
   end
 
-  // Form the beat offsets and the old run count
-  assign sum_total = 9'(count_pairs[0]) + 9'(count_pairs[1]) + 9'(count_pairs[2]) + 9'(count_pairs[3]);
+  // Form the beat offsets, the old run count and the bound
+  assign sum_total = 9'(count_quads[0]) + 9'(count_quads[1]);
+  assign sum_bound = sum_total + 9'(count_split_first) + 9'(count_split_last);
   assign sum_offsets[0] = 9'd0;
   assign sum_offsets[1] = 9'(count_even[0]);
   assign sum_offsets[2] = 9'(count_pairs[0]);
@@ -431,7 +522,9 @@ module command_intake
     end else begin
       case (count_state)
         COUNT_IDLE: begin
-          if (handover & !handover_direct) begin
+          if (handover_snoop) begin
+            count_state <= COUNT_HALVES;
+          end else if (handover & !handover_direct) begin
             count_state <= COUNT_LAND;
           end
         end
@@ -459,7 +552,7 @@ module command_intake
   // the front for a direct follower
   clock_gate u_job_load_gate (
     .clk(clk),
-    .enable(count_move | handover_direct),
+    .enable(job_load),
     .reset(reset),
     .scan_en(scan_en),
     .gated_clk(job_load_clk)
@@ -476,6 +569,7 @@ module command_intake
       job_forward <= 1'b1;
       job_old_valid <= 1'b1;
       job_old_base <= last_base;
+      job_snooped <= 1'b0;
     end else begin
       job_chunk <= count_chunk;
       job_first <= count_first;
@@ -486,19 +580,24 @@ module command_intake
       job_forward <= 1'b0;
       job_old_valid <= count_old_valid;
       job_old_base <= count_old_base;
+      job_snooped <= count_snooped;
+      job_old_slot <= count_old_slot;
     end
   end
 
-  // A direct follower takes the previous bound plus two, since the previous
-  // exact run count is not known yet
+  // Take the order of the bound. A direct follower takes the previous bound
+  // plus two, since the previous exact run count is not known yet. The
+  // reserve may serve only an update that does not outgrow its old block.
+  assign direct_bound = last_bound > 9'd254 ? 9'd256 : last_bound + 9'd2;
+  assign load_bound = handover_direct ? direct_bound : sum_bound;
+  assign load_order = order_of_runs(load_bound);
+  assign load_old_order = handover_direct ? last_order : order_of_runs(sum_total);
+  assign load_reserve_ok = (handover_direct | count_old_valid) & load_order <= load_old_order;
+
   always_ff @(posedge job_load_clk) begin
-    if (handover_direct) begin
-      job_bound <= last_bound > 9'd254 ? 9'd256 : last_bound + 9'd2;
-      job_last_order <= last_order;
-    end else begin
-      job_bound <= sum_total + 9'(count_split_first) + 9'(count_split_last);
-      job_old_runs <= sum_total;
-    end
+    job_bound <= load_bound;
+    job_order <= load_order;
+    job_reserve_ok <= load_reserve_ok;
   end
 
   // Keep the bitmap and offsets of a counted job, for the reader
@@ -515,18 +614,13 @@ module command_intake
     job_offsets <= sum_offsets;
   end
 
-  // Request the block of the bound's order once an in-flight slot is free.
-  // The reserve may serve only an update that does not outgrow its old block.
-  assign job_old_order = job_forward ? job_last_order : order_of_runs(job_old_runs);
+  // Request the block once an in-flight slot is free
+  assign job_load = count_move | handover_direct;
   assign slot_free = !table_valid[table_next];
   assign job_granted_now = job_state == JOB_ALLOC & alloc_grant;
   assign job_offered = job_state == JOB_OFFER;
 
   always_ff @(posedge clk) begin
-    if (job_state == JOB_ORDER) begin
-      job_order <= order_of_runs(job_bound);
-      job_reserve_ok <= job_old_valid & order_of_runs(job_bound) <= job_old_order;
-    end
     if (job_granted_now) begin
       job_new_base <= alloc_base;
       job_slot_index <= table_next;
@@ -544,11 +638,14 @@ module command_intake
     end else begin
       case (job_state)
         JOB_IDLE: begin
-          if (count_move | handover_direct) begin
-            job_state <= JOB_ORDER;
+          if (job_load & slot_free) begin
+            alloc_valid <= 1'b1;
+            job_state <= JOB_ALLOC;
+          end else if (job_load) begin
+            job_state <= JOB_SLOT;
           end
         end
-        JOB_ORDER: begin
+        JOB_SLOT: begin
           if (slot_free) begin
             alloc_valid <= 1'b1;
             job_state <= JOB_ALLOC;
@@ -561,11 +658,11 @@ module command_intake
           if (alloc_fail) begin
             job_state <= JOB_IDLE;
           end else if (alloc_grant) begin
-            job_state <= job_ready ? JOB_IDLE : JOB_OFFER;
+            job_state <= job_take ? JOB_IDLE : JOB_OFFER;
           end
         end
         default: begin
-          if (job_ready) begin
+          if (job_take) begin
             job_state <= JOB_IDLE;
           end
         end
@@ -576,7 +673,22 @@ module command_intake
   assign ev_pool_exhausted = job_state == JOB_ALLOC & alloc_fail;
 
   // Offer the job from the cycle of its grant until the reader takes it
-  assign job_valid = job_granted_now | job_offered;
+  // The grant may reuse the old image's slot once that image has been
+  // swapped and retired, so a slot that is the job's own no longer counts
+  assign job_old_seen = (table_written[job_old_slot] | !table_valid[job_old_slot])
+                        & !(job_offered & job_old_slot == job_slot_index);
+  assign job_old_written = !job_snooped | job_old_done | job_old_seen;
+
+  always_ff @(posedge clk) begin
+    if (job_load) begin
+      job_old_done <= 1'b0;
+    end else if (job_old_seen) begin
+      job_old_done <= 1'b1;
+    end
+  end
+
+  assign job_valid = (job_granted_now | job_offered) & job_old_written;
+  assign job_take = job_valid & job_ready;
   assign job_slot = job_offered ? job_slot_index : table_next;
 
   always_comb begin

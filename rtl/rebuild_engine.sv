@@ -76,6 +76,7 @@ module rebuild_engine
   logic        ev_leaked;
   logic        link_access;
   logic [10:0] free_words;
+  logic        engine_enable;
   logic        engine_ready;
   logic        init_active;
   logic        recovery;
@@ -141,6 +142,7 @@ module rebuild_engine
   logic [255:0]    image_bitmap;
   logic [8:0]      image_runs;
   logic [2:0]      image_order;
+  logic [1:0]      image_slot;
 
   // Run banks
   logic [3:0]        run_read_request;
@@ -268,7 +270,7 @@ module rebuild_engine
     .clk(clk_core),
     .reset(core_reset),
     .scan_en(scan_en),
-    .enable(engine_ready),
+    .enable(engine_enable),
     .upd_valid(upd_valid),
     .upd_ready(upd_ready),
     .upd_data(upd_data),
@@ -287,6 +289,9 @@ module rebuild_engine
     .alloc_grant(alloc_grant),
     .alloc_base(alloc_base),
     .alloc_fail(alloc_fail),
+    .image_valid(image_valid),
+    .image_slot(image_slot),
+    .image_bitmap(image_bitmap),
     .job_valid(job_valid),
     .job(job),
     .job_slot(job_slot),
@@ -357,7 +362,7 @@ module rebuild_engine
   );
 
   // The writer takes base, chunk and orders from the in-flight table, so
-  // the encoder's copies of them are left open
+  // the encoder's copies of them are left open. The intake uses the slot.
   /* verilator lint_off PINCONNECTEMPTY */
   run_encoder u_run_encoder (
     .clk(clk_core),
@@ -383,7 +388,7 @@ module rebuild_engine
     .image_chunk(),
     .image_base(),
     .image_alloc_order(),
-    .image_slot()
+    .image_slot(image_slot)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -480,6 +485,7 @@ module rebuild_engine
     .ev_ack_mismatch(ev_ack_mismatch),
     .ev_ack_extra(ev_ack_extra),
     .ev_leaked(ev_leaked),
+    .engine_enable(engine_enable),
     .ready(engine_ready),
     .init_active(init_active),
     .recovery(recovery),

@@ -84,6 +84,7 @@ module table_writer
   output logic              ev_ack_mismatch,
   output logic              ev_ack_extra,
   output logic              ev_leaked,
+  output logic              engine_enable,
   output logic              ready,
   output logic              init_active,
   output logic              recovery,
@@ -176,6 +177,9 @@ module table_writer
   logic [15:0]       bitmap_address;
   logic              words_end;
   logic              words_one;
+  logic              image_closing;
+  logic [5:0]        closing_words;
+  logic              last_single;
   logic              next_first;
   logic [1:0]        low_lane;
   logic [1:0]        high_lane;
@@ -249,6 +253,8 @@ module table_writer
   logic              init_sending;
   logic [10:0]       init_chunk;
   logic [5:0]        init_blocks;
+  logic              initializing;
+  logic              recovering;
 
   // Frees after acknowledges
   logic              ack_free_pending;
@@ -483,7 +489,7 @@ module table_writer
   assign free_base = upper_any ? inflight_base[upper_slot] | 10'd1 << upper_next[upper_slot]
                                : fifo_old_base[free_index];
   assign free_order = upper_any ? upper_next[upper_slot] : fifo_old_order[free_index];
-  assign frees_expected = fifo_push != fifo_free | upper_any;
+  assign frees_expected = fifo_push != fifo_free | upper_any | |inflight_valid;
 
   // Add the table bases ahead of the beats. The first run beat of an image
   // may follow its predecessor's swap at once, so the address of the next
@@ -504,9 +510,15 @@ module table_writer
   assign words_end = image_words[bus_slot] == bus_word;
   assign words_one = image_words[bus_slot] == bus_word + 6'd1;
 
+  // Send a last single word in the cycle that closes the image, a cycle
+  // before its word count is registered
+  assign image_closing = image_valid & fill_slot == bus_slot;
+  assign closing_words = 6'(image_runs[8:3]) + 6'(image_runs[2:0] != 3'd0);
+  assign last_single = bus_image_done & words_one | image_closing & closing_words == bus_word + 6'd1;
+
   // A slot that is swapped and not yet retired still shows its old image
   assign bus_image_done = image_done[bus_slot] & !swapped[bus_slot];
-  assign swap_offered = offer_toggle != load_toggle & !recovery & (bus_swap_phase | init_sending);
+  assign swap_offered = offer_toggle != load_toggle & !recovering & (bus_swap_phase | init_sending);
 
   always_comb begin
     beat_load = 1'b0;
@@ -537,7 +549,7 @@ module table_writer
       beat_address = bitmap_address;
       beat_data = bitmap_buffer[bus_slot[0]];
       next_swap_phase = 1'b1;
-    end else if (!bus_swap_phase & !init_sending & bus_image_done & words_one) begin
+    end else if (!bus_swap_phase & !init_sending & last_single) begin
       beat_load = 1'b1;
       beat_mask = 2'b01;
       beat_data[255:128] = 128'd0;
@@ -547,8 +559,7 @@ module table_writer
       next_first = 1'b0;
     end else if (!bus_swap_phase & !init_sending
                  & lane_write[low_lane] != lane_bus[low_lane]
-                 & lane_write[high_lane] != lane_bus[high_lane]
-                 & (!bus_image_done | !words_one)) begin
+                 & lane_write[high_lane] != lane_bus[high_lane]) begin
       beat_load = 1'b1;
       beat_mask = 2'b11;
       beat_advance[low_lane] = 1'b1;
@@ -648,7 +659,7 @@ module table_writer
 
   always_comb begin
     offer_now = 1'b0;
-    if (swap_state == SWAP_HOLD & !recovery & fifo_room) begin
+    if (swap_state == SWAP_HOLD & !recovering & fifo_room) begin
       if (init_sending) begin
         offer_now = init_chunk != 11'(CHUNKS);
       end else begin
@@ -733,8 +744,8 @@ module table_writer
   end
 
   // Push the swap, or leak its old block when it went out during recovery
-  assign swap_leak = pointer_write & recovery & !init_sending & old_valid;
-  assign fifo_push_now = pointer_write & !recovery;
+  assign swap_leak = pointer_write & recovering & !init_sending & old_valid;
+  assign fifo_push_now = pointer_write & !recovering;
   assign ev_swap_done = pointer_write & !init_sending;
 
   for (genvar entry = 0; entry < SWAP_DEPTH; entry++) begin : g_swap_entry
@@ -786,7 +797,7 @@ module table_writer
   assign head_index = fifo_ack[3:0];
   assign after_head = head_index + 4'd1;
   assign outstanding = fifo_push != fifo_ack;
-  assign acks_open = acks_expected & !recovery;
+  assign acks_open = acks_expected & !recovering;
   assign ack_match = head_chunk == ack_chunk;
   assign error_extra = acks_open & ack_seen & !outstanding;
   assign error_mismatch = acks_open & ack_seen & outstanding & !ack_match;
@@ -794,7 +805,7 @@ module table_writer
                          & head_age >= 17'(ack_timeout);
   assign error_any = error_extra | error_mismatch | error_timeout;
   assign ack_retire = acks_open & ack_seen & outstanding & ack_match;
-  assign walk = recovery & outstanding & !swap_leak;
+  assign walk = recovering & outstanding & !swap_leak;
 
   assign ev_ack_done = ack_retire & !fifo_init[head_index];
   assign ev_ack_timeout = error_timeout;
@@ -870,11 +881,11 @@ module table_writer
   // may still arrive
   always_ff @(posedge clk) begin
     if (reset) begin
-      recovery <= 1'b0;
+      recovering <= 1'b0;
       quiet_count <= 16'd0;
     end else begin
       if (error_any) begin
-        recovery <= 1'b1;
+        recovering <= 1'b1;
         quiet_count <= ack_quiet;
       end else if (init_start) begin
         quiet_count <= ack_quiet;
@@ -882,8 +893,8 @@ module table_writer
         if (quiet_count != 16'd0) begin
           quiet_count <= quiet_count - 16'd1;
         end
-        if (recovery & quiet_count == 16'd0 & !outstanding) begin
-          recovery <= 1'b0;
+        if (recovering & quiet_count == 16'd0 & !outstanding) begin
+          recovering <= 1'b0;
         end
       end
     end
@@ -910,7 +921,7 @@ module table_writer
           end
         end
         INIT_DRAIN: begin
-          if (!outstanding & !ack_free_pending & !recovery) begin
+          if (!outstanding & !ack_free_pending & !recovering) begin
             build_start <= 1'b1;
             init_state <= INIT_BUILD;
           end
@@ -937,8 +948,22 @@ module table_writer
   end
 
   assign build_blocks = init_blocks;
-  assign ready = init_state == INIT_READY;
-  assign init_active = init_state != INIT_OFF & init_state != INIT_READY;
-  assign busy = fifo_push != fifo_free | upper_any | init_active | recovery;
+  assign engine_enable = init_state == INIT_READY;
+  assign initializing = init_state != INIT_OFF & init_state != INIT_READY;
+  assign busy = fifo_push != fifo_free | upper_any | initializing | recovering;
+
+  // Delay the status bits by the cycle that the register file takes to
+  // register busy, so that a STATUS read sees one consistent cycle
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ready <= 1'b0;
+      init_active <= 1'b0;
+      recovery <= 1'b0;
+    end else begin
+      ready <= engine_enable;
+      init_active <= initializing;
+      recovery <= recovering;
+    end
+  end
 
 endmodule

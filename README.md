@@ -10,7 +10,7 @@ level in ASAP7 at 1.1 GHz, with ten SRAM macros, built from SystemVerilog
 through the project's own Yosys and OpenROAD Tcl flow.
 
 **Status: not signed off.** The full design simulates and places, but it has
-not been through clock tree, routing or sign-off, and three performance figures
+not been through clock tree, routing or sign-off, and one performance figure
 and placed timing miss their targets. Figures below come from the runs named in
 the last column (records in `runs/`).
 
@@ -20,11 +20,11 @@ the last column (records in `runs/`).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| update interval, chunks of up to 64 runs | at most 10 cycles | 13.33 cycles | bench `+test=workload` |
-| update interval, full chunks | at most 18 cycles | 18.23 cycles | bench `+test=full` |
-| latency, acceptance to swap | at most 40 cycles | 41 cycles | bench `+test=latency` |
-| link-RAM accesses per update | 8 on average (plan) | 1.64 | bench `+test=workload` |
-| testbench runs | 12 pass | 11 pass, `+test=replay` fails | `signoff run --only bench` |
+| update interval, chunks of up to 64 runs | at most 10 cycles | 11.63 cycles | bench `+test=workload` |
+| update interval, full chunks | at most 18 cycles | 17.74 cycles | bench `+test=full` |
+| latency, acceptance to swap | at most 40 cycles | 38 cycles | bench `+test=latency` |
+| link-RAM accesses per update | 8 on average (plan) | 1.55 | bench `+test=workload` |
+| testbench runs | 12 pass | 12 pass | `signoff run --only bench` |
 | setup at SS after placement | margin of 70 ps | -155.6 ps | place-1 |
 | utilization | 46% | 44.82% | place-1 |
 | SLVT share | at most 25% of cells | 0.0% | place-1 |
@@ -33,12 +33,13 @@ the last column (records in `runs/`).
 
 ## Open items
 
-- `+test=replay` fails: after the replayed late-acknowledge case the engine
-  still shows `STATUS.BUSY` after initialization.
-- The interval (13.33 against 10), the full-chunk interval (18.23 against 18)
-  and the latency (41 against 40) miss the specification.
+- The interval on chunks of up to 64 runs (11.63 against 10) misses the
+  specification. An update on a chunk with one other update since the chunk's
+  previous update waits for that image to close, because the forwarding buffer
+  holds only the last job. The place-1 figures below predate the last RTL
+  changes.
 - Placed setup misses the stage margin by 225.6 ps.
-- Mutants and coverage are not in CI yet, because the bench does not pass whole.
+- Mutants and coverage are not in CI yet.
 - After a reserve use by a small chunk, fragmentation can leave no order-5 block
   (design review finding S6).
 - Clock tree, routing, extraction, power, IR drop, DRC, LVS, the hand-off views
