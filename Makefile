@@ -99,12 +99,18 @@ ci: lint bench mutants coverage gpl early four_state four_state_bad
 	$(MAKE) check_floorplan DB=build/flow/3_gpl.odb
 
 # Full sign-off from a clean checkout, with the project's own checks
+#
+# Every check runs even when an earlier one fails, and the target fails if
+# any of them did.
 signoff: final views
-	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/full
-	$(MAKE) check_floorplan DB=build/flow/6_final.odb
-	$(MAKE) rc_correlation
-	$(MAKE) scan_shift SCAN_NETLIST=build/flow/6_final.v
-	$(MAKE) four_state
+	@status=0; \
+	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/full || status=1; \
+	$(MAKE) check_floorplan DB=build/flow/6_final.odb || status=1; \
+	$(MAKE) rc_correlation || status=1; \
+	$(MAKE) scan_shift SCAN_NETLIST=build/flow/6_final.v || status=1; \
+	$(MAKE) four_state || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: at least one check failed"; fi; \
+	exit $$status
 
 clean:
 	rm -rf build/*

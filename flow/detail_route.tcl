@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 if {![grt::have_routes]} { stage_fail "5_grt.odb holds no global routes" }
 
 # Route within the signal layers that apply_settings gives, M2 to M7
-detailed_route -output_drc $flow_dir/5_route_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+detailed_route -output_drc $flow_dir/5_route_drc.rpt -droute_end_iter 64 -verbose 1
 global_connect
 
 # Count router violations from its own report

@@ -61,4 +61,4 @@ check_slvt $slvt_pct
 foreach net {VDD VSS} {
     if {[catch {check_power_grid -net $net} message]} { stage_fail "grid check of $net: $message" }
 }
-check_margin $worst $margin
+check_margin finish $worst $margin

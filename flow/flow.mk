@@ -1,6 +1,8 @@
 # Physical flow
 
 NUM_CORES ?= 6
+# The detailed router reached 39 GB at five threads in run route-1
+ROUTE_CORES ?= 4
 DESIGN_JSON ?= design.json
 MARGIN_CHECK ?= fail
 PLACE_GROWTH ?= 1.04
@@ -33,6 +35,19 @@ define stamp
 	@{ md5sum $(2); echo "settings: $(3)"; } > $(STAMPS)/$(1).md5.new
 	@if cmp -s $(STAMPS)/$(1).md5.new $(STAMPS)/$(1).md5; then rm $(STAMPS)/$(1).md5.new; \
 	else mv $(STAMPS)/$(1).md5.new $(STAMPS)/$(1).md5; fi
+endef
+
+# Hold a stage to its setup margin
+#
+# The stage writes its slack and margin to build/flow/STAGE.margin and keeps
+# its database either way. MARGIN_CHECK=warn lets an exploratory run go on
+# from a missed margin, and `make signoff` never sets it.
+define margin_gate
+	@test -s $(2) || { echo "FLOW FAIL: $(2) is missing"; exit 1; }
+	@awk -v stage=$(1) -v mode=$(MARGIN_CHECK) 'NF != 2 || $$1 !~ /^-?[0-9.]+$$/ || $$2 !~ /^[0-9.]+$$/ { print "FLOW FAIL: unparsed margin line: " $$0; exit 1 } \
+	  $$1 + 0 >= $$2 + 0 { print "check: " stage " setup slack " $$1 " ps meets the " $$2 " ps margin"; next } \
+	  mode == "warn" { print "check: WARNING " stage " setup slack " $$1 " ps misses the " $$2 " ps margin, kept because MARGIN_CHECK=warn"; next } \
+	  { print "FLOW FAIL: " stage " setup slack " $$1 " ps misses the " $$2 " ps margin"; exit 1 }' $(2)
 endef
 
 # Remove a stage's output when its recipe fails, so that make runs it again
@@ -92,9 +107,10 @@ build/flow/3_gpl.odb: $(STAMPS)/gpl.md5
 
 # Repair, legalization and the stage report
 $(STAMPS)/place.md5: flow_stamp_force | build/flow/3_gpl.odb
-	$(call stamp,place,flow/place.tcl flow/picture.py flow/setup.tcl $(FUNC_SDC) build/flow/3_gpl.odb,$(MARGIN_CHECK))
+	$(call stamp,place,flow/place.tcl flow/picture.py flow/setup.tcl $(FUNC_SDC) build/flow/3_gpl.odb,)
 
 build/flow/3_place.odb: $(STAMPS)/place.md5
+	@rm -f build/flow/place.margin
 	$(call run_logged,place,$(OPENROAD) flow/place.tcl)
 	$(call run_logged,picture,$(PYTHON_EXE) flow/picture.py build/flow/3_place.def build/flow/3_place.png)
 
@@ -116,7 +132,34 @@ test_checks: $(DB)
 FLOW_SDC := constraints/flow.sdc constraints/clocks.sdc constraints/interfaces.sdc
 VIEWS := build/views
 
-.PHONY: cts global_route route final views
+# The margin gate on made-up records, outside CI: a met margin passes, a
+# missed one and an unparsed line fail
+.PHONY: test_margin_gate
+test_margin_gate:
+	@mkdir -p build/checks/margin_test
+	@echo "74.9 70" > build/checks/margin_test/met.margin
+	@echo "12.5 40" > build/checks/margin_test/missed.margin
+	@echo "slack 12.5" > build/checks/margin_test/unparsed.margin
+	@$(MAKE) --no-print-directory margin_case CASE=met MARGIN_CHECK=fail
+	@! $(MAKE) --no-print-directory margin_case CASE=missed MARGIN_CHECK=fail
+	@$(MAKE) --no-print-directory margin_case CASE=missed MARGIN_CHECK=warn
+	@! $(MAKE) --no-print-directory margin_case CASE=unparsed MARGIN_CHECK=warn
+	@! $(MAKE) --no-print-directory margin_case CASE=absent MARGIN_CHECK=warn
+	@echo "check: margin gate passed a met margin and failed a missed margin, an unparsed line and a missing record"
+.PHONY: margin_case
+margin_case:
+	$(call margin_gate,$(CASE),build/checks/margin_test/$(CASE).margin)
+
+.PHONY: cts global_route route final views place_margin cts_margin global_route_margin finish_margin
+place_margin: build/flow/3_place.odb
+	$(call margin_gate,place,build/flow/place.margin)
+cts_margin: build/flow/4_cts.odb
+	$(call margin_gate,cts,build/flow/cts.margin)
+global_route_margin: build/flow/5_grt.odb
+	$(call margin_gate,global_route,build/flow/global_route.margin)
+finish_margin: build/flow/6_final.odb
+	$(call margin_gate,finish,build/flow/finish.margin)
+
 cts: build/flow/4_cts.odb
 global_route: build/flow/5_grt.odb
 route: build/flow/5_route.odb
@@ -124,35 +167,38 @@ final: build/flow/6_final.gds
 views: $(VIEWS)/$(TOP).gds
 
 # Clock tree and post-tree repair
-$(STAMPS)/cts.md5: flow_stamp_force | build/flow/3_place.odb
-	$(call stamp,cts,flow/cts.tcl flow/report.tcl flow/repair.tcl flow/setup.tcl $(FLOW_SDC) build/flow/3_place.odb,$(MARGIN_CHECK))
+$(STAMPS)/cts.md5: flow_stamp_force | place_margin
+	$(call stamp,cts,flow/cts.tcl flow/report.tcl flow/repair.tcl flow/setup.tcl $(FLOW_SDC) build/flow/3_place.odb,)
 
 build/flow/4_cts.odb: $(STAMPS)/cts.md5
+	@rm -f build/flow/cts.margin
 	$(call run_logged,cts,$(OPENROAD) flow/cts.tcl)
 
 # Global route, repair and antennas
-$(STAMPS)/global_route.md5: flow_stamp_force | build/flow/4_cts.odb
-	$(call stamp,global_route,flow/global_route.tcl flow/report.tcl flow/repair.tcl flow/setup.tcl $(FLOW_SDC) build/flow/4_cts.odb,$(MARGIN_CHECK))
+$(STAMPS)/global_route.md5: flow_stamp_force | cts_margin
+	$(call stamp,global_route,flow/global_route.tcl flow/report.tcl flow/repair.tcl flow/setup.tcl $(FLOW_SDC) build/flow/4_cts.odb,)
 
 build/flow/5_grt.odb: $(STAMPS)/global_route.md5
+	@rm -f build/flow/global_route.margin
 	$(call run_logged,global_route,$(OPENROAD) flow/global_route.tcl)
 
 # Detailed route
-$(STAMPS)/route.md5: flow_stamp_force | build/flow/5_grt.odb
-	$(call stamp,route,flow/detail_route.tcl flow/setup.tcl build/flow/5_grt.odb,)
+$(STAMPS)/route.md5: flow_stamp_force | global_route_margin
+	$(call stamp,route,flow/detail_route.tcl flow/setup.tcl build/flow/5_grt.odb,$(ROUTE_CORES))
 
 build/flow/5_route.odb: $(STAMPS)/route.md5
-	$(call run_logged,detail_route,$(OPENROAD) flow/detail_route.tcl)
+	$(call run_logged,detail_route,env NUM_CORES=$(ROUTE_CORES) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit flow/detail_route.tcl)
 
 # Fill, extraction and final timing
 $(STAMPS)/finish.md5: flow_stamp_force | build/flow/5_route.odb
-	$(call stamp,finish,flow/finish.tcl flow/report.tcl flow/setup.tcl $(FLOW_SDC) build/flow/5_route.odb,$(MARGIN_CHECK))
+	$(call stamp,finish,flow/finish.tcl flow/report.tcl flow/setup.tcl $(FLOW_SDC) build/flow/5_route.odb,)
 
 build/flow/6_final.odb: $(STAMPS)/finish.md5
+	@rm -f build/flow/finish.margin
 	$(call run_logged,finish,$(OPENROAD) flow/finish.tcl)
 
 # GDS and the layout picture
-$(STAMPS)/stream.md5: flow_stamp_force | build/flow/6_final.odb
+$(STAMPS)/stream.md5: flow_stamp_force | finish_margin
 	$(call stamp,stream,flow/stream.py flow/picture.py build/flow/6_final.def,)
 
 build/flow/6_final.gds: $(STAMPS)/stream.md5

@@ -6,7 +6,6 @@ apply_settings
 read_constraints constraints/func.sdc
 set block [ord::get_db_block]
 set margin 70
-if {[info exists env(MARGIN_CHECK)] && $env(MARGIN_CHECK) ni {fail warn}} { stage_fail "MARGIN_CHECK must be fail or warn" }
 
 # Buffer the ports and repair slew, capacitance and fanout
 estimate_parasitics -placement
@@ -130,4 +129,4 @@ write_def $flow_dir/3_place.def
 puts "place: wrote $flow_dir/3_place.odb"
 
 # Hold the stage margin last, so that an exploratory run keeps its database
-check_margin $worst $margin
+check_margin place $worst $margin

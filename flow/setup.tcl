@@ -128,16 +128,15 @@ proc check_slvt {percent} {
     puts "check: SLVT share [format %.1f $percent]% within the cap"
 }
 
-# Hold a stage to its setup margin
+# Record a stage's setup slack against its margin
 #
-# MARGIN_CHECK=warn keeps the stage going with a warning, for exploratory runs.
-proc check_margin {worst margin} {
-    set mode [expr {[info exists ::env(MARGIN_CHECK)] ? $::env(MARGIN_CHECK) : "fail"}]
-    if {$worst >= $margin} {
-        puts "check: setup slack [format %.1f $worst] ps meets the $margin ps margin"
-    } elseif {$mode eq "warn"} {
-        puts "check: WARNING setup slack [format %.1f $worst] ps misses the $margin ps margin, kept because MARGIN_CHECK=warn"
-    } else {
-        stage_fail "setup slack [format %.1f $worst] ps misses the $margin ps margin"
-    }
+# The stage always keeps its database. The make target STAGE_margin then
+# fails on a missed margin, so that an exploratory run can go on from the
+# same checkpoint with MARGIN_CHECK=warn instead of repeating the stage.
+proc check_margin {stage worst margin} {
+    global flow_dir
+    set stream [open $flow_dir/$stage.margin w]
+    puts $stream "[format %.1f $worst] $margin"
+    close $stream
+    puts "check: $stage setup slack [format %.1f $worst] ps against the $margin ps margin, recorded in $flow_dir/$stage.margin"
 }
