@@ -17,9 +17,74 @@ set_wire_rc -clock -layer M5
 
 # Buffer the scan enable as a tree
 #
-# The placement stages hold scan_en by case analysis and leave it unbuffered.
+# Placement buffered scan_en for slew only, as a chain 3.9 ns deep. Its
+# buffers are removed and the net is built again as a balanced tree.
+set scan_en_buffers {}
+set queue [list [[$block findBTerm scan_en] getNet]]
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+        if {![llength $cell] || ![get_property [lindex $cell 0] is_buffer]} continue
+        lappend scan_en_buffers [$inst getName]
+        lappend queue [[$inst findITerm Y] getNet]
+    }
+}
+if {[llength $scan_en_buffers]} { remove_buffers {*}$scan_en_buffers }
+puts "cts: [llength $scan_en_buffers] placement buffers taken off scan_en"
 buffer_tree scan_en BUFx6f_ASAP7_75t_L 24
 global_connect
+
+# Split the large clock gates
+#
+# A gate is clocked one subtree ahead of its registers, and its enable loses
+# that time. Below a gate of 512 registers the subtree was 170 ps deep, and
+# after repair the enables of such gates were among the worst paths (run cts-5).
+# Each gate with more than gate_limit registers is cloned, and each copy
+# takes one cluster of registers by location, so that its subtree is one or
+# two buffers deep.
+set gate_limit 32
+set clones 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    set points {}
+    foreach iterm [$gated getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend points [list $x $y $iterm]
+    }
+    if {[llength $points] <= $gate_limit} continue
+    set clusters [split_groups $points $gate_limit]
+    set xs [lmap point [lindex $clusters 0] { lindex $point 0 }]
+    set ys [lmap point [lindex $clusters 0] { lindex $point 1 }]
+    $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    set index 0
+    foreach cluster [lrange $clusters 1 end] {
+        incr index
+        set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_clone_$index"]
+        foreach pin {CLK ENA SE} { [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet] }
+        set net [odb::dbNet_create $block "[$gated getName]_clone_$index"]
+        $net setSigType CLOCK
+        [$clone findITerm GCLK] connect $net
+        set xs {}
+        set ys {}
+        foreach point $cluster {
+            lassign $point x y iterm
+            lappend xs $x
+            lappend ys $y
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $clone setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        $clone setPlacementStatus PLACED
+        incr clones
+    }
+}
+global_connect
+puts "cts: $clones clock-gate copies for gates of more than $gate_limit registers"
 
 # Take the SRAM clock pins off the tree
 #
@@ -47,17 +112,14 @@ foreach inst [$block getInsts] {
 puts "cts: [dict size $sram_clocks] SRAM clock pins taken off the tree"
 
 # Build the trees
+#
+# The clock gates are clustered within 60 um, because at the default of
+# 168 um a leaf buffer of the gates took 91 to 110 ps to reach them (run cts-3).
 clock_tree_synthesis -buf_list $tech(cts_buffers) -root_buf $tech(cts_root) \
-    -sink_clustering_enable -repair_clock_nets
+    -sink_clustering_enable -repair_clock_nets -macro_clustering_max_diameter 60
 global_connect
 
-# Give each SRAM a buffer of its own on the tree
-#
-# The buffer hangs on the ungated tree net, with a sink within 40 um of the
-# macro pin, whose arrival plus one buffer comes nearest the mean arrival of
-# the registers that drive the macro. Hung beside its ungated wrapper
-# registers instead, a run bank was clocked up to 170 ps after its write-data
-# registers and missed its 50 ps hold time.
+# Measure clock arrivals
 proc distance {a b} {
     lassign [$a getAvgXY] found ax ay
     lassign [$b getAvgXY] found bx by
@@ -74,6 +136,184 @@ proc sta_pin {iterm} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 worst_slack -max -corner SS
+
+set scan_masters [lsort -unique [dict values $tech(scan_twin)]]
+
+# Balance the gated groups
+#
+# The tree builder clocks the groups below the clock gates up to 155 ps apart
+# (run cts-3, 450 to 607 ps at SS). Each group is a clock gate with its
+# registers, or the ungated register tree. A chain of tree buffers in front
+# of each early group's gate, or of the register tree's top buffer, brings
+# its mean arrival up to the latest group of its clock. Two passes take the
+# delay of one buffer from the first.
+proc register_groups {clock} {
+    global scan_masters block
+    set groups {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $scan_masters} continue
+        set pin [$inst findITerm CLK]
+        set net [$pin getNet]
+        set key ""
+        for {set step 0} {$step < 40 && $key eq ""} {incr step} {
+            set bterms [$net getBTerms]
+            if {[llength $bterms]} { set key [list port [[lindex $bterms 0] getName]]; break }
+            set driver ""
+            foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+            if {$driver eq ""} { stage_fail "no driver on clock net [$net getName]" }
+            if {[string match ICG* [[$driver getMaster] getName]]} { set key [list gate [$driver getName]]; break }
+            set net [[$driver findITerm A] getNet]
+        }
+        if {$key eq ""} { stage_fail "no clock source found above [$inst getName]" }
+        dict lappend groups $key $pin
+    }
+    # Keep the groups of this clock, naming each gate's source
+    set found {}
+    dict for {key pins} $groups {
+        lassign $key kind name
+        if {$kind eq "gate"} {
+            set gate [$block findInst $name]
+            set upper [[$gate findITerm CLK] getNet]
+            lassign [register_groups_source $upper] source_kind source
+            if {$source ne $clock} continue
+            dict set found $key $pins
+        } elseif {$name eq $clock} {
+            dict set found $key $pins
+        }
+    }
+    return $found
+}
+proc register_groups_source {net} {
+    for {set step 0} {$step < 40} {incr step} {
+        set bterms [$net getBTerms]
+        if {[llength $bterms]} { return [list port [[lindex $bterms 0] getName]] }
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq ""} { return [list none ""] }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} { set input [$driver findITerm CLK] }
+        if {$input eq "NULL"} { return [list none ""] }
+        set net [$input getNet]
+    }
+    return [list none ""]
+}
+proc group_mean {pins} {
+    set times {}
+    foreach pin $pins {
+        set time [late_arrival [sta_pin $pin]]
+        if {$time ne ""} { lappend times $time }
+    }
+    if {![llength $times]} { return "" }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Find the pin in front of which a group's delay goes
+proc group_entry {clock key} {
+    global block
+    lassign $key kind name
+    if {$kind eq "gate"} { return [[$block findInst $name] findITerm CLK] }
+    set net [$block findNet ${clock}_regs]
+    if {$net eq "NULL"} { stage_fail "no register tree net ${clock}_regs" }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [[$iterm getInst] findITerm A] }
+    }
+    stage_fail "no driver on ${clock}_regs"
+}
+
+# Place a clock buffer driven from a net, and return its output net
+proc clock_buffer {master name net_name x y input} {
+    global block
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $net_name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    return $net
+}
+
+# Put a chain of buffers in front of a pin
+set delay_index 0
+proc insert_delay {pin count master} {
+    global delay_index
+    set upper [$pin getNet]
+    lassign [$pin getAvgXY] found x y
+    for {set stage 0} {$stage < $count} {incr stage} {
+        set upper [clock_buffer $master clkdelay_$delay_index clkdelay_net_$delay_index $x $y $upper]
+        incr delay_index
+    }
+    $pin disconnect
+    $pin connect $upper
+}
+
+# Clock the table writer's output data late
+#
+# Its gate's enable carries tw_ready, which arrives 410 ps after the mean
+# clock, and the gate is clocked a subtree ahead of its registers, so the
+# path missed by 22 to 31 ps after repair (runs cts-5 and cts-6). Its
+# registers drive only the tw_data ports, whose 410 ps output budget has
+# over 200 ps to spare, so the group is clocked 100 ps after the others.
+set group_lags {u_table_writer.u_output_data_gate.u_icg 100}
+proc group_lag {key} {
+    global group_lags
+    lassign $key kind name
+    if {$kind ne "gate"} { return 0 }
+    dict for {gate lag} $group_lags {
+        if {$name eq $gate || [string match "${gate}_clone_*" $name]} { return $lag }
+    }
+    return 0
+}
+
+set delay_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+foreach clock {clk_core clk_cfg} {
+    set groups [register_groups $clock]
+    set step 25.0
+    for {set pass 1} {$pass <= 2} {incr pass} {
+        set means {}
+        dict for {key pins} $groups { dict set means $key [group_mean $pins] }
+        set latest [tcl::mathfunc::max {*}[dict values $means]]
+        set lowest [tcl::mathfunc::min {*}[dict values $means]]
+        if {$pass == 1} { set target $latest }
+        puts "cts: $clock pass $pass, [dict size $groups] groups, mean arrivals [format %.1f $lowest] to [format %.1f $latest] ps, target [format %.1f $target] ps"
+        set added 0
+        set entries {}
+        dict for {key mean} $means {
+            set count [expr {int(floor(($target + [group_lag $key] - $mean) / $step + 0.5))}]
+            if {$count < 1} continue
+            set pin [group_entry $clock $key]
+            insert_delay $pin $count $delay_master
+            dict set entries $key [list $mean $count]
+            incr added $count
+        }
+        puts "cts: $clock pass $pass, $added delay buffers in front of [dict size $entries] groups"
+        if {!$added} break
+        estimate_parasitics -placement
+        worst_slack -max -corner SS
+        if {$pass == 1} {
+            # Take the delay of one buffer from the groups that moved most
+            set gains {}
+            dict for {key entry} $entries {
+                lassign $entry before count
+                if {$count >= 2} { lappend gains [expr {([group_mean [dict get $groups $key]] - $before) / $count}] }
+            }
+            if {[llength $gains]} { set step [expr {[tcl::mathop::+ {*}$gains] / [llength $gains]}] }
+            puts "cts: $clock delay of one buffer [format %.1f $step] ps"
+        }
+    }
+    set means {}
+    dict for {key pins} $groups { lappend means [group_mean $pins] }
+    puts "cts: $clock balanced, mean arrivals [format %.1f [tcl::mathfunc::min {*}$means]] to [format %.1f [tcl::mathfunc::max {*}$means]] ps"
+}
+global_connect
+
+# Give each SRAM a buffer of its own on the tree
+#
+# The buffer hangs on the ungated tree net, with a sink within 40 um of the
+# macro pin, whose arrival plus one buffer comes nearest the mean arrival of
+# the registers that drive the macro. Hung beside its ungated wrapper
+# registers instead, a run bank was clocked up to 170 ps after its write-data
+# registers and missed its 50 ps hold time.
 
 # Collect the ungated nets of the clk_core tree with their arrivals
 set tree_nets {}
@@ -93,8 +333,6 @@ while {[llength $queue]} {
         }
     }
 }
-
-set scan_masters [lsort -unique [dict values $tech(scan_twin)]]
 
 # Find the register behind a net, through inverters and buffers
 proc source_register {net} {
@@ -121,9 +359,15 @@ dict for {name registers} $sram_clocks {
         set register [source_register [$iterm getNet]]
         if {$register ne ""} { lappend times [late_arrival [sta_pin [$register findITerm CLK]]] }
     }
-    # Aim at the mean arrival of the registers that drive the macro
+    # Aim ahead of the registers that drive the macro
+    #
+    # The macro needs 50 ps of hold at every corner. Clocked with its
+    # registers at SS, it came 85 ps after them at FF and missed hold by up to
+    # 120 ps on 1,664 write-data pins. Its write data has most of the cycle
+    # to spare and its read data gains what the clock leads by.
     if {![llength $times]} { stage_fail "no register drives $name" }
-    set target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set sram_lead 150
+    set target [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $sram_lead}]
 
     # Take the delay of one leaf buffer from the nearest register on the tree
     set best ""
@@ -157,18 +401,95 @@ dict for {name registers} $sram_clocks {
 
     # Insert the buffer
     set suffix [string map {. _} $name]
-    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] clkbuf_sram_$suffix]
     lassign [$pin getAvgXY] found x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clknet_sram_$suffix]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-    puts "cts: $name/clk from [$parent getName], registers at [format %.1f $target] ps, aimed [format %.1f [lindex $chosen 1]] ps off"
+    $pin connect [clock_buffer [$leaf_driver getMaster] clkbuf_sram_$suffix clknet_sram_$suffix $x $y $parent]
+    puts "cts: $name/clk from [$parent getName], aimed at [format %.1f $target] ps, [format %.1f [lindex $chosen 1]] ps off"
 }
 global_connect
+
+# Order each scan chain by clock leaf
+#
+# Chains were stitched by location before the tree existed, so neighbours in
+# a chain often sit on different leaves, and 14,400 scan inputs missed hold
+# at FF by up to 60 ps (run cts-4). Each chain keeps its flops and its last
+# flop, and takes the flops of one leaf net in a row, leaves in the order in
+# which the chain first reached them.
+proc scan_source {net} {
+    global scan_masters
+    for {set step 0} {$step < 20} {incr step} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [list port $net] }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+        if {$driver eq ""} { return [list none ""] }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] getName] in $scan_masters} { return [list flop $inst] }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} { return [list none ""] }
+        set net [$input getNet]
+    }
+    return [list none ""]
+}
+set reordered 0
+for {set chain 0} {$chain < 8} {incr chain} {
+    # Walk the chain back from scan_out
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    lassign [scan_source [$scan_out getNet]] kind flop
+    if {$kind ne "flop"} { stage_fail "scan_out\[$chain\] is not driven by a scan flop" }
+    set flops {}
+    while {1} {
+        lappend flops $flop
+        lassign [scan_source [[$flop findITerm SI] getNet]] kind source
+        if {$kind eq "port"} { set head $source; break }
+        if {$kind ne "flop" || [llength $flops] > 30000} { stage_fail "chain $chain is broken at [$flop getName]/SI" }
+        set flop $source
+    }
+    set flops [lreverse $flops]
+    if {[[lindex [$head getBTerms] 0] getName] ne "scan_in\[$chain\]"} { stage_fail "chain $chain does not start at scan_in\[$chain\]" }
+
+    # Group by leaf, keeping the last flop last
+    set last [lindex $flops end]
+    set leaves {}
+    foreach flop [lrange $flops 0 end-1] { dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop }
+    set order [concat {*}[dict values $leaves] [list $last]]
+    if {[llength $order] != [llength $flops]} { stage_fail "chain $chain lost flops in reordering" }
+
+    # Stitch again
+    set net $head
+    foreach flop $order {
+        set input [$flop findITerm SI]
+        if {[$input getNet] ne $net} {
+            $input disconnect
+            $input connect $net
+            incr reordered
+        }
+        set net [[$flop findITerm QN] getNet]
+        if {$net eq "NULL"} { stage_fail "[$flop getName]/QN is not connected" }
+    }
+    puts "cts: chain $chain, [llength $order] flops on [expr {[dict size $leaves] + 1}] leaf runs"
+}
+
+# Remove buffers that the new stitching left without loads
+set removed 0
+set again 1
+while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$inst findITerm A] eq "NULL" || [llength [$inst getITerms]] > 4} continue
+        set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+        if {![llength $cell] || ![get_property [lindex $cell 0] is_buffer]} continue
+        set net [$output getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+        incr removed
+        set again 1
+    }
+}
+puts "cts: $reordered scan inputs stitched again, $removed unloaded buffers removed"
 
 # Legalize the tree buffers
 detailed_placement
@@ -190,6 +511,13 @@ puts "cts: before repair, setup [format %.1f $before_setup] ps at SS, hold [form
 repair_design
 repair_setup $margin
 repair_hold $hold_margin
+
+# Win back the setup slack that hold buffers took
+#
+# Hold repair buffered drivers whose other loads were on setup paths, and
+# cost the worst path 22 ps (run cts-8). Buffer removal stays off, so that
+# no hold buffer is taken out again.
+repair_setup $margin 1 -skip_buffer_removal
 global_connect
 detailed_placement
 check_placement -verbose
@@ -250,4 +578,4 @@ check_constrained
 check_slvt $slvt_pct
 
 # Hold the stage margin last, so that an exploratory run keeps its database
-check_margin $worst $margin
+check_margin cts $worst $margin

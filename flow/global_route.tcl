@@ -34,6 +34,7 @@ global_route -start_incremental
 repair_design
 repair_setup $margin 0
 repair_hold $hold_margin
+repair_setup $margin 0 -skip_buffer_removal
 global_connect
 detailed_placement
 check_placement -verbose
@@ -85,4 +86,4 @@ if {$overflow > 0} { stage_fail "global route leaves $overflow overflow" }
 check_supplies
 check_constrained
 check_slvt $slvt_pct
-check_margin $worst $margin
+check_margin global_route $worst $margin

@@ -4,15 +4,15 @@
 #
 # Each pass works on the worst 10% of the failing endpoints, which keeps a
 # pass under about 10 minutes on this block.
-proc repair_setup {margin {release_slvt 1}} {
+proc repair_setup {margin {release_slvt 1} args} {
     global tech
-    repair_timing -setup -setup_margin $margin -repair_tns 10 -skip_last_gasp
+    repair_timing -setup -setup_margin $margin -repair_tns 10 -skip_last_gasp {*}$args
     set worst [worst_slack -max -corner SS]
     puts "repair: worst setup slack [format %.1f $worst] ps without new SLVT"
     if {$worst < $margin && $release_slvt} {
         unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
         set_dont_use $tech(dont_use)
-        repair_timing -setup -setup_margin $margin -repair_tns 10 -skip_last_gasp
+        repair_timing -setup -setup_margin $margin -repair_tns 10 -skip_last_gasp {*}$args
         set_dont_use [get_lib_cells *_ASAP7_75t_SL]
         puts "repair: worst setup slack [format %.1f [worst_slack -max -corner SS]] ps with SLVT"
     }
