@@ -508,8 +508,12 @@ set before_hold [worst_slack -min -corner FF]
 puts "cts: before repair, setup [format %.1f $before_setup] ps at SS, hold [format %.1f $before_hold] ps at FF"
 
 # Repair setup, then hold, then legalize
+#
+# Setup is repaired 10 ps past the margin, because legalization after the
+# repair took 2.1 ps from the worst path (run cts-9).
 repair_design
-repair_setup $margin
+set repair_margin [expr {$margin + 10}]
+repair_setup $repair_margin
 repair_hold $hold_margin
 
 # Win back the setup slack that hold buffers took
@@ -517,7 +521,7 @@ repair_hold $hold_margin
 # Hold repair buffered drivers whose other loads were on setup paths, and
 # cost the worst path 22 ps (run cts-8). Buffer removal stays off, so that
 # no hold buffer is taken out again.
-repair_setup $margin 1 -skip_buffer_removal
+repair_setup $repair_margin 1 -skip_buffer_removal
 global_connect
 detailed_placement
 check_placement -verbose
