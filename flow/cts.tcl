@@ -45,10 +45,17 @@ global_connect
 # Each gate with more than gate_limit registers is cloned, and each copy
 # takes one cluster of registers by location, so that its subtree is one or
 # two buffers deep.
+#
+# The two gates of the writer's output stage stay whole beside the tw_ready
+# pin, whose only loads they are. Split, they spread its enable along the
+# north edge, and the tw_ready path was the worst in every such run (runs
+# cts-6, cts-7 and cts-11).
 set gate_limit 32
+set whole_gates {u_table_writer.u_output_gate.u_icg u_table_writer.u_output_data_gate.u_icg}
 set clones 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[$inst getName] in $whole_gates} continue
     set gated [[$inst findITerm GCLK] getNet]
     set points {}
     foreach iterm [$gated getITerms] {
@@ -251,10 +258,13 @@ proc insert_delay {pin count master} {
 #
 # Its gate's enable carries tw_ready, which arrives 410 ps after the mean
 # clock, and the gate is clocked a subtree ahead of its registers, so the
-# path missed by 22 to 31 ps after repair (runs cts-5 and cts-6). Its
-# registers drive only the tw_data ports, whose 410 ps output budget has
-# over 200 ps to spare, so the group is clocked 100 ps after the others.
-set group_lags {u_table_writer.u_output_data_gate.u_icg 100}
+# path missed by 22 ps after repair (run cts-5). Its registers drive only
+# the tw_data ports, whose output budget has over 200 ps to spare, but
+# sign-off holds port registers within 5% of the period (45 ps) of the mean
+# arrival, so the group is clocked 40 ps after the others. At 100 ps its
+# registers came up to 116 ps after the mean (run cts-9), at 40 ps up to
+# 41 ps (run cts-10).
+set group_lags {u_table_writer.u_output_data_gate.u_icg 40}
 proc group_lag {key} {
     global group_lags
     lassign $key kind name
