@@ -456,6 +456,38 @@ registers see their reset. There are eight chains, each within one clock
 domain: chains 0 to 6 on ``clk_core`` and chain 7 on ``clk_cfg``. No chain ends
 on the first stage of a synchronizer.
 
+Clock tree
+----------
+
+Each clock enters at the south edge and is built by the tree builder from the
+clock-tree cell list. The clock stage then shapes the tree around the clock
+gates, because a gate is clocked one subtree ahead of its registers and its
+enable loses that time:
+
+* A gate with more than 32 registers is cloned before the tree is built, and
+  each copy drives one cluster of registers by location. The 213 gates of the
+  netlist become 908, which keeps each gated subtree shallow. The
+  two gates of the writer's output stage stay whole beside the ``tw_ready``
+  pin, because ``tw_ready`` is their only load and split gates would spread
+  it along the north edge.
+* Every group of registers, that is a gate with its registers or the ungated
+  register tree, is balanced to the latest group of its clock by a chain of
+  clock buffers in front of the gate or of the register tree's top buffer.
+* The writer's output-data group is clocked 40 ps after the others. Its
+  gate's enable carries ``tw_ready``, and its registers drive only the
+  ``tw_data`` ports, whose output budget has over 200 ps to spare. The lag
+  stays within the 45 ps (5% of the period) that port registers may stand
+  from the mean arrival.
+* Each SRAM clock pin hangs on the ungated tree 150 ps ahead of the registers
+  that drive the macro. The macros need 50 ps of hold at every corner, and
+  the read data gains the lead.
+
+After the tree the scan chains are stitched again, each keeping its flops
+and its last flop, with the flops of one clock leaf next to each other, so
+that neighbours in a chain share a leaf buffer. ``scan_en`` is rebuilt as a
+tree of BUFx6f in three levels. The flow bounds it by 2 ns, the shift mode's
+scan port budget, because both signed-off modes hold it by case analysis.
+
 Resets
 ------
 

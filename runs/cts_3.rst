@@ -1,5 +1,5 @@
-cts-3 to cts-8: balancing and splitting the gated groups
-========================================================
+cts-3 to cts-11: balancing and splitting the gated groups
+=========================================================
 
 These runs took the placed database of place-12 (rebuilt unchanged, +74.9 ps)
 through the clock-tree stage, and measured the mean clock arrival of every
@@ -172,3 +172,50 @@ hold at FF, repaired       -34.3 ps     not run      +5.0 ps      +5.0 ps
 The paths behind the setup figure of cts-6 before repair were not read.
 Setup in cts-5, cts-7 and cts-8 is after hold repair, in cts-6 after setup
 repair only.
+
+cts-9 to cts-11: port skew and the output stage
+-----------------------------------------------
+
+cts-9 was ``make cts`` with the stage as it stood after cts-8. It kept its
+checkpoint, and legalization after the last repair took 2.1 ps::
+
+    cts: worst setup slack at SS: 38.4 ps
+    cts: stage margin: 40 ps, missed by 1.6 ps
+    cts: worst hold slack at FF: -2.0 ps
+    clk_core register clock pins: 26210 pins, mean 542.7, 383.3 to 658.9 ps
+    clk_core port register clock pins: 205 pins, mean 608.1, 530.9 to 658.9 ps
+
+The late output-data group put the ``tw_data`` registers up to 116 ps after
+the mean arrival, where sign-off allows 5% of the period (45 ps) at port
+registers. Setup is now repaired 10 ps past the margin, and the lag had to
+come down. Two sessions tried the ways to keep the ``tw_ready`` path without
+the large lag:
+
+* cts-10 kept the output stage's two gates whole (not cloned) and lagged
+  the output-data group by 40 ps. After the whole stage, ``tw_ready`` into
+  the output-data gate was the worst path at +14.9 ps, every other path had
+  at least 49.6 ps, hold at FF was +1.2 ps, and the port registers came 588.2
+  to 642.5 ps against a mean of 601.2 ps. The latest group is now the
+  uncloned output-data group, so every other group was raised to it and the
+  mean arrival rose from 542.7 to 601.2 ps.
+* cts-11 split the output-stage gates to eight registers a copy with a lag
+  of 25 ps. The ``tw_ready`` path stood at -12.1 ps after setup repair, and
+  the session was stopped.
+
+The stage now keeps the output-stage gates whole with a lag of 40 ps (cts-10).
+The ``tw_ready`` path's 14.9 ps is short of the 40 ps stage margin. It comes
+from the plan's choice that ``tw_ready`` drives only the output stage's clock
+gates (design review R12): the gate is clocked a subtree ahead of its 256
+registers, and the gate's own setup time was 72 to 97 ps in these runs.
+
+=========================  ===========  ===========  ===========
+figure                     cts-9        cts-10       cts-11
+=========================  ===========  ===========  ===========
+output-stage gates         split        whole        split to 8
+output-data lag            100 ps       40 ps        25 ps
+setup at SS, repaired      +38.4 ps     +14.9 ps     -12.1 ps
+                                                     (before hold)
+hold at FF, repaired       -2.0 ps      +1.2 ps      not run
+mean register arrival      542.7 ps     601.2 ps     not read
+latest port register       658.9 ps     642.5 ps     not read
+=========================  ===========  ===========  ===========

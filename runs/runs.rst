@@ -53,11 +53,32 @@ route-1        detailed route,         n/a       n/a       n/a       0         n
                first iteration
 cts-2          clock tree, stopped     -221.4    n/a       -116.0    n/a       n/a  place-12; 326 ps of skew,
                in hold repair                                                       RSZ-0060
+cts-3          tree only, no repair    -2609.5   n/a       -83.0     n/a       n/a  place-12; groups 454 to
+                                                                                    609 ps
+cts-4          tree, balanced groups,  -255.2    n/a       -119.7    n/a       n/a  groups 603 to 627 ps;
+               no repair                                                            11,119 hold endpoints
+cts-5          clock tree, repaired    -22.4     -0.06     -34.3     n/a       n/a  122,243 cells, 49.13%
+                                                                                    utilization
+cts-6          clock gates split, no   -31.0     n/a       not run   n/a       n/a  1,997 hold endpoints
+               hold repair                                                          before repair
+cts-7          output-data group       +8.8      0         +5.0      n/a       n/a  5,732 hold buffers
+               60 ps late, repaired
+cts-8          output-data group       +8.8      0         +5.0      n/a       n/a  6,687 hold buffers
+               100 ps late, repaired
+cts-9          clock tree, repaired,   +38.4     0         -2.0      n/a       n/a  119,702 cells, 49.72%
+               margin missed by 1.6                                                 utilization
+cts-10         output gates whole,     +14.9     0         +1.2      n/a       n/a  port registers 41 ps
+               40 ps lag                                                            after the mean
+cts-11         output gates split to   -12.1     n/a       not run   n/a       n/a  stopped after setup
+               8, 25 ps lag                                                         repair
 =============  ======================  ========  ========  ========  ========  ===  ==========================
 
 Records: ``sizing.rst`` (synth-1), ``place_1.rst`` (place-1), ``place_2.rst``
 (synth-2 and place-2), ``place_3.rst`` (synth-3 and place-3), ``place_4.rst``,
 ``place_5.rst``, ``place_6.rst``, ``place_7.rst`` (place-7 and the rebuild
 place-8), ``place_9.rst`` (place-9 to place-11), ``place_12.rst`` (place-12),
-``cts_1.rst`` (cts-1), ``route_1.rst`` (route-1) and ``cts_2.rst`` (cts-2). Runs cts-1 and route-1 used
-the placed database of place-2.
+``cts_1.rst`` (cts-1), ``route_1.rst`` (route-1), ``cts_2.rst`` (cts-2) and
+``cts_3.rst`` (cts-3 to cts-11). Runs cts-1 and route-1 used the placed
+database of place-2, and cts-3 to cts-11 that of place-12. Runs cts-3, cts-4,
+cts-6, cts-7, cts-8, cts-10 and cts-11 were sessions of the stage script
+that wrote no checkpoint into the flow.
