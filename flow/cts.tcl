@@ -46,8 +46,8 @@ global_connect
 # takes one cluster of registers by location, so that its subtree is one or
 # two buffers deep.
 #
-# The two gates of the writer's output stage stay whole beside the tw_ready
-# pin, whose only loads they are. Split, they spread its enable along the
+# The two gates of the writer's output stage stay whole, because their
+# enables are tw_ready's only loads. Split, they spread its enable along the
 # north edge, and the tw_ready path was the worst in every such run (runs
 # cts-6, cts-7 and cts-11).
 set gate_limit 32
@@ -516,6 +516,41 @@ report_clock_skew -digits 1
 set before_setup [worst_slack -max -corner SS]
 set before_hold [worst_slack -min -corner FF]
 puts "cts: before repair, setup [format %.1f $before_setup] ps at SS, hold [format %.1f $before_hold] ps at FF"
+
+# Put the tw_ready cone on SLVT
+#
+# Repair left the path from tw_ready into the output-data gate's enable at
+# +14.9 ps and did not resize its cells (runs cts-10 and route-2). The two
+# output-stage gates and every cell between tw_ready and their enables take
+# their SLVT twins, which gave that path 51.2 ps on the tree of run route-2.
+set cone {}
+set queue [list [[$block findBTerm tw_ready] getNet]]
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[$inst getName] in $cone} continue
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            if {[$inst getName] ni $whole_gates} { stage_fail "tw_ready reaches the gate [$inst getName]" }
+            lappend cone [$inst getName]
+            continue
+        }
+        if {[$inst findITerm CLK] ne "NULL"} { stage_fail "tw_ready reaches the register [$inst getName]" }
+        lappend cone [$inst getName]
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} { lappend queue [$output getNet] }
+        }
+    }
+}
+if {[llength $cone] > 12} { stage_fail "the tw_ready cone holds [llength $cone] cells" }
+foreach name $cone {
+    set master [[[$block findInst $name] getMaster] getName]
+    set twin [regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL]
+    if {$twin ne $master} { replace_cell $name $twin }
+}
+estimate_parasitics -placement
+puts "cts: [llength $cone] cells from tw_ready to the output-stage gates on SLVT"
 
 # Repair setup, then hold, then legalize
 #
