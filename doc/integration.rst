@@ -25,6 +25,36 @@ end of it. The two clocks are asynchronous and both must run whenever either
 reset is asserted or released. Hold each reset low for at least 20 ns. Route
 ``scan_en`` low in functional mode.
 
+Hand-off views
+--------------
+
+``make views`` writes the views of the routed block into ``build/views``:
+
+==========================  =====================================================
+file                        contents
+==========================  =====================================================
+``rebuild_engine.gds``      the layout, with the kit's layer map
+``rebuild_engine.lef``      the abstract, pins on M4 (west) and M5, M9 supply straps
+``rebuild_engine.v``        the netlist, without fill and tap cells
+``rebuild_engine.sdc``      the functional constraints
+``rebuild_engine_SS.lib``   the timing model at SS, with the extracted parasitics
+``rebuild_engine_FF.lib``   the timing model at FF, with the extracted parasitics
+``rebuild_engine_*.spef``   the parasitics of the routed block
+==========================  =====================================================
+
+Each timing model is written in a session with only its own corner loaded,
+because with both corners loaded the fast model can take the slow
+clock-to-output delays, which would hide hold misses at the chip level. The
+models leave the port drivers out, so the chip level times the drivers itself.
+
+The port budgets count from the mean clock arrival at the block's registers,
+which the clock-tree stage of run route-2 put at 601 ps after the
+``clk_core`` pin and 249 ps after the ``clk_cfg`` pin at SS, before
+extraction. Balance the chip's clock tree so that the engine's registers sit
+at the same arrival as the lookup pipeline's, or the budgets in the interface
+description no longer hold. Flat timing across a hierarchy does
+not apply, because the block is one flat level.
+
 Lookup pipeline
 ---------------
 

@@ -467,9 +467,11 @@ enable loses that time:
 * A gate with more than 32 registers is cloned before the tree is built, and
   each copy drives one cluster of registers by location. The 213 gates of the
   netlist become 908, which keeps each gated subtree shallow. The
-  two gates of the writer's output stage stay whole beside the ``tw_ready``
-  pin, because ``tw_ready`` is their only load and split gates would spread
-  it along the north edge.
+  two gates of the writer's output stage stay whole, because ``tw_ready`` is
+  their only load and split gates would spread it along the north edge.
+* The two output-stage gates and the few cells between ``tw_ready`` and
+  their enables are SLVT. The gate's setup time is then 50 ps instead of
+  72 ps, and the path meets the stage margin (run cts-12).
 * Every group of registers, that is a gate with its registers or the ungated
   register tree, is balanced to the latest group of its clock by a chain of
   clock buffers in front of the gate or of the register tree's top buffer.
