@@ -71,14 +71,25 @@ cts-10         output gates whole,     +14.9     0         +1.2      n/a       n
                40 ps lag                                                            after the mean
 cts-11         output gates split to   -12.1     n/a       not run   n/a       n/a  stopped after setup
                8, 25 ps lag                                                         repair
+route-2        placement (clean        +74.9     0         n/a       n/a       n/a  104,534 cells, 45.76%
+               checkout)                                                            utilization
+route-2        clock tree, margin      +14.9     0         +1.2      n/a       n/a  123,306 cells, 50.19%
+               missed by 25.1                                                       utilization
+route-2        global route, repaired  +20.5     0         +1.0      0         n/a  124,596 cells, 50.32%
+                                                                                    utilization
+cts-12         tw_ready cone on SLVT   +42.7     0         -0.1      n/a       n/a  123,173 cells, 50.18%
+                                                                                    utilization
+cts-12         global route, repaired  +20.7     0         +2.4      0         n/a  125,041 cells, 50.36%
+                                                                                    utilization
 =============  ======================  ========  ========  ========  ========  ===  ==========================
 
 Records: ``sizing.rst`` (synth-1), ``place_1.rst`` (place-1), ``place_2.rst``
 (synth-2 and place-2), ``place_3.rst`` (synth-3 and place-3), ``place_4.rst``,
 ``place_5.rst``, ``place_6.rst``, ``place_7.rst`` (place-7 and the rebuild
 place-8), ``place_9.rst`` (place-9 to place-11), ``place_12.rst`` (place-12),
-``cts_1.rst`` (cts-1), ``route_1.rst`` (route-1), ``cts_2.rst`` (cts-2) and
-``cts_3.rst`` (cts-3 to cts-11). Runs cts-1 and route-1 used the placed
-database of place-2, and cts-3 to cts-11 that of place-12. Runs cts-3, cts-4,
-cts-6, cts-7, cts-8, cts-10 and cts-11 were sessions of the stage script
-that wrote no checkpoint into the flow.
+``cts_1.rst`` (cts-1), ``route_1.rst`` (route-1), ``cts_2.rst`` (cts-2),
+``cts_3.rst`` (cts-3 to cts-11), ``route_2.rst`` (route-2, the clean
+``make signoff``) and ``cts_12.rst`` (cts-12). Runs cts-1 and route-1 used
+the placed database of place-2, cts-3 to cts-11 that of place-12, and cts-12
+that of route-2. Runs cts-3, cts-4, cts-6, cts-7, cts-8, cts-10 and cts-11
+were sessions of the stage script that wrote no checkpoint into the flow.
