@@ -263,8 +263,6 @@ module table_writer
   logic [1:0]        follow_pushed;
   logic [16:0]       second_age;
   logic [16:0]       third_age;
-  logic              second_pushed;
-  logic              third_pushed;
   logic [16:0]       reload_age;
   logic              advance;
   logic              last_outstanding;
@@ -963,15 +961,13 @@ module table_writer
   always_ff @(posedge clk) begin
     second_age <= follow_pushed[0] ? 17'd3 : follow_age[0];
     third_age <= follow_pushed[1] ? 17'd3 : follow_age[1];
-    second_pushed <= fifo_push_now & fifo_push[3:0] == after_head;
-    third_pushed <= fifo_push_now & fifo_push[3:0] == after_head + 4'd1;
   end
 
   always_comb begin
     if (advanced) begin
-      reload_age = third_pushed ? 17'd2 : third_age;
+      reload_age = ahead_pushed[1] ? 17'd2 : third_age;
     end else begin
-      reload_age = second_pushed ? 17'd2 : second_age;
+      reload_age = ahead_pushed[0] ? 17'd2 : second_age;
     end
   end
 
