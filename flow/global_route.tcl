@@ -12,8 +12,16 @@ set_propagated_clock [all_clocks]
 set margin 20
 set hold_margin 5
 
-# Keep a quarter of every layer's tracks free for the detailed router
-set_global_routing_layer_adjustment M2-M7 0.25
+# Keep tracks free for the detailed router, most of them on M2 and M3
+#
+# With a quarter kept on every layer, M2 held 56% of the router's first-pass
+# violations but 18% of the wire, mostly end-of-line keep-outs beside pins,
+# and M5 to M7 stayed nearly empty (run route-2). With these settings the
+# first pass had 32% fewer violations at 70% of the die (run drt-1).
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4 0.3
+set_global_routing_layer_adjustment M5-M7 0.15
 
 # Route, failing on any overflow that remains
 tee -variable first_log [list global_route -congestion_iterations 50 \
