@@ -504,11 +504,25 @@ Floorplan
 
 The outline is a 2:1 rectangle with its long edge north, at 46% utilization of
 the core by standard cells and macros. The macros take 18,194 um2 (four 33.25 by
-84 um, four 16.72 by 84 um and two 16.72 by 42 um). Run place-8 measured
-14,897 um2 of standard cells and taps, which gives a core of about 379.6 by
-189.8 um and a die of about 388.3 by 194.1 um (75,373 um2). The outline is
-fixed at RTL freeze from the cell area measured then, because the clock tree
-and hold buffers still add cells.
+84 um, four 16.72 by 84 um and two 16.72 by 42 um).
+
+The RTL is frozen at commit 60b230f, and the outline is fixed from the cell
+area measured on the RTL of commit b430a14, whose synthesized netlist differs
+from the frozen one by 38 cells (7.2 um2). At global route of run cts-12 the standard cells and
+taps take 20,512 um2, after the clock tree, the hold buffers and repair. At
+46% the core then needs 84,144 um2:
+
+==========  =====================  ==========
+outline     width x height (um)    area (um2)
+==========  =====================  ==========
+core        410.400 x 205.200      84,214
+die         419.040 x 209.520      87,797
+==========  =====================  ==========
+
+The core is rounded up to whole rows (0.27 um) and sites (0.054 um), and the
+die adds 4.32 um at each side and 2.16 um at the top and bottom, so that it
+stays 2:1 too. The runs so far used a core sized from the synthesized area
+(392.1 by 196.0 um), which reached 50.4% at global route.
 
 The ten macros stand in one row along the south edge, flush with it. West to
 east: the pointer RAM over the link RAM (one column 84 um high), the four bitmap

@@ -6,82 +6,87 @@ Each row is a run that decided something. Setup figures are at SS (0.63 V,
 extraction. Hold, overflow and DRC are given once the stage that measures them
 has run.
 
-=============  ======================  ========  ========  ========  ========  ===  ==========================
-run            stage reached           WNS (ps)  TNS (ns)  hold at   overflow  DRC  area
+=============  ======================  ========  ========  ========  ========  ======  ==========================
+run            stage reached           WNS (ps)  TNS (ns)  hold at   overflow  DRC     area
                                                            FF (ps)
-=============  ======================  ========  ========  ========  ========  ===  ==========================
-synth-1        synthesis               not       not       n/a       n/a       n/a  92,539 cells, 30,670 um2
-                                       timed     timed                              with macros
-place-1        placement, repair       -155.6    -55.55    n/a       n/a       n/a  92,709 cells, 44.82%
-                                                                                    utilization
-synth-2        synthesis               +56.3     0         n/a       n/a       n/a  92,646 cells, 30,722 um2
-                                       without                                      with macros
+=============  ======================  ========  ========  ========  ========  ======  ==========================
+synth-1        synthesis               not       not       n/a       n/a       n/a     92,539 cells, 30,670 um2
+                                       timed     timed                                 with macros
+place-1        placement, repair       -155.6    -55.55    n/a       n/a       n/a     92,709 cells, 44.82%
+                                                                                       utilization
+synth-2        synthesis               +56.3     0         n/a       n/a       n/a     92,646 cells, 30,722 um2
+                                       without                                         with macros
                                        wires
-place-2        placement, repair       -134.2    -2.91     n/a       n/a       n/a  92,128 cells, 45.69%
-                                                                                    utilization
-synth-3        synthesis               +225.2    0         n/a       n/a       n/a  100,406 cells, 30,910 um2
-                                       without                                      with macros
+place-2        placement, repair       -134.2    -2.91     n/a       n/a       n/a     92,128 cells, 45.69%
+                                                                                       utilization
+synth-3        synthesis               +225.2    0         n/a       n/a       n/a     100,406 cells, 30,910 um2
+                                       without                                         with macros
                                        wires
-place-3        placement, repair       +23.0     0         n/a       n/a       n/a  99,098 cells, 45.59%
-                                                                                    utilization
-place-4        placement, repair       +69.8     0         n/a       n/a       n/a  99,226 cells, 45.60%
-                                                                                    utilization
-place-5        placement, repair       +74.6     0         n/a       n/a       n/a  99,233 cells, 45.60%
-                                                                                    utilization
-place-6        placement, repair       +73.9     0         n/a       n/a       n/a  98,809 cells, 45.55%
-                                                                                    utilization
-place-7        placement, repair       +74.7     0         n/a       n/a       n/a  98,805 cells, 45.54%
-                                                                                    utilization
-place-8        placement, repair       +74.7     0         n/a       n/a       n/a  98,805 cells, 45.54%
-                                                                                    utilization
-place-9        placement, repair       +74.7     0         n/a       n/a       n/a  99,824 cells, 45.98%
-                                                                                    utilization
-place-10       placement, repair       +74.7     0         n/a       n/a       n/a  99,784 cells, 45.73%
-                                                                                    utilization
-place-11       placement, repair       +75.4     0         n/a       n/a       n/a  100,090 cells, 45.77%
-                                                                                    utilization
-place-12       placement, repair       +74.9     0         n/a       n/a       n/a  104,534 cells, 45.76%
-                                                                                    utilization
-cts-1          clock tree, stopped     -475.2    n/a       -173.6    n/a       n/a  before repair
+place-3        placement, repair       +23.0     0         n/a       n/a       n/a     99,098 cells, 45.59%
+                                                                                       utilization
+place-4        placement, repair       +69.8     0         n/a       n/a       n/a     99,226 cells, 45.60%
+                                                                                       utilization
+place-5        placement, repair       +74.6     0         n/a       n/a       n/a     99,233 cells, 45.60%
+                                                                                       utilization
+place-6        placement, repair       +73.9     0         n/a       n/a       n/a     98,809 cells, 45.55%
+                                                                                       utilization
+place-7        placement, repair       +74.7     0         n/a       n/a       n/a     98,805 cells, 45.54%
+                                                                                       utilization
+place-8        placement, repair       +74.7     0         n/a       n/a       n/a     98,805 cells, 45.54%
+                                                                                       utilization
+place-9        placement, repair       +74.7     0         n/a       n/a       n/a     99,824 cells, 45.98%
+                                                                                       utilization
+place-10       placement, repair       +74.7     0         n/a       n/a       n/a     99,784 cells, 45.73%
+                                                                                       utilization
+place-11       placement, repair       +75.4     0         n/a       n/a       n/a     100,090 cells, 45.77%
+                                                                                       utilization
+place-12       placement, repair       +74.9     0         n/a       n/a       n/a     104,534 cells, 45.76%
+                                                                                       utilization
+cts-1          clock tree, stopped     -475.2    n/a       -173.6    n/a       n/a     before repair
                before repair ended
-route-1        clock tree, repair      -433.3    -29.76    -156.6    n/a       n/a  112,331 cells, 49.36%
-                                                                                    utilization
-route-1        global route, without   -433.2    -91.47    -181.4    0         n/a  112,331 cells, 49.36%
-               repair                                                               utilization
-route-1        detailed route,         n/a       n/a       n/a       0         n/a  stopped in the first
-               stopped at 80% of its                                                iteration at 39 GB
+route-1        clock tree, repair      -433.3    -29.76    -156.6    n/a       n/a     112,331 cells, 49.36%
+                                                                                       utilization
+route-1        global route, without   -433.2    -91.47    -181.4    0         n/a     112,331 cells, 49.36%
+               repair                                                                  utilization
+route-1        detailed route,         n/a       n/a       n/a       0         n/a     stopped in the first
+               stopped at 80% of its                                                   iteration at 39 GB
                first iteration
-cts-2          clock tree, stopped     -221.4    n/a       -116.0    n/a       n/a  place-12; 326 ps of skew,
-               in hold repair                                                       RSZ-0060
-cts-3          tree only, no repair    -2609.5   n/a       -83.0     n/a       n/a  place-12; groups 454 to
-                                                                                    609 ps
-cts-4          tree, balanced groups,  -255.2    n/a       -119.7    n/a       n/a  groups 603 to 627 ps;
-               no repair                                                            11,119 hold endpoints
-cts-5          clock tree, repaired    -22.4     -0.06     -34.3     n/a       n/a  122,243 cells, 49.13%
-                                                                                    utilization
-cts-6          clock gates split, no   -31.0     n/a       not run   n/a       n/a  1,997 hold endpoints
-               hold repair                                                          before repair
-cts-7          output-data group       +8.8      0         +5.0      n/a       n/a  5,732 hold buffers
+cts-2          clock tree, stopped     -221.4    n/a       -116.0    n/a       n/a     place-12; 326 ps of skew,
+               in hold repair                                                          RSZ-0060
+cts-3          tree only, no repair    -2609.5   n/a       -83.0     n/a       n/a     place-12; groups 454 to
+                                                                                       609 ps
+cts-4          tree, balanced groups,  -255.2    n/a       -119.7    n/a       n/a     groups 603 to 627 ps;
+               no repair                                                               11,119 hold endpoints
+cts-5          clock tree, repaired    -22.4     -0.06     -34.3     n/a       n/a     122,243 cells, 49.13%
+                                                                                       utilization
+cts-6          clock gates split, no   -31.0     n/a       not run   n/a       n/a     1,997 hold endpoints
+               hold repair                                                             before repair
+cts-7          output-data group       +8.8      0         +5.0      n/a       n/a     5,732 hold buffers
                60 ps late, repaired
-cts-8          output-data group       +8.8      0         +5.0      n/a       n/a  6,687 hold buffers
+cts-8          output-data group       +8.8      0         +5.0      n/a       n/a     6,687 hold buffers
                100 ps late, repaired
-cts-9          clock tree, repaired,   +38.4     0         -2.0      n/a       n/a  119,702 cells, 49.72%
-               margin missed by 1.6                                                 utilization
-cts-10         output gates whole,     +14.9     0         +1.2      n/a       n/a  port registers 41 ps
-               40 ps lag                                                            after the mean
-cts-11         output gates split to   -12.1     n/a       not run   n/a       n/a  stopped after setup
-               8, 25 ps lag                                                         repair
-route-2        placement (clean        +74.9     0         n/a       n/a       n/a  104,534 cells, 45.76%
-               checkout)                                                            utilization
-route-2        clock tree, margin      +14.9     0         +1.2      n/a       n/a  123,306 cells, 50.19%
-               missed by 25.1                                                       utilization
-route-2        global route, repaired  +20.5     0         +1.0      0         n/a  124,596 cells, 50.32%
-                                                                                    utilization
-cts-12         tw_ready cone on SLVT   +42.7     0         -0.1      n/a       n/a  123,173 cells, 50.18%
-                                                                                    utilization
-cts-12         global route, repaired  +20.7     0         +2.4      0         n/a  125,041 cells, 50.36%
-                                                                                    utilization
-=============  ======================  ========  ========  ========  ========  ===  ==========================
+cts-9          clock tree, repaired,   +38.4     0         -2.0      n/a       n/a     119,702 cells, 49.72%
+               margin missed by 1.6                                                    utilization
+cts-10         output gates whole,     +14.9     0         +1.2      n/a       n/a     port registers 41 ps
+               40 ps lag                                                               after the mean
+cts-11         output gates split to   -12.1     n/a       not run   n/a       n/a     stopped after setup
+               8, 25 ps lag                                                            repair
+route-2        placement (clean        +74.9     0         n/a       n/a       n/a     104,534 cells, 45.76%
+               checkout)                                                               utilization
+route-2        clock tree, margin      +14.9     0         +1.2      n/a       n/a     123,306 cells, 50.19%
+               missed by 25.1                                                          utilization
+route-2        global route, repaired  +20.5     0         +1.0      0         n/a     124,596 cells, 50.32%
+                                                                                       utilization
+cts-12         tw_ready cone on SLVT   +42.7     0         -0.1      n/a       n/a     123,173 cells, 50.18%
+                                                                                       utilization
+cts-12         global route, repaired  +20.7     0         +2.4      0         n/a     125,041 cells, 50.36%
+                                                                                       utilization
+route-2        detailed route,         n/a       n/a       n/a       0         36,908  stopped after 3 h;
+               second iteration                                                        42.9 GB on 4 threads
+drt-1          detailed route, first   n/a       n/a       n/a       0         15,383  stopped at 70% of the
+               pass, M2 0.6, M3 0.4                                                    pass; 40.6 GB on 8
+                                                                                       threads
+=============  ======================  ========  ========  ========  ========  ======  ==========================
 
 Records: ``sizing.rst`` (synth-1), ``place_1.rst`` (place-1), ``place_2.rst``
 (synth-2 and place-2), ``place_3.rst`` (synth-3 and place-3), ``place_4.rst``,
@@ -89,7 +94,9 @@ Records: ``sizing.rst`` (synth-1), ``place_1.rst`` (place-1), ``place_2.rst``
 place-8), ``place_9.rst`` (place-9 to place-11), ``place_12.rst`` (place-12),
 ``cts_1.rst`` (cts-1), ``route_1.rst`` (route-1), ``cts_2.rst`` (cts-2),
 ``cts_3.rst`` (cts-3 to cts-11), ``route_2.rst`` (route-2, the clean
-``make signoff``) and ``cts_12.rst`` (cts-12). Runs cts-1 and route-1 used
-the placed database of place-2, cts-3 to cts-11 that of place-12, and cts-12
-that of route-2. Runs cts-3, cts-4, cts-6, cts-7, cts-8, cts-10 and cts-11
-were sessions of the stage script that wrote no checkpoint into the flow.
+``make signoff``), ``cts_12.rst`` (cts-12) and ``drt_1.rst`` (drt-1). Runs
+cts-1 and route-1 used the placed database of place-2, cts-3 to cts-11 that
+of place-12, cts-12 that of route-2, and drt-1 the global-route checkpoint of
+cts-12. Runs cts-3, cts-4, cts-6, cts-7, cts-8, cts-10 and cts-11 were
+sessions of the stage script that wrote no checkpoint into the flow, and
+drt-1 a trial session that wrote none either.

@@ -9,11 +9,16 @@ are freed once the lookup pipeline acknowledges the swap. The block is one flat
 level in ASAP7 at 1.1 GHz, with ten SRAM macros, built from SystemVerilog
 through the project's own Yosys and OpenROAD Tcl flow.
 
-**Status: not signed off.** The full design simulates and places with its
-placement margin met. The clock tree stage runs but misses its margin and its
-hold repair, and no routed database, GDS or full sign-off run exists yet. The
-RTL is not frozen. Figures below come from the runs named in the last column
-(records in `runs/`).
+**Status: not signed off.** The full design runs through global route with
+every stage margin met (runs place-12, cts-12 and its global route). A clean
+`make signoff` (run route-2, commit 735039a) rebuilt the block to global route,
+stopped on the clock-tree margin that cts-12 has since met, and went on with
+`MARGIN_CHECK=warn`. Its detailed route was stopped after 3 hours with 36,908
+violations left in the second pass, so no routed database, GDS or full
+sign-off run of a routed block exists yet. `signoff run` on the global-route
+checkpoint passed every check that needs no wires but the RTL comparison,
+which the frozen RTL fixes. Figures come from the runs named in the last
+column (records in `runs/`).
 
 ![placed layout](runs/place_12.png)
 
@@ -26,38 +31,76 @@ RTL is not frozen. Figures below come from the runs named in the last column
 | update interval, full chunks | at most 18 cycles | 17.55 cycles | bench `+test=full` |
 | latency, acceptance to swap | at most 40 cycles | 38 cycles | bench `+test=latency` |
 | link-RAM accesses per update | 8 on average (plan) | 1.74 | bench `+test=workload` |
-| testbench | 12 runs pass | 12 pass, 17 s together | `signoff run --only bench` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `signoff run --only mutants` |
-| coverage | 90% of lines and branches | 99.89% of lines, 99.45% of branches | `signoff run --only coverage` |
-| setup at SS after placement | margin of 70 ps | +74.9 ps, TNS 0 | place-12 |
-| setup at SS after the clock tree | margin of 40 ps | -221.4 ps after repair, 326 ps of skew, stopped in hold repair | cts-2 |
-| utilization | 46% | 45.76% | place-12 |
-| SLVT share | at most 25% of cells | 0.5% | place-12 |
-| cells | about 50,000 (estimate) | 104,534 placed, plus 10,064 taps | place-12 |
-| outline | 2:1, long edge north | core 392.1 x 196.0 um, die 400.7 x 200.3 um | place-12 |
-| routing, IR drop, DRC, LVS, power | sign-off | not run | |
+| testbench | every run passes | 16 of 16 items pass | `signoff run --only bench` (CI) |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `signoff run --only mutants` (CI) |
+| coverage | 90% of lines and branches | 99.89% of lines, 99.45% of branches | `signoff run --only coverage` (CI) |
+| setup at SS after placement | margin of 70 ps | +74.9 ps, TNS 0 | place-12, route-2 |
+| setup at SS after the clock tree | margin of 40 ps | +42.7 ps, TNS 0 | cts-12 |
+| hold at FF after the clock tree | met | -0.1 ps (repaired again at global route) | cts-12 |
+| setup at SS at global route | margin of 20 ps | +20.7 ps, TNS 0 | cts-12, global route |
+| hold at FF at global route | met | +2.4 ps | cts-12, global route |
+| global-route overflow | none | 0 on every layer, 19.4% of tracks | cts-12, global route |
+| setup after extraction | margin of 0 | not run | |
+| utilization | 46% | 45.76% after placement, 50.36% at global route | place-12, cts-12 |
+| SLVT share | at most 25% of cells | 2.3% | cts-12, global route |
+| cells | about 50,000 (estimate), 100,000 ceiling | 125,041 at global route, plus 10,064 taps | cts-12, global route |
+| outline | 2:1, long edge north | core 392.1 x 196.0 um now; 410.4 x 205.2 um proposed at freeze | place-12 |
+| detailed route | no violation | stopped, 36,908 violations in the second iteration | route-2 |
+| RC correlation, IR drop, DRC, LVS, power | sign-off | not run on a routed block | |
 
-The bench, mutant and coverage figures come from `signoff run --only
-lock,design,bench` and `--only mutants,coverage` on the RTL and testbench of
-the last merge (the RTL of commit b430a14). SLOTS_PER_BEAT is 32.
+The bench, mutant and coverage figures come from the CI run of commit 735039a
+(`signoff run --only lock,design,bench`, `--only mutants` and `--only
+coverage`). SLOTS_PER_BEAT is 32.
+
+## RTL freeze
+
+The RTL is frozen at commit 60b230f: the files that `design.json` lists
+are unchanged from that commit on. Its one change after commit b430a14, which
+runs route-2 and cts-12 built, removes two registers that duplicated
+`ahead_pushed[0]` and `ahead_pushed[1]` in the table writer. Synthesis had
+merged each pair, and sign-off's RTL comparison then found the next states of
+`second_age` and `third_age` differing from the RTL. The synthesized netlist
+grew by 38 cells (7.2 um2), which leaves the outline below unchanged. A later
+RTL change needs a reason from a report, a review finding or a failing test.
+
+The outline follows from the cell area measured at global route of run
+cts-12, 20,511.9 um2 of standard cells and taps, and 18,194.4 um2 of macros.
+At 46% utilization the core needs 84,144 um2, which on the row and site grid
+gives a core of 410.400 x 205.200 um and a die of 419.040 x 209.520 um
+(87,797 um2), long edge north. The floorplan still sizes the core from the
+synthesized area (392.1 x 196.0 um), and takes the frozen outline in the next
+run.
 
 ## Open items
 
-- Clock tree: on the integrated RTL the tree builder puts the 211 clock gates
-  on a tree of their own, which leaves 326 ps of skew, so setup after the tree
-  misses its 40 ps margin and hold repair runs out of buffers (RSZ-0060) on
-  the scan paths (run cts-2). The clock-gate enables, the output gate's
-  `tw_ready` term among them, lose the most. `make signoff` stops at this
-  stage until it is fixed.
-- Routing, extraction, IR drop, DRC, LVS, power, the hand-off views and a full
-  `make signoff` have not been run on the integrated RTL. The RC correlation
-  script (requirement 9) is written and its bad-input cases fail as they must,
-  but no routed database of this RTL exists to correlate.
-- The cell count is about twice the estimate. The datapath alone is about
-  42,000 cells, and the second forwarding image adds 4,096 flip-flops.
+- Detailed routing does not finish within a working session. In route-2 the
+  first pass took 1 h 45 min on four threads and ended with 49,383
+  violations at 42.9 GB, 56% of them on M2, which carries 18% of the wire.
+  Global route now keeps more of M2 and M3 free, which gave 32% fewer
+  violations at 70% of the first pass (run drt-1), but no run has finished
+  detailed routing yet, and the cost of the new setting in timing after
+  repair is not measured. Until the router finishes, there is no routed
+  database, GDS, extraction, hand-off view or full `signoff run` on a routed
+  block. `signoff/pending` lists each check that fails for that reason.
+- Sign-off's RTL comparison found 34 registers differing on route-2's
+  global-route checkpoint, because synthesis merged two duplicate registers.
+  The RTL change of commit 60b230f removes them, and the comparison passed on
+  the floorplan database of that RTL, but not yet on a routed block.
+- `make signoff` from a clean checkout has run to detailed route once
+  (route-2), and stopped on the clock-tree margin, which run cts-12 has since
+  met. It must run again from a clean checkout of the present commit.
+- The RC correlation (requirement 9) and the scan shift simulation of the
+  final netlist wait for a routed block. The RC script's bad-input cases fail
+  as they must.
+- The cell count is 2.5 times the estimate and over the 100,000-cell ceiling
+  of the plan. The datapath alone is about 42,000 cells, and the second
+  forwarding image adds 4,096 flip-flops.
+- The frozen outline is not yet in the floorplan script, and the floorplan
+  check still holds placement to 46% rather than the final block.
+- `runs/signoff.csv` does not exist yet, so sign-off's record check fails
+  until a full run on a routed block is made with `--record`.
 - Design review row T3 stays open as a minor case.
 - The block is flat, so flat timing across a hierarchy does not apply.
-- The RTL is not frozen, so the outline above is a placement-stage figure.
 
 ## Documents
 
@@ -78,7 +121,8 @@ coverage through sign-off
 `--only mutants` and `--only coverage`), the flow through global placement,
 `signoff run --early` on the placed database, the four-state reset simulation
 of the synthesized netlist with its damaged copy, and the floorplan check. On
-a clean clone with an empty build folder and 15 threads it took 19 minutes.
+a clean clone with an empty build folder it took 19 minutes on 15 threads and
+about 25 minutes on seven.
 
 Other targets:
 
