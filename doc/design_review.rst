@@ -108,7 +108,9 @@ First review
      - ``tw_ready`` fanned out to 277 register enables about 260 um away.
      - minor
      - ``tw_ready`` drives only the clock-gate enables of the output stage.
-     - placed timing of the ``tw_ready`` paths
+     - placed timing of the ``tw_ready`` paths, and after the clock tree run
+       cts-12 (+42.7 ps into the output-data gate's enable, with that cone
+       on SLVT)
    * - R13
      - A mirrored second copy reverses the north pin order.
      - minor

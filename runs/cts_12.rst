@@ -49,6 +49,16 @@ placed database (run cts-12)::
     cts: worst setup slack at SS: 42.7 ps
     check: cts setup slack 42.7 ps against the 40 ps margin
 
+In the stage's own report the ``tw_ready`` path is the worst at +42.7 ps.
+Repair had changed its OR3x2 to OR3x1 on SLVT and put the AND2x6 back on
+LVT, so its gate's setup time (50.4 ps) gives the gain::
+
+    1116.2 v _159663_/Y (OR3x1_ASAP7_75t_SL)          75.9
+    1156.1 v _159664_/Y (AND2x6_ASAP7_75t_L)          40.0
+    1189.9 v u_table_writer.u_output_data_gate.u_icg/ENA     33.7
+    -50.4  library setup time (ICGx1_ASAP7_75t_SL)
+    42.7   slack (MET)
+
 =============================  ===========  ===========
 figure                         route-2      cts-12
 =============================  ===========  ===========
@@ -75,4 +85,6 @@ global_route``). It met its 20 ps margin with no overflow::
     check: global_route setup slack 20.7 ps against the 20 ps margin
 
 It ends 125,041 cells at 50.36% utilization with 2.3% SLVT. Detailed routing
-of this checkpoint was not run, because run route-2 held the machine's memory.
+of this global route was not run, because run route-2 held the machine's
+memory. Run drt-1 routed the checkpoint globally again with other layer
+shares and started detailed routing from that.
