@@ -88,3 +88,22 @@ It ends 125,041 cells at 50.36% utilization with 2.3% SLVT. Detailed routing
 of this global route was not run, because run route-2 held the machine's
 memory. Run drt-1 routed the checkpoint globally again with other layer
 shares and started detailed routing from that.
+
+route-3: the frozen RTL through the tree
+----------------------------------------
+
+``make global_route`` in the working build then rebuilt the block from the
+frozen RTL (commit 7a839dd and later). Synthesis gave 38 more cells, placement
+met its margin at +75.1 ps, but the clock-tree stage missed its margin and
+``make`` stopped there::
+
+    cts: clk_core register clock pins: 26210 pins, mean 563.0, 408.3 to 613.1 ps
+    cts: worst setup slack at SS: 34.6 ps
+    cts: stage margin: 40 ps, missed by 5.4 ps
+    cts: worst hold slack at FF: 0.4 ps
+    FLOW FAIL: cts setup slack 34.6 ps misses the 40 ps margin
+
+The tree came out 38 ps earlier on average than in cts-12, and repair stopped
+at 35.9 ps. The worst path of this run was not read before the session ended,
+so the cts-12 fix is not shown to hold on the frozen netlist, and global route
+with the new layer shares was not reached.

@@ -83,6 +83,8 @@ cts-12         global route, repaired  +20.7     0         +2.4      0         n
                                                                                        utilization
 route-2        detailed route,         n/a       n/a       n/a       0         36,908  stopped after 3 h;
                second iteration                                                        42.9 GB on 4 threads
+route-3        clock tree, frozen RTL, +34.6     0         +0.4      n/a       n/a     119,847 cells, 49.77%
+               margin missed by 5.4                                                    utilization
 drt-1          detailed route, first   n/a       n/a       n/a       0         15,383  stopped at 70% of the
                pass, M2 0.6, M3 0.4                                                    pass; 40.6 GB on 8
                                                                                        threads
@@ -94,7 +96,7 @@ Records: ``sizing.rst`` (synth-1), ``place_1.rst`` (place-1), ``place_2.rst``
 place-8), ``place_9.rst`` (place-9 to place-11), ``place_12.rst`` (place-12),
 ``cts_1.rst`` (cts-1), ``route_1.rst`` (route-1), ``cts_2.rst`` (cts-2),
 ``cts_3.rst`` (cts-3 to cts-11), ``route_2.rst`` (route-2, the clean
-``make signoff``), ``cts_12.rst`` (cts-12) and ``drt_1.rst`` (drt-1). Runs
+``make signoff``), ``cts_12.rst`` (cts-12 and route-3) and ``drt_1.rst`` (drt-1). Runs
 cts-1 and route-1 used the placed database of place-2, cts-3 to cts-11 that
 of place-12, cts-12 that of route-2, and drt-1 the global-route checkpoint of
 cts-12. Runs cts-3, cts-4, cts-6, cts-7, cts-8, cts-10 and cts-11 were

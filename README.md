@@ -9,8 +9,10 @@ are freed once the lookup pipeline acknowledges the swap. The block is one flat
 level in ASAP7 at 1.1 GHz, with ten SRAM macros, built from SystemVerilog
 through the project's own Yosys and OpenROAD Tcl flow.
 
-**Status: not signed off.** The full design runs through global route with
-every stage margin met (runs place-12, cts-12 and its global route). A clean
+**Status: not signed off.** The RTL of commit b430a14 ran through global
+route with every stage margin met (runs place-12, cts-12 and its global
+route). On the frozen RTL the clock-tree stage misses its margin by 5.4 ps
+(run route-3). A clean
 `make signoff` (run route-2, commit 735039a) rebuilt the block to global route,
 stopped on the clock-tree margin that cts-12 has since met, and went on with
 `MARGIN_CHECK=warn`. Its detailed route was stopped after 3 hours with 36,908
@@ -35,7 +37,7 @@ column (records in `runs/`).
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `signoff run --only mutants` (CI) |
 | coverage | 90% of lines and branches | 99.89% of lines, 99.45% of branches | `signoff run --only coverage` (CI) |
 | setup at SS after placement | margin of 70 ps | +74.9 ps, TNS 0 | place-12, route-2 |
-| setup at SS after the clock tree | margin of 40 ps | +42.7 ps, TNS 0 | cts-12 |
+| setup at SS after the clock tree | margin of 40 ps | +42.7 ps on the RTL of b430a14; +34.6 ps (missed) on the frozen RTL | cts-12, route-3 |
 | hold at FF after the clock tree | met | -0.1 ps (repaired again at global route) | cts-12 |
 | setup at SS at global route | margin of 20 ps | +20.7 ps, TNS 0 | cts-12, global route |
 | hold at FF at global route | met | +2.4 ps | cts-12, global route |
