@@ -83,8 +83,9 @@ cts-12         global route, repaired  +20.7     0         +2.4      0         n
                                                                                        utilization
 route-2        detailed route,         n/a       n/a       n/a       0         36,908  stopped after 3 h;
                second iteration                                                        42.9 GB on 4 threads
-route-3        clock tree, frozen RTL, +34.6     0         +0.4      n/a       n/a     119,847 cells, 49.77%
-               margin missed by 5.4                                                    utilization
+route-3        clock tree on the       +34.6     0         +0.4      n/a       n/a     119,847 cells, 49.77%
+               frozen RTL, margin                                                      utilization
+               missed by 5.4
 drt-1          detailed route, first   n/a       n/a       n/a       0         15,383  stopped at 70% of the
                pass, M2 0.6, M3 0.4                                                    pass; 40.6 GB on 8
                                                                                        threads
