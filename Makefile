@@ -101,10 +101,12 @@ ci: lint bench mutants coverage gpl early four_state four_state_bad
 # Full sign-off from a clean checkout, with the project's own checks
 #
 # Every check runs even when an earlier one fails, and the target fails if
-# any of them did.
+# any of them did. SIGNOFF_ARGS=--record writes the run's main figures to
+# runs/signoff.csv, which is then committed.
+SIGNOFF_ARGS ?=
 signoff: final views
 	@status=0; \
-	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/full || status=1; \
+	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	$(MAKE) check_floorplan DB=build/flow/6_final.odb || status=1; \
 	$(MAKE) rc_correlation || status=1; \
 	$(MAKE) scan_shift SCAN_NETLIST=build/flow/6_final.v || status=1; \

@@ -93,6 +93,93 @@ foreach inst [$block getInsts] {
 global_connect
 puts "cts: $clones clock-gate copies for gates of more than $gate_limit registers"
 
+# Build the output-data gate's enable beside the tw_ready port
+#
+# Both output-stage gates share the first gates of their enable logic, and
+# placement put those beside the output gate, about 125 um of wire south of
+# the port, with the data gate a further 130 um east. After repair the path
+# from tw_ready into the data gate's enable had 34.6 ps at SS, with 39 ps in
+# the last wire alone (run route-3). Every cell between the port's input
+# buffer and the data gate's enable that also drives other loads is copied,
+# so that the data gate has a path of its own, and that path and the gate
+# move beside the input buffer. The tree builder then moves the gate to the
+# centre of its registers' box, as it did before, and the enable's last wire
+# ends there. With the path moved, the tw_ready path left the worst paths
+# after repair, and the gate's other enable input, at +47.9 ps, led the stage
+# (run cts-14).
+proc path_from_net {net target depth} {
+    # A list of {instance input-pin} from the load of target to the driver
+    # of net, or {} with found 0
+    if {[$net getId] == [$target getId]} { return [list 1 {}] }
+    if {$depth == 0} { return [list 0 {}] }
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq "" || [$driver findITerm CLK] ne "NULL"} { return [list 0 {}] }
+    foreach input [$driver getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+        lassign [path_from_net [$input getNet] $target [expr {$depth - 1}]] found path
+        if {$found} { return [list 1 [concat $path [list [list $driver [[$input getMTerm] getName]]]]] }
+    }
+    return [list 0 {}]
+}
+proc signal_output {inst} {
+    set outputs [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+    if {[llength $outputs] != 1} { stage_fail "[$inst getName] has [llength $outputs] outputs on the tw_ready path" }
+    return [lindex $outputs 0]
+}
+set data_gate [$block findInst u_table_writer.u_output_data_gate.u_icg]
+if {$data_gate eq "NULL"} { stage_fail "no output-data gate u_table_writer.u_output_data_gate.u_icg" }
+set tw_ready_net [[$block findBTerm tw_ready] getNet]
+lassign [path_from_net [[$data_gate findITerm ENA] getNet] $tw_ready_net 8] found tw_path
+if {!$found || ![llength $tw_path]} { stage_fail "no path of up to 8 cells from tw_ready to the output-data gate's enable" }
+
+# The input buffer stays at the port and anchors the path
+set anchor [lindex $tw_path 0 0]
+set anchor_cell [get_lib_cells -quiet */[[$anchor getMaster] getName]]
+if {![llength $anchor_cell] || ![get_property [lindex $anchor_cell 0] is_buffer]} {
+    stage_fail "tw_ready's first load [$anchor getName] is not an input buffer"
+}
+set tw_path [lrange $tw_path 1 end]
+
+# Copy the shared cells, walking back from the gate
+set next_pin [$data_gate findITerm ENA]
+set copied 0
+set own_path {}
+foreach entry [lreverse $tw_path] {
+    lassign $entry inst pin_name
+    set output [signal_output $inst]
+    set net [$output getNet]
+    set shared [expr {[llength [$net getBTerms]] > 0}]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getId] != [$next_pin getId]} { set shared 1 }
+    }
+    if {$shared} {
+        set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_tw_data"]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+            }
+        }
+        set copy_net [odb::dbNet_create $block "[$net getName]_tw_data"]
+        [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+        $next_pin disconnect
+        $next_pin connect $copy_net
+        set inst $copy
+        incr copied
+    }
+    lappend own_path $inst
+    set next_pin [$inst findITerm $pin_name]
+}
+
+# Move the path and the gate beside the input buffer
+lassign [$anchor getLocation] anchor_x anchor_y
+foreach inst [concat $own_path [list $data_gate]] {
+    $inst setLocation $anchor_x $anchor_y
+    $inst setPlacementStatus PLACED
+}
+global_connect
+puts "cts: tw_ready path of [llength $own_path] cells to the output-data gate, $copied copied, moved beside [$anchor getName] with the gate"
+
 # Take the SRAM clock pins off the tree
 #
 # The tree builder would put the macros on a tree of their own and clock them
