@@ -89,6 +89,10 @@ route-3        clock tree on the       +34.6     0         +0.4      n/a       n
 drt-1          detailed route, first   n/a       n/a       n/a       0         15,383  stopped at 70% of the
                pass, M2 0.6, M3 0.4                                                    pass; 40.6 GB on 8
                                                                                        threads
+cts-14         output-data enable at   +47.9     0         +0.4      n/a       n/a     119,895 cells, 49.77%
+               the port, repaired                                                      utilization
+cts-14         global route, drt-1     +20.8     0         +4.6      0         n/a     120,821 cells, 49.86%
+               shares, repaired                                                        utilization
 =============  ======================  ========  ========  ========  ========  ======  ==========================
 
 Records: ``sizing.rst`` (synth-1), ``place_1.rst`` (place-1), ``place_2.rst``
@@ -97,9 +101,10 @@ Records: ``sizing.rst`` (synth-1), ``place_1.rst`` (place-1), ``place_2.rst``
 place-8), ``place_9.rst`` (place-9 to place-11), ``place_12.rst`` (place-12),
 ``cts_1.rst`` (cts-1), ``route_1.rst`` (route-1), ``cts_2.rst`` (cts-2),
 ``cts_3.rst`` (cts-3 to cts-11), ``route_2.rst`` (route-2, the clean
-``make signoff``), ``cts_12.rst`` (cts-12 and route-3) and ``drt_1.rst`` (drt-1). Runs
+``make signoff``), ``cts_12.rst`` (cts-12 and route-3), ``drt_1.rst`` (drt-1) and
+``cts_14.rst`` (cts-14). Runs
 cts-1 and route-1 used the placed database of place-2, cts-3 to cts-11 that
-of place-12, cts-12 that of route-2, and drt-1 the global-route checkpoint of
-cts-12. Runs cts-3, cts-4, cts-6, cts-7, cts-8, cts-10 and cts-11 were
+of place-12, cts-12 that of route-2, drt-1 the global-route checkpoint of
+cts-12, and cts-14 the placed database of route-3. Runs cts-3, cts-4, cts-6, cts-7, cts-8, cts-10 and cts-11 were
 sessions of the stage script that wrote no checkpoint into the flow, and
 drt-1 a trial session that wrote none either.
