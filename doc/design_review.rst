@@ -110,7 +110,9 @@ First review
      - ``tw_ready`` drives only the clock-gate enables of the output stage.
      - placed timing of the ``tw_ready`` paths, and after the clock tree run
        cts-12 (+42.7 ps into the output-data gate's enable, with that cone
-       on SLVT)
+       on SLVT); on the frozen RTL run cts-14, with the data gate's enable
+       logic copied and moved to the port (the ``tw_ready`` path no longer
+       among the worst; the gate's other enable input at +47.9 ps)
    * - R13
      - A mirrored second copy reverses the north pin order.
      - minor

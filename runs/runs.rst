@@ -93,6 +93,16 @@ cts-14         output-data enable at   +47.9     0         +0.4      n/a       n
                the port, repaired                                                      utilization
 cts-14         global route, drt-1     +20.8     0         +4.6      0         n/a     120,821 cells, 49.86%
                shares, repaired                                                        utilization
+route-4        placement (clean        +75.1     0         n/a       n/a       n/a     104,509 cells, 45.75%
+               checkout, frozen RTL)                                                   utilization
+route-4        clock tree, repaired    +47.9     0         +0.4      n/a       n/a     119,895 cells, 49.77%
+route-4        global route, repaired  +20.8     0         +4.6      0         n/a     120,821 cells, 49.86%
+route-4        detailed route, 64      n/a       n/a       n/a       0         1       3 h 14 min on 12
+               iterations                                                              threads, 47.7 GB
+route-4        fill and extraction,    -9.3      -0.06     -9.5      0         1       120,821 cells, 49.86%
+               finish margin missed                                                    utilization
+eco-1          timing ECO on route-4,  not       n/a       not       n/a       n/a     repair: +16.7 setup,
+               stopped in its route    timed               timed                       +5.0 hold (resizer)
 =============  ======================  ========  ========  ========  ========  ======  ==========================
 
 Records: ``sizing.rst`` (synth-1), ``place_1.rst`` (place-1), ``place_2.rst``
@@ -101,8 +111,9 @@ Records: ``sizing.rst`` (synth-1), ``place_1.rst`` (place-1), ``place_2.rst``
 place-8), ``place_9.rst`` (place-9 to place-11), ``place_12.rst`` (place-12),
 ``cts_1.rst`` (cts-1), ``route_1.rst`` (route-1), ``cts_2.rst`` (cts-2),
 ``cts_3.rst`` (cts-3 to cts-11), ``route_2.rst`` (route-2, the clean
-``make signoff``), ``cts_12.rst`` (cts-12 and route-3), ``drt_1.rst`` (drt-1) and
-``cts_14.rst`` (cts-14). Runs
+``make signoff``), ``cts_12.rst`` (cts-12 and route-3), ``drt_1.rst`` (drt-1),
+``cts_14.rst`` (cts-14) and ``route_4.rst`` (route-4, the clean ``make signoff``
+of the frozen RTL, and the trial eco-1 on its routed database). Runs
 cts-1 and route-1 used the placed database of place-2, cts-3 to cts-11 that
 of place-12, cts-12 that of route-2, drt-1 the global-route checkpoint of
 cts-12, and cts-14 the placed database of route-3. Runs cts-3, cts-4, cts-6, cts-7, cts-8, cts-10 and cts-11 were

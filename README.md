@@ -9,20 +9,19 @@ are freed once the lookup pipeline acknowledges the swap. The block is one flat
 level in ASAP7 at 1.1 GHz, with ten SRAM macros, built from SystemVerilog
 through the project's own Yosys and OpenROAD Tcl flow.
 
-**Status: not signed off.** The RTL of commit b430a14 ran through global
-route with every stage margin met (runs place-12, cts-12 and its global
-route). On the frozen RTL the clock-tree stage misses its margin by 5.4 ps
-(run route-3). A clean
-`make signoff` (run route-2, commit 735039a) rebuilt the block to global route,
-stopped on the clock-tree margin that cts-12 has since met, and went on with
-`MARGIN_CHECK=warn`. Its detailed route was stopped after 3 hours with 36,908
-violations left in the second pass, so no routed database, GDS or full
-sign-off run of a routed block exists yet. `signoff run` on the global-route
-checkpoint passed every check that needs no wires but the RTL comparison,
-which the frozen RTL fixes. Figures come from the runs named in the last
-column (records in `runs/`).
+**Status: not signed off.** `make signoff` from a clean checkout (run
+route-4, commit 1a3acbe, the frozen RTL) met every stage margin through
+global route and routed the whole block in 3 h 14 min on twelve threads,
+with one router violation left (an M4 spacing beside the link RAM). After
+extraction setup at SS was -9.3 ps, which misses the finish stage's margin
+of 0, and `make` stopped before the GDS. The run went on from that
+checkpoint with `MARGIN_CHECK=warn`, which `make signoff` itself never sets,
+to stream the GDS, write the views and run `signoff run` on the routed
+block in both modes. Every miss of that run stands in `signoff/pending`
+with its figure. Figures come from the runs named in the last column
+(records in `runs/`, route-4 in `runs/route_4.rst`).
 
-![placed layout](runs/place_12.png)
+![routed layout of route-4, cells by unit](runs/route_4.png)
 
 ## Targets and results
 
@@ -33,26 +32,29 @@ column (records in `runs/`).
 | update interval, full chunks | at most 18 cycles | 17.55 cycles | bench `+test=full` |
 | latency, acceptance to swap | at most 40 cycles | 38 cycles | bench `+test=latency` |
 | link-RAM accesses per update | 8 on average (plan) | 1.74 | bench `+test=workload` |
-| testbench | every run passes | 16 of 16 items pass | `signoff run --only bench` (CI) |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `signoff run --only mutants` (CI) |
-| coverage | 90% of lines and branches | 99.89% of lines, 99.45% of branches | `signoff run --only coverage` (CI) |
-| setup at SS after placement | margin of 70 ps | +74.9 ps, TNS 0 | place-12, route-2 |
-| setup at SS after the clock tree | margin of 40 ps | +42.7 ps on the RTL of b430a14; +34.6 ps (missed) on the frozen RTL | cts-12, route-3 |
-| hold at FF after the clock tree | met | -0.1 ps (repaired again at global route) | cts-12 |
-| setup at SS at global route | margin of 20 ps | +20.7 ps, TNS 0 | cts-12, global route |
-| hold at FF at global route | met | +2.4 ps | cts-12, global route |
-| global-route overflow | none | 0 on every layer, 19.4% of tracks | cts-12, global route |
-| setup after extraction | margin of 0 | not run | |
-| utilization | 46% | 45.76% after placement, 50.36% at global route | place-12, cts-12 |
-| SLVT share | at most 25% of cells | 2.3% | cts-12, global route |
-| cells | about 50,000 (estimate), 100,000 ceiling | 125,041 at global route, plus 10,064 taps | cts-12, global route |
-| outline | 2:1, long edge north | core 392.1 x 196.0 um now; 410.4 x 205.2 um proposed at freeze | place-12 |
-| detailed route | no violation | stopped, 36,908 violations in the second iteration | route-2 |
-| RC correlation, IR drop, DRC, LVS, power | sign-off | not run on a routed block | |
+| testbench | every run passes | 16 of 16 items pass | route-4 sign-off, CI |
+| gate-level simulation | every run passes | 24 of 24 items pass | route-4 sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | CI |
+| coverage | 90% of lines and branches | 99.89% of lines, 99.45% of branches | CI |
+| setup at SS after placement | margin of 70 ps | +75.1 ps, TNS 0 | route-4 |
+| setup at SS after the clock tree | margin of 40 ps | +47.9 ps, TNS 0 | route-4 (and cts-14) |
+| setup at SS at global route | margin of 20 ps | +20.8 ps, TNS 0 | route-4 |
+| hold at FF at global route | met | +4.6 ps | route-4 |
+| global-route overflow | none | 0 on every layer, 20.9% of tracks | route-4 |
+| detailed route | no violation | 1 (M4 spacing at the link RAM) | route-4 |
+| setup at SS after extraction, func | margin of 0 | -9.3 ps, 16 endpoints, TNS -61.1 ps (missed) | route-4 sign-off |
+| hold after extraction, func | met | FF -9.5 ps (55 endpoints), SS -1.3 ps (27), TT -1.9 ps (1) (missed) | route-4 sign-off |
+| setup after extraction, shift | margin of 0 | met | route-4 sign-off |
+| hold after extraction, shift | met | as func: FF -9.5 ps, SS -1.3 ps, TT -1.9 ps (missed) | route-4 sign-off |
+| LVS, RTL comparison, equivalence | pass | pass | route-4 sign-off |
+| utilization | 46% | 45.75% after placement, 49.86% routed | route-4 |
+| SLVT share | at most 25% of cells | 0.8% (1,002 cells) | route-4 |
+| cells | about 50,000 (estimate), 100,000 ceiling | 120,821 routed, plus 10,064 taps | route-4 |
+| outline | 2:1, long edge north | core 392.1 x 196.0 um built; 410.4 x 205.2 um proposed at freeze | route-4 |
 
-The bench, mutant and coverage figures come from the CI run of commit 735039a
-(`signoff run --only lock,design,bench`, `--only mutants` and `--only
-coverage`). SLOTS_PER_BEAT is 32.
+The bench, mutant and coverage figures of the CI column come from the CI run
+of commit 735039a (`signoff run --only lock,design,bench`, `--only mutants`
+and `--only coverage`). SLOTS_PER_BEAT is 32.
 
 ## RTL freeze
 
@@ -75,32 +77,32 @@ run.
 
 ## Open items
 
-- Detailed routing does not finish within a working session. In route-2 the
-  first pass took 1 h 45 min on four threads and ended with 49,383
-  violations at 42.9 GB, 56% of them on M2, which carries 18% of the wire.
-  Global route now keeps more of M2 and M3 free, which gave 32% fewer
-  violations at 70% of the first pass (run drt-1), but no run has finished
-  detailed routing yet, and the cost of the new setting in timing after
-  repair is not measured. Until the router finishes, there is no routed
-  database, GDS, extraction, hand-off view or full `signoff run` on a routed
-  block. `signoff/pending` lists each check that fails for that reason.
-- Sign-off's RTL comparison found 34 registers differing on route-2's
-  global-route checkpoint, because synthesis merged two duplicate registers.
-  The RTL change of commit 60b230f removes them, and the comparison passed on
-  the floorplan database of that RTL, but not yet on a routed block.
-- `make signoff` from a clean checkout has run to detailed route once
-  (route-2), and stopped on the clock-tree margin, which run cts-12 has since
-  met. It must run again from a clean checkout of the present commit.
-- The RC correlation (requirement 9) and the scan shift simulation of the
-  final netlist wait for a routed block. The RC script's bad-input cases fail
-  as they must.
-- The cell count is 2.5 times the estimate and over the 100,000-cell ceiling
+- Timing after extraction misses in route-4. Setup at SS in func mode is
+  -9.3 ps on 16 endpoints: `core_reset` into the enables of clock-gate
+  copies, through a buffer chain whose last wires global route had
+  underestimated. Hold misses by up to 9.5 ps at FF on 55 endpoints (scan
+  inputs and SRAM write data), 1.3 ps at SS and 1.9 ps at TT, in both modes.
+  `flow/eco.tcl` (a timing ECO on the routed block with extracted
+  parasitics, and an incremental route of the touched nets) was written and
+  run once as a trial: it repaired to setup +16.7 ps and hold +5.0 ps by the
+  resizer's own count, changed 1,621 instances and took up the wires of
+  2,446 nets, but its detailed route was stopped, because with the sign-off
+  run beside it the machine ran out of memory. It is not yet in the make
+  chain, and no ECO result exists.
+- One router violation remains (M4 metal spacing at the link RAM's pins, net
+  `u_pointer_ram.macro_read_data[0]`); the ECO takes that net's wires up too.
+- `make signoff` stopped on the finish margin, so its GDS, views and sign-off
+  run come from the same checkpoint continued with `MARGIN_CHECK=warn`, and
+  the floorplan check, RC correlation, scan shift and four-state runs of
+  `make signoff` follow from that continuation.
+- The cell count is 2.4 times the estimate and over the 100,000-cell ceiling
   of the plan. The datapath alone is about 42,000 cells, and the second
   forwarding image adds 4,096 flip-flops.
-- The frozen outline is not yet in the floorplan script, and the floorplan
-  check still holds placement to 46% rather than the final block.
-- `runs/signoff.csv` does not exist yet, so sign-off's record check fails
-  until a full run on a routed block is made with `--record`.
+- The frozen outline is not yet in the floorplan script. The block is built
+  on the core sized from synthesis, and ends at 49.86% utilization, so the
+  floorplan check's 46% target fails on the routed database.
+- Detailed routing takes over 3 hours on twelve threads and peaks at 47.7 GB,
+  the machine's whole memory.
 - Design review row T3 stays open as a minor case.
 - The block is flat, so flat timing across a hierarchy does not apply.
 
@@ -132,6 +134,7 @@ Other targets:
 |---|---|
 | `make place` | synthesis, floorplan, power grid, global placement, scan stitching and placement |
 | `make final` | clock tree, global and detailed route, fill, extraction and GDS |
+| `openroad flow/eco.tcl` | trial timing ECO on `5_route.odb` (not in the make chain yet) |
 | `make signoff` | the whole flow from a clean checkout, `signoff run`, the floorplan check on the final database, the RC correlation, the scan shift simulation and the four-state simulation |
 | `make synth_timing` | timing of the synthesized netlist without wires |
 | `make paths` | the worst placed paths by unit |
