@@ -47,6 +47,10 @@ with its figure. Figures come from the runs named in the last column
 | setup after extraction, shift | margin of 0 | met | route-4 sign-off |
 | hold after extraction, shift | met | as func: FF -9.5 ps, SS -1.3 ps, TT -1.9 ps (missed) | route-4 sign-off |
 | LVS, RTL comparison, equivalence | pass | pass | route-4 sign-off |
+| port registers' clock skew | within 5% of the period (45.5 ps) of the mean | 49.1 ps at SS, 48 of 367 over (the output-data group's 40 ps lag) (missed) | route-4 sign-off |
+| clock slew | at most 60 ps | 62.6 ps at TT on one pin, `u_reset_sync_cfg.stage` (missed) | route-4 sign-off |
+| static IR drop | at most 2% | 3.23% on VDD, 22.6 mV (missed) | route-4 sign-off |
+| DRC | clean | 97,100 markers, 70% of them via-enclosure rules (missed) | route-4 sign-off |
 | utilization | 46% | 45.75% after placement, 49.86% routed | route-4 |
 | SLVT share | at most 25% of cells | 0.8% (1,002 cells) | route-4 |
 | cells | about 50,000 (estimate), 100,000 ceiling | 120,821 routed, plus 10,064 taps | route-4 |
