@@ -58,6 +58,8 @@ set area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} { lappend macros $inst }
+    # Fill cells of the routed block are not cells in the utilization
+    if {[$master isFiller]} continue
     set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
 }
 set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
@@ -284,13 +286,17 @@ foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        set layer [$shape getTechLayer]
+    # Walk the wire's path, where each segment and via gives its layer
+    set decoder [odb::new_dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
         if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
             lappend layer_errors "net [$net getName] on [$layer getName]"
             break
         }
     }
+    odb::delete_dbWireDecoder $decoder
 }
 set supply_layers {}
 foreach net [$block getNets] {

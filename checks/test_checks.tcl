@@ -108,6 +108,16 @@ floorplan_case pin_on_m8 routing_layers {
     odb::dbBox_destroy $box
     odb::dbBox_create $pin [[[ord::get_db] getTech] findLayer M8] {*}$coordinates
 }
+floorplan_case wire_on_m8 routing_layers {
+    set net [$block findNet tw_ready]
+    if {[$net getWire] eq "NULL"} { odb::dbWire_create $net }
+    set encoder [odb::new_dbWireEncoder]
+    $encoder append [$net getWire]
+    $encoder newPath [[[ord::get_db] getTech] findLayer M8] ROUTED
+    $encoder addPoint [expr {10 * $dbu}] [expr {100 * $dbu}]
+    $encoder addPoint [expr {20 * $dbu}] [expr {100 * $dbu}]
+    $encoder end
+}
 floorplan_case broken_chain scan_chains {
     foreach inst [$block getInsts] {
         set si [$inst findITerm SI]

@@ -92,7 +92,15 @@ apply_settings
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
+# Extract as the final stage does: without a process corner and a SPEF read
+# into each timing corner, the nets kept no wire capacitance and the slacks
+# were unconstrained (run route-4)
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $tech(rcx_rules)
+write_spef $out_dir/extracted.spef
+foreach corner {SS FF} { read_spef -corner $corner $out_dir/extracted.spef }
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
 set caps [net_caps]
 
 # Compare net by net
@@ -105,6 +113,8 @@ dict for {name estimate} $estimates {
     lappend compared [list $layer [expr {$total / $extracted_total - 1.0}] [expr {$extracted_wire > 0 ? $wire / $extracted_wire - 1.0 : 0.0}]]
 }
 if {![llength $compared]} { stage_fail "no net over 2 fF to compare" }
+set unwired [llength [lmap item $compared { expr {[lindex $item 2] == 0.0 ? 1 : [continue]} }]]
+if {$unwired > [llength $compared] / 10} { stage_fail "$unwired of [llength $compared] compared nets have no extracted wire capacitance" }
 
 # Summarize by main layer
 set report [open $flow_dir/rc_correlation.rpt w]

@@ -41,7 +41,7 @@ with its figure. Figures come from the runs named in the last column
 | setup at SS at global route | margin of 20 ps | +20.8 ps, TNS 0 | route-4 |
 | hold at FF at global route | met | +4.6 ps | route-4 |
 | global-route overflow | none | 0 on every layer, 20.9% of tracks | route-4 |
-| detailed route | no violation | 1 (M4 spacing at the link RAM) | route-4 |
+| detailed route | no violation | 1 by the router's count (M4 spacing at the link RAM) | route-4 |
 | setup at SS after extraction, func | margin of 0 | -9.3 ps, 16 endpoints, TNS -61.1 ps (missed) | route-4 sign-off |
 | hold after extraction, func | met | FF -9.5 ps (55 endpoints), SS -1.3 ps (27), TT -1.9 ps (1) (missed) | route-4 sign-off |
 | setup after extraction, shift | margin of 0 | met | route-4 sign-off |
@@ -50,7 +50,10 @@ with its figure. Figures come from the runs named in the last column
 | port registers' clock skew | within 5% of the period (45.5 ps) of the mean | 49.1 ps at SS, 48 of 367 over (the output-data group's 40 ps lag) (missed) | route-4 sign-off |
 | clock slew | at most 60 ps | 62.6 ps at TT on one pin, `u_reset_sync_cfg.stage` (missed) | route-4 sign-off |
 | static IR drop | at most 2% | 3.23% on VDD, 22.6 mV (missed) | route-4 sign-off |
-| DRC | clean | 97,100 markers, 70% of them via-enclosure rules (missed) | route-4 sign-off |
+| DRC | clean | 1 judged marker (M3.S.6) in 173 of 861 windows; 97,099 more in 18 rules that stock blocks break too, not judged (missed) | route-4 sign-off |
+| routing rules | clean | 2 (M3 corner spacing, M4 spacing at the link RAM) (missed) | route-4 sign-off |
+| slew | at most 320 ps at SS | 320.6 ps on 7 pins (missed) | route-4 sign-off |
+| power | reported | 103.65 mW (workload run; SRAM power only as their views state, an estimate) | route-4 sign-off |
 | utilization | 46% | 45.75% after placement, 49.86% routed | route-4 |
 | SLVT share | at most 25% of cells | 0.8% (1,002 cells) | route-4 |
 | cells | about 50,000 (estimate), 100,000 ceiling | 120,821 routed, plus 10,064 taps | route-4 |
@@ -79,6 +82,10 @@ gives a core of 410.400 x 205.200 um and a die of 419.040 x 209.520 um
 synthesized area (392.1 x 196.0 um), and takes the frozen outline in the next
 run.
 
+`runs/signoff.csv` holds the main figures of route-4's sign-off run, as
+`signoff run --record` wrote them (`make signoff SIGNOFF_ARGS=--record`); it
+is generated, and is renewed only by such a run.
+
 ## Open items
 
 - Timing after extraction misses in route-4. Setup at SS in func mode is
@@ -104,7 +111,12 @@ run.
   forwarding image adds 4,096 flip-flops.
 - The frozen outline is not yet in the floorplan script. The block is built
   on the core sized from synthesis, and ends at 49.86% utilization, so the
-  floorplan check's 46% target fails on the routed database.
+  floorplan check's 46% target fails on the routed database (its other eight
+  items pass there). In route-4 the check first counted the fill cells
+  (97.76%) and then stopped on a wire method that this OpenROAD lacks; both
+  are fixed, and the fixed check failed on a copy of the routed database with
+  one wire added on M8, which `checks/test_checks.tcl` now also builds (that
+  case has not yet run inside test_checks itself).
 - Detailed routing takes over 3 hours on twelve threads and peaks at 47.7 GB,
   the machine's whole memory.
 - Design review row T3 stays open as a minor case.
