@@ -49,10 +49,11 @@ if {$phase eq "estimate"} {
         puts $stream [join [list net $name $layer {*}$pair] \t]
     }
 
-    # Record the 200 worst setup endpoints over every path group
+    # Record the 200 worst setup endpoints over every path group, in ps, the
+    # unit of the SDC in which get_property gives times
     set endpoints {}
     foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
-        lappend endpoints [list [get_full_name [get_property $path endpoint]] [expr {[get_property $path slack] * 1e12}]]
+        lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
     }
     set endpoints [lrange [lsort -real -index 1 $endpoints] 0 199]
     foreach endpoint $endpoints {
@@ -147,7 +148,8 @@ foreach pair $worst_paths {
     set pins [get_pins -quiet $name]
     if {![llength $pins]} { set pins [get_ports -quiet $name] }
     if {![llength $pins]} { stage_fail "endpoint $name is not in the routed block" }
-    set extracted [expr {[get_property $pins slack_max] * 1e12}]
+    set extracted [get_property $pins slack_max]
+    if {abs($extracted) > 1e5 || abs($estimated) > 1e5} { stage_fail "slack of $name out of range: $estimated ps estimated, $extracted ps extracted" }
     set difference [expr {abs($extracted - $estimated)}]
     if {$difference <= 20.0} { incr agree }
     set largest [expr {max($largest, $difference)}]

@@ -122,3 +122,85 @@ it was stopped after about 20 minutes: at 31 GB beside the sign-off run's
 tools the machine used 12 GB of swap. The figures above are the resizer's
 estimate on the extracted parasitics, not a timing of the rerouted block,
 and the stage is not in the make chain.
+
+Sign-off
+--------
+
+``signoff run signoff/rebuild_engine.toml -j 8 --record`` on the routed
+block took 1 h 37 min. Its verdict::
+
+    SIGNOFF FAIL rebuild_engine (not signed off): 17 passed; failed: rtl, power,
+    lvs, corners, parasitics, record; open: routing, ir, drc, slack, clocks,
+    electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Each of the six failed checks failed only on its item ``pending/*``
+("nothing fails under the pending row ...: remove the row"): they passed on
+the routed block, and their rows, written before any routed block existed,
+are now removed. The open checks are listed in ``signoff/pending`` with
+their figures:
+
+================  ==========================================================
+check             route-4
+================  ==========================================================
+slack, func       setup SS -9.3 ps (16 endpoints, -61.1 ps in all), TT
+                  +178.4, FF +229.5; hold SS -1.3 ps (27 endpoints), TT
+                  -1.9 ps (1), FF -9.5 ps (55)
+slack, shift      setup SS +7,163.9 ps, TT +7,262.4, FF +7,317.5; hold as in
+                  func
+clocks            port registers up to 49.1 ps after the mean at SS (45.5
+                  allowed, 48 of 367), 45.6 ps at TT (1); clock slew 62.6 ps
+                  at TT on one pin (60 allowed)
+electrical        slew 320.6 ps at SS on 7 pins (320 allowed)
+ir                3.23% (22.6 mV) on VDD, 2% allowed
+routing           2: M3 corner spacing, M4 spacing at the link RAM
+drc               1 judged marker (M3.S.6, the same M3 corner) in 173 of 861
+                  windows; 97,099 markers in 18 rules that stock blocks break
+                  too are not judged
+================  ==========================================================
+
+LVS (metal and vias traced to the cells' pins; the kit has no LVS deck),
+the RTL comparison, equivalence, gate-level simulation (24 of 24), the
+bench (16 of 16), mutants, coverage, crossings, constraints, power and the
+goals passed. Power is 103.65 mW: 69.9 internal, 14.7 switching, 1.4
+leakage, of which the clock takes 34.2 and the macros 48.6 (their views'
+figures, an estimate). The run wrote 20 figures to ``runs/signoff.csv``.
+
+The scripts of ``make signoff`` then ran on the same checkpoint. The
+floorplan check stopped: it counted the fill cells into utilization
+(97.76%) and called a wire method that this OpenROAD lacks. Fixed and run
+again on ``6_final.odb``, eight of its nine items pass and utilization fails
+at 49.86% against 46 +- 1%, because the core is still the one sized from
+synthesis. The fixed check failed, as it must, on a copy of the routed
+database with one wire added on M8. The RC correlation also failed: it
+extracted without a process corner and read no wire capacitance, and it
+scaled slacks that were already in ps by 1e12. Both are fixed (see the RC
+record below).
+
+RC correlation
+--------------
+
+With both fixes, ``flow/rc_correlation.tcl`` ran again on route-4's
+checkpoints (the estimate on ``5_grt.odb``, the extraction on
+``5_route.odb``) and wrote the first per-layer record,
+``runs/rc_correlation_route_4.txt``::
+
+    rc_correlation: 69.1% of 47183 nets over 2 fF within 10%, 62 of 200 slacks within 20 ps
+    FLOW FAIL: RC correlation misses its targets
+
+Against requirement 9 (95% of nets within 10%, all 200 slacks within
+20 ps) both figures miss. The estimate is high on M2 (mean +8.4%, its wire
+part +55%) and M4 (+4.8%, wire +29%) and low on M7 (-9.3%), and the worst
+slack moved by up to 82.6 ps. The per-layer RC of the kit's set-up is not
+yet tuned to these figures.
+
+Scan shift and four-state
+-------------------------
+
+The scan shift simulation of ``6_final.v`` passed: 64 pattern bits through
+each of the eight chains (3,742, 3,743 x 6 and 73 flops) in 1,356 s of
+Icarus. Its damaged copies (an opened SI, an SE tied low, a flop moved to
+the other clock) each failed as they must on the global-route checkpoint of
+cts-14. The four-state simulation of the synthesized netlist passed: every
+one-bit control output known within 200 core cycles after reset.
+
+``make signoff`` ended with ``signoff: at least one check failed``.

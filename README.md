@@ -53,6 +53,9 @@ with its figure. Figures come from the runs named in the last column
 | DRC | clean | 1 judged marker (M3.S.6) in 173 of 861 windows; 97,099 more in 18 rules that stock blocks break too, not judged (missed) | route-4 sign-off |
 | routing rules | clean | 2 (M3 corner spacing, M4 spacing at the link RAM) (missed) | route-4 sign-off |
 | slew | at most 320 ps at SS | 320.6 ps on 7 pins (missed) | route-4 sign-off |
+| RC correlation at global route | 95% of nets over 2 fF within 10%; 200 worst slacks within 20 ps | 69.1% of 47,183 nets; 62 of 200, up to 82.6 ps (missed; per layer in `runs/rc_correlation_route_4.txt`) | route-4 |
+| scan shift, final netlist | every chain shifts | 8 of 8 chains, 64 bits each | route-4 |
+| four-state reset | no control output unknown | 5 of 5 known | route-4 |
 | power | reported | 103.65 mW (workload run; SRAM power only as their views state, an estimate) | route-4 sign-off |
 | utilization | 46% | 45.75% after placement, 49.86% routed | route-4 |
 | SLVT share | at most 25% of cells | 0.8% (1,002 cells) | route-4 |
@@ -100,6 +103,9 @@ is generated, and is renewed only by such a run.
   2,446 nets, but its detailed route was stopped, because with the sign-off
   run beside it the machine ran out of memory. It is not yet in the make
   chain, and no ECO result exists.
+- RC correlation misses requirement 9: 69.1% of nets over 2 fF within 10%
+  (95% required) and 62 of the 200 worst slacks within 20 ps, up to
+  82.6 ps apart. The estimate is high on M2 and M4 and low on M7.
 - One router violation remains (M4 metal spacing at the link RAM's pins, net
   `u_pointer_ram.macro_read_data[0]`); the ECO takes that net's wires up too.
 - `make signoff` stopped on the finish margin, so its GDS, views and sign-off
