@@ -193,6 +193,15 @@ part +55%) and M4 (+4.8%, wire +29%) and low on M7 (-9.3%), and the worst
 slack moved by up to 82.6 ps. The per-layer RC of the kit's set-up is not
 yet tuned to these figures.
 
+The script now also fails where extraction leaves more than a tenth of the
+compared nets without wire capacitance, and where a slack lies beyond
+100,000 ps. Each was seen to fail on route-4's checkpoints: with the process
+corner and SPEF reading taken out of a copy of the script, "22342 of 22342
+compared nets have no extracted wire capacitance"; and on the estimate file
+of the first run, whose slacks were scaled by 1e12, "slack of
+u_table_writer.u_output_data_gate.u_icg/ENA out of range: 20838997000000.0
+ps estimated, 103.431488 ps extracted".
+
 Scan shift and four-state
 -------------------------
 
