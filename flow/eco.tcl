@@ -1,12 +1,15 @@
-# Timing ECO on the routed block
+# Timing and electrical ECO on the routed block
 #
 # Global route estimates the wires, and the extracted block came out worse:
 # in run route-4 setup was +20.8 ps at SS at global route and -9.3 ps after
 # extraction, on a reset fanout into clock-gate enables whose last wires the
 # estimate had undercounted, and hold at FF -9.5 ps on scan inputs and SRAM
-# write data. This stage repairs the routed block with extracted parasitics
-# and routes again only the nets that the repair touched, and the nets of
-# the router's own remaining violations.
+# write data. Sign-off of route-4 also found slew 0.6 ps over its limit on 7
+# pins, clock slew 62.6 ps at TT (limit 60) at the far end of an 82 um clock
+# leaf, and 2 router violations. This stage repairs the routed block with
+# extracted parasitics, with the cells that it does not change locked in
+# place, and routes again only the nets that the repair touched and the nets
+# of the router's own remaining violations.
 
 source flow/setup.tcl
 source flow/report.tcl
@@ -17,6 +20,12 @@ set ::clock_tree_built 1
 set block [ord::get_db_block]
 set setup_margin 10
 set hold_margin 5
+# repair_design's slew margin in percent: sign-off's extraction read slews
+# 0.2% above the flow's in route-4
+set slew_margin 5
+# A register clock pin this far from its leaf driver, in um, gets a buffer
+# half way
+set far_sink 75
 
 # Extract, and read the parasitics into both corners as the final stage does
 proc extract_both {name} {
@@ -35,20 +44,80 @@ set before_setup [worst_slack -max -corner SS]
 set before_hold [worst_slack -min -corner FF]
 puts "eco: extracted, setup [format %.1f $before_setup] ps at SS, hold [format %.1f $before_hold] ps at FF"
 
-# Note each instance's master and place, to find what the repair changed
+# Note each instance's master and place, and each net's pins, to find what
+# the repair changed
+proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+    lappend pins {*}[lmap bterm [$net getBTerms] { $bterm getName }]
+    return [lsort $pins]
+}
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
+set pins_before {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set pins_before [$net getName] [net_pins $net]
+}
 
-# Repair setup, then hold, then setup again without removing hold buffers
+# Buffer the far ends of clock leaves
+#
+# The tree builder clustered a few registers with sinks 80 um away, whose
+# clock pins then see the slowest edges of the tree. One buffer a net goes
+# half way between the driver and the centre of its far sinks.
 global_route -start_incremental
-repair_design
+set clock_master [lindex [lsort -dictionary $tech(cts_buffers)] 0]
+foreach master $tech(cts_buffers) {
+    if {[string match BUFx8_* $master]} { set clock_master $master }
+}
+set dbu [$block getDbUnitsPerMicron]
+set far_buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] found dx dy
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isSequential]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $dx) + abs($y - $dy) > $far_sink * $dbu} { lappend far [list $x $y $iterm] }
+    }
+    if {![llength $far]} continue
+    set cx [expr {[tcl::mathop::+ {*}[lmap point $far { lindex $point 0 }]] / double([llength $far])}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap point $far { lindex $point 1 }]] / double([llength $far])}]
+    set pins [lmap point $far { get_pins [[[lindex $point 2] getInst] getName]/[[[lindex $point 2] getMTerm] getName] }]
+    insert_buffer -buffer_cell $clock_master -net [get_nets [$net getName]] -load_pins $pins \
+        -location [list [expr {($dx + $cx) / 2.0 / $dbu}] [expr {($dy + $cy) / 2.0 / $dbu}]] \
+        -buffer_name eco_clkbuf -net_name eco_clknet
+    puts "eco: [llength $far] far sinks of [$net getName] buffered by $clock_master"
+    incr far_buffers
+}
+
+# Repair slew, setup, then hold, then setup again without removing hold
+# buffers
+repair_design -slew_margin $slew_margin
 repair_setup $setup_margin 0
 repair_hold $hold_margin
 repair_setup $setup_margin 0 -skip_buffer_removal
 global_connect
+
+# Legalize with the unchanged cells locked, so that only new and resized
+# cells move
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # Collect the nets to route again
@@ -65,9 +134,15 @@ foreach inst [$block getInsts] {
         dict set nets [$net getName] $net
     }
 }
-# Nets whose pins lost an instance that the repair removed
+# Instances that the repair removed, and nets whose pins changed
 foreach name [dict keys $before] {
     if {[$block findInst $name] eq "NULL"} { incr changed_insts }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
+    dict set nets $name $net
 }
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
@@ -112,6 +187,7 @@ set antennas [check_antennas -report_file $flow_dir/5_eco_antenna.rpt]
 extract_both 5_eco_after
 lassign [stage_report eco $flow_dir/5_eco.rpt $setup_margin [list \
     "before the ECO: setup [format %.1f $before_setup] ps at SS, hold [format %.1f $before_hold] ps at FF" \
+    "far clock sinks buffered: $far_buffers nets" \
     "instances changed: $changed_insts" \
     "nets routed again: $destroyed" \
     "router violations: $violations" \

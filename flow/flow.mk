@@ -19,7 +19,7 @@ RTL := $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(D
 MACROS := $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['macros']))" 2>/dev/null)
 
 # Keep the whole log and show the flow's own progress lines
-PROGRESS := awk '/^(flow|make_tech|synth|synth_timing|floorplan|pdn|scan|check|global_place|place|path_report|picture|cts|repair|global_route|detail_route|finish|stream|views|rc_correlation|FLOW|ERROR)|\[ERROR|^Error/ { print; fflush() }'
+PROGRESS := awk '/^(flow|make_tech|synth|synth_timing|floorplan|pdn|scan|check|global_place|place|path_report|picture|cts|repair|global_route|detail_route|eco|finish|stream|views|rc_correlation|FLOW|ERROR)|\[ERROR|^Error/ { print; fflush() }'
 define run_logged
 	@mkdir -p $(LOGS)
 	@echo "flow: $(1) started, log in $(LOGS)/$(1).log"
@@ -150,7 +150,7 @@ test_margin_gate:
 margin_case:
 	$(call margin_gate,$(CASE),build/checks/margin_test/$(CASE).margin)
 
-.PHONY: cts global_route route final views place_margin cts_margin global_route_margin finish_margin
+.PHONY: cts global_route route eco final views place_margin cts_margin global_route_margin finish_margin
 place_margin: build/flow/3_place.odb
 	$(call margin_gate,place,build/flow/place.margin)
 cts_margin: build/flow/4_cts.odb
@@ -163,6 +163,7 @@ finish_margin: build/flow/6_final.odb
 cts: build/flow/4_cts.odb
 global_route: build/flow/5_grt.odb
 route: build/flow/5_route.odb
+eco: build/flow/5_eco.odb
 final: build/flow/6_final.gds
 views: $(VIEWS)/$(TOP).gds
 
@@ -189,9 +190,18 @@ $(STAMPS)/route.md5: flow_stamp_force | global_route_margin
 build/flow/5_route.odb: $(STAMPS)/route.md5
 	$(call run_logged,detail_route,env NUM_CORES=$(ROUTE_CORES) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit flow/detail_route.tcl)
 
+# Timing and electrical ECO on the routed block, with extracted parasitics
+#
+# It routes again only the nets that it touched, on the router's threads.
+$(STAMPS)/eco.md5: flow_stamp_force | build/flow/5_route.odb
+	$(call stamp,eco,flow/eco.tcl flow/report.tcl flow/repair.tcl flow/setup.tcl $(FLOW_SDC) build/flow/5_route.odb,$(ROUTE_CORES))
+
+build/flow/5_eco.odb: $(STAMPS)/eco.md5
+	$(call run_logged,eco,env NUM_CORES=$(ROUTE_CORES) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit flow/eco.tcl)
+
 # Fill, extraction and final timing
-$(STAMPS)/finish.md5: flow_stamp_force | build/flow/5_route.odb
-	$(call stamp,finish,flow/finish.tcl flow/report.tcl flow/setup.tcl $(FLOW_SDC) build/flow/5_route.odb,)
+$(STAMPS)/finish.md5: flow_stamp_force | build/flow/5_eco.odb
+	$(call stamp,finish,flow/finish.tcl flow/report.tcl flow/setup.tcl $(FLOW_SDC) build/flow/5_eco.odb,)
 
 build/flow/6_final.odb: $(STAMPS)/finish.md5
 	@rm -f build/flow/finish.margin
