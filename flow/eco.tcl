@@ -6,7 +6,9 @@
 # estimate had undercounted, and hold at FF -9.5 ps on scan inputs and SRAM
 # write data. Sign-off of route-4 also found slew 0.6 ps over its limit on 7
 # pins, clock slew 62.6 ps at TT (limit 60) at the far end of an 82 um clock
-# leaf, and 2 router violations. This stage repairs the routed block with
+# leaf, port registers 49.1 ps after the mean clock arrival (limit 45.5 ps)
+# where the tree step had clocked the output-data group late, and 2 router
+# violations. This stage takes out that lag, repairs the routed block with
 # extracted parasitics, with the cells that it does not change locked in
 # place, and routes again only the nets that the repair touched and the nets
 # of the router's own remaining violations.
@@ -61,12 +63,45 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
 }
 
+# Take out the output-data group's clock lag
+#
+# The tree step clocks the table writer's output-data gate 40 ps late
+# through a chain of delay buffers, because the gate's enable from tw_ready
+# missed setup before the tree step copied that path beside the port (run
+# cts-14). In route-4 the enable had +103.4 ps at SS with the lag, the
+# group's tw_data outputs +133.0 ps of setup and +54.3 ps of hold at FF, and
+# the lag put the group's registers 49.1 ps after the port registers' mean
+# arrival at SS, over the 45.5 ps that sign-off allows. The chain goes, and
+# the gate takes its clock from the leaf buffer ahead of it.
+global_route -start_incremental
+set gate [$block findInst u_table_writer.u_output_data_gate.u_icg]
+if {$gate eq "NULL"} { stage_fail "no output-data gate u_table_writer.u_output_data_gate.u_icg" }
+set gate_clock [$gate findITerm CLK]
+set lag_removed 0
+while 1 {
+    set net [$gate_clock getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match clkdelay_* [$driver getName]]} break
+    if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+        stage_fail "delay buffer [$driver getName] drives more than the output-data gate"
+    }
+    set upper [[$driver findITerm A] getNet]
+    $gate_clock disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    $gate_clock connect $upper
+    incr lag_removed
+}
+puts "eco: $lag_removed delay buffers taken out in front of the output-data gate"
+
 # Buffer the far ends of clock leaves
 #
 # The tree builder clustered a few registers with sinks 80 um away, whose
 # clock pins then see the slowest edges of the tree. One buffer a net goes
 # half way between the driver and the centre of its far sinks.
-global_route -start_incremental
 set clock_master [lindex [lsort -dictionary $tech(cts_buffers)] 0]
 foreach master $tech(cts_buffers) {
     if {[string match BUFx8_* $master]} { set clock_master $master }
@@ -97,6 +132,10 @@ foreach net [$block getNets] {
     puts "eco: [llength $far] far sinks of [$net getName] buffered by $clock_master"
     incr far_buffers
 }
+
+# Take the port budgets' reference again from the changed clock arrivals
+read_constraints constraints/flow.sdc
+set_propagated_clock [all_clocks]
 
 # Repair slew, setup, then hold, then setup again without removing hold
 # buffers
@@ -187,6 +226,7 @@ set antennas [check_antennas -report_file $flow_dir/5_eco_antenna.rpt]
 extract_both 5_eco_after
 lassign [stage_report eco $flow_dir/5_eco.rpt $setup_margin [list \
     "before the ECO: setup [format %.1f $before_setup] ps at SS, hold [format %.1f $before_hold] ps at FF" \
+    "delay buffers taken out in front of the output-data gate: $lag_removed" \
     "far clock sinks buffered: $far_buffers nets" \
     "instances changed: $changed_insts" \
     "nets routed again: $destroyed" \
