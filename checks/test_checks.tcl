@@ -139,12 +139,26 @@ close $sdc
 set stream [open $work/unmatched.sdc w]
 puts $stream "$text\nset_false_path -to \[get_ports tw_dat\]"
 close $stream
+# The write outputs' delays stand in the interface constraints, which the
+# functional constraints source: damage a copy of each
+set stream [open constraints/interfaces.sdc r]
+set interfaces [read $stream]
+close $stream
+set damaged [regsub -all {set_output_delay [^\n]*\$write_outputs} $interfaces {} interfaces]
+set stream [open $work/unconstrained_interfaces.sdc w]
+puts $stream $interfaces
+close $stream
+set sourced [regsub {source constraints/interfaces.sdc} $text "source $work/unconstrained_interfaces.sdc" unconstrained]
 set stream [open $work/unconstrained.sdc w]
-puts $stream [regsub -all {set_output_delay [^\n]*\$write_outputs} $text {}]
+puts $stream $unconstrained
 close $stream
 
 flow_case unmatched_constraint "matches nothing" "read_constraints $work/unmatched.sdc"
-flow_case unconstrained_endpoint "check_setup" "read_constraints $work/unconstrained.sdc\ncheck_constrained"
+if {$damaged != 2 || $sourced != 1} {
+    note 0 unconstrained_endpoint "could not remove the write outputs' delays ($damaged lines, $sourced source)"
+} else {
+    flow_case unconstrained_endpoint "check_setup" "read_constraints $work/unconstrained.sdc\ncheck_constrained"
+}
 flow_case overlapping_macro "overlaps" {
     set block [ord::get_db_block]
     set inst [$block findInst u_bitmap_bank1.u_macro]
@@ -173,9 +187,20 @@ flow_case open_grid "grid check of VDD" {
     }
     if {[catch {check_power_grid -net VDD} message]} { stage_fail "grid check of VDD: $message" }
 }
-flow_case missed_margin "misses the 70 ps margin" {
-    check_margin -114.8 70
+# A stage records its slack, and the make target of its margin judges it
+proc margin_case {name slack margin wanted} {
+    global work
+    lassign [run "source flow/setup.tcl\ncheck_margin $name $slack $margin" [list FLOW_DIR=build/checks/margin_test]] code output
+    if {$code} {
+        note 0 $name "could not record the margin: [lindex [split $output \n] end]"
+        return
+    }
+    set code [catch {exec make --no-print-directory margin_case CASE=$name MARGIN_CHECK=fail 2>@1} output]
+    set hit [regexp "FLOW FAIL: \[^\n\]*" $output line]
+    note [expr {$code && $hit && [string match *$wanted* $line]}] $name [expr {$hit ? $line : "no FLOW FAIL"}]
 }
+file mkdir build/checks/margin_test
+margin_case missed_margin -114.8 70 "misses the 70 ps margin"
 flow_case slvt_over_cap "over the 25% cap" {
     check_slvt 30.0
 }

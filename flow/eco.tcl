@@ -29,19 +29,30 @@ set slew_margin 5
 # half way
 set far_sink 75
 
-# Extract, and read the parasitics into both corners as the final stage does
-proc extract_both {name} {
-    global tech flow_dir
+# Extract in a session of its own
+#
+# Extraction rewrites the wires in the database and drops the router's
+# patches: on 5_route.odb of route-4 it left 583,163 of 1,295,286 wire
+# decoder steps and none of 31,283 patch rectangles in the first 20,000
+# nets, and a detailed route after it started from 1.36 million violations.
+# So the first session (ECO_PHASE=extract) extracts and writes the SPEF
+# alone, and this one reads it into both corners.
+define_process_corner -ext_model_index 0 X
+if {[info exists env(ECO_PHASE)] && $env(ECO_PHASE) eq "extract"} {
     extract_parasitics -ext_model_file $tech(rcx_rules)
-    write_spef $flow_dir/$name.spef
-    foreach corner {SS FF} { read_spef -corner $corner $flow_dir/$name.spef }
+    write_spef $flow_dir/5_eco_before.spef
+    puts "eco: extracted 5_route.odb into $flow_dir/5_eco_before.spef"
+    exit 0
+}
+if {![file exists $flow_dir/5_eco_before.spef]} { stage_fail "$flow_dir/5_eco_before.spef is missing" }
+proc read_parasitics {path} {
+    foreach corner {SS FF} { read_spef -corner $corner $path }
     read_constraints constraints/flow.sdc
     set_propagated_clock [all_clocks]
 }
-define_process_corner -ext_model_index 0 X
 read_constraints constraints/flow.sdc
 set_propagated_clock [all_clocks]
-extract_both 5_eco_before
+read_parasitics $flow_dir/5_eco_before.spef
 set before_setup [worst_slack -max -corner SS]
 set before_hold [worst_slack -min -corner FF]
 puts "eco: extracted, setup [format %.1f $before_setup] ps at SS, hold [format %.1f $before_hold] ps at FF"
@@ -212,6 +223,8 @@ puts "eco: $changed_insts instances changed, wires of $destroyed nets taken up"
 global_route -end_incremental -congestion_report_file $flow_dir/5_eco_congestion.rpt
 detailed_route -output_drc $flow_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
 global_connect
+write_db $flow_dir/5_eco.odb
+puts "eco: wrote $flow_dir/5_eco.odb"
 
 # Count router violations from its own report
 set violations 0
@@ -222,8 +235,10 @@ foreach line [split [read $stream] \n] {
 close $stream
 set antennas [check_antennas -report_file $flow_dir/5_eco_antenna.rpt]
 
-# Time the rerouted block
-extract_both 5_eco_after
+# Time the rerouted block, after the database is written
+extract_parasitics -ext_model_file $tech(rcx_rules)
+write_spef $flow_dir/5_eco_after.spef
+read_parasitics $flow_dir/5_eco_after.spef
 lassign [stage_report eco $flow_dir/5_eco.rpt $setup_margin [list \
     "before the ECO: setup [format %.1f $before_setup] ps at SS, hold [format %.1f $before_hold] ps at FF" \
     "delay buffers taken out in front of the output-data gate: $lag_removed" \
@@ -232,9 +247,6 @@ lassign [stage_report eco $flow_dir/5_eco.rpt $setup_margin [list \
     "nets routed again: $destroyed" \
     "router violations: $violations" \
     "antenna violations: $antennas"]] worst slvt_pct
-
-write_db $flow_dir/5_eco.odb
-puts "eco: wrote $flow_dir/5_eco.odb"
 
 check_supplies
 check_constrained

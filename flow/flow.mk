@@ -192,11 +192,14 @@ build/flow/5_route.odb: $(STAMPS)/route.md5
 
 # Timing and electrical ECO on the routed block, with extracted parasitics
 #
-# It routes again only the nets that it touched, on the router's threads.
+# It extracts in a session of its own, and routes again only the nets that
+# it touched, on the router's threads.
 $(STAMPS)/eco.md5: flow_stamp_force | build/flow/5_route.odb
 	$(call stamp,eco,flow/eco.tcl flow/report.tcl flow/repair.tcl flow/setup.tcl $(FLOW_SDC) build/flow/5_route.odb,$(ROUTE_CORES))
 
 build/flow/5_eco.odb: $(STAMPS)/eco.md5
+	@rm -f build/flow/5_eco_before.spef
+	$(call run_logged,eco_extract,env ECO_PHASE=extract $(OPENROAD) flow/eco.tcl)
 	$(call run_logged,eco,env NUM_CORES=$(ROUTE_CORES) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit flow/eco.tcl)
 
 # Fill, extraction and final timing
