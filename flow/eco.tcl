@@ -10,8 +10,8 @@
 # where the tree step had clocked the output-data group late, and 2 router
 # violations. This stage takes out that lag, repairs the routed block with
 # extracted parasitics, with the cells that it does not change locked in
-# place, and routes again only the nets that the repair touched and the nets
-# of the router's own remaining violations.
+# place, updates the global route of the nets that the repair touched and
+# of the router's own remaining violations, and routes the block again.
 
 source flow/setup.tcl
 source flow/report.tcl
@@ -211,17 +211,38 @@ foreach line [split [read $stream] \n] {
 }
 close $stream
 
+# Take up every signal wire and keep the global routes
+#
+# In eco-4, with only the touched nets' wires taken up, the router still
+# rerouted the whole block in its first pass (8,524 violations after it,
+# 46 GB) and then stopped in its third pass on a pin of an unchanged
+# register for which it found no access point among the kept wires. The
+# global route is updated for the touched nets, and every net is routed
+# afresh along it, as in the detailed route stage.
+puts "eco: $changed_insts instances changed, [dict size $nets] nets touched"
+global_route -end_incremental -congestion_report_file $flow_dir/5_eco_congestion.rpt
 set destroyed 0
-dict for {name net} $nets {
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
         incr destroyed
     }
 }
-puts "eco: $changed_insts instances changed, wires of $destroyed nets taken up"
-global_route -end_incremental -congestion_report_file $flow_dir/5_eco_congestion.rpt
-detailed_route -output_drc $flow_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+puts "eco: wires of $destroyed nets taken up"
+write_db $flow_dir/5_eco_placed.odb
+puts "eco: wrote $flow_dir/5_eco_placed.odb, the repaired block before its route"
+
+# Route
+#
+# In eco-4 the router stopped in its third pass with DRT-1231 (a pin
+# without access point) on the scan input of an unchanged register; the
+# pin stands in the log, and 5_eco_placed.odb lets the next round start
+# from the repaired block.
+if {[catch {detailed_route -output_drc $flow_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    stage_fail "detailed route stopped with $message; the log names the pin, and 5_eco_placed.odb holds the block before the route"
+}
 global_connect
 write_db $flow_dir/5_eco.odb
 puts "eco: wrote $flow_dir/5_eco.odb"

@@ -192,8 +192,8 @@ build/flow/5_route.odb: $(STAMPS)/route.md5
 
 # Timing and electrical ECO on the routed block, with extracted parasitics
 #
-# It extracts in a session of its own, and routes again only the nets that
-# it touched, on the router's threads.
+# It extracts in a session of its own, updates the global route of the nets
+# that it touched, and routes the block again on the router's threads.
 $(STAMPS)/eco.md5: flow_stamp_force | build/flow/5_route.odb
 	$(call stamp,eco,flow/eco.tcl flow/report.tcl flow/repair.tcl flow/setup.tcl $(FLOW_SDC) build/flow/5_route.odb,$(ROUTE_CORES))
 
