@@ -103,6 +103,14 @@ route-4        fill and extraction,    -9.3      -0.06     -9.5      0         1
                finish margin missed                                                    utilization
 eco-1          timing ECO on route-4,  not       n/a       not       n/a       n/a     repair: +16.7 setup,
                stopped in its route    timed               timed                       +5.0 hold (resizer)
+eco-2          ECO stage, stopped by   not       n/a       not       n/a       n/a     repair: +16.7 setup,
+               hand before its route   timed               timed                       +5.0 hold, 647 changed
+eco-3          ECO with the lag taken  not       n/a       not       n/a       n/a     1.36 million router
+               out, stopped in route   timed               timed                       violations at 20% of pass 1
+eco-4          ECO, extraction apart,  not       n/a       not       n/a       n/a     router stopped in pass 3
+               route stopped           timed               timed                       (DRT-1231), 5,072 left
+eco-5          ECO, every wire taken   running   n/a       n/a       n/a       n/a     started from route-4's
+               up                                                                      5_route.odb
 =============  ======================  ========  ========  ========  ========  ======  ==========================
 
 Records: ``sizing.rst`` (synth-1), ``place_1.rst`` (place-1), ``place_2.rst``
@@ -113,7 +121,8 @@ place-8), ``place_9.rst`` (place-9 to place-11), ``place_12.rst`` (place-12),
 ``cts_3.rst`` (cts-3 to cts-11), ``route_2.rst`` (route-2, the clean
 ``make signoff``), ``cts_12.rst`` (cts-12 and route-3), ``drt_1.rst`` (drt-1),
 ``cts_14.rst`` (cts-14) and ``route_4.rst`` (route-4, the clean ``make signoff``
-of the frozen RTL, and the trial eco-1 on its routed database). Runs
+of the frozen RTL, and the trial eco-1 on its routed database) and
+``eco_2.rst`` (eco-2 to eco-5, the ECO stage on route-4's routed database). Runs
 cts-1 and route-1 used the placed database of place-2, cts-3 to cts-11 that
 of place-12, cts-12 that of route-2, drt-1 the global-route checkpoint of
 cts-12, and cts-14 the placed database of route-3. Runs cts-3, cts-4, cts-6, cts-7, cts-8, cts-10 and cts-11 were

@@ -22,7 +22,19 @@ rows, written before any routed block existed, named checks that now pass
 (rtl, lvs, power, corners, parasitics, record); those rows are removed. The
 six checks left open (slack, clocks, electrical, ir, routing, drc) stand in
 `signoff/pending` with their figures. No run has yet confirmed the verdict
-with the pending list as it is now. Figures come from the runs named in the last column
+with the pending list as it is now.
+
+Since route-4 a timing and electrical ECO stage (`flow/eco.tcl`,
+`make eco`) stands between detailed route and finish. It takes out the
+output-data group's clock lag, buffers far clock sinks, repairs slew, setup
+and hold on extracted parasitics, and routes the block again. Its runs on
+route-4's routed database (eco-2 to eco-4, `runs/eco_2.rst`) repaired to
++15.7 ps of setup and +5.0 ps of hold at the resizer's count, but none has
+yet ended with a routed database: one was stopped by hand, one routed on a
+database whose patches extraction had dropped, and one stopped in the
+router's third pass on a pin without access point (DRT-1231). The fifth
+(eco-5) was running when this was written. So no figure below comes from an
+ECO'd block. Figures come from the runs named in the last column
 (records in `runs/`, route-4 in `runs/route_4.rst`).
 
 ![routed layout of route-4, cells by unit](runs/route_4.png)
@@ -100,13 +112,13 @@ is generated, and is renewed only by such a run.
   copies, through a buffer chain whose last wires global route had
   underestimated. Hold misses by up to 9.5 ps at FF on 55 endpoints (scan
   inputs and SRAM write data), 1.3 ps at SS and 1.9 ps at TT, in both modes.
-  `flow/eco.tcl` (a timing ECO on the routed block with extracted
-  parasitics, and an incremental route of the touched nets) was written and
-  run once as a trial: it repaired to setup +16.7 ps and hold +5.0 ps by the
-  resizer's own count, changed 1,621 instances and took up the wires of
-  2,446 nets, but its detailed route was stopped, because with the sign-off
-  run beside it the machine ran out of memory. It is not yet in the make
-  chain, and no ECO result exists.
+  The ECO stage is meant to close these, the slew, clock-slew and port-skew
+  misses and the router's violations; it has not yet produced a routed
+  database (see the status above). `make final` and `make signoff` now run
+  it, so a clean `make signoff` of the present flow has not run either.
+- The ECO's detailed route is no incremental route: the router reroutes the
+  whole block in its first pass, at about 45 GB and three hours on twelve
+  threads.
 - RC correlation misses requirement 9: 69.1% of nets over 2 fF within 10%
   (95% required) and 62 of the 200 worst slacks within 20 ps, up to
   82.6 ps apart. The estimate is high on M2 and M4 and low on M7.
@@ -125,8 +137,11 @@ is generated, and is renewed only by such a run.
   items pass there). In route-4 the check first counted the fill cells
   (97.76%) and then stopped on a wire method that this OpenROAD lacks; both
   are fixed, and the fixed check failed on a copy of the routed database with
-  one wire added on M8, which `checks/test_checks.tcl` now also builds (that
-  case has not yet run inside test_checks itself).
+  one wire added on M8. `make test_checks` on route-4's placed database
+  passed all 18 of its cases, that one included, after two stale cases were
+  mended (the unconstrained-endpoint case damaged a file that no longer held
+  the write outputs' delays, and the missed-margin case called the margin
+  check by its old arguments).
 - Detailed routing takes over 3 hours on twelve threads and peaks at 47.7 GB,
   the machine's whole memory.
 - Design review row T3 stays open as a minor case.
@@ -159,8 +174,9 @@ Other targets:
 | command | what it does |
 |---|---|
 | `make place` | synthesis, floorplan, power grid, global placement, scan stitching and placement |
-| `make final` | clock tree, global and detailed route, fill, extraction and GDS |
-| `openroad flow/eco.tcl` | trial timing ECO on `5_route.odb` (not in the make chain yet) |
+| `make final` | clock tree, global and detailed route, the timing and electrical ECO, fill, extraction and GDS |
+| `make eco` | the ECO stage alone on `5_route.odb`: extraction in a session of its own, then repair with unchanged cells locked, the touched nets' global route, and a new detailed route of the block |
+| `make test_checks DB=...` | the floorplan and flow checks on damaged copies of a placed database (18 cases) |
 | `make signoff` | the whole flow from a clean checkout, `signoff run`, the floorplan check on the final database, the RC correlation, the scan shift simulation and the four-state simulation |
 | `make synth_timing` | timing of the synthesized netlist without wires |
 | `make paths` | the worst placed paths by unit |
