@@ -104,9 +104,12 @@ second 5,072 against 4,562. The run wrote no database: the stage wrote
 Diagnosis. With only 1,342 nets' wires taken up, the router still rerouted
 the whole block in its first pass, at the time and memory of a full route,
 so keeping the other wires saved nothing. The register whose scan input
-lost its access is unchanged and was locked in legalization; which kept wire
-or new neighbour took its access was not read, because no database of the
-repaired block was kept. Fix, commit 978a919: the stage writes
+lost its access is unchanged and was locked in legalization. eco-5 repeats
+the repair (1,044 instances changed), and its repaired block,
+``5_eco_placed.odb``, shows the register at 339.7, 159.0 um among three
+BUFx24 leaf buffers, four BUFx8 delay buffers, ten BUFx2 hold buffers and
+three clock-load inverters within 1 um of its cell; its scan input's net has
+three pins. Which shape took the pin's access was not read. Fix, commit 978a919: the stage writes
 ``5_eco_placed.odb`` before the route, names the router's error when it
 stops, and takes up every signal wire once the global route of the touched
 nets is updated, so that every net is routed afresh along its global route
