@@ -118,5 +118,22 @@ as in the detailed route stage.
 eco-5
 -----
 
-Commit 978a919, started at once on the same checkpoint; it had not ended
-when this record was written.
+Commit 978a919, started at once on the same checkpoint. Its repair
+repeated eco-4's, and with every signal wire taken up the route follows
+route-4's full route closely::
+
+    eco: 1044 instances changed, 2053 nets touched
+    eco: wires of 119992 nets taken up
+    eco: wrote build/flow/5_eco_placed.odb, the repaired block before its route
+    Start 0th optimization iteration.
+      Number of violations = 36128.
+      elapsed time = 00:38:09, peak = 47719.98 (MB)
+    Start 1st optimization iteration.
+      Number of violations = 4512.
+      elapsed time = 00:56:31
+    Start 2nd optimization iteration.
+      Completing 40% with 3955 violations.
+
+(route-4: 35,968 and 4,562 after the first two passes). The run had reached
+this point, about two hours in, when this record was written; it had not
+ended, and no figure of the routed ECO block exists yet.

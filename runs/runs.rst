@@ -109,8 +109,8 @@ eco-3          ECO with the lag taken  not       n/a       not       n/a       n
                out, stopped in route   timed               timed                       violations at 20% of pass 1
 eco-4          ECO, extraction apart,  not       n/a       not       n/a       n/a     router stopped in pass 3
                route stopped           timed               timed                       (DRT-1231), 5,072 left
-eco-5          ECO, every wire taken   running   n/a       n/a       n/a       n/a     started from route-4's
-               up                                                                      5_route.odb
+eco-5          ECO, every wire taken   running   n/a       n/a       n/a       n/a     36,128 then 4,512 router
+               up, in its route                                                        violations (route-4: 35,968, 4,562)
 =============  ======================  ========  ========  ========  ========  ======  ==========================
 
 Records: ``sizing.rst`` (synth-1), ``place_1.rst`` (place-1), ``place_2.rst``
