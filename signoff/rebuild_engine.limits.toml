@@ -82,3 +82,10 @@ max = 18.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 40.0
+
+# Frozen outline: a 2:1 die, long edge north, at 46% utilization of the
+# measured cell area (die 419.040 x 209.520 um)
+[[goal]]
+figure = "die_area_um2"
+min = 87790.0
+max = 87805.0
