@@ -7,6 +7,7 @@ set utilization_tolerance 1.0
 set aspect_tolerance 0.01
 set keep_out 1.0
 set channel_min 11.0
+set stack_gap_max 1.08
 set top_signal_layer M7
 set power_layers {M8 M9}
 set chain_clocks {clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_cfg}
@@ -111,12 +112,15 @@ set row_detail ""
 foreach x [lsort -integer [dict keys $columns]] {
     set stack [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [dict get $columns $x]]
     set floor [$core yMin]
+    set gap_max 0
     foreach inst $stack {
-        if {[[$inst getBBox] yMin] != $floor} {
+        set gap [expr {[[$inst getBBox] yMin] - $floor}]
+        if {$gap < 0 || $gap > $gap_max} {
             set row_ok 0
             append row_detail " [$inst getName] floats"
         }
         set floor [[$inst getBBox] yMax]
+        set gap_max [expr {round($stack_gap_max * [$block getDbUnitsPerMicron])}]
         if {[$inst getOrient] ni {R0 MY}} {
             set row_ok 0
             append row_detail " [$inst getName] is [$inst getOrient]"

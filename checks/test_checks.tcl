@@ -68,6 +68,13 @@ floorplan_case flipped_bank macro_row {
     $inst setOrient MX
     $inst setPlacementStatus FIRM
 }
+floorplan_case lifted_pointer_ram macro_row {
+    set inst [$block findInst u_pointer_ram.u_macro]
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y + 3 * $dbu}]
+    $inst setPlacementStatus FIRM
+}
 floorplan_case narrow_channel channels {
     set inst [$block findInst u_run_bank1.u_macro]
     lassign [$inst getLocation] x y

@@ -124,6 +124,13 @@ proc pin_edge {master} {
     stage_fail "[$master getName] has signal pins on both or neither vertical edge"
 }
 
+# Keep two rows between stacked macros
+#
+# The pointer RAM's lowest pin (rd_out[0]) lies 48 nm above its bottom edge,
+# and stacked flush on the link RAM it faced that macro's M4 obstruction at
+# the same distance. The router found no clean access there and ended
+# route-4 and eco-6 on one M4 spacing violation after 64 passes.
+set stack_gap 0.54
 set x [expr {$margin_x * $dbu}]
 set y_floor [expr {round($margin_y * $dbu)}]
 set site_dbu [expr {round($site * $dbu)}]
@@ -138,11 +145,11 @@ foreach column $columns {
         $inst setOrient $orient
         $inst setLocation [expr {round($x)}] $y
         $inst setPlacementStatus FIRM
-        set y [expr {$y + [$master getHeight]}]
+        puts "floorplan: [$inst getName] ([$master getName]) at [format %.3f [expr {$x / $dbu}]] [format %.3f [expr {$y / double($dbu)}]] $orient"
+        set y [expr {$y + [$master getHeight] + round($stack_gap * $dbu)}]
         set width [expr {max($width, [$master getWidth])}]
-        puts "floorplan: [$inst getName] ([$master getName]) at [format %.3f [expr {$x / $dbu}]] [format %.3f [expr {($y - [$master getHeight]) / double($dbu)}]] $orient"
     }
-    set macro_top [expr {max($macro_top, $y / double($dbu))}]
+    set macro_top [expr {max($macro_top, ($y - round($stack_gap * $dbu)) / double($dbu))}]
     set channel_start [expr {$x + $width}]
     set x [expr {ceil(($channel_start + $channel * $dbu - $margin_x * $dbu) / $site_dbu) * $site_dbu + $margin_x * $dbu}]
     lappend channels [list [expr {$channel_start / $dbu}] [expr {$x / $dbu}]]

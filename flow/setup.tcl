@@ -66,9 +66,10 @@ proc read_constraints {path} {
 # Check the macros
 #
 # Each is fixed in place, upright, inside the core, overlaps nothing and
-# stands on the south edge or on the macro below it.
+# stands on the south edge or within a small gap above the macro below it.
 proc check_macros {} {
     set block [ord::get_db_block]
+    set stack_gap_max [expr {round(1.08 * [$block getDbUnitsPerMicron])}]
     set core [$block getCoreArea]
     set macros {}
     foreach inst [$block getInsts] {
@@ -90,7 +91,8 @@ proc check_macros {} {
             if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
                 stage_fail "$name overlaps [$other getName]"
             }
-            if {[$other_box yMax] == [$box yMin] && [$other_box xMin] == [$box xMin]} { set supported 1 }
+            set gap [expr {[$box yMin] - [$other_box yMax]}]
+            if {$gap >= 0 && $gap <= $stack_gap_max && [$other_box xMin] == [$box xMin]} { set supported 1 }
         }
         if {!$supported} { stage_fail "$name stands neither on the south edge nor on another macro" }
     }
