@@ -246,3 +246,8 @@ $(VIEWS)/$(TOP).gds: $(STAMPS)/views.md5
 	$(call run_logged,views_ff,env VIEW=FF $(OPENROAD) flow/views.tcl)
 	$(call run_logged,views_physical,env VIEW=physical $(OPENROAD) flow/views.tcl)
 	cp build/flow/6_final.gds $@
+
+# Bump feed points for static IR drop, from the power grid
+.PHONY: bumps
+bumps: build/flow/2_pdn.odb
+	$(call run_logged,bumps,env DB=build/flow/2_pdn.odb OUT=signoff/rebuild_engine.power.toml $(OPENROAD) flow/bumps.tcl)

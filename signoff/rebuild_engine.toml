@@ -1,4 +1,4 @@
-include = "signoff/rebuild_engine.limits.toml"
+include = ["signoff/rebuild_engine.limits.toml", "signoff/rebuild_engine.power.toml"]
 design = "design.json"
 
 # The routed database by default; -D database=... judges an earlier checkpoint
@@ -107,55 +107,6 @@ reason = "access fields held stable on clk_cfg while the request is up, taken on
 scheme = "qualified"
 from = ["access_read_data*"]
 reason = "read data held stable on clk_core while the acknowledge is up, taken on clk_cfg after the synchronized acknowledge"
-
-# Static IR drop
-#
-# The chip's bumps stand on a grid of 43.2 by 48.6 um for each rail, VDD and
-# VSS side by side along x, so each bump lands on an M9 strap of its own
-# net. Each bump is fed at three points along its strap, 6 um apart, under
-# its 16 um pad. The points follow the M9 straps of the present outline.
-[power]
-workload = "test=workload"
-sources.VDD = [
-    ["M9", 8.32, 18.30], ["M9", 8.32, 24.30], ["M9", 8.32, 30.30], ["M9", 8.32, 66.90], ["M9", 8.32, 72.90], ["M9", 8.32, 78.90],
-    ["M9", 8.32, 115.50], ["M9", 8.32, 121.50], ["M9", 8.32, 127.50], ["M9", 8.32, 164.10], ["M9", 8.32, 170.10], ["M9", 8.32, 176.10],
-    ["M9", 51.52, 18.30], ["M9", 51.52, 24.30], ["M9", 51.52, 30.30], ["M9", 51.52, 66.90], ["M9", 51.52, 72.90], ["M9", 51.52, 78.90],
-    ["M9", 51.52, 115.50], ["M9", 51.52, 121.50], ["M9", 51.52, 127.50], ["M9", 51.52, 164.10], ["M9", 51.52, 170.10], ["M9", 51.52, 176.10],
-    ["M9", 94.72, 18.30], ["M9", 94.72, 24.30], ["M9", 94.72, 30.30], ["M9", 94.72, 66.90], ["M9", 94.72, 72.90], ["M9", 94.72, 78.90],
-    ["M9", 94.72, 115.50], ["M9", 94.72, 121.50], ["M9", 94.72, 127.50], ["M9", 94.72, 164.10], ["M9", 94.72, 170.10], ["M9", 94.72, 176.10],
-    ["M9", 137.92, 18.30], ["M9", 137.92, 24.30], ["M9", 137.92, 30.30], ["M9", 137.92, 66.90], ["M9", 137.92, 72.90], ["M9", 137.92, 78.90],
-    ["M9", 137.92, 115.50], ["M9", 137.92, 121.50], ["M9", 137.92, 127.50], ["M9", 137.92, 164.10], ["M9", 137.92, 170.10], ["M9", 137.92, 176.10],
-    ["M9", 181.12, 18.30], ["M9", 181.12, 24.30], ["M9", 181.12, 30.30], ["M9", 181.12, 66.90], ["M9", 181.12, 72.90], ["M9", 181.12, 78.90],
-    ["M9", 181.12, 115.50], ["M9", 181.12, 121.50], ["M9", 181.12, 127.50], ["M9", 181.12, 164.10], ["M9", 181.12, 170.10], ["M9", 181.12, 176.10],
-    ["M9", 224.32, 18.30], ["M9", 224.32, 24.30], ["M9", 224.32, 30.30], ["M9", 224.32, 66.90], ["M9", 224.32, 72.90], ["M9", 224.32, 78.90],
-    ["M9", 224.32, 115.50], ["M9", 224.32, 121.50], ["M9", 224.32, 127.50], ["M9", 224.32, 164.10], ["M9", 224.32, 170.10], ["M9", 224.32, 176.10],
-    ["M9", 267.52, 18.30], ["M9", 267.52, 24.30], ["M9", 267.52, 30.30], ["M9", 267.52, 66.90], ["M9", 267.52, 72.90], ["M9", 267.52, 78.90],
-    ["M9", 267.52, 115.50], ["M9", 267.52, 121.50], ["M9", 267.52, 127.50], ["M9", 267.52, 164.10], ["M9", 267.52, 170.10], ["M9", 267.52, 176.10],
-    ["M9", 310.72, 18.30], ["M9", 310.72, 24.30], ["M9", 310.72, 30.30], ["M9", 310.72, 66.90], ["M9", 310.72, 72.90], ["M9", 310.72, 78.90],
-    ["M9", 310.72, 115.50], ["M9", 310.72, 121.50], ["M9", 310.72, 127.50], ["M9", 310.72, 164.10], ["M9", 310.72, 170.10], ["M9", 310.72, 176.10],
-    ["M9", 353.92, 18.30], ["M9", 353.92, 24.30], ["M9", 353.92, 30.30], ["M9", 353.92, 66.90], ["M9", 353.92, 72.90], ["M9", 353.92, 78.90],
-    ["M9", 353.92, 115.50], ["M9", 353.92, 121.50], ["M9", 353.92, 127.50], ["M9", 353.92, 164.10], ["M9", 353.92, 170.10], ["M9", 353.92, 176.10],
-]
-sources.VSS = [
-    ["M9", 27.92, 18.30], ["M9", 27.92, 24.30], ["M9", 27.92, 30.30], ["M9", 27.92, 66.90], ["M9", 27.92, 72.90], ["M9", 27.92, 78.90],
-    ["M9", 27.92, 115.50], ["M9", 27.92, 121.50], ["M9", 27.92, 127.50], ["M9", 27.92, 164.10], ["M9", 27.92, 170.10], ["M9", 27.92, 176.10],
-    ["M9", 71.12, 18.30], ["M9", 71.12, 24.30], ["M9", 71.12, 30.30], ["M9", 71.12, 66.90], ["M9", 71.12, 72.90], ["M9", 71.12, 78.90],
-    ["M9", 71.12, 115.50], ["M9", 71.12, 121.50], ["M9", 71.12, 127.50], ["M9", 71.12, 164.10], ["M9", 71.12, 170.10], ["M9", 71.12, 176.10],
-    ["M9", 114.32, 18.30], ["M9", 114.32, 24.30], ["M9", 114.32, 30.30], ["M9", 114.32, 66.90], ["M9", 114.32, 72.90], ["M9", 114.32, 78.90],
-    ["M9", 114.32, 115.50], ["M9", 114.32, 121.50], ["M9", 114.32, 127.50], ["M9", 114.32, 164.10], ["M9", 114.32, 170.10], ["M9", 114.32, 176.10],
-    ["M9", 157.52, 18.30], ["M9", 157.52, 24.30], ["M9", 157.52, 30.30], ["M9", 157.52, 66.90], ["M9", 157.52, 72.90], ["M9", 157.52, 78.90],
-    ["M9", 157.52, 115.50], ["M9", 157.52, 121.50], ["M9", 157.52, 127.50], ["M9", 157.52, 164.10], ["M9", 157.52, 170.10], ["M9", 157.52, 176.10],
-    ["M9", 200.72, 18.30], ["M9", 200.72, 24.30], ["M9", 200.72, 30.30], ["M9", 200.72, 66.90], ["M9", 200.72, 72.90], ["M9", 200.72, 78.90],
-    ["M9", 200.72, 115.50], ["M9", 200.72, 121.50], ["M9", 200.72, 127.50], ["M9", 200.72, 164.10], ["M9", 200.72, 170.10], ["M9", 200.72, 176.10],
-    ["M9", 243.92, 18.30], ["M9", 243.92, 24.30], ["M9", 243.92, 30.30], ["M9", 243.92, 66.90], ["M9", 243.92, 72.90], ["M9", 243.92, 78.90],
-    ["M9", 243.92, 115.50], ["M9", 243.92, 121.50], ["M9", 243.92, 127.50], ["M9", 243.92, 164.10], ["M9", 243.92, 170.10], ["M9", 243.92, 176.10],
-    ["M9", 287.12, 18.30], ["M9", 287.12, 24.30], ["M9", 287.12, 30.30], ["M9", 287.12, 66.90], ["M9", 287.12, 72.90], ["M9", 287.12, 78.90],
-    ["M9", 287.12, 115.50], ["M9", 287.12, 121.50], ["M9", 287.12, 127.50], ["M9", 287.12, 164.10], ["M9", 287.12, 170.10], ["M9", 287.12, 176.10],
-    ["M9", 330.32, 18.30], ["M9", 330.32, 24.30], ["M9", 330.32, 30.30], ["M9", 330.32, 66.90], ["M9", 330.32, 72.90], ["M9", 330.32, 78.90],
-    ["M9", 330.32, 115.50], ["M9", 330.32, 121.50], ["M9", 330.32, 127.50], ["M9", 330.32, 164.10], ["M9", 330.32, 170.10], ["M9", 330.32, 176.10],
-    ["M9", 373.52, 18.30], ["M9", 373.52, 24.30], ["M9", 373.52, 30.30], ["M9", 373.52, 66.90], ["M9", 373.52, 72.90], ["M9", 373.52, 78.90],
-    ["M9", 373.52, 115.50], ["M9", 373.52, 121.50], ["M9", 373.52, 127.50], ["M9", 373.52, 164.10], ["M9", 373.52, 170.10], ["M9", 373.52, 176.10],
-]
 
 [[allow]]
 what = "unread_input"
