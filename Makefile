@@ -91,6 +91,24 @@ four_state_bad: $(SIM_MODELS) $(FOUR_STATE_NETLIST)
 	env NETLIST=$(FOUR_STATE_NETLIST) MODELS=$(SIM_MODELS) OUT=build/checks/four_state_bad TIMEOUT=$(SIM_TIMEOUT) DAMAGE=upd_ready \
 	  tclsh checks/four_state.tcl
 
+# Hand-off views against the routed block
+#
+# VIEW_DIR, VIEW_FLOW_DIR and VIEW_TECH_DIR may name another run's views,
+# database and technology set-up. view_check_bad damages copies of the SS
+# model and the abstract and passes only when the check catches both.
+VIEW_DIR ?= $(VIEWS)
+VIEW_FLOW_DIR ?= build/flow
+VIEW_TECH_DIR ?= build/tech
+VIEW_CHECK := env VIEWS_DIR=$(VIEW_DIR) FLOW_DIR=$(VIEW_FLOW_DIR) TECH_DIR=$(VIEW_TECH_DIR) TIMEOUT=$(SIM_TIMEOUT)
+
+.PHONY: view_check view_check_bad
+
+view_check:
+	$(VIEW_CHECK) OUT=build/checks/view_check tclsh checks/view_check.tcl
+
+view_check_bad:
+	$(VIEW_CHECK) OUT=build/checks/view_check_bad DAMAGE=1 tclsh checks/view_check.tcl
+
 # Continuous integration
 #
 # The mutant run takes about 5 minutes on 4 threads and coverage under a
@@ -111,6 +129,7 @@ signoff: final views
 	$(MAKE) rc_correlation || status=1; \
 	$(MAKE) scan_shift SCAN_NETLIST=build/flow/6_final.v || status=1; \
 	$(MAKE) four_state || status=1; \
+	$(MAKE) view_check || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: at least one check failed"; fi; \
 	exit $$status
 
