@@ -1,0 +1,165 @@
+Flow guide
+==========
+
+The flow takes a block from its RTL to GDS and hand-off views with Yosys and
+OpenROAD, one Tcl script per stage, driven by make. Each stage reads the
+checkpoint of the stage before it from ``build/flow`` and writes its own. A
+stage runs again only when the content of its scripts, inputs or settings
+changes, which make records as md5 sums in ``build/flow/stamps``. The
+technology set-up is generated from the installed ASAP7 kit into
+``build/tech`` before synthesis, and every stage sources it. This guide tells
+you how to take the next block through the same flow.
+
+Files of a block
+----------------
+
+Your block brings the files below. Everything else in ``tech/``, ``flow/``
+and ``checks/`` you take as it is, except the plans named in the second table.
+
+===============================  ============================================================
+file                             contents
+===============================  ============================================================
+``design.json``                  top module, RTL files in compile order, clocks, resets,
+                                 macros and the testbench runs
+``constraints/clocks.sdc``       clocks and their uncertainty
+``constraints/interfaces.sdc``   drivers, loads, derates, port delays and exceptions, by clock
+                                 and interface
+``constraints/func.sdc``,        the signed-off modes, and ``flow.sdc`` for the stages from
+``shift.sdc``, ``flow.sdc``      the clock tree on, with the scan enable left free
+``flow/outline.tcl``             the core and die margins, fixed at RTL freeze
+``flow/layer_rc.tcl``            per-layer wire RC, written by ``make rc_fit`` from your own
+                                 block's extraction
+``signoff/NAME.toml``            the sign-off configuration, with the bump feed points under
+                                 ``[power]``
+===============================  ============================================================
+
+The block's physical plans are still written inside four stage scripts.
+Rewrite these parts for your block:
+
+==========================  ===============================================================
+script                      part that names this block
+==========================  ===============================================================
+``flow/floorplan.tcl``      macro order and channels, north pin groups and their order,
+                            clock, control and scan pin places, target utilization
+``flow/pdn.tcl``            strap widths and pitches, macro grid
+``flow/cts.tcl``            clock-gate split size, gates kept whole, the output-data gate's
+                            lag and enable path, SRAM clock lead, scan chain count
+``flow/eco.tcl``            the delay chain that it takes out in front of the output-data
+                            gate
+==========================  ===============================================================
+
+Stages
+------
+
+Every stage reads the technology set-up and ``flow/setup.tcl``, which loads
+the SS and FF views and checks macros, supplies, constraints and the SLVT
+share. The placement stages read the functional constraints, and the stages
+from the clock tree on read ``constraints/flow.sdc``.
+
+===================  =========================  ==========================  ==============================  ==============
+make target          script                     reads                       writes                          setup margin
+                                                                                                            at SS
+===================  =========================  ==========================  ==============================  ==============
+``tech``             ``tech/make_tech.tcl``     the kit, macro names        ``build/tech/tech.tcl``,
+                                                                            ``lib/``, ``dont_use.txt``
+``synth``            ``flow/synth.tcl``         ``design.json``, RTL        ``build/synth/TOP.v``,
+                                                                            ``cells.rpt``
+``floorplan``        ``flow/floorplan.tcl``     netlist, outline            ``1_floorplan.odb``, ``.rpt``
+``pdn``              ``flow/pdn.tcl``           ``1_floorplan.odb``         ``2_pdn.odb``
+``gpl``              ``flow/global_place.tcl``  ``2_pdn.odb``               ``3_gpl.odb``,
+                                                                            ``scan_chains.rpt``
+``place``            ``flow/place.tcl``         ``3_gpl.odb``               ``3_place.odb``, ``.def``,      70 ps
+                                                                            ``.rpt``, ``.png``
+``cts``              ``flow/cts.tcl``           ``3_place.odb``             ``4_cts.odb``, ``.rpt``,        40 ps
+                                                                            ``4_cts_scan_chains.rpt``
+``global_route``     ``flow/global_route.tcl``  ``4_cts.odb``               ``5_grt.odb``, ``.rpt``         20 ps, no
+                                                                                                            overflow
+``route``            ``flow/detail_route.tcl``  ``5_grt.odb``               ``5_route.odb``, a draft
+``eco``              ``flow/eco.tcl``           ``5_route.odb``             ``5_eco_before.spef``,          none, repairs
+                                                                            ``5_eco_placed.odb``,           to 10 ps
+                                                                            ``5_eco.odb``
+``final``            ``flow/finish.tcl``,       ``5_eco.odb``               ``6_final.odb``, ``.def``,      0 ps
+                     ``flow/stream.py``                                     ``.v``, ``.spef``, ``.gds``
+``views``            ``flow/views.tcl``         ``6_final.odb``, ``.spef``  ``build/views``
+===================  =========================  ==========================  ==============================  ==============
+
+A stage writes its worst setup slack and margin to ``build/flow/STAGE.margin``
+and keeps its database either way. The next stage starts only when the gate
+``STAGE_margin`` passes, so a missed margin stops the chain.
+``MARGIN_CHECK=warn`` lets an exploratory run go on, and ``make signoff``
+never sets it. Every hold repair aims at 5 ps at SS and FF, with the hold-fix
+buffers alone. The draft route only gives the ECO its extracted parasitics,
+because the ECO takes up every signal wire and routes the block again.
+
+The make variables ``NUM_CORES`` (6), ``ROUTE_CORES`` (4), ``PLACE_DENSITY``
+(0.60) and ``PLACE_GROWTH`` (1.04) are the block's own settings. The detailed
+router took 45 GB on twelve threads in run eco-6, so set
+``ROUTE_CORES`` for the memory that you have.
+
+Technology set-up
+-----------------
+
+``tech/make_tech.tcl`` reads the kit's Liberty, configuration and extraction
+rules and writes ``build/tech/tech.tcl``. It only removes cells or tightens
+limits, and derives its lists as follows.
+
+- The don't-use list takes the kit's own ``DONT_USE_CELLS`` patterns, every
+  cell marked ``dont_use`` in the Liberty, every latch, which has no scan
+  equivalent, and every flip-flop without a scan twin of the same flavor,
+  drive, clock edge and outputs. ``dont_use.txt`` gives each cell's reason.
+- Synthesis also bars every sequential cell except the register flop, the
+  smallest rising-edge LVT flip-flop with a scan twin. Scan flops come from
+  the scan swap and clock gates from the RTL.
+- The clock-tree cells are the LVT buffers whose output capacitance limit is
+  four to sixteen times that of the weakest LVT buffer, and the root is the
+  strongest LVT buffer.
+- The hold-fix cells are the two weakest RVT buffers.
+- The SLVT cap is 25% of placed cells, from the specification. SLVT stays
+  barred except while setup repair runs, and every stage fails above the cap.
+- Signals use the kit's routing range (M2 to M7) and clocks M4 to M7. M8 and
+  M9 carry power only and take their resistance from the extraction rules,
+  because the kit's RC script stops at M7.
+
+The FF macro views are copied under a library name of their own, because one
+session reads both corners. For this kit the set-up built for run eco-6 holds:
+
+====================================  ==========================================================
+list                                  size
+====================================  ==========================================================
+cells read (three flavors at SS)      606
+don't-use                             270, of which 243 match the kit's patterns, 18 are latches
+                                      and 9 are flip-flops without a scan twin
+synthesis don't-use                   287
+flip-flops with a scan twin           18, with ``DFFHQNx1_ASAP7_75t_L`` as the register flop
+clock-tree cells                      6 (``BUFx8``, ``BUFx10``, ``BUFx12``, ``BUFx12f``,
+                                      ``BUFx16f`` and ``BUFx24`` in LVT), with ``BUFx24`` as root
+hold-fix cells                        2 (``BUFx2`` and ``BUFx3`` in RVT)
+power-only layer resistance           M8 0.00845, M9 0.00889 ohm/um
+====================================  ==========================================================
+
+Views and sign-off
+------------------
+
+``make views`` writes the hand-off views of the routed block into
+``build/views``, in one OpenROAD session for each corner. A session with both
+corners loaded would give the fast model the slow clock-to-output.
+The integration notes list the views under Hand-off views.
+
+``make view_check`` holds the views to the routed block. It times the block in
+OpenSTA with its extracted parasitics and the functional constraints, one
+corner per session and without derates or uncertainty, as the models are
+written. It then times each model as a cell in a small wrapper at the same
+periods and output load. It compares setup, hold and clock-to-output at a few
+ports of each interface within 2 ps, and checks that the abstract has the
+database's pin names, directions, layers and sides and its north pin order.
+``VIEW_DIR``, ``VIEW_FLOW_DIR`` and ``VIEW_TECH_DIR`` point it at another
+run. ``make view_check_bad`` shifts one setup arc of the SS model by 10 ps and
+swaps two north pins of the abstract, and passes only when the check catches
+both.
+
+``make signoff`` builds every stage from a clean checkout, writes the views
+and runs ``signoff run signoff/NAME.toml`` in both modes, followed by the
+project's own checks: the floorplan check on the final database, the RC
+correlation, the scan shift simulation, the four-state simulation and the
+view check. It takes several hours. ``signoff run ... --only GROUP`` judges
+one group while you work.
