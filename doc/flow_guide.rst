@@ -28,7 +28,7 @@ file                             contents
 ``shift.sdc``, ``flow.sdc``      the clock tree on, with the scan enable left free
 ``flow/outline.tcl``             the core and die margins, fixed at RTL freeze
 ``flow/layer_rc.tcl``            per-layer wire RC, written by ``make rc_fit`` from your own
-                                 block's extraction
+                                 block's extraction (an empty file keeps the kit's values)
 ``signoff/NAME.toml``            the sign-off configuration, with the bump feed points under
                                  ``[power]``
 ===============================  ============================================================
@@ -51,9 +51,9 @@ script                      part that names this block
 Stages
 ------
 
-Every stage reads the technology set-up and ``flow/setup.tcl``, which loads
-the SS and FF views and checks macros, supplies, constraints and the SLVT
-share. The placement stages read the functional constraints, and the stages
+Every OpenROAD stage sources ``flow/setup.tcl``, which reads the technology
+set-up, loads the SS and FF views and checks macros, supplies, constraints and
+the SLVT share. The placement stages read the functional constraints, and the stages
 from the clock tree on read ``constraints/flow.sdc``.
 
 ===================  =========================  ==========================  ==============================  ==============
