@@ -47,13 +47,18 @@ if {$view eq "physical"} {
     write_sdc -no_timestamp $views_dir/$top.sdc
     puts "views: wrote $views_dir/$top.lef, $top.v and $top.sdc"
 } else {
-    # Write the timing model from the functional constraints without port drivers
+    # Write the timing model from the functional constraints without port
+    # drivers or output loads
     #
-    # The model would otherwise count the driving cell into every arc.
+    # The model would otherwise count the driving cell into every arc, and
+    # the constraints' 3 fF output load twice into clock-to-output: its
+    # load table adds the load on top of delays that already held it (eco-6:
+    # 9.5 to 11.7 ps late at SS, 4.5 to 5.1 ps at FF, by the view check).
     set ::clock_tree_built 1
     set ::timing_views 1
-    read_spef $flow_dir/6_final.spef
     read_sdc constraints/func.sdc
+    set_load 0 [all_outputs]
+    read_spef $flow_dir/6_final.spef
     set_propagated_clock [all_clocks]
     write_timing_model -library_name ${top}_$corner -cell_name $top $views_dir/${top}_$corner.lib
     file copy -force $flow_dir/6_final.spef $views_dir/${top}_$corner.spef
