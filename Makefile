@@ -127,6 +127,7 @@ signoff: final views
 	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	$(MAKE) check_floorplan DB=build/flow/6_final.odb || status=1; \
 	$(MAKE) rc_correlation || status=1; \
+	$(MAKE) rc_causes || status=1; \
 	$(MAKE) scan_shift SCAN_NETLIST=build/flow/6_final.v || status=1; \
 	$(MAKE) four_state || status=1; \
 	$(MAKE) view_check || status=1; \

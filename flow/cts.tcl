@@ -45,17 +45,10 @@ global_connect
 # Each gate with more than gate_limit registers is cloned, and each copy
 # takes one cluster of registers by location, so that its subtree is one or
 # two buffers deep.
-#
-# The two gates of the writer's output stage stay whole, because their
-# enables are tw_ready's only loads. Split, they spread its enable along the
-# north edge, and the tw_ready path was the worst in every such run (runs
-# cts-6, cts-7 and cts-11).
 set gate_limit 32
-set whole_gates {u_table_writer.u_output_gate.u_icg u_table_writer.u_output_data_gate.u_icg}
 set clones 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
-    if {[$inst getName] in $whole_gates} continue
     set gated [[$inst findITerm GCLK] getNet]
     set points {}
     foreach iterm [$gated getITerms] {
@@ -92,93 +85,6 @@ foreach inst [$block getInsts] {
 }
 global_connect
 puts "cts: $clones clock-gate copies for gates of more than $gate_limit registers"
-
-# Build the output-data gate's enable beside the tw_ready port
-#
-# Both output-stage gates share the first gates of their enable logic, and
-# placement put those beside the output gate, about 125 um of wire south of
-# the port, with the data gate a further 130 um east. After repair the path
-# from tw_ready into the data gate's enable had 34.6 ps at SS, with 39 ps in
-# the last wire alone (run route-3). Every cell between the port's input
-# buffer and the data gate's enable that also drives other loads is copied,
-# so that the data gate has a path of its own, and that path and the gate
-# move beside the input buffer. The tree builder then moves the gate to the
-# centre of its registers' box, as it did before, and the enable's last wire
-# ends there. With the path moved, the tw_ready path left the worst paths
-# after repair, and the gate's other enable input, at +47.9 ps, led the stage
-# (run cts-14).
-proc path_from_net {net target depth} {
-    # A list of {instance input-pin} from the load of target to the driver
-    # of net, or {} with found 0
-    if {[$net getId] == [$target getId]} { return [list 1 {}] }
-    if {$depth == 0} { return [list 0 {}] }
-    set driver ""
-    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
-    if {$driver eq "" || [$driver findITerm CLK] ne "NULL"} { return [list 0 {}] }
-    foreach input [$driver getITerms] {
-        if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
-        lassign [path_from_net [$input getNet] $target [expr {$depth - 1}]] found path
-        if {$found} { return [list 1 [concat $path [list [list $driver [[$input getMTerm] getName]]]]] }
-    }
-    return [list 0 {}]
-}
-proc signal_output {inst} {
-    set outputs [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
-    if {[llength $outputs] != 1} { stage_fail "[$inst getName] has [llength $outputs] outputs on the tw_ready path" }
-    return [lindex $outputs 0]
-}
-set data_gate [$block findInst u_table_writer.u_output_data_gate.u_icg]
-if {$data_gate eq "NULL"} { stage_fail "no output-data gate u_table_writer.u_output_data_gate.u_icg" }
-set tw_ready_net [[$block findBTerm tw_ready] getNet]
-lassign [path_from_net [[$data_gate findITerm ENA] getNet] $tw_ready_net 8] found tw_path
-if {!$found || ![llength $tw_path]} { stage_fail "no path of up to 8 cells from tw_ready to the output-data gate's enable" }
-
-# The input buffer stays at the port and anchors the path
-set anchor [lindex $tw_path 0 0]
-set anchor_cell [get_lib_cells -quiet */[[$anchor getMaster] getName]]
-if {![llength $anchor_cell] || ![get_property [lindex $anchor_cell 0] is_buffer]} {
-    stage_fail "tw_ready's first load [$anchor getName] is not an input buffer"
-}
-set tw_path [lrange $tw_path 1 end]
-
-# Copy the shared cells, walking back from the gate
-set next_pin [$data_gate findITerm ENA]
-set copied 0
-set own_path {}
-foreach entry [lreverse $tw_path] {
-    lassign $entry inst pin_name
-    set output [signal_output $inst]
-    set net [$output getNet]
-    set shared [expr {[llength [$net getBTerms]] > 0}]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getId] != [$next_pin getId]} { set shared 1 }
-    }
-    if {$shared} {
-        set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_tw_data"]
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-            }
-        }
-        set copy_net [odb::dbNet_create $block "[$net getName]_tw_data"]
-        [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
-        $next_pin disconnect
-        $next_pin connect $copy_net
-        set inst $copy
-        incr copied
-    }
-    lappend own_path $inst
-    set next_pin [$inst findITerm $pin_name]
-}
-
-# Move the path and the gate beside the input buffer
-lassign [$anchor getLocation] anchor_x anchor_y
-foreach inst [concat $own_path [list $data_gate]] {
-    $inst setLocation $anchor_x $anchor_y
-    $inst setPlacementStatus PLACED
-}
-global_connect
-puts "cts: tw_ready path of [llength $own_path] cells to the output-data gate, $copied copied, moved beside [$anchor getName] with the gate"
 
 # Take the SRAM clock pins off the tree
 #
@@ -341,27 +247,6 @@ proc insert_delay {pin count master} {
     $pin connect $upper
 }
 
-# Clock the table writer's output data late
-#
-# Its gate's enable carries tw_ready, which arrives 410 ps after the mean
-# clock, and the gate is clocked a subtree ahead of its registers, so the
-# path missed by 22 ps after repair (run cts-5). Its registers drive only
-# the tw_data ports, whose output budget has over 200 ps to spare, but
-# sign-off holds port registers within 5% of the period (45 ps) of the mean
-# arrival, so the group is clocked 40 ps after the others. At 100 ps its
-# registers came up to 116 ps after the mean (run cts-9), at 40 ps up to
-# 41 ps (run cts-10).
-set group_lags {u_table_writer.u_output_data_gate.u_icg 40}
-proc group_lag {key} {
-    global group_lags
-    lassign $key kind name
-    if {$kind ne "gate"} { return 0 }
-    dict for {gate lag} $group_lags {
-        if {$name eq $gate || [string match "${gate}_clone_*" $name]} { return $lag }
-    }
-    return 0
-}
-
 set delay_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 foreach clock {clk_core clk_cfg} {
     set groups [register_groups $clock]
@@ -376,7 +261,7 @@ foreach clock {clk_core clk_cfg} {
         set added 0
         set entries {}
         dict for {key mean} $means {
-            set count [expr {int(floor(($target + [group_lag $key] - $mean) / $step + 0.5))}]
+            set count [expr {int(floor(($target - $mean) / $step + 0.5))}]
             if {$count < 1} continue
             set pin [group_entry $clock $key]
             insert_delay $pin $count $delay_master
@@ -607,41 +492,6 @@ report_clock_skew -digits 1
 set before_setup [worst_slack -max -corner SS]
 set before_hold [worst_slack -min -corner FF]
 puts "cts: before repair, setup [format %.1f $before_setup] ps at SS, hold [format %.1f $before_hold] ps at FF"
-
-# Put the tw_ready cone on SLVT
-#
-# Repair left the path from tw_ready into the output-data gate's enable at
-# +14.9 ps and did not resize its cells (runs cts-10 and route-2). The two
-# output-stage gates and every cell between tw_ready and their enables take
-# their SLVT twins, which gave that path 51.2 ps on the tree of run route-2.
-set cone {}
-set queue [list [[$block findBTerm tw_ready] getNet]]
-while {[llength $queue]} {
-    set queue [lassign $queue net]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[$inst getName] in $cone} continue
-        if {[string match ICG* [[$inst getMaster] getName]]} {
-            if {[$inst getName] ni $whole_gates} { stage_fail "tw_ready reaches the gate [$inst getName]" }
-            lappend cone [$inst getName]
-            continue
-        }
-        if {[$inst findITerm CLK] ne "NULL"} { stage_fail "tw_ready reaches the register [$inst getName]" }
-        lappend cone [$inst getName]
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal]} { lappend queue [$output getNet] }
-        }
-    }
-}
-if {[llength $cone] > 12} { stage_fail "the tw_ready cone holds [llength $cone] cells" }
-foreach name $cone {
-    set master [[[$block findInst $name] getMaster] getName]
-    set twin [regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL]
-    if {$twin ne $master} { replace_cell $name $twin }
-}
-estimate_parasitics -placement
-puts "cts: [llength $cone] cells from tw_ready to the output-stage gates on SLVT"
 
 # Repair setup, then hold, then legalize
 #

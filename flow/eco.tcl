@@ -1,17 +1,9 @@
 # Timing and electrical ECO on the routed block
 #
-# Global route estimates the wires, and the extracted block came out worse:
-# in run route-4 setup was +20.8 ps at SS at global route and -9.3 ps after
-# extraction, on a reset fanout into clock-gate enables whose last wires the
-# estimate had undercounted, and hold at FF -9.5 ps on scan inputs and SRAM
-# write data. Sign-off of route-4 also found slew 0.6 ps over its limit on 7
-# pins, clock slew 62.6 ps at TT (limit 60) at the far end of an 82 um clock
-# leaf, port registers 49.1 ps after the mean clock arrival (limit 45.5 ps)
-# where the tree step had clocked the output-data group late, and 2 router
-# violations. This stage takes out that lag, repairs the routed block with
-# extracted parasitics, with the cells that it does not change locked in
-# place, updates the global route of the nets that the repair touched and
-# of the router's own remaining violations, and routes the block again.
+# The block is routed once. This stage times it with extracted parasitics,
+# repairs slew, setup and hold with the cells that it does not change locked
+# in place, and routes again only the nets that the repair touched and those
+# of the router's own remaining violations, keeping every other wire.
 
 source flow/setup.tcl
 source flow/report.tcl
@@ -74,39 +66,8 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
 }
 
-# Take out the output-data group's clock lag
-#
-# The tree step clocks the table writer's output-data gate 40 ps late
-# through a chain of delay buffers, because the gate's enable from tw_ready
-# missed setup before the tree step copied that path beside the port (run
-# cts-14). In route-4 the enable had +103.4 ps at SS with the lag, the
-# group's tw_data outputs +133.0 ps of setup and +54.3 ps of hold at FF, and
-# the lag put the group's registers 49.1 ps after the port registers' mean
-# arrival at SS, over the 45.5 ps that sign-off allows. The chain goes, and
-# the gate takes its clock from the leaf buffer ahead of it.
+# Start the incremental global route of the nets that change
 global_route -start_incremental
-set gate [$block findInst u_table_writer.u_output_data_gate.u_icg]
-if {$gate eq "NULL"} { stage_fail "no output-data gate u_table_writer.u_output_data_gate.u_icg" }
-set gate_clock [$gate findITerm CLK]
-set lag_removed 0
-while 1 {
-    set net [$gate_clock getNet]
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "" || ![string match clkdelay_* [$driver getName]]} break
-    if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
-        stage_fail "delay buffer [$driver getName] drives more than the output-data gate"
-    }
-    set upper [[$driver findITerm A] getNet]
-    $gate_clock disconnect
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    $gate_clock connect $upper
-    incr lag_removed
-}
-puts "eco: $lag_removed delay buffers taken out in front of the output-data gate"
 
 # Buffer the far ends of clock leaves
 #
@@ -211,37 +172,78 @@ foreach line [split [read $stream] \n] {
 }
 close $stream
 
-# Take up every signal wire and keep the global routes
-#
-# In eco-4, with only the touched nets' wires taken up, the router still
-# rerouted the whole block in its first pass (8,524 violations after it,
-# 46 GB) and then stopped in its third pass on a pin of an unchanged
-# register for which it found no access point among the kept wires. The
-# global route is updated for the touched nets, and every net is routed
-# afresh along it, as in the detailed route stage.
+# Take up the touched nets' wires and update their global routes
 puts "eco: $changed_insts instances changed, [dict size $nets] nets touched"
-global_route -end_incremental -congestion_report_file $flow_dir/5_eco_congestion.rpt
-set destroyed 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
+proc take_up {net} {
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-    }
+    if {$wire eq "NULL"} { return 0 }
+    odb::dbWire_destroy $wire
+    return 1
 }
+set destroyed 0
+dict for {name net} $nets { incr destroyed [take_up $net] }
 puts "eco: wires of $destroyed nets taken up"
+global_route -end_incremental -congestion_report_file $flow_dir/5_eco_congestion.rpt
 write_db $flow_dir/5_eco_placed.odb
 puts "eco: wrote $flow_dir/5_eco_placed.odb, the repaired block before its route"
 
-# Route
+# Route the touched nets
 #
-# In eco-4 the router stopped in its third pass with DRT-1231 (a pin
-# without access point) on the scan input of an unchanged register; the
-# pin stands in the log, and 5_eco_placed.odb lets the next round start
-# from the repaired block.
-if {[catch {detailed_route -output_drc $flow_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-    stage_fail "detailed route stopped with $message; the log names the pin, and 5_eco_placed.odb holds the block before the route"
+# The router can stop with DRT-1231 on a pin that finds no access point
+# among the kept wires, also on a net that the repair did not touch. The
+# wires of every net with a pin on a cell within clear_distance of such a
+# pin are then taken up as well and the route runs again, and after
+# route_tries attempts every signal wire is taken up.
+set clear_distance 3.0
+set route_tries 3
+proc route_block {} {
+    global flow_dir
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $flow_dir/5_eco_drc.rpt -verbose 1} message]
+    set output [utl::teeStringEnd]
+    return [list $failed $message $output]
+}
+proc clear_around {pin_name} {
+    global block dbu clear_distance nets
+    set inst_name [string map {\\ {}} [file dirname $pin_name]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { stage_fail "router named pin $pin_name of no instance" }
+    set box [$inst getBBox]
+    set reach [expr {round($clear_distance * $dbu)}]
+    set cleared 0
+    foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} continue
+        if {[$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} continue
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set nets [$net getName] $net
+            incr cleared [take_up $net]
+        }
+    }
+    return $cleared
+}
+set tries 0
+while 1 {
+    incr tries
+    lassign [route_block] failed message output
+    if {!$failed} break
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+    set pins [lmap {match pin} $pins { set pin }]
+    if {![llength $pins]} { stage_fail "detailed route stopped with $message" }
+    if {$tries >= $route_tries} {
+        puts "eco: the router stopped $tries times on pins without access, every signal wire taken up"
+        foreach net [$block getNets] {
+            if {[$net getSigType] ni {POWER GROUND}} { take_up $net }
+        }
+        lassign [route_block] failed message output
+        if {$failed} { stage_fail "detailed route of the whole block stopped with $message; 5_eco_placed.odb holds the block before the route" }
+        break
+    }
+    foreach pin $pins {
+        puts "eco: no access point on $pin, wires of [clear_around $pin] nets near it taken up"
+    }
 }
 global_connect
 write_db $flow_dir/5_eco.odb
@@ -262,10 +264,9 @@ write_spef $flow_dir/5_eco_after.spef
 read_parasitics $flow_dir/5_eco_after.spef
 lassign [stage_report eco $flow_dir/5_eco.rpt $setup_margin [list \
     "before the ECO: setup [format %.1f $before_setup] ps at SS, hold [format %.1f $before_hold] ps at FF" \
-    "delay buffers taken out in front of the output-data gate: $lag_removed" \
     "far clock sinks buffered: $far_buffers nets" \
     "instances changed: $changed_insts" \
-    "nets routed again: $destroyed" \
+    "nets routed again: [dict size $nets], in $tries router runs" \
     "router violations: $violations" \
     "antenna violations: $antennas"]] worst slvt_pct
 

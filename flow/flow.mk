@@ -183,11 +183,7 @@ build/flow/5_grt.odb: $(STAMPS)/global_route.md5
 	@rm -f build/flow/global_route.margin
 	$(call run_logged,global_route,$(OPENROAD) flow/global_route.tcl)
 
-# Detailed route, a draft for the ECO's extraction
-#
-# The router's -droute_end_iter 1 runs two passes, iterations 0 and 1, not
-# the one pass that the script's comment names (route-5: 36,646 violations
-# after the first pass in 34 minutes, then a second pass).
+# Detailed route, the block's one full route
 $(STAMPS)/route.md5: flow_stamp_force | global_route_margin
 	$(call stamp,route,flow/detail_route.tcl flow/setup.tcl flow/layer_rc.tcl build/flow/5_grt.odb,$(ROUTE_CORES))
 
@@ -196,8 +192,8 @@ build/flow/5_route.odb: $(STAMPS)/route.md5
 
 # Timing and electrical ECO on the routed block, with extracted parasitics
 #
-# It extracts in a session of its own, updates the global route of the nets
-# that it touched, and routes the block again on the router's threads.
+# It extracts in a session of its own and routes again, on the router's
+# threads, only the nets that it touched.
 $(STAMPS)/eco.md5: flow_stamp_force | build/flow/5_route.odb
 	$(call stamp,eco,flow/eco.tcl flow/report.tcl flow/repair.tcl flow/setup.tcl flow/layer_rc.tcl $(FLOW_SDC) build/flow/5_route.odb,$(ROUTE_CORES))
 
@@ -227,6 +223,11 @@ build/flow/6_final.gds: $(STAMPS)/stream.md5
 rc_correlation: build/flow/5_route.odb
 	$(call run_logged,rc_estimate,env RC_PHASE=estimate $(OPENROAD) flow/rc_correlation.tcl)
 	$(call run_logged,rc_extract,env RC_PHASE=extract $(OPENROAD) flow/rc_correlation.tcl)
+
+# Misses of the RC correlation by cause, from its records
+.PHONY: rc_causes
+rc_causes:
+	$(PYTHON_EXE) flow/rc_causes.py build/flow/rc build/flow/rc_causes.rpt "$(or $(RC_RUN),this run)"
 
 # Per-layer RC fitted to rc_correlation's extraction, written into the flow
 #

@@ -125,6 +125,13 @@ read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
 set caps [net_caps]
 
+# Record each net's extracted capacitance and the routed wires for the
+# breakdown of misses by cause (flow/rc_causes.py)
+set stream [open $out_dir/extracted.tsv w]
+dict for {name pair} $caps { puts $stream [join [list net $name {*}$pair] \t] }
+close $stream
+write_def $out_dir/routed.def
+
 # Compare net by net
 set compared {}
 dict for {name estimate} $estimates {
