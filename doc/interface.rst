@@ -86,8 +86,10 @@ port                   dir    width  clock         edge and use
 ``scan_out``           out    8      shift clocks  south
 =====================  =====  =====  ============  =====================================
 
-Every output is driven directly by a flip-flop. Both clocks must run whenever
-either reset is asserted or released.
+Every output is driven directly by a flip-flop, except ``tw_kind``,
+``tw_mask``, ``tw_addr`` and ``tw_data``, which a registered pointer selects
+from two registered beats. Both clocks must run whenever either reset is
+asserted or released.
 
 Update stream
 -------------
@@ -136,7 +138,8 @@ Table-write bus
 
 A beat is transferred in a cycle in which ``tw_valid`` and ``tw_ready`` are both
 high. Once ``tw_valid`` is high, the beat is held unchanged until it is
-transferred, except that a core reset withdraws it (see Resets).
+transferred, except that a core reset withdraws it (see Resets). While
+``tw_valid`` is low the other bus outputs carry no beat and can change.
 
 ===========  ============================================  ===============================  =====================
 ``tw_kind``  ``tw_addr``                                   ``tw_data``                      ``tw_mask``
@@ -189,6 +192,10 @@ outstanding. Set ``ACK_QUIET`` longer than the longest acknowledge delay of the
 lookup pipeline, because an acknowledge that arrives after recovery would
 otherwise retire the wrong swap. Updates accepted during recovery still
 allocate and write their run and bitmap beats, and only their swap beats wait.
+A swap beat that is already presented when the error is raised stays on the
+bus until it is transferred. If that happens during recovery, the swap is
+retired at once and its old block is leaked. Otherwise it is outstanding like
+any later swap.
 
 The chunk check catches an extra acknowledge only when no swap is outstanding
 or when it names another chunk than the oldest swap. An extra acknowledge that
@@ -367,8 +374,11 @@ an acknowledge during recovery             ignored, and not counted
 a register write in the cycle that the     the write and the engine's own change take effect in the
 engine changes the same register           order given below
 a base register written while ``BUSY``     each beat uses the value that the register held two core
-                                           cycles before the beat is first presented, so the split
-                                           between old and new values is free
+                                           cycles before the beat is first presented, or earlier for
+                                           a beat that waited behind the presented beat while
+                                           ``tw_ready`` was low (at most one beat waits), so the
+                                           split between old and new values is free, and no beat
+                                           uses the old value after one that used the new
 ``CONTROL.INIT`` while ``BUSY``            rejected, ``INIT_REJECTED`` is set
 a register access during initialization    carried out normally, initialization uses the
                                            ``POOL_BLOCKS`` value of the ``CONTROL.INIT`` write

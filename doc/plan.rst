@@ -129,12 +129,40 @@ ahead of it:
 - The old lane of the swapped chunk is taken apart when the pointer row is
   read, and the row to write back is formed when the swap is offered.
 
+The chosen beat goes into a buffer of two entries, and the bus shows the older
+one. A beat is loaded whenever one is chosen and the buffer holds fewer than
+two, and the empty entry that is next in turn takes the beat's fields in every
+cycle but counts as held only when a beat is loaded. The clock gates of the
+entries and of the bus position thus take their enables from registers alone.
+``tw_ready`` reaches only the held flags, the read pointer and its copies,
+``tw_valid`` and the toggle that marks a transferred swap. With ``tw_ready``
+high the buffer holds one beat and a beat is loaded and sent in every cycle.
+When ``tw_ready`` falls, the second entry takes one more beat, and when it
+rises the two go out back to back while loading resumes, so the bus loses no
+cycle. ``tw_kind``, ``tw_mask``, ``tw_addr`` and ``tw_data`` are selected from
+the two entries by the read pointer.
+
+The beat's fields are formed from the bus phase alone (swap phase, image end,
+last single word), which names the beat that is loaded whenever one is, so the
+256-bit select does not wait for the load decision. The data is selected in
+four groups of 64 output bits, entries 2g and 2g + 1 of both words of group g.
+Each group has its own registered copies of the one-hot lanes of the next run
+beat, of the one-hot entry of each lane, of the bitmap buffer select and of
+the read pointer, so that no select register drives more than about 130 loads.
+While an image waits for its first run beat, the lane registers follow the
+base of its slot, which is allocated long before its words arrive.
+
+A swap beat held in the buffer when recovery starts is not shown until
+recovery ends. One that is already shown stays on the bus until it is
+transferred.
+
 The table bases are copied into the writer with their upper six bits
 incremented, so that each address is a 10-bit add and a carry select. A beat
-therefore uses a base register two cycles after it is written, which the
-interface description allows for a base register written while the engine is
-busy. Pushed and written words are counted per slot in two 6-bit counters, and
-an image is in the RAMs when it is closed and the two are equal.
+therefore uses the value that a base register held one cycle before the beat
+is chosen, which the interface description allows for a base register written
+while the engine is busy. Pushed and written words are counted per slot in two
+6-bit counters, and an image is in the RAMs when it is closed and the two are
+equal.
 
 Job format
 ----------
@@ -430,10 +458,11 @@ ports                  clock     external      inside the block at 909 ps
 =====================  ========  ============  ====================================
 
 Inputs are driven by a BUFx4_ASAP7_75t_R and every output drives 3 fF. Every
-output comes from a flip-flop and every input reaches a flip-flop through little
-logic. ``upd_data`` ends on the intake's port register with no logic in front of
-it, and ``upd_valid`` drives only two flip-flops. ``tw_ready`` drives only the
-clock-gate enables of the output stage.
+output comes from a flip-flop, or from a two-way select between the writer's
+two buffered beats, and every input reaches a flip-flop through little logic.
+``upd_data`` ends on the intake's port register with no logic in front of it,
+and ``upd_valid`` drives only two flip-flops. ``tw_ready`` drives nine
+flip-flops of the writer's output buffer and no clock-gate enable.
 
 Per stage, 909 ps less 27 ps uncertainty, 70 ps placement margin, about 80 ps of
 flip-flop clock-to-output and setup and 5% derates leaves about 650 ps of logic

@@ -108,6 +108,7 @@ module table_writer
   } swap_state_t;
 
   localparam int LANE_DEPTH = 4;
+  localparam int GROUPS = 4;
 
   function automatic logic [15:0] base_plus(input logic [15:0] base, input logic [5:0] carried,
                                             input logic [9:0] offset);
@@ -157,9 +158,8 @@ module table_writer
   logic [1:0]        upper_slot;
   logic              upper_fire;
 
-  // Output stage, clocked only when a beat moves
-  logic              output_clk;
-  logic              output_data_clk;
+  // Output stage: the bus position and a buffer of two beats
+  logic              position_clk;
   logic [1:0]        bus_slot;
   logic [3:0]        bus_slot_hot;
   logic [5:0]        bus_word;
@@ -167,17 +167,20 @@ module table_writer
   logic              bus_swap_phase;
   logic              bus_first;
   logic [3:0]        bus_lane_hot;
+  logic [15:0]       load_address;
   logic              load_toggle;
   logic              sent_toggle;
+  logic              swap_phase;
   logic              swap_offered;
   logic              runs_phase;
   logic              bitmap_load;
   logic              single_load;
   logic              double_load;
   logic              beat_load;
-  logic [255:0]      beat_data;
+  logic [1:0]        beat_kind;
+  logic [1:0]        beat_mask;
   logic [15:0]       beat_address;
-  logic [3:0]        run_hot;
+  logic [255:0]      beat_data;
   logic [3:0]        lane_has;
   logic [3:0]        pair_ready;
   logic [3:0]        slot_end;
@@ -185,11 +188,33 @@ module table_writer
   logic              image_end;
   logic              image_one;
   logic              closing_one;
-  logic [3:0][127:0] lane_bus_word;
+  logic [3:0]        first_lane_hot;
+  logic [3:0]        next_lane_hot;
   logic [127:0]      low_word;
   logic [127:0]      high_word;
+  logic [255:0]      bitmap_word;
   logic [15:0]       first_address;
+  logic [15:0]       run_address;
   logic [15:0]       bitmap_address;
+
+  // Copies of the lane and entry selects, one per group of output bits
+  logic [GROUPS-1:0][3:0]      group_lane_hot;
+  logic [GROUPS-1:0][3:0][3:0] group_entry_hot;
+  logic [GROUPS-1:0]           group_bitmap_select;
+  logic [GROUPS-1:0]           group_read_pointer;
+
+  // Beat buffer
+  logic              buffer_room;
+  logic              buffer_load;
+  logic [1:0]        buffer_held;
+  logic [1:0]        buffer_shown;
+  logic              write_pointer;
+  logic              read_pointer;
+  logic              beat_taken;
+  logic [1:0][1:0]   buffer_kind;
+  logic [1:0][1:0]   buffer_mask;
+  logic [1:0][15:0]  buffer_address;
+  logic [1:0][255:0] buffer_data;
 
   // Table bases and per-slot copies for the output stage
   logic [15:0]       run_base_copy;
@@ -354,7 +379,6 @@ module table_writer
     assign run_write_address[lane] = lane_row[lane][lane_ram[lane][1:0]];
     assign run_write_data[lane] = lane_data[lane][lane_ram[lane][1:0]];
     assign write_fire[lane] = run_write_request[lane] & run_write_grant[lane];
-    assign lane_bus_word[lane] = lane_data[lane][lane_bus[lane][1:0]];
 
     // Free an entry once both the bank and the bus have taken it
     always_comb begin
@@ -592,139 +616,268 @@ module table_writer
                        & (image_runs[2:0] != 3'd0 ? image_runs[8:3] == bus_word
                                                   : image_runs[8:3] == bus_word_plus_one);
 
-  // Find the lanes of the next run beat
+  // Find the lanes that can give the next run beat
   always_comb begin
-    run_hot = bus_lane_hot;
-    if (bus_first) begin
-      run_hot = '0;
-      for (int slot = 0; slot < 4; slot++) begin
-        run_hot = run_hot | {4{bus_slot_hot[slot]}} & slot_lane_hot[slot];
-      end
-    end
     for (int lane = 0; lane < 4; lane++) begin
       lane_has[lane] = lane_write[lane] != lane_bus[lane];
     end
     for (int lane = 0; lane < 4; lane++) begin
       pair_ready[lane] = lane_has[lane] & lane_has[(lane + 1) % 4];
     end
-    low_word = '0;
-    high_word = '0;
-    for (int lane = 0; lane < 4; lane++) begin
-      low_word = low_word | {128{run_hot[lane]}} & lane_bus_word[lane];
-      high_word = high_word | {128{run_hot[lane]}} & lane_bus_word[(lane + 1) % 4];
-    end
   end
 
   // Choose the next beat of the bus
-  assign swap_offered = offer_toggle != load_toggle & !recovering & (bus_swap_phase | init_sending);
-  assign runs_phase = !bus_swap_phase & !init_sending;
+  assign swap_phase = bus_swap_phase | init_sending;
+  assign swap_offered = offer_toggle != load_toggle & !recovering & swap_phase;
+  assign runs_phase = !swap_phase;
   assign bitmap_load = runs_phase & image_end;
   assign single_load = runs_phase & (image_one | closing_one);
-  assign double_load = runs_phase & |(run_hot & pair_ready);
+  assign double_load = runs_phase & |(bus_lane_hot & pair_ready);
   assign beat_load = swap_offered | bitmap_load | single_load | double_load;
+  assign buffer_room = !(buffer_held[0] & buffer_held[1]);
+  assign buffer_load = beat_load & buffer_room;
+
+  // Select the run words and the bitmap per group of output bits, each group
+  // from its own copies of the selects, to keep the select fanout low
+  always_comb begin
+    for (int group = 0; group < GROUPS; group++) begin
+      logic [3:0][31:0] group_word;
+      for (int lane = 0; lane < 4; lane++) begin
+        group_word[lane] = '0;
+        for (int entry = 0; entry < LANE_DEPTH; entry++) begin
+          group_word[lane] = group_word[lane]
+                             | {32{group_entry_hot[group][lane][entry]}} & lane_data[lane][entry][32 * group +: 32];
+        end
+      end
+      low_word[32 * group +: 32] = '0;
+      high_word[32 * group +: 32] = '0;
+      for (int lane = 0; lane < 4; lane++) begin
+        low_word[32 * group +: 32] = low_word[32 * group +: 32]
+                                     | {32{group_lane_hot[group][lane]}} & group_word[lane];
+        high_word[32 * group +: 32] = high_word[32 * group +: 32]
+                                      | {32{group_lane_hot[group][lane]}} & group_word[(lane + 1) % 4];
+      end
+      bitmap_word[32 * group +: 32] = bitmap_buffer[group_bitmap_select[group]][32 * group +: 32];
+      bitmap_word[128 + 32 * group +: 32] = bitmap_buffer[group_bitmap_select[group]][128 + 32 * group +: 32];
+    end
+  end
+
+  // Form the beat from the bus phase alone. Whenever a beat is loaded, the
+  // phase names the same beat as the load decision.
+  assign run_address = bus_first ? first_address : load_address + 16'd2;
 
   always_comb begin
-    if (swap_offered) begin
+    if (swap_phase) begin
+      beat_kind = KIND_SWAP;
+      beat_mask = 2'd0;
       beat_address = offer_address;
       beat_data = {240'd0, offer_lane};
-    end else if (bitmap_load) begin
+    end else if (image_end) begin
+      beat_kind = KIND_BITMAP;
+      beat_mask = 2'd0;
       beat_address = bitmap_address;
-      beat_data = bitmap_buffer[bus_slot[0]];
-    end else if (single_load) begin
-      beat_address = bus_first ? first_address : tw_addr + 16'd2;
+      beat_data = bitmap_word;
+    end else if (image_one | closing_one) begin
+      beat_kind = KIND_RUNS;
+      beat_mask = 2'b01;
+      beat_address = run_address;
       beat_data = {128'd0, low_word};
     end else begin
-      beat_address = bus_first ? first_address : tw_addr + 16'd2;
+      beat_kind = KIND_RUNS;
+      beat_mask = 2'b11;
+      beat_address = run_address;
       beat_data = {high_word, low_word};
     end
   end
 
-  // Move the output stage only when the bus takes a beat or is idle, so that
-  // tw_ready reaches nothing but these clock-gate enables
-  clock_gate u_output_gate (
+  // Step the bus position on every load. The buffer has room whenever it
+  // holds less than two beats, so tw_ready reaches no clock-gate enable.
+  clock_gate u_position_gate (
     .clk(clk),
-    .enable(tw_ready | !tw_valid),
+    .enable(buffer_room),
     .reset(reset),
     .scan_en(scan_en),
-    .gated_clk(output_clk)
+    .gated_clk(position_clk)
   );
 
-  clock_gate u_output_data_gate (
-    .clk(clk),
-    .enable((tw_ready | !tw_valid) & beat_load),
-    .reset(reset),
-    .scan_en(scan_en),
-    .gated_clk(output_data_clk)
-  );
-
-  always_ff @(posedge output_clk) begin
+  always_ff @(posedge position_clk) begin
     if (reset) begin
-      tw_valid <= 1'b0;
-      tw_kind <= KIND_RUNS;
-      tw_mask <= 2'd0;
-      tw_addr <= 16'd0;
       bus_slot <= 2'd0;
       bus_slot_hot <= 4'b0001;
       bus_word <= 6'd0;
       bus_word_plus_one <= 6'd1;
       bus_swap_phase <= 1'b0;
       bus_first <= 1'b1;
-      bus_lane_hot <= 4'b0001;
       lane_bus <= '0;
+      group_entry_hot <= {GROUPS * 4{4'b0001}};
+      group_bitmap_select <= '0;
       load_toggle <= 1'b0;
-      sent_toggle <= 1'b0;
+      write_pointer <= 1'b0;
     end else begin
-      if (tw_valid & tw_kind == KIND_SWAP) begin
-        sent_toggle <= !sent_toggle;
-      end
-      tw_valid <= beat_load;
       if (beat_load) begin
-        tw_addr <= beat_address;
+        load_address <= beat_address;
+        write_pointer <= !write_pointer;
       end
 
-      // Step the bus position by the kind of beat
       if (swap_offered) begin
-        tw_kind <= KIND_SWAP;
-        tw_mask <= 2'd0;
         load_toggle <= !load_toggle;
         if (!init_sending) begin
           bus_slot <= bus_slot + 2'd1;
           bus_slot_hot <= {bus_slot_hot[2:0], bus_slot_hot[3]};
+          group_bitmap_select <= ~group_bitmap_select;
           bus_word <= 6'd0;
           bus_word_plus_one <= 6'd1;
           bus_swap_phase <= 1'b0;
           bus_first <= 1'b1;
         end
       end else if (bitmap_load) begin
-        tw_kind <= KIND_BITMAP;
-        tw_mask <= 2'd0;
         bus_swap_phase <= 1'b1;
       end else if (single_load) begin
-        tw_kind <= KIND_RUNS;
-        tw_mask <= 2'b01;
         bus_word <= bus_word_plus_one;
         bus_word_plus_one <= bus_word + 6'd2;
-        bus_lane_hot <= {run_hot[2:0], run_hot[3]};
         bus_first <= 1'b0;
         for (int lane = 0; lane < 4; lane++) begin
-          lane_bus[lane] <= lane_bus[lane] + 3'(run_hot[lane]);
+          lane_bus[lane] <= lane_bus[lane] + 3'(bus_lane_hot[lane]);
+          for (int group = 0; group < GROUPS; group++) begin
+            if (group_lane_hot[group][lane]) begin
+              group_entry_hot[group][lane] <= {group_entry_hot[group][lane][2:0], group_entry_hot[group][lane][3]};
+            end
+          end
         end
       end else if (double_load) begin
-        tw_kind <= KIND_RUNS;
-        tw_mask <= 2'b11;
         bus_word <= bus_word + 6'd2;
         bus_word_plus_one <= bus_word + 6'd3;
-        bus_lane_hot <= {run_hot[1:0], run_hot[3:2]};
         bus_first <= 1'b0;
         for (int lane = 0; lane < 4; lane++) begin
-          lane_bus[lane] <= lane_bus[lane] + 3'(run_hot[lane] | run_hot[(lane + 3) % 4]);
+          lane_bus[lane] <= lane_bus[lane] + 3'(bus_lane_hot[lane] | bus_lane_hot[(lane + 3) % 4]);
+          for (int group = 0; group < GROUPS; group++) begin
+            if (group_lane_hot[group][lane] | group_lane_hot[group][(lane + 3) % 4]) begin
+              group_entry_hot[group][lane] <= {group_entry_hot[group][lane][2:0], group_entry_hot[group][lane][3]};
+            end
+          end
         end
       end
     end
   end
 
-  always_ff @(posedge output_data_clk) begin
-    tw_data <= beat_data;
+  // Keep the lanes of the next run beat in registers. While an image waits
+  // for its first beat they follow the base of its slot, which is allocated
+  // long before its words arrive.
+  always_comb begin
+    first_lane_hot = '0;
+    next_lane_hot = '0;
+    for (int slot = 0; slot < 4; slot++) begin
+      first_lane_hot = first_lane_hot | {4{bus_slot_hot[slot]}} & slot_lane_hot[slot];
+      next_lane_hot = next_lane_hot | {4{bus_slot_hot[(slot + 3) % 4]}} & slot_lane_hot[slot];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bus_lane_hot <= 4'b0001;
+      group_lane_hot <= {GROUPS{4'b0001}};
+    end else if (buffer_load & swap_offered & !init_sending) begin
+      bus_lane_hot <= next_lane_hot;
+      group_lane_hot <= {GROUPS{next_lane_hot}};
+    end else if (buffer_load & single_load) begin
+      bus_lane_hot <= {bus_lane_hot[2:0], bus_lane_hot[3]};
+      for (int group = 0; group < GROUPS; group++) begin
+        group_lane_hot[group] <= {group_lane_hot[group][2:0], group_lane_hot[group][3]};
+      end
+    end else if (buffer_load & double_load) begin
+      bus_lane_hot <= {bus_lane_hot[1:0], bus_lane_hot[3:2]};
+      for (int group = 0; group < GROUPS; group++) begin
+        group_lane_hot[group] <= {group_lane_hot[group][1:0], group_lane_hot[group][3:2]};
+      end
+    end else if (bus_first) begin
+      bus_lane_hot <= first_lane_hot;
+      group_lane_hot <= {GROUPS{first_lane_hot}};
+    end
+  end
+
+  // Load the beat into the free entry that is next in turn. An empty entry
+  // takes the beat in every cycle, so its clock gate needs no load decision,
+  // and it counts as held only when the beat is really loaded.
+  for (genvar entry = 0; entry < 2; entry++) begin : g_buffer
+    logic         buffer_clk;
+    logic [1:0]   kind;
+    logic [1:0]   mask;
+    logic [15:0]  address;
+    logic [255:0] data;
+
+    clock_gate u_buffer_gate (
+      .clk(clk),
+      .enable(!buffer_held[entry] & write_pointer == 1'(entry)),
+      .reset(reset),
+      .scan_en(scan_en),
+      .gated_clk(buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
+      kind <= beat_kind;
+      mask <= beat_mask;
+      address <= beat_address;
+      data <= beat_data;
+    end
+
+    assign buffer_kind[entry] = kind;
+    assign buffer_mask[entry] = mask;
+    assign buffer_address[entry] = address;
+    assign buffer_data[entry] = data;
+  end
+
+  // Hold a buffered swap beat back from the bus during recovery. A beat that
+  // is already shown stays until it is transferred.
+  always_comb begin
+    for (int entry = 0; entry < 2; entry++) begin
+      buffer_shown[entry] = buffer_held[entry] & !(buffer_kind[entry] == KIND_SWAP & recovering)
+                            | buffer_load & write_pointer == 1'(entry);
+    end
+  end
+
+  // Count the beats that the bus takes. Only these registers see tw_ready.
+  assign beat_taken = tw_valid & tw_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tw_valid <= 1'b0;
+      buffer_held <= 2'd0;
+      read_pointer <= 1'b0;
+      group_read_pointer <= '0;
+      sent_toggle <= 1'b0;
+    end else begin
+      if (tw_valid) begin
+        tw_valid <= !tw_ready | buffer_shown[!read_pointer];
+      end else begin
+        tw_valid <= buffer_shown[read_pointer];
+      end
+      for (int entry = 0; entry < 2; entry++) begin
+        if (beat_taken & read_pointer == 1'(entry)) begin
+          buffer_held[entry] <= 1'b0;
+        end else if (buffer_load & write_pointer == 1'(entry)) begin
+          buffer_held[entry] <= 1'b1;
+        end
+      end
+      read_pointer <= read_pointer ^ beat_taken;
+      for (int group = 0; group < GROUPS; group++) begin
+        group_read_pointer[group] <= group_read_pointer[group] ^ beat_taken;
+      end
+      if (beat_taken & tw_kind == KIND_SWAP) begin
+        sent_toggle <= !sent_toggle;
+      end
+    end
+  end
+
+  // Drive the bus from the entry in turn
+  assign tw_kind = buffer_kind[read_pointer];
+  assign tw_mask = buffer_mask[read_pointer];
+  assign tw_addr = buffer_address[read_pointer];
+
+  always_comb begin
+    for (int group = 0; group < GROUPS; group++) begin
+      tw_data[32 * group +: 32] = buffer_data[group_read_pointer[group]][32 * group +: 32];
+      tw_data[128 + 32 * group +: 32] = buffer_data[group_read_pointer[group]][128 + 32 * group +: 32];
+    end
   end
 
   // Notice a swap transfer one cycle later
