@@ -364,7 +364,9 @@ two updates on one chunk                   the second starts from the first's im
 an update on a chunk whose rebuild is      the update starts from the same image, and its beats
 still to come                              follow the rebuild's
 updates on chunks that share a pointer     each swap beat carries only its own chunk's lane, and the
-row (chunks ``4r`` to ``4r + 3``)          engine's pointer table keeps the other lanes
+row (chunks ``4r`` to ``4r + 3``)          engine's pointer table keeps the other lanes in every
+                                           timing, and each acknowledge frees the block that its own
+                                           chunk's pointer named before the swap
 updates whose blocks share a RAM bank      no effect on the result, only on timing
 an acknowledge in the cycle of a swap      the acknowledge retires the older swap, the new swap waits
 beat                                       for the next acknowledge

@@ -289,9 +289,19 @@ Later follower
 
 The writer writes run words and the bitmap to the RAMs independently of the
 table-write bus, and presents a swap beat only after its update's RAM writes
-are done. The pointer RAM is written in the cycle that the swap beat is
+are done. The pointer RAM is written in the cycle after the swap beat is
 transferred, and the in-flight entry is removed after that write, so a later
 read of the pointer RAM returns the new pointer.
+
+The writer's own reads of the pointer RAM follow the same rule, because it
+handles one swap at a time. It requests the row of the next swap only in the
+cycle after the previous swap's pointer write, and a write is seen by every
+read requested a cycle later. When chunks of one row (``4r`` to ``4r + 3``)
+swap in turn, each swap therefore reads a row that already holds the lanes
+written before it, writes those lanes back unchanged, and keeps its own
+chunk's lane of that row as the old block to free. The read, its three cycles of latency
+and the offer take eight cycles from one swap transfer to the next, which the
+ten-cycle update interval covers.
 
 Allocation
 ----------
