@@ -184,6 +184,14 @@ swap, if that pointer was valid) is freed. An error is raised in these cases:
 ``ACK_EXTRA``        an acknowledge arrives while no swap is outstanding
 ==================  ===========================================================
 
+Counting the cycle in which the swap beat is transferred as cycle T, an
+acknowledge in cycle T + ``ACK_TIMEOUT`` or earlier is in time, also for a swap
+that becomes the oldest only when the swap before it is acknowledged. When the
+swap is the oldest outstanding one and no acknowledge has come by cycle T +
+``ACK_TIMEOUT``, the error is raised, ``status_error`` is high from cycle T +
+``ACK_TIMEOUT`` + 2, and an acknowledge in cycle T + ``ACK_TIMEOUT`` + 1 or
+later falls into recovery.
+
 On any of these the engine increments ``ACK_ERRORS``, retires every outstanding
 swap without freeing its old block (``LEAKED_BLOCKS`` counts each valid old
 block so lost), and enters recovery. In recovery it ignores ``swap_ack`` and

@@ -421,11 +421,18 @@ be acknowledged late and a block freed early would be reused while lookups
 still read it. During recovery acknowledges are ignored and swaps are held for
 ``ACK_QUIET`` cycles.
 
-The chunk and age of the oldest swap are kept in registers. Swaps can retire on
-consecutive cycles, so the ages that the next two entries will have on becoming
-the oldest are prepared from their stamps over the two cycles before. An entry
-pushed during those cycles is taken as two or three cycles old. A retiring
-acknowledge then only selects one of the prepared ages.
+A swap is pushed in the cycle after its beat is transferred, with the cycle
+count as its stamp, and its age is the count of cycles since the push. The
+chunk and age of the oldest swap are kept in registers, and ``ACK_TIMEOUT`` is
+raised when that age reaches ``ACK_TIMEOUT`` with no acknowledge registered in
+the same cycle. Swaps can retire on consecutive cycles, so the ages that the
+next two entries will have on becoming the oldest are prepared from their
+stamps over the two cycles before. An entry pushed within those two cycles has
+no stamp to read yet, and its prepared age is set from its push instead, which
+was exactly two or three cycles before it becomes the oldest. A retiring
+acknowledge then only selects one of the prepared ages, and an entry that is
+pushed as the oldest starts at age 1. The age is exact in every case, so the
+timeout falls in the cycle that the interface description gives.
 
 Control port
 ------------
