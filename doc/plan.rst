@@ -145,10 +145,12 @@ the two entries by the read pointer.
 The beat's fields are formed from the bus phase alone (swap phase, image end,
 last single word), which names the beat that is loaded whenever one is, so the
 256-bit select does not wait for the load decision. The data is selected in
-four groups of 64 output bits, entries 2g and 2g + 1 of both words of group g.
-Each group has its own registered copies of the one-hot lanes of the next run
-beat, of the one-hot entry of each lane, of the bitmap buffer select and of
-the read pointer, so that no select register drives more than about 130 loads.
+four groups of 64 output bits. Group g holds entries 2g and 2g + 1 of both
+128-bit words, so its bits lie together in the pin order. Each group has its
+own registered copies of the one-hot lanes of the next run beat, of the
+one-hot entry of each lane, of the bitmap buffer select and of the read
+pointer, so that none of these registers drives more than 130 loads in the
+synthesized netlist.
 While an image waits for its first run beat, the lane registers follow the
 base of its slot, which is allocated long before its words arrive.
 
