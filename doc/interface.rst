@@ -86,8 +86,10 @@ port                   dir    width  clock         edge and use
 ``scan_out``           out    8      shift clocks  south
 =====================  =====  =====  ============  =====================================
 
-Every output is driven directly by a flip-flop. Both clocks must run whenever
-either reset is asserted or released.
+Every output is driven directly by a flip-flop, except ``tw_kind``,
+``tw_mask``, ``tw_addr`` and ``tw_data``, which a registered pointer selects
+from two registered beats. Both clocks must run whenever either reset is
+asserted or released.
 
 Update stream
 -------------
@@ -136,7 +138,8 @@ Table-write bus
 
 A beat is transferred in a cycle in which ``tw_valid`` and ``tw_ready`` are both
 high. Once ``tw_valid`` is high, the beat is held unchanged until it is
-transferred, except that a core reset withdraws it (see Resets).
+transferred, except that a core reset withdraws it (see Resets). While
+``tw_valid`` is low the other bus outputs carry no beat and can change.
 
 ===========  ============================================  ===============================  =====================
 ``tw_kind``  ``tw_addr``                                   ``tw_data``                      ``tw_mask``
@@ -181,6 +184,14 @@ swap, if that pointer was valid) is freed. An error is raised in these cases:
 ``ACK_EXTRA``        an acknowledge arrives while no swap is outstanding
 ==================  ===========================================================
 
+Counting the cycle in which the swap beat is transferred as cycle T, an
+acknowledge in cycle T + ``ACK_TIMEOUT`` or earlier is in time, also for a swap
+that becomes the oldest only when the swap before it is acknowledged. When the
+swap is the oldest outstanding one and no acknowledge has come by cycle T +
+``ACK_TIMEOUT``, the error is raised, ``status_error`` is high from cycle T +
+``ACK_TIMEOUT`` + 2, and an acknowledge in cycle T + ``ACK_TIMEOUT`` + 1 or
+later falls into recovery.
+
 On any of these the engine increments ``ACK_ERRORS``, retires every outstanding
 swap without freeing its old block (``LEAKED_BLOCKS`` counts each valid old
 block so lost), and enters recovery. In recovery it ignores ``swap_ack`` and
@@ -189,6 +200,10 @@ outstanding. Set ``ACK_QUIET`` longer than the longest acknowledge delay of the
 lookup pipeline, because an acknowledge that arrives after recovery would
 otherwise retire the wrong swap. Updates accepted during recovery still
 allocate and write their run and bitmap beats, and only their swap beats wait.
+A swap beat that is already presented when the error is raised stays on the
+bus until it is transferred. If that happens during recovery, the swap is
+retired at once and its old block is leaked. Otherwise it is outstanding like
+any later swap.
 
 The chunk check catches an extra acknowledge only when no swap is outstanding
 or when it names another chunk than the oldest swap. An extra acknowledge that
@@ -357,7 +372,9 @@ two updates on one chunk                   the second starts from the first's im
 an update on a chunk whose rebuild is      the update starts from the same image, and its beats
 still to come                              follow the rebuild's
 updates on chunks that share a pointer     each swap beat carries only its own chunk's lane, and the
-row (chunks ``4r`` to ``4r + 3``)          engine's pointer table keeps the other lanes
+row (chunks ``4r`` to ``4r + 3``)          engine's pointer table keeps the other lanes in every
+                                           timing, and each acknowledge frees the block that its own
+                                           chunk's pointer named before the swap
 updates whose blocks share a RAM bank      no effect on the result, only on timing
 an acknowledge in the cycle of a swap      the acknowledge retires the older swap, the new swap waits
 beat                                       for the next acknowledge
@@ -367,8 +384,11 @@ an acknowledge during recovery             ignored, and not counted
 a register write in the cycle that the     the write and the engine's own change take effect in the
 engine changes the same register           order given below
 a base register written while ``BUSY``     each beat uses the value that the register held two core
-                                           cycles before the beat is first presented, so the split
-                                           between old and new values is free
+                                           cycles before the beat is first presented, or earlier for
+                                           a beat that waited behind the presented beat while
+                                           ``tw_ready`` was low (at most one beat waits), so the
+                                           split between old and new values is free, and no beat
+                                           uses the old value after one that used the new
 ``CONTROL.INIT`` while ``BUSY``            rejected, ``INIT_REJECTED`` is set
 a register access during initialization    carried out normally, initialization uses the
                                            ``POOL_BLOCKS`` value of the ``CONTROL.INIT`` write
