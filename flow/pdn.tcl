@@ -16,6 +16,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The rails run on M1, doubled on M2 as in the kit's own grid, and the straps
 # rise through M5 to M7. M8 and M9 carry power only, and the M9 straps are the
 # block's supply pins.
+#
+# The M1 and M2 rails are joined by a via every 0.54 um. The default arrays
+# put one every 45 nm along every rail, 7.0 million of the router's 11 million
+# fixed shapes, and the router held them in every worker: with the sparse
+# arrays it used 18.7 GB in place of 30.3 GB at a fifth of its first pass
+# (route-5's global route, run mem-1).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -24,7 +30,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0
-add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch {0.54 0.54}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
