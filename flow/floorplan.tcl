@@ -124,13 +124,16 @@ proc pin_edge {master} {
     stage_fail "[$master getName] has signal pins on both or neither vertical edge"
 }
 
-# Keep two rows between stacked macros
+# Keep ten M4 tracks between stacked macros
 #
 # The pointer RAM's lowest pin (rd_out[0]) lies 48 nm above its bottom edge,
 # and stacked flush on the link RAM it faced that macro's M4 obstruction at
 # the same distance. The router found no clean access there and ended
-# route-4 and eco-6 on one M4 spacing violation after 64 passes.
-set stack_gap 0.54
+# route-4 and eco-6 on one M4 spacing violation after 64 passes. The gap is
+# a whole number of M4 pitches (48 nm), which keeps the pins on their
+# tracks: at two rows (0.54 um) every pin of the pointer RAM lay a quarter
+# pitch off, and the router found no path to them (run6, DRT-0255).
+set stack_gap 0.48
 set x [expr {$margin_x * $dbu}]
 set y_floor [expr {round($margin_y * $dbu)}]
 set site_dbu [expr {round($site * $dbu)}]
