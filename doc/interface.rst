@@ -272,11 +272,19 @@ then write 1 to ``CONTROL.INIT``. Initialization then
 and sets ``STATUS.READY``. Initialization frees no block. An acknowledge error during initialization is
 handled as at any other time. The invalidation swaps that it retires hold no
 old block, so nothing leaks, and initialization goes on with the next chunk
-after recovery. ``CONTROL.INIT`` is
-accepted only while ``STATUS.BUSY`` is 0 and ``POOL_BLOCKS`` is from 2 to 32.
-Otherwise the write sets ``INIT_REJECTED`` and nothing else happens. An
-initialization while ready makes ``upd_ready`` low until it completes. Leaked
-blocks return to the pool.
+after recovery. Leaked blocks return to the pool.
+
+``CONTROL.INIT`` is accepted only while ``STATUS.BUSY`` is 0 and
+``POOL_BLOCKS`` is from 2 to 32. The engine decides two core cycles after it
+carries out the write, from ``BUSY`` of the cycle after the write, and
+``upd_ready`` is low from the cycle after the write until the decision. An
+update accepted in the cycle of the write therefore counts as busy for it.
+The write is rejected, and the update is carried out normally. A rejected
+write sets ``INIT_REJECTED``, holds ``upd_ready`` low for three cycles and
+has no other effect. An accepted write keeps ``upd_ready`` low until
+initialization completes, so no update is ever in progress beside an
+initialization.
+
 
 Control port
 ------------
@@ -370,6 +378,9 @@ a base register written while ``BUSY``     each beat uses the value that the reg
                                            cycles before the beat is first presented, so the split
                                            between old and new values is free
 ``CONTROL.INIT`` while ``BUSY``            rejected, ``INIT_REJECTED`` is set
+``CONTROL.INIT`` and an update accepted    the write is rejected and sets ``INIT_REJECTED``, and the
+in the cycle that the engine carries out   update is carried out normally
+the write
 a register access during initialization    carried out normally, initialization uses the
                                            ``POOL_BLOCKS`` value of the ``CONTROL.INIT`` write
 =========================================  ==========================================================

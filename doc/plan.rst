@@ -400,6 +400,13 @@ acknowledge crosses back the same way, with the read data held stable in
 response registers that have no reset. The cfg side also synchronizes
 ``rst_core_n`` itself and forwards no request while it sees the core in reset.
 
+The register file decides a ``CONTROL.INIT`` write two core cycles after it
+carries out the write, and holds ``upd_ready`` low from the cycle after the
+write until initialization has disabled the intake. Because ``STATUS.BUSY``
+is the busy state of the cycle before, it then includes an update accepted in
+the cycle of the write, and the write is rejected. Without the delay such an
+update would allocate from the old pool and swap during initialization.
+
 Clocks
 ------
 

@@ -7,6 +7,7 @@ module command_intake
   input  logic              reset,
   input  logic              scan_en,
   input  logic              enable,
+  input  logic              init_pending,
 
   // Update stream
   input  logic              upd_valid,
@@ -306,6 +307,8 @@ module command_intake
 
   // Register the update stream at the port. The data register loads
   // whenever it is free, so upd_valid drives only the two valid flops.
+  // A CONTROL.INIT write lowers upd_ready until it is decided, so that no
+  // update is accepted after the cycle of the write that busy cannot see.
   assign port_accept = upd_valid & upd_ready;
   assign port_take = port_valid & !command_valid;
   assign port_valid_next = port_accept | (port_valid & !port_take);
@@ -316,7 +319,7 @@ module command_intake
       upd_ready <= 1'b0;
     end else begin
       port_valid <= port_valid_next;
-      upd_ready <= enable & !port_valid_next;
+      upd_ready <= enable & !init_pending & !port_valid_next;
     end
   end
 

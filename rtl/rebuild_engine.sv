@@ -63,6 +63,7 @@ module rebuild_engine
   logic [15:0] ack_timeout;
   logic [15:0] ack_quiet;
   logic        init_start;
+  logic        init_pending;
 
   // Events and status
   logic        ev_update_accepted;
@@ -249,6 +250,7 @@ module rebuild_engine
     .ack_timeout(ack_timeout),
     .ack_quiet(ack_quiet),
     .init_start(init_start),
+    .init_pending(init_pending),
     .ev_update_accepted(ev_update_accepted),
     .ev_bad_command(ev_bad_command),
     .ev_pool_exhausted(ev_pool_exhausted),
@@ -274,6 +276,7 @@ module rebuild_engine
     .reset(core_reset),
     .scan_en(scan_en),
     .enable(engine_enable),
+    .init_pending(init_pending),
     .upd_valid(upd_valid),
     .upd_ready(upd_ready),
     .upd_data(upd_data),

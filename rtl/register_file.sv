@@ -23,6 +23,7 @@ module register_file (
   output logic [15:0] ack_timeout,
   output logic [15:0] ack_quiet,
   output logic        init_start,
+  output logic        init_pending,
 
   // Events
   input  logic        ev_update_accepted,
@@ -72,6 +73,8 @@ module register_file (
   logic                      write_pool_blocks;
   logic                      write_error;
   logic                      init_request;
+  logic [1:0]                init_wait;
+  logic                      init_decide;
   logic                      init_accept;
   logic [5:0]                pool_setting;
   logic [5:0]                error;
@@ -182,6 +185,20 @@ module register_file (
     end
   end
 
+  // Decide a CONTROL.INIT write two cycles after it is carried out, while
+  // upd_ready is held low. BUSY then covers an update accepted in the cycle
+  // of the write, which would otherwise proceed beside the initialization.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      init_wait <= 2'd0;
+    end else begin
+      init_wait <= {init_wait[0], init_request};
+    end
+  end
+
+  assign init_decide = init_wait[1];
+  assign init_pending = init_request | |init_wait | init_start;
+
   // Check and start initialization
   assign init_accept = !status_busy & (pool_setting >= 6'd2) & (pool_setting <= 6'd32);
 
@@ -198,7 +215,7 @@ module register_file (
   always_ff @(posedge clk) begin
     if (reset) begin
       pool_blocks <= 6'd32;
-    end else if (init_request & init_accept) begin
+    end else if (init_decide & init_accept) begin
       pool_blocks <= pool_setting;
     end
   end
@@ -207,7 +224,7 @@ module register_file (
     if (reset) begin
       init_start <= 1'b0;
     end else begin
-      init_start <= init_request & init_accept;
+      init_start <= init_decide & init_accept;
     end
   end
 
@@ -217,7 +234,7 @@ module register_file (
   assign error_set[2] = ev_ack_timeout;
   assign error_set[3] = ev_ack_mismatch;
   assign error_set[4] = ev_ack_extra;
-  assign error_set[5] = init_request & !init_accept;
+  assign error_set[5] = init_decide & !init_accept;
   assign error_next = error_set | (error & ~({6{write_error}} & access_write_data[5:0]));
 
   always_ff @(posedge clk) begin
