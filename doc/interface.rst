@@ -203,29 +203,43 @@ Allocation and pool exhaustion
 
 The pool is built by initialization from ``POOL_BLOCKS`` blocks of order 5 at
 words 0, 32, 64 and so on. One of them is kept as the reserve, and every other
-free block serves any update. The reserve serves only an update whose chunk
-does not grow beyond the order of its old block, so that deletes still proceed
-in a full pool. For an update that directly follows another update on the same
-chunk, the old order is the order allocated to that update, which can exceed
-its exact order by one.
+free block serves any update.
+
+An update asks for a block of the order of its bound. The bound is the run
+count of the update's old image, plus one when the first slot is not 0 and
+does not start a run of the old image, plus one when the last slot is not 255
+and the slot after it does not start a run, capped at 256. The old image is
+the image written by the previous update on the chunk, also before that
+update's swap, and a single run for a chunk whose pointer is not valid. When
+the previous update on the chunk was one of the last two updates or rebuilds
+allocated a block before this update (a direct follower), its image may not
+be counted yet. The update then asks for the previous update's bound plus two
+until that image is counted, and for its own bound from then on, also while
+it waits for a block.
+
+The reserve serves only an update whose order is not above the exact order
+of its old image, so that deletes still proceed in a full pool. The exact
+order is that of the image's run count, also for a direct follower, whose
+previous update may hold a larger block.
 
 When no block serves an update, the engine waits while an earlier update or
 rebuild is still in progress, any swap is outstanding or any freed block is
-still being returned to the pool. It then takes the reserve where allowed.
-Otherwise the update is dropped. It sets ``POOL_EXHAUSTED`` in ``ERROR``,
-increments ``POOL_EXHAUSTED_COUNT`` and causes no bus beat. An update is
-dropped only when no free block of its order or a larger one exists on the
-free lists, in the ready registers or, where allowed, in the reserve. A smaller
-block held in a ready register is not merged, and the free words of a broken
-reserve serve no update, so an update can be dropped while ``FREE_WORDS`` shows
-enough words.
+still being returned to the pool. By then a direct follower asks for its own
+bound. The engine then takes the reserve where allowed. Otherwise the update
+is dropped. It sets ``POOL_EXHAUSTED`` in ``ERROR``, increments
+``POOL_EXHAUSTED_COUNT`` and causes no bus beat. An update is dropped only
+when no free block of its order or a larger one exists on the free lists, in
+the ready registers or, where allowed, in the reserve. A smaller block held in
+a ready register is not merged, and the free words of a broken reserve serve
+no update, so an update can be dropped while ``FREE_WORDS`` shows enough
+words.
 
-When the update that took the reserve replaced a block of order 5, that block
-becomes the reserve once the update's swap is acknowledged. Otherwise the
-reserve is broken, and the engine moves the chunk out of it with a rebuild,
-which you do not send. An update that directly follows another update on the
-same chunk always breaks the reserve, because its old order is not known
-exactly. You see the rebuild at the ports as follows:
+When the update that took the reserve is not a direct follower and replaced
+a block of order 5, that block becomes the reserve once the update's swap is
+acknowledged. Otherwise the reserve is broken, and the engine moves the chunk
+out of it with a rebuild, which you do not send. A direct follower always
+breaks the reserve, also when its old image has more than 128 runs. You see
+the rebuild at the ports as follows:
 
 - Its beats are the next beats on the table-write bus after the swap beat of
   the update that took the reserve. They are run, bitmap and swap beats of the
@@ -247,12 +261,11 @@ the rebuild, so their beats follow the rebuild's, and they can wait for about
 two acknowledge delays. This happens only in a pool with no other block.
 
 The rebuild is given up, with no beat and no error, when no block serves it
-once nothing more is to be freed. This happens when an acknowledge error
-leaked the old block of the update that took the reserve, or when that update
-grew by one order as a direct follower. The reserve then stays broken, and
-updates that need it are dropped, until an update of the chunk finds another
-block and its swap is acknowledged, or until the next initialization. In a
-full pool that is the next initialization.
+once nothing more is to be freed. This happens only when an acknowledge error
+leaked the old block of the update that took the reserve. The reserve then
+stays broken, and updates that need it are dropped, until an update of the
+chunk finds another block and its swap is acknowledged, or until the next
+initialization. In a full pool that is the next initialization.
 
 Initialization
 --------------
@@ -284,7 +297,6 @@ write sets ``INIT_REJECTED``, holds ``upd_ready`` low for three cycles and
 has no other effect. An accepted write keeps ``upd_ready`` low until
 initialization completes, so no update is ever in progress beside an
 initialization.
-
 
 Control port
 ------------

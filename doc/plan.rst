@@ -217,16 +217,32 @@ Direct follower
   follower names as the old image, so no run or bitmap is read. This holds
   because every issued job passes exactly eight beats through the expander, in
   grant order, and a job that is dropped for lack of a block is never granted.
-  The bound is the exact run count of the job followed plus two, capped at 256,
-  because only one update on the chunk lies between them. The intake counts
-  the bitmap of every closing image in two stages, so the count is known three
-  cycles after the image closes. Until then the bound is the bound of the job
-  followed plus two. A granted follower's bound is lowered to the exact count
-  of the job that it followed plus two once that count is known. This matters
-  in a sustained alternation of two chunks (X, Y, X, Y), where each image
-  closes only after the next follower of its chunk has been counted. Without
-  the lowering every bound would climb by two a job, and the allocated orders
-  with it.
+  Once the run count of the followed image is known, the follower is bounded
+  as a counted update against that image (Allocation): the exact run count,
+  plus one for each end of the range that splits a run of that image, capped
+  at 256. The intake counts the bitmap of every closing image in two stages,
+  so the count is known three cycles after the image closes. Until then the
+  bound is the bound of the job followed plus two.
+
+  The split test needs the followed image's bitmap bits at the follower's
+  first slot and after its last slot. The intake keeps the bitmaps of the
+  last two closed images. Images close in grant order, so a closed image of
+  either of the last two grants is one of the two. A follower that enters the
+  counting section after its image closed looks up its range ends there as it
+  enters. In the cycle after an image closes, its follower, wherever it waits
+  (counting section, allocation section or already granted), looks them up in
+  the image just stored. Only the next grant on a chunk follows an image
+  directly, so one lookup a cycle serves both cases.
+
+  A follower that waits for its block is lowered to its settled bound and
+  order once the count is known. The allocator decides on the order of each
+  cycle, so the intake takes the allocated order from the grant. A granted
+  follower's bound, which its own follower reads, is lowered in the same way.
+  This matters in a sustained alternation of two chunks (X, Y, X, Y), where
+  each image closes only after the next follower of its chunk has been
+  counted. Without the lowering every bound would climb by two a job, and the
+  allocated orders with it. A rebuild (Reserve) changes no slot, so its bound
+  is the count itself.
 
   A follower enters the counting section only while the allocation section is
   empty or holds a granted job, so the last two grants cannot change before its
@@ -236,10 +252,10 @@ Direct follower
   section is free, as long as its chunk is one of the last two grants.
 
   For the reserve, a direct follower's old order is the exact order of the
-  job that it follows. While that job's image has not closed, the follower
+  image that it follows. While that image has not been counted, the follower
   may not take the reserve. A follower that finds no other block waits in the
   allocation section for the count, since the allocator holds a request while
-  an earlier update is in flight, and then takes the reserve if its bound's
+  an earlier update is in flight, and then takes the reserve if its settled
   order is not above that exact order. A chunk therefore never grows on the
   reserve.
 
@@ -290,10 +306,13 @@ The allocator decides a request in the cycle in which the intake raises it, so
 its choice of source is made for each of the six request orders in parallel
 from the ready and head registers, and the request only selects the result. A
 grant never meets a pop, a merge step that changes a ready register or a pool
-build, so its split writes the ready registers through the last select. The
-buddy's free flag is read when a free is loaded into the merge engine, with the
-flag writes still on their way bypassed, so a merge step starts from a
-flip-flop. ``FREE_WORDS`` counts an accepted free one cycle after its handshake.
+build, so its split writes the ready registers through the last select. A
+waiting request can lower its order (Same-chunk updates), so the grant returns
+the order that it served, and the intake keeps that order for the job and its
+in-flight entry. The buddy's free flag is read when a free is loaded into the
+merge engine, with the flag writes still on their way bypassed, so a merge step
+starts from a flip-flop. ``FREE_WORDS`` counts an accepted free one cycle after
+its handshake.
 
 The block to free after an acknowledge is taken from the pointer lane that the
 writer reads just before the swap, which holds the exact order. A copy taken at
@@ -304,13 +323,14 @@ Reserve
 
 The reserve keeps deletes going in a full pool. Initialization makes the
 order-5 block at word 0 the reserve, and it is never on the free lists. An
-update may take it when its allocated order is not above the order of its old
-block (for a direct follower, the order allocated to the job it follows). The
-allocator grants it only when no ready register or list holds a block of the
-requested order or larger and nothing more is to be freed, that is no update in
-flight, no swap outstanding and no free on its way back. Until then the update
-waits as for any block, because a block still coming back saves the rebuild
-described below.
+update may take it only when its allocated order is not above the exact order
+of its old image. For a direct follower that is the exact order of the image
+that it follows (Same-chunk updates), never the order allocated to that job.
+The allocator grants it only when no ready register or list holds a block of
+the requested order or larger and nothing more is to be freed, that is no
+update in flight, no swap outstanding and no free on its way back. Until then
+the update waits as for any block, because a block still coming back saves the
+rebuild described below.
 
 When the update that takes the reserve (the reserve user) is a counted update
 whose old image has more than 128 runs, its old block is a whole order-5 block.
@@ -318,6 +338,11 @@ The reserve is then split like any block, its unused parts go to the ready
 registers, and the old block becomes the reserve when the user's swap is
 acknowledged. The first order-5 block that is placed while the reserve is
 empty, and not broken, is kept as the reserve.
+
+Only a counted update is marked as refilling. A direct follower on the reserve
+always breaks it, also when the image that it follows has more than 128 runs
+(exact order 5). Its old block is then the followed job's whole order-5 block,
+which the follower's acknowledge frees, and the rebuild takes it.
 
 Any other reserve user breaks the reserve. The allocator keeps the region
 (word bits 9:5) and lists none of it. A free whose base lies in the region is
@@ -357,10 +382,9 @@ user's grant read its old image from the RAMs, so the added grant does not
 change its source.
 
 A rebuild that finds no block, once nothing more is to be freed, is given up
-without an error. This happens when an acknowledge error leaked the user's old
-block, and can happen when a direct follower grew by one order on the reserve
-(finding T3). The reserve then stays broken until an update of the chunk finds
-another block and moves it out of the region, or until initialization.
+without an error. This happens only when an acknowledge error leaked the
+user's old block. The reserve then stays broken until an update of the chunk
+finds another block and moves it out of the region, or until initialization.
 
 A rebuild is not a host update. It is not counted in ``UPDATES_ACCEPTED`` and
 never sets ``POOL_EXHAUSTED``. Its swap is counted in ``SWAPS_DONE`` and its
@@ -574,7 +598,8 @@ setup margin at SS  70 ps after placement, 40 ps after the clock tree, 20 ps at
 logic per stage     about 650 ps at SS
 link RAM            8 accesses per update on average, reported by the workload
 cells               reader 7,000, encoder 9,000, expander 2,500 plus the 8,192-bit
-                    forwarding buffer, writer 4,000, intake 2,000, allocator
-                    2,500 plus 2,016 free flags, control 2,500, SRAM interface
-                    registers 3,500
+                    forwarding buffer, writer 4,000, intake 2,000 plus the 512
+                    bits of the last two closed bitmaps, allocator 2,500 plus
+                    2,016 free flags, control 2,500, SRAM interface registers
+                    3,500
 ==================  ===========================================================

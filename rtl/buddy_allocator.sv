@@ -14,6 +14,7 @@ module buddy_allocator
   input  logic        alloc_old_refills,
   output logic        alloc_grant,
   output logic [9:0]  alloc_base,
+  output logic [2:0]  alloc_grant_order,
   output logic        alloc_from_reserve,
   output logic        alloc_fail,
   input  logic        frees_expected,
@@ -199,6 +200,7 @@ module buddy_allocator
   assign queue_head_base = queue_base[0];
   assign queue_head_order = queue_order[0];
   assign busy = !queue_empty || state != IDLE || building;
+  assign alloc_grant_order = granted_order;
   assign link_access = link_request;
 
   // Pick the source of a pending request

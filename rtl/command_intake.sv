@@ -34,6 +34,7 @@ module command_intake
   output logic              alloc_old_refills,
   input  logic              alloc_grant,
   input  logic [9:0]        alloc_base,
+  input  logic [2:0]        alloc_grant_order,
   input  logic              alloc_from_reserve,
   input  logic              alloc_fail,
 
@@ -102,6 +103,13 @@ module command_intake
       octet[i] = 4'(quad[2 * i]) + 4'(quad[2 * i + 1]);
     end
     return 5'(octet[0]) + 5'(octet[1]);
+  endfunction
+
+  // Add the split range ends to a run count, capped at a full chunk
+  function automatic logic [8:0] capped_bound(input logic [8:0] runs, input logic split_first, input logic split_last);
+    logic [9:0] total;
+    total = 10'(runs) + 10'(split_first) + 10'(split_last);
+    return total > 10'd256 ? 9'd256 : total[8:0];
   endfunction
 
   // Port register
@@ -175,14 +183,17 @@ module command_intake
   logic         last_valid;
   logic [9:0]   last_chunk;
   logic [9:0]   last_base;
-  logic [2:0]   last_order;
   logic [8:0]   last_bound;
+  logic [7:0]   last_first;
+  logic [7:0]   last_last;
+  logic         last_closed;
   logic         prior_valid;
   logic [9:0]   prior_chunk;
   logic [9:0]   prior_base;
-  logic [2:0]   prior_order;
   logic [8:0]   prior_bound;
-  logic [2:0]   forward_order;
+  logic [7:0]   prior_first;
+  logic [7:0]   prior_last;
+  logic         prior_closed;
   logic [8:0]   forward_bound;
   logic [1:0]   last_slot;
   logic         last_known;
@@ -202,10 +213,37 @@ module command_intake
   logic [8:0]   grant_bound;
   logic         last_refine;
   logic         prior_refine;
-  logic [8:0]   forward_runs;
   logic         load_fits;
   logic         job_fits;
-  logic         job_fits_late;
+  logic         job_known;
+  logic [8:0]   job_exact;
+  logic         job_settle;
+  logic [8:0]   settle_bound;
+  logic [2:0]   settle_order;
+
+  // Range ends that split a run of a followed image
+  logic [1:0][255:0] closed_bitmap;
+  logic [1:0]   newest_closed_slot;
+  logic         front_follow_closed;
+  logic [1:0]   front_follow_slot;
+  logic         follow_lookup;
+  logic         follow_found;
+  logic         follow_pending;
+  logic [7:0]   follow_first;
+  logic [7:0]   follow_last;
+  logic         lookup_valid;
+  logic         lookup_pending;
+  logic [7:0]   lookup_first;
+  logic [7:0]   lookup_last;
+  logic [7:0]   probe_first;
+  logic [7:0]   probe_last;
+  logic [255:0] probe_bitmap;
+  logic         probe_split_first;
+  logic         probe_split_last;
+  logic         found_split_first;
+  logic         found_split_last;
+  logic         follow_split_first;
+  logic         follow_split_last;
 
   // Exact run count of each closing image
   logic         exact_halves_valid;
@@ -249,7 +287,6 @@ module command_intake
   logic [8:0]   direct_bound;
   logic [8:0]   load_bound;
   logic [2:0]   load_order;
-  logic [2:0]   load_old_order;
   logic         load_reserve_ok;
   logic         load_refills;
   logic         job_load;
@@ -712,24 +749,29 @@ module command_intake
     job_old_slot <= count_old_slot;
   end
 
-  // Take the order of the bound. A direct follower takes the exact run
-  // count of the job that it follows plus two, or that job's bound plus two
-  // while its image has not closed. The reserve may serve only an update
-  // that does not outgrow its old block.
-  assign forward_order = count_forward[0] ? last_order : prior_order;
+  // Take the order of the bound. Once the count of the followed image is
+  // known, a direct follower is bounded as a counted update against that
+  // image. Until then it takes the followed job's bound plus two.
   assign forward_bound = count_forward[0] ? last_bound : prior_bound;
   assign forward_known = count_forward[0] ? last_known : prior_known;
   assign forward_exact = count_forward[0] ? last_exact : prior_exact;
-  assign forward_runs = forward_known ? forward_exact : forward_bound;
-  assign direct_bound = forward_runs > 9'd254 ? 9'd256 : forward_runs + 9'd2;
+  assign direct_bound = forward_known ? capped_bound(forward_exact, follow_split_first, follow_split_last)
+                        : capped_bound(forward_bound, 1'b1, 1'b1);
   assign load_bound = count_forward != 2'd0 ? direct_bound : sum_bound;
   assign load_order = order_of_runs(load_bound);
-  assign load_old_order = count_forward != 2'd0 ? forward_order : order_of_runs(sum_total);
-  assign load_reserve_ok = count_old_valid & load_order <= load_old_order;
   assign load_refills = count_forward == 2'd0 & sum_total > 9'd128;
 
-  always_ff @(posedge job_load_clk) begin
-    job_bound <= load_bound;
+  // An update with no old block never takes the reserve. A direct follower
+  // is checked against the exact order of the followed image, once known.
+  assign load_reserve_ok = count_old_valid & (count_forward != 2'd0 | load_order <= order_of_runs(sum_total));
+  assign load_fits = count_forward == 2'd0 | (forward_known & load_order <= order_of_runs(forward_exact));
+
+  always_ff @(posedge clk) begin
+    if (job_load) begin
+      job_bound <= load_bound;
+    end else if (job_settle) begin
+      job_bound <= settle_bound;
+    end
   end
 
   // Load the fields that a rebuild replaces. A rebuild takes the image of
@@ -750,7 +792,6 @@ module command_intake
       job_last <= 8'd0;
       job_forward <= 2'd1;
       job_snooped <= 1'b0;
-      job_order <= rebuild_order;
       job_reserve_ok <= 1'b0;
       job_refills <= 1'b0;
     end else begin
@@ -758,9 +799,29 @@ module command_intake
       job_last <= count_last;
       job_forward <= count_forward;
       job_snooped <= count_snooped;
-      job_order <= load_order;
       job_reserve_ok <= load_reserve_ok;
       job_refills <= load_refills;
+    end
+  end
+
+  // Lower a waiting direct follower to its settled bound once the count
+  // of the followed image is known. The allocator decides on the order of
+  // each cycle, so the granted order is taken from the grant.
+  assign job_known = job_forward[0] ? last_known : prior_known;
+  assign job_exact = job_forward[0] ? last_exact : prior_exact;
+  assign job_settle = (job_state == JOB_SLOT | job_state == JOB_ALLOC) & job_forward != 2'd0 & !job_rebuild & job_known;
+  assign settle_bound = capped_bound(job_exact, follow_split_first, follow_split_last);
+  assign settle_order = order_of_runs(settle_bound);
+
+  always_ff @(posedge clk) begin
+    if (rebuild_load) begin
+      job_order <= rebuild_order;
+    end else if (job_load) begin
+      job_order <= load_order;
+    end else if (job_granted_now) begin
+      job_order <= alloc_grant_order;
+    end else if (job_settle) begin
+      job_order <= settle_order;
     end
   end
 
@@ -907,7 +968,7 @@ module command_intake
     job.offset = job_offsets;
     job.old_runs = job_runs;
     job.new_base = job_offered ? job_new_base : alloc_base;
-    job.new_order = job_order;
+    job.new_order = job_offered ? job_order : alloc_grant_order;
   end
 
   // Remember the last two jobs for direct followers. A disabled engine
@@ -926,10 +987,12 @@ module command_intake
     if (job_granted_now) begin
       last_chunk <= job_chunk;
       last_base <= alloc_base;
-      last_order <= job_order;
+      last_first <= job_first;
+      last_last <= job_last;
       prior_chunk <= last_chunk;
       prior_base <= last_base;
-      prior_order <= last_order;
+      prior_first <= last_first;
+      prior_last <= last_last;
     end
   end
 
@@ -946,6 +1009,90 @@ module command_intake
     exact_halves_slot <= image_slot;
     for (int half = 0; half < 16; half++) begin
       exact_halves[half] <= count_ones(image_bitmap[16 * half +: 16]);
+    end
+  end
+
+  // Keep the bitmaps of the last two closed images. Images close in grant
+  // order, so a closed image of either of the last two grants is one of them.
+  always_ff @(posedge exact_halves_clk) begin
+    closed_bitmap[1] <= closed_bitmap[0];
+    closed_bitmap[0] <= image_bitmap;
+    newest_closed_slot <= image_slot;
+  end
+
+  // Find the direct follower of the closing image. Only the next grant on
+  // an image's chunk follows it, so at most one candidate matches.
+  always_comb begin
+    follow_found = 1'b0;
+    follow_pending = 1'b1;
+    follow_first = command_first;
+    follow_last = command_last;
+    if (handover_direct & (near ? last_slot : prior_slot) == image_slot) begin
+      follow_found = 1'b1;
+    end else if (count_state == COUNT_SUM & count_forward != 2'd0
+                 & (count_forward[0] ? last_slot : prior_slot) == image_slot) begin
+      follow_found = 1'b1;
+      follow_first = count_first;
+      follow_last = count_last;
+    end else if ((job_state == JOB_SLOT | job_state == JOB_ALLOC) & job_forward != 2'd0 & !job_rebuild
+                 & grant_source == image_slot) begin
+      follow_found = 1'b1;
+      follow_first = job_first;
+      follow_last = job_last;
+    end else if (last_open & last_source == image_slot) begin
+      follow_found = 1'b1;
+      follow_pending = 1'b0;
+      follow_first = last_first;
+      follow_last = last_last;
+    end else if (prior_open & prior_source == image_slot) begin
+      follow_found = 1'b1;
+      follow_pending = 1'b0;
+      follow_first = prior_first;
+      follow_last = prior_last;
+    end
+  end
+
+  always_ff @(posedge exact_halves_clk) begin
+    lookup_pending <= follow_pending;
+    lookup_first <= follow_first;
+    lookup_last <= follow_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lookup_valid <= 1'b0;
+    end else begin
+      lookup_valid <= image_valid & follow_found;
+    end
+  end
+
+  // Look up the range ends of that follower in the image just stored, or
+  // those of a direct follower that enters the counting section after its
+  // image closed. The two never meet, because a closed image of the last
+  // two grants leaves no other follower waiting for a count.
+  assign front_follow_slot = near ? last_slot : prior_slot;
+  assign front_follow_closed = near ? last_closed : prior_closed;
+  assign follow_lookup = handover_direct & front_follow_closed;
+  assign probe_first = lookup_valid ? lookup_first : command_first;
+  assign probe_last = lookup_valid ? lookup_last : command_last;
+  assign probe_bitmap = !lookup_valid & newest_closed_slot != front_follow_slot ? closed_bitmap[1] : closed_bitmap[0];
+  assign probe_split_first = probe_first != 8'd0 & !probe_bitmap[probe_first];
+  assign probe_split_last = probe_last != 8'd255 & !probe_bitmap[probe_last + 8'd1];
+
+  always_ff @(posedge clk) begin
+    if (lookup_valid | follow_lookup) begin
+      found_split_first <= probe_split_first;
+      found_split_last <= probe_split_last;
+    end
+    if (lookup_valid & lookup_pending | follow_lookup) begin
+      follow_split_first <= probe_split_first;
+      follow_split_last <= probe_split_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(lookup_valid & follow_lookup));
     end
   end
 
@@ -1001,6 +1148,19 @@ module command_intake
   end
 
   always_ff @(posedge clk) begin
+    if (reset) begin
+      last_closed <= 1'b0;
+      prior_closed <= 1'b0;
+    end else if (job_granted_now) begin
+      last_closed <= 1'b0;
+      prior_closed <= last_closed | image_valid & image_slot == last_slot;
+    end else begin
+      last_closed <= last_closed | image_valid & image_slot == last_slot;
+      prior_closed <= prior_closed | image_valid & image_slot == prior_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (job_granted_now) begin
       last_slot <= table_next;
       prior_slot <= last_slot;
@@ -1015,19 +1175,19 @@ module command_intake
     end
   end
 
-  // Lower the bound of a granted direct follower to the exact count of the
-  // job that it followed plus two, once that count is known. In a steady
-  // alternation of two chunks the followed image closes only after the next
-  // follower is counted, and without this step every bound would climb by
-  // two a job.
-  assign exact_bound = exact_runs > 9'd254 ? 9'd256 : exact_runs + 9'd2;
+  // Lower the bound of a granted direct follower to its settled bound once
+  // the count of the job that it followed is known. In a steady alternation
+  // of two chunks the followed image closes only after the next follower is
+  // counted, and without this step every bound would climb by two a job. A
+  // rebuild changes no slot, so its bound is the count itself.
+  assign exact_bound = capped_bound(exact_runs, found_split_first, found_split_last);
   assign grant_source = job_forward[0] ? last_slot : prior_slot;
   assign grant_known = (job_forward[0] ? last_known : prior_known)
                        | (exact_quads_valid & exact_quads_slot == grant_source);
   assign grant_exact = exact_quads_valid & exact_quads_slot == grant_source ? exact_runs
                        : job_forward[0] ? last_exact : prior_exact;
   assign grant_bound = job_forward != 2'd0 & grant_known
-                       ? (grant_exact > 9'd254 ? 9'd256 : grant_exact + 9'd2)
+                       ? capped_bound(grant_exact, follow_split_first & !job_rebuild, follow_split_last & !job_rebuild)
                        : job_bound;
   assign last_refine = last_open & exact_quads_valid & exact_quads_slot == last_source;
   assign prior_refine = prior_open & exact_quads_valid & exact_quads_slot == prior_source;
@@ -1065,16 +1225,11 @@ module command_intake
   // order of the job that it follows. A follower that finds no other block
   // before that image closes waits for the count, because the allocator
   // holds a request while the followed job is in flight.
-  assign load_fits = count_forward == 2'd0
-                     | (forward_known & load_order <= order_of_runs(forward_exact));
-  assign job_fits_late = (job_forward[0] ? last_known : prior_known)
-                         & job_order <= order_of_runs(job_forward[0] ? last_exact : prior_exact);
-
   always_ff @(posedge clk) begin
     if (job_load) begin
       job_fits <= load_fits;
-    end else if (job_fits_late) begin
-      job_fits <= 1'b1;
+    end else if (job_settle) begin
+      job_fits <= settle_order <= order_of_runs(job_exact);
     end
   end
 
@@ -1105,7 +1260,7 @@ module command_intake
     if (job_granted_now) begin
       table_chunk[table_next] <= job_chunk;
       table_base[table_next] <= alloc_base;
-      table_order[table_next] <= job_order;
+      table_order[table_next] <= alloc_grant_order;
       table_written[table_next] <= 1'b0;
       table_bank[table_next] <= bitmap_bank_of(alloc_base);
     end

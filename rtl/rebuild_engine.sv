@@ -106,6 +106,7 @@ module rebuild_engine
   logic        alloc_old_refills;
   logic        alloc_grant;
   logic [9:0]  alloc_base;
+  logic [2:0]  alloc_grant_order;
   logic        alloc_from_reserve;
   logic        alloc_fail;
   logic        frees_expected;
@@ -295,6 +296,7 @@ module rebuild_engine
     .alloc_old_refills(alloc_old_refills),
     .alloc_grant(alloc_grant),
     .alloc_base(alloc_base),
+    .alloc_grant_order(alloc_grant_order),
     .alloc_from_reserve(alloc_from_reserve),
     .alloc_fail(alloc_fail),
     .image_valid(image_valid),
@@ -414,6 +416,7 @@ module rebuild_engine
     .alloc_old_refills(alloc_old_refills),
     .alloc_grant(alloc_grant),
     .alloc_base(alloc_base),
+    .alloc_grant_order(alloc_grant_order),
     .alloc_from_reserve(alloc_from_reserve),
     .alloc_fail(alloc_fail),
     .frees_expected(frees_expected),
