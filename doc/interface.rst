@@ -217,22 +217,24 @@ be counted yet. The update then asks for the previous update's bound plus two
 until that image is counted, and for its own bound from then on, also while
 it waits for a block.
 
-The reserve serves only an update whose order is not above the exact order
-of its old image, so that deletes still proceed in a full pool. The exact
-order is that of the image's run count, also for a direct follower, whose
-previous update may hold a larger block.
+The reserve serves only an update that has an old block and whose order is
+not above the exact order of its old image, so that deletes still proceed in
+a full pool. The exact order is that of the image's run count, also for a
+direct follower, whose previous update may hold a larger block. An update on
+a chunk whose pointer is not valid has no old block and never takes the
+reserve.
 
 When no block serves an update, the engine waits while an earlier update or
 rebuild is still in progress, any swap is outstanding or any freed block is
 still being returned to the pool. By then a direct follower asks for its own
 bound. The engine then takes the reserve where allowed. Otherwise the update
 is dropped. It sets ``POOL_EXHAUSTED`` in ``ERROR``, increments
-``POOL_EXHAUSTED_COUNT`` and causes no bus beat. An update is dropped only
-when no free block of its order or a larger one exists on the free lists, in
-the ready registers or, where allowed, in the reserve. A smaller block held in
-a ready register is not merged, and the free words of a broken reserve serve
-no update, so an update can be dropped while ``FREE_WORDS`` shows enough
-words.
+``POOL_EXHAUSTED_COUNT`` and causes no bus beat. In a full pool this is the
+outcome for every update on an empty chunk. An update is dropped only when no
+free block of its order or a larger one exists on the free lists, in the
+ready registers or, where allowed, in the reserve. A smaller block held in a
+ready register is not merged, and the free words of a broken reserve serve no
+update, so an update can be dropped while ``FREE_WORDS`` shows enough words.
 
 When the update that took the reserve is not a direct follower and replaced
 a block of order 5, that block becomes the reserve once the update's swap is
@@ -374,8 +376,9 @@ Requests that meet
 case                                       outcome
 =========================================  ==========================================================
 two updates on one chunk                   the second starts from the first's image, in every timing
-an update on a chunk whose rebuild is      the update starts from the same image, and its beats
-still to come                              follow the rebuild's
+an update on a chunk whose rebuild is      the update starts from the same image, its beats follow
+still to come                              the rebuild's, and its swap's old block is the rebuild's
+                                           block
 updates on chunks that share a pointer     each swap beat carries only its own chunk's lane, and the
 row (chunks ``4r`` to ``4r + 3``)          engine's pointer table keeps the other lanes
 updates whose blocks share a RAM bank      no effect on the result, only on timing

@@ -323,14 +323,16 @@ Reserve
 
 The reserve keeps deletes going in a full pool. Initialization makes the
 order-5 block at word 0 the reserve, and it is never on the free lists. An
-update may take it only when its allocated order is not above the exact order
-of its old image. For a direct follower that is the exact order of the image
-that it follows (Same-chunk updates), never the order allocated to that job.
-The allocator grants it only when no ready register or list holds a block of
-the requested order or larger and nothing more is to be freed, that is no
-update in flight, no swap outstanding and no free on its way back. Until then
-the update waits as for any block, because a block still coming back saves the
-rebuild described below.
+update may take it only when it has an old block and its allocated order is
+not above the exact order of its old image. For a direct follower that is the
+exact order of the image that it follows (Same-chunk updates), never the order
+allocated to that job. An update whose chunk pointer is not valid has no old
+block, so it never takes the reserve and in a full pool it is dropped. The
+allocator grants it only when no ready register or list holds a block of the
+requested order or larger and nothing more is to be freed, that is no update in
+flight, no swap outstanding and no free on its way back. Until then the update
+waits as for any block, because a block still coming back saves the rebuild
+described below.
 
 When the update that takes the reserve (the reserve user) is a counted update
 whose old image has more than 128 runs, its old block is a whole order-5 block.
@@ -380,6 +382,11 @@ in the front. Once the rebuild is granted, that command follows the rebuild
 directly and starts from the same image. A job that was counted before the
 user's grant read its old image from the RAMs, so the added grant does not
 change its source.
+
+The rebuild takes an in-flight entry like any grant and becomes the newest
+entry of its chunk. A later follower of that chunk therefore waits for the
+rebuild's image and reads the rebuild's block, never the user's block, which
+the rebuild's acknowledge frees.
 
 A rebuild that finds no block, once nothing more is to be freed, is given up
 without an error. This happens only when an acknowledge error leaked the
