@@ -218,29 +218,45 @@ Allocation and pool exhaustion
 
 The pool is built by initialization from ``POOL_BLOCKS`` blocks of order 5 at
 words 0, 32, 64 and so on. One of them is kept as the reserve, and every other
-free block serves any update. The reserve serves only an update whose chunk
-does not grow beyond the order of its old block, so that deletes still proceed
-in a full pool. For an update that directly follows another update on the same
-chunk, the old order is the order allocated to that update, which can exceed
-its exact order by one.
+free block serves any update.
+
+An update asks for a block of the order of its bound. The bound is the run
+count of the update's old image, plus one when the first slot is not 0 and
+does not start a run of the old image, plus one when the last slot is not 255
+and the slot after it does not start a run, capped at 256. The old image is
+the image written by the previous update on the chunk, also before that
+update's swap, and a single run for a chunk whose pointer is not valid. When
+the previous update on the chunk was one of the last two updates or rebuilds
+allocated a block before this update (a direct follower), its image may not
+be counted yet. The update then asks for the previous update's bound plus two
+until that image is counted, and for its own bound from then on, also while
+it waits for a block.
+
+The reserve serves only an update that has an old block and whose order is
+not above the exact order of its old image, so that deletes still proceed in
+a full pool. The exact order is that of the image's run count, also for a
+direct follower, whose previous update may hold a larger block. An update on
+a chunk whose pointer is not valid has no old block and never takes the
+reserve.
 
 When no block serves an update, the engine waits while an earlier update or
 rebuild is still in progress, any swap is outstanding or any freed block is
-still being returned to the pool. It then takes the reserve where allowed.
-Otherwise the update is dropped. It sets ``POOL_EXHAUSTED`` in ``ERROR``,
-increments ``POOL_EXHAUSTED_COUNT`` and causes no bus beat. An update is
-dropped only when no free block of its order or a larger one exists on the
-free lists, in the ready registers or, where allowed, in the reserve. A smaller
-block held in a ready register is not merged, and the free words of a broken
-reserve serve no update, so an update can be dropped while ``FREE_WORDS`` shows
-enough words.
+still being returned to the pool. By then a direct follower asks for its own
+bound. The engine then takes the reserve where allowed. Otherwise the update
+is dropped. It sets ``POOL_EXHAUSTED`` in ``ERROR``, increments
+``POOL_EXHAUSTED_COUNT`` and causes no bus beat. In a full pool this is the
+outcome for every update on an empty chunk. An update is dropped only when no
+free block of its order or a larger one exists on the free lists, in the
+ready registers or, where allowed, in the reserve. A smaller block held in a
+ready register is not merged, and the free words of a broken reserve serve no
+update, so an update can be dropped while ``FREE_WORDS`` shows enough words.
 
-When the update that took the reserve replaced a block of order 5, that block
-becomes the reserve once the update's swap is acknowledged. Otherwise the
-reserve is broken, and the engine moves the chunk out of it with a rebuild,
-which you do not send. An update that directly follows another update on the
-same chunk always breaks the reserve, because its old order is not known
-exactly. You see the rebuild at the ports as follows:
+When the update that took the reserve is not a direct follower and replaced
+a block of order 5, that block becomes the reserve once the update's swap is
+acknowledged. Otherwise the reserve is broken, and the engine moves the chunk
+out of it with a rebuild, which you do not send. A direct follower always
+breaks the reserve, also when its old image has more than 128 runs. You see
+the rebuild at the ports as follows:
 
 - Its beats are the next beats on the table-write bus after the swap beat of
   the update that took the reserve. They are run, bitmap and swap beats of the
@@ -262,12 +278,11 @@ the rebuild, so their beats follow the rebuild's, and they can wait for about
 two acknowledge delays. This happens only in a pool with no other block.
 
 The rebuild is given up, with no beat and no error, when no block serves it
-once nothing more is to be freed. This happens when an acknowledge error
-leaked the old block of the update that took the reserve, or when that update
-grew by one order as a direct follower. The reserve then stays broken, and
-updates that need it are dropped, until an update of the chunk finds another
-block and its swap is acknowledged, or until the next initialization. In a
-full pool that is the next initialization.
+once nothing more is to be freed. This happens only when an acknowledge error
+leaked the old block of the update that took the reserve. The reserve then
+stays broken, and updates that need it are dropped, until an update of the
+chunk finds another block and its swap is acknowledged, or until the next
+initialization. In a full pool that is the next initialization.
 
 Initialization
 --------------
@@ -287,11 +302,18 @@ then write 1 to ``CONTROL.INIT``. Initialization then
 and sets ``STATUS.READY``. Initialization frees no block. An acknowledge error during initialization is
 handled as at any other time. The invalidation swaps that it retires hold no
 old block, so nothing leaks, and initialization goes on with the next chunk
-after recovery. ``CONTROL.INIT`` is
-accepted only while ``STATUS.BUSY`` is 0 and ``POOL_BLOCKS`` is from 2 to 32.
-Otherwise the write sets ``INIT_REJECTED`` and nothing else happens. An
-initialization while ready makes ``upd_ready`` low until it completes. Leaked
-blocks return to the pool.
+after recovery. Leaked blocks return to the pool.
+
+``CONTROL.INIT`` is accepted only while ``STATUS.BUSY`` is 0 and
+``POOL_BLOCKS`` is from 2 to 32. The engine decides two core cycles after it
+carries out the write, from ``BUSY`` of the cycle after the write, and
+``upd_ready`` is low from the cycle after the write until the decision. An
+update accepted in the cycle of the write therefore counts as busy for it.
+The write is rejected, and the update is carried out normally. A rejected
+write sets ``INIT_REJECTED``, holds ``upd_ready`` low for three cycles and
+has no other effect. An accepted write keeps ``upd_ready`` low until
+initialization completes, so no update is ever in progress beside an
+initialization.
 
 Control port
 ------------
@@ -369,8 +391,9 @@ Requests that meet
 case                                       outcome
 =========================================  ==========================================================
 two updates on one chunk                   the second starts from the first's image, in every timing
-an update on a chunk whose rebuild is      the update starts from the same image, and its beats
-still to come                              follow the rebuild's
+an update on a chunk whose rebuild is      the update starts from the same image, its beats follow
+still to come                              the rebuild's, and its swap's old block is the rebuild's
+                                           block
 updates on chunks that share a pointer     each swap beat carries only its own chunk's lane, and the
 row (chunks ``4r`` to ``4r + 3``)          engine's pointer table keeps the other lanes in every
                                            timing, and each acknowledge frees the block that its own
@@ -390,6 +413,9 @@ a base register written while ``BUSY``     each beat uses the value that the reg
                                            split between old and new values is free, and no beat
                                            uses the old value after one that used the new
 ``CONTROL.INIT`` while ``BUSY``            rejected, ``INIT_REJECTED`` is set
+``CONTROL.INIT`` and an update accepted    the write is rejected and sets ``INIT_REJECTED``, and the
+in the cycle that the engine carries out   update is carried out normally
+the write
 a register access during initialization    carried out normally, initialization uses the
                                            ``POOL_BLOCKS`` value of the ``CONTROL.INIT`` write
 =========================================  ==========================================================

@@ -63,6 +63,7 @@ module rebuild_engine
   logic [15:0] ack_timeout;
   logic [15:0] ack_quiet;
   logic        init_start;
+  logic        init_pending;
 
   // Events and status
   logic        ev_update_accepted;
@@ -105,6 +106,7 @@ module rebuild_engine
   logic        alloc_old_refills;
   logic        alloc_grant;
   logic [9:0]  alloc_base;
+  logic [2:0]  alloc_grant_order;
   logic        alloc_from_reserve;
   logic        alloc_fail;
   logic        frees_expected;
@@ -249,6 +251,7 @@ module rebuild_engine
     .ack_timeout(ack_timeout),
     .ack_quiet(ack_quiet),
     .init_start(init_start),
+    .init_pending(init_pending),
     .ev_update_accepted(ev_update_accepted),
     .ev_bad_command(ev_bad_command),
     .ev_pool_exhausted(ev_pool_exhausted),
@@ -274,6 +277,7 @@ module rebuild_engine
     .reset(core_reset),
     .scan_en(scan_en),
     .enable(engine_enable),
+    .init_pending(init_pending),
     .upd_valid(upd_valid),
     .upd_ready(upd_ready),
     .upd_data(upd_data),
@@ -292,6 +296,7 @@ module rebuild_engine
     .alloc_old_refills(alloc_old_refills),
     .alloc_grant(alloc_grant),
     .alloc_base(alloc_base),
+    .alloc_grant_order(alloc_grant_order),
     .alloc_from_reserve(alloc_from_reserve),
     .alloc_fail(alloc_fail),
     .image_valid(image_valid),
@@ -411,6 +416,7 @@ module rebuild_engine
     .alloc_old_refills(alloc_old_refills),
     .alloc_grant(alloc_grant),
     .alloc_base(alloc_base),
+    .alloc_grant_order(alloc_grant_order),
     .alloc_from_reserve(alloc_from_reserve),
     .alloc_fail(alloc_fail),
     .frees_expected(frees_expected),
