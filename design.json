@@ -37,15 +37,15 @@
       "+test=workload",
       "+test=full",
       "+test=latency",
-      "+test=random +seed=1",
+      "+test=random +seed=1 +seeds=2",
       "+test=hazard",
       "+test=pool",
       "+test=acks",
       "+test=core_reset",
       "+test=registers",
       "+test=resets",
-      "+test=random +seed=2",
-      "+test=replay"
+      "+test=replay",
+      "+test=review"
     ]
   },
   "spec": "doc/plan.rst",

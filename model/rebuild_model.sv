@@ -176,11 +176,42 @@ package rebuild_model_pkg;
     return (bound > SLOTS) ? SLOTS : bound;
   endfunction
 
+  // A direct follower's bound once the image that it follows has closed. It
+  // is counted as an update on that image.
+  function automatic int follower_bound(image_t followed, command_t command);
+    return run_bound(followed, 1, command);
+  endfunction
+
+  // A direct follower's bound while that image is still open
+  function automatic int open_follower_bound(int followed_bound);
+    return (followed_bound + 2 > SLOTS) ? SLOTS : followed_bound + 2;
+  endfunction
+
+  // The reserve serves an update that has an old block and does not grow
+  // beyond that block's order. A chunk whose pointer is not valid has no old
+  // block. For a direct follower, old_runs is the exact run count of the
+  // image that it follows, not the bound of that job.
+  function automatic bit reserve_allowed(bit old_valid, int old_runs, int bound);
+    return old_valid && order_of_runs(bound) <= order_of_runs(old_runs);
+  endfunction
+
   // Only an update with an old block may take the reserve, and any such use
   // can be followed by a rebuild, because a direct follower breaks the
   // reserve even when it replaced an order-5 block.
   function automatic bit rebuild_may_follow(logic [15:0] old_lane);
     return old_lane[15];
+  endfunction
+
+  // An acknowledge is in time up to ACK_TIMEOUT cycles after its swap beat
+  // was transferred. The swap times out once it has waited one cycle more.
+  function automatic bit ack_overdue(longint waited, int timeout);
+    return timeout != 0 && waited > longint'(timeout);
+  endfunction
+
+  // CONTROL.INIT is carried out only while the engine is idle. An update
+  // accepted in the core cycle of the write counts as busy for it.
+  function automatic bit init_accepted(bit busy, int blocks);
+    return !busy && blocks >= 2 && blocks <= 32;
   endfunction
 
   // Chunk images in the order that updates take effect

@@ -155,13 +155,22 @@ class rebuild_bench;
   longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
 
   // Reporting
+  string case_name = "";
+  string case_first_failure = "";
+
+  function automatic string run_label();
+    return (case_name == "") ? test_name : {test_name, "/", case_name};
+  endfunction
+
   function automatic void note(string message);
-    $display("[%10.3f ns] %s: %s", $realtime, test_name, message);
+    $display("[%10.3f ns] %s: %s", $realtime, run_label(), message);
   endfunction
 
   function automatic void fail(string message);
     error_count++;
-    $display("[%10.3f ns] BENCH FAIL %s: %s", $realtime, test_name, message);
+    if (case_first_failure == "")
+      case_first_failure = message;
+    $display("[%10.3f ns] BENCH FAIL %s: %s", $realtime, run_label(), message);
     if (error_count >= max_errors) begin
       $display("BENCH FAIL: %0d errors in %s", error_count, test_name);
       $finish;
@@ -309,6 +318,24 @@ class rebuild_bench;
   int sequence_words = 0;
   bit sequence_short = 0;
   bit sequence_bitmap = 0;
+  longint last_update_beat_cycle = -1;
+
+  // Beat stepping: every offered beat is let through alone, except one swap
+  // beat of a chosen chunk, which is held until a chosen edge
+  bit ready_stepping = 0;
+  int hold_swap_chunk = -1;
+  int hold_swap_skip = 0;
+  longint hold_seen_cycle = -1;
+  longint hold_release_edge = NEVER;
+  longint step_start = 0;
+
+  // Acknowledges sent on a chosen edge
+  int timed_ack_ids [$];
+  longint timed_ack_edges [$];
+
+  // A CONTROL.INIT write whose outcome the bench learns from the ports
+  bit init_optional = 0;
+  longint init_write_start = NEVER;
 
   // Scoreboard
   typedef struct {
@@ -508,12 +535,15 @@ class rebuild_bench;
       expected_count[COUNT_ACKS]++;
   endfunction
 
+  // A swap that has waited ACK_TIMEOUT + 1 cycles times out even when its
+  // acknowledge comes on that edge, because it has then waited more than
+  // ACK_TIMEOUT cycles
   function automatic void check_timeout();
     int id;
     if (engine_state == ENGINE_DISABLED || recovering() || ack_timeout == 0 || engine_swaps.size() == 0)
       return;
     id = engine_swaps[0];
-    if (cycle - swap_log[id].cycle > ack_timeout)
+    if (ack_overdue(cycle - swap_log[id].cycle, ack_timeout))
       acknowledge_error(ERROR_ACK_TIMEOUT, $sformatf("swap of chunk %0d from cycle %0d timed out",
                                                      swap_log[id].chunk, swap_log[id].cycle));
   endfunction
@@ -631,6 +661,7 @@ class rebuild_bench;
       fail($sformatf("run beat at word %0d, expected word %0d", word, sequence_next));
     if (vif.tw_mask != 2'b11 && vif.tw_mask != 2'b01)
       fail($sformatf("run beat with tw_mask %b", vif.tw_mask));
+    last_update_beat_cycle = cycle;
     write_run_word(word, vif.tw_data[127:0]);
     if (vif.tw_mask[1])
       write_run_word(word + 1, vif.tw_data[255:128]);
@@ -656,9 +687,12 @@ class rebuild_bench;
       fail($sformatf("bitmap written at base %0d while that word is live", word));
     shadow_bitmap[word] = vif.tw_data;
     sequence_bitmap = 1;
+    last_update_beat_cycle = cycle;
   endfunction
 
   function automatic void initialization_swap(int chunk, logic [15:0] lane);
+    if (!init_expected && init_optional)
+      begin_optional_init();
     if (!init_expected) begin
       fail($sformatf("swap with an invalid lane for chunk %0d outside initialization", chunk));
       return;
@@ -689,6 +723,7 @@ class rebuild_bench;
     pending_t item;
     base = int'(lane[9:0]);
     order = int'(lane[14:12]);
+    last_update_beat_cycle = cycle;
     if (engine_state != ENGINE_READY)
       fail($sformatf("swap of chunk %0d while the engine is not ready", chunk));
     if (!sequence_active || !sequence_bitmap) begin
@@ -855,6 +890,18 @@ class rebuild_bench;
     endcase
   endfunction
 
+  // The first invalidation swap shows that a CONTROL.INIT write was carried
+  // out. No beat of an update may lie between the write and that swap.
+  function automatic void begin_optional_init();
+    note($sformatf("initialization started by the CONTROL write from cycle %0d", init_write_start));
+    if (last_update_beat_cycle >= init_write_start)
+      fail($sformatf("INIT was carried out, but an update beat was transferred at cycle %0d, after the write began at cycle %0d",
+                     last_update_beat_cycle, init_write_start));
+    if (sequence_active)
+      fail("INIT was carried out inside an update's beats");
+    start_initialization(pool_blocks_register);
+  endfunction
+
   // Updates
 
   function automatic void record_drop(pending_t item);
@@ -928,13 +975,24 @@ class rebuild_bench;
 
   // Core-domain agent
 
+  bit status_error_flagged = 0;
+
   function automatic void check_status_outputs();
     bit checkable;
+    bit wrong;
     checkable = !error_write_open && !(cfg_open && vif.cfg_we);
-    if (checkable && expected_error == 0 && vif.status_error && !drops_allowed && cycle > error_clear_cycle + 4)
-      fail("status_error is high with no ERROR bit expected");
-    if (checkable && expected_error != 0 && !vif.status_error && cycle > error_deadline)
-      fail($sformatf("status_error is low with ERROR %b expected", expected_error));
+    wrong = 0;
+    if (checkable && expected_error == 0 && vif.status_error && !drops_allowed && cycle > error_clear_cycle + 4) begin
+      wrong = 1;
+      if (!status_error_flagged)
+        fail("status_error is high with no ERROR bit expected");
+    end
+    if (checkable && expected_error != 0 && !vif.status_error && cycle > error_deadline) begin
+      wrong = 1;
+      if (!status_error_flagged)
+        fail($sformatf("status_error is low with ERROR %b expected", expected_error));
+    end
+    status_error_flagged = wrong;
     if (!vif.status_busy) begin
       busy_low_cycle = cycle;
       if (engine_swaps.size() > 0 && cycle > swap_log[engine_swaps[0]].cycle + 3)
@@ -1023,6 +1081,16 @@ class rebuild_bench;
     ack_sent_id = -1;
     vif.swap_ack <= 1'b0;
     vif.swap_ack_chunk <= 10'(random_word());
+    foreach (timed_ack_edges[i]) begin
+      if (timed_ack_edges[i] == cycle + 1) begin
+        ack_sent_id = timed_ack_ids[i];
+        vif.swap_ack <= 1'b1;
+        vif.swap_ack_chunk <= 10'(swap_log[ack_sent_id].chunk);
+        timed_ack_ids.delete(i);
+        timed_ack_edges.delete(i);
+        return;
+      end
+    end
     if (extra_ack_request) begin
       extra_ack_request = 0;
       vif.swap_ack <= 1'b1;
@@ -1049,8 +1117,38 @@ class rebuild_bench;
     end
   endfunction
 
+  // Step the bus one beat at a time. A transferred beat is followed by a
+  // cycle with tw_ready low, so that the next beat is seen before it is taken.
+  function automatic void step_ready();
+    bit transferred;
+    bit target;
+    transferred = vif.tw_valid && vif.tw_ready;
+    target = vif.tw_valid && vif.tw_kind == 2'd2 && int'(16'(vif.tw_addr - pointer_base)) == hold_swap_chunk;
+    if (transferred && target) begin
+      if (hold_swap_skip > 0)
+        hold_swap_skip--;
+      else
+        hold_swap_chunk = -1;
+      target = 0;
+    end
+    if (cycle + 1 < step_start)
+      vif.tw_ready <= 1'b0;
+    else if (cycle + 1 == hold_release_edge)
+      vif.tw_ready <= 1'b1;
+    else if (transferred || !vif.tw_valid)
+      vif.tw_ready <= 1'b0;
+    else if (target && hold_swap_skip == 0) begin
+      if (hold_seen_cycle < 0)
+        hold_seen_cycle = cycle;
+      vif.tw_ready <= 1'b0;
+    end else
+      vif.tw_ready <= 1'b1;
+  endfunction
+
   function automatic void drive_ready();
-    if (cycle < ready_low_until)
+    if (ready_stepping)
+      step_ready();
+    else if (cycle < ready_low_until)
       vif.tw_ready <= 1'b0;
     else if (ready_percent >= 100)
       vif.tw_ready <= 1'b1;
@@ -1073,8 +1171,8 @@ class rebuild_bench;
       else if (core_alive) begin
         if (core_reset_edges == 0)
           check_status_outputs();
-        observe_ack();
         check_timeout();
+        observe_ack();
         if (vif.upd_valid && vif.upd_ready) begin
           take_update(vif.upd_data);
           presenting = 0;
@@ -1570,13 +1668,18 @@ class rebuild_bench;
   // Hold tw_ready low in random stretches while a flag stays set
   bit ready_shaping = 0;
 
+  int shaper_generation = 0;
+
   task automatic shape_ready(int gap_low, int gap_high, int low_min, int low_max);
+    int generation;
     ready_shaping = 1;
+    shaper_generation++;
+    generation = shaper_generation;
     fork
       begin
-        while (ready_shaping) begin
+        while (ready_shaping && generation == shaper_generation) begin
           wait_cycles(random_range(gap_low, gap_high));
-          if (ready_shaping)
+          if (ready_shaping && generation == shaper_generation)
             ready_low_until = cycle + random_range(low_min, low_max);
         end
       end
@@ -1770,7 +1873,23 @@ class rebuild_bench;
   endtask
 
   // Random commands, backpressure and acknowledge delays
+  // One pass for each seed from +seed on, +seeds in all
   task automatic test_random();
+    int seeds;
+    seeds = 1;
+    void'($value$plusargs("seeds=%d", seeds));
+    for (int pass = 0; pass < seeds; pass++) begin
+      if (pass > 0) begin
+        random_state = hash_name(test_name) ^ (64'(seed + pass) * 64'h9E37_79B9_7F4A_7C15) ^ 64'h1;
+        for (int i = 0; i < 8; i++)
+          void'(random_word());
+        note($sformatf("pass with seed %0d", seed + pass));
+      end
+      random_pass();
+    end
+  endtask
+
+  task automatic random_pass();
     int chunks [$];
     int chunk;
     ack_delay_min = 1;
@@ -3318,6 +3437,956 @@ class rebuild_bench;
       fail($sformatf("%0d rebuilds after an update took the reserve, expected 1", rebuilds_seen - rebuilds_before));
   endtask
 
+  // Review of the changed architecture
+  //
+  // Each sub-case starts from a core reset and reports PASS or FAIL on its
+  // own. A sub-case made of steps resets the engine again after a failed
+  // step, so that every step is judged from a known state.
+
+  string case_filter = "";
+  string case_results [$];
+  string case_failed_steps [$];
+  int step_errors_before = 0;
+  int review_hop = 0;
+  localparam int CASE_ERROR_LIMIT = 150;
+  localparam longint CASE_CYCLE_LIMIT = 400000;
+
+  function automatic int next_review_hop();
+    review_hop = (review_hop + 1) % 1024;
+    return 12'h400 + review_hop;
+  endfunction
+
+  task automatic wait_until_cycle(longint target);
+    while (cycle < target)
+      @(posedge vif.clk_core);
+  endtask
+
+  task automatic wait_queue_drained(int limit);
+    longint start;
+    start = cycle;
+    while (update_items.size() > 0 || presenting) begin
+      @(posedge vif.clk_core);
+      if (cycle - start > limit) begin
+        fail($sformatf("queued updates not accepted within %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  // Swap of a chunk logged at or after a mark, the nth one counted from 0
+  function automatic int swap_since(int mark, int chunk, int nth = 0);
+    for (int id = mark; id < swap_log.size(); id++) begin
+      if (swap_log[id].chunk == chunk && !swap_log[id].init) begin
+        if (nth == 0)
+          return id;
+        nth--;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void withhold_ack(int id);
+    for (int i = ack_queue.size() - 1; i >= 0; i--)
+      if (ack_queue[i].id == id)
+        ack_queue.delete(i);
+  endfunction
+
+  function automatic void ack_on_edge(int id, longint target);
+    if (target <= cycle)
+      fail($sformatf("setup: acknowledge of swap %0d asked for edge %0d at cycle %0d", id, target, cycle));
+    withhold_ack(id);
+    timed_ack_ids.push_back(id);
+    timed_ack_edges.push_back(target);
+  endfunction
+
+  // Free words of the regions that hold a live word, in word order
+  function automatic void ordinary_free_words(ref int words[$]);
+    bit used;
+    words.delete();
+    for (int r = 0; r < pool_words / 32; r++) begin
+      used = 0;
+      for (int w = 32 * r; w < 32 * r + 32; w++)
+        used |= word_refs[w] > 0;
+      if (used)
+        for (int w = 32 * r; w < 32 * r + 32; w++)
+          if (word_refs[w] == 0)
+            words.push_back(w);
+    end
+  endfunction
+
+  function automatic int whole_free_regions();
+    int count;
+    bit free;
+    count = 0;
+    for (int r = 0; r < pool_words / 32; r++) begin
+      free = 1;
+      for (int w = 32 * r; w < 32 * r + 32; w++)
+        free &= word_refs[w] == 0;
+      count += free;
+    end
+    return count;
+  endfunction
+
+  // Whether the free words outside whole free regions form one block of the order given
+  function automatic bit single_free_block(int order, output int base);
+    int words [$];
+    int size;
+    size = 1 << order;
+    ordinary_free_words(words);
+    base = (words.size() > 0) ? words[0] : -1;
+    if (words.size() != size || base % size != 0)
+      return 0;
+    return words[size - 1] == base + size - 1;
+  endfunction
+
+  function automatic void check_live_blocks();
+    int owner [POOL_WORDS];
+    int base;
+    for (int w = 0; w < POOL_WORDS; w++)
+      owner[w] = -1;
+    for (int c = 0; c < CHUNKS; c++) begin
+      if (!shadow_pointer[c][15])
+        continue;
+      base = int'(shadow_pointer[c][9:0]);
+      for (int w = base; w < base + lane_size(shadow_pointer[c]) && w < POOL_WORDS; w++) begin
+        if (owner[w] >= 0)
+          fail($sformatf("chunks %0d and %0d both hold word %0d", owner[w], c, w));
+        owner[w] = c;
+      end
+    end
+  endfunction
+
+  task automatic light_checkpoint(string label);
+    wait_idle();
+    note($sformatf("check %s: %0d swaps checked", label, swaps_checked));
+    verify_all_chunks();
+    predicted.copy_from(committed);
+    check_live_blocks();
+    check_free_words();
+    check_error_register();
+  endtask
+
+  // Core reset and a clean bench, from any state
+  task automatic review_restart();
+    ready_stepping = 0;
+    hold_swap_chunk = -1;
+    hold_release_edge = NEVER;
+    step_start = 0;
+    timed_ack_ids.delete();
+    timed_ack_edges.delete();
+    ack_hold = 0;
+    ack_allow = 0;
+    ack_drop_count = 0;
+    ack_block_chunk = -1;
+    drops_allowed = 0;
+    init_optional = 0;
+    init_write_start = NEVER;
+    ready_shaping = 0;
+    ready_low_until = 0;
+    ready_low_after_accept = 0;
+    ready_percent = 100;
+    ack_delay_min = 1;
+    ack_delay_max = 4;
+    update_items.delete();
+    presenting = 0;
+    off_edge_delay();
+    pulse_resets(1, 0);
+    wait_cycles(20);
+  endtask
+
+  function automatic void step_begin(string label);
+    step_errors_before = error_count;
+    note($sformatf("step: %s", label));
+  endfunction
+
+  function automatic bit step_end(string label);
+    if (error_count == step_errors_before) begin
+      note($sformatf("step passes: %s", label));
+      return 1;
+    end
+    case_failed_steps.push_back(label);
+    note($sformatf("step FAILS with %0d errors: %s", error_count - step_errors_before, label));
+    return 0;
+  endfunction
+
+  task automatic review_case(string name);
+    int errors_before;
+    longint deadline;
+    bit aborted;
+    string line;
+    if (case_filter != "" && case_filter != name)
+      return;
+    case_name = name;
+    case_first_failure = "";
+    case_failed_steps.delete();
+    errors_before = error_count;
+    deadline = cycle + CASE_CYCLE_LIMIT;
+    aborted = 0;
+    note("start");
+
+    // Run the body beside a guard that stops it after too many errors or cycles
+    fork
+      begin
+        fork
+          begin
+            review_restart();
+            case (name)
+              "row_writeback": review_row_writeback();
+              "follower_bound": review_follower_bound();
+              "follower_reserve_order": review_follower_reserve_order();
+              "ack_timeout_edge": review_ack_timeout_edge();
+              "init_meets_update": review_init_meets_update();
+              "empty_chunk_reserve": review_empty_chunk_reserve();
+              "rebuild_in_flight": review_rebuild_in_flight();
+              default: fail($sformatf("unknown sub-case %s", name));
+            endcase
+          end
+          begin
+            wait (error_count - errors_before >= CASE_ERROR_LIMIT || cycle > deadline);
+            aborted = 1;
+          end
+        join_any
+        disable fork;
+      end
+    join
+
+    // Leave no transfer open behind a stopped body
+    if (aborted) begin
+      if (cycle > deadline)
+        fail($sformatf("sub-case stopped after %0d cycles", CASE_CYCLE_LIMIT));
+      note($sformatf("sub-case stopped with %0d errors", error_count - errors_before));
+      vif.cfg_req <= 1'b0;
+      cfg_open = 0;
+      error_write_open = 0;
+      pulse_resets(1, 1);
+      wait_cycles(20);
+    end
+
+    foreach (case_failed_steps[i])
+      note($sformatf("failed step: %s", case_failed_steps[i]));
+    if (error_count == errors_before)
+      line = $sformatf("review sub-case %s: PASS", name);
+    else
+      line = $sformatf("review sub-case %s: FAIL, %0d errors, %0d failed steps, first: %s", name,
+                       error_count - errors_before, case_failed_steps.size(), case_first_failure);
+    $display("[%10.3f ns] %s", $realtime, line);
+    case_results.push_back(line);
+    case_name = "";
+    case_first_failure = "";
+  endtask
+
+  task automatic test_review();
+    void'($value$plusargs("case=%s", case_filter));
+    review_case("row_writeback");
+    review_case("follower_bound");
+    review_case("follower_reserve_order");
+    review_case("ack_timeout_edge");
+    review_case("init_meets_update");
+    review_case("empty_chunk_reserve");
+    review_case("rebuild_in_flight");
+    foreach (case_results[i])
+      note(case_results[i]);
+  endtask
+
+  // Chunks of one pointer row swapped back to back
+
+  localparam int ROW_OTHER_A = 100;
+  localparam int ROW_OTHER_B = 205;
+
+  // A range replaced with a new next hop, so the chunk keeps three runs
+  function automatic command_t row_update(int chunk);
+    return make_add(chunk, 40, 20, MAX_DEPTH, next_review_hop(), 0, 12'h2F0);
+  endfunction
+
+  task automatic row_build();
+    for (int c = 8; c < 12; c++)
+      queue_command(row_update(c));
+    queue_command(row_update(ROW_OTHER_A));
+    queue_command(row_update(ROW_OTHER_B));
+    light_checkpoint("row built");
+  endtask
+
+  task automatic review_row_writeback();
+    initialize(32, 1, 128);
+    row_build();
+    for (int gap = 0; gap <= 6; gap++) begin
+      row_burst('{8, 9}, gap);
+      row_burst('{9, 8}, gap);
+    end
+    for (int gap = 0; gap <= 2; gap += 2) begin
+      row_burst('{8, 9, 10}, gap);
+      row_burst('{10, 9, 8}, gap);
+      row_burst('{8, 9, 10, 11}, gap);
+    end
+    row_burst('{11, 10, 9, 8}, 0);
+    row_burst('{9, 11, 8, 10}, 1);
+    checkpoint("pointer row");
+  endtask
+
+  // The burst's images reach the RAMs while tw_ready is low, and the swaps
+  // then go out back to back. Two other chunks are updated next, so that the
+  // row is no longer among the last two grants and each chunk's following
+  // update reads its lane from the pointer RAM.
+  task automatic row_burst(int chunks[$], int gap);
+    string label;
+    label = "chunks";
+    foreach (chunks[i])
+      label = $sformatf("%s %0d", label, chunks[i]);
+    label = $sformatf("%s, gap %0d", label, gap);
+    step_begin(label);
+    ready_low_after_accept = 60 + 16 * chunks.size();
+    foreach (chunks[i])
+      queue_command(row_update(chunks[i]), (i == 0) ? 0 : gap);
+    wait_queue_drained(2000);
+    if (last_accept_cycle + 30 > ready_low_until)
+      note($sformatf("last update of the burst accepted at cycle %0d, tw_ready rises at %0d", last_accept_cycle, ready_low_until));
+    light_checkpoint($sformatf("burst %s", label));
+    queue_command(row_update(ROW_OTHER_A));
+    queue_command(row_update(ROW_OTHER_B));
+    foreach (chunks[i])
+      queue_command(row_update(chunks[i]));
+    light_checkpoint($sformatf("updates after the burst %s", label));
+    if (!step_end(label)) begin
+      review_restart();
+      initialize(32, 1, 128);
+      row_build();
+    end
+  endtask
+
+  // Direct follower's bound in a full pool
+
+  // Build a chunk of an even number of runs: one-slot runs at slot 0 and
+  // every second slot after it, in a covering run that reaches slot 255
+  task automatic build_runs(int chunk, int runs, int cover_hop, int hop_base);
+    queue_command(make_add(chunk, 0, 1, 1, hop_base, 0, cover_hop));
+    for (int j = 1; j <= (runs - 2) / 2; j++)
+      queue_command(make_add(chunk, 2 * j, 1, 1, hop_base + j, 0, cover_hop));
+    light_checkpoint($sformatf("chunk %0d built", chunk));
+    if (committed.runs(chunk) != runs)
+      fail($sformatf("setup: chunk %0d holds %0d runs, expected %0d", chunk, committed.runs(chunk), runs));
+  endtask
+
+  task automatic review_follower_bound();
+    int orders [$];
+    orders = '{1, 0, 2, 3, 4};
+    foreach (orders[i])
+      follower_bound_pair(orders[i]);
+  endtask
+
+  // Chunk X holds two runs under the top of an order, and apart from the
+  // reserve the pool has one free block Q of that order. A1 adds a prefix
+  // inside X's last run and takes Q. A2 deletes the prefix at once. Counted
+  // against A1's image, A2's bound is A1's run count, so it waits for X's
+  // old block B, which A1's acknowledge frees.
+  task automatic follower_bound_pair(int order);
+    string label;
+    int x;
+    int runs;
+    int size;
+    int q_base;
+    int first_id;
+    int second_id;
+    int mark;
+    int dropped_before;
+    int rebuilds_before;
+    int first_bound;
+    int second_bound;
+    logic [15:0] b_lane;
+    command_t first;
+    command_t second;
+    image_t after_first;
+    logic [31:0] free_words;
+    size = 1 << order;
+    runs = 8 * size - 2;
+    x = 7;
+    label = $sformatf("X of %0d runs in a block of order %0d", runs, order);
+    step_begin(label);
+    initialize(2, 0, 128);
+    build_runs(x, runs, 12'h2F0, 12'h500);
+    read_register(REG_FREE_WORDS, free_words);
+    note($sformatf("fill the pool with %0d one-word chunks", int'(free_words) - 32 - size));
+    queue_new_chunks(200, int'(free_words) - 32 - size);
+    light_checkpoint("pool filled");
+    b_lane = shadow_pointer[x];
+    if (!single_free_block(order, q_base) || whole_free_regions() != 1)
+      fail($sformatf("setup: the free words beside the reserve are not one block of order %0d", order));
+    if (int'(b_lane[14:12]) != order)
+      fail($sformatf("setup: X's block has order %0d", b_lane[14:12]));
+
+    first = make_add(x, 200, 10, 2, 12'h7A1, 0, 0);
+    second = make_delete(x, 200, 10, 2, 0, 12'h2F0);
+    first_bound = committed.bound(first);
+    after_first = committed.expected(first);
+    second_bound = follower_bound(after_first, second);
+    note($sformatf("A1 bound %0d, image %0d runs; A2 bound %0d once A1's image is counted, %0d before",
+                   first_bound, count_runs(after_first), second_bound, open_follower_bound(first_bound)));
+    if (order_of_runs(first_bound) != order || order_of_runs(second_bound) != order
+        || count_runs(after_first) != runs + 2)
+      fail("setup: the bounds do not meet the case");
+
+    dropped_before = updates_dropped;
+    rebuilds_before = rebuilds_seen;
+    mark = swap_log.size();
+    drops_allowed = 1;
+    queue_command(first);
+    queue_command(second);
+    wait_idle();
+    drops_allowed = 0;
+    if (updates_dropped != dropped_before)
+      fail($sformatf("A2, a direct follower with a bound of %0d runs (order %0d), was dropped with POOL_EXHAUSTED",
+                     second_bound, order));
+    if (rebuilds_seen != rebuilds_before)
+      fail("a rebuild followed, so A1 or A2 took the reserve");
+    first_id = swap_since(mark, x, 0);
+    second_id = swap_since(mark, x, 1);
+    if (first_id >= 0 && int'(swap_log[first_id].new_lane[9:0]) != q_base)
+      fail($sformatf("A1 was written at word %0d, the free block was at word %0d", swap_log[first_id].new_lane[9:0], q_base));
+    if (second_id >= 0 && swap_log[second_id].new_lane[9:0] != b_lane[9:0])
+      fail($sformatf("A2 was written at word %0d, X's old block was at word %0d", swap_log[second_id].new_lane[9:0], b_lane[9:0]));
+    if (updates_dropped == dropped_before && committed.runs(x) != runs)
+      fail($sformatf("X holds %0d runs after A2, expected %0d", committed.runs(x), runs));
+    light_checkpoint(label);
+    if (expected_error != 0)
+      clear_errors();
+    if (!step_end(label))
+      review_restart();
+  endtask
+
+  // The reserve's old order for a direct follower
+
+  // Chunk of eight runs, the fourth of them slots 20 to 40
+  function automatic void queue_eight_runs(int chunk, int hop_base);
+    queue_command(make_add(chunk, 10, 1, MAX_DEPTH, hop_base + 1, 0, hop_base));
+    queue_command(make_add(chunk, 20, 21, MAX_DEPTH, hop_base + 2, 0, hop_base));
+    queue_command(make_add(chunk, 50, 1, MAX_DEPTH, hop_base + 3, 0, hop_base));
+    queue_command(make_add(chunk, 250, 6, MAX_DEPTH, hop_base + 4, 0, hop_base));
+  endfunction
+
+  // A1 takes the last block of order 1 for an image that stays in one word.
+  // A2 follows it with a split that needs order 1, above A1's exact order,
+  // so it may not take the reserve and is dropped. A delete on a full chunk
+  // then needs the reserve whole.
+  task automatic review_follower_reserve_order();
+    int full;
+    int a;
+    int pair_base;
+    int dropped_before;
+    int rebuilds_before;
+    int mark;
+    command_t first;
+    command_t second;
+    command_t remove;
+    image_t after_first;
+    logic [31:0] free_words;
+    full = CHUNKS - 1;
+    a = 12;
+    initialize(3, 0, 128);
+    note("build a chunk of 256 runs");
+    queue_odd_slots(full, 128, 12'h200);
+    light_checkpoint("full chunk built");
+    if (committed.runs(full) != SLOTS)
+      fail($sformatf("setup: chunk %0d holds %0d runs", full, committed.runs(full)));
+    note("build chunk A of 8 runs in one word");
+    queue_eight_runs(a, 12'h0E0);
+    light_checkpoint("chunk A built");
+    read_register(REG_FREE_WORDS, free_words);
+    note($sformatf("fill the pool with %0d one-word chunks", int'(free_words) - 34));
+    queue_new_chunks(300, int'(free_words) - 34);
+    light_checkpoint("pool filled");
+    if (!single_free_block(1, pair_base) || whole_free_regions() != 1)
+      fail("setup: the free words beside the reserve are not one block of order 1");
+
+    first = make_add(a, 25, 6, MAX_DEPTH, 12'h0E2, 0, 0);
+    second = make_add(a, 100, 1, MAX_DEPTH, 12'h0E9, 0, 0);
+    after_first = committed.expected(first);
+    note($sformatf("A1 bound %0d, image %0d runs; A2 bound %0d; reserve allowed for A2: %0d",
+                   committed.bound(first), count_runs(after_first), follower_bound(after_first, second),
+                   reserve_allowed(1, count_runs(after_first), follower_bound(after_first, second))));
+    if (committed.bound(first) != 10 || count_runs(after_first) != 8 || follower_bound(after_first, second) != 10)
+      fail("setup: the bounds do not meet the case");
+
+    dropped_before = updates_dropped;
+    rebuilds_before = rebuilds_seen;
+    mark = swap_log.size();
+    drops_allowed = 1;
+    queue_command(first);
+    queue_command(second);
+    wait_idle();
+    drops_allowed = 0;
+    if (swap_since(mark, a, 1) >= 0)
+      fail($sformatf("A2 was not dropped: it was written at word %0d with order %0d, so chunk A grew beyond A1's exact order 0",
+                     swap_log[swap_since(mark, a, 1)].new_lane[9:0], swap_log[swap_since(mark, a, 1)].new_lane[14:12]));
+    else if (updates_dropped != dropped_before + 1)
+      fail($sformatf("%0d updates dropped, expected A2 alone", updates_dropped - dropped_before));
+    if (rebuilds_seen != rebuilds_before)
+      note($sformatf("%0d rebuilds of chunk A", rebuilds_seen - rebuilds_before));
+    light_checkpoint("A1 and A2");
+    clear_errors();
+
+    note("delete on the full chunk");
+    remove = make_delete(full, 1, 1, MAX_DEPTH, 0, 12'h100);
+    dropped_before = updates_dropped;
+    drops_allowed = 1;
+    queue_command(remove);
+    wait_idle();
+    drops_allowed = 0;
+    if (updates_dropped != dropped_before)
+      fail("the delete on the full chunk was dropped, so the reserve was not whole");
+    checkpoint("delete on the full chunk");
+  endtask
+
+  // ACK_TIMEOUT at its limit
+
+  localparam int ACK_FIRST_CHUNK = 20;
+  localparam int ACK_SECOND_CHUNK = 45;
+
+  task automatic ack_edge_setup();
+    initialize(8, 0, 64);
+    queue_command(row_update(ACK_FIRST_CHUNK));
+    queue_command(row_update(ACK_SECOND_CHUNK));
+    light_checkpoint("two chunks built");
+  endtask
+
+  // S2's acknowledge exactly ACK_TIMEOUT cycles after its swap beat, one
+  // cycle later, or never
+  localparam int ACK_AT_LIMIT = 0;
+  localparam int ACK_LATE = 1;
+  localparam int ACK_NEVER = 2;
+
+  task automatic review_ack_timeout_edge();
+    int timeouts [$];
+    timeouts = '{16, 23, 31, 40};
+    ack_edge_setup();
+    foreach (timeouts[i]) begin
+      for (int delta = -2; delta <= 2; delta++)
+        ack_edge_step(timeouts[i], delta, ACK_AT_LIMIT);
+      ack_edge_step(timeouts[i], 0, ACK_LATE);
+      ack_edge_step(timeouts[i], 0, ACK_NEVER);
+    end
+    checkpoint("acknowledge timing");
+  endtask
+
+  // S1's acknowledge comes delta cycles after S2's swap beat. Both images
+  // are written while tw_ready is low, then the bus is stepped so that S2's
+  // swap beat is held and transferred on a chosen edge.
+  task automatic ack_edge_step(int timeout, int delta, int mode);
+    string label;
+    int first_id;
+    int second_id;
+    int mark;
+    longint transfer_edge;
+    longint start;
+    logic [31:0] data;
+    case (mode)
+      ACK_AT_LIMIT: label = $sformatf("ACK_TIMEOUT %0d, S1 acknowledged %0d cycles after S2's transfer, S2 after %0d cycles",
+                                      timeout, delta, timeout);
+      ACK_LATE: label = $sformatf("ACK_TIMEOUT %0d, S1 acknowledged with S2's transfer, S2 after %0d cycles", timeout, timeout + 1);
+      default: label = $sformatf("ACK_TIMEOUT %0d, S1 acknowledged with S2's transfer, S2 never", timeout);
+    endcase
+    step_begin(label);
+    write_register(REG_ACK_TIMEOUT, timeout);
+    mark = swap_log.size();
+    ack_hold = 1;
+    hold_swap_chunk = ACK_SECOND_CHUNK;
+    hold_swap_skip = 0;
+    hold_seen_cycle = -1;
+    hold_release_edge = NEVER;
+    step_start = cycle + 80;
+    ready_stepping = 1;
+    queue_command(row_update(ACK_FIRST_CHUNK));
+    queue_command(row_update(ACK_SECOND_CHUNK));
+
+    // Release S2's swap beat a few edges after it is first held
+    start = cycle;
+    while (hold_seen_cycle < 0 && cycle < start + 600)
+      @(posedge vif.clk_core);
+    first_id = swap_since(mark, ACK_FIRST_CHUNK);
+    if (hold_seen_cycle < 0 || first_id < 0)
+      fail("setup: S2's swap beat was not held after S1's swap");
+    else begin
+      transfer_edge = cycle + 4;
+      hold_release_edge = transfer_edge;
+      ack_on_edge(first_id, transfer_edge + delta);
+      wait_until_cycle(transfer_edge + 1);
+      second_id = swap_since(mark, ACK_SECOND_CHUNK);
+      if (second_id < 0 || swap_log[second_id].cycle != transfer_edge)
+        fail($sformatf("setup: S2's swap beat not transferred on edge %0d", transfer_edge));
+      else begin
+        if (transfer_edge + delta - swap_log[first_id].cycle > timeout)
+          fail($sformatf("setup: S1's acknowledge comes %0d cycles after its swap beat",
+                         transfer_edge + delta - swap_log[first_id].cycle));
+        case (mode)
+          ACK_AT_LIMIT: ack_on_edge(second_id, transfer_edge + timeout);
+          ACK_LATE: ack_on_edge(second_id, transfer_edge + timeout + 1);
+          default: withhold_ack(second_id);
+        endcase
+      end
+      wait_until_cycle(transfer_edge + timeout + 16);
+    end
+    ready_stepping = 0;
+    hold_swap_chunk = -1;
+    ack_hold = 0;
+    read_register(REG_ERROR, data);
+    if (mode == ACK_AT_LIMIT && data[ERROR_ACK_TIMEOUT])
+      fail($sformatf("ACK_TIMEOUT %0d raised although S2's acknowledge came %0d cycles after its swap beat", timeout, timeout));
+    if (mode != ACK_AT_LIMIT && !data[ERROR_ACK_TIMEOUT])
+      fail($sformatf("ACK_TIMEOUT %0d not raised with S2's acknowledge %s", timeout,
+                     (mode == ACK_LATE) ? $sformatf("%0d cycles after its swap beat", timeout + 1) : "missing"));
+    light_checkpoint(label);
+    if (expected_error != 0)
+      clear_errors();
+    if (!step_end(label)) begin
+      review_restart();
+      ack_edge_setup();
+    end
+  endtask
+
+  // CONTROL.INIT against an update
+
+  localparam int INIT_CHUNK = 50;
+
+  // cfg edges between the edge that queues the update and the one before the write
+  localparam int INIT_WRITE_EDGES = 3;
+
+  // Core cycles from a cfg edge to the fall of status_error when the next
+  // cfg edge starts a write that clears ERROR. A CONTROL write takes the same
+  // path, so this locates the core cycle of the write.
+  task automatic init_calibrate(output int low, output int high);
+    longint start;
+    longint fall;
+    logic [31:0] unused;
+    bit completed;
+    low = 1 << 20;
+    high = 0;
+    for (int i = 0; i < 4; i++) begin
+      queue_command(bad_command(INIT_CHUNK));
+      wait_idle();
+      wait_cycles(10 + i);
+      if (!vif.status_error)
+        fail("setup: status_error low after a rejected command");
+      error_write_open = 1;
+      @(posedge vif.clk_cfg);
+      start = cycle;
+      fall = -1;
+      fork
+        begin
+          repeat (INIT_WRITE_EDGES) @(posedge vif.clk_cfg);
+          cfg_transfer(1, REG_ERROR, 32'h3F, unused, completed);
+        end
+        begin
+          while (vif.status_error && cycle < start + 300)
+            @(posedge vif.clk_core);
+          fall = cycle;
+        end
+      join
+      register_written(REG_ERROR, 32'h3F);
+      error_write_open = 0;
+      low = minimum(low, int'(fall - start));
+      high = maximum(high, int'(fall - start));
+    end
+    note($sformatf("status_error falls %0d to %0d core cycles after the cfg edge that starts the wait for an ERROR write", low, high));
+  endtask
+
+  task automatic review_init_meets_update();
+    int low;
+    int high;
+    int first_delay;
+    initialize(4, 0, 16);
+    init_calibrate(low, high);
+    first_delay = maximum(0, low - 31);
+    for (int delay = first_delay; delay < first_delay + 40; delay++)
+      init_update_step(delay, low, high);
+    checkpoint("INIT against an update");
+  endtask
+
+  // The update is queued on a cfg edge and offered delay core cycles later,
+  // and the CONTROL write starts INIT_WRITE_EDGES cfg edges later still. Either INIT is rejected and the update
+  // completes, or INIT is carried out with no update beat until READY and no
+  // error, and the update then starts from the empty chunk.
+  task automatic init_update_step(int delay, int low, int high);
+    string label;
+    longint start;
+    longint accepted;
+    logic [31:0] data;
+    logic [31:0] unused;
+    bit completed;
+    bit rejected;
+    bit known;
+    bit busy;
+    int mark;
+    int update_id;
+    command_t update;
+    image_t image_before;
+    label = $sformatf("update offered %0d core cycles after the cfg edge", delay);
+    step_begin(label);
+    queue_command(make_add(INIT_CHUNK, 40, 20, 2, next_review_hop(), 0, 12'h2F0));
+    wait_idle();
+    read_register(REG_STATUS, data);
+    if (data != 32'h1)
+      fail($sformatf("setup: STATUS %h before the write, expected READY and BUSY 0", data));
+
+    init_optional = 1;
+    error_write_open = 1;
+    @(posedge vif.clk_cfg);
+    start = cycle;
+    init_write_start = start;
+    image_before = committed.image[INIT_CHUNK];
+    update = make_add(INIT_CHUNK, 100, 8, 3, next_review_hop(), 0, 12'h2F0);
+    mark = swap_log.size();
+    queue_command(update, delay);
+    repeat (INIT_WRITE_EDGES) @(posedge vif.clk_cfg);
+    cfg_transfer(1, REG_CONTROL, 32'h1, unused, completed);
+    wait_cycles(20);
+    read_register(REG_ERROR, data);
+    rejected = data[ERROR_INIT_REJECTED];
+    if (rejected)
+      set_error(ERROR_INIT_REJECTED, "");
+    error_write_open = 0;
+
+    if (rejected) begin
+      wait_idle();
+      accepted = last_accept_cycle;
+      note($sformatf("INIT rejected, update accepted at cycle %0d, %0d after the cfg edge", accepted, accepted - start));
+      if (init_expected)
+        fail("INIT rejected, but invalidation swaps were sent");
+      if (data[5:0] != 6'h20)
+        fail($sformatf("ERROR %h after a rejected INIT", data));
+      light_checkpoint(label);
+      clear_errors();
+    end else begin
+      start = cycle;
+      while (!init_expected && cycle < start + 400)
+        @(posedge vif.clk_core);
+      if (!init_expected)
+        fail("INIT neither rejected nor carried out");
+      while (init_expected && cycle < start + 20000)
+        @(posedge vif.clk_core);
+      if (init_expected)
+        fail("initialization did not complete");
+      wait_queue_drained(2000);
+      wait_idle();
+      accepted = last_accept_cycle;
+      note($sformatf("INIT carried out, update accepted at cycle %0d, %0d after the cfg edge and %0d after READY",
+                     accepted, accepted - init_write_start, accepted - ready_cycle));
+      if (accepted < ready_cycle && accepted > init_write_start + high + 3)
+        fail($sformatf("update accepted %0d cycles after the cfg edge, during initialization", accepted - init_write_start));
+      if (data[5:0] != 0)
+        fail($sformatf("ERROR %h after an INIT that was carried out", data));
+      update_id = swap_since(mark, INIT_CHUNK);
+      if (update_id >= 0 && block_holds(swap_log[update_id].new_lane, apply_update(image_before, 1, update)))
+        fail($sformatf("INIT was carried out, and the update accepted %0d cycles after the cfg edge was applied to the image from before it",
+                       accepted - init_write_start));
+      light_checkpoint(label);
+    end
+
+    // Judge the outcome where the acceptance lies clearly before or after the
+    // write, whose core cycle is known from the calibration to a few cycles
+    known = accepted <= init_write_start + low - 6 || accepted > init_write_start + high + 1;
+    busy = accepted <= init_write_start + low - 6;
+    if (known && init_accepted(busy, pool_blocks_register) == rejected)
+      fail($sformatf("INIT %s with the update accepted %0d cycles after the cfg edge, %s the write",
+                     rejected ? "rejected" : "carried out", accepted - init_write_start, busy ? "before" : "after"));
+    init_optional = 0;
+    init_write_start = NEVER;
+    if (!step_end(label)) begin
+      review_restart();
+      initialize(4, 0, 16);
+    end
+  endtask
+
+  // An empty chunk has no old block for the reserve
+
+  task automatic review_empty_chunk_reserve();
+    int empty_chunk;
+    int dropped_before;
+    int rebuilds_before;
+    int beats_before;
+    int words [$];
+    command_t first;
+    logic [31:0] free_words;
+    empty_chunk = 900;
+    initialize(2, 0, 128);
+    read_register(REG_FREE_WORDS, free_words);
+    note($sformatf("fill the ordinary block with %0d one-word chunks", int'(free_words) - 32));
+    queue_new_chunks(0, int'(free_words) - 32);
+    light_checkpoint("ordinary block full");
+    ordinary_free_words(words);
+    if (words.size() != 0 || whole_free_regions() != 1)
+      fail("setup: the pool holds free words beside the reserve");
+
+    note($sformatf("two updates on empty chunk %0d", empty_chunk));
+    first = make_add(empty_chunk, 5, 1, MAX_DEPTH, 12'h123, 0, 12'h100);
+    if (reserve_allowed(0, 1, committed.bound(first)))
+      fail("setup: the model lets an empty chunk take the reserve");
+    dropped_before = updates_dropped;
+    beats_before = beats_seen;
+    drops_allowed = 1;
+    queue_command(first);
+    queue_command(make_add(empty_chunk, 9, 1, MAX_DEPTH, 12'h124, 0, 12'h100));
+    wait_idle();
+    drops_allowed = 0;
+    if (beats_seen != beats_before)
+      fail($sformatf("%0d beats sent for updates on an empty chunk in a full pool", beats_seen - beats_before));
+    if (updates_dropped != dropped_before + 2)
+      fail($sformatf("%0d of the two updates on the empty chunk dropped", updates_dropped - dropped_before));
+    light_checkpoint("updates on the empty chunk");
+    clear_errors();
+
+    // The reserve is still whole for a chunk that has a block
+    note("delete on a one-word chunk takes the reserve");
+    rebuilds_before = rebuilds_seen;
+    dropped_before = updates_dropped;
+    drops_allowed = 1;
+    queue_command(make_delete(0, 5, 1, MAX_DEPTH, 0, 12'h100));
+    wait_idle();
+    drops_allowed = 0;
+    if (updates_dropped != dropped_before)
+      fail("the delete on a one-word chunk was dropped");
+    if (rebuilds_seen != rebuilds_before + 1)
+      fail($sformatf("%0d rebuilds after the delete took the reserve, expected 1", rebuilds_seen - rebuilds_before));
+    checkpoint("reserve after the empty chunk");
+  endtask
+
+  // A later follower of a rebuild
+
+  task automatic review_rebuild_in_flight();
+    rebuild_follower_step(0, 0);
+    rebuild_follower_step(0, 40);
+    rebuild_follower_step(1, 0);
+    rebuild_follower_step(1, 60);
+  endtask
+
+  // In a full pool, U shrinks chunk X from 10 runs to 8 and takes the
+  // reserve, and the rebuild R moves X into the one free word. Y and Z on
+  // other chunks follow, so that X leaves the last two grants, and V on X is
+  // a later follower that must start from R's block, of order 0. A V that
+  // needs order 1 may not take the reserve and is dropped, and a delete on a
+  // full chunk then finds the reserve whole. R's swap beat can be held until
+  // some cycles after V's acceptance.
+  task automatic rebuild_follower_step(bit grows, int hold);
+    string label;
+    int full;
+    int x;
+    int y;
+    int z;
+    int fill;
+    int word;
+    int dropped_before;
+    int rebuilds_before;
+    int words [$];
+    logic [15:0] x_lane;
+    longint v_accept;
+    command_t user;
+    command_t follower;
+    image_t after_user;
+    logic [31:0] free_words;
+    full = CHUNKS - 2;
+    x = 14;
+    label = $sformatf("%s follower, rebuild's swap held until %0d cycles after its acceptance",
+                      grows ? "growing" : "fitting", hold);
+    step_begin(label);
+    initialize(3, 0, 128);
+    queue_odd_slots(full, 65, 12'h200);
+    light_checkpoint("chunk of 131 runs built");
+    build_runs(x, 10, 12'h2F0, 12'h600);
+    read_register(REG_FREE_WORDS, free_words);
+    fill = int'(free_words) - 33;
+    note($sformatf("fill the pool with %0d one-word chunks", fill));
+    queue_new_chunks(400, fill);
+    light_checkpoint("pool filled");
+    ordinary_free_words(words);
+    if (words.size() != 1 || whole_free_regions() != 1)
+      fail("setup: the pool does not hold exactly one free word beside the reserve");
+
+    // Y and Z hold words whose buddies stay live and are not each other
+    x_lane = shadow_pointer[x];
+    y = -1;
+    z = -1;
+    for (int c = 400; c < 400 + fill && z < 0; c++) begin
+      word = int'(shadow_pointer[c][9:0]);
+      if (shadow_pointer[c][14:12] != 3'd0 || word_refs[word ^ 1] == 0 || (word ^ 1) / 2 == int'(x_lane[9:0]) / 2)
+        continue;
+      if (y < 0)
+        y = c;
+      else if ((word ^ 1) != int'(shadow_pointer[y][9:0]))
+        z = c;
+    end
+    if (z < 0)
+      fail("setup: no two one-word chunks fit the case");
+
+    user = make_delete(x, 2, 1, 1, 0, 12'h2F0);
+    after_user = committed.expected(user);
+    if (grows)
+      follower = make_add(x, 100, 1, MAX_DEPTH, 12'h6A1, 0, 0);
+    else
+      follower = make_add(x, 0, 1, 1, 12'h6A2, 0, 0);
+    note($sformatf("U bound %0d, image %0d runs; V bound %0d against the rebuild's image; reserve allowed for V: %0d",
+                   committed.bound(user), count_runs(after_user), run_bound(after_user, 1, follower),
+                   reserve_allowed(1, count_runs(after_user), run_bound(after_user, 1, follower))));
+    if (committed.bound(user) != 10 || count_runs(after_user) != 8
+        || !reserve_allowed(1, runs_of_lane_order(x_lane), committed.bound(user)))
+      fail("setup: U does not meet the case");
+
+    dropped_before = updates_dropped;
+    rebuilds_before = rebuilds_seen;
+    drops_allowed = grows;
+    if (hold > 0) begin
+      hold_swap_chunk = x;
+      hold_swap_skip = 1;
+      hold_seen_cycle = -1;
+      hold_release_edge = NEVER;
+      ready_stepping = 1;
+    end
+    queue_command(user);
+    queue_command(make_add(y, 5, 1, MAX_DEPTH, next_review_hop(), 0, 0));
+    queue_command(make_add(z, 5, 1, MAX_DEPTH, next_review_hop(), 0, 0));
+    queue_command(follower);
+    wait_queue_drained(3000);
+    v_accept = last_accept_cycle;
+    if (hold > 0) begin
+      if (hold_seen_cycle < 0)
+        note("the rebuild's swap beat was not yet offered when V was accepted");
+      hold_release_edge = maximum(cycle + 2, v_accept + hold);
+      wait_until_cycle(hold_release_edge + 1);
+      if (hold_seen_cycle < 0)
+        note("no swap beat of chunk X was held");
+      ready_stepping = 0;
+      hold_swap_chunk = -1;
+    end
+    wait_idle();
+    drops_allowed = 0;
+    if (rebuilds_seen != rebuilds_before + 1)
+      fail($sformatf("%0d rebuilds of chunk %0d, expected 1", rebuilds_seen - rebuilds_before, x));
+    if (grows && updates_dropped != dropped_before + 1)
+      fail($sformatf("V, which needs order 1 against the rebuild's block of order 0, was not dropped (%0d drops)",
+                     updates_dropped - dropped_before));
+    if (!grows && updates_dropped != dropped_before)
+      fail("V, which fits the rebuild's order, was dropped");
+    light_checkpoint(label);
+    if (expected_error != 0)
+      clear_errors();
+
+    if (grows) begin
+      note("delete on the chunk of 131 runs");
+      dropped_before = updates_dropped;
+      drops_allowed = 1;
+      queue_command(make_delete(full, 1, 1, MAX_DEPTH, 0, 12'h100));
+      wait_idle();
+      drops_allowed = 0;
+      if (updates_dropped != dropped_before)
+        fail("the delete on the full chunk was dropped, so the reserve was not whole");
+      light_checkpoint("delete on the full chunk");
+      if (expected_error != 0)
+        clear_errors();
+    end
+    if (!step_end(label))
+      review_restart();
+  endtask
+
+  function automatic int runs_of_lane_order(logic [15:0] lane);
+    return 8 << int'(lane[14:12]);
+  endfunction
+
   // Main sequence
 
   task automatic power_up();
@@ -3351,6 +4420,8 @@ class rebuild_bench;
       seed = 1;
     if ($value$plusargs("period_ns=%f", period_argument))
       core_period_ns = period_argument;
+    if (test_name == "review")
+      max_errors = 1000;
     void'($value$plusargs("max_errors=%d", max_errors));
     debug = $test$plusargs("debug");
     random_state = hash_name(test_name) ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15) ^ 64'h1;
@@ -3385,7 +4456,7 @@ class rebuild_bench;
     join_none
 
     // Watchdog
-    watchdog_cycles = 150000;
+    watchdog_cycles = (test_name == "review") ? 1500000 : 150000;
     fork
       begin
         while (cycle < watchdog_cycles)
@@ -3410,6 +4481,7 @@ class rebuild_bench;
       "registers": test_registers();
       "resets": test_resets();
       "replay": test_replay();
+      "review": test_review();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     note($sformatf("done after %0d cycles, %0d swaps checked, %0d rebuilds, %0d updates dropped",
