@@ -274,8 +274,9 @@ copy of the RTL with the rule removed before it passed on the design.
        be after A1's swap. Keeping direct followers off the reserve for good
        had made ``+test=replay`` drop a delete that follows directly after an
        acknowledge timeout.
-     - open, no bench case for the A1, A2 sequence yet. ``+test=replay`` and
-       ``+test=hazard`` pass with the rule.
+     - ``+test=review``, sub-case ``follower_reserve_order`` (the A1, A2
+       sequence in a full pool, then a delete on a 256-run chunk), which
+       passes. ``+test=replay`` and ``+test=hazard`` pass with the rule.
    * - T4
      - X1 is granted and swapped, the engine goes idle, and ``CONTROL.INIT`` is
        written without a core reset. Initialization invalidates chunk X. The
@@ -326,3 +327,162 @@ written. Each is fixed in the interface description and replayed by
      - minor
      - An update waits while any earlier update is in progress.
      - pipeline model, ``+test=replay``
+
+Reserve rebuild and direct followers
+------------------------------------
+
+The plan was reviewed again once the reserve rebuild, the exact-count bound of
+direct followers and two-job forwarding were in place. The cases below were
+worked through the Same-chunk updates, Allocation, Reserve and Acknowledges
+sections of the plan and through the interface description. Where the
+specification left the outcome open, the fix column gives the behavior that is
+now settled, and the reference model follows it where the model decides.
+
+Each case is a sub-case of ``+test=review``. The run resets the core before
+every sub-case, prints a PASS or FAIL line for each, and fails when any of them
+fails. A sub-case made of steps resets the engine again after a failed step, so
+that the remaining steps start from a known state. You can run one sub-case
+alone with ``+case=NAME``. The results are those of the RTL of commit 60b230f,
+and each passing sub-case was also seen to fail on a copy of that RTL with the
+fault put in. A fix column that ends in "fix pending" belongs to a sub-case that
+fails on this RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Chunks 8 and 9 share pointer row 2. While ``tw_ready`` is low, an
+       update on chunk 8 (old block B0, new block B1) and one on chunk 9 both
+       reach the RAMs, and their swap beats then go out back to back. If chunk
+       9's row is written from a read made before chunk 8's swap write, chunk
+       8's lane returns to B0. Chunk 8's acknowledge then frees B0, the next
+       update on chunk 8 starts from B0's image, and B0 can be freed twice.
+     - serious
+     - Every swap leaves the other lanes of its row as the last swaps wrote
+       them.
+     - ``row_writeback``: chunks 8 and 9 in both orders with 0 to 6 idle
+       cycles between them, and three and four chunks of the row, each burst
+       followed by an update of every chunk that reads its lane back from the
+       pointer RAM, with images, block overlap and ``FREE_WORDS`` checked.
+       Passes. Fails on a copy in which a swap keeps the row read for the
+       swap before it in the same row.
+   * - C2
+     - Chunk X holds 14 runs in block B (order 1), and apart from the reserve
+       the only free block is Q (order 1). A1 adds a prefix P inside one run
+       (bound 16, so it takes Q, image 16 runs). A2 deletes P and follows A1
+       directly. Taken as A1's exact count plus two, A2's bound is 18 (order
+       2). No such block exists, and the reserve is refused because order 2
+       is above A1's exact order, so A2 is dropped, although B, which A1's
+       acknowledge frees, would hold it. The same happens at the other order
+       boundaries.
+     - serious
+     - Once the followed image's bitmap is known, a direct follower's bound is
+       counted as for an update on that image: its run count, plus one for
+       the first slot when it is not 0 and its bit is 0, plus one for the last
+       slot when it is not 255 and the bit after it is 0, capped at 256.
+       Before that it is the followed job's bound plus two. A2's bound is
+       then 16, so it waits while A1 is in flight and takes B. Fix pending.
+     - ``follower_bound``: X of 6, 14, 30, 62 and 126 runs, each in a pool
+       whose only free block beside the reserve has X's order. Fails at every
+       size, for example "A2, a direct follower with a bound of 16 runs
+       (order 1), was dropped with POOL_EXHAUSTED".
+   * - C3
+     - Chunk A holds 8 runs in one word. A1 adds inside A's fourth run with
+       that run's own entry (bound 10, order 1, image 8 runs, order 0) and
+       takes the last block of order 1 or more beside the reserve. A2 follows
+       at once with a new next hop inside one run (bound 10, order 1).
+       Compared with A1's allocated order, as the Reserve section of the plan
+       still puts it, A2 takes the reserve and A grows to order 1. Its rebuild
+       then finds no block and is given up, and a delete on a 256-run chunk
+       finds the reserve broken and is dropped.
+     - serious
+     - A direct follower's old order for the reserve is the exact order of
+       the job that it follows. It may take the reserve only once that order
+       is known and its bound's order is not above it. A chunk therefore never
+       grows on the reserve, and a rebuild is given up only when an
+       acknowledge error leaked the user's old block. This also settles T3.
+     - ``follower_reserve_order``: A2 is dropped with ``POOL_EXHAUSTED`` and
+       sends no beat, and the delete on the 256-run chunk then takes the
+       reserve. Passes. Fails on a copy that compares with A1's allocated
+       order.
+   * - C4
+     - S1's acknowledge arrives in the cycle in which S2's swap beat is
+       transferred, and S2's acknowledge comes exactly ``ACK_TIMEOUT`` cycles
+       after that beat. The plan takes an entry pushed while the oldest swap
+       retires as two or three cycles old, so S2 can time out early. Its legal
+       acknowledge then meets recovery and its old block leaks.
+     - minor
+     - ``ACK_TIMEOUT`` is raised only when the oldest outstanding swap has
+       waited more than ``ACK_TIMEOUT`` cycles since its swap beat was
+       transferred. An acknowledge ``ACK_TIMEOUT`` cycles after the beat is in
+       time, and one a cycle later is late, even though it arrives in the
+       cycle in which the timeout is decided.
+     - ``ack_timeout_edge``: ``ACK_TIMEOUT`` of 16, 23, 31 and 40, S1's
+       acknowledge from two cycles before to two cycles after S2's swap beat.
+       S2 acknowledged after exactly ``ACK_TIMEOUT`` cycles raises no error
+       and frees its old block. An acknowledge one cycle later, or none,
+       raises ``ACK_TIMEOUT``. Passes. Fails on a copy that times out one
+       cycle early.
+   * - C5
+     - An update is accepted in the core cycle in which the engine carries
+       out a ``CONTROL.INIT`` write. ``BUSY`` was 0, so INIT is carried out,
+       and the update goes on from the image before it. Its beats can fall
+       among the invalidation swaps, its old block is freed into the new
+       pool, and with a short ``ACK_QUIET`` its acknowledge can be taken for
+       an invalidation's.
+     - minor with the default settings, serious with a short ``ACK_QUIET``
+     - An update accepted in the core cycle of a ``CONTROL.INIT`` write counts
+       as busy for that write, so the write is rejected (``INIT_REJECTED``,
+       nothing else happens) and the update proceeds normally. Whenever INIT
+       is carried out, no update accepted at or before the write is still in
+       progress, so the only swap beats until ``STATUS.READY`` are the 1,024
+       invalidations. Fix pending.
+     - ``init_meets_update``: the update offered at 40 offsets around the
+       write, each time with the engine idle and ``BUSY`` 0, and
+       ``ACK_QUIET`` of 16. Fails at five offsets, for updates accepted from
+       about the write's cycle to four cycles after it. INIT is carried out,
+       the update's run beat falls inside initialization or its swap after
+       ``READY`` holds the image from before INIT, and ``FREE_WORDS`` reads one
+       word over. The first message is "run beat while the engine is not
+       ready".
+   * - C6
+     - The plan did not say whether an invalid old pointer counts as an old
+       block for the reserve. Counted as a block of order 0, it lets an
+       update on an empty chunk take the reserve in a full pool, and the
+       rebuild that follows finds no block, because the chunk had none to
+       free.
+     - minor
+     - An invalid old pointer counts as no old block, so an update on an
+       empty chunk never takes the reserve. In a full pool it is dropped with
+       ``POOL_EXHAUSTED``.
+     - ``empty_chunk_reserve``: two updates on an empty chunk in a full pool
+       are dropped with no beat, and a delete on a one-word chunk then takes
+       the reserve and is rebuilt. Passes. Fails on a copy that ignores the
+       pointer's valid bit.
+   * - C7
+     - The plan did not say whether the rebuild takes an in-flight table
+       entry. Without one, a later follower V of the user's chunk that is
+       looked up while the rebuild is in flight reads the user's block, which
+       the rebuild's acknowledge frees.
+     - minor
+     - The rebuild takes an in-flight entry, so a later (not direct) follower
+       on the user's chunk waits for the rebuild's image and reads the
+       rebuild's block.
+     - ``rebuild_in_flight``: in a full pool U shrinks its chunk from order 1
+       to 0 on the reserve, the rebuild takes the one free word, two other
+       chunks follow, then V, with the rebuild's swap beat sent at once or
+       held until 40 or 60 cycles after V's acceptance. A V that fits order 0
+       proceeds, and one that needs order 1 is dropped, after which a delete
+       on a 131-run chunk takes the reserve. Passes, and fails on a copy that
+       compares a counted update with an order above its old block. Both
+       blocks hold the same image, and the user's block cannot be reused
+       before V has read it, because the reserve is granted only when nothing
+       more is to be freed. The ports therefore do not show which block V
+       read, and a copy whose rebuild entry is not the chunk's newest passes
+       too.
