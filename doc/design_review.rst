@@ -342,10 +342,12 @@ Each case is a sub-case of ``+test=review``. The run resets the core before
 every sub-case, prints a PASS or FAIL line for each, and fails when any of them
 fails. A sub-case made of steps resets the engine again after a failed step, so
 that the remaining steps start from a known state. You can run one sub-case
-alone with ``+case=NAME``. The results are those of the RTL of commit 60b230f,
-and each passing sub-case was also seen to fail on a copy of that RTL with the
-fault put in. A fix column that ends in "fix pending" belongs to a sub-case that
-fails on this RTL.
+alone with ``+case=NAME``. Every sub-case was first run on the RTL of commit
+60b230f, the earlier freeze, and each one that passed there was also seen to
+fail on a copy of that RTL with the fault put in. Two failed there (C2 and C5)
+and pass on the frozen RTL of commit 87be668, whose changes they are the
+reason for. C1 and C4 did not hold: the RTL was already right, and only the
+documents changed.
 
 .. list-table::
    :header-rows: 1
@@ -364,8 +366,12 @@ fails on this RTL.
        8's lane returns to B0. Chunk 8's acknowledge then frees B0, the next
        update on chunk 8 starts from B0's image, and B0 can be freed twice.
      - serious
-     - Every swap leaves the other lanes of its row as the last swaps wrote
-       them.
+     - No fault. The writer handles one swap at a time and requests the
+       next swap's row only in the cycle after the previous pointer write,
+       and the RAM returns a write to any read requested a cycle later, so
+       the row read and the old lane kept for the free always follow the
+       previous write. Swap beats of one row are at least 8 cycles apart.
+       The plan now states how the writer keeps a shared row current.
      - ``row_writeback``: chunks 8 and 9 in both orders with 0 to 6 idle
        cycles between them, and three and four chunks of the row, each burst
        followed by an update of every chunk that reads its lane back from the
@@ -387,11 +393,15 @@ fails on this RTL.
        the first slot when it is not 0 and its bit is 0, plus one for the last
        slot when it is not 255 and the bit after it is 0, capped at 256.
        Before that it is the followed job's bound plus two. A2's bound is
-       then 16, so it waits while A1 is in flight and takes B. Fix pending.
+       then 16, so it waits while A1 is in flight and takes B. The intake
+       keeps the bitmaps of the last two closed images for this, and the
+       allocator returns the order it granted, which a waiting follower's
+       lowered bound can change.
      - ``follower_bound``: X of 6, 14, 30, 62 and 126 runs, each in a pool
-       whose only free block beside the reserve has X's order. Fails at every
-       size, for example "A2, a direct follower with a bound of 16 runs
-       (order 1), was dropped with POOL_EXHAUSTED".
+       whose only free block beside the reserve has X's order. Failed at every
+       size on commit 60b230f, for example "A2, a direct follower with a
+       bound of 16 runs (order 1), was dropped with POOL_EXHAUSTED". Passes on
+       commit 87be668.
    * - C3
      - Chunk A holds 8 runs in one word. A1 adds inside A's fourth run with
        that run's own entry (bound 10, order 1, image 8 runs, order 0) and
@@ -418,9 +428,12 @@ fails on this RTL.
        retires as two or three cycles old, so S2 can time out early. Its legal
        acknowledge then meets recovery and its old block leaks.
      - minor
-     - ``ACK_TIMEOUT`` is raised only when the oldest outstanding swap has
-       waited more than ``ACK_TIMEOUT`` cycles since its swap beat was
-       transferred. An acknowledge ``ACK_TIMEOUT`` cycles after the beat is in
+     - No fault. The age of a swap counts from its push, a cycle after its
+       beat, and the two and three that the writer loads for a fresh entry
+       are its true ages when it becomes the oldest. The interface now gives
+       the exact cycles: ``ACK_TIMEOUT`` is raised only when the oldest
+       outstanding swap has waited more than ``ACK_TIMEOUT`` cycles since its
+       swap beat was transferred. An acknowledge ``ACK_TIMEOUT`` cycles after the beat is in
        time, and one a cycle later is late, even though it arrives in the
        cycle in which the timeout is decided.
      - ``ack_timeout_edge``: ``ACK_TIMEOUT`` of 16, 23, 31 and 40, S1's
@@ -442,15 +455,18 @@ fails on this RTL.
        nothing else happens) and the update proceeds normally. Whenever INIT
        is carried out, no update accepted at or before the write is still in
        progress, so the only swap beats until ``STATUS.READY`` are the 1,024
-       invalidations. Fix pending.
+       invalidations. The register file decides the write two core cycles
+       after carrying it out, and holds ``upd_ready`` low meanwhile, also
+       after a rejected write.
      - ``init_meets_update``: the update offered at 40 offsets around the
        write, each time with the engine idle and ``BUSY`` 0, and
-       ``ACK_QUIET`` of 16. Fails at five offsets, for updates accepted from
-       about the write's cycle to four cycles after it. INIT is carried out,
+       ``ACK_QUIET`` of 16. Failed at five offsets on commit 60b230f, for
+       updates accepted from about the write's cycle to four cycles after
+       it. INIT is carried out,
        the update's run beat falls inside initialization or its swap after
        ``READY`` holds the image from before INIT, and ``FREE_WORDS`` reads one
-       word over. The first message is "run beat while the engine is not
-       ready".
+       word over. The first message was "run beat while the engine is not
+       ready". Passes on commit 87be668.
    * - C6
      - The plan did not say whether an invalid old pointer counts as an old
        block for the reserve. Counted as a block of order 0, it lets an

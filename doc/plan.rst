@@ -592,9 +592,11 @@ The outline is a 2:1 rectangle with its long edge north, at 46% utilization of
 the core by standard cells and macros. The macros take 18,194 um2 (four 33.25 by
 84 um, four 16.72 by 84 um and two 16.72 by 42 um).
 
-The RTL is frozen at commit 60b230f, and the outline is fixed from the cell
-area measured on the RTL of commit b430a14, whose synthesized netlist differs
-from the frozen one by 38 cells (7.2 um2). At global route of run cts-12 the standard cells and
+The RTL is frozen at commit 87be668, and the outline is fixed from the cell
+area measured on the RTL of commit b430a14. The frozen RTL adds the writer's
+two-beat output buffer and the intake's store of the last two closed
+bitmaps to it, which grow the synthesized netlist by 1.3% of its area
+(32,466.6 to 32,897.4 um2). At global route of run cts-12 the standard cells and
 taps take 20,512 um2, after the clock tree, the hold buffers and repair. At
 46% the core then needs 84,144 um2:
 
@@ -613,7 +615,8 @@ The floorplan script now builds the frozen outline, and the floorplan check
 holds the core to it.
 
 The ten macros stand in one row along the south edge, flush with it. West to
-east: the pointer RAM over the link RAM (one column 84 um high), the four bitmap
+east: the pointer RAM over the link RAM (one column 84.48 um high, with ten M4
+tracks between the two), the four bitmap
 banks and the four run banks. Their pins lie on one vertical edge on M4, and
 each macro faces its pin edge to a channel of about 12 um of its own, which
 holds the wrapper's registers and the hold buffers that its 50 ps hold time

@@ -87,14 +87,18 @@ a copy of the RTL. SLOTS_PER_BEAT is 32.
 
 ## RTL freeze
 
-The RTL is frozen at commit 60b230f: the files that `design.json` lists
-are unchanged from that commit on. Its one change after commit b430a14, which
-runs route-2 and cts-12 built, removes two registers that duplicated
-`ahead_pushed[0]` and `ahead_pushed[1]` in the table writer. Synthesis had
-merged each pair, and sign-off's RTL comparison then found the next states of
-`second_age` and `third_age` differing from the RTL. The synthesized netlist
-grew by 38 cells (7.2 um2), which leaves the outline below unchanged. A later
-RTL change needs a reason from a report, a review finding or a failing test.
+The RTL is frozen at commit 87be668: the files that `design.json` lists
+are unchanged from that commit on. It changes the RTL of the earlier freeze
+(commit 60b230f) in three places, each with its reason:
+
+| change | reason |
+|---|---|
+| the table writer's output stage is a two-beat buffer whose clock-gate enables come from registers, and its selects are registered copies, one per group of 64 output bits | port-register skew in eco-6 (the tw_ready enable had forced a late clock on the output-data group), and eco-6's worst path, a lane select with 521 loads |
+| a direct follower's bound is counted against the followed image's bitmap once its count is known | design review C2: a delete that follows an add on the same chunk was dropped in a full pool |
+| a `CONTROL.INIT` write that meets an accepted update is rejected, and `upd_ready` is held low while the write is decided | design review C5: an update accepted in the cycle of the write ran on beside the initialization |
+
+A later RTL change needs a reason from a report, a review finding or a
+failing test.
 
 The outline follows from the cell area measured at global route of run
 cts-12, 20,511.9 um2 of standard cells and taps, and 18,194.4 um2 of macros.
