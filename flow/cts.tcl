@@ -389,6 +389,124 @@ dict for {name registers} $sram_clocks {
 }
 global_connect
 
+# Bring outlying port registers to the mean
+#
+# The tree builder can hang a port register on a leaf at the end of a long
+# branch. In run6 it clocked three copies of the writer's read pointer, which
+# take tw_ready, up to 89 ps after the port registers' mean, on a leaf
+# 190 um of wire from its parent. Sign-off holds every port register within
+# 45.5 ps of that mean. Each port register more than port_window from it
+# moves to the leaf net of its own clock group, with a sink within
+# port_reach, whose registers come nearest the mean. On run6's placed block
+# this took the 640 port registers from 535.9 to 645.3 ps (mean 555.9) to
+# 518.6 to 581.4 ps (mean 555.4).
+set port_window 25.0
+set port_reach [expr {60 * $dbu}]
+proc port_clock_iterms {} {
+    global block
+    set found {}
+    set pins [get_fanout -from [get_ports {upd_* swap_ack* tw_ready}] -endpoints_only -flat]
+    lappend pins {*}[get_fanin -to [get_ports {upd_ready tw_* status_*}] -startpoints_only -flat]
+    foreach pin $pins {
+        set inst [$pin instance]
+        if {$inst eq "" || $inst eq "NULL"} continue
+        set db_inst [sta::sta_to_db_inst $inst]
+        if {$db_inst eq "" || $db_inst eq "NULL"} continue
+        set clock_pin [$db_inst findITerm CLK]
+        if {$clock_pin ne "NULL" && [[$db_inst getMaster] isSequential]} { dict set found [$db_inst getName] $clock_pin }
+    }
+    return [dict values $found]
+}
+estimate_parasitics -placement
+worst_slack -max -corner SS
+set port_pins [port_clock_iterms]
+set group_of {}
+dict for {key pins} [register_groups clk_core] {
+    foreach pin $pins { dict set group_of [[$pin getInst] getName] $key }
+}
+set moved 0
+for {set pass 1} {$pass <= 2} {incr pass} {
+    set arrivals {}
+    foreach pin $port_pins { dict set arrivals [[$pin getInst] getName] [late_arrival [sta_pin $pin]] }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    puts "cts: pass $pass, [llength $port_pins] port registers, mean [format %.1f $mean] ps,\
+        [format %.1f [tcl::mathfunc::min {*}[dict values $arrivals]]] to [format %.1f [tcl::mathfunc::max {*}[dict values $arrivals]]] ps"
+    set leaves {}
+    dict for {key pins} [register_groups clk_core] {
+        foreach pin $pins { dict lappend leaves [list $key [[$pin getNet] getName]] $pin }
+    }
+    set pass_moves 0
+    foreach pin $port_pins {
+        set name [[$pin getInst] getName]
+        set offset [expr {[dict get $arrivals $name] - $mean}]
+        if {abs($offset) <= $port_window || ![dict exists $group_of $name]} continue
+        set key [dict get $group_of $name]
+        set best ""
+        dict for {leaf sinks} $leaves {
+            lassign $leaf leaf_key net_name
+            if {$leaf_key ne $key || $net_name eq [[$pin getNet] getName]} continue
+            set near 0
+            foreach sink $sinks { if {[distance $pin $sink] <= $port_reach} { set near 1; break } }
+            if {!$near} continue
+            set error [expr {abs([group_mean $sinks] - $mean)}]
+            if {$best eq "" || $error < [lindex $best 1]} { set best [list $net_name $error] }
+        }
+        if {$best ne "" && [lindex $best 1] < abs($offset) - 5.0} {
+            $pin disconnect
+            $pin connect [$block findNet [lindex $best 0]]
+            puts "cts: $name moved from [format %+.1f $offset] ps to leaf [lindex $best 0], [format %.1f [lindex $best 1]] ps from the mean"
+            incr pass_moves
+            continue
+        }
+
+        # Give a register of the ungated tree a leaf buffer of its own
+        #
+        # Where no leaf nearby comes close, the register takes a buffer on
+        # the ungated tree net within port_reach whose arrival plus one
+        # leaf buffer comes nearest the mean, as the SRAMs do.
+        if {$pass > 1} {
+            puts "cts: WARNING $name stays [format %+.1f $offset] ps from the mean, no leaf of its group comes closer"
+            continue
+        }
+        if {$key ne [list port clk_core]} {
+            puts "cts: WARNING $name stays [format %+.1f $offset] ps from the mean, no leaf of its gate comes closer"
+            continue
+        }
+        set leaf_driver ""
+        foreach iterm [[$pin getNet] getITerms] { if {[$iterm isOutputSignal]} { set leaf_driver [$iterm getInst] } }
+        if {$leaf_driver eq "" || [[$leaf_driver getMaster] getName] ni $tech(cts_buffers)} continue
+        set step [expr {[dict get $arrivals $name] - [late_arrival [sta_pin [$leaf_driver findITerm A]]]}]
+        set chosen ""
+        foreach entry $tree_nets {
+            lassign $entry net arrival
+            if {$arrival eq ""} continue
+            set near 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [distance $pin $iterm] <= $port_reach} { set near 1; break }
+            }
+            if {!$near} continue
+            set error [expr {abs($arrival + $step - $mean)}]
+            if {$chosen eq "" || $error < [lindex $chosen 1]} { set chosen [list $net $error] }
+        }
+        if {$chosen eq "" || [lindex $chosen 1] >= abs($offset) - 5.0} {
+            puts "cts: WARNING $name stays [format %+.1f $offset] ps from the mean, no tree net nearby comes closer"
+            continue
+        }
+        set suffix [string map {. _ \\ {} [ _ ] _ $ _} $name]
+        lassign [$pin getAvgXY] found x y
+        set port_net [clock_buffer [$leaf_driver getMaster] clkbuf_port_$suffix clknet_port_$suffix $x $y [lindex $chosen 0]]
+        $pin disconnect
+        $pin connect $port_net
+        puts "cts: $name given a leaf buffer on [[lindex $chosen 0] getName], aimed [format %.1f [lindex $chosen 1]] ps from the mean"
+        incr pass_moves
+    }
+    incr moved $pass_moves
+    if {!$pass_moves} break
+    estimate_parasitics -placement
+    worst_slack -max -corner SS
+}
+puts "cts: $moved port registers moved to other leaves"
+
 # Order each scan chain by clock leaf
 #
 # Chains were stitched by location before the tree existed, so neighbours in
@@ -543,16 +661,8 @@ set lines {}
 foreach clock {clk_core clk_cfg} {
     lappend lines "$clock register clock pins: [spread [all_registers -clock $clock -clock_pins]]"
 }
-set port_clock_pins {}
-foreach pin [get_fanout -from [get_ports {upd_* swap_ack* tw_ready}] -endpoints_only -flat] {
-    set clock_pin [register_clock_pin [$pin instance]]
-    if {$clock_pin ne ""} { lappend port_clock_pins $clock_pin }
-}
-foreach inst [get_fanin -to [get_ports {upd_ready tw_* status_*}] -only_cells -flat -levels 3] {
-    set clock_pin [register_clock_pin $inst]
-    if {$clock_pin ne ""} { lappend port_clock_pins $clock_pin }
-}
-lappend lines "clk_core port register clock pins: [spread [lsort -unique $port_clock_pins]]"
+set port_clock_pins [lmap iterm [port_clock_iterms] { sta_pin $iterm }]
+lappend lines "clk_core port register clock pins: [spread $port_clock_pins]"
 dict for {name registers} $sram_clocks {
     set pin [[sta::find_instance $name] find_pin clk]
     lappend lines "SRAM $name clock: [format %.1f [late_arrival $pin]] ps"
