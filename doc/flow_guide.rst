@@ -42,10 +42,9 @@ script                      part that names this block
 ``flow/floorplan.tcl``      macro order and channels, north pin groups and their order,
                             clock, control and scan pin places, target utilization
 ``flow/pdn.tcl``            strap widths and pitches, macro grid
-``flow/cts.tcl``            clock-gate split size, gates kept whole, the output-data gate's
-                            lag and enable path, SRAM clock lead, scan chain count
-``flow/eco.tcl``            the delay chain that it takes out in front of the output-data
-                            gate
+``flow/cts.tcl``            clock-gate split size, the port groups whose registers it
+                            brings to the mean, SRAM clock lead, scan chain count
+``flow/eco.tcl``            far-sink distance of the clock leaves
 ==========================  ===============================================================
 
 Stages
@@ -74,7 +73,7 @@ make target          script                     reads                       writ
                                                                             ``4_cts_scan_chains.rpt``
 ``global_route``     ``flow/global_route.tcl``  ``4_cts.odb``               ``5_grt.odb``, ``.rpt``         20 ps, no
                                                                                                             overflow
-``route``            ``flow/detail_route.tcl``  ``5_grt.odb``               ``5_route.odb``, a draft
+``route``            ``flow/detail_route.tcl``  ``5_grt.odb``               ``5_route.odb``
 ``eco``              ``flow/eco.tcl``           ``5_route.odb``             ``5_eco_before.spef``,          none, repairs
                                                                             ``5_eco_placed.odb``,           to 10 ps
                                                                             ``5_eco.odb``
@@ -88,13 +87,13 @@ and keeps its database either way. The next stage starts only when the gate
 ``STAGE_margin`` passes, so a missed margin stops the chain.
 ``MARGIN_CHECK=warn`` lets an exploratory run go on, and ``make signoff``
 never sets it. Every hold repair aims at 5 ps at SS and FF, with the hold-fix
-buffers alone. The draft route only gives the ECO its extracted parasitics,
-because the ECO takes up every signal wire and routes the block again.
+buffers alone. The block is routed once. The ECO repairs it with extracted
+parasitics and routes again only the nets that its repair touched.
 
 The make variables ``NUM_CORES`` (6), ``ROUTE_CORES`` (4), ``PLACE_DENSITY``
 (0.60) and ``PLACE_GROWTH`` (1.04) are the block's own settings. The detailed
-router took 45 GB on twelve threads in run eco-6, so set
-``ROUTE_CORES`` for the memory that you have.
+router's memory follows the shapes in its route boxes, not its threads
+(``runs/mem_1.rst``), so ``ROUTE_CORES`` can follow the cores that you have.
 
 Technology set-up
 -----------------

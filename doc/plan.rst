@@ -552,20 +552,17 @@ enable loses that time:
 
 * A gate with more than 32 registers is cloned before the tree is built, and
   each copy drives one cluster of registers by location. The 213 gates of the
-  netlist become 908, which keeps each gated subtree shallow. The
-  two gates of the writer's output stage stay whole, because ``tw_ready`` is
-  their only load and split gates would spread it along the north edge.
-* The two output-stage gates and the few cells between ``tw_ready`` and
-  their enables are SLVT. The gate's setup time is then 50 ps instead of
-  72 ps, and the path meets the stage margin (run cts-12).
+  netlist become 908, which keeps each gated subtree shallow. No clock-gate
+  enable depends on ``tw_ready``, so the writer's output gates are split like
+  any other.
 * Every group of registers, that is a gate with its registers or the ungated
   register tree, is balanced to the latest group of its clock by a chain of
   clock buffers in front of the gate or of the register tree's top buffer.
-* The writer's output-data group is clocked 40 ps after the others. Its
-  gate's enable carries ``tw_ready``, and its registers drive only the
-  ``tw_data`` ports, whose output budget has over 200 ps to spare. The lag
-  stays within the 45 ps (5% of the period) that port registers may stand
-  from the mean arrival.
+* A port register more than 25 ps from the port registers' mean arrival moves
+  to a nearby leaf of its own group that comes closer, or, on the ungated
+  tree, takes a leaf buffer of its own. Sign-off holds them within 45 ps (5%
+  of the period) of the mean, and the tree builder can put one at the end of
+  a long branch.
 * Each SRAM clock pin hangs on the ungated tree 150 ps ahead of the registers
   that drive the macro. The macros need 50 ps of hold at every corner, and
   the read data gains the lead.
@@ -595,8 +592,8 @@ the core by standard cells and macros. The macros take 18,194 um2 (four 33.25 by
 The RTL is frozen at commit 87be668, and the outline is fixed from the cell
 area measured on the RTL of commit b430a14. The frozen RTL adds the writer's
 two-beat output buffer and the intake's store of the last two closed
-bitmaps to it, which grow the synthesized netlist by 1.3% of its area
-(32,466.6 to 32,897.4 um2). At global route of run cts-12 the standard cells and
+bitmaps to it, which grow the synthesized netlist by 1.8% of its area
+(32,466.6 to 33,047.2 um2, 108,805 cells, run6). At global route of run cts-12 the standard cells and
 taps take 20,512 um2, after the clock tree, the hold buffers and repair. At
 46% the core then needs 84,144 um2:
 
