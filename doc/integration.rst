@@ -82,10 +82,11 @@ clock           period      mean arrival at the registers    arrival at the port
 Arrivals count from the block's clock pin, midway between early and late, with
 5% derates. The mean arrivals are eco-6's sign-off figures. The port register
 arrivals were read with OpenSTA on eco-6's routed database and extracted
-parasitics, over the registers that the ports reach or that drive them. The
-clock gates that ``tw_ready`` enables are clocked earlier (295.9 ps and
-365.4 ps at SS), and the model's setup arcs for ``tw_ready`` count that.
-Both shift clocks run at up to 100 MHz.
+parasitics, over the registers that the ports reach or that drive them. In
+eco-6 ``tw_ready`` still enabled two clock gates, which were clocked earlier
+(295.9 ps and 365.4 ps at SS). From the frozen RTL of commit 87be668 on,
+``tw_ready`` reaches only registers, and the next routed run gives the new
+figures. Both shift clocks run at up to 100 MHz.
 
 The port budgets of the interface description count from the mean arrival at
 the block's registers:
