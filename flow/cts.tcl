@@ -397,9 +397,9 @@ global_connect
 # 190 um of wire from its parent. Sign-off holds every port register within
 # 45.5 ps of that mean. Each port register more than port_window from it
 # moves to the leaf net of its own clock group, with a sink within
-# port_reach, whose registers come nearest the mean. On run6's placed block
-# this took the 640 port registers from 535.9 to 645.3 ps (mean 555.9) to
-# 518.6 to 581.4 ps (mean 555.4).
+# port_reach, whose registers come nearest the mean, or on the ungated tree
+# takes a leaf buffer of its own. On run6's placed block this took the 640
+# port registers from 507.0 to 604.0 ps to 507.0 to 540.3 ps (mean 519.2).
 set port_window 25.0
 set port_reach [expr {60 * $dbu}]
 proc port_clock_iterms {} {
@@ -425,7 +425,7 @@ dict for {key pins} [register_groups clk_core] {
     foreach pin $pins { dict set group_of [[$pin getInst] getName] $key }
 }
 set moved 0
-for {set pass 1} {$pass <= 2} {incr pass} {
+for {set pass 1} {$pass <= 3} {incr pass} {
     set arrivals {}
     foreach pin $port_pins { dict set arrivals [[$pin getInst] getName] [late_arrival [sta_pin $pin]] }
     set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
@@ -441,6 +441,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
         set offset [expr {[dict get $arrivals $name] - $mean}]
         if {abs($offset) <= $port_window || ![dict exists $group_of $name]} continue
         set key [dict get $group_of $name]
+
         set best ""
         dict for {leaf sinks} $leaves {
             lassign $leaf leaf_key net_name
@@ -451,53 +452,72 @@ for {set pass 1} {$pass <= 2} {incr pass} {
             set error [expr {abs([group_mean $sinks] - $mean)}]
             if {$best eq "" || $error < [lindex $best 1]} { set best [list $net_name $error] }
         }
-        if {$best ne "" && [lindex $best 1] < abs($offset) - 5.0} {
-            $pin disconnect
-            $pin connect [$block findNet [lindex $best 0]]
-            puts "cts: $name moved from [format %+.1f $offset] ps to leaf [lindex $best 0], [format %.1f [lindex $best 1]] ps from the mean"
-            incr pass_moves
-            continue
+
+        # Find the tree net for a leaf buffer of the register's own
+        #
+        # On the ungated tree a register can also take a buffer of its own,
+        # placed at the sink of a tree net within port_reach whose arrival
+        # there plus the buffer's delay comes nearest the mean. The arrival
+        # is read at that sink, since a tree net's far end can be tens of ps
+        # after its driver. The delay is that of the register's present leaf
+        # buffer, and once it has a buffer of its own, the delay measured
+        # through that buffer.
+        set chosen ""
+        set driver ""
+        foreach iterm [[$pin getNet] getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$key eq [list port clk_core] && $driver ne "" && [[$driver getMaster] getName] in $tech(cts_buffers)} {
+            set delay [expr {[dict get $arrivals $name] - [late_arrival [sta_pin [$driver findITerm A]]]}]
+            foreach entry $tree_nets {
+                set net [lindex $entry 0]
+                set tap ""
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal] || [$iterm getInst] eq $driver} continue
+                    if {[distance $pin $iterm] > $port_reach} continue
+                    if {$tap eq "" || [distance $pin $iterm] < [distance $pin $tap]} { set tap $iterm }
+                }
+                if {$tap eq ""} continue
+                set arrival [late_arrival [sta_pin $tap]]
+                if {$arrival eq ""} continue
+                set error [expr {abs($arrival + $delay - $mean)}]
+                if {$chosen eq "" || $error < [lindex $chosen 1]} { set chosen [list $net $error $tap] }
+            }
         }
 
-        # Give a register of the ungated tree a leaf buffer of its own
-        #
-        # Where no leaf nearby comes close, the register takes a buffer on
-        # the ungated tree net within port_reach whose arrival plus one
-        # leaf buffer comes nearest the mean, as the SRAMs do.
-        if {$pass > 1} {
-            puts "cts: WARNING $name stays [format %+.1f $offset] ps from the mean, no leaf of its group comes closer"
-            continue
-        }
-        if {$key ne [list port clk_core]} {
-            puts "cts: WARNING $name stays [format %+.1f $offset] ps from the mean, no leaf of its gate comes closer"
-            continue
-        }
-        set leaf_driver ""
-        foreach iterm [[$pin getNet] getITerms] { if {[$iterm isOutputSignal]} { set leaf_driver [$iterm getInst] } }
-        if {$leaf_driver eq "" || [[$leaf_driver getMaster] getName] ni $tech(cts_buffers)} continue
-        set step [expr {[dict get $arrivals $name] - [late_arrival [sta_pin [$leaf_driver findITerm A]]]}]
-        set chosen ""
-        foreach entry $tree_nets {
-            lassign $entry net arrival
-            if {$arrival eq ""} continue
-            set near 0
-            foreach iterm [$net getITerms] {
-                if {[$iterm isInputSignal] && [distance $pin $iterm] <= $port_reach} { set near 1; break }
+        # Take the leaf or the buffer, whichever comes nearer
+        set limit [expr {abs($offset) - 5.0}]
+        set leaf_error [expr {$best eq "" ? 1e9 : [lindex $best 1]}]
+        set buffer_error [expr {$chosen eq "" ? 1e9 : [lindex $chosen 1]}]
+        if {min($leaf_error, $buffer_error) >= $limit} {
+            # Hold back an early register behind its own buffer
+            if {$offset < 0 && $driver ne "" && [string match clkbuf_port_* [$driver getName]]} {
+                set count [expr {max(1, int(round(-$offset / 25.0)))}]
+                insert_delay $pin $count $delay_master
+                puts "cts: $name at [format %+.1f $offset] ps held back by $count delay buffers"
+                incr pass_moves
+                continue
             }
-            if {!$near} continue
-            set error [expr {abs($arrival + $step - $mean)}]
-            if {$chosen eq "" || $error < [lindex $chosen 1]} { set chosen [list $net $error] }
-        }
-        if {$chosen eq "" || [lindex $chosen 1] >= abs($offset) - 5.0} {
-            puts "cts: WARNING $name stays [format %+.1f $offset] ps from the mean, no tree net nearby comes closer"
+            puts "cts: WARNING $name stays [format %+.1f $offset] ps from the mean, no leaf or tree net nearby comes closer"
             continue
         }
-        set suffix [string map {. _ \\ {} [ _ ] _ $ _} $name]
-        lassign [$pin getAvgXY] found x y
-        set port_net [clock_buffer [$leaf_driver getMaster] clkbuf_port_$suffix clknet_port_$suffix $x $y [lindex $chosen 0]]
-        $pin disconnect
-        $pin connect $port_net
-        puts "cts: $name given a leaf buffer on [[lindex $chosen 0] getName], aimed [format %.1f [lindex $chosen 1]] ps from the mean"
+        if {$leaf_error <= $buffer_error} {
+            $pin disconnect
+            $pin connect [$block findNet [lindex $best 0]]
+            puts "cts: $name moved from [format %+.1f $offset] ps to leaf [lindex $best 0], [format %.1f $leaf_error] ps from the mean"
+        } elseif {[string match clkbuf_port_* [$driver getName]]} {
+            set input [$driver findITerm A]
+            $input disconnect
+            $input connect [lindex $chosen 0]
+            lassign [[lindex $chosen 2] getAvgXY] found x y
+            $driver setLocation $x $y
+            puts "cts: $name at [format %+.1f $offset] ps, its buffer moved to [[lindex $chosen 0] getName], aimed [format %.1f $buffer_error] ps from the mean"
+        } else {
+            set suffix [string map {. _ \\ {} [ _ ] _ $ _} $name]
+            lassign [[lindex $chosen 2] getAvgXY] found x y
+            set port_net [clock_buffer [$driver getMaster] clkbuf_port_$suffix clknet_port_$suffix $x $y [lindex $chosen 0]]
+            $pin disconnect
+            $pin connect $port_net
+            puts "cts: $name at [format %+.1f $offset] ps given a leaf buffer on [[lindex $chosen 0] getName], aimed [format %.1f $buffer_error] ps from the mean"
+        }
         incr pass_moves
     }
     incr moved $pass_moves

@@ -126,6 +126,20 @@ route-5        global route, repaired  +26.8     0         +3.6      0         n
                                                                                        utilization
 route-5        draft route, two        n/a       n/a       n/a       0         4,655   99 minutes; RC correlation
                router passes                                                           78.0% of nets, 147 of 200
+full5          full route of route-5,  n/a       n/a       n/a       0         36,646  first pass 68 minutes,
+               8 threads, stopped in                                           after   40.0 GB peak
+               the second pass                                                 pass 0
+mem-1          route-5's global        n/a       n/a       n/a       n/a       7,390   18.7 GB with sparse rail
+               route, a fifth of the                                           at 20%  vias against 30.3 GB
+               first pass
+ir-2           IR of route-5's grid    n/a       n/a       n/a       n/a       n/a     VDD 1.90%, VSS 1.72%
+run6 (first)   detailed route, RAMs    n/a       n/a       n/a       0         n/a     stopped with DRT-0255 at
+               0.54 um apart                                                           the pointer RAM's pins
+run6           synthesis, frozen RTL   not       not       n/a       n/a       n/a     108,805 cells,
+                                       timed     timed                                 33,047.2 um2
+run6           placement               +75.1     0         n/a       n/a       n/a     42.68% utilization
+run6           clock tree, repaired    +49.9     0         met       n/a       n/a     123,658 cells, 46.28%
+run6           global route, repaired  +20.7     0         +4.5      0         n/a     124,795 cells, 46.38%
 =============  ======================  ========  ========  ========  ========  ======  ==========================
 
 Records: ``sizing.rst`` (synth-1), ``place_1.rst`` (place-1), ``place_2.rst``
@@ -138,7 +152,8 @@ place-8), ``place_9.rst`` (place-9 to place-11), ``place_12.rst`` (place-12),
 ``cts_14.rst`` (cts-14) and ``route_4.rst`` (route-4, the clean ``make signoff``
 of the frozen RTL, and the trial eco-1 on its routed database) and
 ``eco_2.rst`` (eco-2 to eco-6, the ECO stage on route-4's routed database)
-and ``ir_1.rst`` (the static drop of route-4's grid). Runs
+and ``ir_1.rst`` (the static drop of route-4's grid), ``ir_2.rst``
+(ir-2), ``mem_1.rst`` (full5 and mem-1) and ``route_6.rst`` (run6). Runs
 cts-1 and route-1 used the placed database of place-2, cts-3 to cts-11 that
 of place-12, cts-12 that of route-2, drt-1 the global-route checkpoint of
 cts-12, and cts-14 the placed database of route-3. Runs cts-3, cts-4, cts-6, cts-7, cts-8, cts-10 and cts-11 were
