@@ -66,7 +66,36 @@ def read_extracted(path):
     return caps
 
 
-POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
+VIA = re.compile(r"VIA(\d)(\d)")
+
+
+def path_lengths(tokens, layers):
+    """Add the length of one routed path, in DEF units, to layers by name"""
+    layer = tokens[0]
+    last = None
+    index = 1
+    while index < len(tokens):
+        token = tokens[index]
+        if token == "(":
+            fields = []
+            index += 1
+            while tokens[index] != ")":
+                fields.append(tokens[index])
+                index += 1
+            x = last[0] if fields[0] == "*" else int(fields[0])
+            y = last[1] if fields[1] == "*" else int(fields[1])
+            if last is not None:
+                layers[layer] = layers.get(layer, 0) + abs(x - last[0]) + abs(y - last[1])
+            last = (x, y)
+        elif token == "RECT":
+            while tokens[index] != ")":
+                index += 1
+        else:
+            match = VIA.match(token)
+            if match:
+                low, high = f"M{match.group(1)}", f"M{match.group(2)}"
+                layer = high if layer == low else low
+        index += 1
 
 
 def read_routes(path):
@@ -75,6 +104,7 @@ def read_routes(path):
     units = None
     in_nets = False
     net = None
+    statement = []
     with open(path) as stream:
         for line in stream:
             text = line.strip()
@@ -87,22 +117,24 @@ def read_routes(path):
             elif in_nets:
                 if text.startswith("- "):
                     net = plain(text.split()[1])
-                    routes[net] = {}
-                    continue
-                match = re.match(r"(?:\+ ROUTED|NEW)\s+(M\d+)\s+(.*)", text)
-                if not match or net is None:
-                    continue
-                layer = match.group(1)
-                points = POINT.findall(match.group(2))
-                last = None
-                length = 0
-                for x_text, y_text in points:
-                    x = last[0] if x_text == "*" else int(x_text)
-                    y = last[1] if y_text == "*" else int(y_text)
-                    if last is not None:
-                        length += abs(x - last[0]) + abs(y - last[1])
-                    last = (x, y)
-                routes[net][layer] = routes[net].get(layer, 0) + length
+                    statement = []
+                statement.extend(text.replace("(", " ( ").replace(")", " ) ").split())
+                if text.endswith(";") and net is not None:
+                    layers = {}
+                    if "ROUTED" in statement:
+                        wiring = statement[statement.index("ROUTED") + 1:]
+                        if wiring and wiring[-1] == ";":
+                            wiring = wiring[:-1]
+                        path = []
+                        for token in wiring + ["NEW"]:
+                            if token == "NEW":
+                                if path:
+                                    path_lengths(path, layers)
+                                path = []
+                            else:
+                                path.append(token)
+                    routes[net] = layers
+                    net = None
     if units is None or not routes:
         fail(f"no units or no routed nets in {path}")
     return {net: {layer: value / units for layer, value in layers.items()} for net, layers in routes.items()}
