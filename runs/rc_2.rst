@@ -25,7 +25,7 @@ fits it. Run on route-5's records (``rc_causes_route_5.txt``):
 
 No missed net was detoured beyond 1.25 times its global route, and few moved
 to other layers. Over all compared nets the router's length on each layer
-follows the global route within 2% from M3 to M7. On M2 the global route
+follows the global route within 5% from M3 to M7. On M2 the global route
 counts 176,702 um and the router lays 100,914 um, because the global route
 books the pin access in each gcell on M2, and the fit answered with a low M2
 value (0.125 fF/um against 0.145 to 0.176 on M3 to M7). The nets that miss
