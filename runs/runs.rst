@@ -153,7 +153,8 @@ place-8), ``place_9.rst`` (place-9 to place-11), ``place_12.rst`` (place-12),
 of the frozen RTL, and the trial eco-1 on its routed database) and
 ``eco_2.rst`` (eco-2 to eco-6, the ECO stage on route-4's routed database)
 and ``ir_1.rst`` (the static drop of route-4's grid), ``ir_2.rst``
-(ir-2), ``mem_1.rst`` (full5 and mem-1) and ``route_6.rst`` (run6). Runs
+(ir-2), ``mem_1.rst`` (full5 and mem-1), ``rc_2.rst`` (rc-2, the causes of
+route-5's RC misses) and ``route_6.rst`` (run6). Runs
 cts-1 and route-1 used the placed database of place-2, cts-3 to cts-11 that
 of place-12, cts-12 that of route-2, drt-1 the global-route checkpoint of
 cts-12, and cts-14 the placed database of route-3. Runs cts-3, cts-4, cts-6, cts-7, cts-8, cts-10 and cts-11 were

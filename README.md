@@ -109,9 +109,11 @@ is generated, and is renewed only by such a run.
   an earlier version of the port step that left three registers 110 ps
   late.
 - RC correlation misses requirement 9 (78.0% of nets and 147 of 200 slacks on
-  route-5's draft route). The flow now records each net's extracted
-  capacitance and routed wires, and `flow/rc_causes.py` sorts the misses by
-  cause, but it has not yet run on a full route.
+  route-5's draft route). Of the missed nets, 93% follow their global route
+  in length and layer and miss on capacitance per length, from the wires
+  beside them, and no set of per-layer values fitted to route-5 itself
+  brings more than 78.2% within 10% (`runs/rc_2.rst`). A full route (run6)
+  has not been measured yet.
 - The ECO's incremental route (only the touched nets, with a fallback for
   pins without access) has not run yet.
 - The cell count, about 121,500 placed, is 2.4 times the estimate; sign-off's
