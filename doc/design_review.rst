@@ -502,3 +502,62 @@ documents changed.
        more is to be freed. The ports therefore do not show which block V
        read, and a copy whose rebuild entry is not the chunk's newest passes
        too.
+   * - C8
+     - The writer's output stage became a buffer of two beats. With
+       ``tw_ready`` low, chunk B's swap beat is on the bus, or waits in the
+       buffer behind B's bitmap beat, when an extra or mismatched
+       acknowledge starts recovery. A buffered swap shown during recovery,
+       or a shown one taken during recovery and left outstanding, would have
+       its acknowledge ignored, and the next acknowledge after recovery would
+       retire the wrong swap.
+     - minor
+     - No fault. A swap beat that is shown stays on the bus. Taken during
+       recovery it is retired at once and its old block counts in
+       ``LEAKED_BLOCKS``, and taken after recovery it is outstanding like
+       any other. A swap beat in the buffer is shown only once recovery has
+       ended, while the run and bitmap beats of the next update still go
+       out.
+     - ``swap_in_recovery``: ``ACK_QUIET`` of 200 and ``tw_ready`` stepped
+       beat by beat. A's swap is outstanding for the mismatch and none for
+       the extra acknowledge. B's swap beat is held and taken 120 cycles
+       into recovery or 20 cycles after it, or B's bitmap beat is held with
+       the swap behind it. C follows B and D is accepted during recovery.
+       Each step checks the beat order, that no swap beat is first shown
+       during recovery, the counters (``ACK_ERRORS``, ``LEAKED_BLOCKS``,
+       ``ACKS_DONE``, ``SWAPS_DONE``), ``FREE_WORDS`` and every image, and
+       16 updates on the four chunks follow the six steps. Passes. Fails
+       on a copy that shows a buffered swap beat during recovery.
+   * - C9
+     - ``RUN_BASE``, ``BITMAP_BASE`` or ``POINTER_BASE`` is written while a
+       chunk of 256 runs and five small chunks are on the bus, with
+       ``tw_ready`` high about a third of the time, so that beats wait in the
+       output buffer. Since the rebuild of the output stage, a beat can be
+       chosen well before it is shown, and its address could then carry a
+       value older than the interface description allows, or an older value
+       than the beat before it.
+     - minor
+     - Fault, open. The writer forms every run beat after the first of an
+       image from the address of the beat before plus two, so all run beats
+       of an image keep the ``RUN_BASE`` of its first run beat. The swap
+       address is registered when the swap is offered, which can be well
+       before its beat is chosen. Run beats shown 9 to 36 cycles after the
+       write was acknowledged, and one swap beat shown 13 cycles after it,
+       still carried the old value, which the rule under Requests that meet
+       does not allow. Either the writer or that rule has to change. No beat
+       went back to the old value after one that used the new, and
+       ``BITMAP_BASE`` follows the rule.
+     - ``base_write_beats``: each register written from 0 to 84 cycles
+       after the updates are queued, in steps of 4, and the ``tw_addr`` of
+       every beat read against the old and the new value. No beat shown
+       before the write began may use the new value, none may use the old
+       value after one that used the new, and a beat shown more than three
+       cycles after the write was acknowledged must use the new value. A
+       beat shown in the cycle after the beat before it was taken may have
+       waited, and is judged from that beat's first cycle. Fails on commit
+       2054a16 in 9 of 66 steps (8 of ``RUN_BASE`` and 1 of
+       ``POINTER_BASE``), first with "beat of kind 0 first presented at
+       cycle 203394 uses the old RUN_BASE, although the write was
+       acknowledged at cycle 203383".
+       ``BITMAP_BASE`` passes every step. A copy whose odd in-flight slots
+       take ``BITMAP_BASE`` 32 cycles late fails 8 of its 22 steps, 6 of
+       them with "went back to the old BITMAP_BASE after the new one".

@@ -238,6 +238,8 @@ class rebuild_bench;
   logic [15:0] base_before [3];
   longint base_change_start [3] = '{NEVER, NEVER, NEVER};
   longint base_change_end [3] = '{NEVER, NEVER, NEVER};
+  longint base_change_ack [3] = '{NEVER, NEVER, NEVER};
+  longint cfg_ack_core_cycle = 0;
   bit base_new_seen [3];
   int base_beats_old [3];
   int base_beats_new [3];
@@ -319,12 +321,15 @@ class rebuild_bench;
   bit sequence_short = 0;
   bit sequence_bitmap = 0;
   longint last_update_beat_cycle = -1;
+  longint previous_offer_start = -1;
+  longint previous_take_cycle = -1;
 
   // Beat stepping: every offered beat is let through alone, except one swap
   // beat of a chosen chunk, which is held until a chosen edge
   bit ready_stepping = 0;
   int hold_swap_chunk = -1;
   int hold_swap_skip = 0;
+  bit hold_bitmap_next = 0;
   longint hold_seen_cycle = -1;
   longint hold_release_edge = NEVER;
   longint step_start = 0;
@@ -570,11 +575,25 @@ class rebuild_bench;
     swap_log.push_back(record);
     shadow_pointer[chunk] = lane;
     reference_block(lane, 1);
+
+    // Retire a swap beat shown before the error and taken during recovery at once, and leak its old block
+    if (recovery_start >= 0 && cycle > recovery_start + 2 && cycle < recovery_end - 2) begin
+      if (offer_start >= recovery_start) begin
+        fail($sformatf("swap beat of chunk %0d during recovery (cycles %0d to %0d)", chunk, recovery_start, recovery_end));
+      end else begin
+        swap_log[$].leaked = 1;
+        if (!init && record.old_lane[15]) begin
+          expected_count[COUNT_LEAKED]++;
+          leaked_words += lane_size(record.old_lane);
+        end
+        note($sformatf("swap beat of chunk %0d shown at cycle %0d and taken in recovery is retired", chunk, offer_start));
+        return swap_log.size() - 1;
+      end
+    end
+
     engine_swaps.push_back(swap_log.size() - 1);
     if (engine_swaps.size() > SWAP_LIMIT)
       fail($sformatf("%0d swaps outstanding, the limit is %0d", engine_swaps.size(), SWAP_LIMIT));
-    if (recovery_start >= 0 && cycle > recovery_start + 2 && cycle < recovery_end - 2)
-      fail($sformatf("swap beat of chunk %0d during recovery (cycles %0d to %0d)", chunk, recovery_start, recovery_end));
     schedule_ack(swap_log.size() - 1);
     return swap_log.size() - 1;
   endfunction
@@ -608,6 +627,15 @@ class rebuild_bench;
     endcase
   endfunction
 
+  // Earliest cycle whose base a beat may use. A beat shown right after the
+  // one before it was taken may have waited behind it in the output buffer,
+  // and then took its base while that beat was shown. One cycle of margin.
+  function automatic longint earliest_base_cycle();
+    if (offer_start == previous_take_cycle + 1)
+      return previous_offer_start - 3;
+    return offer_start - 3;
+  endfunction
+
   // Index that a beat's address names, from the base that the beat used
   function automatic int beat_index(base_kind_t kind, int limit);
     logic [15:0] now;
@@ -618,10 +646,6 @@ class rebuild_bench;
     now = current_base(kind);
     if (base_change_start[kind] == NEVER)
       return int'(16'(vif.tw_addr - now));
-    if (offer_start - 3 > base_change_end[kind]) begin
-      base_beats_new[kind]++;
-      return int'(16'(vif.tw_addr - now));
-    end
     index_old = int'(16'(vif.tw_addr - base_before[kind]));
     index_new = int'(16'(vif.tw_addr - now));
     old_fits = index_old < limit;
@@ -629,8 +653,15 @@ class rebuild_bench;
     if (old_fits && !new_fits) begin
       if (base_new_seen[kind])
         fail($sformatf("beat at cycle %0d went back to the old %s after the new one", offer_start, base_name(kind)));
+      else if (earliest_base_cycle() > base_change_ack[kind])
+        fail($sformatf("beat of kind %0d first presented at cycle %0d uses the old %s, although the write was acknowledged at cycle %0d",
+                       vif.tw_kind, offer_start, base_name(kind), base_change_ack[kind]));
       base_beats_old[kind]++;
       return index_old;
+    end
+    if (offer_start - 3 > base_change_end[kind]) begin
+      base_beats_new[kind]++;
+      return int'(16'(vif.tw_addr - now));
     end
     if (new_fits && offer_start <= base_change_start[kind])
       fail($sformatf("beat first presented at cycle %0d uses the %s written from cycle %0d",
@@ -946,6 +977,7 @@ class rebuild_bench;
     for (int kind = 0; kind < 3; kind++) begin
       base_change_start[kind] = NEVER;
       base_change_end[kind] = NEVER;
+      base_change_ack[kind] = NEVER;
     end
     pool_blocks_register = 32;
     ack_timeout = 16'h0400;
@@ -1030,15 +1062,21 @@ class rebuild_bench;
       else if (vif.tw_kind != offer_kind || vif.tw_mask != offer_mask || vif.tw_addr != offer_addr || vif.tw_data != offer_data)
         fail("beat changed before it was transferred");
     end
-    if (vif.tw_valid && !offer_open)
+    if (vif.tw_valid && !offer_open) begin
       offer_start = cycle;
+      if (vif.tw_kind == 2'd2 && recovery_start >= 0 && cycle > recovery_start + 2 && cycle < recovery_end - 2)
+        fail($sformatf("swap beat shown at cycle %0d during recovery (cycles %0d to %0d)", cycle, recovery_start, recovery_end));
+    end
     offer_open = vif.tw_valid && !vif.tw_ready;
     offer_kind = vif.tw_kind;
     offer_mask = vif.tw_mask;
     offer_addr = vif.tw_addr;
     offer_data = vif.tw_data;
-    if (vif.tw_valid && vif.tw_ready)
+    if (vif.tw_valid && vif.tw_ready) begin
       take_beat();
+      previous_offer_start = offer_start;
+      previous_take_cycle = cycle;
+    end
   endfunction
 
   function automatic void observe_ack();
@@ -1124,6 +1162,12 @@ class rebuild_bench;
     bit target;
     transferred = vif.tw_valid && vif.tw_ready;
     target = vif.tw_valid && vif.tw_kind == 2'd2 && int'(16'(vif.tw_addr - pointer_base)) == hold_swap_chunk;
+    if (hold_bitmap_next && vif.tw_valid && vif.tw_kind == 2'd1) begin
+      if (transferred)
+        hold_bitmap_next = 0;
+      else
+        target = 1;
+    end
     if (transferred && target) begin
       if (hold_swap_skip > 0)
         hold_swap_skip--;
@@ -1252,6 +1296,7 @@ class rebuild_bench;
         return;
       end
     end while (!vif.cfg_ack);
+    cfg_ack_core_cycle = cycle;
     read_data = vif.cfg_rdata;
     completed = 1;
     if (debug)
@@ -1315,6 +1360,7 @@ class rebuild_bench;
     base_beats_old[kind] = 0;
     base_beats_new[kind] = 0;
     base_change_end[kind] = NEVER - 8;
+    base_change_ack[kind] = NEVER - 8;
     base_change_start[kind] = cycle;
     case (kind)
       BASE_RUN: begin
@@ -1331,6 +1377,7 @@ class rebuild_bench;
       end
     endcase
     write_register(address, 32'(value));
+    base_change_ack[kind] = cfg_ack_core_cycle;
     base_change_end[kind] = cycle;
     note($sformatf("%s written from %h to %h between cycles %0d and %0d", base_name(kind), base_before[kind], value,
                    base_change_start[kind], base_change_end[kind]));
@@ -3570,6 +3617,7 @@ class rebuild_bench;
   task automatic review_restart();
     ready_stepping = 0;
     hold_swap_chunk = -1;
+    hold_bitmap_next = 0;
     hold_release_edge = NEVER;
     step_start = 0;
     timed_ack_ids.delete();
@@ -3638,6 +3686,8 @@ class rebuild_bench;
               "init_meets_update": review_init_meets_update();
               "empty_chunk_reserve": review_empty_chunk_reserve();
               "rebuild_in_flight": review_rebuild_in_flight();
+              "swap_in_recovery": review_swap_in_recovery();
+              "base_write_beats": review_base_write_beats();
               default: fail($sformatf("unknown sub-case %s", name));
             endcase
           end
@@ -3684,6 +3734,8 @@ class rebuild_bench;
     review_case("init_meets_update");
     review_case("empty_chunk_reserve");
     review_case("rebuild_in_flight");
+    review_case("swap_in_recovery");
+    review_case("base_write_beats");
     foreach (case_results[i])
       note(case_results[i]);
   endtask
@@ -4388,6 +4440,204 @@ class rebuild_bench;
   endfunction
 
   // Main sequence
+
+  // Swap beats that meet an acknowledge error while tw_ready is low
+
+  localparam int RECOVERY_FIRST = 60;
+  localparam int RECOVERY_HELD = 61;
+  localparam int RECOVERY_NEXT = 62;
+  localparam int RECOVERY_LATE = 63;
+  localparam int RECOVERY_QUIET = 200;
+  localparam int STRAY_CHUNK = 999;
+
+  // Where the held swap beat is when the error is raised, and when the bus takes it
+  localparam int SHOWN_TAKEN_IN_RECOVERY = 0;
+  localparam int SHOWN_TAKEN_AFTER = 1;
+  localparam int WAITING_BEHIND_BITMAP = 2;
+
+  task automatic recovery_setup();
+    initialize(8, 0, 64);
+    write_register(REG_ACK_TIMEOUT, 0);
+    write_register(REG_ACK_QUIET, RECOVERY_QUIET);
+    for (int chunk = RECOVERY_FIRST; chunk <= RECOVERY_LATE; chunk++)
+      queue_command(row_update(chunk));
+    light_checkpoint("four chunks built");
+  endtask
+
+  task automatic review_swap_in_recovery();
+    recovery_setup();
+    for (int mismatch = 1; mismatch >= 0; mismatch--)
+      for (int position = SHOWN_TAKEN_IN_RECOVERY; position <= WAITING_BEHIND_BITMAP; position++)
+        recovery_step(mismatch, position);
+
+    // Resume with traffic on every chunk of the steps
+    note("traffic after recovery");
+    ack_delay_max = 12;
+    for (int round = 0; round < 4; round++)
+      for (int chunk = RECOVERY_FIRST; chunk <= RECOVERY_LATE; chunk++)
+        queue_command(make_add(chunk, random_range(0, 200), random_range(1, 40), random_range(1, MAX_DEPTH),
+                               next_review_hop(), 0, 12'h2F0), random_range(0, 2));
+    checkpoint("traffic after recovery");
+  endtask
+
+  // Forget the acknowledges of swaps that recovery retired
+  function automatic void drop_leaked_acks();
+    for (int i = ack_queue.size() - 1; i >= 0; i--)
+      if (swap_log[ack_queue[i].id].leaked)
+        ack_queue.delete(i);
+  endfunction
+
+  // B's swap beat is shown, or waits behind B's bitmap beat, when an extra
+  // or mismatched acknowledge starts recovery. C follows B, and D is
+  // accepted during recovery.
+  task automatic recovery_step(bit mismatch, int position);
+    string label;
+    string error_kind;
+    string place;
+    int mark;
+    int held_id;
+    longint start;
+    longint release_edge;
+    logic [31:0] status;
+    error_kind = "extra";
+    if (mismatch)
+      error_kind = "mismatched";
+    case (position)
+      SHOWN_TAKEN_IN_RECOVERY: place = "shown and taken during recovery";
+      SHOWN_TAKEN_AFTER: place = "shown and taken after recovery";
+      default: place = "waiting behind B's bitmap beat";
+    endcase
+    label = $sformatf("%s acknowledge, B's swap beat %s", error_kind, place);
+    step_begin(label);
+    mark = swap_log.size();
+    recovery_start = -1;
+    ack_hold = 1;
+    hold_seen_cycle = -1;
+    hold_release_edge = NEVER;
+    step_start = 0;
+    ready_stepping = 1;
+
+    // Keep A's swap outstanding for a mismatch
+    if (mismatch) begin
+      queue_command(row_update(RECOVERY_FIRST));
+      wait_swaps(1);
+    end
+
+    // Hold B's swap beat or B's bitmap beat on the bus
+    if (position == WAITING_BEHIND_BITMAP)
+      hold_bitmap_next = 1;
+    else begin
+      hold_swap_chunk = RECOVERY_HELD;
+      hold_swap_skip = 0;
+    end
+    queue_command(row_update(RECOVERY_HELD));
+    queue_command(row_update(RECOVERY_NEXT));
+    start = cycle;
+    while (hold_seen_cycle < 0 && cycle < start + 600)
+      @(posedge vif.clk_core);
+    if (hold_seen_cycle < 0) begin
+      fail("setup: B's beat was not held");
+    end else begin
+      // Raise the error once C's beats have reached the writer
+      wait_cycles(30);
+      extra_ack_chunk = STRAY_CHUNK;
+      extra_ack_request = 1;
+      start = cycle;
+      while (recovery_start < 0 && cycle < start + 10)
+        @(posedge vif.clk_core);
+      if (recovery_start < 0)
+        fail("setup: the stray acknowledge was not sent");
+      queue_command(row_update(RECOVERY_LATE));
+      wait_cycles(20);
+      read_register(REG_STATUS, status);
+      if (!status[STATUS_RECOVERY])
+        fail($sformatf("STATUS %h without RECOVERY after the acknowledge error", status));
+
+      // Release the held beat
+      release_edge = (position == SHOWN_TAKEN_AFTER) ? recovery_end + 20 : recovery_start + 120;
+      if (release_edge <= cycle)
+        fail("setup: release edge already passed");
+      hold_release_edge = release_edge;
+      wait_until_cycle(release_edge + 1);
+      held_id = swap_since(mark, RECOVERY_HELD);
+      case (position)
+        SHOWN_TAKEN_IN_RECOVERY:
+          if (held_id < 0 || swap_log[held_id].cycle != release_edge || !swap_log[held_id].leaked)
+            fail("B's shown swap beat was not taken on its release edge during recovery");
+        SHOWN_TAKEN_AFTER:
+          if (held_id < 0 || swap_log[held_id].cycle != release_edge || swap_log[held_id].leaked)
+            fail("B's shown swap beat was not taken on its release edge after recovery");
+        default:
+          if (held_id >= 0)
+            fail($sformatf("B's waiting swap beat was taken at cycle %0d during recovery", swap_log[held_id].cycle));
+      endcase
+    end
+
+    // Let recovery end and the held swaps go out
+    hold_swap_chunk = -1;
+    hold_bitmap_next = 0;
+    wait_until_cycle(recovery_end + 40);
+    ready_stepping = 0;
+    if (swap_since(mark, RECOVERY_HELD) < 0 || swap_since(mark, RECOVERY_NEXT) < 0 || swap_since(mark, RECOVERY_LATE) < 0)
+      fail("swaps of B, C and D not all sent after recovery");
+    drop_leaked_acks();
+    ack_hold = 0;
+    light_checkpoint(label);
+    check_counters();
+    clear_errors();
+    if (!step_end(label)) begin
+      review_restart();
+      recovery_setup();
+    end
+  endtask
+
+  // Base registers written while beats wait in the output buffer
+
+  localparam int BASE_LONG_CHUNK = 70;
+  localparam int BASE_SMALL_CHUNK = 71;
+  localparam int BASE_SMALL_COUNT = 5;
+  localparam int BASE_SWEEP_STEP = 4;
+  localparam int BASE_SWEEP_END = 84;
+
+  task automatic base_setup();
+    initialize(8, 0, 64);
+    build_runs(BASE_LONG_CHUNK, 256, 12'h2F0, 12'h100);
+    for (int i = 0; i < BASE_SMALL_COUNT; i++)
+      queue_command(row_update(BASE_SMALL_CHUNK + i));
+    light_checkpoint("chunks built");
+  endtask
+
+  task automatic review_base_write_beats();
+    base_setup();
+    for (int kind = BASE_RUN; kind <= BASE_POINTER; kind++)
+      for (int delay = 0; delay <= BASE_SWEEP_END; delay += BASE_SWEEP_STEP)
+        base_write_step(base_kind_t'(kind), delay);
+    checkpoint("base writes");
+  endtask
+
+  // A chunk of 256 runs and five small ones with tw_ready high about a
+  // third of the time, and the base written delay cycles after they are queued
+  task automatic base_write_step(base_kind_t kind, int delay);
+    string label;
+    logic [15:0] value;
+    label = $sformatf("%s written %0d cycles after the updates are queued", base_name(kind), delay);
+    step_begin(label);
+    value = (current_base(kind) < 16'h8000) ? 16'h8000 + 16'(37 * delay) : 16'(37 * delay);
+    ready_percent = 30;
+    queue_command(make_add(BASE_LONG_CHUNK, 2 * random_range(1, 127), 1, 1, next_review_hop(), 0, 12'h2F0));
+    for (int i = 0; i < BASE_SMALL_COUNT; i++)
+      queue_command(row_update(BASE_SMALL_CHUNK + i));
+    wait_cycles(delay);
+    write_base(kind, value);
+    wait_idle();
+    ready_percent = 100;
+    note($sformatf("%0d beats used the old %s and %0d the new", base_beats_old[kind], base_name(kind),
+                   base_beats_new[kind]));
+    if (!step_end(label)) begin
+      review_restart();
+      base_setup();
+    end
+  endtask
 
   task automatic power_up();
     #(RESET_NS + 10.0 * real'(random_range(0, 10)) / 10.0);
