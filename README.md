@@ -119,7 +119,7 @@ is generated, and is renewed only by such a run.
 - Design review C9 is open: a base register written while the engine is
   busy can leave later run beats of an image, and a swap beat, on the old
   base, which the interface's rule for such writes does not allow
-  (`+test=review`, sub-case `base_write_beats`, listed in `tb/pending`).
+  (`+test=review`, sub-case `base_write_beats`, listed in `signoff/pending`).
   Either the writer or that rule has to change.
 - The cell count, about 121,500 placed, is 2.4 times the estimate; sign-off's
   size check counts the logic cells within its limit.
