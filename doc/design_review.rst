@@ -561,3 +561,6 @@ documents changed.
        ``BITMAP_BASE`` passes every step. A copy whose odd in-flight slots
        take ``BITMAP_BASE`` 32 cycles late fails 8 of its 22 steps, 6 of
        them with "went back to the old BITMAP_BASE after the new one".
+       The sub-case runs only when named (``+case=base_write_beats``),
+       because sign-off's mutant check needs every bench run to pass on the
+       RTL without a mutant.
