@@ -64,9 +64,9 @@ them.
 | cells | about 50,000 (estimate), 100,000 ceiling | 124,795 at global route, taps included; eco-6: 121,528 placed, plus taps | run6, eco-6 sign-off |
 | outline | 2:1, long edge north | core 392.1 x 196.0 um built in eco-6; frozen 410.4 x 205.2 um, die 419.04 x 209.52 um (87,797 um2), built from route-5 on | eco-6, route-5 |
 
-The CI figures come from `.ci/run` on a clean clone of commit c6623e4
-(`signoff run --only lock,design,bench`, `--only mutants` and
-`--only coverage`). The surviving mutant is listed under Open items.
+The CI figures come from `.ci/run` on clean clones of commits c6623e4 and
+30f62e2, which gave the same figures (`signoff run --only lock,design,bench`,
+`--only mutants` and `--only coverage`). The surviving mutant is listed under Open items.
 SLOTS_PER_BEAT is 32.
 
 ## RTL freeze
@@ -156,7 +156,8 @@ coverage through sign-off
 `signoff run --early` on the placed database, the four-state reset simulation
 of the synthesized netlist with its damaged copy, and the floorplan check. On
 a clean clone with an empty build folder and an empty home folder it took
-17 minutes on 15 threads at low priority beside other runs (commit c6623e4).
+17 minutes (commit c6623e4) and 24 minutes (commit 30f62e2) on 15 threads at
+low priority beside other runs.
 
 Other targets:
 
