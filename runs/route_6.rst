@@ -79,3 +79,28 @@ run with this version reaches sign-off.
 Run run6 itself was built with the first version, so its port registers are
 expected to miss, and its detailed route, ECO and sign-off measure the rest
 of the flow.
+
+Detailed route
+--------------
+
+The block was routed once, in full, on twelve threads:
+
+==========  =========  ===========  ============
+pass        time       violations   peak memory
+==========  =========  ===========  ============
+0           41 min     39,181       31.9 GB
+1           63 min     5,007        33.4 GB
+2           44 min     3,644        33.4 GB
+3 and on    29 min     0            33.4 GB
+==========  =========  ===========  ============
+
+The router ended with no violation and no antenna violation, after 3 h 1 min
+of routing (the stage took 11,229 s with pin access, and 34.2 GB at its
+peak by ``/usr/bin/time``). The M4 spacing violation at the link RAM that
+route-4 and eco-6 kept is gone with the ten tracks between the stacked RAMs.
+Route-4's full route on the dense rail vias had peaked at 47.7 GB.
+
+The stage log of this route was overwritten by a later make call that
+started the stage again under another thread count, and was stopped; the
+figures above were read from the log while the route ran. The ECO and the
+sign-off of this run were not run.

@@ -140,6 +140,8 @@ run6           synthesis, frozen RTL   not       not       n/a       n/a       n
 run6           placement               +75.1     0         n/a       n/a       n/a     42.68% utilization
 run6           clock tree, repaired    +49.9     0         met       n/a       n/a     123,658 cells, 46.28%
 run6           global route, repaired  +20.7     0         +4.5      0         n/a     124,795 cells, 46.38%
+run6           detailed route, one     n/a       n/a       n/a       0         0       3 h 1 min, 34.2 GB peak
+               full route
 =============  ======================  ========  ========  ========  ========  ======  ==========================
 
 Records: ``sizing.rst`` (synth-1), ``place_1.rst`` (place-1), ``place_2.rst``

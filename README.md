@@ -43,7 +43,7 @@ them.
 | setup at SS at global route | margin of 20 ps | +20.7 ps | run6 |
 | hold at FF at global route | met | +4.5 ps | run6 |
 | global-route overflow | none | 0 on every layer | run6 |
-| detailed route | no violation | 1 by the router's count (M4 spacing at the link RAM) | eco-6 |
+| detailed route | no violation | 0 by the router's count, one full route in 3 h 1 min at 34.2 GB peak; eco-6: 1 (M4 spacing at the link RAM) | run6, eco-6 |
 | setup after extraction, func | margin of 0 | SS +16.1 ps, TNS 0; TT +148.3 ps; FF +208.5 ps | eco-6 sign-off |
 | hold after extraction, func | met | FF +0.8 ps, SS +13.9 ps, TT +9.3 ps | eco-6 sign-off |
 | setup after extraction, shift | margin of 0 | SS +7,167.4 ps, TT +7,262.8 ps, FF +7,315.2 ps | eco-6 sign-off |
