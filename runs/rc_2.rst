@@ -55,7 +55,23 @@ capacitance per layer and a resistance per via, and the capacitance that
 misses depends on neighbours that it does not see.
 
 These were measured against route-5's draft route, whose wires differ from a
-full route. Run run6 routes the block once in full, and its correlation is
-the next measurement. Unless that measurement differs, requirement 9 stays
-missed at about 78% of nets, with coupling to neighbouring wires as its
-cause.
+full route. Run run6 then routed the frozen RTL once in full, and its
+correlation, with the values fitted to route-4, is a measurement on a later
+run (``rc_correlation_run6.txt``, ``rc_causes_run6.txt``):
+
+::
+
+   all      48757        77.4%
+   worst 200 setup slacks: 99 within 20 ps, largest difference 61.8 ps
+
+   cause         nets   share   under    over  mean error
+   short          355    0.7%      53     302        7.8%
+   layer          365    0.7%     106     259        3.8%
+   coupling     10300   21.1%    7071    3229       -4.3%
+
+The full route shows the same cause. Requirement 9 stays missed at 77.4% of
+nets and 99 of 200 slacks, after three attempts (the kit's values, a
+per-layer fit, and the refits above), with coupling to neighbouring wires as
+its cause. The per-net causes on run6 were sorted by ``flow/rc_causes.py``
+of this commit, run on run6's records, whose own checkout still had the
+script before it followed paths through their vias.

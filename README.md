@@ -55,7 +55,7 @@ them.
 | DRC | clean | 0 judged markers in the windows that the deck ran on; 97,026 more in 18 rules that stock blocks break too, not judged | eco-6 sign-off |
 | routing rules | clean | 1 (M4 metal spacing at the link RAM) (missed) | eco-6 sign-off |
 | slew | at most 320 ps at SS | met (13 of 13 electrical items) | eco-6 sign-off |
-| RC correlation at global route | 95% of nets over 2 fF within 10%; 200 worst slacks within 20 ps | with the fitted per-layer capacitance, 78.0% of 47,916 nets; 147 of 200, up to 54.8 ps (missed; against the draft route's extraction; per layer in `runs/rc_correlation_route_5.txt`); route-4 with the kit's values: 69.1%, 62 of 200 | route-5, route-4 |
+| RC correlation at global route | 95% of nets over 2 fF within 10%; 200 worst slacks within 20 ps | 77.4% of 48,757 nets; 99 of 200, up to 61.8 ps, against the full route before any ECO (missed; 21.1% of nets miss on coupling, `runs/rc_2.rst`) | run6 |
 | scan shift, final netlist | every chain shifts | 8 of 8 chains, 64 bits each | eco-6 (`make signoff`) |
 | four-state reset | no control output unknown | 5 of 5 known | eco-6 (`make signoff`) |
 | power | reported | 103.68 mW (workload run; SRAM power only as their views state, an estimate) | eco-6 sign-off |
@@ -108,12 +108,12 @@ is generated, and is renewed only by such a run.
   these is yet confirmed by a sign-off run, and run6 itself was built with
   an earlier version of the port step that left three registers 110 ps
   late.
-- RC correlation misses requirement 9 (78.0% of nets and 147 of 200 slacks on
-  route-5's draft route). Of the missed nets, 93% follow their global route
+- RC correlation misses requirement 9 (77.4% of nets and 99 of 200 slacks on
+  run6's full route; 78.0% and 147 on route-5's draft route). Of the missed nets, 93% follow their global route
   in length and layer and miss on capacitance per length, from the wires
   beside them, and no set of per-layer values fitted to route-5 itself
-  brings more than 78.2% within 10% (`runs/rc_2.rst`). A full route (run6)
-  has not been measured yet.
+  brings more than 78.2% within 10% (`runs/rc_2.rst`). Run6's full route
+  measured 77.4% of nets and 99 of 200 slacks, with the same cause.
 - The ECO's incremental route (only the touched nets, with a fallback for
   pins without access) has not run yet.
 - Design review C9 is open: a base register written while the engine is
