@@ -406,12 +406,7 @@ block is wanted by a waiting update        the waiting update then proceeds
 an acknowledge during recovery             ignored, and not counted
 a register write in the cycle that the     the write and the engine's own change take effect in the
 engine changes the same register           order given below
-a base register written while ``BUSY``     each beat uses the value that the register held two core
-                                           cycles before the beat is first presented, or earlier for
-                                           a beat that waited behind the presented beat while
-                                           ``tw_ready`` was low (at most one beat waits), so the
-                                           split between old and new values is free, and no beat
-                                           uses the old value after one that used the new
+a base register written while ``BUSY``     see Base registers written while busy
 ``CONTROL.INIT`` while ``BUSY``            rejected, ``INIT_REJECTED`` is set
 ``CONTROL.INIT`` and an update accepted    the write is rejected and sets ``INIT_REJECTED``, and the
 in the cycle that the engine carries out   update is carried out normally
@@ -419,6 +414,27 @@ the write
 a register access during initialization    carried out normally, initialization uses the
                                            ``POOL_BLOCKS`` value of the ``CONTROL.INIT`` write
 =========================================  ==========================================================
+
+Base registers written while busy
+---------------------------------
+
+A base register can be written while ``BUSY`` is set. The new value then takes
+effect beat by beat as follows, and no beat uses the old value after one that
+used the new.
+
+- A bitmap beat, and the first run beat of an image, use the value that the
+  register held two core cycles before the beat is first presented, or earlier
+  for a beat that waited behind the presented beat while ``tw_ready`` was low
+  (at most one beat waits).
+- Every later run beat of an image uses the ``RUN_BASE`` of the image's first
+  run beat, so that the runs of one image are never split between two tables.
+- A swap beat uses the ``POINTER_BASE`` that was held two core cycles before its
+  swap was offered to the bus. The offer comes after the previous swap beat was
+  transferred and no later than the swap beat is first presented, and it can
+  precede the beat by many cycles while ``tw_ready`` is low.
+
+To move a table without any image that mixes old and new bases, write its base
+register while ``BUSY`` is low.
 
 Where a write and a hardware event meet on one register in one core cycle:
 an ``ERROR`` write-one-to-clear loses to a bit being set in that cycle (the bit

@@ -159,10 +159,14 @@ recovery ends. One that is already shown stays on the bus until it is
 transferred.
 
 The table bases are copied into the writer with their upper six bits
-incremented, so that each address is a 10-bit add and a carry select. A beat
-therefore uses the value that a base register held one cycle before the beat
-is chosen, which the interface description allows for a base register written
-while the engine is busy. Pushed and written words are counted per slot in two
+incremented, so that each address is a 10-bit add and a carry select. A bitmap
+beat and the first run beat of an image use the value that a base register
+held one cycle before the beat is chosen. Every later run beat of the image
+takes the address of the beat before plus two, so that no adder sits before
+the lanes, and so keeps the image's first ``RUN_BASE``. The swap address is
+registered when the swap is offered, which can be well before its beat is
+chosen. The interface description (Base registers written while busy) states
+these rules. Pushed and written words are counted per slot in two
 6-bit counters, and an image is in the RAMs when it is closed and the two are
 equal.
 
