@@ -1,10 +1,8 @@
 # Floorplan
 
 source flow/setup.tcl
-set utilization 0.46
+set utilization [expr {$utilization_target / 100.0}]
 set growth [expr {[info exists env(PLACE_GROWTH)] ? $env(PLACE_GROWTH) : 1.04}]
-set channel 12.0
-set halo 1.0
 set report [open $flow_dir/1_floorplan.rpt w]
 
 # Read the netlist
@@ -36,7 +34,8 @@ foreach inst [$block getInsts] {
         set scan_growth [expr {$scan_growth + ([$twin getWidth] - [$master getWidth]) * [$twin getHeight] / double($dbu * $dbu)}]
     }
 }
-if {[llength $macros] != 10} { stage_fail "expected 10 macros, found [llength $macros]" }
+set macro_count [tcl::mathop::+ {*}[lmap {group spec} $macro_groups { lindex $spec 2 }]]
+if {[llength $macros] != $macro_count} { stage_fail "expected $macro_count macros, found [llength $macros]" }
 
 # Size the core
 #
@@ -81,10 +80,7 @@ source $tech(make_tracks)
 apply_settings
 read_constraints constraints/func.sdc
 
-# Order the macros west to east
-#
-# The pointer RAM stands over the link RAM in the first column, then come the
-# bitmap banks and the run banks, each group in instance-name order.
+# Sort the macros into their groups
 proc macros_of {master_name {pattern *}} {
     global macros
     set found {}
@@ -95,14 +91,28 @@ proc macros_of {master_name {pattern *}} {
     }
     return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
-set pointer [macros_of fakeram_256x64 *pointer_ram*]
-set link [macros_of fakeram_256x64 *link_ram*]
-set bitmaps [macros_of fakeram7_256x256]
-set runs [macros_of fakeram_256x128]
-if {[llength $pointer] != 1 || [llength $link] != 1 || [llength $bitmaps] != 4 || [llength $runs] != 4} {
-    stage_fail "macro set differs from one pointer RAM, one link RAM, four bitmap and four run banks"
+set groups {}
+dict for {group spec} $macro_groups {
+    lassign $spec master pattern count
+    set found [macros_of $master $pattern]
+    if {[llength $found] != $count} { stage_fail "expected $count macros in group $group, found [llength $found]" }
+    dict set groups $group $found
 }
-set columns [list [list $link $pointer] {*}[lmap bank $bitmaps { list $bank }] {*}[lmap bank $runs { list $bank }]]
+
+# Stack the macros into columns, west to east
+set taken {}
+set columns {}
+foreach names $macro_columns {
+    set column {}
+    foreach group $names {
+        set index [expr {[dict exists $taken $group] ? [dict get $taken $group] : 0}]
+        if {$index >= [llength [dict get $groups $group]]} { stage_fail "the columns take more macros of group $group than it holds" }
+        lappend column [lindex [dict get $groups $group] $index]
+        dict set taken $group [expr {$index + 1}]
+    }
+    lappend columns $column
+}
+if {[llength [concat {*}$columns]] != $macro_count} { stage_fail "the columns hold [llength [concat {*}$columns]] of $macro_count macros" }
 
 # Face each macro's pin edge east, into its own channel
 #
@@ -124,16 +134,7 @@ proc pin_edge {master} {
     stage_fail "[$master getName] has signal pins on both or neither vertical edge"
 }
 
-# Keep ten M4 tracks between stacked macros
-#
-# The pointer RAM's lowest pin (rd_out[0]) lies 48 nm above its bottom edge,
-# and stacked flush on the link RAM it faced that macro's M4 obstruction at
-# the same distance. The router found no clean access there and ended
-# route-4 and eco-6 on one M4 spacing violation after 64 passes. The gap is
-# a whole number of M4 pitches (48 nm), which keeps the pins on their
-# tracks: at two rows (0.54 um) every pin of the pointer RAM lay a quarter
-# pitch off, and the router found no path to them (run6, DRT-0255).
-set stack_gap 0.48
+# Place the columns along the south edge, each with its channel
 set x [expr {$margin_x * $dbu}]
 set y_floor [expr {round($margin_y * $dbu)}]
 set site_dbu [expr {round($site * $dbu)}]
@@ -149,12 +150,12 @@ foreach column $columns {
         $inst setLocation [expr {round($x)}] $y
         $inst setPlacementStatus FIRM
         puts "floorplan: [$inst getName] ([$master getName]) at [format %.3f [expr {$x / $dbu}]] [format %.3f [expr {$y / double($dbu)}]] $orient"
-        set y [expr {$y + [$master getHeight] + round($stack_gap * $dbu)}]
+        set y [expr {$y + [$master getHeight] + round($macro_stack_gap * $dbu)}]
         set width [expr {max($width, [$master getWidth])}]
     }
-    set macro_top [expr {max($macro_top, ($y - round($stack_gap * $dbu)) / double($dbu))}]
+    set macro_top [expr {max($macro_top, ($y - round($macro_stack_gap * $dbu)) / double($dbu))}]
     set channel_start [expr {$x + $width}]
-    set x [expr {ceil(($channel_start + $channel * $dbu - $margin_x * $dbu) / $site_dbu) * $site_dbu + $margin_x * $dbu}]
+    set x [expr {ceil(($channel_start + $macro_channel * $dbu - $margin_x * $dbu) / $site_dbu) * $site_dbu + $margin_x * $dbu}]
     lappend channels [list [expr {$channel_start / $dbu}] [expr {$x / $dbu}]]
 }
 set row_end [expr {$x / $dbu}]
@@ -168,42 +169,29 @@ puts $report "macro row with channels ends at [format %.3f $row_end] um"
 # Rows stop one halo short of each macro, which keeps cells off the macro
 # edges, and every row segment gets a tap at each end.
 tapcell -distance $tech(tap_distance) -tapcell_master $tech(tap_cell) -endcap_master $tech(tap_cell) \
-    -halo_width_x $halo -halo_width_y $halo
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Place the north pins in the lookup pipeline's order, in two groups
+# Place the north pins in two groups
 #
-# The update stream enters over the bitmap banks, where the intake reads the
-# pointer and bitmap, and the swap acknowledge, status and table-write bus
-# leave over the run banks, where the datapath and the writer stand. Spread
-# evenly over the whole edge, the bus put the writer's control 150 um west of
-# its lane buffers, and its worst path crossed that gap three times.
-set updates {upd_valid upd_ready}
-for {set bit 0} {$bit < 64} {incr bit} { lappend updates "upd_data\[$bit\]" }
-set writes {swap_ack}
-for {set bit 0} {$bit < 10} {incr bit} { lappend writes "swap_ack_chunk\[$bit\]" }
-lappend writes status_busy status_error tw_valid tw_ready tw_kind\[0\] tw_kind\[1\] tw_mask\[0\] tw_mask\[1\]
-for {set bit 0} {$bit < 16} {incr bit} { lappend writes "tw_addr\[$bit\]" }
-for {set entry 0} {$entry < 8} {incr entry} {
-    foreach word {0 128} {
-        for {set bit 0} {$bit < 16} {incr bit} { lappend writes "tw_data\[[expr {$word + 16 * $entry + $bit}]\]" }
-    }
-}
-
-# Size the pitch so that the write group reaches from the first run bank to
-# the east core edge, on whole M5 tracks (0.012 um offset, 0.048 um pitch)
+# The spread group runs from the west edge of its first macro to the inset
+# from the east core edge, and its span sets the pitch, on whole M5 tracks
+# (0.012 um offset, 0.048 um pitch). The centred group stands over its macro
+# group at the same pitch.
 proc on_m5_track {x} { return [expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}] }
 set core_east [expr {$margin_x + $core_width}]
-set writes_west [expr {[[[lindex $runs 0] getBBox] xMin] / double($dbu)}]
-set pitch [expr {floor(($core_east - 1.0 - $writes_west) / ([llength $writes] - 1) / 0.048) * 0.048}]
-set writes_start [expr {$core_east - 1.0 - ([llength $writes] - 1) * $pitch}]
+set spread_macros [dict get $groups $north_spread_from]
+set spread_west [expr {[[[lindex $spread_macros 0] getBBox] xMin] / double($dbu)}]
+set pitch [expr {floor(($core_east - $north_east_inset - $spread_west) / ([llength $north_spread_pins] - 1) / 0.048) * 0.048}]
+set spread_start [expr {$core_east - $north_east_inset - ([llength $north_spread_pins] - 1) * $pitch}]
 
-set bitmap_west [expr {[[[lindex $bitmaps 0] getBBox] xMin] / double($dbu)}]
-set bitmap_east [expr {[[[lindex $bitmaps end] getBBox] xMax] / double($dbu)}]
-set updates_start [expr {($bitmap_west + $bitmap_east - ([llength $updates] - 1) * $pitch) / 2.0}]
-puts "floorplan: north pins at [format %.3f $pitch] um, updates from [format %.1f $updates_start] um, writes from [format %.1f $writes_start] um"
+set centred_macros [dict get $groups $north_centred_over]
+set centred_west [expr {[[[lindex $centred_macros 0] getBBox] xMin] / double($dbu)}]
+set centred_east [expr {[[[lindex $centred_macros end] getBBox] xMax] / double($dbu)}]
+set centred_start [expr {($centred_west + $centred_east - ([llength $north_centred_pins] - 1) * $pitch) / 2.0}]
+puts "floorplan: north pins at [format %.3f $pitch] um, centred group from [format %.1f $centred_start] um, spread group from [format %.1f $spread_start] um"
 puts $report "north pin pitch [format %.3f $pitch] um"
 
-foreach {names start} [list $updates $updates_start $writes $writes_start] {
+foreach {names start} [list $north_centred_pins $centred_start $north_spread_pins $spread_start] {
     set index 0
     foreach name $names {
         set track [on_m5_track [expr {$start + $index * $pitch}]]
@@ -212,10 +200,7 @@ foreach {names start} [list $updates $updates_start $writes $writes_start] {
     }
 }
 
-# Place the clock pins on the south edge
-#
-# clk_core enters in the channel nearest the middle of the edge and clk_cfg in
-# the westmost channel, beside the control port.
+# Place the clock pins on the south edge, each in the middle or the westmost channel
 set middle [expr {$die_width / 2.0}]
 set best ""
 foreach span $channels {
@@ -224,14 +209,20 @@ foreach span $channels {
 }
 set west_channel [lindex $channels 0]
 set west_centre [expr {([lindex $west_channel 0] + [lindex $west_channel 1]) / 2.0}]
-place_pin -pin_name clk_core -layer M5 -location [list [on_m5_track $best] 0] -pin_size {0.024 0.4} -force_to_die_boundary
-place_pin -pin_name clk_cfg -layer M5 -location [list [on_m5_track $west_centre] 0] -pin_size {0.024 0.4} -force_to_die_boundary
+foreach {name place} $clock_pin_channels {
+    switch -- $place {
+        middle { set centre $best }
+        west { set centre $west_centre }
+        default { stage_fail "clock pin $name asks for channel $place, not middle or west" }
+    }
+    place_pin -pin_name $name -layer M5 -location [list [on_m5_track $centre] 0] -pin_size {0.024 0.4} -force_to_die_boundary
+}
 
-# Place the control port on the west edge, above the macro row
-set_io_pin_constraint -pin_names [get_ports cfg_*] -region "left:[expr {$macro_top + 2.0}]-[expr {$die_height - 2.0}]"
+# Place the west pins above the macro row
+set_io_pin_constraint -pin_names [get_ports $west_pins] -region "left:[expr {$macro_top + 2.0}]-[expr {$die_height - 2.0}]"
 
-# Keep the resets and scan ports on the south edge, in the channels
-set_io_pin_constraint -pin_names [get_ports {rst_* scan_*}] -region "bottom:*"
+# Keep the other south pins in the channels
+set_io_pin_constraint -pin_names [get_ports $south_pins] -region "bottom:*"
 set excluded {}
 set start $margin_x
 foreach span $channels {

@@ -86,28 +86,28 @@ synth_timing: build/synth/$(TOP).v
 
 # Floorplan, scan swap and pins
 $(STAMPS)/floorplan.md5: flow_stamp_force | build/synth/$(TOP).v
-	$(call stamp,floorplan,flow/floorplan.tcl flow/outline.tcl flow/setup.tcl flow/layer_rc.tcl $(FUNC_SDC) build/synth/$(TOP).v build/tech/tech.tcl,$(PLACE_GROWTH))
+	$(call stamp,floorplan,flow/floorplan.tcl flow/outline.tcl flow/setup.tcl flow/block.tcl flow/layer_rc.tcl $(FUNC_SDC) build/synth/$(TOP).v build/tech/tech.tcl,$(PLACE_GROWTH))
 
 build/flow/1_floorplan.odb: $(STAMPS)/floorplan.md5
 	$(call run_logged,floorplan,$(OPENROAD) flow/floorplan.tcl)
 
 # Power grid
 $(STAMPS)/pdn.md5: flow_stamp_force | build/flow/1_floorplan.odb
-	$(call stamp,pdn,flow/pdn.tcl flow/rail_vias.tcl flow/setup.tcl flow/layer_rc.tcl build/flow/1_floorplan.odb,)
+	$(call stamp,pdn,flow/pdn.tcl flow/rail_vias.tcl flow/setup.tcl flow/block.tcl flow/layer_rc.tcl build/flow/1_floorplan.odb,)
 
 build/flow/2_pdn.odb: $(STAMPS)/pdn.md5
 	$(call run_logged,pdn,$(OPENROAD) flow/pdn.tcl)
 
 # Global placement and scan stitching
 $(STAMPS)/gpl.md5: flow_stamp_force | build/flow/2_pdn.odb
-	$(call stamp,gpl,flow/global_place.tcl flow/scan_stitch.tcl flow/setup.tcl flow/layer_rc.tcl $(FUNC_SDC) build/flow/2_pdn.odb,$(PLACE_DENSITY))
+	$(call stamp,gpl,flow/global_place.tcl flow/scan_stitch.tcl flow/setup.tcl flow/block.tcl flow/layer_rc.tcl $(FUNC_SDC) build/flow/2_pdn.odb,$(PLACE_DENSITY))
 
 build/flow/3_gpl.odb: $(STAMPS)/gpl.md5
 	$(call run_logged,global_place,$(OPENROAD) flow/global_place.tcl)
 
 # Repair, legalization and the stage report
 $(STAMPS)/place.md5: flow_stamp_force | build/flow/3_gpl.odb
-	$(call stamp,place,flow/place.tcl flow/picture.py flow/setup.tcl flow/layer_rc.tcl $(FUNC_SDC) build/flow/3_gpl.odb,)
+	$(call stamp,place,flow/place.tcl flow/picture.py flow/setup.tcl flow/block.tcl flow/layer_rc.tcl $(FUNC_SDC) build/flow/3_gpl.odb,)
 
 build/flow/3_place.odb: $(STAMPS)/place.md5
 	@rm -f build/flow/place.margin
@@ -169,7 +169,7 @@ views: $(VIEWS)/$(TOP).gds
 
 # Clock tree and post-tree repair
 $(STAMPS)/cts.md5: flow_stamp_force | place_margin
-	$(call stamp,cts,flow/cts.tcl flow/report.tcl flow/repair.tcl flow/setup.tcl flow/layer_rc.tcl $(FLOW_SDC) build/flow/3_place.odb,)
+	$(call stamp,cts,flow/cts.tcl flow/report.tcl flow/repair.tcl flow/setup.tcl flow/block.tcl flow/layer_rc.tcl $(FLOW_SDC) build/flow/3_place.odb,)
 
 build/flow/4_cts.odb: $(STAMPS)/cts.md5
 	@rm -f build/flow/cts.margin
@@ -177,7 +177,7 @@ build/flow/4_cts.odb: $(STAMPS)/cts.md5
 
 # Global route, repair and antennas
 $(STAMPS)/global_route.md5: flow_stamp_force | cts_margin
-	$(call stamp,global_route,flow/global_route.tcl flow/report.tcl flow/repair.tcl flow/setup.tcl flow/layer_rc.tcl $(FLOW_SDC) build/flow/4_cts.odb,)
+	$(call stamp,global_route,flow/global_route.tcl flow/report.tcl flow/repair.tcl flow/setup.tcl flow/block.tcl flow/layer_rc.tcl $(FLOW_SDC) build/flow/4_cts.odb,)
 
 build/flow/5_grt.odb: $(STAMPS)/global_route.md5
 	@rm -f build/flow/global_route.margin
@@ -185,7 +185,7 @@ build/flow/5_grt.odb: $(STAMPS)/global_route.md5
 
 # Detailed route, the block's one full route
 $(STAMPS)/route.md5: flow_stamp_force | global_route_margin
-	$(call stamp,route,flow/detail_route.tcl flow/setup.tcl flow/layer_rc.tcl build/flow/5_grt.odb,$(ROUTE_CORES))
+	$(call stamp,route,flow/detail_route.tcl flow/setup.tcl flow/block.tcl flow/layer_rc.tcl build/flow/5_grt.odb,$(ROUTE_CORES))
 
 build/flow/5_route.odb: $(STAMPS)/route.md5
 	$(call run_logged,detail_route,env NUM_CORES=$(ROUTE_CORES) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit flow/detail_route.tcl)
@@ -195,7 +195,7 @@ build/flow/5_route.odb: $(STAMPS)/route.md5
 # It extracts in a session of its own and routes again, on the router's
 # threads, only the nets that it touched.
 $(STAMPS)/eco.md5: flow_stamp_force | build/flow/5_route.odb
-	$(call stamp,eco,flow/eco.tcl flow/report.tcl flow/repair.tcl flow/setup.tcl flow/layer_rc.tcl $(FLOW_SDC) build/flow/5_route.odb,$(ROUTE_CORES))
+	$(call stamp,eco,flow/eco.tcl flow/report.tcl flow/repair.tcl flow/setup.tcl flow/block.tcl flow/layer_rc.tcl $(FLOW_SDC) build/flow/5_route.odb,$(ROUTE_CORES))
 
 build/flow/5_eco.odb: $(STAMPS)/eco.md5
 	@rm -f build/flow/5_eco_before.spef
@@ -204,7 +204,7 @@ build/flow/5_eco.odb: $(STAMPS)/eco.md5
 
 # Fill, extraction and final timing
 $(STAMPS)/finish.md5: flow_stamp_force | build/flow/5_eco.odb
-	$(call stamp,finish,flow/finish.tcl flow/report.tcl flow/setup.tcl flow/layer_rc.tcl $(FLOW_SDC) build/flow/5_eco.odb,)
+	$(call stamp,finish,flow/finish.tcl flow/report.tcl flow/setup.tcl flow/block.tcl flow/layer_rc.tcl $(FLOW_SDC) build/flow/5_eco.odb,)
 
 build/flow/6_final.odb: $(STAMPS)/finish.md5
 	@rm -f build/flow/finish.margin

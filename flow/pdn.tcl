@@ -25,11 +25,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0
+foreach layer {M5 M6 M7 M8 M9} {
+    lassign [dict get $core_straps $layer] width spacing pitch offset
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
 add_pdn_connect -grid core -layers {M1 M2} -cut_pitch {0.54 0.54}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -43,20 +42,17 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Macro grid
 #
 # The SRAM supplies are M4 bars across each macro, so M5 straps run over each
-# macro and join them to the M6 straps of the core grid. The grid's halo, where
-# the core grid's straps and via stacks stop, is half the rows' keep-out of
-# 1 um: at 1 um it reached the rail of the first row above the bitmap banks,
-# whose M2-M3 vias then went missing over each bank for 44 um, and the cells
-# there saw the block's worst static drop (route-4, 22.6 mV at
-# clkbuf_5_0_0_clk_core).
+# macro and join them to the M6 straps of the core grid. The core grid's
+# straps and via stacks stop at the macro grid's halo.
 set masters {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend masters [[$inst getMaster] getName] }
 }
 set masters [lsort -unique $masters]
-define_pdn_grid -name sram -macro -cells $masters -voltage_domains CORE -halo {0.5 0.5 0.5 0.5} \
+define_pdn_grid -name sram -macro -cells $masters -voltage_domains CORE -halo [lrepeat 4 $macro_grid_halo] \
     -orient {R0 MY MX R180}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+lassign $macro_straps width spacing pitch offset
+add_pdn_stripe -grid sram -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 

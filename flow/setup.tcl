@@ -11,6 +11,9 @@ set top [dict get $design top]
 set flow_dir [expr {[info exists env(FLOW_DIR)] ? $env(FLOW_DIR) : "build/flow"}]
 set synth_dir [expr {[info exists env(SYNTH_DIR)] ? $env(SYNTH_DIR) : "build/synth"}]
 
+# Read the block settings
+source flow/block.tcl
+
 # Pin the thread count so that runs repeat
 set threads [expr {[info exists env(NUM_CORES)] ? $env(NUM_CORES) : 6}]
 set_thread_count $threads
@@ -68,14 +71,16 @@ proc read_constraints {path} {
 # Each is fixed in place, upright, inside the core, overlaps nothing and
 # stands on the south edge or within a small gap above the macro below it.
 proc check_macros {} {
+    global macro_groups macro_stack_gap_max
     set block [ord::get_db_block]
-    set stack_gap_max [expr {round(1.08 * [$block getDbUnitsPerMicron])}]
+    set stack_gap_max [expr {round($macro_stack_gap_max * [$block getDbUnitsPerMicron])}]
+    set count [tcl::mathop::+ {*}[lmap {group spec} $macro_groups { lindex $spec 2 }]]
     set core [$block getCoreArea]
     set macros {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} { lappend macros $inst }
     }
-    if {[llength $macros] != 10} { stage_fail "expected 10 macros, found [llength $macros]" }
+    if {[llength $macros] != $count} { stage_fail "expected $count macros, found [llength $macros]" }
     foreach inst $macros {
         set name [$inst getName]
         set box [$inst getBBox]
@@ -96,7 +101,7 @@ proc check_macros {} {
         }
         if {!$supported} { stage_fail "$name stands neither on the south edge nor on another macro" }
     }
-    puts "check: 10 macros legal"
+    puts "check: $count macros legal"
 }
 
 # Check that every supply pin is on its supply net
