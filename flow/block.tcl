@@ -95,3 +95,41 @@ set macro_straps {0.12 0.072 5.4 1.0}
 # cells there saw the block's worst static drop (route-4, 22.6 mV at
 # clkbuf_5_0_0_clk_core).
 set macro_grid_halo 0.5
+
+# Clock tree
+
+# Largest clock-gate fanout before the gate is split
+set clock_gate_limit 32
+
+# Clock of the SRAMs and the port registers
+set core_clock clk_core
+
+# First estimate of one delay buffer, in ps
+set clock_delay_step 25.0
+
+# SRAM clock lead and reach
+#
+# Each macro is clocked 150 ps ahead of the mean of the registers that drive
+# it, from a tree net with a sink within 40 um of its clock pin. The macro
+# needs 50 ps of hold at every corner. Clocked with its registers at SS, it
+# came 85 ps after them at FF and missed hold by up to 120 ps on 1,664
+# write-data pins. Its write data has most of the cycle to spare and its read
+# data gains what the clock leads by.
+set sram_clock_lead 150
+set sram_clock_reach 40
+
+# Port registers, by the ports that they take or drive
+set port_inputs {upd_* swap_ack* tw_ready}
+set port_outputs {upd_ready tw_* status_*}
+
+# Port register window around the mean in ps, and reach in um
+set port_window 25.0
+set port_reach 60
+
+# Scan chains, by the clock of each, chain 0 first
+set scan_chain_clocks {clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_cfg}
+
+# ECO
+
+# Clock sinks this far from their leaf driver, in um, get a buffer half way
+set clock_far_sink 75

@@ -42,10 +42,9 @@ global_connect
 # A gate is clocked one subtree ahead of its registers, and its enable loses
 # that time. Below a gate of 512 registers the subtree was 170 ps deep, and
 # after repair the enables of such gates were among the worst paths (run cts-5).
-# Each gate with more than gate_limit registers is cloned, and each copy
-# takes one cluster of registers by location, so that its subtree is one or
-# two buffers deep.
-set gate_limit 32
+# Each gate with more than clock_gate_limit registers is cloned, and each
+# copy takes one cluster of registers by location, so that its subtree is one
+# or two buffers deep.
 set clones 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -56,8 +55,8 @@ foreach inst [$block getInsts] {
         lassign [$iterm getAvgXY] found x y
         lappend points [list $x $y $iterm]
     }
-    if {[llength $points] <= $gate_limit} continue
-    set clusters [split_groups $points $gate_limit]
+    if {[llength $points] <= $clock_gate_limit} continue
+    set clusters [split_groups $points $clock_gate_limit]
     set xs [lmap point [lindex $clusters 0] { lindex $point 0 }]
     set ys [lmap point [lindex $clusters 0] { lindex $point 1 }]
     $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
@@ -84,7 +83,7 @@ foreach inst [$block getInsts] {
     }
 }
 global_connect
-puts "cts: $clones clock-gate copies for gates of more than $gate_limit registers"
+puts "cts: $clones clock-gate copies for gates of more than $clock_gate_limit registers"
 
 # Take the SRAM clock pins off the tree
 #
@@ -248,9 +247,10 @@ proc insert_delay {pin count master} {
 }
 
 set delay_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-foreach clock {clk_core clk_cfg} {
+set design_clocks [lmap entry [dict get $design clocks] { dict get $entry port }]
+foreach clock $design_clocks {
     set groups [register_groups $clock]
-    set step 25.0
+    set step $clock_delay_step
     for {set pass 1} {$pass <= 2} {incr pass} {
         set means {}
         dict for {key pins} $groups { dict set means $key [group_mean $pins] }
@@ -291,15 +291,16 @@ global_connect
 
 # Give each SRAM a buffer of its own on the tree
 #
-# The buffer hangs on the ungated tree net, with a sink within 40 um of the
-# macro pin, whose arrival plus one buffer comes nearest the mean arrival of
-# the registers that drive the macro. Hung beside its ungated wrapper
-# registers instead, a run bank was clocked up to 170 ps after its write-data
-# registers and missed its 50 ps hold time.
+# The buffer hangs on the ungated tree net, with a sink within
+# sram_clock_reach of the macro pin, whose arrival plus one buffer comes
+# nearest sram_clock_lead ahead of the mean arrival of the registers that
+# drive the macro. Hung beside its ungated wrapper registers instead, a run
+# bank was clocked up to 170 ps after its write-data registers and missed its
+# 50 ps hold time.
 
-# Collect the ungated nets of the clk_core tree with their arrivals
+# Collect the ungated nets of the core clock tree with their arrivals
 set tree_nets {}
-set queue [list [[$block findBTerm clk_core] getNet]]
+set queue [list [[$block findBTerm $core_clock] getNet]]
 while {[llength $queue]} {
     set queue [lassign $queue net]
     set driver ""
@@ -342,14 +343,8 @@ dict for {name registers} $sram_clocks {
         if {$register ne ""} { lappend times [late_arrival [sta_pin [$register findITerm CLK]]] }
     }
     # Aim ahead of the registers that drive the macro
-    #
-    # The macro needs 50 ps of hold at every corner. Clocked with its
-    # registers at SS, it came 85 ps after them at FF and missed hold by up to
-    # 120 ps on 1,664 write-data pins. Its write data has most of the cycle
-    # to spare and its read data gains what the clock leads by.
     if {![llength $times]} { stage_fail "no register drives $name" }
-    set sram_lead 150
-    set target [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $sram_lead}]
+    set target [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $sram_clock_lead}]
 
     # Take the delay of one leaf buffer from the nearest register on the tree
     set best ""
@@ -372,13 +367,13 @@ dict for {name registers} $sram_clocks {
         lassign $entry net arrival
         set near 0
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [distance $pin $iterm] <= 40 * $dbu} { set near 1; break }
+            if {[$iterm isInputSignal] && [distance $pin $iterm] <= $sram_clock_reach * $dbu} { set near 1; break }
         }
         if {!$near} continue
         set error [expr {abs($arrival + $step - $target)}]
         if {$chosen eq "" || $error < [lindex $chosen 1]} { set chosen [list $net $error] }
     }
-    if {$chosen eq ""} { stage_fail "no tree net comes within 40 um of $name/clk" }
+    if {$chosen eq ""} { stage_fail "no tree net comes within $sram_clock_reach um of $name/clk" }
     set parent [lindex $chosen 0]
 
     # Insert the buffer
@@ -400,13 +395,12 @@ global_connect
 # port_reach, whose registers come nearest the mean, or on the ungated tree
 # takes a leaf buffer of its own. On run6's placed block this took the 640
 # port registers from 507.0 to 604.0 ps to 507.0 to 540.3 ps (mean 519.2).
-set port_window 25.0
-set port_reach [expr {60 * $dbu}]
+set port_reach_dbu [expr {$port_reach * $dbu}]
 proc port_clock_iterms {} {
-    global block
+    global block port_inputs port_outputs
     set found {}
-    set pins [get_fanout -from [get_ports {upd_* swap_ack* tw_ready}] -endpoints_only -flat]
-    lappend pins {*}[get_fanin -to [get_ports {upd_ready tw_* status_*}] -startpoints_only -flat]
+    set pins [get_fanout -from [get_ports $port_inputs] -endpoints_only -flat]
+    lappend pins {*}[get_fanin -to [get_ports $port_outputs] -startpoints_only -flat]
     foreach pin $pins {
         set inst [$pin instance]
         if {$inst eq "" || $inst eq "NULL"} continue
@@ -421,7 +415,7 @@ estimate_parasitics -placement
 worst_slack -max -corner SS
 set port_pins [port_clock_iterms]
 set group_of {}
-dict for {key pins} [register_groups clk_core] {
+dict for {key pins} [register_groups $core_clock] {
     foreach pin $pins { dict set group_of [[$pin getInst] getName] $key }
 }
 set moved 0
@@ -432,7 +426,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     puts "cts: pass $pass, [llength $port_pins] port registers, mean [format %.1f $mean] ps,\
         [format %.1f [tcl::mathfunc::min {*}[dict values $arrivals]]] to [format %.1f [tcl::mathfunc::max {*}[dict values $arrivals]]] ps"
     set leaves {}
-    dict for {key pins} [register_groups clk_core] {
+    dict for {key pins} [register_groups $core_clock] {
         foreach pin $pins { dict lappend leaves [list $key [[$pin getNet] getName]] $pin }
     }
     set pass_moves 0
@@ -447,7 +441,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
             lassign $leaf leaf_key net_name
             if {$leaf_key ne $key || $net_name eq [[$pin getNet] getName]} continue
             set near 0
-            foreach sink $sinks { if {[distance $pin $sink] <= $port_reach} { set near 1; break } }
+            foreach sink $sinks { if {[distance $pin $sink] <= $port_reach_dbu} { set near 1; break } }
             if {!$near} continue
             set error [expr {abs([group_mean $sinks] - $mean)}]
             if {$best eq "" || $error < [lindex $best 1]} { set best [list $net_name $error] }
@@ -465,14 +459,14 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         set chosen ""
         set driver ""
         foreach iterm [[$pin getNet] getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
-        if {$key eq [list port clk_core] && $driver ne "" && [[$driver getMaster] getName] in $tech(cts_buffers)} {
+        if {$key eq [list port $core_clock] && $driver ne "" && [[$driver getMaster] getName] in $tech(cts_buffers)} {
             set delay [expr {[dict get $arrivals $name] - [late_arrival [sta_pin [$driver findITerm A]]]}]
             foreach entry $tree_nets {
                 set net [lindex $entry 0]
                 set tap ""
                 foreach iterm [$net getITerms] {
                     if {![$iterm isInputSignal] || [$iterm getInst] eq $driver} continue
-                    if {[distance $pin $iterm] > $port_reach} continue
+                    if {[distance $pin $iterm] > $port_reach_dbu} continue
                     if {$tap eq "" || [distance $pin $iterm] < [distance $pin $tap]} { set tap $iterm }
                 }
                 if {$tap eq ""} continue
@@ -490,7 +484,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         if {min($leaf_error, $buffer_error) >= $limit} {
             # Hold back an early register behind its own buffer
             if {$offset < 0 && $driver ne "" && [string match clkbuf_port_* [$driver getName]]} {
-                set count [expr {max(1, int(round(-$offset / 25.0)))}]
+                set count [expr {max(1, int(round(-$offset / $clock_delay_step)))}]
                 insert_delay $pin $count $delay_master
                 puts "cts: $name at [format %+.1f $offset] ps held back by $count delay buffers"
                 incr pass_moves
@@ -554,7 +548,7 @@ proc scan_source {net} {
 set reordered 0
 set chain_report [open $flow_dir/4_cts_scan_chains.rpt w]
 puts $chain_report "chain\tflops\tleaf runs\tfirst\tlast"
-for {set chain 0} {$chain < 8} {incr chain} {
+for {set chain 0} {$chain < [llength $scan_chain_clocks]} {incr chain} {
     # Walk the chain back from scan_out
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     lassign [scan_source [$scan_out getNet]] kind flop
@@ -678,11 +672,11 @@ proc register_clock_pin {inst} {
 }
 
 set lines {}
-foreach clock {clk_core clk_cfg} {
+foreach clock $design_clocks {
     lappend lines "$clock register clock pins: [spread [all_registers -clock $clock -clock_pins]]"
 }
 set port_clock_pins [lmap iterm [port_clock_iterms] { sta_pin $iterm }]
-lappend lines "clk_core port register clock pins: [spread $port_clock_pins]"
+lappend lines "$core_clock port register clock pins: [spread $port_clock_pins]"
 dict for {name registers} $sram_clocks {
     set pin [[sta::find_instance $name] find_pin clk]
     lappend lines "SRAM $name clock: [format %.1f [late_arrival $pin]] ps"

@@ -17,9 +17,6 @@ set hold_margin 5
 # repair_design's slew margin in percent: sign-off's extraction read slews
 # 0.2% above the flow's in route-4
 set slew_margin 5
-# A register clock pin this far from its leaf driver, in um, gets a buffer
-# half way
-set far_sink 75
 
 # Extract in a session of its own
 #
@@ -72,7 +69,8 @@ global_route -start_incremental
 # Buffer the far ends of clock leaves
 #
 # The tree builder clustered a few registers with sinks 80 um away, whose
-# clock pins then see the slowest edges of the tree. One buffer a net goes
+# clock pins then see the slowest edges of the tree. Every register clock pin
+# more than clock_far_sink from its driver is far, and one buffer a net goes
 # half way between the driver and the centre of its far sinks.
 set clock_master [lindex [lsort -dictionary $tech(cts_buffers)] 0]
 foreach master $tech(cts_buffers) {
@@ -92,7 +90,7 @@ foreach net [$block getNets] {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isSequential]} continue
         lassign [$iterm getAvgXY] found x y
-        if {abs($x - $dx) + abs($y - $dy) > $far_sink * $dbu} { lappend far [list $x $y $iterm] }
+        if {abs($x - $dx) + abs($y - $dy) > $clock_far_sink * $dbu} { lappend far [list $x $y $iterm] }
     }
     if {![llength $far]} continue
     set cx [expr {[tcl::mathop::+ {*}[lmap point $far { lindex $point 0 }]] / double([llength $far])}]

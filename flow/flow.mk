@@ -169,7 +169,7 @@ views: $(VIEWS)/$(TOP).gds
 
 # Clock tree and post-tree repair
 $(STAMPS)/cts.md5: flow_stamp_force | place_margin
-	$(call stamp,cts,flow/cts.tcl flow/report.tcl flow/repair.tcl flow/setup.tcl flow/block.tcl flow/layer_rc.tcl $(FLOW_SDC) build/flow/3_place.odb,)
+	$(call stamp,cts,flow/cts.tcl flow/report.tcl flow/repair.tcl flow/setup.tcl flow/block.tcl flow/layer_rc.tcl $(DESIGN_JSON) $(FLOW_SDC) build/flow/3_place.odb,)
 
 build/flow/4_cts.odb: $(STAMPS)/cts.md5
 	@rm -f build/flow/cts.margin
