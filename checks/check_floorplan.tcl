@@ -2,15 +2,12 @@
 
 package require json
 
-set utilization_target 46.0
+source flow/block.tcl
 set utilization_tolerance 1.0
 set aspect_tolerance 0.01
-set keep_out 1.0
 set channel_min 11.0
-set stack_gap_max 1.08
 set top_signal_layer M7
 set power_layers {M8 M9}
-set chain_clocks {clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_cfg}
 
 set passed 0
 set failed 0
@@ -83,9 +80,8 @@ if {$tree} {
 
 # Macro row, order and orientation
 #
-# West to east: the pointer RAM over the link RAM, four bitmap banks, four
-# run banks, each upright and standing on the south core edge or on the
-# macro below it.
+# The columns stand west to east as the block settings give them, each macro
+# upright and standing on the south core edge or on the macro below it.
 proc pin_side {inst} {
     set master [$inst getMaster]
     set west 0
@@ -107,6 +103,7 @@ proc pin_side {inst} {
 set columns {}
 foreach inst $macros { dict lappend columns [[$inst getBBox] xMin] $inst }
 set order {}
+set stacks {}
 set row_ok 1
 set row_detail ""
 foreach x [lsort -integer [dict keys $columns]] {
@@ -120,25 +117,28 @@ foreach x [lsort -integer [dict keys $columns]] {
             append row_detail " [$inst getName] floats"
         }
         set floor [[$inst getBBox] yMax]
-        set gap_max [expr {round($stack_gap_max * [$block getDbUnitsPerMicron])}]
+        set gap_max [expr {round($macro_stack_gap_max * [$block getDbUnitsPerMicron])}]
         if {[$inst getOrient] ni {R0 MY}} {
             set row_ok 0
             append row_detail " [$inst getName] is [$inst getOrient]"
         }
     }
     lappend order [lmap inst $stack { [$inst getMaster] getName }]
+    lappend stacks $stack
 }
-set expected_order [list {fakeram_256x64 fakeram_256x64} fakeram7_256x256 fakeram7_256x256 fakeram7_256x256 fakeram7_256x256 \
-    fakeram_256x128 fakeram_256x128 fakeram_256x128 fakeram_256x128]
+set expected_order [lmap column $macro_columns { lmap group $column { lindex [dict get $macro_groups $group] 0 } }]
 if {$order ne $expected_order} {
     set row_ok 0
     append row_detail " order is $order"
 }
-set first_column [dict get $columns [lindex [lsort -integer [dict keys $columns]] 0]]
-set names [lmap inst [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $first_column] { $inst getName }]
-if {![string match *link_ram* [lindex $names 0]] || ![string match *pointer_ram* [lindex $names end]]} {
-    set row_ok 0
-    append row_detail " first column is $names"
+foreach stack $stacks column $macro_columns {
+    foreach inst $stack group $column {
+        if {$inst eq "" || $group eq ""} continue
+        if {![string match [lindex [dict get $macro_groups $group] 1] [$inst getName]]} {
+            set row_ok 0
+            append row_detail " [$inst getName] stands where group $group belongs"
+        }
+    }
 }
 verdict macro_row $row_ok [expr {$row_ok ? "[llength $macros] macros in one row on the south edge, in order" : [string trim $row_detail]}]
 
@@ -184,6 +184,7 @@ verdict channels $channel_ok [expr {$channel_ok ? "every pin edge faces its own 
 # Rows decide where cells can be legalized, so they are judged at every stage.
 # Cells are judged only once they are legalized, because global placement
 # still overlaps them freely.
+set keep_out $macro_halo
 set reach [expr {round($keep_out * $dbu) - 1}]
 proc in_keep_out {box mbox reach} {
     expr {[$box xMax] > [$mbox xMin] - $reach && [$box xMin] < [$mbox xMax] + $reach && [$box yMax] > [$mbox yMin] - $reach && [$box yMin] < [$mbox yMax] + $reach}
@@ -233,6 +234,12 @@ proc pin_edge {box} {
     }
     return $best
 }
+proc matches_any {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
 set side_errors {}
 set north_pins {}
 foreach bterm [$block getBTerms] {
@@ -243,11 +250,11 @@ foreach bterm [$block getBTerms] {
         lappend side_errors "$name unplaced"
         continue
     }
-    if {[regexp {^(upd_|swap_ack|status_|tw_)} $name]} {
+    if {$name in $north_centred_pins || $name in $north_spread_pins} {
         set wanted north
-    } elseif {[regexp {^cfg_} $name]} {
+    } elseif {[matches_any $name $west_pins]} {
         set wanted west
-    } elseif {[regexp {^(clk_|rst_|scan_)} $name]} {
+    } elseif {[dict exists $clock_pin_channels $name] || [matches_any $name $south_pins]} {
         set wanted south
     } else {
         set wanted unknown
@@ -260,17 +267,7 @@ verdict pin_sides [expr {![llength $side_errors]}] \
     [expr {[llength $side_errors] ? "[llength $side_errors] misplaced, first [lindex $side_errors 0]" : "every port on its edge"}]
 
 # Compare the north pins, west to east, with the lookup pipeline's order
-set expected {upd_valid upd_ready}
-for {set bit 0} {$bit < 64} {incr bit} { lappend expected "upd_data\[$bit\]" }
-lappend expected swap_ack
-for {set bit 0} {$bit < 10} {incr bit} { lappend expected "swap_ack_chunk\[$bit\]" }
-lappend expected status_busy status_error tw_valid tw_ready tw_kind\[0\] tw_kind\[1\] tw_mask\[0\] tw_mask\[1\]
-for {set bit 0} {$bit < 16} {incr bit} { lappend expected "tw_addr\[$bit\]" }
-for {set entry 0} {$entry < 8} {incr entry} {
-    foreach word {0 128} {
-        for {set bit 0} {$bit < 16} {incr bit} { lappend expected "tw_data\[[expr {$word + 16 * $entry + $bit}]\]" }
-    }
-}
+set expected [concat $north_centred_pins $north_spread_pins]
 set actual [lmap entry [lsort -integer -index 0 $north_pins] { lindex $entry 1 }]
 set first_difference ""
 for {set index 0} {$index < max([llength $expected], [llength $actual])} {incr index} {
@@ -429,7 +426,7 @@ dict for {inst unused} $flops {
 set chain_errors {}
 if {$plain} { lappend chain_errors "$plain flops have no scan" }
 set lengths {}
-for {set chain 0} {$chain < 8} {incr chain} {
+for {set chain 0} {$chain < [llength $scan_chain_clocks]} {incr chain} {
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
         lappend chain_errors "scan_in\[$chain\] drives nothing"
@@ -455,7 +452,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
         }
         dict set flops $target 1
         set clock [dict get $domain $target]
-        if {$clock ne [lindex $chain_clocks $chain]} { lappend chain_errors "chain $chain holds [$target getName] on $clock" }
+        if {$clock ne [lindex $scan_chain_clocks $chain]} { lappend chain_errors "chain $chain holds [$target getName] on $clock" }
         set se_source [trace_back [[$target findITerm SE] getNet]]
         if {$se_source ne {port scan_en}} { lappend chain_errors "[$target getName] SE is not on scan_en" }
         set last $target
@@ -478,7 +475,7 @@ set missing 0
 dict for {inst seen} $flops { if {!$seen} { incr missing } }
 if {$missing} { lappend chain_errors "$missing scan flops are on no chain" }
 verdict scan_chains [expr {![llength $chain_errors]}] \
-    [expr {[llength $chain_errors] ? "[llength $chain_errors] faults, first [lindex $chain_errors 0]" : "8 chains of $lengths flops"}]
+    [expr {[llength $chain_errors] ? "[llength $chain_errors] faults, first [lindex $chain_errors 0]" : "[llength $scan_chain_clocks] chains of $lengths flops"}]
 
 puts "check_floorplan: $passed passed, $failed failed"
 exit [expr {$failed ? 1 : 0}]
