@@ -14,7 +14,8 @@ Files of a block
 ----------------
 
 Your block brings the files below. Everything else in ``tech/``, ``flow/``
-and ``checks/`` you take as it is, except the plans named in the second table.
+and ``checks/`` you take as it is, apart from the two scripts named at the
+end of Block settings.
 
 ===============================  ============================================================
 file                             contents
@@ -27,25 +28,67 @@ file                             contents
 ``constraints/func.sdc``,        the signed-off modes, and ``flow.sdc`` for the stages from
 ``shift.sdc``, ``flow.sdc``      the clock tree on, with the scan enable left free
 ``flow/outline.tcl``             the core and die margins, fixed at RTL freeze
+``flow/block.tcl``               floorplan, power grid, clock tree and ECO settings,
+                                 described below
 ``flow/layer_rc.tcl``            per-layer wire RC, written by ``make rc_fit`` from your own
                                  block's extraction (an empty file keeps the kit's values)
 ``signoff/NAME.toml``            the sign-off configuration, with the bump feed points under
                                  ``[power]``
 ===============================  ============================================================
 
-The block's physical plans are still written inside four stage scripts.
-Rewrite these parts for your block:
+Block settings
+~~~~~~~~~~~~~~
 
-==========================  ===============================================================
-script                      part that names this block
-==========================  ===============================================================
-``flow/floorplan.tcl``      macro order and channels, north pin groups and their order,
-                            clock, control and scan pin places, target utilization
-``flow/pdn.tcl``            strap widths and pitches, macro grid
-``flow/cts.tcl``            clock-gate split size, the port groups whose registers it
-                            brings to the mean, SRAM clock lead, scan chain count
-``flow/eco.tcl``            far-sink distance of the clock leaves
-==========================  ===============================================================
+The stage scripts find the macros, pins and registers of the block through
+the settings in ``flow/block.tcl``, which ``flow/setup.tcl`` reads for every
+stage. Lengths are in um and times in ps. Rewrite these settings for your
+block:
+
+==============  ==============================================================
+stage           settings
+==============  ==============================================================
+floorplan       ``utilization_target`` (percent), the macro groups by master
+                and instance pattern with their counts (``macro_groups``), the
+                columns west to east, each listed from the bottom up
+                (``macro_columns``), ``macro_channel``, ``macro_halo``,
+                ``macro_stack_gap``, the two north pin groups in the
+                neighbor's order with the macro groups that place them
+                (``north_centred_pins``, ``north_centred_over``,
+                ``north_spread_pins``, ``north_spread_from``,
+                ``north_east_inset``), the channel of each clock pin
+                (``clock_pin_channels``), and the west and south pin patterns
+power grid      width, spacing, pitch and offset of the core straps on M5 to
+                M9 (``core_straps``) and of the M5 straps over the macros
+                (``macro_straps``), ``macro_grid_halo``
+clock tree      ``clock_gate_limit``, ``core_clock`` (the clock of the SRAMs
+                and port registers), ``clock_delay_step``,
+                ``sram_clock_lead``, ``sram_clock_reach``, the port patterns
+                whose registers are brought to the mean (``port_inputs``,
+                ``port_outputs``), ``port_window``, ``port_reach`` and the
+                clock of each scan chain (``scan_chain_clocks``)
+ECO             ``clock_far_sink``
+==============  ==============================================================
+
+The clock tree balances the clocks that ``design.json`` lists. The macro check
+of the stages takes the macro count from ``macro_groups`` and the largest gap
+between stacked macros from ``macro_stack_gap_max``. The floorplan check reads
+the same file for the utilization target, the macro order, the keep-out, the
+pin edges, the north pin order and the scan chains, and keeps only its
+tolerances and layer limits. Every stage stamp includes ``flow/block.tcl``,
+so a change to it runs the flow again from the floorplan.
+
+Two scripts still follow this block and must agree with its settings:
+
+- ``flow/scan_stitch.tcl`` splits the ``clk_core`` flops into seven strips and
+  puts every ``clk_cfg`` flop on chain 7, which ``scan_chain_clocks`` must
+  match.
+- ``rail_gap_max`` in ``flow/rail_vias.tcl`` lets one via go missing between
+  straps 5.4 um apart. Change it with the M5 pitch in ``core_straps``.
+
+The flow expects the scan ports ``scan_en``, ``scan_in[k]`` and
+``scan_out[k]`` in your RTL. The M5 track grid, the follow-pin rails,
+the via spacing of the grid, the kit cells, the stage margins and the router
+settings belong to the flow and the kit, and stay in the stage scripts.
 
 Stages
 ------
