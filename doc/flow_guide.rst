@@ -130,7 +130,8 @@ and keeps its database either way. The next stage starts only when the gate
 ``STAGE_margin`` passes, so a missed margin stops the chain.
 ``MARGIN_CHECK=warn`` lets an exploratory run go on, and ``make signoff``
 never sets it. Every hold repair aims at 5 ps at SS and FF, with the hold-fix
-buffers alone. The block is routed once. The ECO repairs it with extracted
+buffers alone, except at global route, which aims at 12 ps to leave room for
+the loss to extraction. The block is routed once. The ECO repairs it with extracted
 parasitics and routes again only the nets that its repair touched.
 
 The make variables ``NUM_CORES`` (6), ``ROUTE_CORES`` (4), ``PLACE_DENSITY``

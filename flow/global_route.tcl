@@ -10,7 +10,14 @@ set ::clock_tree_built 1
 read_constraints constraints/flow.sdc
 set_propagated_clock [all_clocks]
 set margin 20
-set hold_margin 5
+
+# Repair hold with room for the route
+#
+# Repaired to 5 ps here, run6's endpoints stood in a wall between 5 and 8 ps,
+# and its extraction took up to 15 ps from them: 370 endpoints fell under
+# the ECO's 5 ps, and its 381 hold buffers were most of the ECO's changes
+# and of the nets it routed again. 38 of 2,475 endpoints lost more than 7 ps.
+set hold_margin 12
 
 # Keep tracks free for the detailed router, most of them on M2 and M3
 #

@@ -171,6 +171,8 @@ puts $report [format "all    %7d %11.1f%%" [llength $compared] $net_share]
 # Compare the worst setup slacks
 set agree 0
 set largest 0.0
+set slack_stream [open $out_dir/slacks.tsv w]
+puts $slack_stream "endpoint\testimated\textracted"
 foreach pair $worst_paths {
     lassign $pair name estimated
     set pins [get_pins -quiet $name]
@@ -178,10 +180,12 @@ foreach pair $worst_paths {
     if {![llength $pins]} { stage_fail "endpoint $name is not in the routed block" }
     set extracted [get_property $pins slack_max]
     if {abs($extracted) > 1e5 || abs($estimated) > 1e5} { stage_fail "slack of $name out of range: $estimated ps estimated, $extracted ps extracted" }
+    puts $slack_stream [format "%s\t%.1f\t%.1f" $name $estimated $extracted]
     set difference [expr {abs($extracted - $estimated)}]
     if {$difference <= 20.0} { incr agree }
     set largest [expr {max($largest, $difference)}]
 }
+close $slack_stream
 puts $report [format "worst 200 setup slacks: %d within 20 ps, largest difference %.1f ps" $agree $largest]
 close $report
 puts "rc_correlation: [format %.1f $net_share]% of [llength $compared] nets over 2 fF within 10%, $agree of 200 slacks within 20 ps"
