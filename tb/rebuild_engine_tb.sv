@@ -230,10 +230,10 @@ class rebuild_bench;
   logic [15:0] pointer_base = '0;
   int pool_blocks_register = 32;
 
-  // Base register written while busy, by beat kind. A beat may use the old
-  // value until two cycles after the write reaches the core, so the bench
-  // takes either value between the start of the write and a few cycles
-  // after its acknowledge.
+  // Base register written while busy, by beat kind. The bench sees the
+  // write reach the core only somewhere between its request and its
+  // acknowledge, so a beat may take either value while the cycle whose base
+  // it used lies in that window.
   typedef enum int {BASE_RUN, BASE_BITMAP, BASE_POINTER} base_kind_t;
   logic [15:0] base_before [3];
   longint base_change_start [3] = '{NEVER, NEVER, NEVER};
@@ -323,6 +323,9 @@ class rebuild_bench;
   longint last_update_beat_cycle = -1;
   longint previous_offer_start = -1;
   longint previous_take_cycle = -1;
+  longint previous_swap_take_cycle = -1;
+  logic [15:0] image_run_base = '0;
+  longint image_first_start = 0;
 
   // Beat stepping: every offered beat is let through alone, except one swap
   // beat of a chosen chunk, which is held until a chosen edge
@@ -627,53 +630,92 @@ class rebuild_bench;
     endcase
   endfunction
 
-  // Earliest cycle whose base a beat may use. A beat shown right after the
-  // one before it was taken may have waited behind it in the output buffer,
-  // and then took its base while that beat was shown. One cycle of margin.
+  // Earliest cycle whose base a bitmap beat or the first run beat of an
+  // image may use. A beat shown right after the one before it was taken may
+  // have waited behind it in the output buffer, and then took its base while
+  // that beat was shown. One cycle of margin.
   function automatic longint earliest_base_cycle();
     if (offer_start == previous_take_cycle + 1)
       return previous_offer_start - 3;
     return offer_start - 3;
   endfunction
 
-  // Index that a beat's address names, from the base that the beat used
-  function automatic int beat_index(base_kind_t kind, int limit);
-    logic [15:0] now;
-    int index_new;
-    int index_old;
-    bit old_fits;
-    bit new_fits;
-    now = current_base(kind);
+  // Whether a beat's address was formed from the new base. The two values
+  // differ in bit 15, so only one of them names an index within the limit.
+  function automatic bit uses_new_base(base_kind_t kind, int limit);
     if (base_change_start[kind] == NEVER)
-      return int'(16'(vif.tw_addr - now));
-    index_old = int'(16'(vif.tw_addr - base_before[kind]));
-    index_new = int'(16'(vif.tw_addr - now));
-    old_fits = index_old < limit;
-    new_fits = index_new < limit;
-    if (old_fits && !new_fits) begin
+      return 1;
+    return !(int'(16'(vif.tw_addr - base_before[kind])) < limit && int'(16'(vif.tw_addr - current_base(kind))) >= limit);
+  endfunction
+
+  function automatic logic [15:0] base_value(base_kind_t kind, bit new_value);
+    return (new_value || base_change_start[kind] == NEVER) ? current_base(kind) : base_before[kind];
+  endfunction
+
+  // Judge the base that a beat used against the write. A beat may use the
+  // old value only while the earliest cycle whose base it may have taken
+  // lies before the write's acknowledge.
+  function automatic void judge_base(base_kind_t kind, bit new_value, longint earliest, string late_reason);
+    if (base_change_start[kind] == NEVER)
+      return;
+    if (!new_value) begin
       if (base_new_seen[kind])
         fail($sformatf("beat at cycle %0d went back to the old %s after the new one", offer_start, base_name(kind)));
-      else if (earliest_base_cycle() > base_change_ack[kind])
-        fail($sformatf("beat of kind %0d first presented at cycle %0d uses the old %s, although the write was acknowledged at cycle %0d",
-                       vif.tw_kind, offer_start, base_name(kind), base_change_ack[kind]));
+      else if (earliest > base_change_ack[kind])
+        fail($sformatf("beat of kind %0d first presented at cycle %0d uses the old %s, although the write was acknowledged at cycle %0d%s",
+                       vif.tw_kind, offer_start, base_name(kind), base_change_ack[kind], late_reason));
       base_beats_old[kind]++;
-      return index_old;
+      return;
     end
-    if (offer_start - 3 > base_change_end[kind]) begin
-      base_beats_new[kind]++;
-      return int'(16'(vif.tw_addr - now));
-    end
-    if (new_fits && offer_start <= base_change_start[kind])
+    if (offer_start <= base_change_start[kind])
       fail($sformatf("beat first presented at cycle %0d uses the %s written from cycle %0d",
                      offer_start, base_name(kind), base_change_start[kind]));
     base_new_seen[kind] = 1;
     base_beats_new[kind]++;
-    return index_new;
+  endfunction
+
+  // Index that a bitmap beat's or first run beat's address names
+  function automatic int beat_index(base_kind_t kind, int limit);
+    bit new_value;
+    new_value = uses_new_base(kind, limit);
+    judge_base(kind, new_value, earliest_base_cycle(), "");
+    return int'(16'(vif.tw_addr - base_value(kind, new_value)));
+  endfunction
+
+  // A later run beat of an image must keep the RUN_BASE of the image's
+  // first run beat, and is judged against that beat rather than the write.
+  // Report each split of an image once.
+  function automatic int later_run_index();
+    bit new_value;
+    new_value = uses_new_base(BASE_RUN, pool_words);
+    if (base_change_start[BASE_RUN] != NEVER && base_value(BASE_RUN, new_value) != image_run_base) begin
+      fail($sformatf("run beat first presented at cycle %0d uses RUN_BASE %h, the first run beat of its image at cycle %0d used %h",
+                     offer_start, base_value(BASE_RUN, new_value), image_first_start, image_run_base));
+      image_run_base = base_value(BASE_RUN, new_value);
+    end
+    judge_base(BASE_RUN, new_value, -1, "");
+    return int'(16'(vif.tw_addr - base_value(BASE_RUN, new_value)));
+  endfunction
+
+  // A swap beat takes its base when the swap is offered, which comes after
+  // the previous swap beat was taken and may lie long before the beat is shown
+  function automatic int swap_index();
+    bit new_value;
+    new_value = uses_new_base(BASE_POINTER, CHUNKS);
+    judge_base(BASE_POINTER, new_value, previous_swap_take_cycle - 2,
+               $sformatf(" and the swap beat before it was transferred at cycle %0d", previous_swap_take_cycle));
+    return int'(16'(vif.tw_addr - base_value(BASE_POINTER, new_value)));
   endfunction
 
   function automatic void run_beat();
     int word;
-    word = beat_index(BASE_RUN, pool_words);
+    if (sequence_active) begin
+      word = later_run_index();
+    end else begin
+      word = beat_index(BASE_RUN, pool_words);
+      image_run_base = base_value(BASE_RUN, uses_new_base(BASE_RUN, pool_words));
+      image_first_start = offer_start;
+    end
     if (engine_state != ENGINE_READY)
       fail("run beat while the engine is not ready");
     if (!sequence_active) begin
@@ -894,7 +936,7 @@ class rebuild_bench;
 
   function automatic void swap_beat();
     int chunk;
-    chunk = beat_index(BASE_POINTER, CHUNKS);
+    chunk = swap_index();
     if (vif.tw_mask != 2'b00)
       fail($sformatf("swap beat with tw_mask %b", vif.tw_mask));
     if (vif.tw_data[255:16] != '0)
@@ -1076,6 +1118,8 @@ class rebuild_bench;
       take_beat();
       previous_offer_start = offer_start;
       previous_take_cycle = cycle;
+      if (vif.tw_kind == 2'd2)
+        previous_swap_take_cycle = cycle;
     end
   endfunction
 
@@ -3735,13 +3779,7 @@ class rebuild_bench;
     review_case("empty_chunk_reserve");
     review_case("rebuild_in_flight");
     review_case("swap_in_recovery");
-
-    // Run the base-write sweep only when asked for by name
-    //
-    // It fails on the frozen RTL (design review C9), and sign-off's mutant
-    // check needs every bench run to pass on the RTL without a mutant.
-    if (case_filter == "base_write_beats")
-      review_case("base_write_beats");
+    review_case("base_write_beats");
     foreach (case_results[i])
       note(case_results[i]);
   endtask
