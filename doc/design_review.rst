@@ -536,31 +536,46 @@ documents changed.
        value older than the interface description allows, or an older value
        than the beat before it.
      - minor
-     - Fault, open. The writer forms every run beat after the first of an
-       image from the address of the beat before plus two, so all run beats
-       of an image keep the ``RUN_BASE`` of its first run beat. The swap
-       address is registered when the swap is offered, which can be well
-       before its beat is chosen. Run beats shown 9 to 36 cycles after the
-       write was acknowledged, and one swap beat shown 13 cycles after it,
-       still carried the old value, which the rule under Requests that meet
-       does not allow. Either the writer or that rule has to change. No beat
-       went back to the old value after one that used the new, and
-       ``BITMAP_BASE`` follows the rule.
+     - No fault in the RTL. The interface description was changed to the
+       rule that the writer keeps. The writer forms every run beat after
+       the first of an image from the address of the beat before plus two,
+       so all run beats of an image keep the ``RUN_BASE`` of its first run
+       beat, and the runs of one image never lie in two tables. The swap
+       address is registered when the swap is offered, which comes after
+       the previous swap beat was transferred and can be well before its
+       own beat is chosen. Bitmap beats and the first run beat of an image
+       keep the rule of two cycles before the beat is first shown. No beat
+       goes back to the old value after one that used the new.
      - ``base_write_beats``: each register written from 0 to 84 cycles
        after the updates are queued, in steps of 4, and the ``tw_addr`` of
        every beat read against the old and the new value. No beat shown
-       before the write began may use the new value, none may use the old
-       value after one that used the new, and a beat shown more than three
-       cycles after the write was acknowledged must use the new value. A
-       beat shown in the cycle after the beat before it was taken may have
-       waited, and is judged from that beat's first cycle. Fails on commit
+       before the write began may use the new value, and none may use the
+       old value after one that used the new. A bitmap beat or the first
+       run beat of an image shown more than three cycles after the write
+       was acknowledged must use the new value. A beat shown in the cycle
+       after the beat before it was taken may have waited, and is judged
+       from that beat's first cycle. Every later run beat must carry the
+       ``RUN_BASE`` of its image's first run beat. A swap beat must use the
+       new ``POINTER_BASE`` when the write was acknowledged more than two
+       cycles before the previous swap beat was transferred. Passes all 66
+       steps on commit 38e169c, in the full ``+test=review`` run and alone.
+       Under the earlier rule, which held every beat to the value two
+       cycles before it was first shown, the sub-case failed on commit
        2054a16 in 9 of 66 steps (8 of ``RUN_BASE`` and 1 of
-       ``POINTER_BASE``), first with "beat of kind 0 first presented at
-       cycle 203394 uses the old RUN_BASE, although the write was
-       acknowledged at cycle 203383".
-       ``BITMAP_BASE`` passes every step. A copy whose odd in-flight slots
-       take ``BITMAP_BASE`` 32 cycles late fails 8 of its 22 steps, 6 of
-       them with "went back to the old BITMAP_BASE after the new one".
-       The sub-case runs only when named (``+case=base_write_beats``),
-       because sign-off's mutant check needs every bench run to pass on the
-       RTL without a mutant.
+       ``POINTER_BASE``). Run alone (``+case=base_write_beats``), it fails
+       on three copies of the writer. A copy whose later run beats take the
+       current ``RUN_BASE`` fails 11 of 22 steps, first with "run beat
+       first presented at cycle 8010 uses RUN_BASE 8250, the first run beat
+       of its image at cycle 8006 used 01bc". A copy whose swap addresses
+       take ``POINTER_BASE`` 32 cycles late fails 6 of 22, first with "beat
+       of kind 2 first presented at cycle 17091 uses the old POINTER_BASE,
+       although the write was acknowledged at cycle 17079 and the swap beat
+       before it was transferred at cycle 17083". A copy whose odd
+       in-flight slots take ``BITMAP_BASE`` 32 cycles late fails 6 of 22, 5
+       of them with "went back to the old BITMAP_BASE after the new one".
+       The ports do not show when a swap is offered, only that the offer
+       lies between the previous swap beat's transfer and the beat's first
+       presentation, so a writer that takes ``POINTER_BASE`` anywhere in
+       that window passes. They do not show which beat waited in the
+       buffer either, so every beat shown right after a transfer is given
+       the waiting allowance.
