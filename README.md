@@ -34,7 +34,7 @@ them.
 | update interval, full chunks | at most 18 cycles | 17.55 cycles | bench `+test=full` |
 | latency, acceptance to swap | at most 40 cycles | 38 cycles | bench `+test=latency` |
 | link-RAM accesses per update | 8 on average (plan) | 1.75 | bench `+test=workload` |
-| testbench | every run passes | 16 of 16 items pass; the sub-case `base_write_beats`, run only by name, fails (design review C9, open) | CI of commit c6623e4 |
+| testbench | every run passes | 16 of 16 items pass, with the sub-case `base_write_beats` of design review C9 in the review run | `make bench` of commit 245a5a7 |
 | gate-level simulation | every run passes | 24 of 24 items pass | eco-6 sign-off |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | CI of commit c6623e4 |
 | coverage | 90% of lines and branches | 99.90% of lines, 99.61% of branches | CI of commit c6623e4 |
@@ -116,13 +116,11 @@ is generated, and is renewed only by such a run.
   measured 77.4% of nets and 99 of 200 slacks, with the same cause.
 - The ECO's incremental route (only the touched nets, with a fallback for
   pins without access) has not run yet.
-- Design review C9 is open: a base register written while the engine is
-  busy can leave later run beats of an image, and a swap beat, on the old
-  base, which the interface's rule for such writes does not allow
-  (`+test=review +case=base_write_beats`, which fails). The sub-case runs
-  only when named, because sign-off's mutant check needs every bench run to
-  pass on the RTL without a mutant. Either the writer or that rule has to
-  change.
+- Design review C9 (a base register written while the engine is busy) is
+  closed by a change of the interface rule to the one that the writer keeps:
+  an image's run beats keep its first `RUN_BASE`, so that its runs never lie
+  in two tables, and a swap beat takes the `POINTER_BASE` of its offer. The
+  ports cannot show the cycle of the offer, only the window it lies in.
 - The cell count, about 121,500 placed, is 2.4 times the estimate; sign-off's
   size check counts the logic cells within its limit.
 - One mutant survives: `stored_order == 3'(order)` stuck at 1 in the
