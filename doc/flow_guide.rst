@@ -186,7 +186,12 @@ Views and sign-off
 ``make views`` writes the hand-off views of the routed block into
 ``build/views``, in one OpenROAD session for each corner. A session with both
 corners loaded would give the fast model the slow clock-to-output.
-The integration notes list the views under Hand-off views.
+Each abstract and timing model begins with a line that marks it as
+generated. ``make release_views`` copies the abstract and the SS and FF
+models of a signed-off run into ``views/``, where they are committed, and
+``[[rebuilt]]`` entries in the sign-off configuration hold the committed
+copies to the ones that each run builds. The integration notes list the views
+under Hand-off views.
 
 ``make view_check`` holds the views to the routed block. It times the block in
 OpenSTA with its extracted parasitics and the functional constraints, one

@@ -248,6 +248,12 @@ $(VIEWS)/$(TOP).gds: $(STAMPS)/views.md5
 	$(call run_logged,views_physical,env VIEW=physical $(OPENROAD) flow/views.tcl)
 	cp build/flow/6_final.gds $@
 
+# Copy the abstract and the timing models of a signed-off run into views/
+.PHONY: release_views
+release_views: $(VIEWS)/$(TOP).gds
+	@mkdir -p views
+	cp $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_SS.lib $(VIEWS)/$(TOP)_FF.lib views/
+
 # Bump feed points for static IR drop, from the power grid
 .PHONY: bumps
 bumps: build/flow/2_pdn.odb
