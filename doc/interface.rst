@@ -412,29 +412,50 @@ a base register written while ``BUSY``     see Base registers written while busy
 in the cycle that the engine carries out   update is carried out normally
 the write
 a register access during initialization    carried out normally, initialization uses the
-                                           ``POOL_BLOCKS`` value of the ``CONTROL.INIT`` write
+                                           ``POOL_BLOCKS`` value of the ``CONTROL.INIT`` write, and
+                                           each swap of its sweep the ``POINTER_BASE`` of the rule
+                                           under Base registers written while busy
 =========================================  ==========================================================
 
 Base registers written while busy
 ---------------------------------
 
-A base register can be written while ``BUSY`` is set. The new value then takes
-effect beat by beat as follows, and no beat uses the old value after one that
-used the new.
+A base register can be written while ``BUSY`` is set. The engine carries out
+the write in one core cycle between the rise of ``cfg_req`` and the rise of
+``cfg_ack``, and the rules below count from that cycle, so a beat that they
+place inside that span may use either value. The new value takes effect beat
+by beat as follows, and no beat uses the old value after one that used the
+new.
 
 - A bitmap beat, and the first run beat of an image, use the value that the
-  register held two core cycles before the beat is first presented, or earlier
-  for a beat that waited behind the presented beat while ``tw_ready`` was low
-  (at most one beat waits).
-- Every later run beat of an image uses the ``RUN_BASE`` of the image's first
-  run beat, so that the runs of one image are never split between two tables.
-- A swap beat uses the ``POINTER_BASE`` that was held two core cycles before its
-  swap was offered to the bus. The offer comes after the previous swap beat was
-  transferred and no later than the swap beat is first presented, and it can
-  precede the beat by many cycles while ``tw_ready`` is low.
+  register held two core cycles before the beat is first presented. A beat
+  that waited in the output buffer uses an earlier value: one that waited
+  behind the presented beat while ``tw_ready`` was low, or one that was
+  chosen behind a swap beat held during recovery, up to ``ACK_QUIET`` cycles
+  earlier.
+- Every later run beat of an image takes the address of the run beat before
+  it plus two, all 16 bits, so it keeps the whole ``RUN_BASE`` of the image's
+  first run beat, also where the image crosses a 1,024-word boundary. The
+  runs of one image are never split between two tables.
+- A swap beat uses the ``POINTER_BASE`` held two core cycles before the engine
+  queues the swap for the bus. That cycle lies after the previous swap beat
+  was transferred and at least two cycles before the swap beat is first
+  presented. The engine queues a swap as soon as its image is in the RAMs and
+  its pointer row is read, so even with ``tw_ready`` high the value can be
+  several cycles older than the beat, and much older when ``tw_ready`` is low,
+  during recovery, or while the swap waits for room among the outstanding
+  swaps.
+- The swaps of the initialization sweep follow the same rule, so a
+  ``POINTER_BASE`` write while ``INIT_ACTIVE`` is set splits the sweep between
+  the old and the new pointer table.
 
-To move a table without any image that mixes old and new bases, write its base
-register while ``BUSY`` is low.
+Images accepted between two base writes can use old and new values of
+different registers, for example runs in the new run table and the bitmap in
+the old one. To move one or more tables, hold ``upd_valid`` low, wait until
+``status_busy`` is low, write the base registers, and then send updates
+again. The engine has no control that pauses its intake, and the lookup
+pipeline must switch to the new tables at the same point. Write the bases
+before ``CONTROL.INIT``, not during initialization.
 
 Where a write and a hardware event meet on one register in one core cycle:
 an ``ERROR`` write-one-to-clear loses to a bit being set in that cycle (the bit

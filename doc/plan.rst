@@ -130,7 +130,7 @@ ahead of it:
 - The word count of every closed image is compared with the bus position in
   parallel, against both the position and the position plus one.
 - The old lane of the swapped chunk is taken apart when the pointer row is
-  read, and the row to write back is formed when the swap is offered.
+  read, and the row to write back is formed when the swap is queued for the bus.
 
 The chosen beat goes into a buffer of two entries, and the bus shows the older
 one. A beat is loaded whenever one is chosen and the buffer holds fewer than
@@ -162,13 +162,14 @@ recovery ends. One that is already shown stays on the bus until it is
 transferred.
 
 The table bases are copied into the writer with their upper six bits
-incremented, so that each address is a 10-bit add and a carry select. A bitmap
+incremented, so that each base addition is a 10-bit add and a carry select. A bitmap
 beat and the first run beat of an image use the value that a base register
 held one cycle before the beat is chosen. Every later run beat of the image
-takes the address of the beat before plus two, so that no adder sits before
-the lanes, and so keeps the image's first ``RUN_BASE``. The swap address is
-registered when the swap is offered, which can be well before its beat is
-chosen. The interface description (Base registers written while busy) states
+takes the address of the beat before plus two, a full 16-bit add, so that no
+adder sits before the lanes, and so keeps the image's whole first
+``RUN_BASE``. The bitmap address is formed per slot from the current base
+copy. The swap address is registered when the swap is queued for the bus,
+which can be well before its beat is chosen. The interface description (Base registers written while busy) states
 these rules. Pushed and written words are counted per slot in two
 6-bit counters, and an image is in the RAMs when it is closed and the two are
 equal.
