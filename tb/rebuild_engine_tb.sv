@@ -236,10 +236,13 @@ class rebuild_bench;
   // it used lies in that window.
   typedef enum int {BASE_RUN, BASE_BITMAP, BASE_POINTER} base_kind_t;
   logic [15:0] base_before [3];
+  logic [15:0] base_older [3];
+  longint base_older_ack [3] = '{NEVER, NEVER, NEVER};
   longint base_change_start [3] = '{NEVER, NEVER, NEVER};
   longint base_change_end [3] = '{NEVER, NEVER, NEVER};
   longint base_change_ack [3] = '{NEVER, NEVER, NEVER};
   longint cfg_ack_core_cycle = 0;
+  int base_write_kind = -1;
   bit base_new_seen [3];
   int base_beats_old [3];
   int base_beats_new [3];
@@ -250,6 +253,19 @@ class rebuild_bench;
   longint error_deadline = NEVER;
   longint error_clear_cycle = 0;
   bit error_write_open = 0;
+
+  // Tables moved with the update stream stopped. Every image accepted
+  // before the move must use the old value of all three bases, and every
+  // image accepted after it the new ones.
+  bit move_checking = 0;
+  logic [15:0] move_old [3];
+  logic [15:0] move_new [3];
+  longint move_cycle = NEVER;
+  bit [2:0] image_old_kinds = '0;
+  bit [2:0] image_new_kinds = '0;
+  longint swap_accepted_cycle = -1;
+  int moved_images_old = 0;
+  int moved_images_new = 0;
 
   // Lookup-side tables, addressed without their bases
   logic [15:0] shadow_pointer [CHUNKS];
@@ -304,6 +320,8 @@ class rebuild_bench;
   // Table-write bus driver and monitor
   int ready_percent = 100;
   longint ready_low_until = 0;
+  bit stall_after_first_run = 0;
+  longint stall_seen_cycle = -1;
   int ready_low_after_accept = 0;
   longint last_accept_cycle = 0;
   longint last_swap_cycle = 0;
@@ -324,6 +342,11 @@ class rebuild_bench;
   longint previous_offer_start = -1;
   longint previous_take_cycle = -1;
   longint previous_swap_take_cycle = -1;
+  logic [1:0] previous_take_kind = '0;
+  longint last_bitmap_start = -1;
+  int held_swap_allowances = 0;
+  int early_base_samples = 0;
+  int window_old_after_ack = 0;
   logic [15:0] image_run_base = '0;
   longint image_first_start = 0;
 
@@ -634,10 +657,22 @@ class rebuild_bench;
   // image may use. A beat shown right after the one before it was taken may
   // have waited behind it in the output buffer, and then took its base while
   // that beat was shown. One cycle of margin.
+  bit held_swap_allowance = 0;
+
   function automatic longint earliest_base_cycle();
-    if (offer_start == previous_take_cycle + 1)
-      return previous_offer_start - 3;
-    return offer_start - 3;
+    held_swap_allowance = 0;
+    if (offer_start != previous_take_cycle + 1)
+      return offer_start - 3;
+
+    // A beat behind a swap that recovery held in the buffer was chosen
+    // while the swap waited, up to ACK_QUIET cycles before it is shown
+    if (previous_take_kind == 2'd2 && recovery_start >= 0
+        && previous_offer_start >= recovery_end - 2 && previous_offer_start <= recovery_end + 8) begin
+      held_swap_allowance = 1;
+      held_swap_allowances++;
+      return offer_start - 3 - longint'(ack_quiet);
+    end
+    return previous_offer_start - 3;
   endfunction
 
   // Whether a beat's address was formed from the new base. The two values
@@ -667,18 +702,47 @@ class rebuild_bench;
       base_beats_old[kind]++;
       return;
     end
-    if (offer_start <= base_change_start[kind])
+    if (base_change_start[kind] >= NEVER - 16)
+      fail($sformatf("beat first presented at cycle %0d uses the new %s before cfg_req rose", offer_start, base_name(kind)));
+    else if (offer_start <= base_change_start[kind])
       fail($sformatf("beat first presented at cycle %0d uses the %s written from cycle %0d",
                      offer_start, base_name(kind), base_change_start[kind]));
     base_new_seen[kind] = 1;
     base_beats_new[kind]++;
   endfunction
 
+  // A beat whose address names no index from the values around the write
+  // can only use the value that the write before replaced
+  function automatic bit outdated_base(base_kind_t kind, int limit, longint earliest);
+    if (base_change_start[kind] == NEVER || int'(16'(vif.tw_addr - base_before[kind])) < limit
+        || int'(16'(vif.tw_addr - current_base(kind))) < limit)
+      return 0;
+    if (base_older_ack[kind] != NEVER && int'(16'(vif.tw_addr - base_older[kind])) < limit && earliest > base_older_ack[kind])
+      fail($sformatf("beat of kind %0d first presented at cycle %0d uses %s %h, which the write acknowledged at cycle %0d replaced, and may use no value from before cycle %0d",
+                     vif.tw_kind, offer_start, base_name(kind), base_older[kind], base_older_ack[kind], earliest));
+    else if (base_older_ack[kind] != NEVER && int'(16'(vif.tw_addr - base_older[kind])) < limit)
+      fail($sformatf("setup: beat first presented at cycle %0d uses %s %h from before the previous write, which the bench cannot judge",
+                     offer_start, base_name(kind), base_older[kind]));
+    else
+      fail($sformatf("beat of kind %0d first presented at cycle %0d has address %h, which names no index from %s %h or %h",
+                     vif.tw_kind, offer_start, vif.tw_addr, base_name(kind), base_before[kind], current_base(kind)));
+    return 1;
+  endfunction
+
   // Index that a bitmap beat's or first run beat's address names
   function automatic int beat_index(base_kind_t kind, int limit);
     bit new_value;
+    longint earliest;
+    earliest = earliest_base_cycle();
+    if (outdated_base(kind, limit, earliest))
+      return int'(16'(vif.tw_addr - base_older[kind]));
     new_value = uses_new_base(kind, limit);
-    judge_base(kind, new_value, earliest_base_cycle(), "");
+    judge_base(kind, new_value, earliest, "");
+    if (held_swap_allowance && !new_value && base_change_start[kind] != NEVER && offer_start - 3 > base_change_ack[kind]) begin
+      early_base_samples++;
+      note($sformatf("beat first presented at cycle %0d behind the swap held in recovery uses the old %s, written by cycle %0d",
+                     offer_start, base_name(kind), base_change_ack[kind]));
+    end
     return int'(16'(vif.tw_addr - base_value(kind, new_value)));
   endfunction
 
@@ -701,9 +765,14 @@ class rebuild_bench;
   // the previous swap beat was taken and may lie long before the beat is shown
   function automatic int swap_index();
     bit new_value;
+    string late_reason;
+    late_reason = $sformatf(" and the swap beat before it was transferred at cycle %0d", previous_swap_take_cycle);
+    if (outdated_base(BASE_POINTER, CHUNKS, previous_swap_take_cycle - 2))
+      return int'(16'(vif.tw_addr - base_older[BASE_POINTER]));
     new_value = uses_new_base(BASE_POINTER, CHUNKS);
-    judge_base(BASE_POINTER, new_value, previous_swap_take_cycle - 2,
-               $sformatf(" and the swap beat before it was transferred at cycle %0d", previous_swap_take_cycle));
+    judge_base(BASE_POINTER, new_value, previous_swap_take_cycle - 2, late_reason);
+    if (!new_value && base_change_start[BASE_POINTER] != NEVER && offer_start > base_change_ack[BASE_POINTER])
+      window_old_after_ack++;
     return int'(16'(vif.tw_addr - base_value(BASE_POINTER, new_value)));
   endfunction
 
@@ -715,6 +784,11 @@ class rebuild_bench;
       word = beat_index(BASE_RUN, pool_words);
       image_run_base = base_value(BASE_RUN, uses_new_base(BASE_RUN, pool_words));
       image_first_start = offer_start;
+      if (stall_after_first_run) begin
+        stall_after_first_run = 0;
+        stall_seen_cycle = cycle;
+        ready_low_until = NEVER;
+      end
     end
     if (engine_state != ENGINE_READY)
       fail("run beat while the engine is not ready");
@@ -760,6 +834,7 @@ class rebuild_bench;
       fail($sformatf("bitmap written at base %0d while that word is live", word));
     shadow_bitmap[word] = vif.tw_data;
     sequence_bitmap = 1;
+    last_bitmap_start = offer_start;
     last_update_beat_cycle = cycle;
   endfunction
 
@@ -837,6 +912,7 @@ class rebuild_bench;
           fail($sformatf("chunk %0d: entry %0d of the last run word is not zero", chunk, i));
 
     // Take the rebuild that follows a reserve use, else match the oldest accepted update
+    swap_accepted_cycle = -1;
     if (takes_rebuild(chunk, lane)) begin
       rebuild_swap(chunk, lane);
     end else begin
@@ -852,6 +928,7 @@ class rebuild_bench;
         fail($sformatf("swap of chunk %0d with no accepted update on it", chunk));
       else begin
         item = pending_updates.pop_front();
+        swap_accepted_cycle = item.accepted;
         expected_image = committed.expected(item.command);
         compare_image(chunk, expected_image, lane, $sformatf("swap at cycle %0d", cycle));
         committed.commit(item.command);
@@ -951,16 +1028,70 @@ class rebuild_bench;
       initialization_swap(chunk, vif.tw_data[15:0]);
   endfunction
 
+  // Which of the two values around a table move a beat's address used
+  function automatic void classify_moved_beat(base_kind_t kind, int limit);
+    if (int'(16'(vif.tw_addr - move_old[kind])) < limit)
+      image_old_kinds[kind] = 1'b1;
+    else if (int'(16'(vif.tw_addr - move_new[kind])) < limit)
+      image_new_kinds[kind] = 1'b1;
+  endfunction
+
+  function automatic string moved_kinds(bit [2:0] kinds);
+    string names;
+    names = "";
+    for (int kind = 0; kind < 3; kind++)
+      if (kinds[kind])
+        names = {names, (names == "") ? "" : " ", base_name(base_kind_t'(kind))};
+    return (names == "") ? "none" : names;
+  endfunction
+
+  function automatic void check_moved_image(int chunk);
+    bit after;
+    string side;
+    if (swap_accepted_cycle < 0)
+      return;
+    after = swap_accepted_cycle > move_cycle;
+    side = "before";
+    if (after)
+      side = "after";
+    if (after ? (image_new_kinds != 3'b111 || image_old_kinds != 3'b000)
+              : (image_old_kinds != 3'b111 || image_new_kinds != 3'b000))
+      fail($sformatf("image of chunk %0d accepted at cycle %0d, %s the table move at cycle %0d, used old %s and new %s",
+                     chunk, swap_accepted_cycle, side, move_cycle,
+                     moved_kinds(image_old_kinds), moved_kinds(image_new_kinds)));
+    else if (after)
+      moved_images_new++;
+    else
+      moved_images_old++;
+  endfunction
+
   function automatic void take_beat();
     beats_seen++;
     if (debug)
       note($sformatf("cycle %0d beat kind %0d mask %b addr %h data %h", cycle, vif.tw_kind, vif.tw_mask, vif.tw_addr, vif.tw_data));
+
+    // Classify the image's bases around a table move
+    if (move_checking) begin
+      if (vif.tw_kind == 2'd0 && !sequence_active) begin
+        image_old_kinds = '0;
+        image_new_kinds = '0;
+      end
+      case (vif.tw_kind)
+        2'd0: classify_moved_beat(BASE_RUN, pool_words);
+        2'd1: classify_moved_beat(BASE_BITMAP, pool_words);
+        2'd2: classify_moved_beat(BASE_POINTER, CHUNKS);
+        default: ;
+      endcase
+    end
+
     case (vif.tw_kind)
       2'd0: run_beat();
       2'd1: bitmap_beat();
       2'd2: swap_beat();
       default: fail("tw_kind 3 on the table-write bus");
     endcase
+    if (move_checking && vif.tw_kind == 2'd2 && vif.tw_data[15])
+      check_moved_image(int'(16'(vif.tw_addr - base_value(BASE_POINTER, uses_new_base(BASE_POINTER, CHUNKS)))));
   endfunction
 
   // The first invalidation swap shows that a CONTROL.INIT write was carried
@@ -1020,6 +1151,7 @@ class rebuild_bench;
       base_change_start[kind] = NEVER;
       base_change_end[kind] = NEVER;
       base_change_ack[kind] = NEVER;
+      base_older_ack[kind] = NEVER;
     end
     pool_blocks_register = 32;
     ack_timeout = 16'h0400;
@@ -1118,6 +1250,7 @@ class rebuild_bench;
       take_beat();
       previous_offer_start = offer_start;
       previous_take_cycle = cycle;
+      previous_take_kind = vif.tw_kind;
       if (vif.tw_kind == 2'd2)
         previous_swap_take_cycle = cycle;
     end
@@ -1314,6 +1447,7 @@ class rebuild_bench;
   task automatic cfg_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, output bit completed);
     int waited;
+    longint edge_cycle;
     completed = 0;
     read_data = '0;
     @(posedge vif.clk_cfg);
@@ -1322,10 +1456,13 @@ class rebuild_bench;
     vif.cfg_wdata <= data;
     vif.cfg_req <= 1'b1;
     cfg_open = 1;
+    if (base_write_kind >= 0)
+      base_change_start[base_write_kind] = cycle;
 
-    // Wait for the acknowledge
+    // Wait for the acknowledge, which the bench sees one clk_cfg edge after it rises
     waited = 0;
     do begin
+      edge_cycle = cycle;
       @(posedge vif.clk_cfg);
       waited++;
       if (!vif.rst_cfg_n) begin
@@ -1340,7 +1477,7 @@ class rebuild_bench;
         return;
       end
     end while (!vif.cfg_ack);
-    cfg_ack_core_cycle = cycle;
+    cfg_ack_core_cycle = edge_cycle;
     read_data = vif.cfg_rdata;
     completed = 1;
     if (debug)
@@ -1396,16 +1533,21 @@ class rebuild_bench;
     error_write_open = 0;
   endtask
 
-  // Write a base register while beats may be on the bus
+  // Write a base register while beats may be on the bus. The write takes
+  // effect between the rise of cfg_req and the rise of cfg_ack, and until
+  // cfg_req rises no beat may use the new value.
   task automatic write_base(base_kind_t kind, logic [15:0] value);
     logic [15:0] address;
+    base_older[kind] = base_before[kind];
+    base_older_ack[kind] = (base_change_start[kind] == NEVER) ? NEVER : base_change_ack[kind];
     base_before[kind] = current_base(kind);
     base_new_seen[kind] = 0;
     base_beats_old[kind] = 0;
     base_beats_new[kind] = 0;
     base_change_end[kind] = NEVER - 8;
     base_change_ack[kind] = NEVER - 8;
-    base_change_start[kind] = cycle;
+    base_change_start[kind] = NEVER - 16;
+    base_write_kind = int'(kind);
     case (kind)
       BASE_RUN: begin
         address = REG_RUN_BASE;
@@ -1421,6 +1563,7 @@ class rebuild_bench;
       end
     endcase
     write_register(address, 32'(value));
+    base_write_kind = -1;
     base_change_ack[kind] = cfg_ack_core_cycle;
     base_change_end[kind] = cycle;
     note($sformatf("%s written from %h to %h between cycles %0d and %0d", base_name(kind), base_before[kind], value,
@@ -3676,6 +3819,8 @@ class rebuild_bench;
     ready_shaping = 0;
     ready_low_until = 0;
     ready_low_after_accept = 0;
+    stall_after_first_run = 0;
+    move_checking = 0;
     ready_percent = 100;
     ack_delay_min = 1;
     ack_delay_max = 4;
@@ -3732,6 +3877,11 @@ class rebuild_bench;
               "rebuild_in_flight": review_rebuild_in_flight();
               "swap_in_recovery": review_swap_in_recovery();
               "base_write_beats": review_base_write_beats();
+              "table_move": review_table_move();
+              "base_behind_held_swap": review_base_behind_held_swap();
+              "swap_base_window": review_swap_base_window();
+              "init_pointer_base": review_init_pointer_base();
+              "run_base_carry": review_run_base_carry();
               default: fail($sformatf("unknown sub-case %s", name));
             endcase
           end
@@ -3752,6 +3902,7 @@ class rebuild_bench;
       vif.cfg_req <= 1'b0;
       cfg_open = 0;
       error_write_open = 0;
+      base_write_kind = -1;
       pulse_resets(1, 1);
       wait_cycles(20);
     end
@@ -3780,6 +3931,11 @@ class rebuild_bench;
     review_case("rebuild_in_flight");
     review_case("swap_in_recovery");
     review_case("base_write_beats");
+    review_case("table_move");
+    review_case("base_behind_held_swap");
+    review_case("swap_base_window");
+    review_case("init_pointer_base");
+    review_case("run_base_carry");
     foreach (case_results[i])
       note(case_results[i]);
   endtask
@@ -4681,6 +4837,394 @@ class rebuild_bench;
       review_restart();
       base_setup();
     end
+  endtask
+
+  // A base value far from the one given and from the one before it, so
+  // that a beat's address names an index within the pool or the pointer
+  // table for only one of three values in a row
+  function automatic logic [15:0] far_base(logic [15:0] value);
+    return value + 16'h5000 + 16'(random_range(0, 16'h1FFF));
+  endfunction
+
+  // Tables moved while updates flow
+
+  localparam int MOVE_COUNT = 3;
+  localparam int MOVE_UPDATES = 12;
+
+  task automatic review_table_move();
+    int chunks [$];
+    initialize(8, 1, 64);
+    chunks = '{120, 121, 122, 123, 200, 301};
+    for (int kind = 0; kind < 3; kind++) begin
+      move_old[kind] = current_base(base_kind_t'(kind));
+      move_new[kind] = move_old[kind];
+    end
+    move_cycle = NEVER;
+    moved_images_old = 0;
+    moved_images_new = 0;
+    move_checking = 1;
+    ready_stepping = 1;
+    step_start = 0;
+    for (int stream = 0; stream <= MOVE_COUNT; stream++)
+      table_move_step(chunks, stream);
+    ready_stepping = 0;
+    move_checking = 0;
+    note($sformatf("%0d images checked on the bases before the first move and %0d on the bases of the move before them",
+                   moved_images_old, moved_images_new));
+    checkpoint("table moves");
+  endtask
+
+  // Updates flow with tw_ready stepped beat by beat, among them followers
+  // of the images just before the last move. The stream is stopped,
+  // status_busy falls, and all three bases are written.
+  task automatic table_move_step(int chunks[$], int stream);
+    string label;
+    longint start;
+    label = (stream < MOVE_COUNT) ? $sformatf("stream %0d, then table move %0d", stream + 1, stream + 1)
+                                  : $sformatf("stream %0d after the last table move", stream + 1);
+    step_begin(label);
+    for (int i = 0; i < MOVE_UPDATES; i++)
+      queue_command(limited_command(chunks[random_range(0, chunks.size() - 1)], 40, 48), random_range(0, 3));
+
+    // Stop the stream and wait for status_busy to fall
+    wait_queue_drained(3000);
+    start = cycle;
+    while (vif.status_busy && cycle < start + 5000)
+      @(posedge vif.clk_core);
+    if (vif.status_busy)
+      fail("setup: status_busy stays high after the stream stopped");
+
+    // Write the bases with no update accepted
+    if (stream < MOVE_COUNT) begin
+      move_cycle = cycle;
+      for (int kind = 0; kind < 3; kind++) begin
+        move_old[kind] = current_base(base_kind_t'(kind));
+        move_new[kind] = far_base(move_old[kind]);
+        write_base(base_kind_t'(kind), move_new[kind]);
+      end
+      if (last_accept_cycle > move_cycle)
+        fail("setup: an update was accepted during the table move");
+      note($sformatf("tables moved from cycle %0d: run %h, bitmap %h, pointer %h", move_cycle,
+                     move_new[BASE_RUN], move_new[BASE_BITMAP], move_new[BASE_POINTER]));
+    end
+    void'(step_end(label));
+  endtask
+
+  // A beat chosen behind a swap that recovery holds in the output buffer
+
+  localparam int HELD_LONG_CHUNK = 64;
+  localparam int HELD_LONG_RUNS = 40;
+
+  task automatic held_swap_setup();
+    initialize(8, 0, 64);
+    write_register(REG_ACK_TIMEOUT, 0);
+    write_register(REG_ACK_QUIET, RECOVERY_QUIET);
+    queue_command(row_update(RECOVERY_FIRST));
+    queue_command(row_update(RECOVERY_HELD));
+    queue_command(row_update(RECOVERY_LATE));
+    build_runs(HELD_LONG_CHUNK, HELD_LONG_RUNS, 12'h2F0, 12'h600);
+  endtask
+
+  task automatic review_base_behind_held_swap();
+    held_swap_setup();
+    early_base_samples = 0;
+    for (int delay = 0; delay <= 60; delay += 20)
+      held_swap_step(delay);
+    if (early_base_samples == 0)
+      fail("setup: no beat behind the held swap sampled RUN_BASE before the write");
+    else
+      note($sformatf("%0d images behind the held swap kept the RUN_BASE from before the write", early_base_samples));
+  endtask
+
+  // Z's swap is outstanding. A's bitmap beat is held with A's swap loaded
+  // behind it, and a stray acknowledge starts recovery. A's bitmap beat
+  // goes, B is accepted and its first run beat is chosen behind A's held
+  // swap, and RUN_BASE is written delay cycles after B's acceptance. C
+  // follows once the write is acknowledged.
+  task automatic held_swap_step(int delay);
+    string label;
+    int mark;
+    int allowances_before;
+    longint start;
+    label = $sformatf("RUN_BASE written %0d cycles after B is accepted in recovery", delay);
+    step_begin(label);
+    mark = swap_log.size();
+    allowances_before = held_swap_allowances;
+    recovery_start = -1;
+    ack_hold = 1;
+    hold_seen_cycle = -1;
+    hold_release_edge = NEVER;
+    step_start = 0;
+    ready_stepping = 1;
+
+    // Keep Z's swap outstanding
+    queue_command(row_update(RECOVERY_FIRST));
+    wait_swaps(1);
+
+    // Hold A's bitmap beat and let A's swap load behind it
+    hold_bitmap_next = 1;
+    queue_command(row_update(RECOVERY_HELD));
+    start = cycle;
+    while (hold_seen_cycle < 0 && cycle < start + 600)
+      @(posedge vif.clk_core);
+    if (hold_seen_cycle < 0)
+      fail("setup: A's bitmap beat was not held");
+    wait_cycles(30);
+
+    // Start recovery with a stray acknowledge
+    extra_ack_chunk = STRAY_CHUNK;
+    extra_ack_request = 1;
+    start = cycle;
+    while (recovery_start < 0 && cycle < start + 10)
+      @(posedge vif.clk_core);
+    if (recovery_start < 0)
+      fail("setup: the stray acknowledge was not sent");
+
+    // Release A's bitmap beat, then send B and write RUN_BASE
+    hold_release_edge = cycle + 4;
+    wait_until_cycle(hold_release_edge + 2);
+    queue_command(make_add(HELD_LONG_CHUNK, 2 * random_range(1, HELD_LONG_RUNS / 2 - 1), 1, 1, next_review_hop(), 0, 12'h2F0));
+    wait_queue_drained(200);
+    wait_cycles(delay);
+    write_base(BASE_RUN, far_base(run_base));
+    if (base_change_ack[BASE_RUN] > recovery_end - 10)
+      fail("setup: RUN_BASE was not written inside recovery");
+    queue_command(row_update(RECOVERY_LATE));
+
+    // Let recovery end and the held swap go out
+    hold_bitmap_next = 0;
+    wait_until_cycle(recovery_end + 60);
+    ready_stepping = 0;
+    if (swap_since(mark, RECOVERY_HELD) < 0 || swap_since(mark, HELD_LONG_CHUNK) < 0 || swap_since(mark, RECOVERY_LATE) < 0)
+      fail("swaps of A, B and C not all sent after recovery");
+    if (held_swap_allowances == allowances_before)
+      fail("setup: no beat was shown right after the swap held in recovery");
+    drop_leaked_acks();
+    ack_hold = 0;
+    light_checkpoint(label);
+    check_counters();
+    clear_errors();
+    note($sformatf("%0d beats used the old RUN_BASE and %0d the new", base_beats_old[BASE_RUN], base_beats_new[BASE_RUN]));
+    if (!step_end(label)) begin
+      review_restart();
+      held_swap_setup();
+    end
+  endtask
+
+  // Swap addresses of full chunks while POINTER_BASE changes
+
+  localparam int WINDOW_CHUNK_A = 80;
+  localparam int WINDOW_CHUNK_B = 81;
+  localparam int WINDOW_UPDATES = 48;
+
+  task automatic review_swap_base_window();
+    int writes;
+    int old_total;
+    int new_total;
+    initialize(8, 0, 64);
+    build_runs(WINDOW_CHUNK_A, SLOTS, 12'h2F0, 12'h100);
+    build_runs(WINDOW_CHUNK_B, SLOTS, 12'h2F0, 12'h200);
+    window_old_after_ack = 0;
+    writes = 0;
+    old_total = 0;
+    new_total = 0;
+    for (int i = 0; i < WINDOW_UPDATES; i++)
+      queue_command(make_add((i % 2 == 0) ? WINDOW_CHUNK_A : WINDOW_CHUNK_B, 2 * random_range(1, SLOTS / 2 - 1), 1, 1,
+                             next_review_hop(), 0, 12'h2F0));
+
+    // Write POINTER_BASE at random times. Start the next write only once a
+    // swap beat has gone after this write's acknowledge, so that no later
+    // swap may still use the value before it.
+    while (update_items.size() > 0 || presenting || pending_updates.size() > 0) begin
+      wait_cycles(random_range(0, 24));
+      write_base(BASE_POINTER, far_base(pointer_base));
+      writes++;
+      while (previous_swap_take_cycle <= base_change_ack[BASE_POINTER] + 2 && pending_updates.size() > 0)
+        @(posedge vif.clk_core);
+      old_total += base_beats_old[BASE_POINTER];
+      new_total += base_beats_new[BASE_POINTER];
+    end
+    wait_idle();
+    note($sformatf("%0d POINTER_BASE writes, %0d swap beats after a write began on the old value and %0d on the new, %0d of the old ones shown after the acknowledge",
+                   writes, old_total, new_total, window_old_after_ack));
+    checkpoint("full chunks with POINTER_BASE writes");
+  endtask
+
+  // POINTER_BASE written during the initialization sweep
+
+  task automatic review_init_pointer_base();
+    int offsets [$];
+    offsets = '{150, 2500, 4600};
+    foreach (offsets[i])
+      init_pointer_step(offsets[i]);
+  endtask
+
+  task automatic init_pointer_step(int offset);
+    string label;
+    logic [31:0] status;
+    int polls;
+    longint start;
+    label = $sformatf("POINTER_BASE written %0d cycles into the sweep", offset);
+    step_begin(label);
+    wait_acks_drained();
+    write_register(REG_ACK_QUIET, 64);
+    write_register(REG_POOL_BLOCKS, 4);
+    write_base(BASE_POINTER, far_base(pointer_base));
+
+    // Start initialization and write POINTER_BASE during the sweep
+    start_initialization(4);
+    write_register(REG_CONTROL, 1);
+    start = cycle;
+    while (engine_state != ENGINE_INITIALIZING && cycle < start + 2000)
+      @(posedge vif.clk_core);
+    wait_cycles(offset);
+    if (engine_state != ENGINE_INITIALIZING)
+      fail("setup: the sweep is not running");
+    write_base(BASE_POINTER, far_base(pointer_base));
+    polls = 0;
+    do begin
+      read_register(REG_STATUS, status);
+      polls++;
+      if (polls > 200) begin
+        fail("initialization did not complete");
+        break;
+      end
+    end while (!status[STATUS_READY]);
+    if (engine_state != ENGINE_READY)
+      fail($sformatf("READY with %0d of %0d initialization swaps seen", init_next_chunk, CHUNKS));
+    note($sformatf("the sweep used the old POINTER_BASE up to chunk %0d and the new one from chunk %0d on (%0d swaps on the old value after the write began)",
+                   CHUNKS - base_beats_new[BASE_POINTER] - 1, CHUNKS - base_beats_new[BASE_POINTER], base_beats_old[BASE_POINTER]));
+    if (base_beats_old[BASE_POINTER] == 0 || base_beats_new[BASE_POINTER] == 0)
+      fail("setup: the write did not split the sweep");
+
+    // Send updates on the new pointer table
+    for (int chunk = 0; chunk < 4; chunk++)
+      queue_command(row_update(1020 + chunk));
+    light_checkpoint(label);
+    if (!step_end(label))
+      review_restart();
+  endtask
+
+  // Later run beats across a 1,024-word boundary and the 16-bit wrap
+
+  localparam int CARRY_CHUNK = 90;
+  localparam int CARRY_RUNS = 128;
+  int carry_bitmap_inside = 0;
+
+  // The chunk fills one half of its order-5 region, and the other half is
+  // the only free block of order 4 outside the reserve, so the next update
+  // on the chunk takes it
+  function automatic int carry_next_block();
+    return int'(shadow_pointer[CARRY_CHUNK][9:0]) ^ 16;
+  endfunction
+
+  function automatic command_t carry_update();
+    return make_add(CARRY_CHUNK, 2 * random_range(1, CARRY_RUNS / 2 - 1), 1, 1, next_review_hop(), 0, 12'h2F0);
+  endfunction
+
+  task automatic carry_setup();
+    initialize(2, 0, 64);
+    build_runs(CARRY_CHUNK, CARRY_RUNS, 12'h2F0, 12'h300);
+  endtask
+
+  task automatic review_run_base_carry();
+    carry_setup();
+    carry_step(16'h0400, 8);
+    carry_step(16'h8400, 13);
+    carry_step(16'h0000, 4);
+    carry_step(16'h0000, 10);
+    light_checkpoint("run base carry");
+
+    // Bitmap beats of a 256-run image, in a pool with room for a stream of them
+    initialize(8, 0, 64);
+    build_runs(CARRY_CHUNK, SLOTS, 12'h2F0, 12'h300);
+    carry_bitmap_inside = 0;
+    for (int lead = 0; lead < 24; lead++)
+      carry_bitmap_step(lead);
+    if (carry_bitmap_inside == 0)
+      fail("setup: no BITMAP_BASE write was acknowledged during the run beats");
+    carry_bitmap_stall_step(0);
+    carry_bitmap_stall_step(8);
+    checkpoint("bitmap base during run beats");
+  endtask
+
+  // RUN_BASE puts the given word of the next block on the boundary. tw_ready
+  // falls after the image's first run beat, RUN_BASE is written with its
+  // upper six bits inverted, and tw_ready rises again.
+  task automatic carry_step(logic [15:0] boundary, int crossing);
+    string label;
+    int block;
+    longint start;
+    logic [15:0] start_base;
+    block = carry_next_block();
+    start_base = boundary - 16'(block + crossing);
+    label = $sformatf("RUN_BASE %h, word %0d of the block at %0d on %h", start_base, crossing, block, boundary);
+    step_begin(label);
+    write_base(BASE_RUN, start_base);
+    stall_seen_cycle = -1;
+    stall_after_first_run = 1;
+    queue_command(carry_update());
+    start = cycle;
+    while (stall_seen_cycle < 0 && cycle < start + 400)
+      @(posedge vif.clk_core);
+    if (stall_seen_cycle < 0)
+      fail("setup: no first run beat");
+    write_base(BASE_RUN, start_base ^ 16'hFC00);
+    wait_cycles(4);
+    ready_low_until = 0;
+    wait_idle();
+    if (int'(shadow_pointer[CARRY_CHUNK][9:0]) != block)
+      fail($sformatf("setup: the image went to word %0d, not %0d, and did not cross %h",
+                     shadow_pointer[CARRY_CHUNK][9:0], block, boundary));
+    light_checkpoint(label);
+    if (!step_end(label)) begin
+      review_restart();
+      carry_setup();
+    end
+  endtask
+
+  // BITMAP_BASE written while the 16 run beats of a 256-run image go out
+  // with tw_ready high. The update is sent lead cycles after the write begins.
+  task automatic carry_bitmap_step(int lead);
+    string label;
+    label = $sformatf("update sent %0d cycles after the BITMAP_BASE write begins", lead);
+    step_begin(label);
+    fork
+      begin
+        wait_cycles(lead);
+        queue_command(make_add(CARRY_CHUNK, 2 * random_range(1, SLOTS / 2 - 1), 1, 1, next_review_hop(), 0, 12'h2F0));
+      end
+    join_none
+    write_base(BASE_BITMAP, far_base(bitmap_base));
+    wait_idle();
+    if (base_change_ack[BASE_BITMAP] >= image_first_start && base_change_ack[BASE_BITMAP] < last_bitmap_start - 3) begin
+      carry_bitmap_inside++;
+      note($sformatf("write acknowledged at cycle %0d, between the first run beat at %0d and the bitmap beat at %0d",
+                     base_change_ack[BASE_BITMAP], image_first_start, last_bitmap_start));
+    end
+    void'(step_end(label));
+  endtask
+
+  // The same with tw_ready low after the first run beat until hold cycles
+  // after the write, so that the bitmap beat is chosen well after it
+  task automatic carry_bitmap_stall_step(int hold);
+    string label;
+    longint start;
+    label = $sformatf("BITMAP_BASE written while tw_ready is low after the first run beat, %0d cycles more", hold);
+    step_begin(label);
+    stall_seen_cycle = -1;
+    stall_after_first_run = 1;
+    queue_command(make_add(CARRY_CHUNK, 2 * random_range(1, SLOTS / 2 - 1), 1, 1, next_review_hop(), 0, 12'h2F0));
+    start = cycle;
+    while (stall_seen_cycle < 0 && cycle < start + 400)
+      @(posedge vif.clk_core);
+    if (stall_seen_cycle < 0)
+      fail("setup: no first run beat");
+    write_base(BASE_BITMAP, far_base(bitmap_base));
+    wait_cycles(hold);
+    ready_low_until = 0;
+    wait_idle();
+    void'(step_end(label));
   endtask
 
   task automatic power_up();
