@@ -349,6 +349,16 @@ and pass on the frozen RTL of commit 87be668, whose changes they are the
 reason for. C1 and C4 did not hold: the RTL was already right, and only the
 documents changed.
 
+Rows C10 to C15 come from a later review of the base-register rule, after the
+interface description (Base registers written while busy) was rewritten. No
+RTL changed for them. Each is judged by the interface text as it now stands,
+passes on the frozen RTL of commit 87be668 with the bench of commit 1aeea59,
+runs in every ``+test=review`` run, and was seen to fail on a copy of
+the writer with the fault put in, or on a deliberately wrong expectation
+where the row says so. The judgements count from the core cycle in which
+``cfg_req`` rises to the core cycle at the ``clk_cfg`` edge after which
+``cfg_ack`` rises (C13).
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 8 30 26
@@ -579,3 +589,165 @@ documents changed.
        that window passes. They do not show which beat waited in the
        buffer either, so every beat shown right after a transfer is given
        the waiting allowance.
+   * - C10
+     - The host moves the tables while updates flow, writing ``RUN_BASE``
+       and then ``BITMAP_BASE``. An image accepted between the two writes
+       has its runs in the new run table and its bitmap in the old bitmap
+       table, so the lookup pipeline reads a bitmap that belongs to no run
+       array.
+     - major (documentation)
+     - No change to the RTL. The interface description now gives the
+       procedure: hold ``upd_valid`` low, wait until ``status_busy`` is low,
+       write the bases, and then send updates again. The lookup pipeline
+       must switch tables at the same point.
+     - ``table_move``: twelve updates on six chunks with ``tw_ready``
+       stepped beat by beat, the stream stopped, ``status_busy`` low, and all
+       three bases written, three times over, then twelve more updates,
+       among them direct followers of the images just before the move. The
+       run, bitmap and swap addresses of every image must all use the values
+       before the move when the image was accepted before it, and all the
+       new ones otherwise. Passes (12 images on the first values and 36 on
+       the values of the move before them). Fails on a copy of the writer
+       whose base copies follow the registers only while the writer is busy,
+       in the three streams after a move, first with "beat of kind 0 first
+       presented at cycle 5944 uses the old RUN_BASE, although the write was
+       acknowledged at cycle 5799" and then "image of chunk 200 accepted at
+       cycle 5908, after the table move at cycle 5773, used old RUN_BASE
+       BITMAP_BASE POINTER_BASE and new none".
+   * - C11
+     - Recovery holds a swap beat in the output buffer, and the first run
+       beat of the next image is chosen into the other entry, where it waits
+       until recovery ends. A ``RUN_BASE`` write acknowledged during
+       recovery is not seen by that image, although its run beats are shown
+       long after the write.
+     - minor
+     - No change to the RTL. The interface description now allows a beat
+       chosen behind a swap held during recovery to use a value up to
+       ``ACK_QUIET`` cycles older than the rule of two cycles before it is
+       shown. The bench allows it to a beat shown right after the transfer
+       of a swap beat that was first shown as recovery ended.
+     - ``base_behind_held_swap``: ``ACK_QUIET`` of 200, Z's swap
+       outstanding, A's bitmap beat held with A's swap loaded behind it, and
+       a stray acknowledge, so that the mismatch starts recovery. A's bitmap
+       beat then goes, B (40 runs, three run beats) is accepted and
+       ``RUN_BASE`` is written 0, 20, 40 or 60 cycles later, and C follows
+       the write. B's beats may use either value, B's runs may not be split,
+       and no beat may go back to the old value after the new one. Passes.
+       In the steps of 20 to 60 cycles B kept the old value, for example
+       in a beat shown at cycle 7079 after a write acknowledged at cycle
+       6927. With the allowance taken out of the bench (a deliberately wrong
+       expectation) the sub-case fails in those three steps, first with
+       "beat of kind 0 first presented at cycle 7079 uses the old RUN_BASE,
+       although the write was acknowledged at cycle 6927". It also fails in
+       those steps on a copy whose later run beats take the current
+       ``RUN_BASE``, first with "run beat first presented at cycle 7081 uses
+       RUN_BASE bcc2, the first run beat of its image at cycle 7079 used
+       6869".
+   * - C12
+     - A swap beat's ``POINTER_BASE`` was tied to the offer of the swap,
+       which the ports do not show. With back-to-back full chunks and
+       ``tw_ready`` high, the value can be several cycles older than the
+       beat, and the rule gave no bound that a testbench could check.
+     - minor (documentation)
+     - No change to the RTL. The interface description now states a window:
+       the value is taken after the previous swap beat was transferred and
+       at least two cycles before the swap beat is first shown.
+       ``base_write_beats`` already judges this window on small chunks.
+     - ``swap_base_window``: two chunks of 256 runs, 48 updates that
+       alternate between them with ``tw_ready`` high, and ``POINTER_BASE``
+       written 17 times at random, each write once a swap beat has gone
+       after the previous write's acknowledge. A swap may use the old value
+       only while the write was acknowledged no more than two cycles before
+       the previous swap beat's transfer, may not use the new value before
+       ``cfg_req`` rose, may not go back, and may not use the value from
+       before the previous write. Passes (16 swap beats on the old value
+       after a write began, 27 on the new). Fails on a copy whose
+       ``POINTER_BASE`` copy lags the register by 40 cycles, with 11
+       errors, first "beat of kind 2 first presented at cycle 8961 uses
+       POINTER_BASE 0000, which the write acknowledged at cycle 8927
+       replaced, and may use no value from before cycle 8941", and three
+       times "uses the old POINTER_BASE, although the write was acknowledged
+       at cycle 9179 and the swap beat before it was transferred at cycle
+       9195" or the like. No swap beat shown after a write's acknowledge
+       used the old value, so this run does not show how much older than
+       its beat a swap's value can be. A copy whose ``POINTER_BASE`` copy
+       lags the register by 20 cycles passes, because the bench knows the
+       write's cycle only up to its acknowledge, which comes too late to
+       show that lag.
+   * - C13
+     - The interface did not say when within a control transfer a base
+       write takes effect, so the rules above had no cycle to count from.
+     - minor (documentation)
+     - The interface description now states that the engine carries out the
+       write in one core cycle between the rise of ``cfg_req`` and the rise
+       of ``cfg_ack``, and that a beat placed inside that span may use
+       either value.
+     - No sub-case of its own. Every base judgement of the bench
+       (``base_write_beats``, ``+test=registers`` and the sub-cases of C10
+       to C15) counts from the core cycle in which ``cfg_req`` rises to the
+       core cycle at the ``clk_cfg`` edge after which ``cfg_ack`` rises, as
+       recorded for each write. Before this review it counted from the
+       start of the host's transfer and from the edge at which the host saw
+       ``cfg_ack``, each up to a ``clk_cfg`` cycle outside the span.
+       ``base_write_beats`` passes all 66 steps with the tighter span. The
+       late-value failures of C12, C14 and C15 are judged against it.
+   * - C14
+     - ``POINTER_BASE`` is written while ``INIT_ACTIVE`` is set. The sweep's
+       invalidation swaps before the write go to the old pointer table and
+       the rest to the new one, so neither table is fully invalidated.
+     - minor
+     - No change to the RTL. The interface description now states that the
+       sweep follows the rule of every swap and is split, and tells the host
+       to write the bases before ``CONTROL.INIT``.
+     - ``init_pointer_base``: ``POOL_BLOCKS`` of 4 and ``ACK_QUIET`` of 64,
+       ``CONTROL.INIT`` written, and ``POINTER_BASE`` written 150, 2500 or
+       4600 cycles after the first invalidation swap. Every sweep swap is
+       judged by the window rule of C12, none may go back to the old value,
+       and the split is counted. Then updates on chunks 1020 to 1023 go to
+       the new table. Passes, with the sweep split after chunks 33, 503 and
+       923. Fails on a copy whose sweep keeps the ``POINTER_BASE`` of the
+       ``CONTROL.INIT`` write, in the first step and until the sub-case is
+       stopped at 150 errors, first with "beat of kind 2 first presented at
+       cycle 504 uses the old POINTER_BASE, although the write was
+       acknowledged at cycle 485 and the swap beat before it was transferred
+       at cycle 499".
+   * - C15
+     - An image's run words cross a 1,024-word boundary of the run table
+       (``RUN_BASE[9:0]`` plus the pool word reaching 0x400), and
+       ``RUN_BASE`` is written between its run beats. A writer that takes
+       the upper six bits from its current base copy at the carry puts the
+       rest of the image in another table. The bitmap beat needs a rule of
+       its own.
+     - minor
+     - No change to the RTL. The interface description now states that
+       every later run beat takes the address of the run beat before plus
+       two over all 16 bits, so it keeps the whole ``RUN_BASE`` of the first
+       run beat also across the boundary, and that the bitmap beat keeps the
+       rule of two cycles before it is shown.
+     - ``run_base_carry``: a pool of two blocks and a chunk of 128 runs,
+       whose updates alternate between the halves of its order-5 region,
+       the only free block of order 4 beside the reserve. ``RUN_BASE`` puts
+       word 8 or 13 of the next block on 0x0400 or 0x8400 (0x03C8 and 0x83D3
+       in the run), or word 4 or 10 on the 16-bit wrap (0xFFCC and 0xFFD6,
+       since the region lies at words 32 to 63). ``tw_ready`` falls after
+       the first run beat, ``RUN_BASE`` is written with its upper six bits
+       inverted, and ``tw_ready`` rises again. Every later run beat must keep
+       the first beat's whole ``RUN_BASE``. Then, in a pool of eight blocks,
+       ``BITMAP_BASE`` is written 0 to 23 cycles before an update on a
+       256-run chunk is sent with ``tw_ready`` high (7 of the 24 writes were
+       acknowledged between the first run beat and the bitmap beat), and
+       twice while ``tw_ready`` is low after the first run beat. Passes.
+       Fails on a copy whose later run beat takes the upper bits of the
+       current ``RUN_BASE`` when it carries into bit 10, in the steps with
+       words 8, 13 and 10, first with "run beat first presented at cycle
+       6975 uses RUN_BASE ffc8, the first run beat of its image at cycle
+       6924 used 03c8". The step with word 4 passes there, because that beat
+       is chosen before ``tw_ready`` falls. Fails in the two steps with
+       ``tw_ready`` low on a copy whose bitmap beat keeps the
+       ``BITMAP_BASE`` of the image's first run beat, first with "beat of
+       kind 1 first presented at cycle 16521 uses the old BITMAP_BASE,
+       although the write was acknowledged at cycle 16487". That copy passes
+       the 24 steps with ``tw_ready`` high. Its bitmap beats took the new
+       value also where the acknowledge came after the first run beat, so
+       each write had taken effect before that beat was chosen, and with
+       ``tw_ready`` high the ports cannot tell the two rules apart.
