@@ -595,7 +595,7 @@ where the row says so. The judgements count from the core cycle in which
        has its runs in the new run table and its bitmap in the old bitmap
        table, so the lookup pipeline reads a bitmap that belongs to no run
        array.
-     - major (documentation)
+     - serious (documentation)
      - No change to the RTL. The interface description now gives the
        procedure: hold ``upd_valid`` low, wait until ``status_busy`` is low,
        write the bases, and then send updates again. The lookup pipeline

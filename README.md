@@ -34,7 +34,7 @@ them.
 | update interval, full chunks | at most 18 cycles | 17.55 cycles | bench `+test=full` |
 | latency, acceptance to swap | at most 40 cycles | 38 cycles | bench `+test=latency` |
 | link-RAM accesses per update | 8 on average (plan) | 1.75 | bench `+test=workload` |
-| testbench | every run passes | 16 of 16 items pass, with the sub-case `base_write_beats` of design review C9 in the review run | `make bench` of commit d8aa33c |
+| testbench | every run passes | 16 of 16 items pass, with the sub-cases of design review C9 to C15 in the review run | `make bench` of commit 43df3a6 |
 | gate-level simulation | every run passes | 24 of 24 items pass | eco-6 sign-off |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | CI of commit c6623e4 |
 | coverage | 90% of lines and branches | 99.90% of lines, 99.61% of branches | CI of commit c6623e4 |
