@@ -131,12 +131,14 @@ check_placement -verbose
 
 # Collect the nets to route again
 set changed_insts 0
+set changed {}
 set nets {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
     incr changed_insts
+    lappend changed $inst
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -178,6 +180,62 @@ proc take_up {net} {
     odb::dbWire_destroy $wire
     return 1
 }
+
+# Sort the cells into bins of 5 um for the searches by distance
+set bin [expr {5 * $dbu}]
+set bins {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+        for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+            dict lappend bins $x,$y $inst
+        }
+    }
+}
+
+# Collect the signal nets of every cell within reach of a box
+proc nets_near {box reach} {
+    global bin bins
+    set found {}
+    set x_min [expr {[$box xMin] - $reach}]
+    set x_max [expr {[$box xMax] + $reach}]
+    set y_min [expr {[$box yMin] - $reach}]
+    set y_max [expr {[$box yMax] + $reach}]
+    for {set x [expr {$x_min / $bin}]} {$x <= $x_max / $bin} {incr x} {
+        for {set y [expr {$y_min / $bin}]} {$y <= $y_max / $bin} {incr y} {
+            if {![dict exists $bins $x,$y]} continue
+            foreach other [dict get $bins $x,$y] {
+                set other_box [$other getBBox]
+                if {[$other_box xMax] < $x_min || [$other_box xMin] > $x_max} continue
+                if {[$other_box yMax] < $y_min || [$other_box yMin] > $y_max} continue
+                foreach iterm [$other getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                    dict set found [$net getName] $net
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Route the nets beside each changed cell again too
+#
+# In run7's ECO the router stopped with DRT-1231 on the scan-enable pin of a
+# register that the repair had not touched, 0.9 um from a new hold buffer,
+# after 41 minutes. Its neighbours' wires are taken up, so that the router
+# finds their pin access again with the new cells in place.
+set neighbour_reach [expr {round(1.0 * $dbu)}]
+set neighbour_nets 0
+foreach inst $changed {
+    dict for {name net} [nets_near [$inst getBBox] $neighbour_reach] {
+        if {![dict exists $nets $name]} {
+            dict set nets $name $net
+            incr neighbour_nets
+        }
+    }
+}
+puts "eco: $neighbour_nets nets beside the changed cells added"
 set destroyed 0
 dict for {name net} $nets { incr destroyed [take_up $net] }
 puts "eco: wires of $destroyed nets taken up"
@@ -203,22 +261,16 @@ proc route_block {} {
 }
 proc clear_around {pin_name} {
     global block dbu clear_distance nets
-    set inst_name [string map {\\ {}} [file dirname $pin_name]]
+    # The router prints the database name, in which brackets keep their
+    # escapes
+    set inst_name [file dirname $pin_name]
     set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
     if {$inst eq "NULL"} { stage_fail "router named pin $pin_name of no instance" }
-    set box [$inst getBBox]
-    set reach [expr {round($clear_distance * $dbu)}]
     set cleared 0
-    foreach other [$block getInsts] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} continue
-        if {[$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} continue
-        foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            dict set nets [$net getName] $net
-            incr cleared [take_up $net]
-        }
+    dict for {name net} [nets_near [$inst getBBox] [expr {round($clear_distance * $dbu)}]] {
+        dict set nets $name $net
+        incr cleared [take_up $net]
     }
     return $cleared
 }
