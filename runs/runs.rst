@@ -148,6 +148,14 @@ run6           extracted, before ECO   -24.3     -0.41     -6.6      n/a       n
 ir-3           IR of run6's grid       n/a       n/a       n/a       n/a       n/a     VDD 1.93%, VSS 1.86%
 eco-7          ECO on run6, repaired   +13.2     0         +5.0      n/a       2,519   stopped at 30% of the
                and in its route                                                at 30%  router's pass 0, 32 GB
+run7           placement               +75.1     0         n/a       n/a       n/a     42.68% utilization
+run7           clock tree, repaired    +49.2     0         -2.7      n/a       n/a     123,585 cells, 46.28%
+run7           global route, repaired  +27.7     0         +0.9      0         n/a     124,851 cells, 46.39%
+run7           detailed route, one     n/a       n/a       n/a       0         0       2 h 36 min, 34.4 GB peak;
+               full route                                                              port skew 21.5 ps at SS
+run7           extracted, before ECO   -0.0      0         -4.4      n/a       n/a     -27.7 ps from global route
+run7 (ECO 1)   ECO route               n/a       n/a       n/a       n/a       n/a     DRT-1231 on an untouched
+                                                                                       register, fallback failed
 =============  ======================  ========  ========  ========  ========  ======  ==========================
 
 Records: ``sizing.rst`` (synth-1), ``place_1.rst`` (place-1), ``place_2.rst``
@@ -163,7 +171,7 @@ of the frozen RTL, and the trial eco-1 on its routed database) and
 and ``ir_1.rst`` (the static drop of route-4's grid), ``ir_2.rst``
 (ir-2), ``mem_1.rst`` (full5 and mem-1), ``rc_2.rst`` (rc-2, the causes of
 route-5's RC misses), ``route_6.rst`` (run6) ``grt_loss_1.rst`` (run6's
-loss to extraction, and eco-7) and ``ir_3.rst`` (ir-3). Runs
+loss to extraction, and eco-7) ``ir_3.rst`` (ir-3) and ``route_7.rst`` (run7). Runs
 cts-1 and route-1 used the placed database of place-2, cts-3 to cts-11 that
 of place-12, cts-12 that of route-2, drt-1 the global-route checkpoint of
 cts-12, and cts-14 the placed database of route-3. Runs cts-3, cts-4, cts-6, cts-7, cts-8, cts-10 and cts-11 were
