@@ -170,8 +170,8 @@ of the frozen RTL, and the trial eco-1 on its routed database) and
 ``eco_2.rst`` (eco-2 to eco-6, the ECO stage on route-4's routed database)
 and ``ir_1.rst`` (the static drop of route-4's grid), ``ir_2.rst``
 (ir-2), ``mem_1.rst`` (full5 and mem-1), ``rc_2.rst`` (rc-2, the causes of
-route-5's RC misses), ``route_6.rst`` (run6) ``grt_loss_1.rst`` (run6's
-loss to extraction, and eco-7) ``ir_3.rst`` (ir-3) and ``route_7.rst`` (run7). Runs
+route-5's RC misses), ``route_6.rst`` (run6), ``grt_loss_1.rst`` (run6's
+loss to extraction, and eco-7), ``ir_3.rst`` (ir-3) and ``route_7.rst`` (run7). Runs
 cts-1 and route-1 used the placed database of place-2, cts-3 to cts-11 that
 of place-12, cts-12 that of route-2, drt-1 the global-route checkpoint of
 cts-12, and cts-14 the placed database of route-3. Runs cts-3, cts-4, cts-6, cts-7, cts-8, cts-10 and cts-11 were
