@@ -63,6 +63,21 @@ table writer's acknowledge registers (``clknet_port_tw_valid__SDFF_PP0_``).
 The ECO buffers that leaf's two farthest sinks, and the sign-off run
 judges the result.
 
+Routing rules before the ECO
+----------------------------
+
+Sign-off's routing check on the routed database before the ECO
+(``--only routing,antenna``, 614 s) passed every item, and said that nothing
+fails under the pending row for routing, which was removed. Route-4 and eco-6
+had ended on one M4 spacing violation at the link RAM, which the ten-track
+gap between the stacked RAMs removed (run6, run7).
+
+::
+
+    FAIL  routing      6 of 7 items passed, 614 s
+            fail pending/*: nothing fails under the pending row rebuild_engine:routing: remove the row
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
 ECO
 ---
 
