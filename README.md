@@ -9,18 +9,17 @@ are freed once the lookup pipeline acknowledges the swap. The block is one flat
 level in ASAP7 at 1.1 GHz, with ten SRAM macros, built from SystemVerilog
 through the project's own Yosys and OpenROAD Tcl flow.
 
-**Status: not signed off.** The RTL is frozen again at commit 87be668, with
-the writer's output stage rebuilt for port-register skew and two fixes from
-the design review of the changed architecture. The last complete result is
-still run eco-6, built from the earlier frozen RTL (commit 60b230f) and signed
-off with three checks open: port skew, one router violation and IR drop
-(`runs/status_eco_6.rst` keeps the status of that time). Run run6 builds the
-frozen RTL with the present flow: the frozen outline, ten M4 tracks between
-the stacked link and pointer RAMs, a sparser M1-M2 rail via array, port
-registers brought to their mean arrival by the clock stage, one full detailed
-route and an ECO that routes only the nets it touches. It met every stage
-margin through global route. The figures below name the run that made
-them.
+**Status: not signed off.** The RTL is frozen at commit 87be668. Run run7, a
+clean `make signoff` of commit 9489761, met every stage margin through global
+route (place +75.1 ps, clock tree +49.2 ps, global route +27.7 ps, no
+overflow), was routed once, in full, in 2 h 36 min at a 34.4 GB peak with no
+violation, and on its routed block passed sign-off's routing check and
+the port-register skew limit (21.5 ps at SS, 17.8 ps at TT), with clock slew
+over its limit on one leaf (81.4 ps at TT). Its ECO's first route stopped on
+a pin without access and its fallback failed; the fixed ECO, the final stage
+and sign-off of run7 run on (`runs/route_7.rst`). RC correlation
+(requirement 9) stays missed after three attempts. The last run through
+sign-off is eco-6, of the earlier frozen RTL (`runs/status_eco_6.rst`).
 
 ![routed layout of eco-6, cells by unit](runs/eco_6.png)
 
@@ -38,30 +37,30 @@ them.
 | gate-level simulation | every run passes | 24 of 24 items pass | eco-6 sign-off |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | CI of commit c6623e4 |
 | coverage | 90% of lines and branches | 99.90% of lines, 99.61% of branches | CI of commit c6623e4 |
-| setup at SS after placement | margin of 70 ps | +75.1 ps | run6 |
-| setup at SS after the clock tree | margin of 40 ps | +49.9 ps | run6 |
-| setup at SS at global route | margin of 20 ps | +20.7 ps | run6 |
-| hold at FF at global route | met | +4.5 ps | run6 |
-| global-route overflow | none | 0 on every layer | run6 |
-| detailed route | no violation | 0 by the router's count, one full route in 3 h 1 min at 34.2 GB peak; eco-6: 1 (M4 spacing at the link RAM) | run6, eco-6 |
+| setup at SS after placement | margin of 70 ps | +75.1 ps | run7 |
+| setup at SS after the clock tree | margin of 40 ps | +49.2 ps | run7 |
+| setup at SS at global route | margin of 20 ps | +27.7 ps | run7 |
+| hold at FF at global route | met | +0.9 ps | run7 |
+| global-route overflow | none | 0 on every layer | run7 |
+| detailed route | no violation | 0 by the router's count, one full route in 2 h 36 min at 34.4 GB peak | run7 |
 | setup after extraction, func | margin of 0 | SS +16.1 ps, TNS 0; TT +148.3 ps; FF +208.5 ps | eco-6 sign-off |
 | hold after extraction, func | met | FF +0.8 ps, SS +13.9 ps, TT +9.3 ps | eco-6 sign-off |
 | setup after extraction, shift | margin of 0 | SS +7,167.4 ps, TT +7,262.8 ps, FF +7,315.2 ps | eco-6 sign-off |
 | hold after extraction, shift | met | FF +0.8 ps, SS +13.9 ps, TT +9.3 ps | eco-6 sign-off |
 | LVS, RTL comparison, equivalence | pass | pass | eco-6 sign-off |
-| port registers' clock skew | within 5% of the period (45.5 ps) of the mean | 76.5 ps at SS, 218 of 367 over; 54.4 ps at TT (missed) | eco-6 sign-off |
-| clock slew | at most 60 ps | 51.6 ps | eco-6 sign-off |
+| port registers' clock skew | within 5% of the period (45.5 ps) of the mean | 21.5 ps at SS, 17.8 ps at TT, 16.9 ps at FF, 0 of 650 over | run7 before its ECO (sign-off's clock check) |
+| clock slew | at most 60 ps | 81.4 ps at TT on 14 pins of one port leaf (missed before the ECO) | run7 before its ECO |
 | static IR drop | at most 2% | VDD 1.93% (13.5 mV), VSS 1.86% on the present grid | run6 before its ECO (`runs/ir_3.rst`) |
 | DRC | clean | 0 judged markers in the windows that the deck ran on; 97,026 more in 18 rules that stock blocks break too, not judged | eco-6 sign-off |
-| routing rules | clean | 1 (M4 metal spacing at the link RAM) (missed) | eco-6 sign-off |
+| routing rules | clean | clean | run7 before its ECO (sign-off's routing check) |
 | slew | at most 320 ps at SS | met (13 of 13 electrical items) | eco-6 sign-off |
 | RC correlation at global route | 95% of nets over 2 fF within 10%; 200 worst slacks within 20 ps | 77.4% of 48,757 nets; 99 of 200, up to 61.8 ps, against the full route before any ECO (missed; 21.1% of nets miss on coupling, `runs/rc_2.rst`) | run6 |
 | scan shift, final netlist | every chain shifts | 8 of 8 chains, 64 bits each | eco-6 (`make signoff`) |
 | four-state reset | no control output unknown | 5 of 5 known | eco-6 (`make signoff`) |
 | power | reported | 103.68 mW (workload run; SRAM power only as their views state, an estimate) | eco-6 sign-off |
-| utilization | 46% | 46.38% at global route on the frozen outline; eco-6: 49.93% routed on the core sized from synthesis | run6, eco-6 |
+| utilization | 46% | 46.39% at global route on the frozen outline | run7 |
 | SLVT share | at most 25% of cells | 0.9% (1,054 cells) | eco-6 |
-| cells | about 50,000 (estimate), 100,000 ceiling | 124,795 at global route, taps included; eco-6: 121,528 placed, plus taps | run6, eco-6 sign-off |
+| cells | about 50,000 (estimate), 100,000 ceiling | 124,851 at global route, taps included; eco-6: 121,528 placed, plus taps | run7, eco-6 sign-off |
 | outline | 2:1, long edge north | core 392.1 x 196.0 um built in eco-6; frozen 410.4 x 205.2 um, die 419.04 x 209.52 um (87,797 um2), built from route-5 on | eco-6, route-5 |
 
 The CI figures come from `.ci/run` on clean clones of commits c6623e4 and
