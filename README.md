@@ -97,29 +97,27 @@ is generated, and is renewed only by such a run.
 
 ## Open items
 
-- No run of the frozen RTL has been signed off. Run run6 carries it through
-  the present flow; its detailed route, ECO and sign-off are not yet done.
-- Port skew, routing rules and IR drop stand open under their pending rows,
-  with eco-6's figures. The clock stage now brings the 640 port registers
-  within 21.1 ps of their mean before repair (a session of the stage on
-  run6's placed block, `runs/route_6.rst`), the stacked macros keep ten M4
-  tracks apart, and the new grid measured 1.90% on route-5's block. None of
-  these is yet confirmed by a sign-off run, and run6 itself was built with
-  an earlier version of the port step that left three registers 110 ps
-  late.
+- No run of the frozen RTL has been through sign-off. Run7 carries it
+  through the present flow; its ECO, final stage and sign-off were still
+  running when this was written (`runs/route_7.rst`).
+- Clock slew misses its 60 ps limit at TT on 14 pins of one port leaf in
+  run7 before its ECO (81.4 ps), under the pending row for clocks. The ECO
+  buffers that leaf's farthest sinks; the final block is not yet judged.
+- The ECO routes again the nets that it touched and those of the cells within
+  1 um of each change (16,184 nets in run7). Its pass 0 works over the whole
+  die at the memory of a full route, so an ECO route takes about as long as
+  a full route's first pass. Global route now repairs hold to 12 ps, so that
+  fewer hold buffers fall to the ECO; no run has used that setting yet.
+- Between global route and extraction, setup lost 46 ps in run6 and 28 ps in
+  run7, on the stall register ``datapath_enable``'s fanout into the slot
+  expander's history clock-gate enables (`runs/grt_loss_1.rst`). Replicating
+  that register in the RTL is the fix at the cause; the RTL is frozen.
 - RC correlation misses requirement 9 (77.4% of nets and 99 of 200 slacks on
-  run6's full route; 78.0% and 147 on route-5's draft route). Of the missed nets, 93% follow their global route
-  in length and layer and miss on capacitance per length, from the wires
-  beside them, and no set of per-layer values fitted to route-5 itself
-  brings more than 78.2% within 10% (`runs/rc_2.rst`). Run6's full route
-  measured 77.4% of nets and 99 of 200 slacks, with the same cause.
-- The ECO's incremental route (only the touched nets, with a fallback for
-  pins without access) has not run yet.
-- Design review C9 (a base register written while the engine is busy) is
-  closed by a change of the interface rule to the one that the writer keeps:
-  an image's run beats keep its first `RUN_BASE`, so that its runs never lie
-  in two tables, and a swap beat takes the `POINTER_BASE` of its offer. The
-  ports cannot show the cycle of the offer, only the window it lies in.
+  run6's full route). Of the missed nets, 93% follow their global route in
+  length and layer and miss on capacitance per length, from the wires beside
+  them, and no set of per-layer values fitted to route-5 brings more than
+  78.2% within 10% (`runs/rc_2.rst`). It is listed as missed after three
+  attempts.
 - The cell count, about 121,500 placed, is 2.4 times the estimate; sign-off's
   size check counts the logic cells within its limit.
 - One mutant survives: `stored_order == 3'(order)` stuck at 1 in the
