@@ -82,9 +82,10 @@ ECO
 ---
 
 The extraction read -0.0 ps of setup at SS, 27.7 ps below the global-route
-figure, and -4.4 ps of hold at FF. The repair resized one cell and added 7
-slew buffers, brought setup to +14.3 ps, and added 396 hold buffers for 393
-endpoints. It changed 424 instances and took up the wires of 432 nets. The
+figure, with its worst endpoint at ``u_command_intake.count_bitmap[60]``,
+and -4.4 ps of hold at FF. The slew repair resized one cell and added 7
+buffers, the setup repair resized 19 cells for +14.3 ps, and the hold repair
+added 396 buffers for 393 endpoints. It changed 424 instances and took up the wires of 432 nets. The
 router's first attempt stopped with DRT-1231 on
 ``aligned_entries[173]$_DFF_P_/SE``, the scan enable of a register that the
 repair had not touched, 0.9 um from the new hold buffer ``hold21363``, after

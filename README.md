@@ -108,10 +108,12 @@ is generated, and is renewed only by such a run.
   die at the memory of a full route, so an ECO route takes about as long as
   a full route's first pass. Global route now repairs hold to 12 ps, so that
   fewer hold buffers fall to the ECO; no run has used that setting yet.
-- Between global route and extraction, setup lost 46 ps in run6 and 28 ps in
-  run7, on the stall register ``datapath_enable``'s fanout into the slot
-  expander's history clock-gate enables (`runs/grt_loss_1.rst`). Replicating
-  that register in the RTL is the fix at the cause; the RTL is frozen.
+- Between global route and extraction, setup lost 46 ps in run6, on the
+  stall register `datapath_enable`'s fanout into the slot expander's
+  history clock-gate enables (`runs/grt_loss_1.rst`). Replicating that
+  register in the RTL is the fix at the cause; the RTL is frozen. Run7 lost
+  28 ps, with its worst extracted endpoint in the command intake
+  (`count_bitmap[60]`); that loss is not yet broken down.
 - RC correlation misses requirement 9 (77.4% of nets and 99 of 200 slacks on
   run6's full route). Of the missed nets, 93% follow their global route in
   length and layer and miss on capacitance per length, from the wires beside
