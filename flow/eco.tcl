@@ -267,6 +267,19 @@ proc clear_around {pin_name} {
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
     if {$inst eq "NULL"} { stage_fail "router named pin $pin_name of no instance" }
+
+    # Seat the cell again through a master of another flavor and back
+    #
+    # The router computes pin access again only for cells that changed. In
+    # two ECO runs of run7 it stopped on the same untouched register.
+    set master [$inst getMaster]
+    foreach flavor {_75t_L _75t_R _75t_SL} {
+        set other [[ord::get_db] findMaster [regsub {_75t_(L|R|SL)$} [$master getName] $flavor]]
+        if {$other ne "NULL" && $other ne $master} break
+    }
+    if {$other eq "NULL" || $other eq $master} { stage_fail "no other flavor of [$master getName] to seat $inst_name again" }
+    $inst swapMaster $other
+    $inst swapMaster $master
     set cleared 0
     dict for {name net} [nets_near [$inst getBBox] [expr {round($clear_distance * $dbu)}]] {
         dict set nets $name $net
