@@ -97,3 +97,28 @@ router prints it, and takes up beforehand the wires of every net on a cell
 within 1 um of a changed cell, so that the router finds new pin access beside
 the new cells (about 58 nets for one hold buffer). The stage was run again
 from the extraction with that script.
+
+The second ECO run repeated the repair exactly (424 instances, 836 nets) and
+took up the wires of 15,752 more nets beside the changed cells, 16,184 in
+all. Its first route stopped again with DRT-1231 on the same pin at 60% of
+pass 0. The register's placement and its neighbours are the same in the
+routed block and after the ECO's legalization, and ``hold21363`` beside it is
+one of global route's hold buffers, not a new cell, so the cause is not a new
+neighbour. The fallback took up the wires of 140 nets within 3 um and routed
+again, and that route passed the point without the error (80% of pass 0 after
+29 min, 35.5 GB). The ECO now also seats such a cell again through another
+flavor's master and back, so that the router computes its pin access anew;
+that step has not run yet.
+
+=====================  ============  ==========================================
+ECO attempt            router runs   result
+=====================  ============  ==========================================
+1 (commit 9489761)     1             DRT-1231 at 60% of pass 0, fallback failed
+                                     on the escaped name (2,456 s, 37.8 GB)
+2 (neighbours, names)  2 so far      DRT-1231 again, 140 nets taken up, second
+                                     route past 80% of pass 0 at 23:06
+=====================  ============  ==========================================
+
+The ECO's end, the final stage, the views and sign-off of run7 had not
+finished when this record was written, and nothing after global route is
+judged by sign-off here except the routing and clock checks above.

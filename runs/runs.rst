@@ -156,6 +156,8 @@ run7           detailed route, one     n/a       n/a       n/a       0         0
 run7           extracted, before ECO   -0.0      0         -4.4      n/a       n/a     -27.7 ps from global route
 run7 (ECO 1)   ECO route               n/a       n/a       n/a       n/a       n/a     DRT-1231 on an untouched
                                                                                        register, fallback failed
+run7 (ECO 2)   ECO route, 16,184 nets  n/a       n/a       n/a       n/a       n/a     DRT-1231 again, second
+                                                                                       route running
 =============  ======================  ========  ========  ========  ========  ======  ==========================
 
 Records: ``sizing.rst`` (synth-1), ``place_1.rst`` (place-1), ``place_2.rst``
