@@ -116,7 +116,7 @@ ECO attempt            router runs   result
 1 (commit 9489761)     1             DRT-1231 at 60% of pass 0, fallback failed
                                      on the escaped name (2,456 s, 37.8 GB)
 2 (neighbours, names)  2 so far      DRT-1231 again, 140 nets taken up, second
-                                     route past 80% of pass 0 at 23:06
+                                     route past 80% of pass 0 when recorded
 =====================  ============  ==========================================
 
 The ECO's end, the final stage, the views and sign-off of run7 had not
