@@ -35,8 +35,8 @@ sign-off is eco-6, of the earlier frozen RTL (`runs/status_eco_6.rst`).
 | link-RAM accesses per update | 8 on average (plan) | 1.75 | bench `+test=workload` |
 | testbench | every run passes | 16 of 16 items pass, with the sub-cases of design review C9 to C15 in the review run | `make bench` of commit 43df3a6 |
 | gate-level simulation | every run passes | 24 of 24 items pass | eco-6 sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | CI of commit c6623e4 |
-| coverage | 90% of lines and branches | 99.90% of lines, 99.61% of branches | CI of commit c6623e4 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | CI of commit d98873d |
+| coverage | 90% of lines and branches | 99.90% of lines, 99.61% of branches | CI of commit d98873d |
 | setup at SS after placement | margin of 70 ps | +75.1 ps | run7 |
 | setup at SS after the clock tree | margin of 40 ps | +49.2 ps | run7 |
 | setup at SS at global route | margin of 20 ps | +27.7 ps | run7 |
@@ -63,8 +63,8 @@ sign-off is eco-6, of the earlier frozen RTL (`runs/status_eco_6.rst`).
 | cells | about 50,000 (estimate), 100,000 ceiling | 124,851 at global route, taps included; eco-6: 121,528 placed, plus taps | run7, eco-6 sign-off |
 | outline | 2:1, long edge north | core 392.1 x 196.0 um built in eco-6; frozen 410.4 x 205.2 um, die 419.04 x 209.52 um (87,797 um2), built from route-5 on | eco-6, route-5 |
 
-The CI figures come from `.ci/run` on clean clones of commits c6623e4 and
-30f62e2, which gave the same figures (`signoff run --only lock,design,bench`,
+The CI figures come from `.ci/run` on clean clones of commits c6623e4,
+30f62e2 and d98873d, which gave the same figures (`signoff run --only lock,design,bench`,
 `--only mutants` and `--only coverage`). The surviving mutant is listed under Open items.
 SLOTS_PER_BEAT is 32.
 
@@ -153,8 +153,8 @@ coverage through sign-off
 `signoff run --early` on the placed database, the four-state reset simulation
 of the synthesized netlist with its damaged copy, and the floorplan check. On
 a clean clone with an empty build folder and an empty home folder it took
-17 minutes (commit c6623e4) and 24 minutes (commit 30f62e2) on 15 threads at
-low priority beside other runs.
+16 to 24 minutes (commits c6623e4, 30f62e2 and d98873d) on 15 threads at low
+priority beside other runs.
 
 Other targets:
 
