@@ -116,8 +116,16 @@ ECO attempt            router runs   result
 1 (commit 9489761)     1             DRT-1231 at 60% of pass 0, fallback failed
                                      on the escaped name (2,456 s, 37.8 GB)
 2 (neighbours, names)  2 so far      DRT-1231 again, 140 nets taken up, second
-                                     route past 80% of pass 0 when recorded
+                                     route's pass 0 ended with 40,290
+                                     violations, pass 1 running when recorded
 =====================  ============  ==========================================
+
+With 16,184 nets taken up, 13% of the block's nets, the ECO's pass 0 ended
+with 40,290 violations, as many as the full route's first pass (39,161), so
+this ECO route costs about as much as the full route. The reach of 1 um
+around each changed cell takes up far more nets than the pin access needs,
+and a smaller reach, or one limited to the new cells, is the next thing to
+try.
 
 The ECO's end, the final stage, the views and sign-off of run7 had not
 finished when this record was written, and nothing after global route is

@@ -105,8 +105,8 @@ is generated, and is renewed only by such a run.
   buffers that leaf's farthest sinks; the final block is not yet judged.
 - The ECO routes again the nets that it touched and those of the cells within
   1 um of each change (16,184 nets in run7). Its pass 0 works over the whole
-  die at the memory of a full route, so an ECO route takes about as long as
-  a full route's first pass. Global route now repairs hold to 12 ps, so that
+  die at the memory of a full route, and in run7 it ended with as many
+  violations as the full route's first pass, so that reach is too wide. Global route now repairs hold to 12 ps, so that
   fewer hold buffers fall to the ECO; no run has used that setting yet.
 - Between global route and extraction, setup lost 46 ps in run6, on the
   stall register `datapath_enable`'s fanout into the slot expander's
