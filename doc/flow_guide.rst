@@ -132,8 +132,7 @@ and keeps its database either way. The next stage starts only when the gate
 never sets it. Every hold repair aims at 5 ps at SS and FF, with the hold-fix
 buffers alone, except at global route, which aims at 12 ps to leave room for
 the loss to extraction. The block is routed once. The ECO repairs it with extracted
-parasitics and routes again only the nets that its repair touched and those
-of the cells within 1 um of a changed cell.
+parasitics and routes again only the nets that its repair touched.
 
 The make variables ``NUM_CORES`` (6), ``ROUTE_CORES`` (4), ``PLACE_DENSITY``
 (0.60) and ``PLACE_GROWTH`` (1.04) are the block's own settings. The detailed

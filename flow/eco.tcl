@@ -218,24 +218,6 @@ proc nets_near {box reach} {
     }
     return $found
 }
-
-# Route the nets beside each changed cell again too
-#
-# In run7's ECO the router stopped with DRT-1231 on the scan-enable pin of a
-# register that the repair had not touched, 0.9 um from a new hold buffer,
-# after 41 minutes. Its neighbours' wires are taken up, so that the router
-# finds their pin access again with the new cells in place.
-set neighbour_reach [expr {round(1.0 * $dbu)}]
-set neighbour_nets 0
-foreach inst $changed {
-    dict for {name net} [nets_near [$inst getBBox] $neighbour_reach] {
-        if {![dict exists $nets $name]} {
-            dict set nets $name $net
-            incr neighbour_nets
-        }
-    }
-}
-puts "eco: $neighbour_nets nets beside the changed cells added"
 set destroyed 0
 dict for {name net} $nets { incr destroyed [take_up $net] }
 puts "eco: wires of $destroyed nets taken up"

@@ -122,10 +122,10 @@ ECO attempt            router runs   result
 
 With 16,184 nets taken up, 13% of the block's nets, the ECO's pass 0 ended
 with 40,290 violations, as many as the full route's first pass (39,161), so
-this ECO route costs about as much as the full route. The reach of 1 um
-around each changed cell takes up far more nets than the pin access needs,
-and a smaller reach, or one limited to the new cells, is the next thing to
-try.
+this ECO route costs about as much as the full route. The step did not
+keep the router from stopping on the same pin, so it was taken out of the
+ECO again, which now takes up only the touched nets and, on DRT-1231, the
+nets within 3 um of the pin, and seats that cell again.
 
 The ECO's end, the final stage, the views and sign-off of run7 had not
 finished when this record was written, and nothing after global route is

@@ -103,10 +103,13 @@ is generated, and is renewed only by such a run.
 - Clock slew misses its 60 ps limit at TT on 14 pins of one port leaf in
   run7 before its ECO (81.4 ps), under the pending row for clocks. The ECO
   buffers that leaf's farthest sinks; the final block is not yet judged.
-- The ECO routes again the nets that it touched and those of the cells within
-  1 um of each change (16,184 nets in run7). Its pass 0 works over the whole
-  die at the memory of a full route, and in run7 it ended with as many
-  violations as the full route's first pass, so that reach is too wide. Global route now repairs hold to 12 ps, so that
+- The ECO routes again the nets that it touched. Its router's pass 0 works
+  over the whole die at the memory of a full route. In run7 it stopped twice
+  with DRT-1231 on the same untouched register; with the nets of every cell
+  within 1 um of a change also taken up (16,184 nets) its pass 0 ended with
+  as many violations as the full route's, and that step was taken out again.
+  A cell without pin access is now seated again through another flavor's
+  master before the route is repeated; that step has not run yet. Global route now repairs hold to 12 ps, so that
   fewer hold buffers fall to the ECO; no run has used that setting yet.
 - Between global route and extraction, setup lost 46 ps in run6, on the
   stall register `datapath_enable`'s fanout into the slot expander's
