@@ -131,14 +131,12 @@ check_placement -verbose
 
 # Collect the nets to route again
 set changed_insts 0
-set changed {}
 set nets {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
     incr changed_insts
-    lappend changed $inst
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
