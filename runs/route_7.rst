@@ -115,9 +115,13 @@ ECO attempt            router runs   result
 =====================  ============  ==========================================
 1 (commit 9489761)     1             DRT-1231 at 60% of pass 0, fallback failed
                                      on the escaped name (2,456 s, 37.8 GB)
-2 (neighbours, names)  2 so far      DRT-1231 again, 140 nets taken up, second
+2 (neighbours, names)  3 so far      DRT-1231 again, 140 nets taken up; second
                                      route's pass 0 ended with 40,290
-                                     violations, pass 1 running when recorded
+                                     violations and pass 1 with about 19,000;
+                                     DRT-1231 in pass 2 on another untouched
+                                     pin (``g_history[10].entries[421]``,
+                                     SI), 264 nets taken up, third route
+                                     running when recorded
 =====================  ============  ==========================================
 
 With 16,184 nets taken up, 13% of the block's nets, the ECO's pass 0 ended
