@@ -117,7 +117,7 @@ ECO attempt            router runs   result
                                      on the escaped name (2,456 s, 37.8 GB)
 2 (neighbours, names)  3 so far      DRT-1231 again, 140 nets taken up; second
                                      route's pass 0 ended with 40,290
-                                     violations and pass 1 with about 19,000;
+                                     violations and pass 1 with 19,165;
                                      DRT-1231 in pass 2 on another untouched
                                      pin (``g_history[10].entries[421]``,
                                      SI), 264 nets taken up, third route
