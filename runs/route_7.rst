@@ -128,8 +128,12 @@ With 16,184 nets taken up, 13% of the block's nets, the ECO's pass 0 ended
 with 40,290 violations, as many as the full route's first pass (39,161), so
 this ECO route costs about as much as the full route. The step did not
 keep the router from stopping on the same pin, so it was taken out of the
-ECO again, which now takes up only the touched nets and, on DRT-1231, the
-nets within 3 um of the pin, and seats that cell again.
+ECO again. Both pins on which the router stopped are scan pins of registers
+that the repair left alone, on nets that it routed again. The ECO now seats
+every cell on a net that it routes again through another flavor's master and
+back, so that the router computes their pin access anew (18,847 cells for
+the nets of the block's hold buffers, in one second, masters unchanged, in a
+session on run7's repaired block). No ECO has run with it yet.
 
 The ECO's end, the final stage, the views and sign-off of run7 had not
 finished when this record was written, and nothing after global route is
