@@ -216,39 +216,9 @@ proc nets_near {box reach} {
     }
     return $found
 }
-# Seat a cell again through a master of another flavor and back
-#
-# The router computes pin access again only for cells that changed. In run7's
-# ECO it stopped three times with DRT-1231 on the scan pins of registers that
-# the repair had not changed, whose nets it routed again.
-proc seat_again {inst} {
-    set master [$inst getMaster]
-    foreach flavor {_75t_L _75t_R _75t_SL} {
-        set other [[ord::get_db] findMaster [regsub {_75t_(L|R|SL)$} [$master getName] $flavor]]
-        if {$other ne "NULL" && $other ne $master} break
-    }
-    if {$other eq "NULL" || $other eq $master} { return 0 }
-    $inst swapMaster $other
-    $inst swapMaster $master
-    return 1
-}
-
 set destroyed 0
 dict for {name net} $nets { incr destroyed [take_up $net] }
 puts "eco: wires of $destroyed nets taken up"
-
-# Seat every standard cell on a net that is routed again
-set seated 0
-set seated_insts {}
-dict for {name net} $nets {
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock] || [dict exists $seated_insts [$inst getName]]} continue
-        dict set seated_insts [$inst getName] 1
-        incr seated [seat_again $inst]
-    }
-}
-puts "eco: $seated cells seated again for new pin access"
 global_route -end_incremental -congestion_report_file $flow_dir/5_eco_congestion.rpt
 write_db $flow_dir/5_eco_placed.odb
 puts "eco: wrote $flow_dir/5_eco_placed.odb, the repaired block before its route"
@@ -277,8 +247,6 @@ proc clear_around {pin_name} {
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
     if {$inst eq "NULL"} { stage_fail "router named pin $pin_name of no instance" }
-
-    if {![seat_again $inst]} { stage_fail "no other flavor of [[$inst getMaster] getName] to seat $inst_name again" }
     set cleared 0
     dict for {name net} [nets_near [$inst getBBox] [expr {round($clear_distance * $dbu)}]] {
         dict set nets $name $net

@@ -129,11 +129,14 @@ with 40,290 violations, as many as the full route's first pass (39,161), so
 this ECO route costs about as much as the full route. The step did not
 keep the router from stopping on the same pin, so it was taken out of the
 ECO again. Both pins on which the router stopped are scan pins of registers
-that the repair left alone, on nets that it routed again. The ECO now seats
-every cell on a net that it routes again through another flavor's master and
-back, so that the router computes their pin access anew (18,847 cells for
-the nets of the block's hold buffers, in one second, masters unchanged, in a
-session on run7's repaired block). No ECO has run with it yet.
+that the repair left alone, and the wires of both nets (``scan_en_1_765`` and
+``_003320_``) were kept. The router's pin access covered every cell pattern in
+each route (5,935 pins and 574 patterns in run6's ECO, 5,908 and 567 in
+run7's full route), so its access points were not stale. The router ripped
+up the kept net in a worker with violations and found the pin blocked there,
+most likely by kept wires of other nets. A step that seated such cells again
+through another flavor's master was written and taken out again for that
+reason, without having run in an ECO.
 
 The ECO's end, the final stage, the views and sign-off of run7 had not
 finished when this record was written, and nothing after global route is

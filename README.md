@@ -108,9 +108,10 @@ is generated, and is renewed only by such a run.
   with DRT-1231 on the same untouched register; with the nets of every cell
   within 1 um of a change also taken up (16,184 nets) its pass 0 ended with
   as many violations as the full route's, and that step was taken out again.
-  Every cell on a net that the ECO routes again is now seated again through
-  another flavor's master and back before the route, so that the router
-  computes its pin access anew; that step has not run in an ECO yet. Global route now repairs hold to 12 ps, so that
+  The router computes pin access for every cell pattern in each route, so
+  the stops come from kept wires that block a pin inside a worker. The
+  fallback, which takes up the wires within 3 um of the pin and routes
+  again, got past the first stop; each stop costs a new route. Global route now repairs hold to 12 ps, so that
   fewer hold buffers fall to the ECO; no run has used that setting yet.
 - Between global route and extraction, setup lost 46 ps in run6, on the
   stall register `datapath_enable`'s fanout into the slot expander's
