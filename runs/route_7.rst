@@ -106,9 +106,7 @@ routed block and after the ECO's legalization, and ``hold21363`` beside it is
 one of global route's hold buffers, not a new cell, so the cause is not a new
 neighbour. The fallback took up the wires of 140 nets within 3 um and routed
 again, and that route passed the point without the error (80% of pass 0 after
-29 min, 35.5 GB). The ECO now also seats such a cell again through another
-flavor's master and back, so that the router computes its pin access anew;
-that step has not run yet.
+29 min, 35.5 GB).
 
 =====================  ============  ==========================================
 ECO attempt            router runs   result
