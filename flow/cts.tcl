@@ -391,10 +391,18 @@ global_connect
 # take tw_ready, up to 89 ps after the port registers' mean, on a leaf
 # 190 um of wire from its parent. Sign-off holds every port register within
 # 45.5 ps of that mean. Each port register more than port_window from it
-# moves to the leaf net of its own clock group, with a sink within
+# moves to the leaf net of its own clock group, whose driver lies within
 # port_reach, whose registers come nearest the mean, or on the ungated tree
 # takes a leaf buffer of its own. On run6's placed block this took the 640
 # port registers from 507.0 to 604.0 ps to 507.0 to 540.3 ps (mean 519.2).
+#
+# A leaf buffer of a register's own stands half way between its tree tap
+# and the centre of its registers, set again after each pass, so that each
+# of its two wires carries half the distance, and a register joins a leaf
+# only near the leaf's driver: in run7 one stood at its tree tap, 70 um from
+# the 14 registers that had joined it through a chain of nearby sinks, and
+# their clocks saw a slew of 81.4 ps at TT after routing, against
+# sign-off's limit of 60 ps.
 set port_reach_dbu [expr {$port_reach * $dbu}]
 proc port_clock_iterms {} {
     global block port_inputs port_outputs
@@ -419,6 +427,7 @@ dict for {key pins} [register_groups $core_clock] {
     foreach pin $pins { dict set group_of [[$pin getInst] getName] $key }
 }
 set moved 0
+set port_taps {}
 for {set pass 1} {$pass <= 3} {incr pass} {
     set arrivals {}
     foreach pin $port_pins { dict set arrivals [[$pin getInst] getName] [late_arrival [sta_pin $pin]] }
@@ -440,9 +449,9 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         dict for {leaf sinks} $leaves {
             lassign $leaf leaf_key net_name
             if {$leaf_key ne $key || $net_name eq [[$pin getNet] getName]} continue
-            set near 0
-            foreach sink $sinks { if {[distance $pin $sink] <= $port_reach_dbu} { set near 1; break } }
-            if {!$near} continue
+            set leaf_driver ""
+            foreach iterm [[$block findNet $net_name] getITerms] { if {[$iterm isOutputSignal]} { set leaf_driver $iterm } }
+            if {$leaf_driver eq "" || [distance $pin $leaf_driver] > $port_reach_dbu} continue
             set error [expr {abs([group_mean $sinks] - $mean)}]
             if {$best eq "" || $error < [lindex $best 1]} { set best [list $net_name $error] }
         }
@@ -501,12 +510,12 @@ for {set pass 1} {$pass <= 3} {incr pass} {
             set input [$driver findITerm A]
             $input disconnect
             $input connect [lindex $chosen 0]
-            lassign [[lindex $chosen 2] getAvgXY] found x y
-            $driver setLocation $x $y
+            dict set port_taps [$driver getName] [lrange [[lindex $chosen 2] getAvgXY] 1 2]
             puts "cts: $name at [format %+.1f $offset] ps, its buffer moved to [[lindex $chosen 0] getName], aimed [format %.1f $buffer_error] ps from the mean"
         } else {
             set suffix [string map {. _ \\ {} [ _ ] _ $ _} $name]
             lassign [[lindex $chosen 2] getAvgXY] found x y
+            dict set port_taps clkbuf_port_$suffix [list $x $y]
             set port_net [clock_buffer [$driver getMaster] clkbuf_port_$suffix clknet_port_$suffix $x $y [lindex $chosen 0]]
             $pin disconnect
             $pin connect $port_net
@@ -516,10 +525,34 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     }
     incr moved $pass_moves
     if {!$pass_moves} break
+    # Set each port leaf buffer half way from its tree tap to its registers
+    dict for {name tap} $port_taps {
+        set inst [$block findInst $name]
+        set points {}
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal]} { lappend points [lrange [$iterm getAvgXY] 1 2] }
+        }
+        if {![llength $points]} continue
+        set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / double([llength $points])}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double([llength $points])}]
+        $inst setLocation [expr {round(($x + [lindex $tap 0]) / 2.0)}] [expr {round(($y + [lindex $tap 1]) / 2.0)}]
+    }
     estimate_parasitics -placement
     worst_slack -max -corner SS
 }
 puts "cts: $moved port registers moved to other leaves"
+
+# Remove the port leaf buffers that their registers left for another leaf
+set removed 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_port_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {[llength [$net getITerms]] > 1} continue
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+}
+puts "cts: $removed port leaf buffers without registers removed"
 
 # Order each scan chain by clock leaf
 #

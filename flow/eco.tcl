@@ -112,6 +112,7 @@ set_propagated_clock [all_clocks]
 repair_design -slew_margin $slew_margin
 repair_setup $setup_margin 0
 repair_hold $hold_margin
+if {[worst_slack -min] < $hold_margin} { mend_hold $hold_margin $setup_margin 40 }
 repair_setup $setup_margin 0 -skip_buffer_removal
 global_connect
 
@@ -255,7 +256,12 @@ proc clear_around {pin_name} {
     return $cleared
 }
 set tries 0
-while 1 {
+if {![dict size $nets]} {
+    # Nothing changed: the routed block stands as it is
+    puts "eco: no net changed, the route is kept"
+    file copy -force $flow_dir/5_route_drc.rpt $flow_dir/5_eco_drc.rpt
+}
+while {[dict size $nets]} {
     incr tries
     lassign [route_block] failed message output
     if {!$failed} break

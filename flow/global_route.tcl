@@ -49,6 +49,7 @@ global_route -start_incremental
 repair_design
 repair_setup $margin 0
 repair_hold $hold_margin
+if {[worst_slack -min] < $hold_margin} { mend_hold $hold_margin $margin 40 }
 repair_setup $margin 0 -skip_buffer_removal
 global_connect
 detailed_placement

@@ -35,6 +35,53 @@ proc repair_hold {margin} {
     puts "repair: worst hold slack [format %.1f [worst_slack -min -corner FF]] ps at FF, [format %.1f [worst_slack -min -corner SS]] ps at SS"
 }
 
+# Mend the hold endpoints that repair_timing leaves
+#
+# repair_timing -hold stops (RSZ-0064) once its worst endpoint improves no
+# further, and leaves the other endpoints under the margin as they were: at
+# run7's global route 1,188 endpoints started under 5 ps, and after 33
+# buffers the worst stood at 0.9 ps at FF; extraction then left 396 hold
+# buffers to the ECO. Each register or clock-gate input still under the
+# margin, whose setup slack at SS keeps setup_room beyond the setup margin,
+# takes a hold buffer in front of it, for up to three passes.
+proc mend_hold {margin setup_margin setup_room} {
+    global tech
+    set block [ord::get_db_block]
+    set master [lindex $tech(hold_buffers) 0]
+    set total 0
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set pins {}
+        set skipped 0
+        foreach inst [$block getInsts] {
+            set cell [$inst getMaster]
+            if {![$cell isSequential] && ![string match ICG* [$cell getName]]} continue
+            set sta_inst [sta::find_instance [$inst getName]]
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+                set pin [$sta_inst find_pin [[$iterm getMTerm] getName]]
+                if {$pin eq "NULL" || $pin eq ""} continue
+                set hold [get_property $pin slack_min]
+                if {$hold eq "" || $hold eq "INF" || $hold >= $margin} continue
+                set setup [get_property $pin slack_max]
+                if {$setup ne "" && $setup ne "INF" && $setup < $setup_margin + $setup_room} { incr skipped; continue }
+                lappend pins [list $pin [$net getName]]
+            }
+        }
+        puts "repair: mend pass $pass, [llength $pins] inputs under the hold margin of $margin ps, $skipped without setup room"
+        if {![llength $pins]} break
+        foreach entry $pins {
+            lassign $entry pin net_name
+            insert_buffer -buffer_cell [get_lib_cells $master] -net [sta::find_net $net_name] -load_pins [list $pin] \
+                -buffer_name hold_mend -net_name hold_mend_net
+            incr total
+        }
+    }
+    puts "repair: $total hold buffers put in front of inputs; worst hold slack [format %.1f [worst_slack -min -corner FF]] ps at FF"
+    return $total
+}
+
 # Split pins into groups of at most size, halving the longer side each time
 proc split_groups {points size} {
     if {[llength $points] <= $size} { return [list $points] }
