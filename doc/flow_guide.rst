@@ -130,9 +130,16 @@ and keeps its database either way. The next stage starts only when the gate
 ``STAGE_margin`` passes, so a missed margin stops the chain.
 ``MARGIN_CHECK=warn`` lets an exploratory run go on, and ``make signoff``
 never sets it. Every hold repair aims at 5 ps at SS and FF, with the hold-fix
-buffers alone, except at global route, which aims at 12 ps to leave room for
-the loss to extraction. The block is routed once. The ECO repairs it with extracted
-parasitics and routes again only the nets that its repair touched.
+buffers alone, except after the clock tree, which aims at 10 ps with
+placement parasitics to leave room for the loss to global route and
+extraction (at global route each hold buffer costs an incremental global
+route). Where ``repair_timing -hold`` stops short of its aim
+(RSZ-0064), ``mend_hold`` in ``flow/repair.tcl`` puts one hold-fix buffer in
+front of each register or clock-gate input still under it that has 40 ps of
+setup slack beyond the stage's setup margin, for up to three passes. The
+block is routed once. The ECO repairs it with extracted parasitics and routes
+again only the nets that its repair touched; where it changes nothing, the
+route stands as it is.
 
 The make variables ``NUM_CORES`` (6), ``ROUTE_CORES`` (4), ``PLACE_DENSITY``
 (0.60) and ``PLACE_GROWTH`` (1.04) are the block's own settings. The detailed

@@ -9,7 +9,17 @@ read_constraints constraints/flow.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set margin 40
-set hold_margin 5
+# Hold is repaired here with room for the route, with placement parasitics:
+# at global route each hold buffer costs an incremental global route, and
+# the 7,753 endpoints under 12 ps there had not been repaired after 35 min
+# (run8's first global route, after a tree repaired to 5 ps). Global route
+# took up to 12 ps of hold from this stage in that run, and extraction up
+# to 15 ps from global route in run6. On run7's tree (repaired to 5 ps),
+# 3,121 register and gate inputs stood under 8 ps, 5,257 under 10 ps and
+# 9,436 under 15 ps; 5,827 hold buffers for 4,357 endpoints had added 1.1%
+# of cell area, and the floorplan check allows 1 point of utilization over
+# the 46% target (run7: 46.39% at global route), so the aim is 10 ps.
+set hold_margin 10
 
 # Estimate clock wires with the RC of M5, because the tree is routed on M4 to
 # M7 and the kit's default clock RC (51 ohm/um) is far above theirs

@@ -11,13 +11,15 @@ read_constraints constraints/flow.sdc
 set_propagated_clock [all_clocks]
 set margin 20
 
-# Repair hold with room for the route
+# Repair hold to 5 ps
 #
 # Repaired to 5 ps here, run6's endpoints stood in a wall between 5 and 8 ps,
 # and its extraction took up to 15 ps from them: 370 endpoints fell under
-# the ECO's 5 ps, and its 381 hold buffers were most of the ECO's changes
-# and of the nets it routed again. 38 of 2,475 endpoints lost more than 7 ps.
-set hold_margin 12
+# the ECO's 5 ps. A target of 12 ps here left 7,753 endpoints to repair, each
+# buffer with an incremental global route, and had not ended after 35 min
+# (run8's first global route), so the room for the route is made at the
+# clock tree, with placement parasitics, and this stage repairs to 5 ps.
+set hold_margin 5
 
 # Keep tracks free for the detailed router, most of them on M2 and M3
 #
