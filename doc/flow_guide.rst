@@ -136,7 +136,7 @@ extraction (at global route each hold buffer costs an incremental global
 route). Where ``repair_timing -hold`` stops short of its aim
 (RSZ-0064), ``mend_hold`` in ``flow/repair.tcl`` puts one hold-fix buffer in
 front of each register or clock-gate input still under it that has 40 ps of
-setup slack beyond the stage's setup margin, for up to three passes. The
+setup slack beyond the stage's setup margin, for up to six passes. The
 block is routed once. The ECO repairs it with extracted parasitics and routes
 again only the nets that its repair touched; where it changes nothing, the
 route stands as it is.

@@ -676,6 +676,7 @@ repair_design
 set repair_margin [expr {$margin + 10}]
 repair_setup $repair_margin
 repair_hold $hold_margin
+if {[worst_slack -min] < $hold_margin} { mend_hold $hold_margin $margin 40 }
 
 # Win back the setup slack that hold buffers took
 #

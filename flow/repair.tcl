@@ -41,15 +41,17 @@ proc repair_hold {margin} {
 # further, and leaves the other endpoints under the margin as they were: at
 # run7's global route 1,188 endpoints started under 5 ps, and after 33
 # buffers the worst stood at 0.9 ps at FF; extraction then left 396 hold
-# buffers to the ECO. Each register or clock-gate input still under the
+# buffers to the ECO. After the clock tree, aimed at 10 ps, it stopped at
+# -47.8 ps on a scan input of the table writer (run8's second clock tree).
+# Each register or clock-gate input still under the
 # margin, whose setup slack at SS keeps setup_room beyond the setup margin,
-# takes a hold buffer in front of it, for up to three passes.
+# takes a hold buffer in front of it, for up to six passes.
 proc mend_hold {margin setup_margin setup_room} {
     global tech
     set block [ord::get_db_block]
     set master [lindex $tech(hold_buffers) 0]
     set total 0
-    for {set pass 1} {$pass <= 3} {incr pass} {
+    for {set pass 1} {$pass <= 6} {incr pass} {
         set pins {}
         set skipped 0
         foreach inst [$block getInsts] {
