@@ -75,7 +75,7 @@ proc mend_hold {margin setup_margin setup_room} {
         if {![llength $pins]} break
         foreach entry $pins {
             lassign $entry pin net_name
-            insert_buffer -buffer_cell [get_lib_cells $master] -net [sta::find_net $net_name] -load_pins [list $pin] \
+            insert_buffer -buffer_cell [lindex [get_lib_cells $master] 0] -net [sta::find_net $net_name] -load_pins [list $pin] \
                 -buffer_name hold_mend -net_name hold_mend_net
             incr total
         }
