@@ -22,10 +22,16 @@ Changes against run7
   Manhattan distance from the tree buffer that drives it and at most 49.7 um
   from its registers; 13 buffers left without registers were removed.
 - Hold: repaired to 10 ps after the clock tree with placement parasitics,
-  and to 5 ps at global route. The first attempt at 12 ps at global route
-  had not repaired its 7,753 endpoints after 35 minutes: every hold buffer
-  there costs an incremental global route (the stack of the running process
-  showed ``RepairHold::makeHoldDelay`` in ``GlobalRouter::updateDirtyRoutes``).
+  and to 5 ps at global route. With 12 ps at global route, run8's first
+  global route sat in ``repair_timing -hold`` for over 20 minutes before it
+  was stopped, and a trial of the same script on a tree built from run7's
+  placement (with a first version of the port step) found 7,753 endpoints
+  under 12 ps and had not left the repair's first pass after 35 minutes:
+  every hold buffer there costs an incremental global route (the trial's
+  stack showed ``RepairHold::makeHoldDelay`` in
+  ``GlobalRouter::updateDirtyRoutes``). The comments in ``flow/cts.tcl`` and
+  ``flow/global_route.tcl`` give the trial's count of 7,753 as run8's; run8's
+  own count was not kept.
 - ``mend_hold`` puts a hold buffer in front of each register or clock-gate
   input that ``repair_timing -hold`` leaves under its aim. After the clock
   tree, aimed at 10 ps, ``repair_timing`` stopped at -47.8 ps (RSZ-0064) on
