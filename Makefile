@@ -119,18 +119,26 @@ ci: lint bench mutants coverage gpl early four_state four_state_bad
 # Full sign-off from a clean checkout, with the project's own checks
 #
 # Every check runs even when an earlier one fails, and the target fails if
-# any of them did. SIGNOFF_ARGS=--record writes the run's main figures to
-# runs/signoff.csv, which is then committed.
+# any of them did. The project's checks run beside `signoff run`, in that
+# order, and their log is shown once both are done (in eco-6 the sign-off run
+# took 78 minutes and the checks after it 27 more). SIGNOFF_ARGS=--record
+# writes the run's main figures to runs/signoff.csv, which is then committed.
 SIGNOFF_ARGS ?=
 signoff: final views
-	@status=0; \
+	@mkdir -p build/checks; \
+	( status=0; \
+	  $(MAKE) check_floorplan DB=build/flow/6_final.odb || status=1; \
+	  $(MAKE) rc_correlation || status=1; \
+	  $(MAKE) rc_causes || status=1; \
+	  $(MAKE) scan_shift SCAN_NETLIST=build/flow/6_final.v || status=1; \
+	  $(MAKE) four_state || status=1; \
+	  $(MAKE) view_check || status=1; \
+	  exit $$status ) > build/checks/project_checks.log 2>&1 & checks=$$!; \
+	status=0; \
 	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
-	$(MAKE) check_floorplan DB=build/flow/6_final.odb || status=1; \
-	$(MAKE) rc_correlation || status=1; \
-	$(MAKE) rc_causes || status=1; \
-	$(MAKE) scan_shift SCAN_NETLIST=build/flow/6_final.v || status=1; \
-	$(MAKE) four_state || status=1; \
-	$(MAKE) view_check || status=1; \
+	wait $$checks || { status=1; echo "signoff: a project check failed"; }; \
+	echo "signoff: the project's checks, from build/checks/project_checks.log:"; \
+	cat build/checks/project_checks.log; \
 	if [ $$status -ne 0 ]; then echo "signoff: at least one check failed"; fi; \
 	exit $$status
 
