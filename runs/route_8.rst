@@ -55,7 +55,14 @@ cts            818       3.29         setup +48.3 ps (40), hold FF +7.6 ps,
                                       128,562 cells, 46.71%
 global_route   430       4.85         setup +28.0 ps (20), hold FF +3.2 ps,
                                       overflow 0, 128,856 cells, 46.73%
+detail_route   9,189     35.38        0 router and 0 antenna violations
+eco_extract    66        1.25         setup -2.1 ps at SS, hold -7.8 ps at FF
 =============  ========  ===========  ==========================================
+
+The one full detailed route took 2 h 33 min on fourteen threads (run7: 2 h 36
+min on twelve), in passes of 38,704, 4,900, 3,421, 93, 10, 9, 9 and 0
+violations, with a peak of 35.4 GB in the stage (34.6 GB by the router's own
+count).
 
 At the clock tree, ``repair_timing -hold`` found 8,753 endpoints under
 10 ps and placed 10,712 hold buffers (run7: 4,357 endpoints under 5 ps,
@@ -80,3 +87,42 @@ access points for both pins as the full route had stored
 database units from the cell origin), so the stops do not come from changed
 preferred access points of those pins. Their cause is not found; the ECO's
 fallback stays as it is.
+
+Clocks on the routed block before the ECO
+-----------------------------------------
+
+Sign-off's clock check was run alone on ``5_route.odb`` beside the ECO
+(``signoff run signoff/rebuild_engine.toml -j 3 --only clocks -D
+database=build/flow/5_route.odb``, 1,172 s). Every item passed, and the
+check said that nothing fails under the pending row for clocks, which was
+removed, leaving ``signoff/pending`` empty:
+
+::
+
+    pass port_skew/func/SS/clk_core 0.015618 ns (at most 0.04545), u_table_writer.buffer_data[127]$_DFF_P_/CLK at 0.45, mean 0.4656; 0 of 650 port registers over
+    pass slew/func/TT 43.101 ps (at most 60), u_table_writer.ack_chunk[0]$_DFF_P_/CLK; 0 of 27221 pins over
+    pass port_skew/func/TT/clk_core 0.013068 ns (at most 0.04545), u_table_writer.ack_chunk[9]$_DFF_P_/CLK at 0.3424, mean 0.3555; 0 of 650 port registers over
+    pass port_skew/func/FF/clk_core 0.011385 ns (at most 0.04545), u_table_writer.buffer_data[336]$_DFF_P_/CLK at 0.283, mean 0.2944; 0 of 650 port registers over
+
+============================  ==================  ==================
+item                          run7 before ECO     run8 before ECO
+============================  ==================  ==================
+port-register skew at SS      21.5 ps             15.6 ps
+port-register skew at TT      17.8 ps             13.1 ps
+port-register skew at FF      16.9 ps             11.4 ps
+clock slew at TT              81.4 ps (14 pins)   43.1 ps (none over)
+============================  ==================  ==================
+
+The worst clock slew is still on ``ack_chunk[0]``, on the leaf whose buffer
+now stands half way between its tap and its registers.
+
+ECO
+---
+
+The extraction read -2.1 ps of setup at SS and -7.8 ps of hold at FF. The
+slew repair resized one cell and added 13 buffers on 9 nets, the setup
+repair swapped the threshold flavor of 14 cells (+12.5 ps), and the hold
+repair added 188 buffers for 180 endpoints (run7: 396 for 393), reaching
+5.0 ps at FF and SS, so ``mend_hold`` had nothing to do. No clock sink was
+far enough for the far-sink step. The ECO changed 216 instances (run7: 424),
+touched 425 nets and took up the wires of 224 before its route.

@@ -9,17 +9,18 @@ are freed once the lookup pipeline acknowledges the swap. The block is one flat
 level in ASAP7 at 1.1 GHz, with ten SRAM macros, built from SystemVerilog
 through the project's own Yosys and OpenROAD Tcl flow.
 
-**Status: not signed off.** The RTL is frozen at commit 87be668. Run run7, a
-clean `make signoff` of commit 9489761, met every stage margin through global
-route (place +75.1 ps, clock tree +49.2 ps, global route +27.7 ps, no
-overflow), was routed once, in full, in 2 h 36 min at a 34.4 GB peak with no
-violation, and on its routed block passed sign-off's routing check and
-the port-register skew limit (21.5 ps at SS, 17.8 ps at TT), with clock slew
-over its limit on one leaf (81.4 ps at TT). Its ECO's first route stopped on
-a pin without access and its fallback failed; the fixed ECO, the final stage
-and sign-off of run7 run on (`runs/route_7.rst`). RC correlation
-(requirement 9) stays missed after three attempts. The last run through
-sign-off is eco-6, of the earlier frozen RTL (`runs/status_eco_6.rst`).
+**Status: not signed off.** The RTL is frozen at commit 87be668. Run run8,
+a `make signoff` of the flow of commit 6ec0f37 in a clone whose build folder
+started empty, met every stage margin through global route (place +75.1 ps,
+clock tree +48.3 ps, global route +28.0 ps, no overflow), was routed once,
+in full, in 2 h 33 min at a 35.4 GB peak with no violation, and on its routed
+block met clock slew (43.1 ps at TT) and port-register skew (15.6 ps at SS,
+13.1 ps at TT) by sign-off's clock check, so that nothing stays pending. Its
+ECO (188 hold buffers, 14 threshold swaps, 13 slew buffers) was routing when
+this was written; its final stage and sign-off follow in the same run
+(`runs/route_8.rst`). RC correlation (requirement 9) stays missed after
+three attempts. The last run through sign-off is eco-6, of the earlier
+frozen RTL (`runs/status_eco_6.rst`).
 
 ![routed layout of eco-6, cells by unit](runs/eco_6.png)
 
@@ -37,19 +38,19 @@ sign-off is eco-6, of the earlier frozen RTL (`runs/status_eco_6.rst`).
 | gate-level simulation | every run passes | 24 of 24 items pass | eco-6 sign-off |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | CI of commit d98873d |
 | coverage | 90% of lines and branches | 99.90% of lines, 99.61% of branches | CI of commit d98873d |
-| setup at SS after placement | margin of 70 ps | +75.1 ps | run7 |
-| setup at SS after the clock tree | margin of 40 ps | +49.2 ps | run7 |
-| setup at SS at global route | margin of 20 ps | +27.7 ps | run7 |
-| hold at FF at global route | met | +0.9 ps | run7 |
-| global-route overflow | none | 0 on every layer | run7 |
-| detailed route | no violation | 0 by the router's count, one full route in 2 h 36 min at 34.4 GB peak | run7 |
+| setup at SS after placement | margin of 70 ps | +75.1 ps | run8 |
+| setup at SS after the clock tree | margin of 40 ps | +48.3 ps | run8 |
+| setup at SS at global route | margin of 20 ps | +28.0 ps | run8 |
+| hold at FF at global route | met | +3.2 ps | run8 |
+| global-route overflow | none | 0 on every layer | run8 |
+| detailed route | no violation | 0 by the router's count, one full route in 2 h 33 min at 35.4 GB peak | run8 |
 | setup after extraction, func | margin of 0 | SS +16.1 ps, TNS 0; TT +148.3 ps; FF +208.5 ps | eco-6 sign-off |
 | hold after extraction, func | met | FF +0.8 ps, SS +13.9 ps, TT +9.3 ps | eco-6 sign-off |
 | setup after extraction, shift | margin of 0 | SS +7,167.4 ps, TT +7,262.8 ps, FF +7,315.2 ps | eco-6 sign-off |
 | hold after extraction, shift | met | FF +0.8 ps, SS +13.9 ps, TT +9.3 ps | eco-6 sign-off |
 | LVS, RTL comparison, equivalence | pass | pass | eco-6 sign-off |
-| port registers' clock skew | within 5% of the period (45.5 ps) of the mean | 21.5 ps at SS, 17.8 ps at TT, 16.9 ps at FF, 0 of 650 over | run7 before its ECO (sign-off's clock check) |
-| clock slew | at most 60 ps | 81.4 ps at TT on 14 pins of one port leaf (missed before the ECO) | run7 before its ECO |
+| port registers' clock skew | within 5% of the period (45.5 ps) of the mean | 15.6 ps at SS, 13.1 ps at TT, 11.4 ps at FF, 0 of 650 over | run8 before its ECO (sign-off's clock check) |
+| clock slew | at most 60 ps | 43.1 ps at TT, no pin over | run8 before its ECO (sign-off's clock check) |
 | static IR drop | at most 2% | VDD 1.93% (13.5 mV), VSS 1.86% on the present grid | run6 before its ECO (`runs/ir_3.rst`) |
 | DRC | clean | 0 judged markers in the windows that the deck ran on; 97,026 more in 18 rules that stock blocks break too, not judged | eco-6 sign-off |
 | routing rules | clean | clean | run7 before its ECO (sign-off's routing check) |
@@ -58,9 +59,9 @@ sign-off is eco-6, of the earlier frozen RTL (`runs/status_eco_6.rst`).
 | scan shift, final netlist | every chain shifts | 8 of 8 chains, 64 bits each | eco-6 (`make signoff`) |
 | four-state reset | no control output unknown | 5 of 5 known | eco-6 (`make signoff`) |
 | power | reported | 103.68 mW (workload run; SRAM power only as their views state, an estimate) | eco-6 sign-off |
-| utilization | 46% | 46.39% at global route on the frozen outline | run7 |
+| utilization | 46% | 46.73% at global route on the frozen outline | run8 |
 | SLVT share | at most 25% of cells | 0.9% (1,054 cells) | eco-6 |
-| cells | about 50,000 (estimate), 100,000 ceiling | 124,851 at global route, taps included; eco-6: 121,528 placed, plus taps | run7, eco-6 sign-off |
+| cells | about 50,000 (estimate), 100,000 ceiling | 128,856 at global route, taps included; eco-6: 121,528 placed, plus taps | run8, eco-6 sign-off |
 | outline | 2:1, long edge north | core 392.1 x 196.0 um built in eco-6; frozen 410.4 x 205.2 um, die 419.04 x 209.52 um (87,797 um2), built from route-5 on | eco-6, route-5 |
 
 The CI figures come from `.ci/run` on clean clones of commits c6623e4,
@@ -97,22 +98,18 @@ is generated, and is renewed only by such a run.
 
 ## Open items
 
-- No run of the frozen RTL has been through sign-off. Run7 carries it
+- No run of the frozen RTL has been through sign-off. Run8 carries it
   through the present flow; its ECO, final stage and sign-off were still
-  running when this was written (`runs/route_7.rst`).
-- Clock slew misses its 60 ps limit at TT on 14 pins of one port leaf in
-  run7 before its ECO (81.4 ps), under the pending row for clocks. The ECO
-  buffers that leaf's farthest sinks; the final block is not yet judged.
-- The ECO routes again the nets that it touched. Its router's pass 0 works
-  over the whole die at the memory of a full route. In run7 it stopped twice
-  with DRT-1231 on the same untouched register; with the nets of every cell
-  within 1 um of a change also taken up (16,184 nets) its pass 0 ended with
-  as many violations as the full route's, and that step was taken out again.
-  The router computes pin access for every cell pattern in each route, so
-  the stops come from kept wires that block a pin inside a worker. The
-  fallback, which takes up the wires within 3 um of the pin and routes
-  again, got past the first stop; each stop costs a new route. Global route now repairs hold to 12 ps, so that
-  fewer hold buffers fall to the ECO; no run has used that setting yet.
+  running when this was written (`runs/route_8.rst`).
+- The ECO routes again the nets that it touched, and its router's passes
+  work over the whole die at the memory of a full route (34.6 GB in run8's
+  ECO). In run7 it stopped twice with DRT-1231 on scan pins of registers
+  that the repair had left alone; a fresh pin access gave those pins the same
+  preferred access points as the full route, and the cause is not found. The
+  fallback takes up the wires within 3 um of such a pin and routes again;
+  each stop costs a new route. Run8, which makes hold room at the clock
+  tree (10 ps, placement parasitics), left 188 hold buffers to its ECO
+  against run7's 396.
 - Between global route and extraction, setup lost 46 ps in run6, on the
   stall register `datapath_enable`'s fanout into the slot expander's
   history clock-gate enables (`runs/grt_loss_1.rst`). Replicating that
@@ -125,8 +122,8 @@ is generated, and is renewed only by such a run.
   them, and no set of per-layer values fitted to route-5 brings more than
   78.2% within 10% (`runs/rc_2.rst`). It is listed as missed after three
   attempts.
-- The cell count, about 121,500 placed, is 2.4 times the estimate; sign-off's
-  size check counts the logic cells within its limit.
+- The cell count, 128,856 at run8's global route with taps, is 2.6 times the
+  estimate; sign-off's size check counts the logic cells within its limit.
 - One mutant survives: `stored_order == 3'(order)` stuck at 1 in the
   allocator's order-0 flag bank, which writes a flag only inside a free,
   listed block, where no free of that word can follow. By that reasoning it
