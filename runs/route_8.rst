@@ -119,7 +119,11 @@ now stands half way between its tap and its registers.
 ECO
 ---
 
-The extraction read -2.1 ps of setup at SS and -7.8 ps of hold at FF. The
+The extraction read -2.1 ps of setup at SS, 30.1 ps below the global-route
+figure, on four endpoints, the worst ``aligned_entries[117]`` of the chunk
+reader (run7's was ``u_command_intake.count_bitmap[60]``), and -7.8 ps of
+hold at FF on ``u_table_writer.swap_row[19]``. The loss has not been broken
+down by net for this run. The
 slew repair resized one cell and added 13 buffers on 9 nets, the setup
 repair swapped the threshold flavor of 14 cells (+12.5 ps), and the hold
 repair added 188 buffers for 180 endpoints (run7: 396 for 393), reaching
