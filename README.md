@@ -156,7 +156,8 @@ coverage through sign-off
 of the synthesized netlist with its damaged copy, and the floorplan check. On
 a clean clone with an empty build folder and an empty home folder it took
 16 to 24 minutes (commits c6623e4, 30f62e2 and d98873d) on 15 threads at low
-priority beside other runs.
+priority beside other runs, and 38 minutes (commit 6f0e0d0) beside a full
+detailed route on fourteen threads.
 
 Other targets:
 
