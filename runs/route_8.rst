@@ -130,3 +130,11 @@ repair added 188 buffers for 180 endpoints (run7: 396 for 393), reaching
 5.0 ps at FF and SS, so ``mend_hold`` had nothing to do. No clock sink was
 far enough for the far-sink step. The ECO changed 216 instances (run7: 424),
 touched 425 nets and took up the wires of 224 before its route.
+
+The ECO's route took up 224 nets and routed them among the kept wires. Its
+pin access took about 4 minutes; its pass 0 covered the whole die in 33
+minutes at about 38 GB and ended with 6,023 violations, and its pass 1, also
+in the router's incremental mode, which routes only the nets without wires
+but still builds every worker, stood at 5,467 violations at 60% after 19
+minutes when this was written. The ECO route thus costs about as much per
+pass as the full route. The final stage and sign-off follow in the same run.

@@ -17,7 +17,8 @@ in full, in 2 h 33 min at a 35.4 GB peak with no violation, and on its routed
 block met clock slew (43.1 ps at TT) and port-register skew (15.6 ps at SS,
 13.1 ps at TT) by sign-off's clock check, so that nothing stays pending. Its
 ECO (188 hold buffers, 14 threshold swaps, 13 slew buffers) was routing when
-this was written; its final stage and sign-off follow in the same run
+this was written, its passes over the whole die taking about 35 minutes each
+at about 38 GB; its final stage and sign-off follow in the same run
 (`runs/route_8.rst`). RC correlation (requirement 9) stays missed after
 three attempts. The last run through sign-off is eco-6, of the earlier
 frozen RTL (`runs/status_eco_6.rst`).
