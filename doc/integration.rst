@@ -85,11 +85,13 @@ arrivals were read with OpenSTA on eco-6's routed database and extracted
 parasitics, over the registers that the ports reach or that drive them. In
 eco-6 ``tw_ready`` still enabled two clock gates, which were clocked earlier
 (295.9 ps and 365.4 ps at SS). From the frozen RTL of commit 87be668 on,
-``tw_ready`` reaches only registers. On run7's routed block before its ECO,
+``tw_ready`` reaches only registers. On run8's routed block before its ECO,
 sign-off's clock check put the 650 port registers of ``clk_core`` within
-21.5 ps of their mean of 468.0 ps at SS, 17.8 ps of 357.4 ps at TT and
-16.9 ps of 296.2 ps at FF. The table above changes to run7's figures once
-its views are built. Both shift clocks run at up to 100 MHz.
+15.6 ps of their mean of 465.6 ps at SS, 13.1 ps of 355.5 ps at TT and
+11.4 ps of 294.4 ps at FF, and the 68 of ``clk_cfg`` within 14.4 ps of
+200.6 ps at SS (run7: 21.5 ps of 468.0 ps at SS). The table above changes to
+the figures of the signed-off run once its views are built. Both shift
+clocks run at up to 100 MHz.
 
 The port budgets of the interface description count from the mean arrival at
 the block's registers:
