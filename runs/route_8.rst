@@ -132,9 +132,32 @@ far enough for the far-sink step. The ECO changed 216 instances (run7: 424),
 touched 425 nets and took up the wires of 224 before its route.
 
 The ECO's route took up 224 nets and routed them among the kept wires. Its
-pin access took about 4 minutes; its pass 0 covered the whole die in 33
-minutes at about 38 GB and ended with 6,023 violations, and its pass 1, also
-in the router's incremental mode, which routes only the nets without wires
-but still builds every worker, stood at 5,467 violations at 60% after 19
-minutes when this was written. The ECO route thus costs about as much per
-pass as the full route. The final stage and sign-off follow in the same run.
+pin access took about 4 minutes. Pass 0 covered the whole die in 33 minutes
+at about 38 GB and ended with 6,023 violations, pass 1, also in the router's
+incremental mode, which routes only the nets without wires but still builds
+every worker, in 34 minutes with 5,070 (3,233 metal spacing on M2 and 1,787
+on M1). One minute into pass 2 the router stopped with DRT-1231 on two pins
+at once, both on registers that the repair had left alone:
+``u_buddy_allocator.flag_bank[0].flag_group[5].group_flags[17]`` SE and
+``u_run_encoder.compact_entries[104]`` D. The stage's fallback took up the
+wires of 385 and 371 nets within 3 um of them and began a second route about
+80 minutes after the first had begun; the route's peak so far is 39.4 GB.
+The second route's pass 0 was running when the session ended, so run8 has
+no ECO database, final stage or sign-off yet. Each ECO route pass costs
+about as much as a pass of the full route.
+
+Trial at global route
+---------------------
+
+A trial of ``flow/global_route.tcl`` on run8's ``4_cts.odb``, on one thread,
+with the setup target at 45 ps and ``mend_hold`` aimed at 15 ps after the
+repair to 5 ps, showed two things. Setup reached +45.0 ps from +28.0 ps with
+36 threshold swaps on 13 endpoints, cheaply. ``mend_hold`` found 4,812 inputs
+under 15 ps and had not finished its first pass after 13 minutes: each
+``insert_buffer`` there also runs an incremental global route (the stack
+showed ``insert_buffer_before_load_cmd`` in
+``GlobalRouter::updateDirtyRoutes``). Global route's setup target and a hold
+room made where parasitics are cheap are the levers for an ECO that changes
+nothing; with run8's losses (30.1 ps of setup and 11 ps of hold from global
+route to extraction, and 13 pins of 9 nets over the 320 ps slew limit after
+extraction, at up to 349 ps) the ECO of this flow always has work to do.

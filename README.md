@@ -16,10 +16,11 @@ clock tree +48.3 ps, global route +28.0 ps, no overflow), was routed once,
 in full, in 2 h 33 min at a 35.4 GB peak with no violation, and on its routed
 block met clock slew (43.1 ps at TT) and port-register skew (15.6 ps at SS,
 13.1 ps at TT) by sign-off's clock check, so that nothing stays pending. Its
-ECO (188 hold buffers, 14 threshold swaps, 13 slew buffers) was routing when
-this was written, its passes over the whole die taking about 35 minutes each
-at about 38 GB; its final stage and sign-off follow in the same run
-(`runs/route_8.rst`). RC correlation (requirement 9) stays missed after
+ECO (188 hold buffers, 14 threshold swaps, 13 slew buffers) routes over the
+whole die in each pass, about 35 minutes a pass at up to 39.4 GB; after two
+passes it stopped with DRT-1231 on two untouched pins, and its fallback's
+second route was running when the session ended, so run8 has no final block
+or sign-off yet (`runs/route_8.rst`). RC correlation (requirement 9) stays missed after
 three attempts. The last run through sign-off is eco-6, of the earlier
 frozen RTL (`runs/status_eco_6.rst`).
 
@@ -100,15 +101,16 @@ is generated, and is renewed only by such a run.
 ## Open items
 
 - No run of the frozen RTL has been through sign-off. Run8 carries it
-  through the present flow; its ECO, final stage and sign-off were still
-  running when this was written (`runs/route_8.rst`).
+  through the present flow; its ECO stopped once on pins without access and
+  was routing again when the session ended (`runs/route_8.rst`).
 - The ECO routes again the nets that it touched, and its router's passes
   work over the whole die at the memory of a full route (34.6 GB in run8's
   ECO). In run7 it stopped twice with DRT-1231 on scan pins of registers
   that the repair had left alone; a fresh pin access gave those pins the same
   preferred access points as the full route, and the cause is not found. The
   fallback takes up the wires within 3 um of such a pin and routes again;
-  each stop costs a new route. Run8, which makes hold room at the clock
+  each stop costs a new route (run8's ECO stopped once, on two pins, after
+  two passes). Run8, which makes hold room at the clock
   tree (10 ps, placement parasitics), left 188 hold buffers to its ECO
   against run7's 396.
 - Between global route and extraction, setup lost 46 ps in run6, on the
