@@ -142,7 +142,7 @@ at once, both on registers that the repair had left alone:
 ``u_run_encoder.compact_entries[104]`` D. The stage's fallback took up the
 wires of 385 and 371 nets within 3 um of them and began a second route about
 80 minutes after the first had begun; the route's peak so far is 39.4 GB.
-The second route's pass 0 was running when the session ended, so run8 has
+The second route's pass 0 was running when this was written, so run8 has
 no ECO database, final stage or sign-off yet. Each ECO route pass costs
 about as much as a pass of the full route.
 
