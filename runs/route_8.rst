@@ -161,3 +161,33 @@ room made where parasitics are cheap are the levers for an ECO that changes
 nothing; with run8's losses (30.1 ps of setup and 11 ps of hold from global
 route to extraction, and 13 pins of 9 nets over the 320 ps slew limit after
 extraction, at up to 349 ps) the ECO of this flow always has work to do.
+
+Trials towards an ECO that changes nothing
+------------------------------------------
+
+After run8's ECO was stopped, three trials of a changed global-route script
+ran on run8's databases, outside the flow (their script is not in the
+repository): the slew repair with a 15% margin (it buffered 10 nets, 22
+buffers), the setup repair aimed at 45 ps, the hold repair to 5 ps, and then
+up to two rounds of "hold room": the inputs under the room are picked with
+global-route parasitics, and their buffers are placed with placement
+parasitics, each round routed incrementally once. Placed that way, 4,812
+buffers took under a minute, against over 13 minutes for part of one pass
+with global-route parasitics.
+
+=====================  ============  ========  ========  ========  ===========
+tree, hold room        buffers       setup SS  hold FF   hold SS   utilization
+                       (round 1, 2)  (ps)      (ps)      (ps)
+=====================  ============  ========  ========  ========  ===========
+run8's (10 ps), 15 ps  4,812, 45     +37.9     +13.8     +20.3     47.16%
+run8's (10 ps), 12 ps  2,604, 27     +42.4     +12.0     +12.1     46.96%
+5 ps, 15 ps            9,157, 70     +39.2     +14.7     +15.1     47.17%
+=====================  ============  ========  ========  ========  ===========
+
+Each of these global routes took 10 to 16 minutes on 6 to 8 threads. The
+floorplan check allows 46 +- 1% of utilization on the routed block, so a
+hold room of 15 ps does not fit, and 12 ps leaves 0.04 points. With run8's
+losses from global route to extraction (30.1 ps of setup and about 11 ps of
+hold), the 12 ps variant would extract at about +12 ps of setup and +1 ps of
+hold, which an ECO that repairs only what misses 0 ps would leave alone.
+None of these trials has been routed.
