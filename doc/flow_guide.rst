@@ -131,15 +131,20 @@ and keeps its database either way. The next stage starts only when the gate
 ``MARGIN_CHECK=warn`` lets an exploratory run go on, and ``make signoff``
 never sets it. Every hold repair aims at 5 ps at SS and FF, with the hold-fix
 buffers alone, except after the clock tree, which aims at 10 ps with
-placement parasitics to leave room for the loss to global route and
-extraction (at global route each hold buffer costs an incremental global
-route). Where ``repair_timing -hold`` stops short of its aim
+placement parasitics. Where ``repair_timing -hold`` stops short of its aim
 (RSZ-0064), ``mend_hold`` in ``flow/repair.tcl`` puts one hold-fix buffer in
 front of each register or clock-gate input still under it that has 40 ps of
-setup slack beyond the stage's setup margin, for up to six passes. The
-block is routed once. The ECO repairs it with extracted parasitics and routes
-again only the nets that its repair touched; where it changes nothing, the
-route stands as it is.
+setup slack beyond the stage's setup margin, for up to six passes. Global
+route repairs setup to 45 ps, slew with a 15% margin and hold to 5 ps, and
+then ``hold_room`` makes 12 ps of hold room in up to two rounds: it picks the
+inputs with global-route parasitics and places their buffers with placement
+parasitics, since with global-route parasitics every hold buffer runs an
+incremental global route. These targets leave room for the losses from
+global route to extraction, so that the ECO may find nothing to repair. The
+block is routed once. The ECO times it with extracted parasitics; a block
+that meets 0 ps of setup and hold at SS and FF with no slew or capacitance
+violation is left as routed, and any other is repaired with margins and
+routed again only on the nets that its repair touched.
 
 The make variables ``NUM_CORES`` (6), ``ROUTE_CORES`` (4), ``PLACE_DENSITY``
 (0.60) and ``PLACE_GROWTH`` (1.04) are the block's own settings. The detailed

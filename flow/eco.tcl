@@ -46,6 +46,26 @@ set before_setup [worst_slack -max -corner SS]
 set before_hold [worst_slack -min -corner FF]
 puts "eco: extracted, setup [format %.1f $before_setup] ps at SS, hold [format %.1f $before_hold] ps at FF"
 
+# Keep a block that meets its limits as extracted
+#
+# The ECO's route covers the whole die in every pass at the memory of a full
+# route, and it stopped on pins without access in run7 and run8. A block
+# whose extracted setup and hold slacks are at 0 ps or better at SS and FF
+# (requirement 10's margin after extraction) with no slew or capacitance
+# violation is repaired with no margin, which changes nothing, so that its
+# route stands. (sta::max_fanout_violation_count crashed on run8's block.)
+set violations_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set met [expr {min($before_setup, [worst_slack -max -corner FF], $before_hold, [worst_slack -min -corner SS]) >= 0 && $violations_before == 0}]
+if {$met} {
+    puts "eco: the extracted block meets setup, hold and the electrical limits, so it is repaired with no margin"
+    set setup_margin 0
+    set hold_margin 0
+    set slew_margin 0
+    set clock_far_sink 1e9
+} else {
+    puts "eco: $violations_before slew and capacitance violations, or a slack under 0 ps; repairing with margins"
+}
+
 # Note each instance's master and place, and each net's pins, to find what
 # the repair changed
 proc net_pins {net} {

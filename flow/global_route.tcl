@@ -11,15 +11,21 @@ read_constraints constraints/flow.sdc
 set_propagated_clock [all_clocks]
 set margin 20
 
-# Repair hold to 5 ps
+# Targets of the repairs, beyond the stage margin
 #
-# Repaired to 5 ps here, run6's endpoints stood in a wall between 5 and 8 ps,
-# and its extraction took up to 15 ps from them: 370 endpoints fell under
-# the ECO's 5 ps. A target of 12 ps here left 7,753 endpoints to repair, each
-# buffer with an incremental global route, and had not ended after 35 min
-# (run8's first global route), so the room for the route is made at the
-# clock tree, with placement parasitics, and this stage repairs to 5 ps.
+# From here to extraction, run8 lost 30.1 ps of setup and about 11 ps of
+# hold, and 13 pins of 9 nets rose over the 320 ps slew limit (to 349 ps),
+# so that its ECO had work to do, and the ECO's route costs about as much as
+# the full route and stopped on pins without access. Setup is repaired to
+# setup_target, slew with a margin of slew_margin percent, hold to
+# hold_margin by repair_timing, and then to hold_room by hold_room (see
+# flow/repair.tcl). In trials on run8's tree, a room of 15 ps took
+# utilization to 47.16%, over the floorplan check's 47%, and 12 ps to 46.96%
+# with +42.4 ps of setup and +12.0 ps of hold at FF.
+set setup_target 45
+set slew_margin 15
 set hold_margin 5
+set hold_room 12
 
 # Keep tracks free for the detailed router, most of them on M2 and M3
 #
@@ -48,16 +54,26 @@ puts "global_route: before repair, setup [format %.1f $before_setup] ps at SS, h
 # The SLVT pass is left out, because after the clock tree it gained only
 # 4 ps on paths that are bound by their logic depth.
 global_route -start_incremental
-repair_design
-repair_setup $margin 0
+repair_design -slew_margin $slew_margin
+repair_setup $setup_target 0
 repair_hold $hold_margin
-if {[worst_slack -min] < $hold_margin} { mend_hold $hold_margin $margin 40 }
-repair_setup $margin 0 -skip_buffer_removal
+repair_setup $setup_target 0 -skip_buffer_removal
 global_connect
 detailed_placement
 check_placement -verbose
 tee -variable final_log [list global_route -end_incremental \
     -congestion_report_file $flow_dir/5_grt_congestion_repaired.rpt -verbose]
+
+# Make hold room for the route, in up to two rounds, each routed once
+for {set round 1} {$round <= 2} {incr round} {
+    estimate_parasitics -global_routing
+    if {![hold_room $hold_room [expr {$margin + 40}]]} break
+    global_connect
+    detailed_placement
+    check_placement -verbose
+    tee -variable final_log [list global_route -end_incremental \
+        -congestion_report_file $flow_dir/5_grt_congestion_repaired.rpt -verbose]
+}
 
 # Repair antennas and check them
 #

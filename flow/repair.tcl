@@ -35,6 +35,35 @@ proc repair_hold {margin} {
     puts "repair: worst hold slack [format %.1f [worst_slack -min -corner FF]] ps at FF, [format %.1f [worst_slack -min -corner SS]] ps at SS"
 }
 
+# Register and clock-gate inputs under a hold margin
+#
+# Returns the inputs, each as its pin and net name, whose hold slack lies
+# under margin and whose setup slack at SS reaches setup_limit, and the count
+# of those under margin without that setup slack.
+proc hold_inputs {margin setup_limit} {
+    set block [ord::get_db_block]
+    set pins {}
+    set skipped 0
+    foreach inst [$block getInsts] {
+        set cell [$inst getMaster]
+        if {![$cell isSequential] && ![string match ICG* [$cell getName]]} continue
+        set sta_inst [sta::find_instance [$inst getName]]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            set pin [$sta_inst find_pin [[$iterm getMTerm] getName]]
+            if {$pin eq "NULL" || $pin eq ""} continue
+            set hold [get_property $pin slack_min]
+            if {$hold eq "" || $hold eq "INF" || $hold >= $margin} continue
+            set setup [get_property $pin slack_max]
+            if {$setup ne "" && $setup ne "INF" && $setup < $setup_limit} { incr skipped; continue }
+            lappend pins [list $pin [$net getName]]
+        }
+    }
+    return [list $pins $skipped]
+}
+
 # Mend the hold endpoints that repair_timing leaves
 #
 # repair_timing -hold stops (RSZ-0064) once its worst endpoint improves no
@@ -48,29 +77,10 @@ proc repair_hold {margin} {
 # takes a hold buffer in front of it, for up to six passes.
 proc mend_hold {margin setup_margin setup_room} {
     global tech
-    set block [ord::get_db_block]
     set master [lindex $tech(hold_buffers) 0]
     set total 0
     for {set pass 1} {$pass <= 6} {incr pass} {
-        set pins {}
-        set skipped 0
-        foreach inst [$block getInsts] {
-            set cell [$inst getMaster]
-            if {![$cell isSequential] && ![string match ICG* [$cell getName]]} continue
-            set sta_inst [sta::find_instance [$inst getName]]
-            foreach iterm [$inst getITerms] {
-                if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} continue
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-                set pin [$sta_inst find_pin [[$iterm getMTerm] getName]]
-                if {$pin eq "NULL" || $pin eq ""} continue
-                set hold [get_property $pin slack_min]
-                if {$hold eq "" || $hold eq "INF" || $hold >= $margin} continue
-                set setup [get_property $pin slack_max]
-                if {$setup ne "" && $setup ne "INF" && $setup < $setup_margin + $setup_room} { incr skipped; continue }
-                lappend pins [list $pin [$net getName]]
-            }
-        }
+        lassign [hold_inputs $margin [expr {$setup_margin + $setup_room}]] pins skipped
         puts "repair: mend pass $pass, [llength $pins] inputs under the hold margin of $margin ps, $skipped without setup room"
         if {![llength $pins]} break
         foreach entry $pins {
@@ -82,6 +92,31 @@ proc mend_hold {margin setup_margin setup_room} {
     }
     puts "repair: $total hold buffers put in front of inputs; worst hold slack [format %.1f [worst_slack -min -corner FF]] ps at FF"
     return $total
+}
+
+# Make hold room at global route
+#
+# With global-route parasitics every hold buffer, placed by repair_timing or
+# by insert_buffer, runs an incremental global route: a trial on run8's tree
+# had not ended its first pass over 4,812 inputs after 13 minutes. So the
+# inputs under the room, with setup_limit of setup slack at SS to spare, are
+# picked with global-route parasitics, and their buffers, one in front of
+# each, are placed with placement parasitics inside an incremental global
+# route that the caller ends. Returns the number of buffers placed.
+proc hold_room {room setup_limit} {
+    global tech
+    set pins [lindex [hold_inputs $room $setup_limit] 0]
+    puts "repair: [llength $pins] inputs under the hold room of $room ps, worst hold slack [format %.1f [worst_slack -min -corner FF]] ps at FF"
+    if {![llength $pins]} { return 0 }
+    global_route -start_incremental
+    estimate_parasitics -placement
+    set master [lindex [get_lib_cells [lindex $tech(hold_buffers) 0]] 0]
+    foreach entry $pins {
+        lassign $entry pin net_name
+        insert_buffer -buffer_cell $master -net [sta::find_net $net_name] -load_pins [list $pin] \
+            -buffer_name hold_room -net_name hold_room_net
+    }
+    return [llength $pins]
 }
 
 # Split pins into groups of at most size, halving the longer side each time

@@ -142,9 +142,11 @@ at once, both on registers that the repair had left alone:
 ``u_run_encoder.compact_entries[104]`` D. The stage's fallback took up the
 wires of 385 and 371 nets within 3 um of them and began a second route about
 80 minutes after the first had begun; the route's peak so far is 39.4 GB.
-The second route's pass 0 was running when this was written, so run8 has
-no ECO database, final stage or sign-off yet. Each ECO route pass costs
-about as much as a pass of the full route.
+The second route was stopped in its pass 0, since with passes of about 35
+minutes the ECO, the final stage and the sign-off run (78 minutes in eco-6)
+could not end within the time at hand, so run8 has no ECO database, final
+stage or sign-off. Each ECO route pass costs about as much as a pass of the
+full route.
 
 Trial at global route
 ---------------------
@@ -191,3 +193,13 @@ losses from global route to extraction (30.1 ps of setup and about 11 ps of
 hold), the 12 ps variant would extract at about +12 ps of setup and +1 ps of
 hold, which an ECO that repairs only what misses 0 ps would leave alone.
 None of these trials has been routed.
+
+The flow's global-route script now holds the second setting (setup to 45 ps,
+slew with a 15% margin, hold to 5 ps and then 12 ps of room in two rounds,
+``hold_room`` in ``flow/repair.tcl``). Run alone on run8's ``4_cts.odb`` on
+eight threads it gave the trial's figures: setup +42.4 ps at SS, hold +12.0 ps
+at FF and +12.1 ps at SS, 131,504 cells, 46.96%, no overflow, in 599 s at
+5.1 GB. The ECO now leaves a block that meets 0 ps of setup and hold at SS
+and FF with no slew or capacitance violation as routed; on run8's extracted
+block that test read 13 slew violations and negative slack, so run8's ECO
+would have repaired as it did. Neither change has been through a route.

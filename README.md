@@ -19,8 +19,11 @@ block met clock slew (43.1 ps at TT) and port-register skew (15.6 ps at SS,
 ECO (188 hold buffers, 14 threshold swaps, 13 slew buffers) routes over the
 whole die in each pass, about 35 minutes a pass at up to 39.4 GB; after two
 passes it stopped with DRT-1231 on two untouched pins, and its fallback's
-second route was running when this was written, so run8 has no final block
-or sign-off yet (`runs/route_8.rst`). RC correlation (requirement 9) stays missed after
+second route was stopped in its first pass, so run8 has no final block or
+sign-off (`runs/route_8.rst`). Since run8, global route repairs
+setup to 45 ps, slew with a margin and hold room to 12 ps, and the ECO leaves
+a block that meets its limits as extracted as routed, so that the ECO may
+have nothing to route; no run has been routed with that script. RC correlation (requirement 9) stays missed after
 three attempts. The last run through sign-off is eco-6, of the earlier
 frozen RTL (`runs/status_eco_6.rst`).
 
@@ -100,9 +103,9 @@ is generated, and is renewed only by such a run.
 
 ## Open items
 
-- No run of the frozen RTL has been through sign-off. Run8 carries it
-  through the present flow; its ECO stopped once on pins without access and
-  was routing again when this was written (`runs/route_8.rst`).
+- No run of the frozen RTL has been through sign-off. Run8 carried it
+  through a full route; its ECO stopped on pins without access, and its
+  second route was stopped (`runs/route_8.rst`).
 - The ECO routes again the nets that it touched, and its router's passes
   work over the whole die at the memory of a full route (34.6 GB in run8's
   ECO). In run7 it stopped twice with DRT-1231 on scan pins of registers
