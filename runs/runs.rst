@@ -165,6 +165,15 @@ run8           detailed route, one     n/a       n/a       n/a       0         0
                full route                                                              port skew 15.6 ps at SS,
                                                                                        clock slew 43.1 ps at TT
 run8           extracted, before ECO   -2.1      n/a       -7.8      n/a       n/a     -30.1 ps from global route
+run9           placement               +75.1     0         n/a       n/a       n/a     42.68% utilization
+run9           clock tree, repaired    +48.3     0         +7.6      n/a       n/a     128,562 cells, 46.71%
+run9           global route, repaired  +42.4     0         +12.0     0         n/a     131,504 cells, 46.96%
+run9           detailed route, one     n/a       n/a       n/a       0         0       2 h 32 min, 36.2 GB peak
+               full route
+run9           extracted, before ECO   +0.8      n/a       -0.7      n/a       n/a     -41.6 ps from global route;
+                                                                                       9 slew violations
+run9 (ECO)     ECO route, 46 nets      n/a       n/a       n/a       n/a       n/a     5,433 after pass 0
+                                                                                       (40 min); stopped
 =============  ======================  ========  ========  ========  ========  ======  ==========================
 
 Records: ``sizing.rst`` (synth-1), ``place_1.rst`` (place-1), ``place_2.rst``
@@ -180,7 +189,7 @@ of the frozen RTL, and the trial eco-1 on its routed database) and
 and ``ir_1.rst`` (the static drop of route-4's grid), ``ir_2.rst``
 (ir-2), ``mem_1.rst`` (full5 and mem-1), ``rc_2.rst`` (rc-2, the causes of
 route-5's RC misses), ``route_6.rst`` (run6), ``grt_loss_1.rst`` (run6's
-loss to extraction, and eco-7), ``ir_3.rst`` (ir-3), ``route_7.rst`` (run7) and ``route_8.rst`` (run8). Runs
+loss to extraction, and eco-7), ``ir_3.rst`` (ir-3), ``route_7.rst`` (run7), ``route_8.rst`` (run8) and ``route_9.rst`` (run9). Runs
 cts-1 and route-1 used the placed database of place-2, cts-3 to cts-11 that
 of place-12, cts-12 that of route-2, drt-1 the global-route checkpoint of
 cts-12, and cts-14 the placed database of route-3. Runs cts-3, cts-4, cts-6, cts-7, cts-8, cts-10 and cts-11 were

@@ -9,21 +9,19 @@ are freed once the lookup pipeline acknowledges the swap. The block is one flat
 level in ASAP7 at 1.1 GHz, with ten SRAM macros, built from SystemVerilog
 through the project's own Yosys and OpenROAD Tcl flow.
 
-**Status: not signed off.** The RTL is frozen at commit 87be668. Run run8,
-a `make signoff` of the flow of commit 6ec0f37 in a clone whose build folder
-started empty, met every stage margin through global route (place +75.1 ps,
-clock tree +48.3 ps, global route +28.0 ps, no overflow), was routed once,
-in full, in 2 h 33 min at a 35.4 GB peak with no violation, and on its routed
-block met clock slew (43.1 ps at TT) and port-register skew (15.6 ps at SS,
-13.1 ps at TT) by sign-off's clock check, so that nothing stays pending. Its
-ECO (188 hold buffers, 14 threshold swaps, 13 slew buffers) routes over the
-whole die in each pass, about 35 minutes a pass at up to 39.4 GB; after two
-passes it stopped with DRT-1231 on two untouched pins, and its fallback's
-second route was stopped in its first pass, so run8 has no final block or
-sign-off (`runs/route_8.rst`). Since run8, global route repairs
-setup to 45 ps, slew with a margin and hold room to 12 ps, and the ECO leaves
-a block that meets its limits as extracted as routed, so that the ECO may
-have nothing to route; no run has been routed with that script. RC correlation (requirement 9) stays missed after
+**Status: not signed off.** The RTL is frozen at commit 87be668. The last
+run, run9, is a `make signoff` of commit a0b3f32 in a clone whose build
+folder started empty. It met every stage margin through global route (place
++75.1 ps, clock tree +48.3 ps, global route +42.4 ps with hold +12.0 ps at
+FF, no overflow) and was routed once, in full, in 2 h 32 min at a 36.2 GB
+peak with no router violation. Extracted, it read +0.8 ps of setup at SS but
+-0.7 ps of hold at FF and 9 slew violations, so its ECO (18 hold buffers,
+5 slew buffers, 11 threshold swaps) routed again; the router's first pass
+over the whole die took 40 minutes and left 5,433 violations, as many on M1
+and M2 as in run8's larger ECO, and the ECO was stopped. Run9 therefore has
+no final block and no sign-off verdict (`runs/route_9.rst`). Run8 met clock
+slew and port-register skew on its routed block by sign-off's clock check,
+so nothing stays pending. RC correlation (requirement 9) stays missed after
 three attempts. The last run through sign-off is eco-6, of the earlier
 frozen RTL (`runs/status_eco_6.rst`).
 
@@ -43,12 +41,12 @@ frozen RTL (`runs/status_eco_6.rst`).
 | gate-level simulation | every run passes | 24 of 24 items pass | eco-6 sign-off |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | CI of commit d98873d |
 | coverage | 90% of lines and branches | 99.90% of lines, 99.61% of branches | CI of commit d98873d |
-| setup at SS after placement | margin of 70 ps | +75.1 ps | run8 |
-| setup at SS after the clock tree | margin of 40 ps | +48.3 ps | run8 |
-| setup at SS at global route | margin of 20 ps | +28.0 ps | run8 |
-| hold at FF at global route | met | +3.2 ps | run8 |
-| global-route overflow | none | 0 on every layer | run8 |
-| detailed route | no violation | 0 by the router's count, one full route in 2 h 33 min at 35.4 GB peak | run8 |
+| setup at SS after placement | margin of 70 ps | +75.1 ps | run9 |
+| setup at SS after the clock tree | margin of 40 ps | +48.3 ps | run9 |
+| setup at SS at global route | margin of 20 ps | +42.4 ps | run9 |
+| hold at FF at global route | met | +12.0 ps | run9 |
+| global-route overflow | none | 0 on every layer | run9 |
+| detailed route | no violation | 0 by the router's count, one full route in 2 h 32 min at 36.2 GB peak | run9 |
 | setup after extraction, func | margin of 0 | SS +16.1 ps, TNS 0; TT +148.3 ps; FF +208.5 ps | eco-6 sign-off |
 | hold after extraction, func | met | FF +0.8 ps, SS +13.9 ps, TT +9.3 ps | eco-6 sign-off |
 | setup after extraction, shift | margin of 0 | SS +7,167.4 ps, TT +7,262.8 ps, FF +7,315.2 ps | eco-6 sign-off |
@@ -64,9 +62,9 @@ frozen RTL (`runs/status_eco_6.rst`).
 | scan shift, final netlist | every chain shifts | 8 of 8 chains, 64 bits each | eco-6 (`make signoff`) |
 | four-state reset | no control output unknown | 5 of 5 known | eco-6 (`make signoff`) |
 | power | reported | 103.68 mW (workload run; SRAM power only as their views state, an estimate) | eco-6 sign-off |
-| utilization | 46% | 46.73% at global route on the frozen outline | run8 |
+| utilization | 46% | 46.96% at global route on the frozen outline | run9 |
 | SLVT share | at most 25% of cells | 0.9% (1,054 cells) | eco-6 |
-| cells | about 50,000 (estimate), 100,000 ceiling | 128,856 at global route, taps included; eco-6: 121,528 placed, plus taps | run8, eco-6 sign-off |
+| cells | about 50,000 (estimate), 100,000 ceiling | 131,504 at global route, taps included; eco-6: 121,528 placed, plus taps | run9, eco-6 sign-off |
 | outline | 2:1, long edge north | core 392.1 x 196.0 um built in eco-6; frozen 410.4 x 205.2 um, die 419.04 x 209.52 um (87,797 um2), built from route-5 on | eco-6, route-5 |
 
 The CI figures come from `.ci/run` on clean clones of commits c6623e4,
@@ -103,32 +101,39 @@ is generated, and is renewed only by such a run.
 
 ## Open items
 
-- No run of the frozen RTL has been through sign-off. Run8 carried it
-  through a full route; its ECO stopped on pins without access, and its
-  second route was stopped (`runs/route_8.rst`).
-- The ECO routes again the nets that it touched, and its router's passes
-  work over the whole die at the memory of a full route (34.6 GB in run8's
-  ECO). In run7 it stopped twice with DRT-1231 on scan pins of registers
-  that the repair had left alone; a fresh pin access gave those pins the same
-  preferred access points as the full route, and the cause is not found. The
-  fallback takes up the wires within 3 um of such a pin and routes again;
-  each stop costs a new route (run8's ECO stopped once, on two pins, after
-  two passes). Run8, which makes hold room at the clock
-  tree (10 ps, placement parasitics), left 188 hold buffers to its ECO
-  against run7's 396.
+- No run of the frozen RTL has been through sign-off. Run8 and run9 were
+  each routed once in full; both ECOs were stopped in their routes
+  (`runs/route_8.rst`, `runs/route_9.rst`).
+- The ECO routes again only the nets that it touched, but its router works
+  over the whole die in each pass at the memory of a full route (about 40
+  minutes and 38 GB a pass). Its first pass ended with about 1,780 metal
+  spacing violations on M1 and 3,240 on M2 in run8 (224 nets taken up) and
+  in run9 (46 nets), so most of that work comes from the kept wiring as the
+  router reads it back, not from the repair; the cause is not found. In run7
+  and run8 it also stopped with DRT-1231 on pins of registers that the
+  repair had left alone, and the fallback takes up the wires around such a
+  pin and routes again.
+- Run9's extraction missed hold by 0.7 ps and slew on 9 pins although global
+  route held 12 ps of hold room and a 15% slew margin: the endpoints that end
+  under 3 ps lost 13.9 to 18.8 ps of hold, three slew violations stood
+  already at the end of global route, after its slew repair, and six lie on
+  one `scan_en` leaf whose extracted slew is 1.44 times the estimate. Setup
+  lost 41.6 ps (run8: 30.1 ps). Utilization at global route, 46.96%, leaves
+  0.04 points below the floorplan check's 47%.
 - Between global route and extraction, setup lost 46 ps in run6, on the
   stall register `datapath_enable`'s fanout into the slot expander's
   history clock-gate enables (`runs/grt_loss_1.rst`). Replicating that
   register in the RTL is the fix at the cause; the RTL is frozen. Run7 lost
   28 ps, with its worst extracted endpoint in the command intake
-  (`count_bitmap[60]`); that loss is not yet broken down.
+  (`count_bitmap[60]`), run8 30.1 ps and run9 41.6 ps, with theirs in the
+  chunk reader's `aligned_entries`; those losses are not yet broken down.
 - RC correlation misses requirement 9 (77.4% of nets and 99 of 200 slacks on
   run6's full route). Of the missed nets, 93% follow their global route in
   length and layer and miss on capacitance per length, from the wires beside
   them, and no set of per-layer values fitted to route-5 brings more than
   78.2% within 10% (`runs/rc_2.rst`). It is listed as missed after three
   attempts.
-- The cell count, 128,856 at run8's global route with taps, is 2.6 times the
+- The cell count, 131,504 at run9's global route with taps, is 2.6 times the
   estimate; sign-off's size check counts the logic cells within its limit.
 - One mutant survives: `stored_order == 3'(order)` stuck at 1 in the
   allocator's order-0 flag bank, which writes a flag only inside a free,
