@@ -150,12 +150,43 @@ vt_swap`` crashed in ``RepairSetup::repairEndpoint``, and timing objects from
 ``find_timing_paths`` went stale after ``replace_cell`` and crashed when read.
 The trial's script is not in the repository.
 
+Trial at global route after run9
+--------------------------------
+
+A trial of a changed global-route script (not in the repository) on run9's
+``4_cts.odb``, on eight threads, in 771 s at 5.1 GB:
+
+- Slew repaired once more after the hold room, under global-route
+  parasitics: the three slew violations left at the end of run9's global
+  route (the INVx1 ``_119719_`` and its two placement buffers) were repaired,
+  and none remained, for 4 more cells and the same utilization (46.96%),
+  setup (+42.4 ps) and hold (+12.0 ps at FF).
+- ``scan_en`` leaves: of 29,906 load pins on the ``scan_en`` tree, 24 were
+  estimated over 222 ps (320 ps divided by the 1.44 that run9's extraction
+  read on ``scan_en_1_920``), the worst 252.8 ps on ``scan_en_1_1095`` in the
+  chunk reader. Run9's extraction put none of that net's pins over the limit,
+  so the ratio differs from leaf to leaf.
+- Hold room for the inputs fed from input ports: the trial traced register
+  inputs within eight cells of an input port through the database, and its
+  names did not match the timing names of the inputs under 20 ps (it found
+  one), so the trial says nothing on that room. The eight inputs that ended
+  under 3 ps in run9's extraction have 268 to 653 ps of setup slack at SS
+  with global-route parasitics, so the hold room's setup limit (60 ps) does
+  not bar them.
+
+The flow's global-route script now repairs slew once more after the hold
+room, as in the trial, and its report counts the slew and capacitance
+violations that remain. Run alone on run9's ``4_cts.odb`` on eight threads,
+beside another session, it gave 0 slew and 0 capacitance violations, setup
++42.4 ps, hold +12.0 ps at FF, 131,507 cells and 46.96% in 823 s at 5.1 GB;
+it has not been routed.
+
 For the next run
 ----------------
 
-From these figures, and not yet tried: slew repaired once more at the end of
-global route, after the hold room; the ``scan_en`` leaves sized for the
-extracted slew, which runs 1.44 times the estimate on them; more hold room
-for the register inputs whose hold paths start at input ports; and the ECO
-route's cost on the kept wiring found at its cause. Utilization leaves 0.04
-points for any added cell.
+From these figures, and not yet tried through a route: slew repaired once
+more at the end of global route, after the hold room; the ``scan_en``
+leaves sized for the extracted slew; more hold room for the inputs whose
+hold paths are dominated by one long wire, as on the input ports and some
+scan hops; and the ECO route's cost on the kept wiring found at its cause.
+Utilization leaves 0.04 points for any added cell.
