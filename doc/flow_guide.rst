@@ -139,14 +139,15 @@ route repairs setup to 45 ps, slew with a 15% margin and hold to 5 ps, and
 then ``hold_room`` makes 12 ps of hold room in up to two rounds: it picks the
 inputs with global-route parasitics and places their buffers with placement
 parasitics, since with global-route parasitics every hold buffer runs an
-incremental global route. Slew is then repaired once more, since detailed
-placement and the hold room can leave a pin over the limit, and the stage
-report counts the slew and capacitance violations that remain. These targets leave room for the losses from
+incremental global route. These targets leave room for the losses from
 global route to extraction, so that the ECO may find nothing to repair. The
 block is routed once. The ECO times it with extracted parasitics; a block
 that meets 0 ps of setup and hold at SS and FF with no slew or capacitance
 violation is left as routed, and any other is repaired with margins and
-routed again only on the nets that its repair touched.
+routed again only on the nets that its repair touched. For that route the
+clock tree's non-default rules are taken off the nets whose wires stay, and
+put back after it, so that the router checks the kept clock wires by the
+technology's rules (``runs/route_9.rst``).
 
 The make variables ``NUM_CORES`` (6), ``ROUTE_CORES`` (4), ``PLACE_DENSITY``
 (0.60) and ``PLACE_GROWTH`` (1.04) are the block's own settings. The detailed

@@ -75,25 +75,6 @@ for {set round 1} {$round <= 2} {incr round} {
         -congestion_report_file $flow_dir/5_grt_congestion_repaired.rpt -verbose]
 }
 
-# Repair slew once more after the hold room
-#
-# The slew repair above runs before detailed placement and the hold room:
-# at the end of run9's global route an INVx1 driving 77 um of wire to two
-# placement buffers stood at 346 to 364 ps against the 320 ps limit, and
-# extraction put it at up to 383 ps. A trial on run9's tree repaired all
-# three pins here, for 4 more cells and the same utilization.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design -slew_margin $slew_margin
-global_connect
-detailed_placement
-check_placement -verbose
-tee -variable final_log [list global_route -end_incremental \
-    -congestion_report_file $flow_dir/5_grt_congestion_repaired.rpt -verbose]
-estimate_parasitics -global_routing
-set slew_violations [sta::max_slew_violation_count]
-set cap_violations [sta::max_capacitance_violation_count]
-
 # Repair antennas and check them
 #
 # The kit has no antenna rules, so this is expected to find nothing.
@@ -127,7 +108,6 @@ lassign [overflow_table $final_log] overflow final_lines
 set lines [list "first routing, total overflow $first_overflow:" {*}$first_lines \
     "after repair, total overflow $overflow:" {*}$final_lines \
     "before repair: setup [format %.1f $before_setup] ps at SS, hold [format %.1f $before_hold] ps at FF" \
-    "slew violations: $slew_violations, capacitance violations: $cap_violations" \
     "antenna violations: $antennas"]
 
 lassign [stage_report global_route $flow_dir/5_grt.rpt $margin $lines] worst slvt_pct

@@ -106,6 +106,34 @@ count says nothing on its own; ``check_antennas`` between the route and
 ``write_db`` left every wire's encoding as it was (132,000 wires, the same
 total encoded length before and after).
 
+The ECO route's cause
+---------------------
+
+The ECO's route was run again outside the flow on its own
+``5_eco_placed.odb`` (69 signal nets without wires), for two passes, with the
+router's report written after them. Its passes gave 5,433 and 5,029
+violations in 41 and 38 minutes. Of the 5,029 markers after pass 1, 5,016
+are metal spacing on M1 (1,782) and M2 (3,234) with a clock net as one
+source: 4,418 against VDD or VSS and 598 against a cell's pin. Only 13 lie on
+the nets that the ECO took up. The clock tree gives its nets non-default
+rules of wider spacing (1,960 nets with such a rule and kept wires here).
+The full route ended with none of these markers; read back from the
+database, the router checks the kept clock wires' pin connections against
+the wider spacing, does not rip the kept wires up, and so finds the same
+markers on every pass over the whole die.
+
+With the rule taken off those 1,960 nets (sign-off's routing check, which
+applies the technology's rules, passed run7's routed block before its ECO),
+the same route of the
+same database ran pass 0 in 8 min 29 s with 358 violations and pass 1 in
+about 8 minutes with 8 violations (peak 33.9 GB). The router then stopped
+at the start of pass 2 with DRT-1231 on ``u_table_writer.swap_row[55]`` SE,
+the scan-enable pin of a register that the repair had left alone, as in
+run7 and run8; the stage's fallback takes up the wires near such a pin and
+routes again. The ECO stage now takes the
+non-default rule off the nets whose wires it keeps for its route, keeps it
+on the nets that it routes again, and puts every rule back after the route.
+
 What the extraction missed
 --------------------------
 
@@ -174,12 +202,12 @@ A trial of a changed global-route script (not in the repository) on run9's
   with global-route parasitics, so the hold room's setup limit (60 ps) does
   not bar them.
 
-The flow's global-route script now repairs slew once more after the hold
-room, as in the trial, and its report counts the slew and capacitance
-violations that remain. Run alone on run9's ``4_cts.odb`` on eight threads,
-beside another session, it gave 0 slew and 0 capacitance violations, setup
-+42.4 ps, hold +12.0 ps at FF, 131,507 cells and 46.96% in 823 s at 5.1 GB;
-it has not been routed.
+That repair was in main's global-route script for one commit and was taken
+out again once the ECO route's cause below was found, so that run9's route,
+made without it, stands for the ECO; the ECO buffers those pins. Run alone
+on run9's ``4_cts.odb`` on eight threads, beside another session, the
+script with that repair gave 0 slew and 0 capacitance violations, setup
++42.4 ps, hold +12.0 ps at FF, 131,507 cells and 46.96% in 823 s at 5.1 GB.
 
 For the next run
 ----------------
@@ -188,5 +216,6 @@ From these figures, and not yet tried through a route: slew repaired once
 more at the end of global route, after the hold room; the ``scan_en``
 leaves sized for the extracted slew; more hold room for the inputs whose
 hold paths are dominated by one long wire, as on the input ports and some
-scan hops; and the ECO route's cost on the kept wiring found at its cause.
+scan hops; and the ECO's route with the kept clock wires checked by the technology's
+rules, through the flow.
 Utilization leaves 0.04 points for any added cell.
