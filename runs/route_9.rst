@@ -209,6 +209,18 @@ on run9's ``4_cts.odb`` on eight threads, beside another session, the
 script with that repair gave 0 slew and 0 capacitance violations, setup
 +42.4 ps, hold +12.0 ps at FF, 131,507 cells and 46.96% in 823 s at 5.1 GB.
 
+Run9's ECO through the flow
+---------------------------
+
+After that change (commit 076f9da, whose stage inputs up to the route equal
+a0b3f32's, so that run9's stages up to its route were kept), ``make signoff``
+was started again in run9's clone. The ECO's repair was the same (35
+instances, 46 nets taken up), the rule came off 1,960 kept nets, and its
+route ran pass 0 with 358 violations and pass 1 with 8, then stopped with
+DRT-1231 on ``u_table_writer.swap_row[55]`` SE; the fallback took up the
+wires of 364 nets near that pin and began the route again. Its end, the
+final stage and the sign-off run were not reached in the time at hand.
+
 For the next run
 ----------------
 

@@ -18,8 +18,10 @@ peak with no router violation. Extracted, it read +0.8 ps of setup at SS but
 -0.7 ps of hold at FF and 9 slew violations, so its ECO (18 hold buffers,
 5 slew buffers, 11 threshold swaps) routed again; the router's first pass
 over the whole die took 40 minutes and left 5,433 violations, as many on M1
-and M2 as in run8's larger ECO, and the ECO was stopped. Run9 therefore has
-no final block and no sign-off verdict (`runs/route_9.rst`). Run8 met clock
+and M2 as in run8's larger ECO, and the ECO was stopped. The cause, the kept
+clock wires checked under the clock tree's wider spacing rules, is now
+handled in the ECO stage (`runs/route_9.rst`); run9 has no final block and
+no sign-off verdict yet. Run8 met clock
 slew and port-register skew on its routed block by sign-off's clock check,
 so nothing stays pending. RC correlation (requirement 9) stays missed after
 three attempts. The last run through sign-off is eco-6, of the earlier
@@ -104,15 +106,17 @@ is generated, and is renewed only by such a run.
 - No run of the frozen RTL has been through sign-off. Run8 and run9 were
   each routed once in full; both ECOs were stopped in their routes
   (`runs/route_8.rst`, `runs/route_9.rst`).
-- The ECO routes again only the nets that it touched, but its router works
-  over the whole die in each pass at the memory of a full route (about 40
-  minutes and 38 GB a pass). Its first pass ended with about 1,780 metal
-  spacing violations on M1 and 3,240 on M2 in run8 (224 nets taken up) and
-  in run9 (46 nets), so most of that work comes from the kept wiring as the
-  router reads it back, not from the repair; the cause is not found. In run7
-  and run8 it also stopped with DRT-1231 on pins of registers that the
-  repair had left alone, and the fallback takes up the wires around such a
-  pin and routes again.
+- The ECO routes again only the nets that it touched. Its router's passes
+  over the whole die (about 40 minutes and 38 GB each in run8 and run9)
+  came from the kept clock wires: read back under the clock tree's
+  non-default rules of wider spacing, they gave about 5,000 M1 and M2
+  spacing markers that the router cannot clear. The ECO now takes those
+  rules off the nets whose wires it keeps; on run9's ECO database that made
+  the first pass 8.5 minutes with 358 violations and the second leave 8
+  (`runs/route_9.rst`). The router still stops with DRT-1231 on pins of
+  registers that the repair left alone (run7, run8, and run9's trial, on a
+  scan-enable pin); the fallback takes up the wires around such a pin and
+  routes again. The flow's ECO with this change has not yet ended a run.
 - Run9's extraction missed hold by 0.7 ps and slew on 9 pins although global
   route held 12 ps of hold room and a 15% slew margin: the endpoints that end
   under 3 ps lost 13.9 to 18.8 ps of hold, three slew violations stood
