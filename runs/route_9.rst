@@ -218,8 +218,19 @@ was started again in run9's clone. The ECO's repair was the same (35
 instances, 46 nets taken up), the rule came off 1,960 kept nets, and its
 route ran pass 0 with 358 violations and pass 1 with 8, then stopped with
 DRT-1231 on ``u_table_writer.swap_row[55]`` SE; the fallback took up the
-wires of 364 nets near that pin and began the route again. Its end, the
-final stage and the sign-off run were not reached in the time at hand.
+wires of 364 nets near that pin and began the route again. That second
+route ran pass 0 with 780 violations and then held 8 through its remaining
+passes, and ended without another stop, so the stage wrote ``5_eco.odb``
+with 8 router violations (433 nets routed again in two router runs; the
+stage took 3,136 s at a 38.8 GB peak). Five are metal spacing on M3 between
+net ``_009524_`` and a VSS strap at x = 31.67 um, and three lie on the
+``scan_en`` leaves ``scan_en_1_919`` (a V3 cut spacing) and
+``scan_en_1_920`` (two rechecks on M2 and M3) near the stop pin; they were
+not read further. Extracted after the ECO: setup +12.1 ps at SS, hold
++5.0 ps at FF and +15.9 ps at SS, 131,527 cells, 46.97%. The final stage
+(346 s, 8.9 GB) met its 0 ps margin with +12.1 ps and the same hold. The
+sign-off run was not reached in the time at hand, and sign-off's routing
+check is expected to fail on the 8 violations.
 
 For the next run
 ----------------

@@ -20,8 +20,11 @@ peak with no router violation. Extracted, it read +0.8 ps of setup at SS but
 over the whole die took 40 minutes and left 5,433 violations, as many on M1
 and M2 as in run8's larger ECO, and the ECO was stopped. The cause, the kept
 clock wires checked under the clock tree's wider spacing rules, is now
-handled in the ECO stage (`runs/route_9.rst`); run9 has no final block and
-no sign-off verdict yet. Run8 met clock
+handled in the ECO stage (`runs/route_9.rst`). Run again through the flow
+with that change, run9's ECO routed 433 nets in 52 minutes (after one
+DRT-1231 stop) and left 8 router violations; its final block extracts at
++12.1 ps of setup at SS and +5.0 ps of hold at FF, at 46.97% utilization.
+It has no sign-off verdict yet. Run8 met clock
 slew and port-register skew on its routed block by sign-off's clock check,
 so nothing stays pending. RC correlation (requirement 9) stays missed after
 three attempts. The last run through sign-off is eco-6, of the earlier
@@ -116,7 +119,9 @@ is generated, and is renewed only by such a run.
   (`runs/route_9.rst`). The router still stops with DRT-1231 on pins of
   registers that the repair left alone (run7, run8, and run9's trial, on a
   scan-enable pin); the fallback takes up the wires around such a pin and
-  routes again. The flow's ECO with this change has not yet ended a run.
+  routes again. Through the flow, run9's ECO then ended with 8 router
+  violations (5 spacing on M3 between one net and a VSS strap, 3 on two
+  `scan_en` leaves near the stop pin), not yet read further.
 - Run9's extraction missed hold by 0.7 ps and slew on 9 pins although global
   route held 12 ps of hold room and a 15% slew margin: the endpoints that end
   under 3 ps lost 13.9 to 18.8 ps of hold, three slew violations stood
