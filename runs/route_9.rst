@@ -225,8 +225,10 @@ with 8 router violations (433 nets routed again in two router runs; the
 stage took 3,136 s at a 38.8 GB peak). Five are metal spacing on M3 between
 net ``_009524_`` and a VSS strap at x = 31.67 um, and three lie on the
 ``scan_en`` leaves ``scan_en_1_919`` (a V3 cut spacing) and
-``scan_en_1_920`` (two rechecks on M2 and M3) near the stop pin; they were
-not read further. Extracted after the ECO: setup +12.1 ps at SS, hold
+``scan_en_1_920`` (two rechecks on M2 and M3) near the stop pin.
+``_009524_`` is one of the 69 nets that the repair left without wires, and
+the same five markers stood after pass 1 of the trial route with the
+clock-tree rules in place; the markers were not read further. Extracted after the ECO: setup +12.1 ps at SS, hold
 +5.0 ps at FF and +15.9 ps at SS, 131,527 cells, 46.97%. The final stage
 (346 s, 8.9 GB) met its 0 ps margin with +12.1 ps and the same hold. The
 sign-off run was not reached in the time at hand, and sign-off's routing
