@@ -231,8 +231,14 @@ the same five markers stood after pass 1 of the trial route with the
 clock-tree rules in place; the markers were not read further. Extracted after the ECO: setup +12.1 ps at SS, hold
 +5.0 ps at FF and +15.9 ps at SS, 131,527 cells, 46.97%. The final stage
 (346 s, 8.9 GB) met its 0 ps margin with +12.1 ps and the same hold. The
-sign-off run was not reached in the time at hand, and sign-off's routing
-check is expected to fail on the 8 violations.
+sign-off run (``signoff run --record`` from ``make signoff``) started on this
+final block and was stopped by the end of the session before its verdict;
+the checks that had ended by then passed: lock 2 of 2, size 2 of 2,
+structure 7 of 7, design 14 of 14, coverage 3 of 3, equiv 6 of 6 (compared
+with scan_en = 0), bench 16 of 16, crossings 7 of 7, power 4 of 4 and lvs 7
+of 7 (frozen, rebuilt and antenna N/A). Timing, clocks, routing, DRC, IR
+and the rest had not ended. Sign-off's routing check is expected to fail on
+the 8 router violations.
 
 For the next run
 ----------------
