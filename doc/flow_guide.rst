@@ -120,7 +120,9 @@ make target          script                     reads                       writ
 ``eco``              ``flow/eco.tcl``           ``5_route.odb``             ``5_eco_before.spef``,          none, repairs
                                                                             ``5_eco_placed.odb``,           to 10 ps
                                                                             ``5_eco.odb``
-``final``            ``flow/finish.tcl``,       ``5_eco.odb``               ``6_final.odb``, ``.def``,      0 ps
+``route_repair``     ``flow/route_repair.tcl``  ``5_eco.odb``,              ``5_repair.odb``, ``.rpt``,
+                                                ``5_eco_drc.rpt``           ``5_repair_drc.rpt``
+``final``            ``flow/finish.tcl``,       ``5_repair.odb``            ``6_final.odb``, ``.def``,      0 ps
                      ``flow/stream.py``                                     ``.v``, ``.spef``, ``.gds``
 ``views``            ``flow/views.tcl``         ``6_final.odb``, ``.spef``  ``build/views``
 ===================  =========================  ==========================  ==============================  ==============
@@ -147,7 +149,13 @@ violation is left as routed, and any other is repaired with margins and
 routed again only on the nets that its repair touched. For that route the
 clock tree's non-default rules are taken off the nets whose wires stay, and
 put back after it, so that the router checks the kept clock wires by the
-technology's rules (``runs/route_9.rst``).
+technology's rules (``runs/route_9.rst``). The stage ``route_repair`` then
+reads the router violations that the ECO's route left (run9's ended with
+8), takes up the wires of the nets that each names, of the nets with a pin
+on a cell within 2 um of it (macros left out) and of the nets whose wires
+pass within 0.5 um of it, and routes them again with every other wire
+kept; a second and a third try widen those reaches to 4 and 1 um, then 8
+and 2 um. A block whose ECO route ended clean passes through unchanged.
 
 The make variables ``NUM_CORES`` (6), ``ROUTE_CORES`` (4), ``PLACE_DENSITY``
 (0.60) and ``PLACE_GROWTH`` (1.04) are the block's own settings. The detailed

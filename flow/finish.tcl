@@ -2,7 +2,7 @@
 
 source flow/setup.tcl
 source flow/report.tcl
-read_db $flow_dir/5_eco.odb
+read_db $flow_dir/5_repair.odb
 apply_settings
 set ::clock_tree_built 1
 read_constraints constraints/flow.sdc

@@ -19,7 +19,7 @@ RTL := $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(D
 MACROS := $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['macros']))" 2>/dev/null)
 
 # Keep the whole log and show the flow's own progress lines
-PROGRESS := awk '/^(flow|make_tech|synth|synth_timing|floorplan|pdn|scan|check|global_place|place|path_report|picture|cts|repair|global_route|detail_route|eco|finish|stream|views|rc_correlation|FLOW|ERROR)|\[ERROR|^Error/ { print; fflush() }'
+PROGRESS := awk '/^(flow|make_tech|synth|synth_timing|floorplan|pdn|scan|check|global_place|place|path_report|picture|cts|repair|global_route|detail_route|eco|route_repair|finish|stream|views|rc_correlation|FLOW|ERROR)|\[ERROR|^Error/ { print; fflush() }'
 define run_logged
 	@mkdir -p $(LOGS)
 	@echo "flow: $(1) started, log in $(LOGS)/$(1).log"
@@ -150,7 +150,7 @@ test_margin_gate:
 margin_case:
 	$(call margin_gate,$(CASE),build/checks/margin_test/$(CASE).margin)
 
-.PHONY: cts global_route route eco final views place_margin cts_margin global_route_margin finish_margin
+.PHONY: cts global_route route eco route_repair final views place_margin cts_margin global_route_margin finish_margin
 place_margin: build/flow/3_place.odb
 	$(call margin_gate,place,build/flow/place.margin)
 cts_margin: build/flow/4_cts.odb
@@ -164,6 +164,7 @@ cts: build/flow/4_cts.odb
 global_route: build/flow/5_grt.odb
 route: build/flow/5_route.odb
 eco: build/flow/5_eco.odb
+route_repair: build/flow/5_repair.odb
 final: build/flow/6_final.gds
 views: $(VIEWS)/$(TOP).gds
 
@@ -202,9 +203,17 @@ build/flow/5_eco.odb: $(STAMPS)/eco.md5
 	$(call run_logged,eco_extract,env ECO_PHASE=extract $(OPENROAD) flow/eco.tcl)
 	$(call run_logged,eco,env NUM_CORES=$(ROUTE_CORES) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit flow/eco.tcl)
 
+# Repair of the router violations that the ECO's route left, on the
+# router's threads
+$(STAMPS)/route_repair.md5: flow_stamp_force | build/flow/5_eco.odb
+	$(call stamp,route_repair,flow/route_repair.tcl flow/setup.tcl flow/block.tcl flow/layer_rc.tcl build/flow/5_eco.odb build/flow/5_eco_drc.rpt,$(ROUTE_CORES))
+
+build/flow/5_repair.odb: $(STAMPS)/route_repair.md5
+	$(call run_logged,route_repair,env NUM_CORES=$(ROUTE_CORES) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit flow/route_repair.tcl)
+
 # Fill, extraction and final timing
-$(STAMPS)/finish.md5: flow_stamp_force | build/flow/5_eco.odb
-	$(call stamp,finish,flow/finish.tcl flow/report.tcl flow/setup.tcl flow/block.tcl flow/layer_rc.tcl $(FLOW_SDC) build/flow/5_eco.odb,)
+$(STAMPS)/finish.md5: flow_stamp_force | build/flow/5_repair.odb
+	$(call stamp,finish,flow/finish.tcl flow/report.tcl flow/setup.tcl flow/block.tcl flow/layer_rc.tcl $(FLOW_SDC) build/flow/5_repair.odb,)
 
 build/flow/6_final.odb: $(STAMPS)/finish.md5
 	@rm -f build/flow/finish.margin
