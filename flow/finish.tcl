@@ -52,7 +52,11 @@ set fillers 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isFiller]} { incr fillers }
 }
-lassign [stage_report finish $flow_dir/6_final.rpt $margin [list "fill cells: $fillers" "parasitics: extracted"]] worst slvt_pct
+# Slew and capacitance over Liberty's limits, at SS and FF
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+lassign [stage_report finish $flow_dir/6_final.rpt $margin [list "fill cells: $fillers" "parasitics: extracted" \
+    "slew and capacitance violations: $electrical"]] worst slvt_pct
+if {$electrical > 0} { puts "finish: WARNING $electrical slew and capacitance violations" }
 
 # Check the stage
 check_supplies

@@ -1,15 +1,20 @@
-# Repair of the router's remaining violations on the routed block
+# Repair of what the ECO's route left on the routed block
 #
 # The ECO routes only the nets that its repair touched, around wires that
 # it keeps, and its router can end with a few violations that it does not
 # clear in its own passes: in run9, 8 were left (5 metal spacing on M3
 # between a net that the repair took up and the VSS pieces of a rail-via
-# column, 3 on two scan-enable leaves). This stage reads the ECO's database
-# and its router report, takes up the wires of every signal net that a
-# violation names, of every net with a pin on a cell within reach of it and
-# of every net whose wiring passes through that reach, and routes them
-# again with all other wires kept. Each further try widens the reach. A
-# block whose ECO route ended clean is written unchanged.
+# column, 3 on two scan-enable leaves). The ECO also repairs slew with the
+# extraction made before its route, so a net that it adds is sized on
+# global-route estimates. This stage reads the ECO's database, its router
+# report and its extraction after the route. It repairs slew and
+# capacitance over the limits on the routed wires, with the cells that it
+# does not change locked in place, takes up the wires of the nets that this
+# repair touched, of every signal net that a router violation names, of
+# every net with a pin on a cell within reach of a violation and of every
+# net whose wiring passes through that reach, and routes them again with
+# all other wires kept. Each further try widens the reach. A block with
+# neither kind of violation is written unchanged.
 
 source flow/setup.tcl
 read_db $flow_dir/5_eco.odb
@@ -184,6 +189,77 @@ proc clear_around {pin_name} {
     return $cleared
 }
 
+# Repair slew and capacitance on the routed wires
+#
+# In run9 the buffer wire32989 that the ECO put on a scan-enable leaf drove
+# 31 fF of routed wire to six clock-gate copies spread over 60 um, and two
+# of their SE pins read 339 and 350 ps at SS after the route (limit 320 ps),
+# in the flow's timing and in sign-off's. The ECO's extraction after its
+# route times every wire of 5_eco.odb; the nets that this repair adds are
+# timed on global-route estimates, hence the ECO's 5% slew margin.
+set slew_margin 5
+set ::clock_tree_built 1
+if {![file exists $flow_dir/5_eco_after.spef]} { stage_fail "$flow_dir/5_eco_after.spef is missing" }
+foreach corner {SS FF} { read_spef -corner $corner $flow_dir/5_eco_after.spef }
+read_constraints constraints/flow.sdc
+set_propagated_clock [all_clocks]
+set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "route_repair: $electrical_before slew and capacitance violations on the ECO's routed wires"
+set repaired {}
+set changed_insts 0
+proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+    lappend pins {*}[lmap bterm [$net getBTerms] { $bterm getName }]
+    return [lsort $pins]
+}
+if {$electrical_before} {
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    set pins_before {}
+    foreach net [$block getNets] {
+        if {[signal_net $net]} { dict set pins_before [$net getName] [net_pins $net] }
+    }
+    global_route -start_incremental
+    repair_design -slew_margin $slew_margin
+    global_connect
+    # Legalize with the unchanged cells locked, so that only new and resized
+    # cells move
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+    # The nets of the changed and new cells, and nets whose pins changed
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+        incr changed_insts
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[signal_net $net]} { dict set repaired [$net getName] $net }
+        }
+    }
+    foreach net [$block getNets] {
+        if {![signal_net $net]} continue
+        set name [$net getName]
+        if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
+        dict set repaired $name $net
+    }
+    set taken 0
+    dict for {name net} $repaired { incr taken [take_up $net] }
+    global_route -end_incremental
+    puts "route_repair: repair changed $changed_insts instances, wires of $taken of [dict size $repaired] nets taken up"
+}
+
 # Route again until the router ends clean or the tries run out
 #
 # As in the ECO, the clock tree's non-default rules are taken off the nets
@@ -194,7 +270,7 @@ set tries 0
 set routed 0
 set runs 0
 set left [llength $markers]
-if {$left} {
+if {$left || [dict size $repaired]} {
     foreach net [$block getNets] {
         set rule [$net getNonDefaultRule]
         if {$rule eq "NULL" || $rule eq "" || [$net getWire] eq "NULL"} continue
@@ -203,7 +279,7 @@ if {$left} {
     }
     puts "route_repair: non-default rule taken off [dict size $kept_rules] nets whose wires stay"
 }
-while {$left && $tries < [llength $reaches]} {
+while {($left || ($tries == 0 && [dict size $repaired])) && $tries < [llength $reaches]} {
     lassign [lindex $reaches $tries] cell_reach wire_reach
     incr tries
     set nets [nets_around $markers $cell_reach $wire_reach]
@@ -232,7 +308,7 @@ while {$left && $tries < [llength $reaches]} {
 dict for {name rule} $kept_rules { [$block findNet $name] setNonDefaultRule $rule }
 global_connect
 if {!$tries} {
-    puts "route_repair: the ECO's route ended clean, the block is kept as it is"
+    puts "route_repair: the ECO's route ended clean with no slew or capacitance violation, the block is kept as it is"
     file copy -force $flow_dir/5_eco_drc.rpt $flow_dir/5_repair_drc.rpt
 }
 write_db $flow_dir/5_repair.odb
@@ -242,6 +318,8 @@ set antennas [check_antennas -report_file $flow_dir/5_repair_antenna.rpt]
 set report [open $flow_dir/5_repair.rpt w]
 foreach line [list \
     "router violations before: [llength [read_markers $flow_dir/5_eco_drc.rpt]]" \
+    "slew and capacitance violations before, on the ECO's extraction: $electrical_before" \
+    "instances changed by the slew and capacitance repair: $changed_insts" \
     "tries: $tries, router runs: $runs, wires taken up and routed again: $routed" \
     "router violations: $left" \
     "antenna violations: $antennas"] {

@@ -240,6 +240,44 @@ of 7 (frozen, rebuilt and antenna N/A). Timing, clocks, routing, DRC, IR
 and the rest had not ended. Sign-off's routing check is expected to fail on
 the 8 router violations.
 
+Sign-off checks on the final block before the route repair
+-----------------------------------------------------------
+
+``signoff run --only timing,layout,drc`` with its own output folder, on run9's
+``6_final.odb`` and GDS of the ECO above (8 router violations), six cores,
+beside the trial below: placement 4 of 4, power 4 of 4, DRC 3 of 3 (the
+deck ran on 177 of the die's 882 windows; 108,120 markers in the 18 rules
+that stock blocks break too are not judged), grid 7 of 7, parasitics 3 of 3,
+corners 11 of 11 and slack 36 of 36 passed; antenna N/A. The routing, IR,
+clock and electrical checks of that run had not ended when the block was
+replaced by the route repair's, and their results are not used.
+
+Route repair
+------------
+
+The ECO's router held its 8 violations through its last passes, although
+``_009524_``, named by five of them, was one of the nets that it routed. A stage of its own,
+``route_repair`` (``flow/route_repair.tcl``, commit c656fac), now reads the
+ECO's database and router report, takes up the wires of the nets that each
+violation names, of the nets with a pin on a cell within 2 um of it and of
+the nets whose wires pass within 0.5 um of it, and routes them again with
+every other wire kept (the clock tree's rules off the kept nets, as in the
+ECO). Trial, the script of c656fac on run9's ``5_eco.odb`` in a folder of its
+own, 14 threads, beside the sign-off run above:
+
+- A first version that also counted the macros' pins in the cell search
+  took up 1,337 nets, because the first five violations lie beside the
+  pointer RAM; it was stopped, and macros are left out.
+- With macros left out: 685 nets taken up (about 80 pass within 0.5 um of
+  each violation); router passes 1,264, 36, 43 and 0 violations; 0 router
+  and 0 antenna violations left after one try; 1,743 s at a 35.4 GB peak.
+- On a copy of the ECO's report with one line that is not a violation
+  record, the stage stopped with ``FLOW FAIL: ... unparsed line``.
+
+Run9 then went on through the flow from the ECO's database with the new
+stage (``make signoff``, same command, clone pulled to c656fac; the stages up
+to the ECO were kept, since their inputs' content is unchanged).
+
 For the next run
 ----------------
 
