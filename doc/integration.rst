@@ -7,10 +7,9 @@ edge and writes the rebuilt chunks back to it over the table-write bus on the
 same edge. This page gives what you must do at the chip level for the engine
 to work as the interface description says.
 
-The block is not signed off. Figures below come from run eco-6, the last
-complete run, on its routed database and hand-off views, unless another run is
-named. Eco-6 was built on the core sized from synthesis. The next complete run
-builds the frozen outline, and every coordinate given here will then change.
+Figures below come from run10, the run that sign-off judged, on its routed
+database, its sign-off run and its hand-off views, unless another run is
+named.
 
 Placement
 ---------
@@ -21,31 +20,32 @@ from west to east, so a copy mirrored about its vertical axis would reverse
 that order against its neighbor, and one flipped about its horizontal axis
 would turn the pins away from it.
 
-========  ==========================  ==============================
-outline   eco-6 views                 frozen outline (route-5 on)
-========  ==========================  ==============================
-die       400.734 x 200.340 um        419.040 x 209.520 um
-core      392.094 x 196.020 um        410.400 x 205.200 um
-========  ==========================  ==============================
+========  ==============================
+outline   run10
+========  ==============================
+die       419.040 x 209.520 um
+core      410.400 x 205.200 um
+========  ==============================
 
 Pins
 ----
 
 Every signal pin sits on the die edge. The M5 pins are 0.024 um wide and
-0.4 um deep, the M4 pins 0.084 um deep and 0.024 um wide. The view check
-(``make view_check``) found the abstract's 461 signal pins equal to the
-routed database in name, direction, layer and side, and the north pins in the
-same order.
+0.4 um deep (two of the south pins 0.084 um), the M4 pins 0.084 um deep and
+0.024 um wide. The view check (``make view_check``) holds the abstract's 461
+signal pins to the routed database in name, direction, layer and side, and
+the north pins to the same order.
 
 =====  =====  =====  ==================================  ================================================
-edge   layer  pins   ports                               position in eco-6
+edge   layer  pins   ports                               position in run10 (pin centres)
 =====  =====  =====  ==================================  ================================================
-north  M5     357    ``upd_*``, ``swap_ack*``,           two groups at a pitch of 0.624 um, ``upd_*`` from
-                     ``status_*``, ``tw_*``              x = 97.26 to 137.82 um, the rest from 214.48 to
-                                                         395.44 um
-west   M4     83     ``cfg_*``                           y = 88.43 to 198.30 um at a pitch of 1.008 um
+north  M5     357    ``upd_*``, ``swap_ack*``,           two groups at a pitch of 0.672 um, ``upd_*`` from
+                     ``status_*``, ``tw_*``              x = 95.724 to 139.404 um, the rest from 218.844
+                                                         to 413.724 um
+west   M4     83     ``cfg_*``                           y = 89.436 to 207.372 um at a pitch of 1.008 um
 south  M5     21     ``clk_core``, ``clk_cfg``,          ``clk_core`` at x = 208.04 um, ``clk_cfg`` at
-                     ``rst_*``, ``scan_*``               27.04 um, the rest in the macro channels
+                     ``rst_*``, ``scan_*``               27.04 um, ``scan_in`` from 0.73 to 24.92 um, the
+                                                         rest from 203.34 to 213.42 um
 =====  =====  =====  ==================================  ================================================
 
 The north pins run west to east in this order: ``upd_valid``, ``upd_ready``,
@@ -59,42 +59,35 @@ written from its interface, so that the wires between the two blocks run
 straight across the boundary. The update stream stands over the engine's
 bitmap banks, where the intake reads the pointer and bitmap, and the write
 group runs from the
-first run bank to 1 um inside the east core edge. Take the exact positions
-from the abstract. On the frozen outline the pitch becomes 0.672 um, with the
-update group from x = 95.7 um and the write group from 218.8 um (route-5
-floorplan).
+first run bank to the east core edge. Take the exact positions from the
+abstract.
 
 Clocks
 ------
 
 Both clocks enter on the south edge and are asynchronous to each other.
 
-==============  ==========  ===============================  ===============================  =============================
-clock           period      mean arrival at the registers    arrival at the port registers    model's clock tree path
-                            SS, FF (TT)                      SS, FF                           SS, FF
-==============  ==========  ===============================  ===============================  =============================
-``clk_core``    909 ps      505.1, 318.7 (385.1) ps          428.6 to 517.0, 276.0 to         325.6 to 546.9, 213.8 to
-                                                             329.9 ps                         367.1 ps
-``clk_cfg``     5 ns        208.6, 123.8 (153.3) ps          205.2 to 247.6, 121.2 to         162.9 to 208.4, 105.5 to
-                                                             148.5 ps                         137.0 ps
-==============  ==========  ===============================  ===============================  =============================
+==============  ==========  ==============================  ==============================
+clock           period      mean arrival at the port        largest distance of a port
+                            registers, SS, TT, FF           register from that mean, SS,
+                                                            TT, FF
+==============  ==========  ==============================  ==============================
+``clk_core``    909 ps      466.1, 355.9, 294.7 ps          15.9, 13.6, 11.4 ps
+                                                            (650 registers)
+``clk_cfg``     5 ns        200.3, 146.8, 118.1 ps          14.7, 13.4, 12.7 ps
+                                                            (68 registers)
+==============  ==========  ==============================  ==============================
 
-Arrivals count from the block's clock pin, midway between early and late, with
-5% derates. The mean arrivals are eco-6's sign-off figures. The port register
-arrivals were read with OpenSTA on eco-6's routed database and extracted
-parasitics, over the registers that the ports reach or that drive them. In
-eco-6 ``tw_ready`` still enabled two clock gates, which were clocked earlier
-(295.9 ps and 365.4 ps at SS). From the frozen RTL of commit 87be668 on,
-``tw_ready`` reaches only registers. On run8's routed block before its ECO,
-sign-off's clock check put the 650 port registers of ``clk_core`` within
-15.6 ps of their mean of 465.6 ps at SS, 13.1 ps of 355.5 ps at TT and
-11.4 ps of 294.4 ps at FF, and the 68 of ``clk_cfg`` within 14.4 ps of
-200.6 ps at SS (run7: 21.5 ps of 468.0 ps at SS). The table above changes to
-the figures of the signed-off run once its views are built. Both shift
-clocks run at up to 100 MHz.
+Arrivals count from the block's clock pin, with extracted parasitics, and are
+sign-off's figures for run10 (its clock check, in both modes). The port
+registers are the registers that the ports reach or that drive them. The
+largest clock slew at a register pin is 45.6 ps at TT. Sign-off's clock
+skew figure over the whole tree is 93.4 ps; only the port registers are held
+to the mean. Both shift clocks run at up to
+100 MHz.
 
 The port budgets of the interface description count from the mean arrival at
-the block's registers:
+the block's port registers:
 
 ==============================================  ========  ===============
 ports                                           clock     outside delay
@@ -108,11 +101,9 @@ ports                                           clock     outside delay
 
 Drive every input with at least a ``BUFx4_ASAP7_75t_R`` and load every output
 with at most 3 fF. Balance the chip's clock tree so that the lookup
-pipeline's registers are clocked with the engine's mean register arrival,
-505.1 ps after the engine's ``clk_core`` pin at SS and 318.7 ps at FF, or the
-budgets no longer hold. Note that the table-write data registers stand up to
-76.5 ps before that mean at SS, against a limit of 45.5 ps, so their data can
-reach the lookup pipeline that much earlier than the budgets allow for.
+pipeline's registers are clocked with the engine's mean port-register
+arrival, 466.1 ps after the engine's ``clk_core`` pin at SS, 355.9 ps at TT
+and 294.7 ps at FF, or the budgets no longer hold.
 
 Resets
 ------
@@ -132,28 +123,30 @@ Scan
 
 Every flip-flop is a scan flip-flop, and there are eight chains, each within
 one clock domain. Chain i shifts from ``scan_in[i]`` to ``scan_out[i]`` on its
-clock's rising edge while ``scan_en`` is high, and ``scan_out[i]`` carries the
-inverted value of the chain's last flip-flop. Hold ``scan_en`` low in
-functional mode. It reaches every scan flip-flop through a three-level tree of
-``BUFx6f`` buffers and is bounded by 2 ns, the shift mode's scan port budget.
+clock's rising edge while ``scan_en`` is high. ``scan_out[i]`` carries the
+value of the chain's last flip-flop, inverted on chains 3, 6 and 7 and not
+inverted on the others, as the stitching found the flip-flops' outputs. Hold
+``scan_en`` low in functional mode. It reaches every scan flip-flop through a
+buffer tree and is bounded by 2 ns, the shift mode's scan port budget.
 
-=======  ============  ================  ===========
-chains   clock         flip-flops each   total
-=======  ============  ================  ===========
-0        ``clk_core``  3,742             3,742
-1 to 6   ``clk_core``  3,743             22,458
-7        ``clk_cfg``   73                73
-=======  ============  ================  ===========
+==================  ============  ================  ===========
+chains              clock         flip-flops each   total
+==================  ============  ================  ===========
+0, 1, 2, 4 and 5    ``clk_core``  3,878             19,390
+3 and 6             ``clk_core``  3,879             7,758
+7                   ``clk_cfg``   73                73
+==================  ============  ================  ===========
 
-The lengths are those of eco-6's final netlist, through which ``make signoff``
-shifted 64 pattern bits in every chain.
+The lengths and inversions are those of run10's final netlist, through which
+the scan shift simulation (``make scan_shift``) shifted 64 pattern bits in
+every chain.
 
 Power
 -----
 
-The supply pins are the block's M9 straps, 1.6 um wide. Eco-6 has 18 VDD
-straps centred at x = 8.32 + 21.6k um and 19 VSS straps at x = 6.32 + 21.6k um,
-each from y = 2.151 to 198.189 um. The block's static IR analysis assumes that
+The supply pins are the block's M9 straps, 1.6 um wide: 19 VDD straps
+centred at x = 8.32 + 21.6k um and 19 VSS straps at x = 6.32 + 21.6k um, for
+k = 0 to 18, each from y = 2.151 to 207.369 um. The block's static IR analysis assumes that
 the chip feeds each rail from bumps on a grid of 43.2 by 48.6 um, VDD and VSS
 side by side along x, each bump landing on a strap of its own net. Each bump
 holds its strap at the supply at three points 6 um apart under its 16 um pad.
@@ -162,7 +155,7 @@ Your grid must therefore deliver the supply at these points:
 ======  =====================================  ======================================
 rail    straps fed (x of centre)               points on each strap (y)
 ======  =====================================  ======================================
-VDD     8.32 + 43.2k um, k = 0 to 8            18.3, 24.3, 30.3, 66.9, 72.9, 78.9,
+VDD     8.32 + 43.2k um, k = 0 to 9            18.3, 24.3, 30.3, 66.9, 72.9, 78.9,
                                                115.5, 121.5, 127.5, 164.1, 170.1,
                                                176.1 um
 VSS     27.92 + 43.2k um, k = 0 to 8           the same
@@ -171,34 +164,36 @@ VSS     27.92 + 43.2k um, k = 0 to 8           the same
 The block's own drop, from these points to its cells, is held to 2% of the
 supply. The drops of the levels add, and a level is signed off at 5% by
 default, so the chip's package, bumps and grid may drop at most 3% (21 mV at
-0.7 V) up to the feed points. Eco-6 measured 3.22% on VDD (22.6 mV) and 1.84%
-on VSS (12.9 mV), on a grid whose rail over the bitmap banks lacked vias. The
-power grid stage has been corrected, and the next routed run will be measured.
+0.7 V) up to the feed points. Sign-off measured run10 at 1.93% on VDD
+(13.5 mV) and 1.86% on VSS (13.0 mV), both worst at the clock buffer of the
+first run bank's SRAM, near (232.7, 86.1) um, with these feed points held
+ideal.
 
-On the workload run of the testbench, eco-6 draws 103.7 mW at the typical
-corner, about 148 mA per rail at 0.7 V. It is an estimate, because the SRAM
-power is only what their typical-only views and the assumed 2.5, 1.5 and
-0.8 mW per macro state, and glitches are not counted.
+On the workload run of the testbench, run10 draws 103.3 mW at the typical
+corner (sign-off's power check), about 148 mA per rail at 0.7 V. It is an
+estimate, because the SRAM power is only what their typical-only views and
+the assumed 2.5, 1.5 and 0.8 mW per macro state, and glitches are not
+counted.
 
 ===============  =========
 part             mW
 ===============  =========
-clock            34.2
-sequential       14.0
-combinational    6.9
+clock            32.6
+sequential       14.6
+combinational    7.5
 SRAM macros      48.6
-total            103.7
+total            103.3
 ===============  =========
 
-Leakage is 1.4 mW of the total.
+Leakage is 1.5 mW of the total.
 
 Keep-outs and routing
 ---------------------
 
-The abstract obstructs every layer from M1 to M9 from x = 0 to 396.414 um over
+The abstract obstructs every layer from M1 to M9 from x = 0 to 414.720 um over
 the full height of the die. The 4.32 um strip at the east edge of the die is
-left out, because nothing of the block lies there (its shapes end at
-396.414 um in eco-6's database). Route no chip signal over the block. Its own
+left out, because nothing of the block lies there (its shapes end at the core's
+east edge, 414.720 um, in run10's database). Route no chip signal over the block. Its own
 signals use M2 to M7, and its grid M1, M2 and M5 to M9. Join the supplies only
 at the M9 straps, from the bumps above them, and run no chip strap across the
 block on M9 or below. Connect each signal pin from outside the die edge on the
@@ -222,6 +217,13 @@ file                        contents
                             for both corners, since the kit has one rule set
 ==========================  =====================================================
 
+The abstract and the two timing models of release 1.0 are committed in
+``views/`` (``rebuild_engine.lef`` 74,331 bytes, ``rebuild_engine_SS.lib``
+426,508 bytes, ``rebuild_engine_FF.lib`` 424,891 bytes), generated by
+``flow/views.tcl`` from run10's final block; sign-off's rebuilt check holds
+them equal to the ones that a run builds again. The GDS (283 MB), netlist
+(19 MB) and SPEF (260 MB each) are built by ``make views`` and not committed.
+
 Each timing model is written in a session with only its own corner loaded,
 because with both corners loaded the fast model can take the slow
 clock-to-output, which would hide hold misses at the chip level. The models
@@ -229,7 +231,8 @@ leave the port drivers, derates and clock uncertainty out, so your own
 constraints add them. The models carry no early clock-to-output, only the
 late one.
 
-``make view_check`` timed eco-6's block and models at nine ports:
+``make view_check`` timed run10's block and models at nine ports (the views
+committed in ``views/``), with a tolerance of 2 ps:
 
 ===================================================  ==================  ==================
 figure                                               SS                  FF
@@ -237,19 +240,22 @@ figure                                               SS                  FF
 setup and hold at ``upd_valid``, ``upd_data[0]``,    within 0.01 ps      within 0.01 ps
 ``swap_ack``, ``tw_ready`` and ``cfg_addr[0]``
 (20 figures a corner)
-clock-to-output at ``tw_valid``, ``tw_data[0]``,     model 9.5 to        model 4.5 to
-``cfg_ack`` and ``cfg_rdata[0]`` (8 a corner)        11.7 ps late        5.1 ps late
-early clock-to-output, not in the model              13.9 to 28.1 ps     8.1 to 16.3 ps
+clock-to-output at ``tw_valid``, ``tw_data[0]``,     model 0.18 to       model 0.17 to
+``cfg_ack`` and ``cfg_rdata[0]`` (8 a corner)        0.25 ps early       0.25 ps early
+early clock-to-output, not in the model              15.2 to 222.3 ps    7.9 to 117.6 ps
                                                      below the late one  below the late one
 ===================================================  ==================  ==================
 
-The clock-to-output of eco-6's models counts the 3 fF output load twice, so
-the check fails on them with a tolerance of 2 ps. The late figure and that
-excess together put the engine's output data up to 40 ps later at SS and
-21 ps later at FF than its earliest arrival, which makes a hold check at the
-registers that the outputs reach optimistic by as much. Time those paths flat,
-with the engine's netlist and parasitics, or keep that margin. Flat timing
-across the block's boundary has not been run.
+The check passed on all 62 items, and failed on copies with the setup of
+``upd_valid`` moved by 10 ps and two north pins swapped
+(``make view_check_bad``). The early clock-to-output of ``tw_data[0]`` lies 196.9 to
+222.3 ps below the late one at SS and 114.9 to 117.6 ps at FF, between the
+shortest and the longest path from the group read pointer through the output
+multiplexer; ``tw_valid``, ``cfg_ack`` and ``cfg_rdata[0]`` differ by 7.9 to
+29.4 ps. A hold check at the registers that the outputs reach, made with the
+model, is optimistic by as much. Time those paths flat, with the engine's
+netlist and parasitics, or keep that margin. Flat timing across the block's
+boundary has not been run.
 
 Lookup pipeline
 ---------------
@@ -284,20 +290,12 @@ initialization. ``LEAKED_BLOCKS`` tells you how many.
 Open items
 ----------
 
-- The block is not signed off. Eco-6's sign-off failed on port skew and left
-  static IR drop and one router violation (M4 spacing at the link RAM) open.
-- The views are eco-6's, on the core sized from synthesis. The frozen outline
-  changes the die, every pin position, the north pitch, the M9 straps and the
-  feed points, so take the abstract, the models and the feed points again from
-  the next complete run.
-- The models' clock-to-output is 9.5 to 11.7 ps late at SS and 4.5 to 5.1 ps at
-  FF, and ``make view_check`` fails on them. The views stage must write the
-  models without the SDC's output load in the parasitics.
-- The models carry no early clock-to-output.
-- The table-write data registers stand 76.5 ps before the mean clock arrival
-  at SS (limit 45.5 ps) and 54.4 ps at TT.
-- Static drop on VDD is 3.22% against the block's 2%, which leaves the chip
-  less than its 3%. The corrected grid has not been measured on a routed block.
-- Power is an estimate that rests on typical-only SRAM views.
+- The models carry no early clock-to-output, only the late one; see Hand-off
+  views for the gap.
+- Power and the IR drop are estimates that rest on typical-only SRAM views
+  and assumed SRAM power.
 - The chip's total IR budget and its share for the chip level are taken from
   sign-off's default limit, not from a chip requirement.
+- Flat timing across the block's boundary has not been run.
+- The SRAM macros are black boxes in the block's DRC and LVS, taken as their
+  LEF pins.

@@ -174,6 +174,12 @@ run9           extracted, before ECO   +0.8      n/a       -0.7      n/a       n
                                                                                        9 slew violations
 run9 (ECO)     ECO route, 46 nets      n/a       n/a       n/a       n/a       n/a     5,433 after pass 0
                                                                                        (40 min); stopped
+run9           ECO through the flow    +12.1     0         +5.0      n/a       8       433 nets routed again,
+                                                                                       52 min, 38.8 GB
+run10          route repair            n/a       n/a       n/a       n/a       0       689 nets routed again,
+                                                                                       34 min, 35.1 GB
+run10          final, extracted        +12.1     0         +3.9      n/a       0       131,529 cells, 46.97%
+run10          sign-off                +12.1     0         +3.9      n/a       0       SIGNOFF PASS, both modes
 =============  ======================  ========  ========  ========  ========  ======  ==========================
 
 Records: ``sizing.rst`` (synth-1), ``place_1.rst`` (place-1), ``place_2.rst``
@@ -189,7 +195,8 @@ of the frozen RTL, and the trial eco-1 on its routed database) and
 and ``ir_1.rst`` (the static drop of route-4's grid), ``ir_2.rst``
 (ir-2), ``mem_1.rst`` (full5 and mem-1), ``rc_2.rst`` (rc-2, the causes of
 route-5's RC misses), ``route_6.rst`` (run6), ``grt_loss_1.rst`` (run6's
-loss to extraction, and eco-7), ``ir_3.rst`` (ir-3), ``route_7.rst`` (run7), ``route_8.rst`` (run8) and ``route_9.rst`` (run9). Runs
+loss to extraction, and eco-7), ``ir_3.rst`` (ir-3), ``route_7.rst`` (run7), ``route_8.rst`` (run8), ``route_9.rst`` (run9) and ``route_10.rst``
+(run10, run9's routed block through the route repair and sign-off). Runs
 cts-1 and route-1 used the placed database of place-2, cts-3 to cts-11 that
 of place-12, cts-12 that of route-2, drt-1 the global-route checkpoint of
 cts-12, and cts-14 the placed database of route-3. Runs cts-3, cts-4, cts-6, cts-7, cts-8, cts-10 and cts-11 were

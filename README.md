@@ -9,73 +9,74 @@ are freed once the lookup pipeline acknowledges the swap. The block is one flat
 level in ASAP7 at 1.1 GHz, with ten SRAM macros, built from SystemVerilog
 through the project's own Yosys and OpenROAD Tcl flow.
 
-**Status: not signed off.** The RTL is frozen at commit 87be668. The last
-run, run9, is a `make signoff` of commit a0b3f32 in a clone whose build
-folder started empty. It met every stage margin through global route (place
-+75.1 ps, clock tree +48.3 ps, global route +42.4 ps with hold +12.0 ps at
-FF, no overflow) and was routed once, in full, in 2 h 32 min at a 36.2 GB
-peak with no router violation. Extracted, it read +0.8 ps of setup at SS but
--0.7 ps of hold at FF and 9 slew violations, so its ECO (18 hold buffers,
-5 slew buffers, 11 threshold swaps) routed again; the router's first pass
-over the whole die took 40 minutes and left 5,433 violations, as many on M1
-and M2 as in run8's larger ECO, and the ECO was stopped. The cause, the kept
-clock wires checked under the clock tree's wider spacing rules, is now
-handled in the ECO stage (`runs/route_9.rst`). Run again through the flow
-with that change, run9's ECO routed 433 nets in 52 minutes (after one
-DRT-1231 stop) and left 8 router violations; its final block extracts at
-+12.1 ps of setup at SS and +5.0 ps of hold at FF, at 46.97% utilization.
-It has no sign-off verdict yet. Run8 met clock
-slew and port-register skew on its routed block by sign-off's clock check,
-so nothing stays pending. RC correlation (requirement 9) stays missed after
-three attempts. The last run through sign-off is eco-6, of the earlier
-frozen RTL (`runs/status_eco_6.rst`).
+**Status: release 1.0. Sign-off passes (exit criterion E1); the RC
+correlation of requirement 9 is missed (E2), so not every exit criterion is
+met.** The RTL is frozen at commit 87be668. Run10's sign-off run ended in
+SIGNOFF PASS in both modes (29 checks passed; frozen, antenna, levels,
+faults and record not applicable), at 1.1 GHz, with no margin override and
+nothing pending, and every stage margin of requirement 10 holds. Run10 is
+not one clean rebuild: its stages up to the ECO are run9's (`make signoff`
+of commit a0b3f32 in a clone whose build folder started empty, carried over
+by content stamps, since their inputs are unchanged), and its route repair,
+final stage, views and sign-off run come from `make signoff` of commits
+d86731f and cd91b13 (`runs/route_10.rst`). The release run
+(`signoff run --release`) on the same database is recorded in
+`runs/route_10.rst`. The RC correlation, missed after three attempts, is
+listed under Open items. It is a check of the project, not of sign-off, and
+has no row in `signoff/pending`: sign-off rejects a row under the block's
+name that names no sign-off check, and a row under another name was not
+tried in a release run.
 
-![routed layout of eco-6, cells by unit](runs/eco_6.png)
+![routed layout of run10, cells by unit](runs/route_10.png)
 
 ## Targets and results
 
-| target | requirement | measured | run |
-|---|---|---|---|
-| update interval, chunks of up to 64 runs | at most 10 cycles | 9.96 cycles | bench `+test=workload` |
-| two-chunk alternation | at most 10 cycles | 9.86 cycles | bench `+test=hazard` |
-| three-chunk rotation | at most 10 cycles | 9.9 cycles | bench `+test=hazard` |
-| update interval, full chunks | at most 18 cycles | 17.55 cycles | bench `+test=full` |
-| latency, acceptance to swap | at most 40 cycles | 38 cycles | bench `+test=latency` |
-| link-RAM accesses per update | 8 on average (plan) | 1.75 | bench `+test=workload` |
-| testbench | every run passes | 16 of 16 items pass, with the sub-cases of design review C9 to C15 in the review run | `make bench` of commit 43df3a6 |
-| gate-level simulation | every run passes | 24 of 24 items pass | eco-6 sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | CI of commit d98873d |
-| coverage | 90% of lines and branches | 99.90% of lines, 99.61% of branches | CI of commit d98873d |
-| setup at SS after placement | margin of 70 ps | +75.1 ps | run9 |
-| setup at SS after the clock tree | margin of 40 ps | +48.3 ps | run9 |
-| setup at SS at global route | margin of 20 ps | +42.4 ps | run9 |
-| hold at FF at global route | met | +12.0 ps | run9 |
-| global-route overflow | none | 0 on every layer | run9 |
-| detailed route | no violation | 0 by the router's count, one full route in 2 h 32 min at 36.2 GB peak | run9 |
-| setup after extraction, func | margin of 0 | SS +16.1 ps, TNS 0; TT +148.3 ps; FF +208.5 ps | eco-6 sign-off |
-| hold after extraction, func | met | FF +0.8 ps, SS +13.9 ps, TT +9.3 ps | eco-6 sign-off |
-| setup after extraction, shift | margin of 0 | SS +7,167.4 ps, TT +7,262.8 ps, FF +7,315.2 ps | eco-6 sign-off |
-| hold after extraction, shift | met | FF +0.8 ps, SS +13.9 ps, TT +9.3 ps | eco-6 sign-off |
-| LVS, RTL comparison, equivalence | pass | pass | eco-6 sign-off |
-| port registers' clock skew | within 5% of the period (45.5 ps) of the mean | 15.6 ps at SS, 13.1 ps at TT, 11.4 ps at FF, 0 of 650 over | run8 before its ECO (sign-off's clock check) |
-| clock slew | at most 60 ps | 43.1 ps at TT, no pin over | run8 before its ECO (sign-off's clock check) |
-| static IR drop | at most 2% | VDD 1.93% (13.5 mV), VSS 1.86% on the present grid | run6 before its ECO (`runs/ir_3.rst`) |
-| DRC | clean | 0 judged markers in the windows that the deck ran on; 97,026 more in 18 rules that stock blocks break too, not judged | eco-6 sign-off |
-| routing rules | clean | clean | run7 before its ECO (sign-off's routing check) |
-| slew | at most 320 ps at SS | met (13 of 13 electrical items) | eco-6 sign-off |
-| RC correlation at global route | 95% of nets over 2 fF within 10%; 200 worst slacks within 20 ps | 77.4% of 48,757 nets; 99 of 200, up to 61.8 ps, against the full route before any ECO (missed; 21.1% of nets miss on coupling, `runs/rc_2.rst`) | run6 |
-| scan shift, final netlist | every chain shifts | 8 of 8 chains, 64 bits each | eco-6 (`make signoff`) |
-| four-state reset | no control output unknown | 5 of 5 known | eco-6 (`make signoff`) |
-| power | reported | 103.68 mW (workload run; SRAM power only as their views state, an estimate) | eco-6 sign-off |
-| utilization | 46% | 46.96% at global route on the frozen outline | run9 |
-| SLVT share | at most 25% of cells | 0.9% (1,054 cells) | eco-6 |
-| cells | about 50,000 (estimate), 100,000 ceiling | 131,504 at global route, taps included; eco-6: 121,528 placed, plus taps | run9, eco-6 sign-off |
-| outline | 2:1, long edge north | core 392.1 x 196.0 um built in eco-6; frozen 410.4 x 205.2 um, die 419.04 x 209.52 um (87,797 um2), built from route-5 on | eco-6, route-5 |
+Figures of run10 unless another source is named. Sign-off figures are
+`signoff run` with extracted parasitics, in the functional (func) and scan
+shift (shift) modes.
 
-The CI figures come from `.ci/run` on clean clones of commits c6623e4,
-30f62e2 and d98873d, which gave the same figures (`signoff run --only lock,design,bench`,
-`--only mutants` and `--only coverage`). The surviving mutant is listed under Open items.
-SLOTS_PER_BEAT is 32.
+| target | requirement | measured | source |
+|---|---|---|---|
+| update interval, chunks of up to 64 runs | at most 10 cycles | 9.96 cycles | run10 sign-off (bench) |
+| two-chunk alternation | at most 10 cycles | 9.86 cycles | run10 sign-off (bench) |
+| three-chunk rotation | at most 10 cycles | 9.9 cycles | run10 sign-off (bench) |
+| update interval, full chunks | at most 18 cycles | 17.55 cycles | run10 sign-off (bench) |
+| latency, acceptance to swap | at most 40 cycles | 38 cycles | run10 sign-off (bench) |
+| link-RAM accesses per update | 8 on average (plan) | 1.75 | run10 sign-off (bench) |
+| testbench | every run passes | 16 of 16 items | run10 sign-off |
+| gate-level simulation | every run passes | 24 of 24 items, synthesized and final netlist | run10 sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | run10 sign-off |
+| coverage | 90% of lines and branches | 99.90% of lines, 99.61% of branches | run10 sign-off |
+| setup at SS after placement | margin of 70 ps | +75.1 ps | run10 (run9's stage) |
+| setup at SS after the clock tree | margin of 40 ps | +48.3 ps | run10 (run9's stage) |
+| setup at SS at global route | margin of 20 ps | +42.4 ps; hold +12.0 ps at FF | run10 (run9's stage) |
+| global-route overflow | none | 0 on every layer | run10 (run9's stage) |
+| setup after extraction, func | margin of 0 | WNS +12.1 ps at SS, TNS 0; +171.6 ps at TT; +237.6 ps at FF | run10 sign-off |
+| hold after extraction, func | met | +3.9 ps at FF, +15.9 ps at SS, +9.7 ps at TT | run10 sign-off |
+| setup after extraction, shift | margin of 0 | +7,160.0 ps at SS, TNS 0; +7,257.4 ps at TT; +7,313.4 ps at FF | run10 sign-off |
+| hold after extraction, shift | met | +3.9 ps at FF, +15.9 ps at SS, +9.7 ps at TT | run10 sign-off |
+| port registers' clock skew | within 45.5 ps of the mean | clk_core 15.9 ps at SS, 13.6 ps at TT, 11.4 ps at FF (650 registers); clk_cfg 14.7, 13.4, 12.7 ps (68) | run10 sign-off |
+| clock slew | at most 60 ps | 45.6 ps at TT | run10 sign-off |
+| slew and capacitance | Liberty's limits | 0 pins over; worst slew 302.7 ps at SS (limit 320) | run10 sign-off |
+| static IR drop | at most 2% | VDD 1.93% (13.5 mV), VSS 1.86% (13.0 mV) | run10 sign-off |
+| routing rules | clean | 0 violations, 0 opens, 0 shorts; 1,135,548 um of wire, 1,396,857 vias | run10 sign-off |
+| DRC | clean | 0 judged markers on 177 of 882 windows; 108,138 more in 18 rules that stock blocks break too, not judged | run10 sign-off |
+| LVS, RTL comparison, equivalence | pass | pass (7, 6 and 6 items; compared with scan_en = 0) | run10 sign-off |
+| scan shift, final netlist | every chain shifts | 8 of 8 chains, 64 bits each | run10 (`make scan_shift`) |
+| four-state reset | no control output unknown | 5 of 5 known within 200 core cycles after reset (synthesized netlist) | run10 (`make four_state`) |
+| timing models and abstract | agree with the block | 62 of 62 items within 2 ps; fails on the damaged copies | run10 (`make view_check`, `make view_check_bad`) |
+| RC correlation at global route | 95% of nets over 2 fF within 10%; 200 worst slacks within 20 ps | 77.5% of 49,532 nets; 122 of 200, up to 66.4 ps (missed; 21.0% of nets miss on coupling) | run10 (`make rc_correlation`, run9's route) |
+| power | reported | 103.3 mW at TT on the workload run (SRAM power only as their views and the assumed figures state, an estimate) | run10 sign-off |
+| utilization | 46%, floorplan check 45 to 47% | 46.97% | run10 sign-off, floorplan check |
+| SLVT share | at most 25% of cells | 1.3% (1,764 cells) | run10 final stage |
+| cells | about 50,000 (estimate), 100,000 ceiling in the limits | 131,529 placed with taps; 101,310 logic cells by sign-off's count (limit 150,000) | run10 sign-off |
+| outline | 2:1, long edge north | die 419.04 x 209.52 um (87,797 um2), core 410.4 x 205.2 um | run10 sign-off |
+| flow time | a clean `make signoff` under 6 h, no stage above 40 GB | stages 4 h 52 min (17,507 s, summed from each stage's log), sign-off run 64 min: 5 h 56 min, not as one continuous run; peak 38.8 GB (ECO) | run10 and run9 logs |
+
+`runs/signoff.csv` holds run10's main figures, as `signoff run --record`
+wrote them in `make signoff SIGNOFF_ARGS=--record`; it is generated, and is
+renewed only by such a run. The worst setup and hold paths of run10 are in
+`runs/route_10_paths.txt`.
 
 ## RTL freeze
 
@@ -100,57 +101,50 @@ gives a core of 410.400 x 205.200 um and a die of 419.040 x 209.520 um
 core sized from the synthesized area (392.1 x 196.0 um). The floorplan script
 now builds the frozen outline (`flow/outline.tcl`), first in run route-5.
 
-`runs/signoff.csv` holds the main figures of route-4's sign-off run, as
-`signoff run --record` wrote them (`make signoff SIGNOFF_ARGS=--record`); it
-is generated, and is renewed only by such a run.
-
 ## Open items
 
-- No run of the frozen RTL has been through sign-off. Run8 and run9 were
-  each routed once in full; both ECOs were stopped in their routes
-  (`runs/route_8.rst`, `runs/route_9.rst`).
-- The ECO routes again only the nets that it touched. Its router's passes
-  over the whole die (about 40 minutes and 38 GB each in run8 and run9)
-  came from the kept clock wires: read back under the clock tree's
-  non-default rules of wider spacing, they gave about 5,000 M1 and M2
-  spacing markers that the router cannot clear. The ECO now takes those
-  rules off the nets whose wires it keeps; on run9's ECO database that made
-  the first pass 8.5 minutes with 358 violations and the second leave 8
-  (`runs/route_9.rst`). The router still stops with DRT-1231 on pins of
-  registers that the repair left alone (run7, run8, and run9's trial, on a
-  scan-enable pin); the fallback takes up the wires around such a pin and
-  routes again. Through the flow, run9's ECO then ended with 8 router
-  violations (5 spacing on M3 between one net and a VSS strap, 3 on two
-  `scan_en` leaves near the stop pin), not yet read further.
-- Run9's extraction missed hold by 0.7 ps and slew on 9 pins although global
-  route held 12 ps of hold room and a 15% slew margin: the endpoints that end
-  under 3 ps lost 13.9 to 18.8 ps of hold, three slew violations stood
-  already at the end of global route, after its slew repair, and six lie on
-  one `scan_en` leaf whose extracted slew is 1.44 times the estimate. Setup
-  lost 41.6 ps (run8: 30.1 ps). Utilization at global route, 46.96%, leaves
-  0.04 points below the floorplan check's 47%.
-- Between global route and extraction, setup lost 46 ps in run6, on the
-  stall register `datapath_enable`'s fanout into the slot expander's
-  history clock-gate enables (`runs/grt_loss_1.rst`). Replicating that
-  register in the RTL is the fix at the cause; the RTL is frozen. Run7 lost
-  28 ps, with its worst extracted endpoint in the command intake
-  (`count_bitmap[60]`), run8 30.1 ps and run9 41.6 ps, with theirs in the
-  chunk reader's `aligned_entries`; those losses are not yet broken down.
-- RC correlation misses requirement 9 (77.4% of nets and 99 of 200 slacks on
-  run6's full route). Of the missed nets, 93% follow their global route in
-  length and layer and miss on capacitance per length, from the wires beside
-  them, and no set of per-layer values fitted to route-5 brings more than
-  78.2% within 10% (`runs/rc_2.rst`). It is listed as missed after three
-  attempts.
-- The cell count, 131,504 at run9's global route with taps, is 2.6 times the
-  estimate; sign-off's size check counts the logic cells within its limit.
+- RC correlation (requirement 9) is missed: 77.5% of 49,532 nets within 10%
+  and 122 of 200 slacks within 20 ps on run9's full route before the ECO
+  (run10's `make rc_correlation`); by `make rc_causes`, 10,408 nets (21.0%)
+  miss on coupling and 734 on short nets or a changed layer. In run6's
+  records, 93% of the missed nets followed their global route in length and
+  layer, and no set of per-layer values fitted to route-5 brings more than
+  78.2% within 10% (`runs/rc_2.rst`). It is listed as
+  missed after three attempts; `make signoff` therefore exits with an error
+  although sign-off passes.
+- Losses from global route to extraction are larger than the global-route
+  targets allow for: setup lost 41.6 ps in run9 (run8 30.1 ps), hold on
+  long-wire paths up to 18.8 ps against 12 ps of room, and the extracted slew
+  of `scan_en` leaves up to 1.44 times the estimate, so the ECO repairs and
+  routes again, and the route repair fixed a slew that the ECO's own repair
+  left (`runs/route_9.rst`, `runs/route_10.rst`). Global route's second slew
+  repair, which cleared run9's three slew pins at global route in a trial, is
+  not in the flow.
+- The ECO's router stops with DRT-1231 on scan-enable pins of registers that
+  its repair left alone (run7, run8, run9); the fallback takes up the wires
+  around the pin and routes again, about 25 minutes each time. The cause is
+  not found.
+- The flow's time: the stages and the sign-off run of run10 add up to 5 h
+  56 min, 4 minutes under the six-hour target, but were run in parts over
+  three sessions, and the route repair ran beside another sign-off run.
+- Utilization is 46.97% against the floorplan check's upper bound of 47%.
+- Between global route and extraction, setup lost 46 ps in run6 on the stall
+  register `datapath_enable`'s fanout (`runs/grt_loss_1.rst`); replicating it
+  in the RTL is the fix at the cause, not done, since the RTL is frozen.
+  Run10's worst setup path is in the command intake (`count_bank[1]` to
+  `count_bitmap[73]`, +12.1 ps).
+- The cell count, 131,529 placed with taps, is 2.6 times the estimate of
+  about 50,000; sign-off's size check counts 101,310 logic cells, within its
+  limit of 150,000.
 - One mutant survives: `stored_order == 3'(order)` stuck at 1 in the
   allocator's order-0 flag bank, which writes a flag only inside a free,
   listed block, where no free of that word can follow. By that reasoning it
   cannot be seen at the ports; it is not proven.
-- The timing models' early clock-to-output is not in the Liberty views, so a
-  hold check at the chip level against the block's outputs is optimistic
-  (see the integration notes).
+- The timing models carry no early clock-to-output, so a hold check at the
+  chip level against the block's outputs is optimistic (see the integration
+  notes).
+- DRC ran on 177 of the die's 882 windows, as sign-off draws them, and the
+  SRAM macros are black boxes taken as their LEF pins.
 - The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Documents
@@ -176,16 +170,18 @@ coverage through sign-off
 of the synthesized netlist with its damaged copy, and the floorplan check. On
 a clean clone with an empty build folder and an empty home folder it took
 16 to 24 minutes (commits c6623e4, 30f62e2 and d98873d) on 15 threads at low
-priority beside other runs, and 38 minutes (commit 6f0e0d0) beside a full
-detailed route on fourteen threads.
+priority beside other runs, 38 minutes (commit 6f0e0d0) beside a full
+detailed route on fourteen threads, and 31 minutes (commit cd91b13, the
+commit of run10's sign-off run) beside that sign-off run.
 
 Other targets:
 
 | command | what it does |
 |---|---|
 | `make place` | synthesis, floorplan, power grid, global placement, scan stitching and placement |
-| `make final` | clock tree, global route, one full detailed route, the timing and electrical ECO, fill, extraction and GDS |
+| `make final` | clock tree, global route, one full detailed route, the timing and electrical ECO, the route repair, fill, extraction and GDS |
 | `make eco` | the ECO stage alone on `5_route.odb`: extraction in a session of its own, then repair with unchanged cells locked, and a route of the touched nets only |
+| `make route_repair` | repairs the router violations and the slew and capacitance violations that the ECO's route left, and routes only the nets around them |
 | `make test_checks DB=...` | the floorplan and flow checks on damaged copies of a placed database |
 | `make view_check`, `make view_check_bad` | hold the timing models and the abstract to the routed block, and see the check fail on damaged copies |
 | `make rc_causes` | sorts the RC correlation's misses by cause |
