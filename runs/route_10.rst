@@ -194,3 +194,16 @@ hold path at FF of ``clk_core`` from the final stage's report.
   flip-flops; 27,221 scan flip-flops, all on chains; simulated in 1,086 s.
 - Four-state reset on the synthesized netlist: 5 of 5 control outputs known
   within 200 core cycles after reset.
+
+Release run
+-----------
+
+``signoff run signoff/rebuild_engine.toml --release -j 14`` on commit
+3bf78df (cd91b13 with ``runs/signoff.csv`` from the sign-off run above), on
+the same database and build, with its own output folder: **SIGNOFF PASS**
+with the release bars, 30 checks passed, frozen, antenna, levels and faults
+not applicable; its record check found the run's 23 main figures within 2%
+of ``runs/signoff.csv``. It took 66 minutes (3,976 s to its last check),
+partly beside the first stages of a clean run of the release commit's flow.
+Release 1.0 is the commit that records this result; it differs from 3bf78df
+in documents only.

@@ -20,9 +20,11 @@ of commit a0b3f32 in a clone whose build folder started empty, carried over
 by content stamps, since their inputs are unchanged), and its route repair,
 final stage, views and sign-off run come from `make signoff` of commits
 d86731f and cd91b13 (`runs/route_10.rst`). The release run
-(`signoff run --release`) on the same database is recorded in
-`runs/route_10.rst`. The RC correlation, missed after three attempts, is
-listed under Open items. It is a check of the project, not of sign-off, and
+(`signoff run --release` of commit 3bf78df on the same database) ended in
+SIGNOFF PASS with the release bars, 30 checks passed, its record check
+within 2% of `runs/signoff.csv`. Release 1.0 is the commit that states this;
+it differs from 3bf78df in documents only. The RC correlation, missed after
+three attempts, is listed under Open items. It is a check of the project, not of sign-off, and
 has no row in `signoff/pending`: sign-off rejects a row under the block's
 name that names no sign-off check, and a row under another name was not
 tried in a release run.
@@ -126,7 +128,10 @@ now builds the frozen outline (`flow/outline.tcl`), first in run route-5.
   not found.
 - The flow's time: the stages and the sign-off run of run10 add up to 5 h
   56 min, 4 minutes under the six-hour target, but were run in parts over
-  three sessions, and the route repair ran beside another sign-off run.
+  three sessions, and the route repair ran beside another sign-off run. A
+  clean `make signoff` of the release's code in a clone with an empty build
+  folder (run11, commit 505cdb2) was started and has not ended, so the
+  release commit has not yet been built from a clean checkout in one run.
 - Utilization is 46.97% against the floorplan check's upper bound of 47%.
 - Between global route and extraction, setup lost 46 ps in run6 on the stall
   register `datapath_enable`'s fanout (`runs/grt_loss_1.rst`); replicating it
