@@ -109,6 +109,22 @@ view_check:
 view_check_bad:
 	$(VIEW_CHECK) OUT=build/checks/view_check_bad DAMAGE=1 tclsh checks/view_check.tcl
 
+# Surviving allocator mutant against the original
+#
+# mutant_proof fails when the outputs differ and also when the induction does
+# not close. mutant_proof_bad checks the caught mutant on the same line and
+# passes only when the bounded check finds the difference.
+.PHONY: mutant_proof mutant_proof_bad
+
+mutant_proof:
+	@mkdir -p build/formal
+	tests/formal/mutant_proof.sh 330 "stored_order == 3'(order)" "(order == 0 || stored_order == 3'(order))"
+
+mutant_proof_bad:
+	@mkdir -p build/formal
+	! tests/formal/mutant_proof.sh 330 "write_index[INDEX_BITS-1:5] == (INDEX_BITS-5)'(group)" "(order == 0 || write_index[INDEX_BITS-1:5] == (INDEX_BITS-5)'(group))"
+	grep -q "DONE (FAIL" build/formal/proof_bmc.log
+
 # Continuous integration
 #
 # The mutant run takes about 5 minutes on 4 threads and coverage under a
