@@ -9,7 +9,8 @@ to work as the interface description says.
 
 Figures below come from run10, the run that sign-off judged, on its routed
 database, its sign-off run and its hand-off views, unless another run is
-named.
+named. Run11, a clean rebuild of the same code, gave the same databases,
+reports and views, and its sign-off run the same figures.
 
 Placement
 ---------

@@ -171,8 +171,9 @@ is the highest.
 Worst paths
 -----------
 
-``runs/route_10_paths.txt`` holds the worst setup path at SS and the worst
-hold path at FF of ``clk_core`` from the final stage's report.
+``runs/route_11_paths.txt`` holds the worst setup path at SS and the worst
+hold path at FF of ``clk_core`` from the final stage's report, which is the
+same in run10 and run11 (as is the layout picture, ``runs/route_11.png``).
 
 - Setup, +12.1 ps at SS: the command intake's ``count_bank[1]`` to
   ``count_bitmap[73]``. The bank select fans out through an inverter and a

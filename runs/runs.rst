@@ -180,6 +180,9 @@ run10          route repair            n/a       n/a       n/a       n/a       0
                                                                                        34 min, 35.1 GB
 run10          final, extracted        +12.1     0         +3.9      n/a       0       131,529 cells, 46.97%
 run10          sign-off                +12.1     0         +3.9      n/a       0       SIGNOFF PASS, both modes
+run11          clean rebuild, through  +12.1     0         +3.9      n/a       0       every stage as in run9 and
+               sign-off                                                                run10; SIGNOFF PASS, both
+                                                                                       modes; 5 h 13 min of stages
 =============  ======================  ========  ========  ========  ========  ======  ==========================
 
 Records: ``sizing.rst`` (synth-1), ``place_1.rst`` (place-1), ``place_2.rst``
@@ -195,8 +198,9 @@ of the frozen RTL, and the trial eco-1 on its routed database) and
 and ``ir_1.rst`` (the static drop of route-4's grid), ``ir_2.rst``
 (ir-2), ``mem_1.rst`` (full5 and mem-1), ``rc_2.rst`` (rc-2, the causes of
 route-5's RC misses), ``route_6.rst`` (run6), ``grt_loss_1.rst`` (run6's
-loss to extraction, and eco-7), ``ir_3.rst`` (ir-3), ``route_7.rst`` (run7), ``route_8.rst`` (run8), ``route_9.rst`` (run9) and ``route_10.rst``
-(run10, run9's routed block through the route repair and sign-off). Runs
+loss to extraction, and eco-7), ``ir_3.rst`` (ir-3), ``route_7.rst`` (run7), ``route_8.rst`` (run8), ``route_9.rst`` (run9), ``route_10.rst``
+(run10, run9's routed block through the route repair and sign-off) and
+``route_11.rst`` (run11, the clean rebuild of release 1.0). Runs
 cts-1 and route-1 used the placed database of place-2, cts-3 to cts-11 that
 of place-12, cts-12 that of route-2, drt-1 the global-route checkpoint of
 cts-12, and cts-14 the placed database of route-3. Runs cts-3, cts-4, cts-6, cts-7, cts-8, cts-10 and cts-11 were

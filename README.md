@@ -9,76 +9,77 @@ are freed once the lookup pipeline acknowledges the swap. The block is one flat
 level in ASAP7 at 1.1 GHz, with ten SRAM macros, built from SystemVerilog
 through the project's own Yosys and OpenROAD Tcl flow.
 
-**Status: release 1.0. Sign-off passes (exit criterion E1); the RC
-correlation of requirement 9 is missed (E2), so not every exit criterion is
-met.** The RTL is frozen at commit 87be668. Run10's sign-off run ended in
-SIGNOFF PASS in both modes (29 checks passed; frozen, antenna, levels,
-faults and record not applicable), at 1.1 GHz, with no margin override and
-nothing pending, and every stage margin of requirement 10 holds. Run10 is
-not one clean rebuild: its stages up to the ECO are run9's (`make signoff`
-of commit a0b3f32 in a clone whose build folder started empty, carried over
-by content stamps, since their inputs are unchanged), and its route repair,
-final stage, views and sign-off run come from `make signoff` of commits
-d86731f and cd91b13 (`runs/route_10.rst`). The release run
-(`signoff run --release` of commit 3bf78df on the same database) ended in
-SIGNOFF PASS with the release bars, 30 checks passed, its record check
-within 2% of `runs/signoff.csv`. Release 1.0 is the commit that states this;
-it differs from 3bf78df in documents only. The RC correlation, missed after
-three attempts, is listed under Open items. It is a check of the project, not of sign-off, and
-has no row in `signoff/pending`: sign-off rejects a row under the block's
-name that names no sign-off check, and a row under another name was not
-tried in a release run.
+**Status: release 1.0, not signed off.** Sign-off passes (exit criterion
+E1), but the RC correlation of requirement 9 (E2) is missed after three
+attempts, and the design counts as signed off only when sign-off and the
+project's own checks pass on the same run. The miss stands in
+`signoff/pending` under the project's key `rc_correlation`. The RTL is
+frozen at commit 87be668.
 
-![routed layout of run10, cells by unit](runs/route_10.png)
+Run11 is one clean `make signoff` of the release's code: a fresh clone with
+an empty build folder rebuilt every stage from the committed files, from
+the technology set-up to the views, and its sign-off run (with `--record`)
+ended in SIGNOFF PASS in both modes (29 checks passed; frozen, antenna,
+levels, faults and record not applicable), at 1.1 GHz, with no margin
+override. Every stage margin of requirement 10 holds. The run was made in
+three parts, because a session of the machine ended in its detailed route
+(`runs/route_11.rst`). Its stages reproduced run9's and run10's databases
+stage by stage, and its views equal the committed ones. Release 1.0 is
+commit 6b4e5a3. The release run (`signoff run --release` of commit 3bf78df
+on run10's database, before the RC correlation was listed in
+`signoff/pending`) ended in SIGNOFF PASS with the release bars, 30 checks
+passed, its record check within 2% of `runs/signoff.csv`.
+
+![routed layout of run11, cells by unit](runs/route_11.png)
 
 ## Targets and results
 
-Figures of run10 unless another source is named. Sign-off figures are
+Figures of run11 unless another source is named. Sign-off figures are
 `signoff run` with extracted parasitics, in the functional (func) and scan
 shift (shift) modes.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| update interval, chunks of up to 64 runs | at most 10 cycles | 9.96 cycles | run10 sign-off (bench) |
-| two-chunk alternation | at most 10 cycles | 9.86 cycles | run10 sign-off (bench) |
-| three-chunk rotation | at most 10 cycles | 9.9 cycles | run10 sign-off (bench) |
-| update interval, full chunks | at most 18 cycles | 17.55 cycles | run10 sign-off (bench) |
-| latency, acceptance to swap | at most 40 cycles | 38 cycles | run10 sign-off (bench) |
-| link-RAM accesses per update | 8 on average (plan) | 1.75 | run10 sign-off (bench) |
-| testbench | every run passes | 16 of 16 items | run10 sign-off |
-| gate-level simulation | every run passes | 24 of 24 items, synthesized and final netlist | run10 sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | run10 sign-off |
-| coverage | 90% of lines and branches | 99.90% of lines, 99.61% of branches | run10 sign-off |
-| setup at SS after placement | margin of 70 ps | +75.1 ps | run10 (run9's stage) |
-| setup at SS after the clock tree | margin of 40 ps | +48.3 ps | run10 (run9's stage) |
-| setup at SS at global route | margin of 20 ps | +42.4 ps; hold +12.0 ps at FF | run10 (run9's stage) |
-| global-route overflow | none | 0 on every layer | run10 (run9's stage) |
-| setup after extraction, func | margin of 0 | WNS +12.1 ps at SS, TNS 0; +171.6 ps at TT; +237.6 ps at FF | run10 sign-off |
-| hold after extraction, func | met | +3.9 ps at FF, +15.9 ps at SS, +9.7 ps at TT | run10 sign-off |
-| setup after extraction, shift | margin of 0 | +7,160.0 ps at SS, TNS 0; +7,257.4 ps at TT; +7,313.4 ps at FF | run10 sign-off |
-| hold after extraction, shift | met | +3.9 ps at FF, +15.9 ps at SS, +9.7 ps at TT | run10 sign-off |
-| port registers' clock skew | within 45.5 ps of the mean | clk_core 15.9 ps at SS, 13.6 ps at TT, 11.4 ps at FF (650 registers); clk_cfg 14.7, 13.4, 12.7 ps (68) | run10 sign-off |
-| clock slew | at most 60 ps | 45.6 ps at TT | run10 sign-off |
-| slew and capacitance | Liberty's limits | 0 pins over; worst slew 302.7 ps at SS (limit 320) | run10 sign-off |
-| static IR drop | at most 2% | VDD 1.93% (13.5 mV), VSS 1.86% (13.0 mV) | run10 sign-off |
-| routing rules | clean | 0 violations, 0 opens, 0 shorts; 1,135,548 um of wire, 1,396,857 vias | run10 sign-off |
-| DRC | clean | 0 judged markers on 177 of 882 windows; 108,138 more in 18 rules that stock blocks break too, not judged | run10 sign-off |
-| LVS, RTL comparison, equivalence | pass | pass (7, 6 and 6 items; compared with scan_en = 0) | run10 sign-off |
-| scan shift, final netlist | every chain shifts | 8 of 8 chains, 64 bits each | run10 (`make scan_shift`) |
-| four-state reset | no control output unknown | 5 of 5 known within 200 core cycles after reset (synthesized netlist) | run10 (`make four_state`) |
-| timing models and abstract | agree with the block | 62 of 62 items within 2 ps; fails on the damaged copies | run10 (`make view_check`, `make view_check_bad`) |
-| RC correlation at global route | 95% of nets over 2 fF within 10%; 200 worst slacks within 20 ps | 77.5% of 49,532 nets; 122 of 200, up to 66.4 ps (missed; 21.0% of nets miss on coupling) | run10 (`make rc_correlation`, run9's route) |
-| power | reported | 103.3 mW at TT on the workload run (SRAM power only as their views and the assumed figures state, an estimate) | run10 sign-off |
-| utilization | 46%, floorplan check 45 to 47% | 46.97% | run10 sign-off, floorplan check |
-| SLVT share | at most 25% of cells | 1.3% (1,764 cells) | run10 final stage |
-| cells | about 50,000 (estimate), 100,000 ceiling in the limits | 131,529 placed with taps; 101,310 logic cells by sign-off's count (limit 150,000) | run10 sign-off |
-| outline | 2:1, long edge north | die 419.04 x 209.52 um (87,797 um2), core 410.4 x 205.2 um | run10 sign-off |
-| flow time | a clean `make signoff` under 6 h, no stage above 40 GB | stages 4 h 52 min (17,507 s, summed from each stage's log), sign-off run 64 min: 5 h 56 min, not as one continuous run; peak 38.8 GB (ECO) | run10 and run9 logs |
+| update interval, chunks of up to 64 runs | at most 10 cycles | 9.96 cycles | run11 sign-off (bench) |
+| two-chunk alternation | at most 10 cycles | 9.86 cycles | run11 sign-off (bench) |
+| three-chunk rotation | at most 10 cycles | 9.9 cycles | run11 sign-off (bench) |
+| update interval, full chunks | at most 18 cycles | 17.55 cycles | run11 sign-off (bench) |
+| latency, acceptance to swap | at most 40 cycles | 38 cycles | run11 sign-off (bench) |
+| link-RAM accesses per update | 8 on average (plan) | 1.75 | run11 sign-off (bench) |
+| testbench | every run passes | 16 of 16 items | run11 sign-off |
+| gate-level simulation | every run passes | 24 of 24 items, synthesized and final netlist | run11 sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | run11 sign-off |
+| coverage | 90% of lines and branches | 99.90% of lines, 99.61% of branches | run11 sign-off |
+| setup at SS after placement | margin of 70 ps | +75.1 ps | run11 |
+| setup at SS after the clock tree | margin of 40 ps | +48.3 ps | run11 |
+| setup at SS at global route | margin of 20 ps | +42.4 ps; hold +12.0 ps at FF | run11 |
+| global-route overflow | none | 0 on every layer | run11 |
+| setup after extraction, func | margin of 0 | WNS +12.1 ps at SS, TNS 0; +171.6 ps at TT; +237.6 ps at FF | run11 sign-off |
+| hold after extraction, func | met | +3.9 ps at FF, +15.9 ps at SS, +9.7 ps at TT | run11 sign-off |
+| setup after extraction, shift | margin of 0 | +7,160.0 ps at SS, TNS 0; +7,257.4 ps at TT; +7,313.4 ps at FF | run11 sign-off |
+| hold after extraction, shift | met | +3.9 ps at FF, +15.9 ps at SS, +9.7 ps at TT | run11 sign-off |
+| port registers' clock skew | within 45.5 ps of the mean | clk_core 15.9 ps at SS, 13.6 ps at TT, 11.4 ps at FF (650 registers); clk_cfg 14.7, 13.4, 12.7 ps (68) | run11 sign-off |
+| clock slew | at most 60 ps | 45.6 ps at TT | run11 sign-off |
+| slew and capacitance | Liberty's limits | 0 pins over; worst slew 302.7 ps at SS (limit 320) | run11 sign-off |
+| static IR drop | at most 2% | VDD 1.93% (13.5 mV), VSS 1.86% (13.0 mV) | run11 sign-off |
+| routing rules | clean | 0 violations, 0 opens, 0 shorts; 1,135,548 um of wire, 1,396,857 vias | run11 sign-off |
+| DRC | clean | 0 judged markers on 177 of 882 windows; 108,138 more in 18 rules that stock blocks break too, not judged | run11 sign-off |
+| LVS, RTL comparison, equivalence | pass | pass (7, 6 and 6 items; compared with scan_en = 0) | run11 sign-off |
+| scan shift, final netlist | every chain shifts | 8 of 8 chains, 64 bits each | run11 (`make scan_shift`) |
+| four-state reset | no control output unknown | 5 of 5 known within 200 core cycles after reset (synthesized netlist) | run11 (`make four_state`) |
+| timing models and abstract | agree with the block | 62 of 62 items within 2 ps; fails on the damaged copies | run11 (`make view_check`, `make view_check_bad`) |
+| RC correlation at global route | 95% of nets over 2 fF within 10%; 200 worst slacks within 20 ps | 77.5% of 49,532 nets; 122 of 200, up to 66.4 ps (missed; 21.0% of nets miss on coupling) | run11 (`make rc_correlation`) |
+| power | reported | 103.3 mW at TT on the workload run (SRAM power only as their views and the assumed figures state, an estimate) | run11 sign-off |
+| utilization | 46%, floorplan check 45 to 47% | 46.97% | run11 sign-off, floorplan check |
+| SLVT share | at most 25% of cells | 1.3% (1,764 cells) | run11 final stage |
+| cells | about 50,000 (estimate), 100,000 ceiling in the limits | 131,529 placed with taps; 101,310 logic cells by sign-off's count (limit 150,000) | run11 sign-off |
+| outline | 2:1, long edge north | die 419.04 x 209.52 um (87,797 um2), core 410.4 x 205.2 um | run11 sign-off |
+| flow time | a clean `make signoff` under 6 h, no stage above 40 GB | stages 5 h 13 min (18,801 s, summed from each stage's log), sign-off run 71 min: 6 h 25 min, in three parts, missed; peak 39.89 GB (route repair) | run11 logs |
 
-`runs/signoff.csv` holds run10's main figures, as `signoff run --record`
+`runs/signoff.csv` holds run11's main figures, as `signoff run --record`
 wrote them in `make signoff SIGNOFF_ARGS=--record`; it is generated, and is
-renewed only by such a run. The worst setup and hold paths of run10 are in
-`runs/route_10_paths.txt`.
+renewed only by such a run. The worst setup and hold paths of run11 are in
+`runs/route_11_paths.txt`.
 
 ## RTL freeze
 
@@ -106,14 +107,14 @@ now builds the frozen outline (`flow/outline.tcl`), first in run route-5.
 ## Open items
 
 - RC correlation (requirement 9) is missed: 77.5% of 49,532 nets within 10%
-  and 122 of 200 slacks within 20 ps on run9's full route before the ECO
-  (run10's `make rc_correlation`); by `make rc_causes`, 10,408 nets (21.0%)
-  miss on coupling and 734 on short nets or a changed layer. In run6's
-  records, 93% of the missed nets followed their global route in length and
-  layer, and no set of per-layer values fitted to route-5 brings more than
-  78.2% within 10% (`runs/rc_2.rst`). It is listed as
-  missed after three attempts; `make signoff` therefore exits with an error
-  although sign-off passes.
+  and 122 of 200 slacks within 20 ps on run11's full route before the ECO
+  (`make rc_correlation`); by `make rc_causes`, 10,408 nets (21.0%) miss on
+  coupling and 734 on short nets or a changed layer. In run6's records, 93%
+  of the missed nets followed their global route in length and layer, and
+  no set of per-layer values fitted to route-5 brings more than 78.2% within
+  10% (`runs/rc_2.rst`). It is missed after three attempts and stands in
+  `signoff/pending`, so the block is not signed off, and `make signoff`
+  exits with an error although sign-off passes.
 - Losses from global route to extraction are larger than the global-route
   targets allow for: setup lost 41.6 ps in run9 (run8 30.1 ps), hold on
   long-wire paths up to 18.8 ps against 12 ps of room, and the extracted slew
@@ -123,28 +124,35 @@ now builds the frozen outline (`flow/outline.tcl`), first in run route-5.
   repair, which cleared run9's three slew pins at global route in a trial, is
   not in the flow.
 - The ECO's router stops with DRT-1231 on scan-enable pins of registers that
-  its repair left alone (run7, run8, run9); the fallback takes up the wires
+  its repair left alone (run7, run8, run9, run11); the fallback takes up the wires
   around the pin and routes again, about 25 minutes each time. The cause is
   not found.
-- The flow's time: the stages and the sign-off run of run10 add up to 5 h
-  56 min, 4 minutes under the six-hour target, but were run in parts over
-  three sessions, and the route repair ran beside another sign-off run. A
-  clean `make signoff` of the release's code in a clone with an empty build
-  folder (run11, commit 505cdb2) was started and has not ended, so the
-  release commit has not yet been built from a clean checkout in one run.
+- The flow's time: run11's stages add up to 5 h 13 min and, with its
+  sign-off run, to 6 h 25 min, over the six-hour target (run10's, from the
+  same stages, added up to 5 h 56 min). Its detailed route and ECO took 11
+  and 18% longer than the same stages in run9, beside a formal check on one
+  to two threads. Run11 was made in three parts over two sessions, so no
+  single run has shown the time. The route repair's peak, 39.89 GB, is
+  0.11 GB under the 40 GB limit (35.12 GB for the same repair in run10).
 - Utilization is 46.97% against the floorplan check's upper bound of 47%.
 - Between global route and extraction, setup lost 46 ps in run6 on the stall
   register `datapath_enable`'s fanout (`runs/grt_loss_1.rst`); replicating it
   in the RTL is the fix at the cause, not done, since the RTL is frozen.
-  Run10's worst setup path is in the command intake (`count_bank[1]` to
+  Run11's worst setup path is in the command intake (`count_bank[1]` to
   `count_bitmap[73]`, +12.1 ps).
 - The cell count, 131,529 placed with taps, is 2.6 times the estimate of
   about 50,000; sign-off's size check counts 101,310 logic cells, within its
   limit of 150,000.
 - One mutant survives: `stored_order == 3'(order)` stuck at 1 in the
-  allocator's order-0 flag bank, which writes a flag only inside a free,
-  listed block, where no free of that word can follow. By that reasoning it
-  cannot be seen at the ports; it is not proven.
+  allocator's order-0 flag bank. It sets an order-0 flag only at the base of
+  a listed larger block, so it can be seen only after a free of a word inside
+  a free block, which the interface does not allow. `make mutant_proof`
+  builds a miter of the allocator and the mutant with frees held to granted
+  words. Its bounded check finds no difference at the allocator's outputs
+  in 12 cycles from reset, which is shorter than a list, split, grant and
+  free sequence, and its induction does not close, so the target fails as
+  undecided and the mutant is not proven equivalent. `make
+  mutant_proof_bad` sees the caught mutant on the same line differ.
 - The timing models carry no early clock-to-output, so a hold check at the
   chip level against the block's outputs is optimistic (see the integration
   notes).
@@ -198,6 +206,7 @@ Other targets:
 | `make scan_shift SCAN_NETLIST=...` | shifts a pattern through every scan chain of a netlist (or database) |
 | `make four_state` | Icarus with every flop unknown: no control output may stay unknown after reset |
 | `make model` | the protocol models (outside CI) |
+| `make mutant_proof`, `make mutant_proof_bad` | the bounded check and induction of the surviving allocator mutant, and its check on a caught mutant (about 20 and 10 minutes) |
 
 A stage that misses its setup margin fails. `MARGIN_CHECK=warn` lets an
 exploratory run go on, and `make signoff` never sets it.
