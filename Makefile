@@ -131,6 +131,7 @@ mutant_proof_bad:
 # minute, on top of about 35 minutes for the flow through global placement.
 ci: lint bench mutants coverage gpl early four_state four_state_bad
 	$(MAKE) check_floorplan DB=build/flow/3_gpl.odb
+	$(MAKE) test_checks DB=build/flow/3_gpl.odb CASES=gpl_more_cells
 
 # Full sign-off from a clean checkout, with the project's own checks
 #

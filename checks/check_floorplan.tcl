@@ -66,16 +66,32 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
 
 # The outline holds 46% of the cells after the clock tree, the hold buffers
-# and repair (plan, Floorplan), so utilization is judged on a database with a
-# clock tree. Before the tree, the frozen outline is judged under outline and
-# the global placement's utilization is only given.
+# and repair (plan, Floorplan), so a database with a clock tree is judged
+# against that target. A placed database before the tree lacks the cells
+# that the later stages add, so it is judged against the target lowered by
+# their share. In run11 the block grew from 42.41% at global placement and
+# 42.68% after placement to 46.97% at the end.
+set later_growth {gpl 4.56 place 4.29}
 set tree 0
 foreach inst [$block getInsts] { if {[string match clkbuf_* [$inst getName]]} { incr tree } }
+set stage ""
 if {$tree} {
+    set stage final
+} elseif {[string match *gpl* [file tail $env(DB)]]} {
+    set stage gpl
+} elseif {[string match *place* [file tail $env(DB)]]} {
+    set stage place
+}
+if {$stage eq "final"} {
     verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
         "[format %.2f $utilization]% against $utilization_target +- $utilization_tolerance"
+} elseif {$stage ne ""} {
+    set growth [dict get $later_growth $stage]
+    set stage_target [expr {$utilization_target - $growth}]
+    verdict utilization [expr {abs($utilization - $stage_target) <= $utilization_tolerance}] \
+        "[format %.2f $utilization]% before the clock tree ($stage) against [format %.2f $stage_target] +- $utilization_tolerance, the target less the $growth points that the later stages add"
 } else {
-    puts "check_floorplan: NOTE utilization: [format %.2f $utilization]% before the clock tree, not judged; $utilization_target +- $utilization_tolerance is judged after the tree"
+    verdict utilization 0 "[format %.2f $utilization]% on a database with no clock tree that is named neither gpl nor place, so no bound applies"
 }
 
 # Macro row, order and orientation

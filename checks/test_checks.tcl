@@ -1,10 +1,21 @@
 # Checks on bad inputs
 
-if {[llength $argv] != 1 || ![file isfile [lindex $argv 0]]} {
-    puts "test_checks: FAIL usage: tclsh checks/test_checks.tcl PLACED.odb"
+if {[llength $argv] < 1 || ![file isfile [lindex $argv 0]]} {
+    puts "test_checks: FAIL usage: tclsh checks/test_checks.tcl PLACED.odb ?CASE ...?"
     exit 1
 }
 set good [lindex $argv 0]
+set only [lrange $argv 1 end]
+set ran {}
+if {[llength $only]} { puts "test_checks: only the cases $only" }
+
+# Run every case, or only the ones named after the database
+proc selected {name} {
+    global only ran
+    if {[llength $only] && $name ni $only} { return 0 }
+    lappend ran $name
+    return 1
+}
 set work build/scratch/test_checks
 file mkdir $work
 set openroad {openroad -no_init -no_splash -threads 6 -exit}
@@ -32,6 +43,7 @@ proc run {script environment} {
 # Damage a copy of the database and expect one item of the floorplan check to fail
 proc floorplan_case {name item edit} {
     global good work
+    if {![selected $name]} return
     set bad $work/$name.odb
     lassign [run "read_db $good\nset block \[ord::get_db_block\]\nset dbu \[\$block getDbUnitsPerMicron\]\n$edit\nwrite_db $bad" {}] code output
     if {$code} {
@@ -61,6 +73,16 @@ floorplan_case fewer_cells utilization {
     }
     # A clock-tree buffer by name, so that utilization is judged as after the tree
     odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] clkbuf_case
+}
+floorplan_case gpl_more_cells utilization {
+    # Cells worth two points of the core, enough to leave the band at any stage
+    set core [$block getCoreArea]
+    set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
+    set cell_area [expr {[$master getWidth] * double([$master getHeight])}]
+    set count [expr {int(0.02 * [$core dx] * double([$core dy]) / $cell_area) + 1}]
+    for {set index 0} {$index < $count} {incr index} {
+        odb::dbInst_create $block $master added_$index
+    }
 }
 floorplan_case flipped_bank macro_row {
     set inst [$block findInst u_bitmap_bank2.u_macro]
@@ -158,6 +180,7 @@ floorplan_case broken_chain scan_chains {
 # Flow checks on a damaged database or constraint
 proc flow_case {name wanted script} {
     global good
+    if {![selected $name]} return
     lassign [run "source flow/setup.tcl\nread_db $good\napply_settings\n$script" {}] code output
     set hit [regexp "FLOW FAIL: \[^\n\]*" $output line]
     note [expr {$code && $hit && [string match *$wanted* $line]}] $name [expr {$hit ? $line : "no FLOW FAIL"}]
@@ -183,10 +206,10 @@ puts $stream $unconstrained
 close $stream
 
 flow_case unmatched_constraint "matches nothing" "read_constraints $work/unmatched.sdc"
-if {$damaged != 2 || $sourced != 1} {
-    note 0 unconstrained_endpoint "could not remove the write outputs' delays ($damaged lines, $sourced source)"
-} else {
+if {$damaged == 2 && $sourced == 1} {
     flow_case unconstrained_endpoint "check_setup" "read_constraints $work/unconstrained.sdc\ncheck_constrained"
+} elseif {[selected unconstrained_endpoint]} {
+    note 0 unconstrained_endpoint "could not remove the write outputs' delays ($damaged lines, $sourced source)"
 }
 flow_case overlapping_macro "overlaps" {
     set block [ord::get_db_block]
@@ -219,6 +242,7 @@ flow_case open_grid "grid check of VDD" {
 # A stage records its slack, and the make target of its margin judges it
 proc margin_case {name slack margin wanted} {
     global work
+    if {![selected $name]} return
     lassign [run "source flow/setup.tcl\ncheck_margin $name $slack $margin" [list FLOW_DIR=build/checks/margin_test]] code output
     if {$code} {
         note 0 $name "could not record the margin: [lindex [split $output \n] end]"
@@ -234,5 +258,8 @@ flow_case slvt_over_cap "over the 25% cap" {
     check_slvt 30.0
 }
 
+foreach name $only {
+    if {$name ni $ran} { note 0 $name "no such case" }
+}
 puts "test_checks: $passed passed, $failed failed"
 exit [expr {$failed ? 1 : 0}]

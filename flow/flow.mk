@@ -124,9 +124,13 @@ paths: $(DB)
 check_floorplan: $(DB)
 	$(call run_logged,check_floorplan,env DB=$(DB) $(OPENROAD) checks/check_floorplan.tcl)
 
-# Every check above on damaged copies of a placed database, outside CI
+# The floorplan and flow checks on damaged copies of a placed database
+#
+# CASES names the cases to run, all of them when empty. CI runs the
+# utilization case on the global placement.
+CASES ?=
 test_checks: $(DB)
-	$(call run_logged,test_checks,tclsh checks/test_checks.tcl $(DB))
+	$(call run_logged,test_checks,tclsh checks/test_checks.tcl $(DB) $(CASES))
 
 # Constraints that the stages from the clock tree on read
 FLOW_SDC := constraints/flow.sdc constraints/clocks.sdc constraints/interfaces.sdc

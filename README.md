@@ -180,7 +180,10 @@ coverage through sign-off
 (`signoff run signoff/rebuild_engine.toml --only lock,design,bench`, then
 `--only mutants` and `--only coverage`), the flow through global placement,
 `signoff run --early` on the placed database, the four-state reset simulation
-of the synthesized netlist with its damaged copy, and the floorplan check. On
+of the synthesized netlist with its damaged copy, and the floorplan check
+on the global placement, whose utilization is held to the target less the
+share that the later stages add, with the check seen to fail on a copy with
+two points more cells (`make test_checks CASES=gpl_more_cells`). On
 a clean clone with an empty build folder and an empty home folder it took
 16 to 24 minutes (commits c6623e4, 30f62e2 and d98873d) on 15 threads at low
 priority beside other runs, 38 minutes (commit 6f0e0d0) beside a full
@@ -195,7 +198,7 @@ Other targets:
 | `make final` | clock tree, global route, one full detailed route, the timing and electrical ECO, the route repair, fill, extraction and GDS |
 | `make eco` | the ECO stage alone on `5_route.odb`: extraction in a session of its own, then repair with unchanged cells locked, and a route of the touched nets only |
 | `make route_repair` | repairs the router violations and the slew and capacitance violations that the ECO's route left, and routes only the nets around them |
-| `make test_checks DB=...` | the floorplan and flow checks on damaged copies of a placed database |
+| `make test_checks DB=... [CASES=...]` | the floorplan and flow checks on damaged copies of a placed database, all cases or the ones named |
 | `make view_check`, `make view_check_bad` | hold the timing models and the abstract to the routed block, and see the check fail on damaged copies |
 | `make rc_causes` | sorts the RC correlation's misses by cause |
 | `make bumps` | writes the IR feed points from the power grid into `signoff/rebuild_engine.power.toml` |
