@@ -220,6 +220,7 @@ class rebuild_bench;
   bit init_expected = 0;
   int init_next_chunk = 0;
   longint ready_cycle = 0;
+  longint error_cycle = -1;
   longint recovery_start = -1;
   longint recovery_end = -1;
   int pool_words = 0;
@@ -305,6 +306,7 @@ class rebuild_bench;
   int ack_block_chunk = -1;
   bit extra_ack_request = 0;
   int extra_ack_chunk = 0;
+  longint extra_ack_edge = NEVER;
   int ack_sent_id = -1;
   longint last_ack_due = 0;
 
@@ -493,7 +495,7 @@ class rebuild_bench;
     if (mismatches > 0)
       fail($sformatf("%s chunk %0d: %0d slots differ from the model (%0d runs seen, %0d expected):%s",
                      when, chunk, mismatches, run_count, encoding.run_count, detail));
-    else if (bitmap != encoding.bitmap)
+    else if (bitmap !== encoding.bitmap)
       fail($sformatf("%s chunk %0d: image is not canonical (%0d runs seen, %0d expected)",
                      when, chunk, run_count, encoding.run_count));
   endfunction
@@ -523,7 +525,10 @@ class rebuild_bench;
       note(why);
   endfunction
 
-  function automatic void acknowledge_error(int index, string why);
+  // The error cycle is that of the acknowledge that raises it, or T +
+  // ACK_TIMEOUT for a timeout. Recovery starts in the next cycle, the first
+  // whose acknowledge falls into it, and lasts ACK_QUIET cycles more.
+  function automatic void acknowledge_error(int index, string why, longint error_at);
     int leaked;
     set_error(index, why);
     expected_count[COUNT_ACK_ERRORS]++;
@@ -538,8 +543,9 @@ class rebuild_bench;
       end
     end
     engine_swaps.delete();
-    recovery_start = cycle;
-    recovery_end = cycle + ack_quiet;
+    error_cycle = error_at;
+    recovery_start = error_at + 1;
+    recovery_end = recovery_start + ack_quiet;
     note($sformatf("recovery expected from cycle %0d to %0d, %0d blocks leaked", recovery_start, recovery_end, leaked));
   endfunction
 
@@ -552,13 +558,13 @@ class rebuild_bench;
     if (init_expected && init_next_chunk == 0)
       return;
     if (engine_swaps.size() == 0) begin
-      acknowledge_error(ERROR_ACK_EXTRA, $sformatf("acknowledge of chunk %0d with no swap outstanding", chunk));
+      acknowledge_error(ERROR_ACK_EXTRA, $sformatf("acknowledge of chunk %0d with no swap outstanding", chunk), cycle);
       return;
     end
     id = engine_swaps[0];
     if (swap_log[id].chunk != int'(chunk)) begin
       acknowledge_error(ERROR_ACK_MISMATCH, $sformatf("acknowledge of chunk %0d for a swap of chunk %0d",
-                                                      chunk, swap_log[id].chunk));
+                                                      chunk, swap_log[id].chunk), cycle);
       return;
     end
     void'(engine_swaps.pop_front());
@@ -576,7 +582,7 @@ class rebuild_bench;
     id = engine_swaps[0];
     if (ack_overdue(cycle - swap_log[id].cycle, ack_timeout))
       acknowledge_error(ERROR_ACK_TIMEOUT, $sformatf("swap of chunk %0d from cycle %0d timed out",
-                                                     swap_log[id].chunk, swap_log[id].cycle));
+                                                     swap_log[id].chunk, swap_log[id].cycle), cycle - 1);
   endfunction
 
   function automatic void schedule_ack(int id);
@@ -602,19 +608,24 @@ class rebuild_bench;
     shadow_pointer[chunk] = lane;
     reference_block(lane, 1);
 
-    // Retire a swap beat shown before the error and taken during recovery at once, and leak its old block
-    if (recovery_start >= 0 && cycle > recovery_start + 2 && cycle < recovery_end - 2) begin
-      if (offer_start >= recovery_start) begin
-        fail($sformatf("swap beat of chunk %0d during recovery (cycles %0d to %0d)", chunk, recovery_start, recovery_end));
-      end else begin
-        swap_log[$].leaked = 1;
-        if (!init && record.old_lane[15]) begin
-          expected_count[COUNT_LEAKED]++;
-          leaked_words += lane_size(record.old_lane);
-        end
-        note($sformatf("swap beat of chunk %0d shown at cycle %0d and taken in recovery is retired", chunk, offer_start));
-        return swap_log.size() - 1;
+    // Retire a swap beat taken in the cycle of an acknowledge error or during
+    // recovery at once, and leak its old block. Recovery then lasts at least
+    // ACK_QUIET + 1 cycles past the transfer, so that the acknowledge of that
+    // beat falls inside it and is ignored. A beat first shown in recovery is
+    // a fault, and is kept outstanding to follow the engine after it.
+    if (recovery_start >= 0 && offer_start >= recovery_start && cycle > recovery_start + 2 && cycle < recovery_end - 2)
+      fail($sformatf("swap beat of chunk %0d during recovery (cycles %0d to %0d)", chunk, recovery_start, recovery_end));
+    else if (recovery_start >= 0 && cycle >= error_cycle && cycle <= recovery_end) begin
+      swap_log[$].leaked = 1;
+      if (!init && record.old_lane[15]) begin
+        expected_count[COUNT_LEAKED]++;
+        leaked_words += lane_size(record.old_lane);
       end
+      if (cycle + longint'(ack_quiet) + 1 > recovery_end)
+        recovery_end = cycle + longint'(ack_quiet) + 1;
+      note($sformatf("swap beat of chunk %0d shown at cycle %0d and taken at cycle %0d in recovery is retired, recovery lasts to cycle %0d",
+                     chunk, offer_start, cycle, recovery_end));
+      return swap_log.size() - 1;
     end
 
     engine_swaps.push_back(swap_log.size() - 1);
@@ -908,8 +919,9 @@ class rebuild_bench;
       fail($sformatf("chunk %0d: %0d run words written for %0d runs", chunk, sequence_words, run_count));
     if (run_count % 8 != 0)
       for (int i = run_count % 8; i < 8; i++)
-        if (shadow_pool[(base + run_count / 8) % POOL_WORDS][16 * i +: 16] != 16'h0000)
-          fail($sformatf("chunk %0d: entry %0d of the last run word is not zero", chunk, i));
+        if (shadow_pool[(base + run_count / 8) % POOL_WORDS][16 * i +: 16] !== 16'h0000)
+          fail($sformatf("chunk %0d: entry %0d of the last run word reads %h, not zero", chunk, i,
+                         shadow_pool[(base + run_count / 8) % POOL_WORDS][16 * i +: 16]));
 
     // Take the rebuild that follows a reserve use, else match the oldest accepted update
     swap_accepted_cycle = -1;
@@ -1174,6 +1186,7 @@ class rebuild_bench;
     offer_open = 0;
     engine_state = ENGINE_DISABLED;
     init_expected = 0;
+    error_cycle = -1;
     recovery_start = -1;
     recovery_end = -1;
     reset_register_expectations();
@@ -1182,10 +1195,12 @@ class rebuild_bench;
   // Core-domain agent
 
   bit status_error_flagged = 0;
+  bit busy_low_flagged = 0;
 
   function automatic void check_status_outputs();
     bit checkable;
     bit wrong;
+    string why;
     checkable = !error_write_open && !(cfg_open && vif.cfg_we);
     wrong = 0;
     if (checkable && expected_error == 0 && vif.status_error && !drops_allowed && cycle > error_clear_cycle + 4) begin
@@ -1199,16 +1214,25 @@ class rebuild_bench;
         fail($sformatf("status_error is low with ERROR %b expected", expected_error));
     end
     status_error_flagged = wrong;
-    if (!vif.status_busy) begin
+
+    // Report a wrong status_busy once for each stretch in which it stays low
+    if (vif.status_busy)
+      busy_low_flagged = 0;
+    else begin
       busy_low_cycle = cycle;
+      why = "";
       if (engine_swaps.size() > 0 && cycle > swap_log[engine_swaps[0]].cycle + 3)
-        fail("status_busy is low while a swap is outstanding");
-      if (!drops_allowed && pending_updates.size() > 0 && cycle > pending_updates[0].accepted + 3)
-        fail("status_busy is low while an update is in progress");
-      if (recovering() && cycle > recovery_start + 3 && cycle < recovery_end - 3)
-        fail("status_busy is low during recovery");
-      if (engine_state == ENGINE_INITIALIZING && init_next_chunk > 0)
-        fail("status_busy is low during initialization");
+        why = "status_busy is low while a swap is outstanding";
+      else if (!drops_allowed && pending_updates.size() > 0 && cycle > pending_updates[0].accepted + 3)
+        why = "status_busy is low while an update is in progress";
+      else if (recovering() && cycle > recovery_start + 3 && cycle < recovery_end - 3)
+        why = "status_busy is low during recovery";
+      else if (engine_state == ENGINE_INITIALIZING && init_next_chunk > 0)
+        why = "status_busy is low during initialization";
+      if (why != "" && !busy_low_flagged) begin
+        fail($sformatf("%s (cycle %0d)", why, cycle));
+        busy_low_flagged = 1;
+      end
     end
     if (engine_state == ENGINE_DISABLED && !init_expected) begin
       if (vif.upd_ready)
@@ -1306,8 +1330,9 @@ class rebuild_bench;
         return;
       end
     end
-    if (extra_ack_request) begin
+    if (extra_ack_request || extra_ack_edge == cycle + 1) begin
       extra_ack_request = 0;
+      extra_ack_edge = NEVER;
       vif.swap_ack <= 1'b1;
       vif.swap_ack_chunk <= 10'(extra_ack_chunk);
     end else if ((!ack_hold || ack_allow > 0) && ack_queue.size() > 0 && ack_queue[0].due <= cycle + 1
@@ -1883,12 +1908,51 @@ class rebuild_bench;
     end while (growing);
   endtask
 
+  // Updates left out of a steady-state figure while the pipeline fills
+  localparam int FILL_UPDATES = 20;
+
   // Mean spacing of the recorded acceptances
   function automatic real mean_interval();
     if (acceptance_cycles.size() < 2)
       return 0.0;
     return real'(acceptance_cycles[acceptance_cycles.size() - 1] - acceptance_cycles[0])
          / real'(acceptance_cycles.size() - 1);
+  endfunction
+
+  // Spacing of the recorded acceptances once the pipeline has filled. The
+  // first skip acceptances are left out, and the span after them is judged
+  // against limit cycles per update, so that a loss is not hidden by the
+  // quick acceptances of the fill.
+  function automatic void judge_steady(string name, int skip, int limit);
+    int last;
+    longint span;
+    longint excess;
+    longint worst;
+    longint running;
+    last = acceptance_cycles.size() - 1;
+    if (last - skip < 20) begin
+      fail($sformatf("setup: %0d acceptances recorded for %s, too few after skipping %0d", last + 1, name, skip));
+      return;
+    end
+    span = acceptance_cycles[last] - acceptance_cycles[skip];
+    excess = span - longint'(limit) * longint'(last - skip);
+
+    // Find the window of acceptances with the most cycles over the limit
+    worst = 0;
+    running = 0;
+    for (int i = skip + 1; i <= last; i++) begin
+      running += acceptance_cycles[i] - acceptance_cycles[i - 1] - longint'(limit);
+      if (running < 0)
+        running = 0;
+      if (running > worst)
+        worst = running;
+    end
+    $display("FIGURE %s %0.3f", name, real'(span) / real'(last - skip));
+    note($sformatf("%s: %0d intervals after the first %0d updates take %0d cycles, %0d over %0d per update, at most %0d over it in any window",
+                   name, last - skip, skip, span, excess, limit, worst));
+    if (excess > 0)
+      fail($sformatf("%s: %0d cycles over %0d per update in %0d intervals after the first %0d updates (%0.4f cycles per update)",
+                     name, excess, limit, last - skip, skip, real'(span) / real'(last - skip)));
   endfunction
 
   function automatic void report_figure(string name, real value, real limit);
@@ -1992,6 +2056,7 @@ class rebuild_bench;
     $display("FIGURE measure_start_ns %0.1f", acceptance_times[0]);
     $display("FIGURE measure_end_ns %0.1f", acceptance_times[acceptance_times.size() - 1]);
     report_figure("interval_cycles", interval, 10.0);
+    judge_steady("steady_interval_cycles", FILL_UPDATES, 10);
     $display("FIGURE link_accesses_per_update %0.2f", real'(link_accesses) / real'(acceptance_cycles.size()));
     if (real'(link_accesses) / real'(acceptance_cycles.size()) > 8.0)
       $display("NOTE: link_accesses_per_update misses the budget of 8");
@@ -2003,7 +2068,7 @@ class rebuild_bench;
   // finds the job before it on its chunk still in flight and waits for that
   // job's image. The run fails on a miss, so it is kept out of the workload
   // run, whose figures a failed run would lose.
-  task automatic measured_rotation(int width, string figure);
+  task automatic measured_rotation(int width, string figure, string steady_figure);
     int chunks [$];
     real interval;
     ack_delay_min = 2;
@@ -2024,6 +2089,7 @@ class rebuild_bench;
     $display("FIGURE %s %0.2f", figure, interval);
     if (interval > 10.0)
       fail($sformatf("interval %0.2f cycles over %0d chunks is above 10", interval, width));
+    judge_steady(steady_figure, FILL_UPDATES, 10);
     checkpoint($sformatf("rotation of %0d chunks", width));
   endtask
 
@@ -2079,6 +2145,7 @@ class rebuild_bench;
       if (committed.runs(chunks[i]) != SLOTS)
         fail($sformatf("chunk %0d fell to %0d runs in the measured window", chunks[i], committed.runs(chunks[i])));
     report_figure("full_interval_cycles", mean_interval(), 18.0);
+    judge_steady("full_steady_interval_cycles", FILL_UPDATES, 18);
     checkpoint("full");
   endtask
 
@@ -2263,8 +2330,8 @@ class rebuild_bench;
 
     same_chunk_waits();
     followers_with_ready_low();
-    measured_rotation(2, "alternation_interval_cycles");
-    measured_rotation(3, "rotation_interval_cycles");
+    measured_rotation(2, "alternation_interval_cycles", "alternation_steady_interval_cycles");
+    measured_rotation(3, "rotation_interval_cycles", "rotation_steady_interval_cycles");
   endtask
 
   // Same-chunk updates that must wait for the grant of the update before
@@ -3790,8 +3857,8 @@ class rebuild_bench;
     end
   endfunction
 
-  task automatic light_checkpoint(string label);
-    wait_idle();
+  task automatic light_checkpoint(string label, int limit = 30000);
+    wait_idle(limit);
     note($sformatf("check %s: %0d swaps checked", label, swaps_checked));
     verify_all_chunks();
     predicted.copy_from(committed);
@@ -3882,6 +3949,10 @@ class rebuild_bench;
               "swap_base_window": review_swap_base_window();
               "init_pointer_base": review_init_pointer_base();
               "run_base_carry": review_run_base_carry();
+              "swap_lane_upper_free": review_swap_lane_upper_free();
+              "packer_padding": review_packer_padding();
+              "swap_ack_after_recovery": review_swap_ack_after_recovery();
+              "sustained_interval": review_sustained_interval();
               default: fail($sformatf("unknown sub-case %s", name));
             endcase
           end
@@ -3936,6 +4007,10 @@ class rebuild_bench;
     review_case("swap_base_window");
     review_case("init_pointer_base");
     review_case("run_base_carry");
+    review_case("swap_lane_upper_free");
+    review_case("packer_padding");
+    review_case("swap_ack_after_recovery");
+    review_case("sustained_interval");
     foreach (case_results[i])
       note(case_results[i]);
   endtask
@@ -5225,6 +5300,358 @@ class rebuild_bench;
     ready_low_until = 0;
     wait_idle();
     void'(step_end(label));
+  endtask
+
+  // Back-to-back updates on one small chunk
+
+  localparam int LANE_CHUNK = 914;
+  localparam int LANE_ROUNDS = 12;
+  localparam int LANE_BURST = 18;
+  localparam int LANE_SPACED = 4;
+
+  // An add or delete of 1 to 224 slots that leaves the chunk 3 to 8 runs
+  function automatic command_t small_image_command(int chunk);
+    command_t command;
+    int runs;
+    for (int attempt = 0; attempt < 24; attempt++) begin
+      command = random_command(chunk, 224, 30);
+      runs = count_runs(predicted.expected(command));
+      if (runs >= 3 && runs <= 8)
+        return command;
+    end
+    return limited_command(chunk, 8, 224);
+  endfunction
+
+  // Every image fits one word, while a direct follower that asks for the
+  // bound of an open image gets 4 or 8 words and frees the upper part before
+  // it retires. The scoreboard checks that each swap lane names the block
+  // that the run and bitmap beats before it filled.
+  task automatic review_swap_lane_upper_free();
+    write_register(REG_POINTER_BASE, 16'hFFFD);
+    initialize(32, 0, 64);
+    write_register(REG_ACK_TIMEOUT, 16'h0400);
+    ack_delay_min = 2;
+    ack_delay_max = 6;
+    ready_percent = 90;
+    for (int round = 0; round < LANE_ROUNDS; round++) begin
+      note($sformatf("round %0d: %0d updates back to back on chunk %0d, then %0d spaced", round, LANE_BURST, LANE_CHUNK,
+                     LANE_SPACED));
+      for (int i = 0; i < LANE_BURST; i++)
+        queue_command(small_image_command(LANE_CHUNK));
+      for (int i = 0; i < LANE_SPACED; i++)
+        queue_command(small_image_command(LANE_CHUNK), random_range(0, 45));
+      wait_queue_empty();
+    end
+    checkpoint("updates on one small chunk");
+  endtask
+
+  // Beats of 25 to 32 run starts behind a partial run word of odd fill
+
+  localparam int PACK_CHUNK = 300;
+  localparam int PACK_HOPS = 12'h500;
+
+  // Paint runs of the given lengths from slot 0 at depth 8, one add each,
+  // so that the image grows by one run an update
+  function automatic void paint_runs(int chunk, int lengths[$], int hop_base);
+    int slot;
+    slot = 0;
+    foreach (lengths[i]) begin
+      queue_command(make_add(chunk, slot, lengths[i], MAX_DEPTH, hop_base + i, 0, 12'h2F0));
+      slot += lengths[i];
+    end
+  endfunction
+
+  // Give a slot the entry of the slot before it
+  function automatic command_t merge_left(int chunk, int slot);
+    entry_t left;
+    left = predicted.image[chunk][slot - 1];
+    return make_add(chunk, slot, 1, int'(left[15:12]), int'(left[11:0]), 0, 0);
+  endfunction
+
+  task automatic review_packer_padding();
+    int lengths [$];
+    int chunk;
+    initialize(32, 0, 64);
+    ack_delay_min = 1;
+    ack_delay_max = 4;
+
+    // 121 runs: 85 in beats 0 to 3, 28 in beat 4 and 8 in beats 5 to 7
+    note($sformatf("chunk %0d built slot by slot to 121 runs, 28 of them in beat 4 behind 85", PACK_CHUNK));
+    for (int i = 0; i < 85; i++)
+      lengths.push_back((i < 43) ? 2 : 1);
+    for (int i = 0; i < 28; i++)
+      lengths.push_back((i < 4) ? 2 : 1);
+    for (int i = 0; i < 8; i++)
+      lengths.push_back(12);
+    paint_runs(PACK_CHUNK, lengths, PACK_HOPS);
+    light_checkpoint("121 runs");
+    if (committed.runs(PACK_CHUNK) != 121)
+      fail($sformatf("setup: chunk %0d holds %0d runs, expected 121", PACK_CHUNK, committed.runs(PACK_CHUNK)));
+
+    // Beat b holds 32 one-slot runs behind p runs, p odd. Merging pairs takes
+    // it down to 25 starts, and the last image ends in that beat.
+    for (int p = 1; p <= 7; p += 2) begin
+      chunk = PACK_CHUNK + 1 + p / 2;
+      note($sformatf("chunk %0d: 32 run starts in beat %0d behind %0d runs, merged down to 25", chunk, p / 2 + 1, p));
+      lengths.delete();
+      for (int i = 0; i < p - 1; i++)
+        lengths.push_back(1);
+      lengths.push_back(32 * (p / 2 + 1) - (p - 1));
+      for (int i = 0; i < 32; i++)
+        lengths.push_back(1);
+      paint_runs(chunk, lengths, PACK_HOPS + 128 * (p / 2 + 1));
+      for (int i = 0; i < 7; i++)
+        queue_command(merge_left(chunk, 32 * (p / 2 + 1) + 2 * i + 1));
+      queue_command(make_add(chunk, 32 * (p / 2 + 2), SLOTS - 32 * (p / 2 + 2), MAX_DEPTH,
+                             PACK_HOPS + 128 * (p / 2 + 1) + 32 + p - 1, 0, 0));
+    end
+    checkpoint("dense beats");
+  endtask
+
+  // Acknowledges of swap beats taken at an acknowledge error or in recovery
+
+  localparam int LATE_CHUNK = 937;
+  localparam int LATE_STRAY_CHUNK = 944;
+  localparam int LATE_FILLER_FIRST = 100;
+  localparam int LATE_FILLERS = 28;
+  localparam int LATE_EMPTY_FIRST = 920;
+  localparam int LATE_EMPTIES = 6;
+  localparam int LATE_QUIET = 200;
+  localparam int LATE_SECOND_DELAY = 150;
+
+  function automatic command_t one_run_update(int chunk);
+    return make_add(chunk, 0, SLOTS, 1, next_review_hop(), 0, 12'h2F0);
+  endfunction
+
+  // Chunk X and 28 others hold one run each, so that the ordinary region
+  // keeps three free words beside the reserve
+  task automatic late_ack_setup();
+    int words [$];
+    initialize(2, 0, LATE_QUIET);
+    write_register(REG_ACK_TIMEOUT, 0);
+    queue_command(one_run_update(LATE_CHUNK));
+    for (int i = 0; i < LATE_FILLERS; i++)
+      queue_command(one_run_update(LATE_FILLER_FIRST + i));
+    light_checkpoint("one-run chunks built");
+    ordinary_free_words(words);
+    if (words.size() != 3 || whole_free_regions() != 1)
+      fail($sformatf("setup: %0d free words beside the reserve, expected 3", words.size()));
+  endtask
+
+  task automatic review_swap_ack_after_recovery();
+    int offsets [$];
+    int delays [$];
+    offsets = '{LATE_QUIET - 2, 0, LATE_QUIET + 1, LATE_QUIET + 2};
+    delays = '{30, LATE_QUIET - 1, 30, 30};
+    foreach (offsets[i]) begin
+      if (i > 0)
+        review_restart();
+      late_ack_setup();
+      late_ack_step(offsets[i], delays[i]);
+    end
+  endtask
+
+  // U1's swap beat S1 on chunk X is held on the bus while a stray
+  // acknowledge starts recovery, and is taken offset cycles after the error.
+  // U2 on X follows at once, and six updates on empty chunks come while S2's
+  // acknowledge is still due. The lookup side acknowledges S1 first_delay
+  // cycles after its transfer and S2 150 cycles after its own, both within
+  // ACK_QUIET, so neither acknowledge may raise an error, and S2's old block
+  // must stay out of the pool until S2's acknowledge.
+  task automatic late_ack_step(int offset, int first_delay);
+    string label;
+    int mark;
+    int first_id;
+    int second_id;
+    int expected_free;
+    longint start;
+    longint error_edge;
+    longint second_ack_edge;
+    logic [31:0] free_words;
+    label = $sformatf("swap beat taken %0d cycles after the acknowledge error, acknowledged %0d cycles later", offset,
+                      first_delay);
+    step_begin(label);
+    mark = swap_log.size();
+    recovery_start = -1;
+    ack_hold = 1;
+    hold_seen_cycle = -1;
+    hold_release_edge = NEVER;
+    step_start = 0;
+    hold_swap_chunk = LATE_CHUNK;
+    hold_swap_skip = 0;
+    ready_stepping = 1;
+
+    // Hold S1 on the bus
+    queue_command(one_run_update(LATE_CHUNK));
+    start = cycle;
+    while (hold_seen_cycle < 0 && cycle < start + 600)
+      @(posedge vif.clk_core);
+    if (hold_seen_cycle < 0)
+      fail("setup: S1 was not held");
+    wait_cycles(30);
+
+    // Start recovery with a stray acknowledge, and release S1 offset cycles later
+    error_edge = cycle + 2;
+    extra_ack_chunk = LATE_STRAY_CHUNK;
+    extra_ack_edge = error_edge;
+    hold_release_edge = error_edge + offset;
+    wait_until_cycle(error_edge + 1);
+    if (error_cycle != error_edge || recovery_start < 0)
+      fail($sformatf("setup: acknowledge error expected at cycle %0d, the bench has %0d", error_edge, error_cycle));
+    wait_until_cycle(hold_release_edge + 1);
+    ready_stepping = 0;
+    first_id = swap_since(mark, LATE_CHUNK);
+    if (first_id < 0 || swap_log[first_id].cycle != hold_release_edge)
+      fail($sformatf("setup: S1 was not taken on its release edge %0d", hold_release_edge));
+    else
+      ack_on_edge(first_id, hold_release_edge + first_delay);
+
+    // U2 follows, and FREE_WORDS is read once its image is written
+    queue_command(one_run_update(LATE_CHUNK));
+    start = cycle;
+    while (!(sequence_active && sequence_bitmap) && swap_since(mark, LATE_CHUNK, 1) < 0 && cycle < start + 300)
+      @(posedge vif.clk_core);
+    wait_cycles(2);
+    read_register(REG_FREE_WORDS, free_words);
+    expected_free = free_words_with_swaps() - ((swap_since(mark, LATE_CHUNK, 1) < 0) ? 1 : 0);
+    if (int'(free_words) != expected_free)
+      fail($sformatf("FREE_WORDS reads %0d with U2's image written, expected %0d", free_words, expected_free));
+
+    // Updates on empty chunks want the block that S2 replaces
+    drops_allowed = 1;
+    for (int i = 0; i < LATE_EMPTIES; i++)
+      queue_command(one_run_update(LATE_EMPTY_FIRST + i));
+
+    // S2 goes out once recovery has ended
+    start = cycle;
+    while (swap_since(mark, LATE_CHUNK, 1) < 0 && cycle < start + 3 * LATE_QUIET)
+      @(posedge vif.clk_core);
+    second_id = swap_since(mark, LATE_CHUNK, 1);
+    if (second_id < 0)
+      fail("S2 was not sent");
+    else begin
+      second_ack_edge = swap_log[second_id].cycle + LATE_SECOND_DELAY;
+      ack_on_edge(second_id, second_ack_edge);
+      wait_until_cycle(second_ack_edge + 1);
+    end
+
+    // The acknowledges of later swaps follow S2's
+    ack_hold = 0;
+    light_checkpoint(label, 4 * LATE_QUIET);
+    check_counters();
+    drops_allowed = 0;
+    clear_errors();
+    void'(step_end(label));
+  endtask
+
+  // Sustained updates alternating between two chunks near 64 runs
+
+  localparam int STEADY_UPDATES = 3000;
+  localparam int STEADY_SKIP = 100;
+  localparam int STEADY_LOW = 24;
+  localparam int STEADY_HIGH = 64;
+  localparam int STEADY_CHUNK = 600;
+  localparam int STEADY_BACKGROUND_FIRST = 700;
+  localparam int STEADY_BACKGROUND = 60;
+
+  // First slot and length of a random run of the predicted image
+  function automatic void pick_run(int chunk, output int first, output int length);
+    bitmap_t bitmap;
+    int index;
+    bitmap = encode(predicted.image[chunk]).bitmap;
+    index = random_range(0, $countones(bitmap) - 1);
+    first = 0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (bitmap[s]) begin
+        if (index == 0) begin
+          first = s;
+          break;
+        end
+        index--;
+      end
+    end
+    length = 1;
+    while (first + length < SLOTS && !bitmap[first + length])
+      length++;
+  endfunction
+
+  // Split a run, merge it into the one before it, or give it a new next
+  // hop, at depth 8, leaving the image low to high runs. Below high - 8 the
+  // image grows, and above it the three are mixed so that the image stays
+  // near the top of the range.
+  function automatic command_t steady_command(int chunk, int low, int high);
+    command_t command;
+    entry_t left;
+    int runs;
+    int first;
+    int length;
+    int offset;
+    int choice;
+    runs = predicted.runs(chunk);
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      pick_run(chunk, first, length);
+      choice = random_range(0, 99);
+      if (runs <= high - 8 || choice < 45) begin
+        offset = random_range(0, length - 1);
+        command = make_add(chunk, first + offset, random_range(1, minimum(3, length - offset)), MAX_DEPTH,
+                           random_next_hop(), 0, 0);
+      end else if (choice < 55 && first > 0) begin
+        left = predicted.image[chunk][first - 1];
+        command = make_add(chunk, first, length, int'(left[15:12]), int'(left[11:0]), 0, 0);
+      end else
+        command = make_add(chunk, first, length, MAX_DEPTH, random_next_hop(), 0, 0);
+      if (count_runs(predicted.expected(command)) >= low && count_runs(predicted.expected(command)) <= high)
+        return command;
+    end
+    return unchanged_command(chunk);
+  endfunction
+
+  // Other chunks of 1 to 25 runs, some of them rewritten to one run, so that
+  // the pool holds blocks of every small order and free lists of its own
+  task automatic steady_background();
+    int splits;
+    for (int chunk = STEADY_BACKGROUND_FIRST; chunk < STEADY_BACKGROUND_FIRST + STEADY_BACKGROUND; chunk++) begin
+      splits = random_range(0, 12);
+      queue_command(make_add(chunk, 0, SLOTS, 1, next_review_hop(), 0, 12'h2F0));
+      for (int k = 0; k < splits; k++)
+        queue_command(make_add(chunk, 2 * k + 1, 1, 2, next_review_hop(), 0, 0));
+      if (random_chance(40))
+        queue_command(make_add(chunk, 0, SLOTS, 3, next_review_hop(), 0, 12'h2F0));
+    end
+    light_checkpoint($sformatf("%0d background chunks", STEADY_BACKGROUND));
+  endtask
+
+  task automatic review_sustained_interval();
+    int chunks [$];
+    int high_images;
+    initialize(32, 0, 64);
+    ack_delay_min = 1;
+    ack_delay_max = 3;
+    ready_percent = 100;
+    chunks = '{STEADY_CHUNK, STEADY_CHUNK + 1};
+    note($sformatf("grow chunks %0d and %0d to 56..60 runs at depth 8", chunks[0], chunks[1]));
+    foreach (chunks[i])
+      queue_command(make_add(chunks[i], 0, SLOTS, MAX_DEPTH, next_review_hop(), 0, 12'h2F0));
+    grow_chunks(chunks, 56, 60);
+    light_checkpoint("chunks grown");
+    steady_background();
+
+    // Measure after the first updates, once the pipeline has settled on the alternation
+    note($sformatf("%0d updates back to back, alternating, %0d to %0d runs", STEADY_UPDATES, STEADY_LOW, STEADY_HIGH));
+    high_images = 0;
+    for (int i = 0; i < STEADY_UPDATES; i++) begin
+      queue_command(steady_command(chunks[i % 2], STEADY_LOW, STEADY_HIGH));
+      if (predicted.runs(chunks[i % 2]) > 60)
+        high_images++;
+    end
+    note($sformatf("%0d of the %0d images hold 61 to 64 runs", high_images, STEADY_UPDATES));
+    acceptance_cycles.delete();
+    acceptance_times.delete();
+    record_acceptances = 1;
+    wait_idle(20 * STEADY_UPDATES);
+    record_acceptances = 0;
+    judge_steady("sustained_interval_cycles", STEADY_SKIP, 10);
+    checkpoint("sustained alternation");
   endtask
 
   task automatic power_up();
