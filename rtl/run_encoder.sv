@@ -322,7 +322,7 @@ module run_encoder
     end
     for (int i = 0; i < 40; i++) begin
       if (fill_now[0]) begin
-        placed[i] = i >= 1 ? place_by_2[i - 1] : 16'd0;
+        placed[i] = i >= 1 && i < 39 ? place_by_2[i - 1] : 16'd0;
       end else begin
         placed[i] = i < 38 ? place_by_2[i] : 16'd0;
       end
