@@ -253,6 +253,7 @@ module table_writer
   logic [15:0]       new_lane;
   logic [63:0]       new_row;
   logic              swap_read;
+  logic              swap_in_recovery;
   logic              swap_leak;
   logic              offer_clk;
 
@@ -893,9 +894,11 @@ module table_writer
 
   // Read the chunk's pointer row after the previous swap's write, offer the
   // swap once the image is in the RAMs, and write the row when the swap
-  // beat has been transferred
+  // beat has been transferred. Wait at a slot whose swap has already gone
+  // out until it holds a new job, because the slot stays valid until its
+  // upper part is freed and the swap unit can come round to it before then.
   assign swap_chunk = init_sending ? init_chunk[9:0] : inflight_chunk[swap_slot];
-  assign swap_read = swap_state == SWAP_READ & !init_sending & inflight_valid[swap_slot];
+  assign swap_read = swap_state == SWAP_READ & !init_sending & inflight_valid[swap_slot] & !swapped[swap_slot];
   assign fifo_room = fifo_push - fifo_free != 5'd16;
   assign new_lane = {1'b1, image_exact[swap_slot], 2'b00, inflight_base[swap_slot]};
 
@@ -1006,7 +1009,8 @@ module table_writer
   end
 
   // Push the swap, or leak its old block when it went out during recovery
-  assign swap_leak = pointer_write & recovering & !init_sending & old_valid;
+  assign swap_in_recovery = pointer_write & recovering;
+  assign swap_leak = swap_in_recovery & !init_sending & old_valid;
   assign fifo_push_now = pointer_write & !recovering;
   assign ev_swap_done = pointer_write & !init_sending;
 
@@ -1181,7 +1185,9 @@ module table_writer
 
   // Recover from an acknowledge error, and run the quiet time that starts
   // initialization, because acknowledges of swaps sent before a core reset
-  // may still arrive
+  // may still arrive. Restart the quiet time when a swap beat goes out
+  // during recovery, so that its acknowledge also falls inside recovery and
+  // cannot retire a later swap.
   always_ff @(posedge clk) begin
     if (reset) begin
       recovering <= 1'b0;
@@ -1190,7 +1196,7 @@ module table_writer
       if (error_any) begin
         recovering <= 1'b1;
         quiet_count <= ack_quiet;
-      end else if (init_start) begin
+      end else if (init_start | swap_in_recovery) begin
         quiet_count <= ack_quiet;
       end else begin
         if (quiet_count != 16'd0) begin
