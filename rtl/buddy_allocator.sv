@@ -276,7 +276,7 @@ module buddy_allocator
   assign refill_hot = lowest_of(~ready_valid & head_valid);
   assign refill_found = |(~ready_valid & head_valid);
 
-  // Pop an exact-size list block before splitting a larger one, unless the engine is busy and the pop would wait
+  // Pop an exact-size list block before splitting a larger one, unless the engine is busy or frees are queued
   assign grant_ready = request_pending && ready_found && (source_ready || state != IDLE || !queue_empty);
   assign pop_request = request_pending && source_found && !source_ready && !grant_ready;
   // Take the reserve only once nothing more is to be freed, because a block
@@ -286,8 +286,8 @@ module buddy_allocator
   assign grant_fire = grant_ready || grant_reserve;
   assign grant_block = grant_reserve ? reserve_base : ready_block;
 
-  // Refill an empty ready register from its list when the engine has nothing else to do
-  assign refill_background = state == IDLE && queue_empty && !pop_request && !grant_fire && refill_found && !building;
+  // Refill an empty ready register from its list, ahead of the queued frees
+  assign refill_background = state == IDLE && !pop_request && !grant_fire && refill_found && !building;
 
   // Free flags, one bank per order
   for (genvar order = 0; order < FLAG_ORDERS; order++) begin : flag_bank
@@ -358,8 +358,12 @@ module buddy_allocator
     end
   end
 
-  // Serve queued frees before pops, so that a queue load does not wait on the request logic
-  assign pop_active = state == IDLE && queue_empty && (pop_request || refill_background);
+  // Pop ahead of the queue. A direct follower asks for its provisional order
+  // about eight cycles before the reader needs the job, and one free can hold
+  // the engine longer than that, so its block must already be ready. A pop
+  // always has an empty ready register with a list behind it, so the queue
+  // waits on refill_found, which comes from registers, not on the request.
+  assign pop_active = state == IDLE && (pop_request || refill_background);
   assign pop_hot = pop_request ? source_hot : refill_hot;
   assign pop_order = order_of(pop_hot);
 
@@ -371,13 +375,13 @@ module buddy_allocator
       pop_next = pop_next | {16{pop_hot[order]}} & head_next[order];
     end
   end
-  assign queue_load = state == IDLE && !queue_empty && !building && !head_in_region;
+  assign queue_load = state == IDLE && !queue_empty && !building && !head_in_region && !refill_found;
 
   // Take a free inside a broken reserve off the queue without listing it.
   // Only the reserve user's block starts at the region's base, so its free
   // makes the region whole again.
   assign head_in_region = reserve_broken && queue_head_base[9:5] == broken_region;
-  assign queue_absorb = state == IDLE && !queue_empty && !building && head_in_region;
+  assign queue_absorb = state == IDLE && !queue_empty && !building && head_in_region && !refill_found;
 
   assign deciding = state == DECIDE;
 
