@@ -166,8 +166,16 @@ Second review
      - serious
      - Slot-level forwarding from the expander, and a bound of the followed
        job's exact run count plus two, or its bound plus two while that count
-       is not known yet.
-     - ``+test=hazard`` (one-run chunk followed at once), ``+test=workload``
+       is not known yet. In a steady two-chunk alternation that count comes a
+       cycle after the reader wants the follower, so the follower is granted
+       at its provisional order, and the allocator refills empty ready
+       registers from the free lists ahead of queued frees to have that block
+       ready.
+     - ``+test=hazard`` (one-run chunk followed at once), ``+test=workload``,
+       ``sustained_interval`` (3,000 updates alternating between two chunks
+       of 24 to 64 runs beside 60 small chunks, at most 10 cycles per update
+       from the 101st acceptance; 21 cycles over on commit 87be668, none on
+       the repaired allocator)
    * - S5
      - One late or lost acknowledge shifted every later one, and freed a block
        still in use.
@@ -345,14 +353,14 @@ that the remaining steps start from a known state. You can run one sub-case
 alone with ``+case=NAME``. Every sub-case was first run on the RTL of commit
 60b230f, the earlier freeze, and each one that passed there was also seen to
 fail on a copy of that RTL with the fault put in. Two failed there (C2 and C5)
-and pass on the frozen RTL of commit 87be668, whose changes they are the
-reason for. C1 and C4 did not hold: the RTL was already right, and only the
+and pass on the RTL of commit 87be668, whose changes they are the reason
+for. Every sub-case passes on the frozen RTL of commit 76883e2. C1 and C4 did not hold: the RTL was already right, and only the
 documents changed.
 
 Rows C10 to C15 come from a later review of the base-register rule, after the
 interface description (Base registers written while busy) was rewritten. No
 RTL changed for them. Each is judged by the interface text as it now stands,
-passes on the frozen RTL of commit 87be668 with the bench of commit 1aeea59,
+passed on the RTL of commit 87be668 with the bench of commit 1aeea59,
 runs in every ``+test=review`` run, and was seen to fail on a copy of
 the writer with the fault put in, or on a deliberately wrong expectation
 where the row says so. The judgements count from the core cycle in which
@@ -519,14 +527,19 @@ where the row says so. The judgements count from the core cycle in which
        acknowledge starts recovery. A buffered swap shown during recovery,
        or a shown one taken during recovery and left outstanding, would have
        its acknowledge ignored, and the next acknowledge after recovery would
-       retire the wrong swap.
-     - minor
-     - No fault. A swap beat that is shown stays on the bus. Taken during
-       recovery it is retired at once and its old block counts in
-       ``LEAKED_BLOCKS``, and taken after recovery it is outstanding like
-       any other. A swap beat in the buffer is shown only once recovery has
-       ended, while the run and bitmap beats of the next update still go
-       out.
+       retire the wrong swap. A shown swap taken in the last cycles of
+       recovery and retired at once has the same fault, because its
+       acknowledge comes after recovery and retires the next swap, whose
+       old block is then freed while a lookup can still read it.
+     - serious
+     - A swap beat that is shown stays on the bus. Taken during recovery,
+       it is retired at once and its old block counts in ``LEAKED_BLOCKS``,
+       and recovery lasts until ``ACK_QUIET`` + 1 cycles after the
+       transfer, so its acknowledge is ignored too. Taken in the cycle of
+       the error, it is among the swaps that the error retires. Taken after
+       recovery, it is outstanding like any other. A swap beat in the
+       buffer is shown only once recovery has ended, while the run and
+       bitmap beats of the next update still go out.
      - ``swap_in_recovery``: ``ACK_QUIET`` of 200 and ``tw_ready`` stepped
        beat by beat. A's swap is outstanding for the mismatch and none for
        the extra acknowledge. B's swap beat is held and taken 120 cycles
@@ -535,8 +548,14 @@ where the row says so. The judgements count from the core cycle in which
        Each step checks the beat order, that no swap beat is first shown
        during recovery, the counters (``ACK_ERRORS``, ``LEAKED_BLOCKS``,
        ``ACKS_DONE``, ``SWAPS_DONE``), ``FREE_WORDS`` and every image, and
-       16 updates on the four chunks follow the six steps. Passes. Fails
-       on a copy that shows a buffered swap beat during recovery.
+       16 updates on the four chunks follow the six steps.
+       ``swap_ack_after_recovery``: ``POOL_BLOCKS`` 2, ``ACK_QUIET`` 200,
+       an extra acknowledge while S1's swap beat is held, S1 taken 0, 198,
+       201 and 202 cycles after the error and acknowledged 30 cycles after
+       its transfer, then S2 acknowledged 150 cycles after its transfer and
+       six updates on empty chunks. Both fail on commit 87be668 (S1's
+       acknowledge retires S2, S2's old block is rewritten while live) and
+       pass on the repaired writer.
    * - C9
      - ``RUN_BASE``, ``BITMAP_BASE`` or ``POINTER_BASE`` is written while a
        chunk of 256 runs and five small chunks are on the bus, with

@@ -98,6 +98,7 @@ An update is transferred in a cycle in which ``upd_valid`` and ``upd_ready`` are
 both high on a rising edge of ``clk_core``. This cycle is the acceptance cycle
 (cycle 0) of the update. ``upd_ready`` does not depend on ``upd_valid``. While
 ``upd_valid`` is high and ``upd_ready`` low, ``upd_data`` must be held.
+``upd_valid`` may fall before the transfer.
 
 =========  ====================================================
 bits       field of ``upd_data``
@@ -194,16 +195,27 @@ later falls into recovery.
 
 On any of these the engine increments ``ACK_ERRORS``, retires every outstanding
 swap without freeing its old block (``LEAKED_BLOCKS`` counts each valid old
-block so lost), and enters recovery. In recovery it ignores ``swap_ack`` and
-holds back every swap beat for ``ACK_QUIET`` cycles, then resumes with no swap
-outstanding. Set ``ACK_QUIET`` longer than the longest acknowledge delay of the
-lookup pipeline, because an acknowledge that arrives after recovery would
-otherwise retire the wrong swap. Updates accepted during recovery still
-allocate and write their run and bitmap beats, and only their swap beats wait.
+block so lost), and enters recovery. A swap beat transferred in the cycle of
+the error is among the swaps that it retires. Let K be the cycle of the
+acknowledge that raised the error, or T + ``ACK_TIMEOUT`` for a timeout. From
+cycle K + 1, for ``ACK_QUIET`` + 1 cycles, or one cycle more than the number
+of swaps that the error retires if that is larger, the engine ignores
+``swap_ack`` and holds back every swap beat, and then resumes with no swap
+outstanding. With ``ACK_QUIET`` 0, recovery ignores one cycle. Set
+``ACK_QUIET`` longer than the longest acknowledge delay of the lookup
+pipeline, because an acknowledge that arrives after recovery would otherwise
+retire the wrong swap. Updates accepted during recovery still allocate and
+write their run and bitmap beats, and only their swap beats wait.
+
 A swap beat that is already presented when the error is raised stays on the
-bus until it is transferred. If that happens during recovery, the swap is
-retired at once and its old block is leaked. Otherwise it is outstanding like
-any later swap.
+bus until it is transferred. When it is transferred during recovery, in cycle
+S, the swap is retired at once with its old block leaked, and recovery ignores
+``swap_ack`` up to the latest of cycles K + ``ACK_QUIET`` + 1, S +
+``ACK_QUIET`` + 1 and K + N + 1 + L, where N is the number of swaps that the
+error retires and L is 1 when S is at most K + N and the swap's old pointer
+was valid (its leak holds the retiring for one cycle), and 0 otherwise. The
+swap's own acknowledge therefore falls into recovery. When the swap beat is
+transferred after recovery, it is outstanding like any later swap.
 
 The chunk check catches an extra acknowledge only when no swap is outstanding
 or when it names another chunk than the oldest swap. An extra acknowledge that
@@ -308,10 +320,10 @@ after recovery. Leaked blocks return to the pool.
 ``POOL_BLOCKS`` is from 2 to 32. The engine decides two core cycles after it
 carries out the write, from ``BUSY`` of the cycle after the write, and
 ``upd_ready`` is low from the cycle after the write until the decision. An
-update accepted in the cycle of the write therefore counts as busy for it.
-The write is rejected, and the update is carried out normally. A rejected
-write sets ``INIT_REJECTED``, holds ``upd_ready`` low for three cycles and
-has no other effect. An accepted write keeps ``upd_ready`` low until
+update accepted in the cycle of the write, also one that is then rejected,
+counts as busy for it. The write is rejected, and the update is carried out
+normally. A rejected write sets ``INIT_REJECTED``, holds ``upd_ready`` low for
+three cycles and has no other effect. An accepted write keeps ``upd_ready`` low until
 initialization completes, so no update is ever in progress beside an
 initialization.
 
@@ -329,10 +341,15 @@ The control port is a four-phase request and acknowledge handshake on
 4. The engine drops ``cfg_ack``. The host may raise ``cfg_req`` again in any
    later cycle.
 
-``cfg_rdata`` is zero while ``cfg_ack`` is low, and zero for a write. An access takes about eight
-``clk_cfg`` cycles. Reads have no side effects. Addresses are byte addresses of
-32-bit registers, and every address not in the table reads 0 and ignores writes.
-Bits not listed read 0.
+``cfg_rdata`` is zero while ``cfg_ack`` is low, and zero for a write. Outside
+resets, ``cfg_ack`` rises four ``clk_cfg`` cycles after ``cfg_req`` (in cycle 4
+when ``cfg_req`` rises in cycle 0), but not before six cycles after its own
+previous rise, and it falls in the cycle after ``cfg_req`` falls. This holds
+for any phase between the clocks, because the core side of an access,
+synchronizer included, takes at most five ``clk_core`` cycles, which is less
+than one ``clk_cfg`` cycle. Reads have no side effects. Addresses are byte
+addresses of 32-bit registers, and every address not in the table reads 0 and
+ignores writes. Bits not listed read 0.
 
 Registers
 ---------
@@ -341,7 +358,8 @@ Registers
 address  name                      access  reset       contents
 =======  ========================  ======  ==========  ===============================================
 0x0000   ``ID``                    RO      0x52420001  block identification
-0x0004   ``CONTROL``               W       0           bit 0 ``INIT``: write 1 to start initialization
+0x0004   ``CONTROL``               W       0           bit 0 ``INIT``: write 1 to start initialization,
+                                                       reads 0
 0x0008   ``STATUS``                RO      0           bit 0 ``READY``, bit 1 ``INIT_ACTIVE``,
                                                        bit 2 ``BUSY``, bit 3 ``RECOVERY``
 0x000C   ``ERROR``                 RW1C    0           bit 0 ``BAD_COMMAND``, bit 1 ``POOL_EXHAUSTED``,
@@ -373,9 +391,18 @@ bits:
   ``READY``.
 - ``BUSY`` equals ``status_busy``: an update or a rebuild is between acceptance
   (or issue) and its swap beat, a swap is outstanding, a freed block is still
-  being returned to the pool, initialization is active, or recovery is
-  running.
-- ``RECOVERY`` is set during the ``ACK_QUIET`` cycles of recovery.
+  being returned to the pool, the allocator refills a ready register from its
+  free list, initialization is active, or recovery is running. A refill can
+  follow the return of the last block, so ``status_busy`` can fall for one
+  cycle and then rise again for four. When the acknowledge of the last
+  outstanding swap leaves no update or rebuild in progress, ``status_busy`` is
+  low from at most 1,330 core cycles after the acknowledge until new work
+  arrives. The figure covers the allocator's worst case, in which 25 returned
+  blocks of one word (up to 16 behind the swaps and nine in the allocator)
+  each merge through five orders at up to nine cycles an order, 20 parts of
+  new blocks above their exact order are freed, and six ready registers are
+  refilled.
+- ``RECOVERY`` is set during recovery.
 
 ``status_error`` is the OR of the ``ERROR`` bits. ``FREE_WORDS`` counts every
 pool word that is not in a block held by a chunk, by an update in progress, by
@@ -383,6 +410,16 @@ an outstanding swap or by a leak, and follows an accepted free one core cycle
 later. Init swaps and init's own pointer writes are
 not counted in ``SWAPS_DONE`` and ``ACKS_DONE``. ``LINK_ACCESSES`` counts each
 read and each write of the link RAM once.
+
+Counters and ``ERROR`` bits change at the end of the core cycle in which the
+engine counts their event, and ``status_error`` changes with the ``ERROR``
+bits. A read carried out in a later core cycle sees the change. The engine
+counts a transferred swap beat or an acknowledge, also one that raises an
+error, in the cycle after it, so a read sees it from the second cycle after it.
+It counts an update, also a rejected one, in the first cycle after its
+acceptance in which ``upd_ready`` is high, or earlier while a ``CONTROL.INIT``
+write holds ``upd_ready`` low. It counts an update dropped for lack of a block,
+a leak or a link RAM access in the cycle in which it happens.
 
 Requests that meet
 ------------------
@@ -404,6 +441,10 @@ beat                                       for the next acknowledge
 an acknowledge for a swap whose old        the block is freed after the acknowledge, never before;
 block is wanted by a waiting update        the waiting update then proceeds
 an acknowledge during recovery             ignored, and not counted
+a swap beat transferred in the cycle of    retired with the error's other swaps; its old block is
+an acknowledge error                       leaked
+a swap beat transferred during recovery    retired at once with its old block leaked, and recovery
+                                           is lengthened to cover its acknowledge
 a register write in the cycle that the     the write and the engine's own change take effect in the
 engine changes the same register           order given below
 a base register written while ``BUSY``     see Base registers written while busy
@@ -422,17 +463,16 @@ Base registers written while busy
 
 A base register can be written while ``BUSY`` is set. The engine carries out
 the write in one core cycle between the rise of ``cfg_req`` and the rise of
-``cfg_ack``, and the rules below count from that cycle, so a beat that they
-place inside that span may use either value. The new value takes effect beat
-by beat as follows, and no beat uses the old value after one that used the
-new.
+``cfg_ack``, and the register holds the new value from the next cycle. The
+rules below name the cycle whose value a beat uses, so a beat that they place
+inside that span may use either value. The new value takes effect beat by beat
+as follows, and no beat uses the old value after one that used the new.
 
 - A bitmap beat, and the first run beat of an image, use the value that the
-  register held two core cycles before the beat is first presented. A beat
-  that waited in the output buffer uses an earlier value: one that waited
-  behind the presented beat while ``tw_ready`` was low, or one that was
-  chosen behind a swap beat held during recovery, up to ``ACK_QUIET`` cycles
-  earlier.
+  register held two core cycles before the cycle in which the beat is loaded
+  into the output buffer of two beats. The beat is presented in the next
+  cycle, or later when it waits in the buffer behind a beat that ``tw_ready``
+  holds back or behind a swap beat held during recovery, and keeps that value.
 - Every later run beat of an image takes the address of the run beat before
   it plus two, all 16 bits, so it keeps the whole ``RUN_BASE`` of the image's
   first run beat, also where the image crosses a 1,024-word boundary. The
@@ -518,14 +558,21 @@ run record of the final netlist. ``scan_en`` must be low in functional mode.
 Figures of the testbench
 ------------------------
 
-=============================  ==============================================================
-figure                         definition
-=============================  ==============================================================
-``interval_cycles``            mean ``clk_core`` cycles between accepted updates in a sustained
-                               workload of chunks of up to 64 runs, with ``tw_ready`` high and
-                               prompt acknowledges; the requirement is at most 10
-``full_interval_cycles``       the same for full chunks of 256 runs; at most 18
-``latency_cycles``             the largest number of cycles from an update's acceptance cycle to
-                               the cycle in which its swap beat is transferred, for isolated
-                               updates on chunks of up to 64 runs; at most 40
-=============================  ==============================================================
+================================  ==============================================================
+figure                            definition
+================================  ==============================================================
+``interval_cycles``               mean ``clk_core`` cycles between accepted updates in a
+                                  sustained workload of chunks of up to 64 runs, with
+                                  ``tw_ready`` high and prompt acknowledges, from the first
+                                  acceptance
+``steady_interval_cycles``        the same from the 21st acceptance on, once the pipeline has
+                                  filled; the requirement is at most 10
+``full_interval_cycles``          the same two for full chunks of 256 runs; at most 18
+``full_steady_interval_cycles``
+``sustained_interval_cycles``     the same from the 101st acceptance on, for 3,000 updates
+                                  alternating between two chunks of 24 to 64 runs beside 60
+                                  small chunks; at most 10
+``latency_cycles``                the largest number of cycles from an update's acceptance cycle
+                                  to the cycle in which its swap beat is transferred, for
+                                  isolated updates on chunks of up to 64 runs; at most 40
+================================  ==============================================================

@@ -159,7 +159,8 @@ base of its slot, which is allocated long before its words arrive.
 
 A swap beat held in the buffer when recovery starts is not shown until
 recovery ends. One that is already shown stays on the bus until it is
-transferred.
+transferred. Its pointer write restarts the quiet count when it falls in
+recovery, so that the swap's acknowledge also falls in recovery.
 
 The table bases are copied into the writer with their upper six bits
 incremented, so that each base addition is a 10-bit add and a carry select. A bitmap
@@ -348,7 +349,11 @@ in flip-flops, so a buddy test needs no link-RAM access. Freed blocks are merged
 with a free buddy at once at every order. So an order-0 free block always has an
 allocated buddy, and lane ``w ^ 1`` is free for its previous pointer. Each order
 has a ready register with one block that is off the lists, so allocation does
-not wait on the link RAM. The row of each list head is held in registers.
+not wait on the link RAM. An empty ready register is refilled from its list
+before the next queued free is taken, because a direct follower asks for its
+provisional order only a few cycles before the reader wants its job, and a
+chain of merges can hold the engine for longer. The row of each list head is
+held in registers.
 
 The allocator decides a request in the cycle in which the intake raises it, so
 its choice of source is made for each of the six request orders in parallel
@@ -460,7 +465,8 @@ interface description under Swap acknowledge. After an acknowledge error every
 outstanding swap is retired with its old block leaked, because any of them may
 be acknowledged late and a block freed early would be reused while lookups
 still read it. During recovery acknowledges are ignored and swaps are held for
-``ACK_QUIET`` cycles.
+``ACK_QUIET`` + 1 cycles, or longer while the walk retires the outstanding
+swaps one a cycle or a swap beat that was already shown is transferred.
 
 A swap is pushed in the cycle after its beat is transferred, with the cycle
 count as its stamp, and its age is the count of cycles since the push. The
@@ -597,7 +603,7 @@ The outline is a 2:1 rectangle with its long edge north, at 46% utilization of
 the core by standard cells and macros. The macros take 18,194 um2 (four 33.25 by
 84 um, four 16.72 by 84 um and two 16.72 by 42 um).
 
-The RTL is frozen at commit 87be668, and the outline is fixed from the cell
+The RTL is frozen at commit 76883e2, and the outline is fixed from the cell
 area measured on the RTL of commit b430a14. The frozen RTL adds the writer's
 two-beat output buffer and the intake's store of the last two closed
 bitmaps to it, which grow the synthesized netlist by 1.8% of its area

@@ -9,12 +9,15 @@ are freed once the lookup pipeline acknowledges the swap. The block is one flat
 level in ASAP7 at 1.1 GHz, with ten SRAM macros, built from SystemVerilog
 through the project's own Yosys and OpenROAD Tcl flow.
 
-**Status: release 1.0, not signed off.** Sign-off passes (exit criterion
-E1), but the RC correlation of requirement 9 (E2) is missed after three
-attempts, and the design counts as signed off only when sign-off and the
-project's own checks pass on the same run. The miss stands in
-`signoff/pending` under the project's key `rc_correlation`. The RTL is
-frozen at commit 87be668.
+**Status: RTL repaired, not laid out, not signed off.** The RTL is frozen
+at commit 76883e2, which repairs four faults of the RTL of release 1.0 (see
+RTL freeze). The testbench, mutants and coverage pass on it, but no layout
+of it has been made yet, so the layout, timing and sign-off figures below
+are of run11, whose RTL is that of commit 87be668. The RC correlation of
+requirement 9 (exit criterion E2) is also missed after three attempts and
+stands in `signoff/pending` under the project's key `rc_correlation`, and
+the design counts as signed off only when sign-off and the project's own
+checks pass on the same run.
 
 Run11 is one clean `make signoff` of the release's code: a fresh clone with
 an empty build folder rebuilt every stage from the committed files, from
@@ -34,22 +37,25 @@ passed, its record check within 2% of `runs/signoff.csv`.
 
 ## Targets and results
 
-Figures of run11 unless another source is named. Sign-off figures are
+Figures of run11 (RTL of commit 87be668) unless another source is named.
+The testbench, mutant and coverage figures are of the RTL of commit 76883e2.
+Sign-off figures are
 `signoff run` with extracted parasitics, in the functional (func) and scan
 shift (shift) modes.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| update interval, chunks of up to 64 runs | at most 10 cycles | 9.96 cycles | run11 sign-off (bench) |
-| two-chunk alternation | at most 10 cycles | 9.86 cycles | run11 sign-off (bench) |
-| three-chunk rotation | at most 10 cycles | 9.9 cycles | run11 sign-off (bench) |
-| update interval, full chunks | at most 18 cycles | 17.55 cycles | run11 sign-off (bench) |
-| latency, acceptance to swap | at most 40 cycles | 38 cycles | run11 sign-off (bench) |
-| link-RAM accesses per update | 8 on average (plan) | 1.75 | run11 sign-off (bench) |
-| testbench | every run passes | 16 of 16 items | run11 sign-off |
+| update interval, chunks of up to 64 runs | at most 10 cycles | 10.000 cycles from the 21st acceptance (9.96 from the first) | `make bench`, commit 76883e2 |
+| sustained two-chunk alternation, 3,000 updates of 24 to 64 runs beside 60 small chunks | at most 10 cycles | 10.000 cycles from the 101st acceptance, 0 cycles over | `make bench`, commit 76883e2 |
+| two-chunk alternation | at most 10 cycles | 10.000 cycles from the 21st acceptance (9.79 from the first) | `make bench`, commit 76883e2 |
+| three-chunk rotation | at most 10 cycles | 10.000 cycles from the 21st acceptance (9.83 from the first) | `make bench`, commit 76883e2 |
+| update interval, full chunks | at most 18 cycles | 17.993 cycles from the 21st acceptance (17.55 from the first) | `make bench`, commit 76883e2 |
+| latency, acceptance to swap | at most 40 cycles | 38 cycles | `make bench`, commit 76883e2 |
+| link-RAM accesses per update | 8 on average (plan) | 1.75 | `make bench`, commit 76883e2 |
+| testbench | every run passes | 16 of 16 items | `make bench`, commit 76883e2 |
 | gate-level simulation | every run passes | 24 of 24 items, synthesized and final netlist | run11 sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | run11 sign-off |
-| coverage | 90% of lines and branches | 99.90% of lines, 99.61% of branches | run11 sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | `make mutants`, commit 76883e2 |
+| coverage | 90% of lines and branches | 99.90% of lines, 99.61% of branches | `make coverage`, commit 76883e2 |
 | setup at SS after placement | margin of 70 ps | +75.1 ps | run11 |
 | setup at SS after the clock tree | margin of 40 ps | +48.3 ps | run11 |
 | setup at SS at global route | margin of 20 ps | +42.4 ps; hold +12.0 ps at FF | run11 |
@@ -83,15 +89,22 @@ renewed only by such a run. The worst setup and hold paths of run11 are in
 
 ## RTL freeze
 
-The RTL is frozen at commit 87be668: the files that `design.json` lists
-are unchanged from that commit on. It changes the RTL of the earlier freeze
-(commit 60b230f) in three places, each with its reason:
+The RTL is frozen at commit 76883e2: the files that `design.json` lists
+are unchanged from that commit on. It changes the RTL of the first freeze
+(commit 60b230f) in these places, each with its reason:
 
 | change | reason |
 |---|---|
 | the table writer's output stage is a two-beat buffer whose clock-gate enables come from registers, and its selects are registered copies, one per group of 64 output bits | port-register skew in eco-6 (the tw_ready enable had forced a late clock on the output-data group), and eco-6's worst path, a lane select with 521 loads |
 | a direct follower's bound is counted against the followed image's bitmap once its count is known | design review C2: a delete that follows an add on the same chunk was dropped in a full pool |
 | a `CONTROL.INIT` write that meets an accepted update is rejected, and `upd_ready` is held low while the write is decided | design review C5: an update accepted in the cycle of the write ran on beside the initialization |
+| the packer's last placed entry is zero instead of a read past its placement array | a failing report: an unknown entry went out past the last run or into the next beat's first word (`packer_padding`) |
+| the writer reads and offers a slot's swap only while that swap has not been sent | a failing report: with four swaps sent while the oldest slot waited for its upper-part free, a swap beat carried an earlier update's lane (`swap_lane_upper_free`) |
+| a swap beat transferred during recovery restarts the quiet count | a failing report: its acknowledge came after recovery, retired the next swap and freed a block still in use (`swap_ack_after_recovery`, design review C8) |
+| the allocator refills empty ready registers ahead of queued frees | a failing report: two chunks alternating near 64 runs lost cycles, 21 over 2,899 updates in the testbench case (`sustained_interval`, design review S4) |
+
+The testbench case named with each of the last four changes fails on the
+RTL of commit 87be668 and passes on that of commit 76883e2.
 
 A later RTL change needs a reason from a report, a review finding or a
 failing test.
@@ -105,6 +118,25 @@ core sized from the synthesized area (392.1 x 196.0 um). The floorplan script
 now builds the frozen outline (`flow/outline.tcl`), first in run route-5.
 
 ## Open items
+
+- The RTL of commit 76883e2 has not been laid out or signed off. Its
+  synthesis gives 108,647 cells and 33,031.1 um2, against 108,805 cells and
+  33,047.2 um2 for the RTL of commit 87be668. In the frozen outline its
+  global placement holds 42.39% of the core (42.41% in run11) and its
+  placement 42.66% at +75.0 ps of setup slack at SS (42.68% and +75.1 ps in
+  run11); the figures of the later stages are of run11.
+- In pools with no free block of the follower's provisional order (nearly
+  full pools, or three blocks), a direct follower in a two-chunk alternation
+  still waits for the count of the image that it follows and loses cycles;
+  the requirement's interval assumes no pool contention, and no testbench case
+  judges this.
+- `packer_padding` fails on the RTL of commit 87be668 only because the
+  testbench's simulator gives the unknown entry a value; a simulator that
+  reads it as zero passes it.
+- `sustained_interval` finds the loss only with 60 small chunks beside the
+  two alternating ones, so that the order-4 blocks sit on the free lists.
+- `status_busy` can fall for one cycle while a ready register is refilled and
+  rise again for four, as the interface description states.
 
 - RC correlation (requirement 9) is missed: 77.5% of 49,532 nets within 10%
   and 122 of 200 slacks within 20 ps on run11's full route before the ECO
