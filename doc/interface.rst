@@ -392,9 +392,10 @@ bits:
 - ``BUSY`` equals ``status_busy``: an update or a rebuild is between acceptance
   (or issue) and its swap beat, a swap is outstanding, a freed block is still
   being returned to the pool, the allocator refills a ready register from its
-  free list, initialization is active, or recovery is running. A refill can
-  follow the return of the last block, so ``status_busy`` can fall for one
-  cycle and then rise again for four. When the acknowledge of the last
+  free list, initialization is active, or recovery is running. Refills can
+  follow the return of the last block, so ``status_busy`` can fall for a
+  cycle or more and rise again for four, once for each refill from a list of
+  more than one block. When the acknowledge of the last
   outstanding swap leaves no update or rebuild in progress, ``status_busy`` is
   low from at most 1,330 core cycles after the acknowledge until new work
   arrives. The figure covers the allocator's worst case, in which 25 returned

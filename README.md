@@ -135,8 +135,9 @@ now builds the frozen outline (`flow/outline.tcl`), first in run route-5.
   reads it as zero passes it.
 - `sustained_interval` finds the loss only with 60 small chunks beside the
   two alternating ones, so that the order-4 blocks sit on the free lists.
-- `status_busy` can fall for one cycle while a ready register is refilled and
-  rise again for four, as the interface description states.
+- `status_busy` can fall for a cycle or more and rise again for four, once for
+  each refill of a ready register after the last block is returned, as the
+  interface description states.
 
 - RC correlation (requirement 9) is missed: 77.5% of 49,532 nets within 10%
   and 122 of 200 slacks within 20 ps on run11's full route before the ECO
