@@ -3,23 +3,12 @@
 source flow/setup.tcl
 source flow/report.tcl
 source flow/repair.tcl
+source flow/clock_pins.tcl
 read_db $flow_dir/3_place.odb
 apply_settings
 read_constraints constraints/flow.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set margin 40
-# Hold is repaired here with room for the route, with placement parasitics:
-# at global route each hold buffer costs an incremental global route, and
-# the 7,753 endpoints under 12 ps there had not been repaired after 35 min
-# (run8's first global route, after a tree repaired to 5 ps). Global route
-# took up to 12 ps of hold from this stage in that run, and extraction up
-# to 15 ps from global route in run6. On run7's tree (repaired to 5 ps),
-# 3,121 register and gate inputs stood under 8 ps, 5,257 under 10 ps and
-# 9,436 under 15 ps; 5,827 hold buffers for 4,357 endpoints had added 1.1%
-# of cell area, and the floorplan check allows 1 point of utilization over
-# the 46% target (run7: 46.39% at global route), so the aim is 10 ps.
-set hold_margin 10
 
 # Estimate clock wires with the RC of M5, because the tree is routed on M4 to
 # M7 and the kit's default clock RC (51 ohm/um) is far above theirs
@@ -133,14 +122,6 @@ proc distance {a b} {
     lassign [$a getAvgXY] found ax ay
     lassign [$b getAvgXY] found bx by
     return [expr {abs($ax - $bx) + abs($ay - $by)}]
-}
-proc late_arrival {pin} {
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-    if {$path eq "NULL"} { return "" }
-    return [expr {[$path arrival] * 1e12}]
-}
-proc sta_pin {iterm} {
-    return [[sta::find_instance [[$iterm getInst] getName]] find_pin [[$iterm getMTerm] getName]]
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -414,21 +395,6 @@ global_connect
 # their clocks saw a slew of 81.4 ps at TT after routing, against
 # sign-off's limit of 60 ps.
 set port_reach_dbu [expr {$port_reach * $dbu}]
-proc port_clock_iterms {} {
-    global block port_inputs port_outputs
-    set found {}
-    set pins [get_fanout -from [get_ports $port_inputs] -endpoints_only -flat]
-    lappend pins {*}[get_fanin -to [get_ports $port_outputs] -startpoints_only -flat]
-    foreach pin $pins {
-        set inst [$pin instance]
-        if {$inst eq "" || $inst eq "NULL"} continue
-        set db_inst [sta::sta_to_db_inst $inst]
-        if {$db_inst eq "" || $db_inst eq "NULL"} continue
-        set clock_pin [$db_inst findITerm CLK]
-        if {$clock_pin ne "NULL" && [[$db_inst getMaster] isSequential]} { dict set found [$db_inst getName] $clock_pin }
-    }
-    return [dict values $found]
-}
 estimate_parasitics -placement
 worst_slack -max -corner SS
 set port_pins [port_clock_iterms]
@@ -655,85 +621,11 @@ puts "cts: $reordered scan inputs stitched again, $removed unloaded buffers remo
 # Legalize the tree buffers
 detailed_placement
 
-# Read the constraints again with the tree built
+# Hand the tree to the repair session
 #
-# The port budgets then count from the mean arrival at the registers, by a
-# reference pin.
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-read_constraints constraints/flow.sdc
-report_clock_skew -digits 1
-set before_setup [worst_slack -max -corner SS]
-set before_hold [worst_slack -min -corner FF]
-puts "cts: before repair, setup [format %.1f $before_setup] ps at SS, hold [format %.1f $before_hold] ps at FF"
-
-# Repair setup, then hold, then legalize
-#
-# Setup is repaired 10 ps past the margin, because legalization after the
-# repair took 2.1 ps from the worst path (run cts-9).
-repair_design
-set repair_margin [expr {$margin + 10}]
-repair_setup $repair_margin
-repair_hold $hold_margin
-if {[worst_slack -min] < $hold_margin} { mend_hold $hold_margin $margin 40 }
-
-# Win back the setup slack that hold buffers took
-#
-# Hold repair buffered drivers whose other loads were on setup paths, and
-# cost the worst path 22 ps (run cts-8). Buffer removal stays off, so that
-# no hold buffer is taken out again.
-repair_setup $repair_margin 1 -skip_buffer_removal
-global_connect
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-write_db $flow_dir/4_cts.odb
-puts "cts: wrote $flow_dir/4_cts.odb"
-
-# Measure clock arrivals at SS, late
-sta::worst_slack_cmd max
-proc spread {pins} {
-    set times {}
-    foreach pin $pins {
-        set time [late_arrival $pin]
-        if {$time ne ""} { lappend times $time }
-    }
-    if {![llength $times]} { return "none" }
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    return [format "%d pins, mean %.1f, %.1f to %.1f ps" [llength $times] $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
-}
-
-proc register_clock_pin {inst} {
-    set iterator [$inst pin_iterator]
-    set found ""
-    while {[$iterator has_next]} {
-        set pin [$iterator next]
-        if {[get_property $pin is_register_clock]} { set found $pin }
-    }
-    $iterator finish
-    return $found
-}
-
-set lines {}
-foreach clock $design_clocks {
-    lappend lines "$clock register clock pins: [spread [all_registers -clock $clock -clock_pins]]"
-}
-set port_clock_pins [lmap iterm [port_clock_iterms] { sta_pin $iterm }]
-lappend lines "$core_clock port register clock pins: [spread $port_clock_pins]"
-dict for {name registers} $sram_clocks {
-    set pin [[sta::find_instance $name] find_pin clk]
-    lappend lines "SRAM $name clock: [format %.1f [late_arrival $pin]] ps"
-}
-lappend lines "before repair: setup [format %.1f $before_setup] ps at SS, hold [format %.1f $before_hold] ps at FF"
-
-lassign [stage_report cts $flow_dir/4_cts.rpt $margin $lines] worst slvt_pct
-report_clock_skew -digits 1 >> $flow_dir/4_cts.rpt
-
-# Check the stage
-check_supplies
-check_constrained
-check_slvt $slvt_pct
-
-# Hold the stage margin last, so that an exploratory run keeps its database
-check_margin cts $worst $margin
+# repair_design crashed (signal 11, in dbNetwork::net) when it ran in this
+# session after the edits above on run12's tree, and ran through on the same
+# database read in a fresh session, so the repairs run in a session of their
+# own (flow/cts_repair.tcl).
+write_db $flow_dir/4_cts_tree.odb
+puts "cts: wrote $flow_dir/4_cts_tree.odb"

@@ -172,13 +172,14 @@ route_repair: build/flow/5_repair.odb
 final: build/flow/6_final.gds
 views: $(VIEWS)/$(TOP).gds
 
-# Clock tree and post-tree repair
+# Clock tree, then the post-tree repair in a session of its own
 $(STAMPS)/cts.md5: flow_stamp_force | place_margin
-	$(call stamp,cts,flow/cts.tcl flow/report.tcl flow/repair.tcl flow/setup.tcl flow/block.tcl flow/layer_rc.tcl $(DESIGN_JSON) $(FLOW_SDC) build/flow/3_place.odb,)
+	$(call stamp,cts,flow/cts.tcl flow/cts_repair.tcl flow/clock_pins.tcl flow/report.tcl flow/repair.tcl flow/setup.tcl flow/block.tcl flow/layer_rc.tcl $(DESIGN_JSON) $(FLOW_SDC) build/flow/3_place.odb,)
 
 build/flow/4_cts.odb: $(STAMPS)/cts.md5
-	@rm -f build/flow/cts.margin
+	@rm -f build/flow/cts.margin build/flow/4_cts_tree.odb
 	$(call run_logged,cts,$(OPENROAD) flow/cts.tcl)
+	$(call run_logged,cts_repair,$(OPENROAD) flow/cts_repair.tcl)
 
 # Global route, repair and antennas
 $(STAMPS)/global_route.md5: flow_stamp_force | cts_margin
