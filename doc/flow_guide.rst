@@ -112,7 +112,8 @@ make target          script                     reads                       writ
                                                                             ``scan_chains.rpt``
 ``place``            ``flow/place.tcl``         ``3_gpl.odb``               ``3_place.odb``, ``.def``,      70 ps
                                                                             ``.rpt``, ``.png``
-``cts``              ``flow/cts.tcl``           ``3_place.odb``             ``4_cts.odb``, ``.rpt``,        40 ps
+``cts``              ``flow/cts.tcl``,          ``3_place.odb``             ``4_cts_tree.odb``,             40 ps
+                     ``flow/cts_repair.tcl``                                ``4_cts.odb``, ``.rpt``,
                                                                             ``4_cts_scan_chains.rpt``
 ``global_route``     ``flow/global_route.tcl``  ``4_cts.odb``               ``5_grt.odb``, ``.rpt``         20 ps, no
                                                                                                             overflow
@@ -126,6 +127,11 @@ make target          script                     reads                       writ
                      ``flow/stream.py``                                     ``.v``, ``.spef``, ``.gds``
 ``views``            ``flow/views.tcl``         ``6_final.odb``, ``.spef``  ``build/views``
 ===================  =========================  ==========================  ==============================  ==============
+
+The clock-tree stage builds and edits the tree in one OpenROAD session and
+writes ``4_cts_tree.odb``, and repairs it in a second session. In run12,
+``repair_design`` crashed (signal 11) in the session that had edited the
+tree, and ran through on the same database read afresh.
 
 A stage writes its worst setup slack and margin to ``build/flow/STAGE.margin``
 and keeps its database either way. The next stage starts only when the gate
