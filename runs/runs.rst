@@ -183,6 +183,12 @@ run10          sign-off                +12.1     0         +3.9      n/a       0
 run11          clean rebuild, through  +12.1     0         +3.9      n/a       0       every stage as in run9 and
                sign-off                                                                run10; SIGNOFF PASS, both
                                                                                        modes; 5 h 13 min of stages
+run12          repaired RTL, clock     n/a       n/a       -52.1     n/a       n/a     repair_design crashed
+               tree (one session)                          before                      (signal 11), twice
+                                                           repair
+run12          repaired RTL, global    +31.4     0         +6.7      0         n/a     130,645 cells, 46.91%
+               route                                                                   (repairs in their own
+                                                                                       session)
 =============  ======================  ========  ========  ========  ========  ======  ==========================
 
 Records: ``sizing.rst`` (synth-1), ``place_1.rst`` (place-1), ``place_2.rst``
@@ -200,7 +206,8 @@ and ``ir_1.rst`` (the static drop of route-4's grid), ``ir_2.rst``
 route-5's RC misses), ``route_6.rst`` (run6), ``grt_loss_1.rst`` (run6's
 loss to extraction, and eco-7), ``ir_3.rst`` (ir-3), ``route_7.rst`` (run7), ``route_8.rst`` (run8), ``route_9.rst`` (run9), ``route_10.rst``
 (run10, run9's routed block through the route repair and sign-off) and
-``route_11.rst`` (run11, the clean rebuild of release 1.0). Runs
+``route_11.rst`` (run11, the clean rebuild of release 1.0) and
+``route_12.rst`` (run12, the repaired RTL). Runs
 cts-1 and route-1 used the placed database of place-2, cts-3 to cts-11 that
 of place-12, cts-12 that of route-2, drt-1 the global-route checkpoint of
 cts-12, and cts-14 the placed database of route-3. Runs cts-3, cts-4, cts-6, cts-7, cts-8, cts-10 and cts-11 were

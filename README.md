@@ -119,12 +119,18 @@ now builds the frozen outline (`flow/outline.tcl`), first in run route-5.
 
 ## Open items
 
-- The RTL of commit 76883e2 has not been laid out or signed off. Its
-  synthesis gives 108,647 cells and 33,031.1 um2, against 108,805 cells and
-  33,047.2 um2 for the RTL of commit 87be668. In the frozen outline its
-  global placement holds 42.39% of the core (42.41% in run11) and its
-  placement 42.66% at +75.0 ps of setup slack at SS (42.68% and +75.1 ps in
-  run11); the figures of the later stages are of run11.
+- The RTL of commit 76883e2 has not been routed or signed off. Run12, a
+  clean `make signoff` of it, has reached global route (`runs/route_12.rst`):
+  synthesis 108,647 cells and 33,031.1 um2 (108,805 and 33,047.2 um2 for the
+  RTL of commit 87be668), global placement 42.39% of the core (42.41% in
+  run11), placement +75.0 ps at 42.66%, clock tree +49.1 ps, global route
+  +31.4 ps with hold +6.7 ps at FF, no overflow and 46.91% utilization
+  (run11: +42.4 ps, +12.0 ps, 46.96%). The smaller setup and hold room at
+  global route leaves less for the losses to extraction than run11 had.
+- The clock-tree stage's `repair_design` crashed (signal 11) on run12's tree
+  in the session that built and edited the tree, twice. The repairs now run
+  in a session of their own, which ran through; the cause inside the tool
+  is not known.
 - In pools with no free block of the follower's provisional order (nearly
   full pools, or three blocks), a direct follower in a two-chunk alternation
   still waits for the count of the image that it follows and loses cycles;
