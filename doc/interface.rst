@@ -200,8 +200,9 @@ the error is among the swaps that it retires. Let K be the cycle of the
 acknowledge that raised the error, or T + ``ACK_TIMEOUT`` for a timeout. From
 cycle K + 1, for ``ACK_QUIET`` + 1 cycles, or one cycle more than the number
 of swaps that the error retires if that is larger, the engine ignores
-``swap_ack`` and holds back every swap beat, and then resumes with no swap
-outstanding. With ``ACK_QUIET`` 0, recovery ignores one cycle. Set
+``swap_ack`` and holds back every swap beat that is not yet presented, and
+then resumes with no swap outstanding. With ``ACK_QUIET`` 0 and no swap
+outstanding, recovery lasts one cycle. Set
 ``ACK_QUIET`` longer than the longest acknowledge delay of the lookup
 pipeline, because an acknowledge that arrives after recovery would otherwise
 retire the wrong swap. Updates accepted during recovery still allocate and
