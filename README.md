@@ -9,11 +9,12 @@ are freed once the lookup pipeline acknowledges the swap. The block is one flat
 level in ASAP7 at 1.1 GHz, with ten SRAM macros, built from SystemVerilog
 through the project's own Yosys and OpenROAD Tcl flow.
 
-**Status: RTL repaired, not laid out, not signed off.** The RTL is frozen
+**Status: RTL repaired, not routed, not signed off.** The RTL is frozen
 at commit 76883e2, which repairs four faults of the RTL of release 1.0 (see
-RTL freeze). The testbench, mutants and coverage pass on it, but no layout
-of it has been made yet, so the layout, timing and sign-off figures below
-are of run11, whose RTL is that of commit 87be668. The RC correlation of
+RTL freeze). The testbench, mutants and coverage pass on it, but its layout
+has only reached global route (run12), so the routed, timing and sign-off
+figures below, the picture and the committed views are of run11, whose RTL
+is that of commit 87be668. The RC correlation of
 requirement 9 (exit criterion E2) is also missed after three attempts and
 stands in `signoff/pending` under the project's key `rc_correlation`, and
 the design counts as signed off only when sign-off and the project's own
