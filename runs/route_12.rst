@@ -1,11 +1,11 @@
-Run12: the repaired RTL, up to global route
-===========================================
+Run12: the repaired RTL, up to the detailed route
+=================================================
 
 Run12 is ``make signoff NUM_CORES=8 ROUTE_CORES=14 JOBS=14
 SIGNOFF_ARGS=--record`` in a fresh clone of main at commit 76883e2, the RTL
 frozen with the four repairs, on an empty build folder. This record gives
 what the run had reached when it was written: every stage up to global
-route, with the detailed route running. It has no routed, extracted or
+route, and the detailed route in its fourth iteration. It has no routed, extracted or
 signed-off figure yet.
 
 The clock-tree stage crashed
@@ -65,8 +65,19 @@ Utilization after global route is 46.91% with 130,645 cells, against 46.96%
 and 131,504 cells in run11 (whose databases equal run9's, as its record
 states).
 
+Detailed route
+--------------
+
+The detailed route started on 14 threads. When this record was written it
+was in its fourth iteration, after 39,923, 5,331 and 3,373 violations at
+the end of the first three (run11: 39,524, 4,919 and 3,525), at a peak of
+35.08 GB so far, as the router reports it.
+
 Not yet run
 -----------
 
-The detailed route, the ECO, the route repair, the final stage, the views,
-the sign-off run and the project's checks of ``make signoff``.
+The rest of the detailed route, the ECO, the route repair, the final stage,
+the views, the sign-off run and the project's checks of ``make signoff``.
+The views that this run builds will differ from the committed ones, which
+are run11's, so sign-off's rebuilt check can pass only once the new views
+are committed.
