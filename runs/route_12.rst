@@ -5,7 +5,7 @@ Run12 is ``make signoff NUM_CORES=8 ROUTE_CORES=14 JOBS=14
 SIGNOFF_ARGS=--record`` in a fresh clone of main at commit 76883e2, the RTL
 frozen with the four repairs, on an empty build folder. This record gives
 what the run had reached when it was written: every stage up to global
-route, and the detailed route in its fourth iteration. It has no routed, extracted or
+route, and the detailed route. It has no routed, extracted or
 signed-off figure yet.
 
 The clock-tree stage crashed
@@ -68,15 +68,17 @@ states).
 Detailed route
 --------------
 
-The detailed route started on 14 threads. When this record was written it
-was in its fourth iteration, after 39,923, 5,331 and 3,373 violations at
-the end of the first three (run11: 39,524, 4,919 and 3,525), at a peak of
-35.08 GB so far, as the router reports it.
+The detailed route on 14 threads took 9,356 s with a peak of 35.92 GB and
+ended with 0 router and 0 antenna violations, after 39,923, 5,331, 3,373,
+94, 5, 5 and 0 violations at the ends of its iterations (run11: 39,524,
+4,919, 3,525, 97, 16, 16, 0 in 10,479 s at 35.44 GB). The ECO's extraction
+session followed (70 s), and the ECO was running when this record was
+written.
 
 Not yet run
 -----------
 
-The rest of the detailed route, the ECO, the route repair, the final stage,
+The ECO, the route repair, the final stage,
 the views, the sign-off run and the project's checks of ``make signoff``.
 The views that this run builds will differ from the committed ones, which
 are run11's, so sign-off's rebuilt check can pass only once the new views

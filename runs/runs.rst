@@ -189,6 +189,8 @@ run12          repaired RTL, clock     n/a       n/a       -52.1     n/a       n
 run12          repaired RTL, global    +31.4     0         +6.7      0         n/a     130,645 cells, 46.91%
                route                                                                   (repairs in their own
                                                                                        session)
+run12          repaired RTL, detailed  n/a       n/a       n/a       n/a       0       0 router violations,
+               route                                                                   9,356 s, 35.92 GB
 =============  ======================  ========  ========  ========  ========  ======  ==========================
 
 Records: ``sizing.rst`` (synth-1), ``place_1.rst`` (place-1), ``place_2.rst``

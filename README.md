@@ -9,10 +9,10 @@ are freed once the lookup pipeline acknowledges the swap. The block is one flat
 level in ASAP7 at 1.1 GHz, with ten SRAM macros, built from SystemVerilog
 through the project's own Yosys and OpenROAD Tcl flow.
 
-**Status: RTL repaired, not routed, not signed off.** The RTL is frozen
+**Status: RTL repaired, not signed off.** The RTL is frozen
 at commit 76883e2, which repairs four faults of the RTL of release 1.0 (see
 RTL freeze). The testbench, mutants and coverage pass on it, but its layout
-has only reached global route (run12), so the routed, timing and sign-off
+has only reached the detailed route (run12), so the routed, timing and sign-off
 figures below, the picture and the committed views are of run11, whose RTL
 is that of commit 87be668. The RC correlation of
 requirement 9 (exit criterion E2) is also missed after three attempts and
@@ -120,8 +120,9 @@ now builds the frozen outline (`flow/outline.tcl`), first in run route-5.
 
 ## Open items
 
-- The RTL of commit 76883e2 has not been routed or signed off. Run12, a
-  clean `make signoff` of it, has reached global route (`runs/route_12.rst`):
+- The RTL of commit 76883e2 has not been extracted or signed off. Run12, a
+  clean `make signoff` of it, has finished its detailed route with 0
+  violations (`runs/route_12.rst`):
   synthesis 108,647 cells and 33,031.1 um2 (108,805 and 33,047.2 um2 for the
   RTL of commit 87be668), global placement 42.39% of the core (42.41% in
   run11), placement +75.0 ps at 42.66%, clock tree +49.1 ps, global route
