@@ -91,7 +91,12 @@ global_route -start_incremental
 # The tree builder clustered a few registers with sinks 80 um away, whose
 # clock pins then see the slowest edges of the tree. Every register clock pin
 # more than clock_far_sink from its driver is far, and one buffer a net goes
-# half way between the driver and the centre of its far sinks.
+# half way between the driver and the centre of its far sinks, on a net
+# where a far sink's extracted slew exceeds clock_far_slew. A far sink with
+# a slew within it keeps its clock: in run12 the buffer put on the reset
+# synchronizer's first stage of clk_cfg, whose slew was 52.9 ps at SS,
+# made its clock 17 ps later at FF and left -6.1 ps of hold on its scan
+# input after the route.
 set clock_master [lindex [lsort -dictionary $tech(cts_buffers)] 0]
 foreach master $tech(cts_buffers) {
     if {[string match BUFx8_* $master]} { set clock_master $master }
@@ -113,13 +118,23 @@ foreach net [$block getNets] {
         if {abs($x - $dx) + abs($y - $dy) > $clock_far_sink * $dbu} { lappend far [list $x $y $iterm] }
     }
     if {![llength $far]} continue
+    set far_slew 0.0
+    foreach point $far {
+        set iterm [lindex $point 2]
+        set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+        set far_slew [expr {max($far_slew, $slew)}]
+    }
+    if {$far_slew <= $clock_far_slew} {
+        puts "eco: [llength $far] far sinks of [$net getName] keep their clock, worst slew [format %.1f $far_slew] ps"
+        continue
+    }
     set cx [expr {[tcl::mathop::+ {*}[lmap point $far { lindex $point 0 }]] / double([llength $far])}]
     set cy [expr {[tcl::mathop::+ {*}[lmap point $far { lindex $point 1 }]] / double([llength $far])}]
     set pins [lmap point $far { get_pins [[[lindex $point 2] getInst] getName]/[[[lindex $point 2] getMTerm] getName] }]
     insert_buffer -buffer_cell $clock_master -net [get_nets [$net getName]] -load_pins $pins \
         -location [list [expr {($dx + $cx) / 2.0 / $dbu}] [expr {($dy + $cy) / 2.0 / $dbu}]] \
         -buffer_name eco_clkbuf -net_name eco_clknet
-    puts "eco: [llength $far] far sinks of [$net getName] buffered by $clock_master"
+    puts "eco: [llength $far] far sinks of [$net getName], worst slew [format %.1f $far_slew] ps, buffered by $clock_master"
     incr far_buffers
 }
 

@@ -211,7 +211,7 @@ build/flow/5_eco.odb: $(STAMPS)/eco.md5
 # Repair of the router violations and of the slew and capacitance
 # violations that the ECO's route left, on the router's threads
 $(STAMPS)/route_repair.md5: flow_stamp_force | build/flow/5_eco.odb
-	$(call stamp,route_repair,flow/route_repair.tcl flow/setup.tcl flow/block.tcl flow/layer_rc.tcl $(FLOW_SDC) build/flow/5_eco.odb build/flow/5_eco_drc.rpt build/flow/5_eco_after.spef,$(ROUTE_CORES))
+	$(call stamp,route_repair,flow/route_repair.tcl flow/repair.tcl flow/setup.tcl flow/block.tcl flow/layer_rc.tcl $(FLOW_SDC) build/flow/5_eco.odb build/flow/5_eco_drc.rpt build/flow/5_eco_after.spef,$(ROUTE_CORES))
 
 build/flow/5_repair.odb: $(STAMPS)/route_repair.md5
 	$(call run_logged,route_repair,env NUM_CORES=$(ROUTE_CORES) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit flow/route_repair.tcl)

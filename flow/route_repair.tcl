@@ -8,15 +8,17 @@
 # extraction made before its route, so a net that it adds is sized on
 # global-route estimates. This stage reads the ECO's database, its router
 # report and its extraction after the route. It repairs slew and
-# capacitance over the limits on the routed wires, with the cells that it
-# does not change locked in place, takes up the wires of the nets that this
+# capacitance over the limits, and setup or hold under 0 ps at SS or FF,
+# on the routed wires, with the cells that it does not change locked in
+# place, takes up the wires of the nets that this
 # repair touched, of every signal net that a router violation names, of
 # every net with a pin on a cell within reach of a violation and of every
 # net whose wiring passes through that reach, and routes them again with
 # all other wires kept. Each further try widens the reach. A block with
-# neither kind of violation is written unchanged.
+# no router, electrical or timing violation is written unchanged.
 
 source flow/setup.tcl
+source flow/repair.tcl
 read_db $flow_dir/5_eco.odb
 apply_settings
 set block [ord::get_db_block]
@@ -198,6 +200,10 @@ proc clear_around {pin_name} {
 # route times every wire of 5_eco.odb; the nets that this repair adds are
 # timed on global-route estimates, hence the ECO's 5% slew margin.
 set slew_margin 5
+# Setup and hold margins of a timing repair, as in the ECO: a hold buffer's
+# own wires are timed on estimates until the route
+set setup_margin 10
+set hold_margin 5
 set ::clock_tree_built 1
 if {![file exists $flow_dir/5_eco_after.spef]} { stage_fail "$flow_dir/5_eco_after.spef is missing" }
 foreach corner {SS FF} { read_spef -corner $corner $flow_dir/5_eco_after.spef }
@@ -205,6 +211,14 @@ read_constraints constraints/flow.sdc
 set_propagated_clock [all_clocks]
 set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "route_repair: $electrical_before slew and capacitance violations on the ECO's routed wires"
+# Timing on the routed wires
+#
+# In run12 the ECO's hold repair met 5 ps on the estimate of a new clock
+# buffer's net, and its route left -6.1 ps at FF on a scan input.
+set setup_before [expr {min([worst_slack -max -corner SS], [worst_slack -max -corner FF])}]
+set hold_before [expr {min([worst_slack -min -corner FF], [worst_slack -min -corner SS])}]
+puts "route_repair: on the ECO's routed wires, setup [format %.1f $setup_before] ps and hold [format %.1f $hold_before] ps, worst of SS and FF"
+set timing_before [expr {$setup_before < 0 || $hold_before < 0}]
 set repaired {}
 set changed_insts 0
 proc net_pins {net} {
@@ -212,7 +226,7 @@ proc net_pins {net} {
     lappend pins {*}[lmap bterm [$net getBTerms] { $bterm getName }]
     return [lsort $pins]
 }
-if {$electrical_before} {
+if {$electrical_before || $timing_before} {
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -222,7 +236,13 @@ if {$electrical_before} {
         if {[signal_net $net]} { dict set pins_before [$net getName] [net_pins $net] }
     }
     global_route -start_incremental
-    repair_design -slew_margin $slew_margin
+    if {$electrical_before} { repair_design -slew_margin $slew_margin }
+    if {$timing_before} {
+        repair_setup $setup_margin 0
+        repair_hold $hold_margin
+        if {[worst_slack -min] < $hold_margin} { mend_hold $hold_margin $setup_margin 40 }
+        repair_setup $setup_margin 0 -skip_buffer_removal
+    }
     global_connect
     # Legalize with the unchanged cells locked, so that only new and resized
     # cells move
@@ -308,7 +328,11 @@ while {($left || ($tries == 0 && [dict size $repaired])) && $tries < [llength $r
 dict for {name rule} $kept_rules { [$block findNet $name] setNonDefaultRule $rule }
 global_connect
 if {!$tries} {
-    puts "route_repair: the ECO's route ended clean with no slew or capacitance violation, the block is kept as it is"
+    if {$electrical_before || $timing_before} {
+        puts "route_repair: WARNING the repair changed no net, the block is kept as it is"
+    } else {
+        puts "route_repair: the ECO's route ended clean with no slew, capacitance or timing violation, the block is kept as it is"
+    }
     file copy -force $flow_dir/5_eco_drc.rpt $flow_dir/5_repair_drc.rpt
 }
 write_db $flow_dir/5_repair.odb
@@ -319,7 +343,8 @@ set report [open $flow_dir/5_repair.rpt w]
 foreach line [list \
     "router violations before: [llength [read_markers $flow_dir/5_eco_drc.rpt]]" \
     "slew and capacitance violations before, on the ECO's extraction: $electrical_before" \
-    "instances changed by the slew and capacitance repair: $changed_insts" \
+    "setup and hold before, on the ECO's extraction: [format %.1f $setup_before] ps and [format %.1f $hold_before] ps" \
+    "instances changed by the slew, capacitance and timing repair: $changed_insts" \
     "tries: $tries, router runs: $runs, wires taken up and routed again: $routed" \
     "router violations: $left" \
     "antenna violations: $antennas"] {
