@@ -132,7 +132,4 @@ set scan_chain_clocks {clk_core clk_core clk_core clk_core clk_core clk_core clk
 # ECO
 
 # Clock sinks this far from their leaf driver, in um, get a buffer half way
-# when one of them has a clock slew over clock_far_slew, in ps at SS; the
-# sign-off limit is 60 ps at the typical corner, whose slews are lower
 set clock_far_sink 75
-set clock_far_slew 55

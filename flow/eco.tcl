@@ -97,6 +97,11 @@ global_route -start_incremental
 # synchronizer's first stage of clk_cfg, whose slew was 52.9 ps at SS,
 # made its clock 17 ps later at FF and left -6.1 ps of hold on its scan
 # input after the route.
+#
+# clock_far_slew is in ps at SS; the sign-off limit is 60 ps at the typical
+# corner, whose slews are lower. It is set here rather than in flow/block.tcl,
+# since every stage reruns when that file changes.
+set clock_far_slew 55
 set clock_master [lindex [lsort -dictionary $tech(cts_buffers)] 0]
 foreach master $tech(cts_buffers) {
     if {[string match BUFx8_* $master]} { set clock_master $master }
