@@ -66,7 +66,8 @@ clock tree      ``clock_gate_limit``, ``core_clock`` (the clock of the SRAMs
                 whose registers are brought to the mean (``port_inputs``,
                 ``port_outputs``), ``port_window``, ``port_reach`` and the
                 clock of each scan chain (``scan_chain_clocks``)
-ECO             ``clock_far_sink``
+ECO             ``clock_far_sink`` (the far-sink slew bound,
+                ``clock_far_slew``, is set in ``flow/eco.tcl``)
 ==============  ==============================================================
 
 The clock tree balances the clocks that ``design.json`` lists. The macro check
@@ -152,7 +153,13 @@ global route to extraction, so that the ECO may find nothing to repair. The
 block is routed once. The ECO times it with extracted parasitics; a block
 that meets 0 ps of setup and hold at SS and FF with no slew or capacitance
 violation is left as routed, and any other is repaired with margins and
-routed again only on the nets that its repair touched. For that route the
+routed again only on the nets that its repair touched. Before its repair,
+the ECO puts a clock buffer half way to the registers of a clock leaf that
+lie more than ``clock_far_sink`` from the leaf's driver, but only where
+one of them has an extracted clock slew over ``clock_far_slew`` (55 ps at
+SS): in run12 such a buffer in front of a register whose slew was within
+the limit made its clock 17 ps later and left a hold miss after the
+route. For that route the
 clock tree's non-default rules are taken off the nets whose wires stay, and
 put back after it, so that the router checks the kept clock wires by the
 technology's rules (``runs/route_9.rst``). The stage ``route_repair`` then
@@ -161,7 +168,12 @@ reads the router violations that the ECO's route left (run9's ended with
 on a cell within 2 um of it (macros left out) and of the nets whose wires
 pass within 0.5 um of it, and routes them again with every other wire
 kept; a second and a third try widen those reaches to 4 and 1 um, then 8
-and 2 um. A block whose ECO route ended clean passes through unchanged.
+and 2 um. It also times the ECO's extraction after the route, and where
+setup or hold stands under 0 ps at SS or FF, or slew or capacitance over
+its limits, it repairs them with the ECO's margins, locks the unchanged
+cells while it legalizes, and routes the nets whose pins changed. A block
+whose ECO route ended clean and meets those limits passes through
+unchanged.
 
 The make variables ``NUM_CORES`` (6), ``ROUTE_CORES`` (4), ``PLACE_DENSITY``
 (0.60) and ``PLACE_GROWTH`` (1.04) are the block's own settings. The detailed

@@ -7,10 +7,12 @@ edge and writes the rebuilt chunks back to it over the table-write bus on the
 same edge. This page gives what you must do at the chip level for the engine
 to work as the interface description says.
 
-Figures below come from run10, the run that sign-off judged, on its routed
-database, its sign-off run and its hand-off views, unless another run is
-named. Run11, a clean rebuild of the same code, gave the same databases,
-reports and views, and its sign-off run the same figures.
+Figures below come from run12, the layout of the RTL frozen at commit
+76883e2 that sign-off judged, on its routed database, its sign-off run and
+its hand-off views, unless another run is named. Outline, pins and supply
+straps are those of run10 and run11 (release 1.0, the RTL of commit
+87be668) as well: run12's abstract is byte for byte the committed one of
+those runs.
 
 Placement
 ---------
@@ -22,7 +24,7 @@ that order against its neighbor, and one flipped about its horizontal axis
 would turn the pins away from it.
 
 ========  ==============================
-outline   run10
+outline   run12
 ========  ==============================
 die       419.040 x 209.520 um
 core      410.400 x 205.200 um
@@ -38,7 +40,7 @@ signal pins to the routed database in name, direction, layer and side, and
 the north pins to the same order.
 
 =====  =====  =====  ==================================  ================================================
-edge   layer  pins   ports                               position in run10 (pin centres)
+edge   layer  pins   ports                               position in run12 (pin centres)
 =====  =====  =====  ==================================  ================================================
 north  M5     357    ``upd_*``, ``swap_ack*``,           two groups at a pitch of 0.672 um, ``upd_*`` from
                      ``status_*``, ``tw_*``              x = 95.724 to 139.404 um, the rest from 218.844
@@ -73,17 +75,17 @@ clock           period      mean arrival at the port        largest distance of 
                             registers, SS, TT, FF           register from that mean, SS,
                                                             TT, FF
 ==============  ==========  ==============================  ==============================
-``clk_core``    909 ps      466.1, 355.9, 294.7 ps          15.9, 13.6, 11.4 ps
-                                                            (650 registers)
-``clk_cfg``     5 ns        200.3, 146.8, 118.1 ps          14.7, 13.4, 12.7 ps
+``clk_core``    909 ps      489.3, 372.5, 307.8 ps          22.8, 17.5, 15.0 ps
+                                                            (648 registers)
+``clk_cfg``     5 ns        201.2, 147.5, 118.8 ps          17.0, 15.8, 15.2 ps
                                                             (68 registers)
 ==============  ==========  ==============================  ==============================
 
 Arrivals count from the block's clock pin, with extracted parasitics, and are
-sign-off's figures for run10 (its clock check, in both modes). The port
+sign-off's figures for run12 (its clock check, in both modes). The port
 registers are the registers that the ports reach or that drive them. The
-largest clock slew at a register pin is 45.6 ps at TT. Sign-off's clock
-skew figure over the whole tree is 93.4 ps; only the port registers are held
+largest clock slew at a register pin is 50.8 ps at TT. Sign-off's clock
+skew figure over the whole tree is 66.4 ps; only the port registers are held
 to the mean. Both shift clocks run at up to
 100 MHz.
 
@@ -103,8 +105,9 @@ ports                                           clock     outside delay
 Drive every input with at least a ``BUFx4_ASAP7_75t_R`` and load every output
 with at most 3 fF. Balance the chip's clock tree so that the lookup
 pipeline's registers are clocked with the engine's mean port-register
-arrival, 466.1 ps after the engine's ``clk_core`` pin at SS, 355.9 ps at TT
-and 294.7 ps at FF, or the budgets no longer hold.
+arrival, 489.3 ps after the engine's ``clk_core`` pin at SS, 372.5 ps at TT
+and 307.8 ps at FF, or the budgets no longer hold. (The views of release
+1.0, run10, had 466.1, 355.9 and 294.7 ps.)
 
 Resets
 ------
@@ -138,7 +141,7 @@ chains              clock         flip-flops each   total
 7                   ``clk_cfg``   73                73
 ==================  ============  ================  ===========
 
-The lengths and inversions are those of run10's final netlist, through which
+The lengths and inversions are those of run12's final netlist, through which
 the scan shift simulation (``make scan_shift``) shifted 64 pattern bits in
 every chain.
 
@@ -165,13 +168,13 @@ VSS     27.92 + 43.2k um, k = 0 to 8           the same
 The block's own drop, from these points to its cells, is held to 2% of the
 supply. The drops of the levels add, and a level is signed off at 5% by
 default, so the chip's package, bumps and grid may drop at most 3% (21 mV at
-0.7 V) up to the feed points. Sign-off measured run10 at 1.93% on VDD
-(13.5 mV) and 1.86% on VSS (13.0 mV), both worst at the clock buffer of the
-first run bank's SRAM, near (232.7, 86.1) um, with these feed points held
-ideal.
+0.7 V) up to the feed points. Sign-off measured run12 at 1.88% on VDD
+(13.2 mV), worst at the clock buffer of the first run bank's SRAM, near
+(232.7, 86.1) um, and 1.89% on VSS (13.2 mV), worst at a clk_core tree
+buffer near (224.4, 146.3) um, with these feed points held ideal.
 
-On the workload run of the testbench, run10 draws 103.3 mW at the typical
-corner (sign-off's power check), about 148 mA per rail at 0.7 V. It is an
+On the workload run of the testbench, run12 draws 104.4 mW at the typical
+corner (sign-off's power check), about 149 mA per rail at 0.7 V. It is an
 estimate, because the SRAM power is only what their typical-only views and
 the assumed 2.5, 1.5 and 0.8 mW per macro state, and glitches are not
 counted.
@@ -179,11 +182,11 @@ counted.
 ===============  =========
 part             mW
 ===============  =========
-clock            32.6
+clock            33.6
 sequential       14.6
-combinational    7.5
+combinational    7.6
 SRAM macros      48.6
-total            103.3
+total            104.4
 ===============  =========
 
 Leakage is 1.5 mW of the total.
@@ -194,7 +197,7 @@ Keep-outs and routing
 The abstract obstructs every layer from M1 to M9 from x = 0 to 414.720 um over
 the full height of the die. The 4.32 um strip at the east edge of the die is
 left out, because nothing of the block lies there (its shapes end at the core's
-east edge, 414.720 um, in run10's database). Route no chip signal over the block. Its own
+east edge, 414.720 um, in run12's database). Route no chip signal over the block. Its own
 signals use M2 to M7, and its grid M1, M2 and M5 to M9. Join the supplies only
 at the M9 straps, from the bumps above them, and run no chip strap across the
 block on M9 or below. Connect each signal pin from outside the die edge on the
@@ -218,13 +221,12 @@ file                        contents
                             for both corners, since the kit has one rule set
 ==========================  =====================================================
 
-The abstract and the two timing models of release 1.0 are committed in
+The abstract and the two timing models of run12 are committed in
 ``views/`` (``rebuild_engine.lef`` 74,331 bytes, ``rebuild_engine_SS.lib``
-426,508 bytes, ``rebuild_engine_FF.lib`` 424,891 bytes), generated by
-``flow/views.tcl`` from run10's final block; sign-off's rebuilt check holds
-them equal to the ones that a run builds again. They are of the RTL of
-commit 87be668. The RTL frozen at commit 76883e2 has no routed block yet,
-so no views of it are committed. The GDS (283 MB), netlist
+426,779 bytes, ``rebuild_engine_FF.lib`` 425,047 bytes), generated by
+``flow/views.tcl`` from run12's final block, of the RTL of commit 76883e2;
+sign-off's rebuilt check held them equal to the ones that run12 built. The
+views of release 1.0 are those of commit 6b4e5a3. The GDS (283 MB), netlist
 (19 MB) and SPEF (260 MB each) are built by ``make views`` and not committed.
 
 Each timing model is written in a session with only its own corner loaded,
@@ -234,7 +236,7 @@ leave the port drivers, derates and clock uncertainty out, so your own
 constraints add them. The models carry no early clock-to-output, only the
 late one.
 
-``make view_check`` timed run10's block and models at nine ports (the views
+``make view_check`` timed run12's block and models at nine ports (the views
 committed in ``views/``), with a tolerance of 2 ps:
 
 ===================================================  ==================  ==================
@@ -243,19 +245,19 @@ figure                                               SS                  FF
 setup and hold at ``upd_valid``, ``upd_data[0]``,    within 0.01 ps      within 0.01 ps
 ``swap_ack``, ``tw_ready`` and ``cfg_addr[0]``
 (20 figures a corner)
-clock-to-output at ``tw_valid``, ``tw_data[0]``,     model 0.18 to       model 0.17 to
-``cfg_ack`` and ``cfg_rdata[0]`` (8 a corner)        0.25 ps early       0.25 ps early
-early clock-to-output, not in the model              15.2 to 222.3 ps    7.9 to 117.6 ps
+clock-to-output at ``tw_valid``, ``tw_data[0]``,     model 0.18 to       model 0.18 to
+``cfg_ack`` and ``cfg_rdata[0]`` (8 a corner)        0.25 ps early       0.26 ps early
+early clock-to-output, not in the model              15.0 to 198.2 ps    7.9 to 113.8 ps
                                                      below the late one  below the late one
 ===================================================  ==================  ==================
 
 The check passed on all 62 items, and failed on copies with the setup of
 ``upd_valid`` moved by 10 ps and two north pins swapped
-(``make view_check_bad``). The early clock-to-output of ``tw_data[0]`` lies 196.9 to
-222.3 ps below the late one at SS and 114.9 to 117.6 ps at FF, between the
+(``make view_check_bad``, run after run12's ``make signoff`` on its views). The early clock-to-output of ``tw_data[0]`` lies 196.9 to
+198.2 ps below the late one at SS and 112.1 to 113.8 ps at FF, between the
 shortest and the longest path from the group read pointer through the output
 multiplexer; ``tw_valid``, ``cfg_ack`` and ``cfg_rdata[0]`` differ by 7.9 to
-29.4 ps. A hold check at the registers that the outputs reach, made with the
+32.3 ps. A hold check at the registers that the outputs reach, made with the
 model, is optimistic by as much. Time those paths flat, with the engine's
 netlist and parasitics, or keep that margin. Flat timing across the block's
 boundary has not been run.

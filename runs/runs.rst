@@ -191,6 +191,16 @@ run12          repaired RTL, global    +31.4     0         +6.7      0         n
                                                                                        session)
 run12          repaired RTL, detailed  n/a       n/a       n/a       n/a       0       0 router violations,
                route                                                                   9,356 s, 35.92 GB
+run12 (ECO)    first ECO, route        +13.2     0         -6.1      n/a       0       far clock buffer on the
+               repair, final                                                           clk_cfg reset synchronizer;
+                                                                                       hold missed, not signed off
+run12          second ECO (commits     +13.2     0         +5.3      n/a       0       25 instances changed, 55
+               d2dcd2c, 0d6c69c),                                                      nets routed again, 1,630 s,
+               final                                                                   38.26 GB; 130,653 cells,
+                                                                                       46.91%
+run12          sign-off (commit        +13.2     0         +5.3      n/a       0       SIGNOFF PASS, both modes;
+               f3e4039)                                                                4 h 59 min summed; RC
+                                                                                       correlation missed
 =============  ======================  ========  ========  ========  ========  ======  ==========================
 
 Records: ``sizing.rst`` (synth-1), ``place_1.rst`` (place-1), ``place_2.rst``

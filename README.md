@@ -9,84 +9,77 @@ are freed once the lookup pipeline acknowledges the swap. The block is one flat
 level in ASAP7 at 1.1 GHz, with ten SRAM macros, built from SystemVerilog
 through the project's own Yosys and OpenROAD Tcl flow.
 
-**Status: RTL repaired, not signed off.** The RTL is frozen
-at commit 76883e2, which repairs four faults of the RTL of release 1.0 (see
-RTL freeze). The testbench, mutants and coverage pass on it, but its layout
-has only reached the detailed route (run12), so the routed, timing and sign-off
-figures below, the picture and the committed views are of run11, whose RTL
-is that of commit 87be668. The RC correlation of
-requirement 9 (exit criterion E2) is also missed after three attempts and
-stands in `signoff/pending` under the project's key `rc_correlation`, and
-the design counts as signed off only when sign-off and the project's own
-checks pass on the same run.
+**Status: not signed off.** Sign-off passes on the repaired RTL (exit
+criterion E1), but the RC correlation of requirement 9 (E2) is missed after
+three attempts, and the design counts as signed off only when sign-off and
+the project's own checks pass on the same run. The miss stands in
+`signoff/pending` under the project's key `rc_correlation`. The RTL is
+frozen at commit 76883e2, which repairs four faults of the RTL of release
+1.0 (see RTL freeze).
 
-Run11 is one clean `make signoff` of the release's code: a fresh clone with
-an empty build folder rebuilt every stage from the committed files, from
-the technology set-up to the views, and its sign-off run (with `--record`)
-ended in SIGNOFF PASS in both modes (29 checks passed; frozen, antenna,
-levels, faults and record not applicable), at 1.1 GHz, with no margin
-override. Every stage margin of requirement 10 holds. The run was made in
-three parts, because a session of the machine ended in its detailed route
-(`runs/route_11.rst`). Its stages reproduced run9's and run10's databases
-stage by stage, and its views equal the committed ones. Release 1.0 is
-commit 6b4e5a3. The release run (`signoff run --release` of commit 3bf78df
-on run10's database, before the RC correlation was listed in
-`signoff/pending`) ended in SIGNOFF PASS with the release bars, 30 checks
-passed, its record check within 2% of `runs/signoff.csv`.
+Run12 is a `make signoff` of that RTL from an empty build folder in a fresh
+clone: every stage from the technology set-up to the views was built from
+the committed files, and its sign-off run (with `--record`) ended in
+SIGNOFF PASS in both modes (29 checks passed; frozen, antenna, levels,
+faults and record not applicable), at 1.1 GHz, with no margin override.
+Every stage margin of requirement 10 holds. The run was made in parts over
+two sessions of the machine, and its ECO and later stages were run again
+after the flow changes of commits d2dcd2c and 0d6c69c (a hold miss that the
+first ECO left; `runs/route_12.rst`). The sign-off run is of commit f3e4039,
+whose committed views are run12's. Release 1.0 (commit 6b4e5a3) is of the
+RTL of commit 87be668, laid out in run11 (`runs/route_11.rst`).
 
-![routed layout of run11, cells by unit](runs/route_11.png)
+![routed layout of run12, cells by unit](runs/route_12.png)
 
 ## Targets and results
 
-Figures of run11 (RTL of commit 87be668) unless another source is named.
-The testbench, mutant and coverage figures are of the RTL of commit 76883e2.
-Sign-off figures are
-`signoff run` with extracted parasitics, in the functional (func) and scan
-shift (shift) modes.
+Figures of run12 (RTL of commit 76883e2) unless another source is named.
+Sign-off figures are `signoff run` with extracted parasitics, in the
+functional (func) and scan shift (shift) modes.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| update interval, chunks of up to 64 runs | at most 10 cycles | 10.000 cycles from the 21st acceptance (9.96 from the first) | `make bench`, commit 76883e2 |
-| sustained two-chunk alternation, 3,000 updates of 24 to 64 runs beside 60 small chunks | at most 10 cycles | 10.000 cycles from the 101st acceptance, 0 cycles over | `make bench`, commit 76883e2 |
-| two-chunk alternation | at most 10 cycles | 10.000 cycles from the 21st acceptance (9.79 from the first) | `make bench`, commit 76883e2 |
-| three-chunk rotation | at most 10 cycles | 10.000 cycles from the 21st acceptance (9.83 from the first) | `make bench`, commit 76883e2 |
-| update interval, full chunks | at most 18 cycles | 17.993 cycles from the 21st acceptance (17.55 from the first) | `make bench`, commit 76883e2 |
-| latency, acceptance to swap | at most 40 cycles | 38 cycles | `make bench`, commit 76883e2 |
-| link-RAM accesses per update | 8 on average (plan) | 1.75 | `make bench`, commit 76883e2 |
-| testbench | every run passes | 16 of 16 items | `make bench`, commit 76883e2 |
-| gate-level simulation | every run passes | 24 of 24 items, synthesized and final netlist | run11 sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | `make mutants`, commit 76883e2 |
-| coverage | 90% of lines and branches | 99.90% of lines, 99.61% of branches | `make coverage`, commit 76883e2 |
-| setup at SS after placement | margin of 70 ps | +75.1 ps | run11 |
-| setup at SS after the clock tree | margin of 40 ps | +48.3 ps | run11 |
-| setup at SS at global route | margin of 20 ps | +42.4 ps; hold +12.0 ps at FF | run11 |
-| global-route overflow | none | 0 on every layer | run11 |
-| setup after extraction, func | margin of 0 | WNS +12.1 ps at SS, TNS 0; +171.6 ps at TT; +237.6 ps at FF | run11 sign-off |
-| hold after extraction, func | met | +3.9 ps at FF, +15.9 ps at SS, +9.7 ps at TT | run11 sign-off |
-| setup after extraction, shift | margin of 0 | +7,160.0 ps at SS, TNS 0; +7,257.4 ps at TT; +7,313.4 ps at FF | run11 sign-off |
-| hold after extraction, shift | met | +3.9 ps at FF, +15.9 ps at SS, +9.7 ps at TT | run11 sign-off |
-| port registers' clock skew | within 45.5 ps of the mean | clk_core 15.9 ps at SS, 13.6 ps at TT, 11.4 ps at FF (650 registers); clk_cfg 14.7, 13.4, 12.7 ps (68) | run11 sign-off |
-| clock slew | at most 60 ps | 45.6 ps at TT | run11 sign-off |
-| slew and capacitance | Liberty's limits | 0 pins over; worst slew 302.7 ps at SS (limit 320) | run11 sign-off |
-| static IR drop | at most 2% | VDD 1.93% (13.5 mV), VSS 1.86% (13.0 mV) | run11 sign-off |
-| routing rules | clean | 0 violations, 0 opens, 0 shorts; 1,135,548 um of wire, 1,396,857 vias | run11 sign-off |
-| DRC | clean | 0 judged markers on 177 of 882 windows; 108,138 more in 18 rules that stock blocks break too, not judged | run11 sign-off |
-| LVS, RTL comparison, equivalence | pass | pass (7, 6 and 6 items; compared with scan_en = 0) | run11 sign-off |
-| scan shift, final netlist | every chain shifts | 8 of 8 chains, 64 bits each | run11 (`make scan_shift`) |
-| four-state reset | no control output unknown | 5 of 5 known within 200 core cycles after reset (synthesized netlist) | run11 (`make four_state`) |
-| timing models and abstract | agree with the block | 62 of 62 items within 2 ps; fails on the damaged copies | run11 (`make view_check`, `make view_check_bad`) |
-| RC correlation at global route | 95% of nets over 2 fF within 10%; 200 worst slacks within 20 ps | 77.5% of 49,532 nets; 122 of 200, up to 66.4 ps (missed; 21.0% of nets miss on coupling) | run11 (`make rc_correlation`) |
-| power | reported | 103.3 mW at TT on the workload run (SRAM power only as their views and the assumed figures state, an estimate) | run11 sign-off |
-| utilization | 46%, floorplan check 45 to 47% | 46.97% | run11 sign-off, floorplan check |
-| SLVT share | at most 25% of cells | 1.3% (1,764 cells) | run11 final stage |
-| cells | about 50,000 (estimate), 100,000 ceiling in the limits | 131,529 placed with taps; 101,310 logic cells by sign-off's count (limit 150,000) | run11 sign-off |
-| outline | 2:1, long edge north | die 419.04 x 209.52 um (87,797 um2), core 410.4 x 205.2 um | run11 sign-off |
-| flow time | a clean `make signoff` under 6 h, no stage above 40 GB | stages 5 h 13 min (18,801 s, summed from each stage's log), sign-off run 71 min: 6 h 25 min, in three parts, missed; peak 39.89 GB (route repair) | run11 logs |
+| update interval, chunks of up to 64 runs | at most 10 cycles | 10.000 cycles from the 21st acceptance (9.96 from the first) | `make bench`, run12 sign-off |
+| sustained two-chunk alternation, 3,000 updates of 24 to 64 runs beside 60 small chunks | at most 10 cycles | 10.000 cycles from the 101st acceptance, 0 cycles over | `make bench`, run12 sign-off |
+| two-chunk alternation | at most 10 cycles | 10.000 cycles from the 21st acceptance (9.79 from the first) | `make bench`, run12 sign-off |
+| three-chunk rotation | at most 10 cycles | 10.000 cycles from the 21st acceptance (9.83 from the first) | `make bench`, run12 sign-off |
+| update interval, full chunks | at most 18 cycles | 17.993 cycles from the 21st acceptance (17.55 from the first) | `make bench`, run12 sign-off |
+| latency, acceptance to swap | at most 40 cycles | 38 cycles | `make bench`, run12 sign-off |
+| link-RAM accesses per update | 8 on average (plan) | 1.75 | `make bench`, run12 sign-off |
+| testbench | every run passes | 16 of 16 items | run12 sign-off |
+| gate-level simulation | every run passes | 24 of 24 items, synthesized and final netlist | run12 sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | run12 sign-off |
+| coverage | 90% of lines and branches | 99.90% of lines, 99.61% of branches | run12 sign-off |
+| setup at SS after placement | margin of 70 ps | +75.0 ps | run12 |
+| setup at SS after the clock tree | margin of 40 ps | +49.1 ps | run12 |
+| setup at SS at global route | margin of 20 ps | +31.4 ps; hold +6.7 ps at FF | run12 |
+| global-route overflow | none | 0 on every layer | run12 |
+| setup after extraction, func | margin of 0 | WNS +13.2 ps at SS, TNS 0; +179.1 ps at TT; +242.4 ps at FF | run12 sign-off |
+| hold after extraction, func | met | +5.3 ps at FF, +13.8 ps at SS, +11.6 ps at TT | run12 sign-off |
+| setup after extraction, shift | margin of 0 | +7,174.3 ps at SS, TNS 0; +7,266.6 ps at TT; +7,319.9 ps at FF | run12 sign-off |
+| hold after extraction, shift | met | +5.3 ps at FF, +13.8 ps at SS, +11.6 ps at TT | run12 sign-off |
+| port registers' clock skew | within 45.5 ps of the mean | clk_core 22.8 ps at SS, 17.5 ps at TT, 15.0 ps at FF (648 registers); clk_cfg 17.0, 15.8, 15.2 ps (68; limit 250 ps) | run12 sign-off |
+| clock slew | at most 60 ps | 50.8 ps at TT | run12 sign-off |
+| slew and capacitance | Liberty's limits | 0 pins over; worst slew 301.5 ps at SS (limit 320) | run12 sign-off |
+| static IR drop | at most 2% | VDD 1.88% (13.2 mV), VSS 1.89% (13.2 mV) | run12 sign-off |
+| routing rules | clean | 0 violations, 0 opens, 0 shorts; 1,129,051 um of wire, 1,391,553 vias | run12 sign-off |
+| DRC | clean | 0 judged markers on 177 of 882 windows; 106,208 more in 18 rules that stock blocks break too, not judged | run12 sign-off |
+| LVS, RTL comparison, equivalence | pass | pass (7, 6 and 6 items; compared with scan_en = 0) | run12 sign-off |
+| scan shift, final netlist | every chain shifts | 8 of 8 chains, 64 bits each | run12 (`make scan_shift`) |
+| four-state reset | no control output unknown | 5 of 5 known within 200 core cycles after reset (synthesized netlist) | run12 (`make four_state`) |
+| timing models and abstract | agree with the block | 62 of 62 items within 2 ps; fails on the damaged copies | run12 (`make view_check`, `make view_check_bad`) |
+| RC correlation at global route | 95% of nets over 2 fF within 10%; 200 worst slacks within 20 ps | 77.5% of 49,582 nets; 152 of 200, up to 50.2 ps (missed; 20.8% of nets miss on coupling) | run12 (`make rc_correlation`) |
+| power | reported | 104.4 mW at TT on the workload run (SRAM power only as their views and the assumed figures state, an estimate) | run12 sign-off |
+| utilization | 46%, floorplan check 45 to 47% | 46.91% | run12 sign-off, floorplan check |
+| SLVT share | at most 25% of cells | 1.8% (2,333 cells) | run12 final stage |
+| cells | about 50,000 (estimate), 100,000 ceiling in the limits | 130,653 placed with taps; 101,096 logic cells by sign-off's count (limit 150,000) | run12 sign-off |
+| outline | 2:1, long edge north | die 419.04 x 209.52 um (87,797 um2), core 410.4 x 205.2 um | run12 sign-off |
+| flow time | a clean `make signoff` under 6 h, no stage above 40 GB | stages 4 h 0 min (14,409 s, summed from each stage's log), sign-off run 59 min: 4 h 59 min, in parts; peak 38.26 GB (ECO) | run12 logs |
 
-`runs/signoff.csv` holds run11's main figures, as `signoff run --record`
+`runs/signoff.csv` holds run12's main figures, as `signoff run --record`
 wrote them in `make signoff SIGNOFF_ARGS=--record`; it is generated, and is
-renewed only by such a run. The worst setup and hold paths of run11 are in
-`runs/route_11_paths.txt`.
+renewed only by such a run. The worst setup and hold paths of run12 are in
+`runs/route_12_paths.txt`.
 
 ## RTL freeze
 
@@ -120,19 +113,37 @@ now builds the frozen outline (`flow/outline.tcl`), first in run route-5.
 
 ## Open items
 
-- The RTL of commit 76883e2 has not been extracted or signed off. Run12, a
-  clean `make signoff` of it, has finished its detailed route with 0
-  violations (`runs/route_12.rst`):
-  synthesis 108,647 cells and 33,031.1 um2 (108,805 and 33,047.2 um2 for the
-  RTL of commit 87be668), global placement 42.39% of the core (42.41% in
-  run11), placement +75.0 ps at 42.66%, clock tree +49.1 ps, global route
-  +31.4 ps with hold +6.7 ps at FF, no overflow and 46.91% utilization
-  (run11: +42.4 ps, +12.0 ps, 46.96%). The smaller setup and hold room at
-  global route leaves less for the losses to extraction than run11 had.
+- RC correlation (requirement 9) is missed: 77.5% of 49,582 nets within 10%
+  and 152 of 200 slacks within 20 ps (largest difference 50.2 ps) on
+  run12's full route before the ECO (`make rc_correlation`,
+  `runs/rc_correlation_run12.txt`); by `make rc_causes`, 10,333 nets
+  (20.8%) miss on coupling and 817 on short nets, a changed layer or a
+  detour (`runs/rc_causes_run12.txt`). Run11 gave 77.5% and 122 of 200. In
+  run6's records, 93% of the missed nets followed their global route in
+  length and layer, and no set of per-layer values fitted to route-5 brings
+  more than 78.2% within 10% (`runs/rc_2.rst`). It is missed after three
+  attempts and stands in `signoff/pending`, so the block is not signed off,
+  and `make signoff` exits with an error although sign-off passes.
+- The first ECO of run12 put a clock buffer in front of a distant register
+  whose clock slew was within the limit, and its route then left -6.1 ps of
+  hold at FF, which no stage failed on: the final stage reports hold but
+  holds only setup to a margin. The ECO now buffers far sinks only above
+  55 ps of slew at SS, and the route repair repairs setup or hold under
+  0 ps on the routed wires. The route repair's timing repair has run only
+  up to its route, on the first ECO's database; its route, and a hold
+  check that fails a stage, have not run.
+- Run12's flow time, 4 h 59 min summed from its stages' logs and the
+  sign-off run, is under the six-hour target, but the run was made in parts
+  over two sessions, so no single run has shown it. The ECO's peak was
+  38.26 GB (run11's route repair, which routed 685 nets again, 39.89 GB).
 - The clock-tree stage's `repair_design` crashed (signal 11) on run12's tree
   in the session that built and edited the tree, twice. The repairs now run
   in a session of their own, which ran through; the cause inside the tool
   is not known.
+- Global route had less room in run12 than in run11 (setup +31.4 against
+  +42.4 ps, hold +6.7 against +12.0 ps at FF); extraction then read setup
+  -0.1 ps and hold +0.9 ps, and the ECO repaired them (+13.2 and +5.3 ps).
+  The final hold of +5.3 ps at FF is the run's smallest margin.
 - In pools with no free block of the follower's provisional order (nearly
   full pools, or three blocks), a direct follower in a two-chunk alternation
   still waits for the count of the image that it follows and loses cycles;
@@ -146,16 +157,9 @@ now builds the frozen outline (`flow/outline.tcl`), first in run route-5.
 - `status_busy` can fall for a cycle or more and rise again for four, once for
   each refill of a ready register after the last block is returned, as the
   interface description states.
-
-- RC correlation (requirement 9) is missed: 77.5% of 49,532 nets within 10%
-  and 122 of 200 slacks within 20 ps on run11's full route before the ECO
-  (`make rc_correlation`); by `make rc_causes`, 10,408 nets (21.0%) miss on
-  coupling and 734 on short nets or a changed layer. In run6's records, 93%
-  of the missed nets followed their global route in length and layer, and
-  no set of per-layer values fitted to route-5 brings more than 78.2% within
-  10% (`runs/rc_2.rst`). It is missed after three attempts and stands in
-  `signoff/pending`, so the block is not signed off, and `make signoff`
-  exits with an error although sign-off passes.
+- The testbench's runs take 29 s of simulation in sign-off's bench check;
+  the cases of the four repairs run inside `+test=review`, since sign-off
+  allows 12 runs.
 - Losses from global route to extraction are larger than the global-route
   targets allow for: setup lost 41.6 ps in run9 (run8 30.1 ps), hold on
   long-wire paths up to 18.8 ps against 12 ps of room, and the extracted slew
@@ -164,25 +168,21 @@ now builds the frozen outline (`flow/outline.tcl`), first in run route-5.
   left (`runs/route_9.rst`, `runs/route_10.rst`). Global route's second slew
   repair, which cleared run9's three slew pins at global route in a trial, is
   not in the flow.
-- The ECO's router stops with DRT-1231 on scan-enable pins of registers that
-  its repair left alone (run7, run8, run9, run11); the fallback takes up the wires
-  around the pin and routes again, about 25 minutes each time. The cause is
-  not found.
-- The flow's time: run11's stages add up to 5 h 13 min and, with its
-  sign-off run, to 6 h 25 min, over the six-hour target (run10's, from the
-  same stages, added up to 5 h 56 min). Its detailed route and ECO took 11
-  and 18% longer than the same stages in run9, beside a formal check on one
-  to two threads. Run11 was made in three parts over two sessions, so no
-  single run has shown the time. The route repair's peak, 39.89 GB, is
-  0.11 GB under the 40 GB limit (35.12 GB for the same repair in run10).
-- Utilization is 46.97% against the floorplan check's upper bound of 47%.
+- The ECO's router stopped with DRT-1231 on scan-enable pins of registers
+  that its repair left alone in run7, run8, run9 and run11 (not in run12);
+  the fallback takes up the wires around the pin and routes again, about 25
+  minutes each time. The cause is not found.
+- Utilization is 46.91% against the floorplan check's upper bound of 47%.
+  CI holds the global placement to 41.44% +- 1 (the target less the 4.56
+  points that run11's later stages added); run12's global placement stood
+  at 42.39% and added 4.52 points.
 - Between global route and extraction, setup lost 46 ps in run6 on the stall
   register `datapath_enable`'s fanout (`runs/grt_loss_1.rst`); replicating it
   in the RTL is the fix at the cause, not done, since the RTL is frozen.
-  Run11's worst setup path is in the command intake (`count_bank[1]` to
-  `count_bitmap[73]`, +12.1 ps).
-- The cell count, 131,529 placed with taps, is 2.6 times the estimate of
-  about 50,000; sign-off's size check counts 101,310 logic cells, within its
+  Run12's worst setup path is in the command intake (`count_bank[0]` to
+  `count_bitmap[207]`, +13.2 ps).
+- The cell count, 130,653 placed with taps, is 2.6 times the estimate of
+  about 50,000; sign-off's size check counts 101,096 logic cells, within its
   limit of 150,000.
 - One mutant survives: `stored_order == 3'(order)` stuck at 1 in the
   allocator's order-0 flag bank. It sets an order-0 flag only at the base of
