@@ -222,6 +222,18 @@ because the RC correlation misses its targets:
   after ``make signoff`` on the same views, caught all three planted faults
   (``upd_valid`` setup rise and fall at SS, north pin order).
 
+Reproduction up to global route
+-------------------------------
+
+Run13 is the same command in a fresh clone of commit 1f1de2a on an empty
+build folder, in one go. Its global placement, placement, clock tree and
+global route databases (``3_gpl.odb``, ``3_place.odb``, ``4_cts.odb``,
+``5_grt.odb``) have the same md5 sums as run12's, so the stamps set by hand
+in run12 stood for the databases that the committed files build. Its
+stages up to global route took 2,077 s with nothing beside them but this
+record's writing (run12: 2,632 s). Its detailed route was running when
+this record was written.
+
 What stays open
 ---------------
 
@@ -233,4 +245,4 @@ What stays open
 - The final hold, +5.3 ps at FF, is the run's smallest margin (run11:
   +3.9 ps).
 - The flow's time, 4 h 59 min summed, was made in parts, so no single run
-  has shown it.
+  has shown it; run13, made in one go, had reached its detailed route.
