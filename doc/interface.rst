@@ -197,13 +197,14 @@ On any of these the engine increments ``ACK_ERRORS``, retires every outstanding
 swap without freeing its old block (``LEAKED_BLOCKS`` counts each valid old
 block so lost), and enters recovery. A swap beat transferred in the cycle of
 the error is among the swaps that it retires. Let K be the cycle of the
-acknowledge that raised the error, or T + ``ACK_TIMEOUT`` for a timeout. From
-cycle K + 1, for ``ACK_QUIET`` + 1 cycles, or one cycle more than the number
-of swaps that the error retires if that is larger, the engine ignores
-``swap_ack`` and holds back every swap beat that is not yet presented, and
-then resumes with no swap outstanding. With ``ACK_QUIET`` 0 and no swap
-outstanding, recovery lasts one cycle. Set
-``ACK_QUIET`` longer than the longest acknowledge delay of the lookup
+acknowledge that raised the error, or T + ``ACK_TIMEOUT`` for a timeout. For
+``ACK_QUIET`` + 1 cycles, or one cycle more than the number of swaps that the
+error retires if that is larger, the engine ignores ``swap_ack`` from cycle
+K + 1, and holds back every swap beat that is not yet presented from cycle
+K + 3. It then resumes with no swap outstanding. A swap beat first presented
+in cycle K + 1 or K + 2 counts as one already presented when the error is
+raised. With ``ACK_QUIET`` 0 and no swap outstanding, recovery lasts one cycle.
+Set ``ACK_QUIET`` longer than the longest acknowledge delay of the lookup
 pipeline, because an acknowledge that arrives after recovery would otherwise
 retire the wrong swap. Updates accepted during recovery still allocate and
 write their run and bitmap beats, and only their swap beats wait.
