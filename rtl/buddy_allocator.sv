@@ -44,6 +44,9 @@ module buddy_allocator
   localparam int FLAG_ORDERS = MAX_ORDER;
   localparam int QUEUE_DEPTH = 8;
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
+  // A power of two, so that the victim pointer wraps by itself
+  localparam int PARK_DEPTH = 4;
+  localparam int PARK_BITS = $clog2(PARK_DEPTH);
 
   typedef enum logic [2:0] {
     IDLE,
@@ -109,6 +112,23 @@ module buddy_allocator
   logic                   reserve_broken;
   logic [4:0]             broken_region;
 
+  // Parked blocks, free and off the lists. A block freed while its ready
+  // register is full waits here, so that the free of its buddy merges in one
+  // step instead of an unlink, which takes up to nine cycles.
+  logic [PARK_DEPTH-1:0]        park_valid;
+  logic [PARK_DEPTH-1:0][9:0]   park_base;
+  logic [PARK_DEPTH-1:0][2:0]   park_order;
+  logic [PARK_BITS-1:0]         park_victim;
+  logic [ORDERS-1:0]            park_held;
+  logic [ORDERS-1:0][PARK_DEPTH-1:0] park_first;
+  logic [9:0]                   park_take_base;
+  logic [PARK_DEPTH-1:0]        park_take;
+  logic [PARK_DEPTH-1:0]        park_match;
+  logic [PARK_DEPTH-1:0]        park_slot;
+  logic                         park_full;
+  logic                         pop_parked;
+  logic                         work_evicted;
+
   // Free queue
   logic [QUEUE_DEPTH-1:0][9:0] queue_base;
   logic [QUEUE_DEPTH-1:0][2:0] queue_order;
@@ -157,6 +177,10 @@ module buddy_allocator
   logic [9:0]             decide_buddy;
   logic [9:0]             decide_merged;
   logic                   decide_ready_hit;
+  logic                   decide_park_hit;
+  logic                   decide_park;
+  logic                   decide_park_new;
+  logic                   decide_park_swap;
   logic                   decide_list_hit;
   logic                   decide_head_hit;
   logic                   decide_place;
@@ -247,7 +271,7 @@ module buddy_allocator
       logic [ORDERS-1:0] below_choice;
       logic              requested;
 
-      available = (ready_valid | head_valid) & ~((ORDERS'(1) << request) - ORDERS'(1));
+      available = (ready_valid | head_valid | park_held) & ~((ORDERS'(1) << request) - ORDERS'(1));
       source_choice = lowest_of(available);
       ready_choice = lowest_of(available & ready_valid);
       block_choice = '0;
@@ -273,8 +297,27 @@ module buddy_allocator
     end
   end
 
-  assign refill_hot = lowest_of(~ready_valid & head_valid);
-  assign refill_found = |(~ready_valid & head_valid);
+  assign refill_hot = lowest_of(~ready_valid & (head_valid | park_held));
+  assign refill_found = |(~ready_valid & (head_valid | park_held));
+
+  // Find the first parked block of each order and a free slot
+  always_comb begin
+    for (int order = 0; order < ORDERS; order++) begin
+      logic seen;
+      seen = 1'b0;
+      for (int entry = 0; entry < PARK_DEPTH; entry++) begin
+        park_first[order][entry] = park_valid[entry] && park_order[entry] == 3'(order) && !seen;
+        seen = seen | park_first[order][entry];
+      end
+      park_held[order] = seen;
+    end
+    park_slot = '0;
+    for (int entry = PARK_DEPTH - 1; entry >= 0; entry--) begin
+      if (!park_valid[entry]) park_slot = PARK_DEPTH'(1) << entry;
+    end
+  end
+
+  assign park_full = &park_valid;
 
   // Pop an exact-size list block before splitting a larger one, unless the engine is busy or frees are queued
   assign grant_ready = request_pending && ready_found && (source_ready || state != IDLE || !queue_empty);
@@ -286,7 +329,7 @@ module buddy_allocator
   assign grant_fire = grant_ready || grant_reserve;
   assign grant_block = grant_reserve ? reserve_base : ready_block;
 
-  // Refill an empty ready register from its list, ahead of the queued frees
+  // Refill an empty ready register from the park or its list, ahead of the queued frees
   assign refill_background = state == IDLE && !pop_request && !grant_fire && refill_found && !building;
 
   // Free flags, one bank per order
@@ -361,11 +404,25 @@ module buddy_allocator
   // Pop ahead of the queue. A direct follower asks for its provisional order
   // about eight cycles before the reader needs the job, and one free can hold
   // the engine longer than that, so its block must already be ready. A pop
-  // always has an empty ready register with a list behind it, so the queue
-  // waits on refill_found, which comes from registers, not on the request.
+  // always has an empty ready register with a parked or listed block behind
+  // it, so the queue waits on refill_found, which comes from registers, not
+  // on the request. A parked block moves to the ready register in the pop's
+  // own cycle, without a link read.
   assign pop_active = state == IDLE && (pop_request || refill_background);
   assign pop_hot = pop_request ? source_hot : refill_hot;
   assign pop_order = order_of(pop_hot);
+  assign pop_parked = |(pop_hot & park_held);
+
+  always_comb begin
+    park_take = '0;
+    park_take_base = '0;
+    for (int order = 0; order < ORDERS; order++) begin
+      park_take = park_take | {PARK_DEPTH{pop_hot[order]}} & park_first[order];
+    end
+    for (int entry = 0; entry < PARK_DEPTH; entry++) begin
+      park_take_base = park_take_base | {10{park_take[entry]}} & park_base[entry];
+    end
+  end
 
   always_comb begin
     pop_head = '0;
@@ -397,18 +454,29 @@ module buddy_allocator
   assign selected_head_valid = |(head_valid & work_select);
   assign decide_buddy = work_base ^ 10'(work_select);
   assign decide_merged = work_base & ~10'(work_select);
+  always_comb begin
+    for (int entry = 0; entry < PARK_DEPTH; entry++) begin
+      park_match[entry] = park_valid[entry] && park_order[entry] == work_order && park_base[entry] == decide_buddy;
+    end
+  end
+
+  // A block moved out of the park has no free buddy, and the buddy flag loaded with the free is not its own
   assign decide_ready_hit = |(ready_match & work_select);
-  assign decide_list_hit = |(buddy_listed & work_select[FLAG_ORDERS-1:0]) && !decide_ready_hit;
+  assign decide_park_hit = |park_match && !decide_ready_hit;
+  assign decide_list_hit = |(buddy_listed & work_select[FLAG_ORDERS-1:0]) && !decide_ready_hit && !decide_park_hit && !work_evicted;
   assign decide_head_hit = |(head_match & work_select);
-  assign decide_place = !decide_ready_hit && !decide_list_hit;
+  assign decide_place = !decide_ready_hit && !decide_park_hit && !decide_list_hit;
   assign decide_place_reserve = decide_place && work_select[MAX_ORDER] && !reserve_valid && !reserve_broken;
   assign decide_place_ready = decide_place && !decide_place_reserve && !selected_ready_valid;
-  assign decide_place_empty = decide_place && !decide_place_reserve && selected_ready_valid && !selected_head_valid;
-  assign decide_push_row = decide_place && !decide_place_reserve && selected_ready_valid && selected_head_valid && !(work_select[0] || work_select[1]);
-  assign decide_push_read = decide_place && !decide_place_reserve && selected_ready_valid && selected_head_valid && (work_select[0] || work_select[1]);
-  assign decide_finish = deciding && (decide_place_empty || decide_push_row);
+  assign decide_park = decide_place && !decide_place_reserve && selected_ready_valid && !work_select[MAX_ORDER] && !work_evicted;
+  assign decide_park_new = decide_park && !park_full;
+  assign decide_park_swap = decide_park && park_full;
+  assign decide_place_empty = decide_place && !decide_place_reserve && selected_ready_valid && !decide_park && !selected_head_valid;
+  assign decide_push_row = decide_place && !decide_place_reserve && selected_ready_valid && !decide_park && selected_head_valid && !(work_select[0] || work_select[1]);
+  assign decide_push_read = decide_place && !decide_place_reserve && selected_ready_valid && !decide_park && selected_head_valid && (work_select[0] || work_select[1]);
+  assign decide_finish = deciding && (decide_place_empty || decide_push_row || decide_park_new);
 
-  // Start the next queued free in the cycle that ends the current one on a list
+  // Start the next queued free in the cycle that ends the current one in the park or on a list
   assign decide_chain = decide_finish && !queue_empty && !head_in_region;
   assign queue_pop = queue_load || decide_chain || queue_absorb;
 
@@ -453,7 +521,7 @@ module buddy_allocator
     flag_value = !decide_list_hit;
     flag_clear = reset || build_start;
     if (pop_active) begin
-      flag_write = pop_order < 3'(MAX_ORDER);
+      flag_write = pop_order < 3'(MAX_ORDER) && !pop_parked;
       flag_order = pop_order;
       flag_block = pop_head;
       flag_value = 1'b0;
@@ -471,7 +539,7 @@ module buddy_allocator
     issue_address = 8'd0;
     issue_write_data = 64'd0;
     if (pop_active) begin
-      issue_request = pop_next.valid;
+      issue_request = pop_next.valid && !pop_parked;
       issue_address = pop_next.base[9:2];
     end else if (deciding && decide_list_hit && decide_head_hit) begin
       issue_request = head_next[work_order].valid;
@@ -570,7 +638,7 @@ module buddy_allocator
       take_now[order] = grant_ready && ready_hot[order];
       fill_now[order] = pop_active && pop_hot[order]
                         || deciding && decide_place_ready && !grant_fire && work_select[order];
-      fill_base[order] = pop_active ? head_base[order] : work_base;
+      fill_base[order] = !pop_active ? work_base : pop_parked ? park_take_base : head_base[order];
     end
   end
 
@@ -674,11 +742,14 @@ module buddy_allocator
       work_base <= queue_head_base;
       work_order <= queue_head_order;
       work_select <= ORDERS'(1) << queue_head_order;
+      work_evicted <= 1'b0;
     end
 
     case (state)
       IDLE: begin
-        if (pop_active) begin
+        if (pop_active && pop_parked) begin
+          park_valid <= park_valid & ~park_take;
+        end else if (pop_active) begin
           for (int order = 0; order < ORDERS; order++) begin
             if (pop_hot[order]) begin
               head_base[order] <= head_next[order].base;
@@ -703,6 +774,31 @@ module buddy_allocator
             work_order <= work_order + 3'd1;
             work_select <= work_select << 1;
           end
+        end else if (decide_park_hit) begin
+          park_valid <= park_valid & ~park_match;
+          work_base <= decide_merged;
+          work_order <= work_order + 3'd1;
+          work_select <= work_select << 1;
+        end else if (decide_park_new) begin
+          for (int entry = 0; entry < PARK_DEPTH; entry++) begin
+            if (park_slot[entry]) begin
+              park_valid[entry] <= 1'b1;
+              park_base[entry] <= work_base;
+              park_order[entry] <= work_order;
+            end
+          end
+          if (!decide_chain) begin
+            state <= IDLE;
+          end
+        end else if (decide_park_swap) begin
+          // Move the victim to its list and park the block in its place
+          park_base[park_victim] <= work_base;
+          park_order[park_victim] <= work_order;
+          park_victim <= park_victim + PARK_BITS'(1);
+          work_base <= park_base[park_victim];
+          work_order <= park_order[park_victim];
+          work_select <= ORDERS'(1) << park_order[park_victim];
+          work_evicted <= 1'b1;
         end else if (decide_list_hit) begin
           work_base <= decide_merged;
           work_order <= work_order + 3'd1;
@@ -817,6 +913,7 @@ module buddy_allocator
       freed_words <= '0;
       free_words <= {build_blocks[5:0], 5'd0};
       head_valid <= '0;
+      park_valid <= '0;
       reserve_valid <= build_blocks != 6'd0;
       reserve_base <= 10'd0;
       reserve_broken <= 1'b0;
@@ -839,6 +936,9 @@ module buddy_allocator
       freed_words <= '0;
       queue_count <= '0;
       head_valid <= '0;
+      park_valid <= '0;
+      park_victim <= '0;
+      work_evicted <= 1'b0;
       reserve_valid <= 1'b0;
       reserve_broken <= 1'b0;
     end
