@@ -575,6 +575,10 @@ figure                            definition
 ``sustained_interval_cycles``     the same from the 101st acceptance on, for 3,000 updates
                                   alternating between two chunks of 24 to 64 runs beside 60
                                   small chunks; at most 10
+``alternation_near_64_cycles``    the same from the 41st acceptance on, for three pairs of
+                                  chunks of 62 to 64 runs that alternate in turn, 1,000
+                                  updates a pair, after 3,000 updates on 16 chunks of 24 to
+                                  64 runs; at most 10
 ``latency_cycles``                the largest number of cycles from an update's acceptance cycle
                                   to the cycle in which its swap beat is transferred, for
                                   isolated updates on chunks of up to 64 runs; at most 40

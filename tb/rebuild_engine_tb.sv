@@ -3953,6 +3953,7 @@ class rebuild_bench;
               "packer_padding": review_packer_padding();
               "swap_ack_after_recovery": review_swap_ack_after_recovery();
               "sustained_interval": review_sustained_interval();
+              "alternation_near_64": review_alternation_near_64();
               default: fail($sformatf("unknown sub-case %s", name));
             endcase
           end
@@ -4011,6 +4012,7 @@ class rebuild_bench;
     review_case("packer_padding");
     review_case("swap_ack_after_recovery");
     review_case("sustained_interval");
+    review_case("alternation_near_64");
     foreach (case_results[i])
       note(case_results[i]);
   endtask
@@ -5652,6 +5654,87 @@ class rebuild_bench;
     record_acceptances = 0;
     judge_steady("sustained_interval_cycles", STEADY_SKIP, 10);
     checkpoint("sustained alternation");
+  endtask
+
+  // Two-chunk alternations near 64 runs, after a random mix on sixteen chunks
+
+  localparam int NEAR_CHUNKS = 16;
+  localparam int NEAR_MIX_UPDATES = 3000;
+  localparam int NEAR_PAIRS = 3;
+  localparam int NEAR_PAIR_UPDATES = 1000;
+  localparam int NEAR_TOP = 62;
+  localparam int NEAR_SKIP = 40;
+
+  task automatic review_alternation_near_64();
+    int chunks [$];
+    int remaining [$];
+    int pairs [$];
+    int index;
+    int chunk;
+    int top_images;
+    int first;
+    int last;
+    longint excess;
+    initialize(32, 0, 64);
+    ack_delay_min = 1;
+    ack_delay_max = 3;
+    ready_percent = 100;
+
+    // Build the chunks run by run at depth 8
+    pick_chunks(NEAR_CHUNKS, chunks);
+    note($sformatf("grow %0d chunks from chunk %0d to 30..60 runs at depth 8", NEAR_CHUNKS, chunks[0]));
+    foreach (chunks[i])
+      queue_command(make_add(chunks[i], 0, SLOTS, MAX_DEPTH, next_review_hop(), 0, 12'h2F0));
+    grow_chunks(chunks, 30, 60);
+    light_checkpoint($sformatf("%0d chunks grown", NEAR_CHUNKS));
+
+    // Mix updates over all sixteen
+    note($sformatf("%0d updates back to back on random chunks, %0d to %0d runs", NEAR_MIX_UPDATES, STEADY_LOW, STEADY_HIGH));
+    for (int i = 0; i < NEAR_MIX_UPDATES; i++)
+      queue_command(steady_command(chunks[random_range(0, NEAR_CHUNKS - 1)], STEADY_LOW, STEADY_HIGH));
+    light_checkpoint("random mix", 20 * NEAR_MIX_UPDATES);
+
+    // Raise three distinct pairs to 62 to 64 runs and keep them there.
+    // Cycles are lost in bursts while both images of a pair stand that high,
+    // and an alternation over 24 to 64 runs loses them on some seeds only.
+    remaining = chunks;
+    while (pairs.size() < 2 * NEAR_PAIRS) begin
+      index = random_range(0, remaining.size() - 1);
+      pairs.push_back(remaining[index]);
+      remaining.delete(index);
+    end
+    note($sformatf("raise %0d chunks to %0d..%0d runs", 2 * NEAR_PAIRS, NEAR_TOP, STEADY_HIGH));
+    grow_chunks(pairs, NEAR_TOP, STEADY_HIGH);
+    light_checkpoint("pairs raised");
+
+    // Alternate within each pair in turn, with no gap between pairs
+    top_images = 0;
+    for (int p = 0; p < NEAR_PAIRS; p++) begin
+      note($sformatf("pair %0d: chunks %0d and %0d, %0d updates", p, pairs[2 * p], pairs[2 * p + 1], NEAR_PAIR_UPDATES));
+      for (int i = 0; i < NEAR_PAIR_UPDATES; i++) begin
+        chunk = pairs[2 * p + i % 2];
+        queue_command(steady_command(chunk, NEAR_TOP, STEADY_HIGH));
+        top_images += predicted.runs(chunk) >= NEAR_TOP;
+      end
+    end
+    note($sformatf("%0d of the %0d images hold %0d to %0d runs", top_images, NEAR_PAIRS * NEAR_PAIR_UPDATES, NEAR_TOP, STEADY_HIGH));
+    acceptance_cycles.delete();
+    acceptance_times.delete();
+    record_acceptances = 1;
+    wait_idle(20 * NEAR_PAIRS * NEAR_PAIR_UPDATES);
+    record_acceptances = 0;
+
+    // Report each pair, then judge the whole alternation
+    for (int p = 0; p < NEAR_PAIRS; p++) begin
+      first = (p == 0) ? NEAR_SKIP : p * NEAR_PAIR_UPDATES - 1;
+      last = (p + 1) * NEAR_PAIR_UPDATES - 1;
+      if (last >= acceptance_cycles.size())
+        break;
+      excess = acceptance_cycles[last] - acceptance_cycles[first] - 10 * longint'(last - first);
+      note($sformatf("pair %0d: %0d intervals, %0d cycles over 10 per update", p, last - first, excess));
+    end
+    judge_steady("alternation_near_64_cycles", NEAR_SKIP, 10);
+    checkpoint("alternation near 64 runs");
   endtask
 
   task automatic power_up();
