@@ -169,13 +169,17 @@ Second review
        is not known yet. In a steady two-chunk alternation that count comes a
        cycle after the reader wants the follower, so the follower is granted
        at its provisional order, and the allocator refills empty ready
-       registers from the free lists ahead of queued frees to have that block
-       ready.
+       registers from parked blocks or the free lists ahead of queued frees to
+       have that block ready. Each such update frees two blocks, so the
+       allocator parks freed blocks, and a buddy's free merges in one step.
      - ``+test=hazard`` (one-run chunk followed at once), ``+test=workload``,
        ``sustained_interval`` (3,000 updates alternating between two chunks
        of 24 to 64 runs beside 60 small chunks, at most 10 cycles per update
-       from the 101st acceptance; 21 cycles over on commit 87be668, none on
-       the repaired allocator)
+       from the 101st acceptance; 21 cycles over on commit 87be668, none
+       since commit 76883e2), ``alternation_near_64`` (three pairs of chunks
+       at 62 to 64 runs alternating in turn, 1,000 updates a pair, at most 10
+       cycles per update from the 41st acceptance; 1,998 cycles over on
+       commit 76883e2, none on commit 81bbb03)
    * - S5
      - One late or lost acknowledge shifted every later one, and freed a block
        still in use.

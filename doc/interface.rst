@@ -261,7 +261,7 @@ is dropped. It sets ``POOL_EXHAUSTED`` in ``ERROR``, increments
 ``POOL_EXHAUSTED_COUNT`` and causes no bus beat. In a full pool this is the
 outcome for every update on an empty chunk. An update is dropped only when no
 free block of its order or a larger one exists on the free lists, in the
-ready registers or, where allowed, in the reserve. A smaller block held in a
+ready or park registers or, where allowed, in the reserve. A smaller block held in a
 ready register is not merged, and the free words of a broken reserve serve no
 update, so an update can be dropped while ``FREE_WORDS`` shows enough words.
 
@@ -399,12 +399,13 @@ bits:
   cycle or more and rise again for four, once for each refill from a list of
   more than one block. When the acknowledge of the last
   outstanding swap leaves no update or rebuild in progress, ``status_busy`` is
-  low from at most 1,330 core cycles after the acknowledge until new work
+  low from at most 1,375 core cycles after the acknowledge until new work
   arrives. The figure covers the allocator's worst case, in which 25 returned
   blocks of one word (up to 16 behind the swaps and nine in the allocator)
   each merge through five orders at up to nine cycles an order, 20 parts of
-  new blocks above their exact order are freed, and six ready registers are
-  refilled.
+  new blocks above their exact order are freed, each of these 45 blocks
+  takes one more cycle to move a parked block to its list, and six ready
+  registers are refilled.
 - ``RECOVERY`` is set during recovery.
 
 ``status_error`` is the OR of the ``ERROR`` bits. ``FREE_WORDS`` counts every

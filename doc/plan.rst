@@ -349,11 +349,21 @@ in flip-flops, so a buddy test needs no link-RAM access. Freed blocks are merged
 with a free buddy at once at every order. So an order-0 free block always has an
 allocated buddy, and lane ``w ^ 1`` is free for its previous pointer. Each order
 has a ready register with one block that is off the lists, so allocation does
-not wait on the link RAM. An empty ready register is refilled from its list
-before the next queued free is taken, because a direct follower asks for its
+not wait on the link RAM. A freed block that is not merged and finds its
+ready register full is parked in one of four registers with its order,
+instead of being listed, unless it is of order 5. A merge step compares its
+buddy with every parked block, so a parked buddy merges in one cycle, where
+an unlink from a list takes up to nine. A full park moves one parked block,
+taken in turn, to its list and parks the new block in its place. This keeps
+the allocator ahead of a two-chunk alternation near 64 runs, in which each
+update frees two blocks of order 3 (the unused upper half of its block, and
+after the acknowledge the old block whose upper half was freed about four
+updates earlier). An empty ready register is refilled from a parked block of
+its order, in one cycle without a link read, or else from its list, before
+the next queued free is taken, because a direct follower asks for its
 provisional order only a few cycles before the reader wants its job, and a
-chain of merges can hold the engine for longer. The row of each list head is
-held in registers.
+chain of merges can hold the engine for longer. A request counts parked
+blocks as available. The row of each list head is held in registers.
 
 The allocator decides a request in the cycle in which the intake raises it, so
 its choice of source is made for each of the six request orders in parallel
