@@ -271,7 +271,7 @@ module buddy_allocator
       logic [ORDERS-1:0] below_choice;
       logic              requested;
 
-      available = (ready_valid | head_valid | park_held) & ~((ORDERS'(1) << request) - ORDERS'(1));
+      available = (ready_valid | head_valid) & ~((ORDERS'(1) << request) - ORDERS'(1));
       source_choice = lowest_of(available);
       ready_choice = lowest_of(available & ready_valid);
       block_choice = '0;
@@ -323,9 +323,11 @@ module buddy_allocator
   assign grant_ready = request_pending && ready_found && (source_ready || state != IDLE || !queue_empty);
   assign pop_request = request_pending && source_found && !source_ready && !grant_ready;
   // Take the reserve only once nothing more is to be freed, because a block
-  // still on its way back saves the rebuild that a broken reserve needs
-  assign grant_reserve = request_pending && !source_found && alloc_reserve_ok && reserve_valid && state == IDLE && queue_empty && !frees_expected;
-  assign fail_now = request_pending && !source_found && !(alloc_reserve_ok && reserve_valid) && state == IDLE && queue_empty && !frees_expected;
+  // still on its way back saves the rebuild that a broken reserve needs.
+  // Parked blocks are no source, so a request also waits for a due refill,
+  // which can move one to its ready register.
+  assign grant_reserve = request_pending && !source_found && alloc_reserve_ok && reserve_valid && state == IDLE && queue_empty && !frees_expected && !refill_found;
+  assign fail_now = request_pending && !source_found && !(alloc_reserve_ok && reserve_valid) && state == IDLE && queue_empty && !frees_expected && !refill_found;
   assign grant_fire = grant_ready || grant_reserve;
   assign grant_block = grant_reserve ? reserve_base : ready_block;
 
@@ -406,18 +408,18 @@ module buddy_allocator
   // the engine longer than that, so its block must already be ready. A pop
   // always has an empty ready register with a parked or listed block behind
   // it, so the queue waits on refill_found, which comes from registers, not
-  // on the request. A parked block moves to the ready register in the pop's
-  // own cycle, without a link read.
+  // on the request. Only a refill takes a parked block, which moves to the
+  // ready register in the pop's own cycle, without a link read.
   assign pop_active = state == IDLE && (pop_request || refill_background);
   assign pop_hot = pop_request ? source_hot : refill_hot;
   assign pop_order = order_of(pop_hot);
-  assign pop_parked = |(pop_hot & park_held);
+  assign pop_parked = !pop_request && |(refill_hot & park_held);
 
   always_comb begin
     park_take = '0;
     park_take_base = '0;
     for (int order = 0; order < ORDERS; order++) begin
-      park_take = park_take | {PARK_DEPTH{pop_hot[order]}} & park_first[order];
+      park_take = park_take | {PARK_DEPTH{refill_hot[order]}} & park_first[order];
     end
     for (int entry = 0; entry < PARK_DEPTH; entry++) begin
       park_take_base = park_take_base | {10{park_take[entry]}} & park_base[entry];
