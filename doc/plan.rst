@@ -362,8 +362,11 @@ updates earlier). An empty ready register is refilled from a parked block of
 its order, in one cycle without a link read, or else from its list, before
 the next queued free is taken, because a direct follower asks for its
 provisional order only a few cycles before the reader wants its job, and a
-chain of merges can hold the engine for longer. A request counts parked
-blocks as available. The row of each list head is held in registers.
+chain of merges can hold the engine for longer. Only such a refill takes a
+parked block, so a request that finds no block waits while a refill is due,
+and a parked block of its order or larger reaches its ready register before
+the update is dropped or takes the reserve. The row of each list head is
+held in registers.
 
 The allocator decides a request in the cycle in which the intake raises it, so
 its choice of source is made for each of the six request orders in parallel
