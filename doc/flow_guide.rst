@@ -145,11 +145,13 @@ placement parasitics. Where ``repair_timing -hold`` stops short of its aim
 front of each register or clock-gate input still under it that has 40 ps of
 setup slack beyond the stage's setup margin, for up to six passes. Global
 route repairs setup to 45 ps, slew with a 15% margin and hold to 5 ps, and
-then ``hold_room`` makes 12 ps of hold room in up to two rounds: it picks the
+then ``hold_room`` makes 8 ps of hold room in up to two rounds: it picks the
 inputs with global-route parasitics and places their buffers with placement
 parasitics, since with global-route parasitics every hold buffer runs an
-incremental global route. These targets leave room for the losses from
-global route to extraction, so that the ECO may find nothing to repair. The
+incremental global route. These targets leave room for most of the losses
+from global route to extraction, so that the ECO has little to repair. A
+room of 12 ps cost 0.16 points of utilization in run15 (2,274 inputs),
+which the frozen outline no longer holds. The
 block is routed once. The ECO times it with extracted parasitics; a block
 that meets 0 ps of setup and hold at SS and FF with no slew or capacitance
 violation is left as routed, and any other is repaired with margins and

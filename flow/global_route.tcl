@@ -21,11 +21,14 @@ set margin 20
 # hold_margin by repair_timing, and then to hold_room by hold_room (see
 # flow/repair.tcl). In trials on run8's tree, a room of 15 ps took
 # utilization to 47.16%, over the floorplan check's 47%, and 12 ps to 46.96%
-# with +42.4 ps of setup and +12.0 ps of hold at FF.
+# with +42.4 ps of setup and +12.0 ps of hold at FF. With the allocator's
+# park, run15 put 2,274 inputs under a room of 12 ps and ended global route
+# at 47.17%, so the room is 8 ps, and the ECO repairs the hold that
+# extraction finds under its margin.
 set setup_target 45
 set slew_margin 15
 set hold_margin 5
-set hold_room 12
+set hold_room 8
 
 # Keep tracks free for the detailed router, most of them on M2 and M3
 #
