@@ -3954,6 +3954,7 @@ class rebuild_bench;
               "swap_ack_after_recovery": review_swap_ack_after_recovery();
               "sustained_interval": review_sustained_interval();
               "alternation_near_64": review_alternation_near_64();
+              "small_block_lists": review_small_block_lists();
               default: fail($sformatf("unknown sub-case %s", name));
             endcase
           end
@@ -4013,6 +4014,7 @@ class rebuild_bench;
     review_case("swap_ack_after_recovery");
     review_case("sustained_interval");
     review_case("alternation_near_64");
+    review_case("small_block_lists");
     foreach (case_results[i])
       note(case_results[i]);
   endtask
@@ -5735,6 +5737,290 @@ class rebuild_bench;
     end
     judge_steady("alternation_near_64_cycles", NEAR_SKIP, 10);
     checkpoint("alternation near 64 runs");
+  endtask
+
+  // One-word blocks through the free lists
+
+  localparam int SMALL_CHUNKS = 512;
+  localparam int SMALL_COVER_HOP = 12'h2F0;
+  localparam int SMALL_BURST = 16;
+  localparam int SMALL_WAIT_LIMIT = 3000;
+  localparam int SMALL_MIN_REGIONS = 8;
+
+  function automatic void word_owners(ref int owner[POOL_WORDS]);
+    for (int w = 0; w < POOL_WORDS; w++)
+      owner[w] = -1;
+    for (int c = 0; c < CHUNKS; c++)
+      if (shadow_pointer[c][15])
+        for (int w = int'(shadow_pointer[c][9:0]); w < int'(shadow_pointer[c][9:0]) + lane_size(shadow_pointer[c]) && w < POOL_WORDS; w++)
+          owner[w] = c;
+  endfunction
+
+  function automatic bit small_chunk(int chunk);
+    return chunk >= 0 && chunk < SMALL_CHUNKS && shadow_pointer[chunk][15] && shadow_pointer[chunk][14:12] == 3'd0;
+  endfunction
+
+  // Small chunk on each word of a region, -1 where none
+  function automatic void region_chunks(int region, ref int chunk[32]);
+    int owner [POOL_WORDS];
+    word_owners(owner);
+    for (int i = 0; i < 32; i++)
+      chunk[i] = small_chunk(owner[32 * region + i]) ? owner[32 * region + i] : -1;
+  endfunction
+
+  function automatic int region_small_chunks(int region);
+    int chunk [32];
+    int count;
+    region_chunks(region, chunk);
+    count = 0;
+    foreach (chunk[i])
+      count += chunk[i] >= 0;
+    return count;
+  endfunction
+
+  // Free word pairs outside the reserve. Once every pair of free buddies has
+  // merged, these are exactly the two-word blocks that the pool can grant.
+  function automatic int free_pairs();
+    int count;
+    count = 0;
+    for (int w = 32; w < pool_words; w += 2)
+      count += word_refs[w] == 0 && word_refs[w + 1] == 0;
+    return count;
+  endfunction
+
+  function automatic int free_singles();
+    int count;
+    count = 0;
+    for (int w = 32; w < pool_words; w++)
+      count += word_refs[w] == 0 && word_refs[w ^ 1] > 0;
+    return count;
+  endfunction
+
+  // Run starts of a chunk's predicted image, then 256
+  function automatic void run_starts(int chunk, ref int starts[$]);
+    bitmap_t bitmap;
+    bitmap = encode(predicted.image[chunk]).bitmap;
+    starts.delete();
+    for (int s = 0; s < SLOTS; s++)
+      if (bitmap[s])
+        starts.push_back(s);
+    starts.push_back(SLOTS);
+  endfunction
+
+  // Give the end of one run, the whole next run and the start of the run
+  // after it a new next hop. Both range ends split a run, so the update asks
+  // for two words, while the image keeps its seven runs. The chunk then holds
+  // the lower word of the new block, and the upper word is freed at once.
+  function automatic command_t two_word_update(int chunk);
+    int starts [$];
+    int index;
+    int first;
+    int last;
+    command_t command;
+    run_starts(chunk, starts);
+    for (int attempt = 0; attempt < 32; attempt++) begin
+      index = random_range(0, starts.size() - 4);
+      if (starts[index + 1] - starts[index] < 2 || starts[index + 3] - starts[index + 2] < 2)
+        continue;
+      first = random_range(starts[index] + 1, starts[index + 1] - 1);
+      last = random_range(starts[index + 2], starts[index + 3] - 2);
+      command = make_add(chunk, first, last - first + 1, MAX_DEPTH, next_review_hop(), 0, 0);
+      if (predicted.bound(command) == 9 && count_runs(predicted.expected(command)) == 7)
+        return command;
+    end
+    fail($sformatf("setup: no two-word update keeps chunk %0d at seven runs", chunk));
+    return unchanged_command(chunk);
+  endfunction
+
+  // Split one run in three, from seven runs to nine
+  function automatic command_t growth_update(int chunk);
+    int starts [$];
+    int index;
+    int slot;
+    command_t command;
+    run_starts(chunk, starts);
+    for (int attempt = 0; attempt < 32; attempt++) begin
+      index = random_range(0, starts.size() - 2);
+      if (starts[index + 1] - starts[index] < 3)
+        continue;
+      slot = random_range(starts[index] + 1, starts[index + 1] - 2);
+      command = make_add(chunk, slot, 1, MAX_DEPTH, next_review_hop(), 0, 0);
+      if (predicted.bound(command) == 9 && count_runs(predicted.expected(command)) == 9)
+        return command;
+    end
+    fail($sformatf("setup: no growth of chunk %0d to nine runs", chunk));
+    return unchanged_command(chunk);
+  endfunction
+
+  // Update small chunks with their acknowledges held, so that every new
+  // block is granted before the first old word is freed, then release the
+  // acknowledges so that the old words are freed in the order given. Every
+  // update asks for two words, and each must be served at once.
+  task automatic two_word_burst(int chunks[$], bit grow, string label);
+    int target;
+    int pairs;
+    longint start;
+    if (chunks.size() == 0)
+      return;
+    if (chunks.size() > SMALL_BURST)
+      fail($sformatf("setup: %0d updates in the burst for %s", chunks.size(), label));
+    pairs = free_pairs();
+    ack_hold = 1;
+    foreach (chunks[i])
+      queue_command(grow ? growth_update(chunks[i]) : two_word_update(chunks[i]));
+    target = swaps_checked + chunks.size();
+    start = cycle;
+    while (swaps_checked < target && cycle - start < SMALL_WAIT_LIMIT)
+      @(posedge vif.clk_core);
+    if (swaps_checked < target)
+      fail($sformatf("%s: %0d of %0d two-word requests served within %0d cycles, with %0d free word pairs in the pool",
+                     label, chunks.size() - (target - swaps_checked), chunks.size(), SMALL_WAIT_LIMIT, pairs));
+    ack_hold = 0;
+    wait_idle();
+  endtask
+
+  // Every word of the region holds a small chunk. Free the even words, two
+  // rows at a time (8g, 8g + 4, 8g + 2, 8g + 6), so that they are listed in
+  // that order, then their buddies. The buddy of each group's second word
+  // goes first: that word's list neighbours are then the group's first and
+  // third words, which lie in one link RAM row.
+  task automatic packed_region(int region);
+    int chunk [32];
+    int evens [$];
+    int odds [$];
+    region_chunks(region, chunk);
+    for (int g = 0; g < 4; g++) begin
+      evens.push_back(chunk[8 * g]);
+      evens.push_back(chunk[8 * g + 4]);
+      evens.push_back(chunk[8 * g + 2]);
+      evens.push_back(chunk[8 * g + 6]);
+    end
+    for (int g = 0; g < 4; g++)
+      odds.push_back(chunk[8 * g + 5]);
+    for (int g = 0; g < 4; g++) begin
+      odds.push_back(chunk[8 * g + 1]);
+      odds.push_back(chunk[8 * g + 3]);
+      odds.push_back(chunk[8 * g + 7]);
+    end
+    two_word_burst(evens, 0, $sformatf("even words of region %0d", region));
+    two_word_burst(odds, 0, $sformatf("odd words of region %0d", region));
+  endtask
+
+  // Small chunks on the even words with the odd words free, as two-word
+  // updates leave them. The first pair of every row goes first, so that
+  // eight order-1 blocks wait for their buddies at once, more than the
+  // allocator keeps off its lists.
+  task automatic sparse_region(int region);
+    int chunk [32];
+    int moves [$];
+    region_chunks(region, chunk);
+    for (int i = 0; i < 32; i += 4)
+      if (chunk[i] >= 0)
+        moves.push_back(chunk[i]);
+    for (int i = 2; i < 32; i += 4)
+      if (chunk[i] >= 0)
+        moves.push_back(chunk[i]);
+    two_word_burst(moves, 0, $sformatf("region %0d", region));
+  endtask
+
+  // Small chunks whose word pair holds two small chunks, one for each pair
+  function automatic void pair_growers(ref int growers[$]);
+    int owner [POOL_WORDS];
+    word_owners(owner);
+    growers.delete();
+    for (int w = 32; w < pool_words; w += 2)
+      if (small_chunk(owner[w]) && small_chunk(owner[w + 1]))
+        growers.push_back(owner[w]);
+  endfunction
+
+  task automatic review_small_block_lists();
+    int chunks [$];
+    int growers [$];
+    int pairs;
+    int packed_regions;
+    int sparse_regions;
+    int singles;
+    int fill_chunk;
+    int errors_before;
+    int dropped_before;
+    initialize(32, 0, 64);
+    ack_delay_min = 1;
+    ack_delay_max = 4;
+
+    // Build the chunks in three rounds of adds, packed from region 1
+    note($sformatf("build %0d one-word chunks of seven runs", SMALL_CHUNKS));
+    for (int round = 0; round < 3; round++)
+      for (int c = 0; c < SMALL_CHUNKS; c++)
+        queue_command(make_add(c, 32 + 64 * round, 32, MAX_DEPTH, next_review_hop(), 0, SMALL_COVER_HOP));
+    light_checkpoint("small chunks built");
+
+    // Empty the packed regions, each while 33 pairs are free. A free word
+    // whose buddy is the block in the order-0 ready register is not merged,
+    // so 16 two-word requests need 17 free pairs.
+    packed_regions = 0;
+    for (int region = 1; region < pool_words / 32; region++) begin
+      if (region_small_chunks(region) < 32 || free_pairs() < 2 * SMALL_BURST + 1)
+        continue;
+      note($sformatf("region %0d: even words, then their buddies, %0d free pairs", region, free_pairs()));
+      packed_region(region);
+      packed_regions++;
+    end
+    light_checkpoint($sformatf("%0d packed regions", packed_regions));
+
+    // Empty the sparse regions
+    sparse_regions = 0;
+    for (int region = 1; region < pool_words / 32; region++) begin
+      if (region_small_chunks(region) == 0 || region_small_chunks(region) > SMALL_BURST)
+        continue;
+      if (free_pairs() < region_small_chunks(region) + 1) begin
+        fail($sformatf("setup: %0d free pairs for the %0d chunks of region %0d", free_pairs(), region_small_chunks(region), region));
+        continue;
+      end
+      note($sformatf("region %0d: %0d chunks on even words, first pairs of the rows first", region, region_small_chunks(region)));
+      sparse_region(region);
+      sparse_regions++;
+    end
+    light_checkpoint($sformatf("%0d sparse regions", sparse_regions));
+    if (packed_regions < SMALL_MIN_REGIONS || sparse_regions < SMALL_MIN_REGIONS)
+      fail($sformatf("setup: %0d packed and %0d sparse regions, expected %0d of each", packed_regions, sparse_regions, SMALL_MIN_REGIONS));
+
+    // Take the block in the order-0 ready register with a one-word request,
+    // so that every pair of free buddies has merged, then grow chunks whose
+    // buddy stays held until no free pair is left
+    fill_chunk = SMALL_CHUNKS;
+    queue_command(make_add(fill_chunk++, 32, 32, MAX_DEPTH, next_review_hop(), 0, SMALL_COVER_HOP));
+    light_checkpoint("one-word request");
+    errors_before = error_count;
+    while (free_pairs() > 0 && error_count == errors_before) begin
+      pairs = free_pairs();
+      pair_growers(growers);
+      if (growers.size() < pairs) begin
+        fail($sformatf("setup: %0d free pairs and %0d chunks to grow into them", pairs, growers.size()));
+        break;
+      end
+      chunks.delete();
+      for (int i = 0; i < minimum(pairs, SMALL_BURST); i++)
+        chunks.push_back(growers[i]);
+      note($sformatf("%0d free pairs, %0d chunks grow to two words", pairs, chunks.size()));
+      two_word_burst(chunks, 1, "growth");
+    end
+    light_checkpoint("no free pair");
+
+    // Fill every single word, then a new chunk finds no block
+    singles = free_singles();
+    note($sformatf("fill %0d single words with new chunks", singles));
+    for (int i = 0; i < singles; i++)
+      queue_command(make_add(fill_chunk++, 32, 32, MAX_DEPTH, next_review_hop(), 0, SMALL_COVER_HOP));
+    light_checkpoint("pool full");
+    dropped_before = updates_dropped;
+    drops_allowed = 1;
+    queue_command(make_add(CHUNKS - 1, 32, 32, MAX_DEPTH, next_review_hop(), 0, SMALL_COVER_HOP));
+    wait_idle();
+    drops_allowed = 0;
+    if (updates_dropped != dropped_before + 1)
+      fail($sformatf("%0d new chunks dropped on a full pool, expected 1", updates_dropped - dropped_before));
+    checkpoint("full pool");
+    clear_errors();
   endtask
 
   task automatic power_up();
