@@ -69,9 +69,10 @@ set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
 # and repair (plan, Floorplan), so a database with a clock tree is judged
 # against that target. A placed database before the tree lacks the cells
 # that the later stages add, so it is judged against the target lowered by
-# their share. In run11 the block grew from 42.41% at global placement and
-# 42.68% after placement to 46.97% at the end.
-set later_growth {gpl 4.56 place 4.29}
+# their share. In run16 the block grew from 42.48% at global placement and
+# 42.75% after placement to 46.81% at global route, the last stage that adds
+# cells in numbers (run12's ECO added 0.00 points).
+set later_growth {gpl 4.33 place 4.06}
 set tree 0
 foreach inst [$block getInsts] { if {[string match clkbuf_* [$inst getName]]} { incr tree } }
 set stage ""

@@ -201,6 +201,21 @@ run12          second ECO (commits     +13.2     0         +5.3      n/a       0
 run12          sign-off (commit        +13.2     0         +5.3      n/a       0       SIGNOFF PASS, both modes;
                f3e4039)                                                                4 h 59 min summed; RC
                                                                                        correlation missed
+run14          park of eight,          not       not       n/a       n/a       n/a     15,349.9 um2 synthesized
+               synthesis               timed     timed                                 (+206.0); stopped in the
+                                                                                       clock tree
+run15          park of four,           +74.9     0         n/a       n/a       n/a     42.81%
+               placement
+run15          park of four, clock     +41.6     0         -0.7      n/a       n/a     46.95%
+               tree
+run15          park of four, global    +36.1     0         +11.2     0         n/a     132,958 cells, 47.17%,
+               route                                                                   over 47%; stopped in the
+                                                                                       detailed route
+run16          parked blocks only for  +74.7     0         n/a       n/a       n/a     42.75% (42.48% at global
+               refills, placement                                                      placement)
+run16          clock tree              +48.5     0         +7.9      n/a       n/a     46.79%
+run16          global route, hold      +45.2     0         +7.4      0         n/a     129,346 cells, 46.81%
+               room 8 ps
 =============  ======================  ========  ========  ========  ========  ======  ==========================
 
 Records: ``sizing.rst`` (synth-1), ``place_1.rst`` (place-1), ``place_2.rst``
@@ -219,7 +234,8 @@ route-5's RC misses), ``route_6.rst`` (run6), ``grt_loss_1.rst`` (run6's
 loss to extraction, and eco-7), ``ir_3.rst`` (ir-3), ``route_7.rst`` (run7), ``route_8.rst`` (run8), ``route_9.rst`` (run9), ``route_10.rst``
 (run10, run9's routed block through the route repair and sign-off) and
 ``route_11.rst`` (run11, the clean rebuild of release 1.0) and
-``route_12.rst`` (run12, the repaired RTL). Runs
+``route_12.rst`` (run12, the repaired RTL) and ``park_15.rst`` (run14 to
+run16, the allocator's park). Runs
 cts-1 and route-1 used the placed database of place-2, cts-3 to cts-11 that
 of place-12, cts-12 that of route-2, drt-1 the global-route checkpoint of
 cts-12, and cts-14 the placed database of route-3. Runs cts-3, cts-4, cts-6, cts-7, cts-8, cts-10 and cts-11 were

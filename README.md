@@ -9,16 +9,20 @@ are freed once the lookup pipeline acknowledges the swap. The block is one flat
 level in ASAP7 at 1.1 GHz, with ten SRAM macros, built from SystemVerilog
 through the project's own Yosys and OpenROAD Tcl flow.
 
-**Status: not signed off.** Sign-off passes on the repaired RTL (exit
-criterion E1), but the RC correlation of requirement 9 (E2) is missed after
-three attempts, and the design counts as signed off only when sign-off and
-the project's own checks pass on the same run. The miss stands in
-`signoff/pending` under the project's key `rc_correlation`. The RTL is
-frozen at commit 76883e2, which repairs four faults of the RTL of release
-1.0 (see RTL freeze).
+**Status: not signed off.** The RTL is frozen at commit e539115, which adds
+the allocator's park of freed blocks to the four repairs of the RTL of
+release 1.0 (see RTL freeze). No layout of this RTL has been signed off:
+run16, a `make views` of commit a6ed1ac from an empty build folder, has
+reached global route, and its detailed route, ECO, views and sign-off run
+are still to come (`runs/park_15.rst`). The layout and sign-off figures
+below are of run12 and the RTL of commit 76883e2, so they do not hold for
+the frozen RTL. The RC correlation of requirement 9 (E2) is also missed
+after three attempts, and the design counts as signed off only when
+sign-off and the project's own checks pass on the same run. That miss
+stands in `signoff/pending` under the project's key `rc_correlation`.
 
-Run12 is a `make signoff` of that RTL from an empty build folder in a fresh
-clone: every stage from the technology set-up to the views was built from
+Run12 is a `make signoff` of the RTL of commit 76883e2 from an empty build
+folder in a fresh clone: every stage from the technology set-up to the views was built from
 the committed files, and its sign-off run (with `--record`) ended in
 SIGNOFF PASS in both modes (29 checks passed; frozen, antenna, levels,
 faults and record not applicable), at 1.1 GHz, with no margin override.
@@ -33,23 +37,27 @@ RTL of commit 87be668, laid out in run11 (`runs/route_11.rst`).
 
 ## Targets and results
 
-Figures of run12 (RTL of commit 76883e2) unless another source is named.
-Sign-off figures are `signoff run` with extracted parasitics, in the
-functional (func) and scan shift (shift) modes.
+Testbench, mutant and coverage figures are of the frozen RTL (commit
+e539115) and its testbench, from `make bench`, `make mutants` and `make
+coverage` at commit 8fbda71. Every other figure is of run12 (RTL of commit
+76883e2) unless another source is named. Sign-off figures are `signoff run`
+with extracted parasitics, in the functional (func) and scan shift (shift)
+modes.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| update interval, chunks of up to 64 runs | at most 10 cycles | 10.000 cycles from the 21st acceptance (9.96 from the first) | `make bench`, run12 sign-off |
-| sustained two-chunk alternation, 3,000 updates of 24 to 64 runs beside 60 small chunks | at most 10 cycles | 10.000 cycles from the 101st acceptance, 0 cycles over | `make bench`, run12 sign-off |
-| two-chunk alternation | at most 10 cycles | 10.000 cycles from the 21st acceptance (9.79 from the first) | `make bench`, run12 sign-off |
-| three-chunk rotation | at most 10 cycles | 10.000 cycles from the 21st acceptance (9.83 from the first) | `make bench`, run12 sign-off |
-| update interval, full chunks | at most 18 cycles | 17.993 cycles from the 21st acceptance (17.55 from the first) | `make bench`, run12 sign-off |
-| latency, acceptance to swap | at most 40 cycles | 38 cycles | `make bench`, run12 sign-off |
-| link-RAM accesses per update | 8 on average (plan) | 1.75 | `make bench`, run12 sign-off |
-| testbench | every run passes | 16 of 16 items | run12 sign-off |
-| gate-level simulation | every run passes | 24 of 24 items, synthesized and final netlist | run12 sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | run12 sign-off |
-| coverage | 90% of lines and branches | 99.90% of lines, 99.61% of branches | run12 sign-off |
+| update interval, chunks of up to 64 runs | at most 10 cycles | 10.000 cycles from the 21st acceptance (9.96 from the first) | `make bench` |
+| sustained two-chunk alternation, 3,000 updates of 24 to 64 runs beside 60 small chunks | at most 10 cycles | 10.000 cycles from the 101st acceptance, 0 cycles over | `make bench` |
+| two-chunk alternations at 62 to 64 runs, three pairs of 1,000 updates after 3,000 on 16 chunks | at most 10 cycles | 10.000 cycles from the 41st acceptance, 0 cycles over | `make bench` |
+| two-chunk alternation | at most 10 cycles | 10.000 cycles from the 21st acceptance (9.79 from the first) | `make bench` |
+| three-chunk rotation | at most 10 cycles | 10.000 cycles from the 21st acceptance (9.90 from the first) | `make bench` |
+| update interval, full chunks | at most 18 cycles | 17.993 cycles from the 21st acceptance (17.55 from the first) | `make bench` |
+| latency, acceptance to swap | at most 40 cycles | 38 cycles | `make bench` |
+| link-RAM accesses per update | 8 on average (plan) | 0.18 | `make bench` |
+| testbench | every run passes | 16 of 16 items | `make bench` |
+| gate-level simulation | every run passes | 24 of 24 items, synthesized and final netlist (RTL of commit 76883e2) | run12 sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | `make mutants` |
+| coverage | 90% of lines and branches | 99.90% of lines, 99.62% of branches | `make coverage` |
 | setup at SS after placement | margin of 70 ps | +75.0 ps | run12 |
 | setup at SS after the clock tree | margin of 40 ps | +49.1 ps | run12 |
 | setup at SS at global route | margin of 20 ps | +31.4 ps; hold +6.7 ps at FF | run12 |
@@ -70,7 +78,7 @@ functional (func) and scan shift (shift) modes.
 | timing models and abstract | agree with the block | 62 of 62 items within 2 ps; fails on the damaged copies | run12 (`make view_check`, `make view_check_bad`) |
 | RC correlation at global route | 95% of nets over 2 fF within 10%; 200 worst slacks within 20 ps | 77.5% of 49,582 nets; 152 of 200, up to 50.2 ps (missed; 20.8% of nets miss on coupling) | run12 (`make rc_correlation`) |
 | power | reported | 104.4 mW at TT on the workload run (SRAM power only as their views and the assumed figures state, an estimate) | run12 sign-off |
-| utilization | 46%, floorplan check 45 to 47% | 46.91% | run12 sign-off, floorplan check |
+| utilization | 46%, floorplan check 45 to 47% | 46.91%; the frozen RTL 46.81% at global route | run12 sign-off, floorplan check; run16 |
 | SLVT share | at most 25% of cells | 1.8% (2,333 cells) | run12 final stage |
 | cells | about 50,000 (estimate), 100,000 ceiling in the limits | 130,653 placed with taps; 101,096 logic cells by sign-off's count (limit 150,000) | run12 sign-off |
 | outline | 2:1, long edge north | die 419.04 x 209.52 um (87,797 um2), core 410.4 x 205.2 um | run12 sign-off |
@@ -83,7 +91,7 @@ renewed only by such a run. The worst setup and hold paths of run12 are in
 
 ## RTL freeze
 
-The RTL is frozen at commit 76883e2: the files that `design.json` lists
+The RTL is frozen at commit e539115: the files that `design.json` lists
 are unchanged from that commit on. It changes the RTL of the first freeze
 (commit 60b230f) in these places, each with its reason:
 
@@ -96,9 +104,13 @@ are unchanged from that commit on. It changes the RTL of the first freeze
 | the writer reads and offers a slot's swap only while that swap has not been sent | a failing report: with four swaps sent while the oldest slot waited for its upper-part free, a swap beat carried an earlier update's lane (`swap_lane_upper_free`) |
 | a swap beat transferred during recovery restarts the quiet count | a failing report: its acknowledge came after recovery, retired the next swap and freed a block still in use (`swap_ack_after_recovery`, design review C8) |
 | the allocator refills empty ready registers ahead of queued frees | a failing report: two chunks alternating near 64 runs lost cycles, 21 over 2,899 updates in the testbench case (`sustained_interval`, design review S4) |
+| the allocator parks up to four freed blocks whose ready register is full, merges a buddy's free with a parked block in one step, and refills an empty ready register from a parked block before its list | a failing report: two chunks alternating near 64 runs still lost cycles, since each update freed two blocks and each merge waited on an unlink from a list (`alternation_near_64`, design review S4) |
 
-The testbench case named with each of the last four changes fails on the
-RTL of commit 87be668 and passes on that of commit 76883e2.
+The testbench case named with each of the four changes before the last fails
+on the RTL of commit 87be668 and passes on that of commit 76883e2.
+`alternation_near_64` fails on the RTL of commit 76883e2 (1,998 cycles over
+10 per update in 2,959 updates inside `+test=review`) and passes on that of
+commit e539115.
 
 A later RTL change needs a reason from a report, a review finding or a
 failing test.
@@ -152,14 +164,16 @@ now builds the frozen outline (`flow/outline.tcl`), first in run route-5.
 - `packer_padding` fails on the RTL of commit 87be668 only because the
   testbench's simulator gives the unknown entry a value; a simulator that
   reads it as zero passes it.
-- `sustained_interval` finds the loss only with 60 small chunks beside the
-  two alternating ones, so that the order-4 blocks sit on the free lists.
+- `sustained_interval` passed inside `+test=review` on the RTL of commit
+  76883e2, although run alone it lost 1 to 759 cycles over 2,899 updates for
+  seven of eight seeds; sign-off runs only the former.
 - `status_busy` can fall for a cycle or more and rise again for four, once for
   each refill of a ready register after the last block is returned, as the
   interface description states.
-- The testbench's runs take 29 s of simulation in sign-off's bench check;
-  the cases of the four repairs run inside `+test=review`, since sign-off
-  allows 12 runs.
+- The testbench's runs took 70 s in all in `make bench` beside a layout run
+  (`+test=review` alone about 37 s), over the 40 s after which sign-off notes
+  that gate-level simulation and mutants slow down. The cases of the
+  repairs run inside `+test=review`, since sign-off allows 12 runs.
 - Losses from global route to extraction are larger than the global-route
   targets allow for: setup lost 41.6 ps in run9 (run8 30.1 ps), hold on
   long-wire paths up to 18.8 ps against 12 ps of room, and the extracted slew
@@ -172,10 +186,17 @@ now builds the frozen outline (`flow/outline.tcl`), first in run route-5.
   that its repair left alone in run7, run8, run9 and run11 (not in run12);
   the fallback takes up the wires around the pin and routes again, about 25
   minutes each time. The cause is not found.
-- Utilization is 46.91% against the floorplan check's upper bound of 47%.
-  CI holds the global placement to 41.44% +- 1 (the target less the 4.56
-  points that run11's later stages added); run12's global placement stood
-  at 42.39% and added 4.52 points.
+- The outline is frozen, and the park adds 80.8 um2 of synthesized area.
+  Run12 ended at 46.91% against the floorplan check's upper bound of 47%;
+  run15 (the park with a request path through it, commit 81bbb03) reached
+  47.17% at global route. Run16 (commit a6ed1ac) stood at 42.48% after
+  global placement and 46.81% at global route, and CI now holds the global
+  placement to 41.67% +- 1, the target less run16's 4.33 points of later
+  growth, which rest on global route and not on a final block. Global
+  route's hold room is 8 ps
+  instead of 12 since commit a6ed1ac, so more of the hold loss from global
+  route to extraction falls to the ECO; no run has yet gone through the ECO
+  with it.
 - Between global route and extraction, setup lost 46 ps in run6 on the stall
   register `datapath_enable`'s fanout (`runs/grt_loss_1.rst`); replicating it
   in the RTL is the fix at the cause, not done, since the RTL is frozen.
