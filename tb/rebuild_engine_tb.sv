@@ -5744,8 +5744,19 @@ class rebuild_bench;
   localparam int SMALL_CHUNKS = 512;
   localparam int SMALL_COVER_HOP = 12'h2F0;
   localparam int SMALL_BURST = 16;
-  localparam int SMALL_WAIT_LIMIT = 3000;
+  // Stay below the ACK_TIMEOUT reset value, so that a request left waiting
+  // fails before the held swaps time out and start a recovery
+  localparam int SMALL_WAIT_LIMIT = 900;
   localparam int SMALL_MIN_REGIONS = 8;
+  localparam int WIDE_CHUNKS = 3;
+  localparam int WIDE_FIRST_CHUNK = 1020;
+  localparam int WIDE_RUNS = 15;
+
+  // One region only, because the four-word burst takes every free group of
+  // the pool at once
+  localparam int LIST_REGION = 25;
+  localparam int LIST_UPPERS [8] = '{30, 26, 22, 18, 14, 10, 6, 2};
+  localparam int LIST_LOWERS [8] = '{20, 24, 16, 28, 12, 8, 4, 0};
 
   function automatic void word_owners(ref int owner[POOL_WORDS]);
     for (int w = 0; w < POOL_WORDS; w++)
@@ -5788,6 +5799,15 @@ class rebuild_bench;
     return count;
   endfunction
 
+  // Free four-word groups outside the reserve
+  function automatic int free_groups();
+    int count;
+    count = 0;
+    for (int w = 32; w < pool_words; w += 4)
+      count += word_refs[w] == 0 && word_refs[w + 1] == 0 && word_refs[w + 2] == 0 && word_refs[w + 3] == 0;
+    return count;
+  endfunction
+
   function automatic int free_singles();
     int count;
     count = 0;
@@ -5809,9 +5829,10 @@ class rebuild_bench;
 
   // Give the end of one run, the whole next run and the start of the run
   // after it a new next hop. Both range ends split a run, so the update asks
-  // for two words, while the image keeps its seven runs. The chunk then holds
-  // the lower word of the new block, and the upper word is freed at once.
-  function automatic command_t two_word_update(int chunk);
+  // for the order of two more runs, while the image keeps its run count. The
+  // chunk then holds the lower half of the new block, and the upper half is
+  // freed at once.
+  function automatic command_t split_ends_update(int chunk, int runs);
     int starts [$];
     int index;
     int first;
@@ -5825,11 +5846,46 @@ class rebuild_bench;
       first = random_range(starts[index] + 1, starts[index + 1] - 1);
       last = random_range(starts[index + 2], starts[index + 3] - 2);
       command = make_add(chunk, first, last - first + 1, MAX_DEPTH, next_review_hop(), 0, 0);
-      if (predicted.bound(command) == 9 && count_runs(predicted.expected(command)) == 7)
+      if (predicted.bound(command) == runs + 2 && count_runs(predicted.expected(command)) == runs)
         return command;
     end
-    fail($sformatf("setup: no two-word update keeps chunk %0d at seven runs", chunk));
+
+    // Try every run in turn when the random picks missed
+    for (index = 0; index + 3 < starts.size(); index++) begin
+      if (starts[index + 1] - starts[index] < 2 || starts[index + 3] - starts[index + 2] < 2)
+        continue;
+      first = starts[index + 1] - 1;
+      last = starts[index + 2];
+      command = make_add(chunk, first, last - first + 1, MAX_DEPTH, next_review_hop(), 0, 0);
+      if (predicted.bound(command) == runs + 2 && count_runs(predicted.expected(command)) == runs)
+        return command;
+    end
+    fail($sformatf("setup: no update splits both ends and keeps chunk %0d at %0d runs, it has %0d", chunk, runs, starts.size() - 1));
     return unchanged_command(chunk);
+  endfunction
+
+  function automatic command_t two_word_update(int chunk);
+    return split_ends_update(chunk, 7);
+  endfunction
+
+  // Split the longest run in three at its middle, two runs more. Only one
+  // slot becomes a short run each time, so a later update can still split
+  // both range ends.
+  function automatic command_t split_run_update(int chunk);
+    int starts [$];
+    int longest;
+    int slot;
+    command_t command;
+    run_starts(chunk, starts);
+    longest = 0;
+    for (int i = 1; i + 1 < starts.size(); i++)
+      if (starts[i + 1] - starts[i] > starts[longest + 1] - starts[longest])
+        longest = i;
+    slot = (starts[longest] + starts[longest + 1]) / 2;
+    command = make_add(chunk, slot, 1, MAX_DEPTH, next_review_hop(), 0, 0);
+    if (count_runs(predicted.expected(command)) != starts.size() + 1)
+      fail($sformatf("setup: run %0d of chunk %0d does not split in three", longest, chunk));
+    return command;
   endfunction
 
   // Split one run in three, from seven runs to nine
@@ -5857,24 +5913,32 @@ class rebuild_bench;
   // acknowledges so that the old words are freed in the order given. Every
   // update asks for two words, and each must be served at once.
   task automatic two_word_burst(int chunks[$], bit grow, string label);
+    held_burst(chunks, grow ? 1 : 0, label, $sformatf("%0d free word pairs", free_pairs()));
+  endtask
+
+  // Kinds are two-word moves, growth to nine runs and four-word moves
+  task automatic held_burst(int chunks[$], int kind, string label, string room);
     int target;
-    int pairs;
     longint start;
     if (chunks.size() == 0)
       return;
     if (chunks.size() > SMALL_BURST)
       fail($sformatf("setup: %0d updates in the burst for %s", chunks.size(), label));
-    pairs = free_pairs();
     ack_hold = 1;
     foreach (chunks[i])
-      queue_command(grow ? growth_update(chunks[i]) : two_word_update(chunks[i]));
+      case (kind)
+        0: queue_command(two_word_update(chunks[i]));
+        1: queue_command(growth_update(chunks[i]));
+        default: queue_command(split_ends_update(chunks[i], WIDE_RUNS));
+      endcase
     target = swaps_checked + chunks.size();
     start = cycle;
     while (swaps_checked < target && cycle - start < SMALL_WAIT_LIMIT)
       @(posedge vif.clk_core);
     if (swaps_checked < target)
-      fail($sformatf("%s: %0d of %0d two-word requests served within %0d cycles, with %0d free word pairs in the pool",
-                     label, chunks.size() - (target - swaps_checked), chunks.size(), SMALL_WAIT_LIMIT, pairs));
+      fail($sformatf("%s: %0d of %0d %s requests served within %0d cycles, with %s in the pool",
+                     label, chunks.size() - (target - swaps_checked), chunks.size(), (kind == 2) ? "four-word" : "two-word",
+                     SMALL_WAIT_LIMIT, room));
     ack_hold = 0;
     wait_idle();
   endtask
@@ -5933,6 +5997,48 @@ class rebuild_bench;
         growers.push_back(owner[w]);
   endfunction
 
+  // Free the uppers of a sparse region from the top down, so that the
+  // second to fourth are listed whether the order-1 ready register was full
+  // or not. The lower of the third goes before that of the second, so that
+  // an unlink in the region falls between the listing of an upper and the
+  // free of its buddy. Then every four-word group must be granted at once.
+  task automatic four_word_region(int region, ref int fill_chunk);
+    int chunk [32];
+    int moves [$];
+    int groups;
+    int wide [$];
+    region_chunks(region, chunk);
+    foreach (LIST_UPPERS[i])
+      if (chunk[LIST_UPPERS[i]] >= 0)
+        moves.push_back(chunk[LIST_UPPERS[i]]);
+    foreach (LIST_LOWERS[i])
+      if (chunk[LIST_LOWERS[i]] >= 0)
+        moves.push_back(chunk[LIST_LOWERS[i]]);
+    if (moves.size() != 16) begin
+      fail($sformatf("setup: %0d chunks on the even words of region %0d", moves.size(), region));
+      return;
+    end
+    note($sformatf("region %0d: uppers from the top down, then their lowers", region));
+    two_word_burst(moves, 0, $sformatf("region %0d", region));
+
+    // Take the blocks in the order-0 and order-1 ready registers
+    queue_command(make_add(fill_chunk++, 32, 32, MAX_DEPTH, next_review_hop(), 0, SMALL_COVER_HOP));
+    queue_command(two_word_update(moves[0]));
+    light_checkpoint($sformatf("region %0d empty", region));
+
+    // The wide chunks take turns, so none follows itself directly
+    groups = free_groups();
+    if (groups > SMALL_BURST) begin
+      fail($sformatf("setup: %0d free four-word groups, more than one burst", groups));
+      return;
+    end
+    note($sformatf("%0d free four-word groups, %0d four-word requests", groups, groups));
+    for (int i = 0; i < groups; i++)
+      wide.push_back(WIDE_FIRST_CHUNK + i % WIDE_CHUNKS);
+    held_burst(wide, 2, "four-word groups", $sformatf("%0d free four-word groups", groups));
+    light_checkpoint("four-word groups taken");
+  endtask
+
   task automatic review_small_block_lists();
     int chunks [$];
     int growers [$];
@@ -5984,10 +6090,20 @@ class rebuild_bench;
     if (packed_regions < SMALL_MIN_REGIONS || sparse_regions < SMALL_MIN_REGIONS)
       fail($sformatf("setup: %0d packed and %0d sparse regions, expected %0d of each", packed_regions, sparse_regions, SMALL_MIN_REGIONS));
 
+    // Build the wide chunks, which ask for four words
+    note($sformatf("build %0d chunks of %0d runs", WIDE_CHUNKS, WIDE_RUNS));
+    for (int c = WIDE_FIRST_CHUNK; c < WIDE_FIRST_CHUNK + WIDE_CHUNKS; c++) begin
+      queue_command(make_add(c, 32, 32, MAX_DEPTH, next_review_hop(), 0, SMALL_COVER_HOP));
+      for (int runs = 3; runs < WIDE_RUNS; runs += 2)
+        queue_command(split_run_update(c));
+    end
+    light_checkpoint("wide chunks built");
+    fill_chunk = SMALL_CHUNKS;
+    four_word_region(LIST_REGION, fill_chunk);
+
     // Take the block in the order-0 ready register with a one-word request,
     // so that every pair of free buddies has merged, then grow chunks whose
     // buddy stays held until no free pair is left
-    fill_chunk = SMALL_CHUNKS;
     queue_command(make_add(fill_chunk++, 32, 32, MAX_DEPTH, next_review_hop(), 0, SMALL_COVER_HOP));
     light_checkpoint("one-word request");
     errors_before = error_count;
