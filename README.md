@@ -39,7 +39,7 @@ RTL of commit 87be668, laid out in run11 (`runs/route_11.rst`).
 
 Testbench, mutant and coverage figures are of the frozen RTL (commit
 e539115) and its testbench, from `make bench`, `make mutants` and `make
-coverage` at commit 8fbda71. Every other figure is of run12 (RTL of commit
+coverage` at commit dc6239f. Every other figure is of run12 (RTL of commit
 76883e2) unless another source is named. Sign-off figures are `signoff run`
 with extracted parasitics, in the functional (func) and scan shift (shift)
 modes.
@@ -56,7 +56,7 @@ modes.
 | link-RAM accesses per update | 8 on average (plan) | 0.18 | `make bench` |
 | testbench | every run passes | 16 of 16 items | `make bench` |
 | gate-level simulation | every run passes | 24 of 24 items, synthesized and final netlist (RTL of commit 76883e2) | run12 sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | `make mutants` |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | `make mutants` |
 | coverage | 90% of lines and branches | 99.90% of lines, 99.62% of branches | `make coverage` |
 | setup at SS after placement | margin of 70 ps | +75.0 ps | run12 |
 | setup at SS after the clock tree | margin of 40 ps | +49.1 ps | run12 |
@@ -205,9 +205,15 @@ now builds the frozen outline (`flow/outline.tcl`), first in run route-5.
 - The cell count, 130,653 placed with taps, is 2.6 times the estimate of
   about 50,000; sign-off's size check counts 101,096 logic cells, within its
   limit of 150,000.
-- One mutant survives: `stored_order == 3'(order)` stuck at 1 in the
-  allocator's order-0 flag bank. It sets an order-0 flag only at the base of
-  a listed larger block, so it can be seen only after a free of a word inside
+- The mutant draw of the frozen RTL leaves no survivor. Before the
+  testbench had `small_block_lists`, two survived in the allocator's flag
+  banks (an order-0 and an order-1 flag written with a neighbour's), since
+  the park keeps most small blocks off the lists. The case sees a false
+  clear of an order-1 flag only in region 25 of the pool, and it does not
+  reach a false set of an order-1 flag. The survivor of run12's draw, not
+  in the present one, is `stored_order == 3'(order)` stuck at 1 in the
+  allocator's order-0 flag bank. It sets an order-0 flag only at the base
+  of a listed larger block, so it can be seen only after a free of a word inside
   a free block, which the interface does not allow. `make mutant_proof`
   builds a miter of the allocator and the mutant with frees held to granted
   words. Its bounded check finds no difference at the allocator's outputs
