@@ -179,7 +179,7 @@ Second review
        since commit 76883e2), ``alternation_near_64`` (three pairs of chunks
        at 62 to 64 runs alternating in turn, 1,000 updates a pair, at most 10
        cycles per update from the 41st acceptance; 1,998 cycles over on
-       commit 76883e2, none on commit 81bbb03)
+       commit 76883e2, none on commit e539115)
    * - S5
      - One late or lost acknowledge shifted every later one, and freed a block
        still in use.
