@@ -176,7 +176,8 @@ Second review
        ``sustained_interval`` (3,000 updates alternating between two chunks
        of 24 to 64 runs beside 60 small chunks, at most 10 cycles per update
        from the 101st acceptance; 21 cycles over on commit 87be668, none
-       since commit 76883e2), ``alternation_near_64`` (three pairs of chunks
+       inside ``+test=review`` since commit 76883e2, although on that commit
+       it lost cycles run alone), ``alternation_near_64`` (three pairs of chunks
        at 62 to 64 runs alternating in turn, 1,000 updates a pair, at most 10
        cycles per update from the 41st acceptance; 1,998 cycles over on
        commit 76883e2, none on commit e539115)
