@@ -16,7 +16,8 @@ run16, a `make views` of commit a6ed1ac from an empty build folder, has
 reached global route, and its detailed route, ECO, views and sign-off run
 are still to come (`runs/park_15.rst`). The layout and sign-off figures
 below are of run12 and the RTL of commit 76883e2, so they do not hold for
-the frozen RTL. The RC correlation of requirement 9 (E2) is also missed
+the frozen RTL, and so are the views in `views/` and the figures of the
+integration notes. The RC correlation of requirement 9 (E2) is also missed
 after three attempts, and the design counts as signed off only when
 sign-off and the project's own checks pass on the same run. That miss
 stands in `signoff/pending` under the project's key `rc_correlation`.
@@ -39,7 +40,7 @@ RTL of commit 87be668, laid out in run11 (`runs/route_11.rst`).
 
 Testbench, mutant and coverage figures are of the frozen RTL (commit
 e539115) and its testbench, from `make bench`, `make mutants` and `make
-coverage` at commit dc6239f. Every other figure is of run12 (RTL of commit
+coverage` as `make ci` ran them at commit 2c79ef2. Every other figure is of run12 (RTL of commit
 76883e2) unless another source is named. Sign-off figures are `signoff run`
 with extracted parasitics, in the functional (func) and scan shift (shift)
 modes.
