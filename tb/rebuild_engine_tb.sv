@@ -1132,6 +1132,7 @@ class rebuild_bench;
     pending_t item;
     command = command_t'(data);
     last_accept_cycle = cycle;
+    end_idle_stretch();
     if (ready_low_after_accept > 0) begin
       ready_low_until = cycle + ready_low_after_accept;
       ready_low_after_accept = 0;
@@ -1177,6 +1178,7 @@ class rebuild_bench;
 
   // The core reset has acted: the engine forgets every update and swap
   function automatic void forget_engine();
+    end_idle_stretch();
     if (pending_updates.size() > 0)
       note($sformatf("%0d accepted updates lost in the core reset", pending_updates.size()));
     pending_updates.delete();
@@ -1196,6 +1198,83 @@ class rebuild_bench;
 
   bit status_error_flagged = 0;
   bit busy_low_flagged = 0;
+
+  // Interface's idle bound of status_busy after the last acknowledge
+  localparam int BUSY_IDLE_BOUND = 1375;
+
+  // Idle stretches, each from the acknowledge of the last outstanding swap
+  // until new work arrives
+  int busy_bound = BUSY_IDLE_BOUND;
+  longint idle_ack_cycle = -1;
+  int idle_ack_chunk = 0;
+  longint idle_busy_max = 0;
+  longint idle_busy_max_ack = -1;
+  longint idle_case_max = 0;
+  int idle_stretches = 0;
+  int idle_stretches_past_bound = 0;
+  int idle_stretches_skipped = 0;
+
+  // A reserve user's rebuild may still be to come
+  function automatic bit rebuild_pending();
+    return previous_update_swap >= 0 && previous_pool_short
+           && rebuild_may_follow(swap_log[previous_update_swap].old_lane);
+  endfunction
+
+  function automatic void begin_idle_stretch(logic [9:0] chunk);
+    if (engine_state != ENGINE_READY || init_expected || recovering() || pending_updates.size() > 0)
+      return;
+
+    // Leave the stretch unmeasured, because the rebuild keeps status_busy
+    // high until its own acknowledge, which starts a stretch of its own
+    if (rebuild_pending()) begin
+      idle_stretches_skipped++;
+      return;
+    end
+    idle_ack_cycle = cycle;
+    idle_ack_chunk = int'(chunk);
+    idle_stretches++;
+  endfunction
+
+  function automatic void end_idle_stretch();
+    if (idle_ack_cycle >= 0 && cycle - idle_ack_cycle >= busy_bound)
+      idle_stretches_past_bound++;
+    idle_ack_cycle = -1;
+  endfunction
+
+  // Judge this cycle's status_busy before the cycle's own events
+  function automatic void check_busy_idle();
+    longint elapsed;
+    if (idle_ack_cycle < 0)
+      return;
+    elapsed = cycle - idle_ack_cycle;
+    if (vif.status_busy) begin
+      if (elapsed > idle_busy_max) begin
+        idle_busy_max = elapsed;
+        idle_busy_max_ack = idle_ack_cycle;
+      end
+      if (elapsed > idle_case_max)
+        idle_case_max = elapsed;
+
+      // Fail a high in the bound's own cycle too, because status_busy must
+      // be low from that cycle on
+      if (elapsed >= busy_bound) begin
+        fail($sformatf("status_busy high %0d cycles after the acknowledge of the last swap (chunk %0d at cycle %0d), with no new work since, the bound is %0d",
+                       elapsed, idle_ack_chunk, idle_ack_cycle, busy_bound));
+        end_idle_stretch();
+        return;
+      end
+    end
+
+    // End the stretch on a beat or an INIT request
+    if (vif.tw_valid || (vif.cfg_req && vif.cfg_we && vif.cfg_addr == REG_CONTROL && vif.cfg_wdata[0]))
+      end_idle_stretch();
+  endfunction
+
+  function automatic string idle_summary();
+    return $sformatf("status_busy high up to %0d cycles after the last acknowledge (at cycle %0d), bound %0d, %0d stretches, %0d past the bound, %0d skipped for a rebuild",
+                     idle_busy_max, idle_busy_max_ack, busy_bound, idle_stretches, idle_stretches_past_bound,
+                     idle_stretches_skipped);
+  endfunction
 
   function automatic void check_status_outputs();
     bit checkable;
@@ -1281,11 +1360,20 @@ class rebuild_bench;
   endfunction
 
   function automatic void observe_ack();
+    int outstanding;
+    logic [31:0] errors;
     if (!vif.swap_ack)
       return;
     if (debug)
       note($sformatf("cycle %0d acknowledge of chunk %0d", cycle, vif.swap_ack_chunk));
+
+    // Start an idle stretch when the last outstanding swap retires cleanly
+    end_idle_stretch();
+    outstanding = engine_swaps.size();
+    errors = expected_count[COUNT_ACK_ERRORS];
     engine_acknowledge(vif.swap_ack_chunk);
+    if (outstanding == 1 && engine_swaps.size() == 0 && expected_count[COUNT_ACK_ERRORS] == errors)
+      begin_idle_stretch(vif.swap_ack_chunk);
     if (ack_sent_id >= 0 && !swap_log[ack_sent_id].leaked)
       release_old_block(ack_sent_id);
   endfunction
@@ -1415,8 +1503,11 @@ class rebuild_bench;
       if (core_alive && core_reset_edges > CORE_RESET_EDGES)
         check_outputs_in_reset();
       else if (core_alive) begin
-        if (core_reset_edges == 0)
+        if (core_reset_edges == 0) begin
           check_status_outputs();
+          check_busy_idle();
+        end else
+          end_idle_stretch();
         check_timeout();
         observe_ack();
         if (vif.upd_valid && vif.upd_ready) begin
@@ -3926,6 +4017,7 @@ class rebuild_bench;
     errors_before = error_count;
     deadline = cycle + CASE_CYCLE_LIMIT;
     aborted = 0;
+    idle_case_max = 0;
     note("start");
 
     // Run the body beside a guard that stops it after too many errors or cycles
@@ -3982,6 +4074,7 @@ class rebuild_bench;
 
     foreach (case_failed_steps[i])
       note($sformatf("failed step: %s", case_failed_steps[i]));
+    note($sformatf("status_busy high up to %0d cycles after the last acknowledge", idle_case_max));
     if (error_count == errors_before)
       line = $sformatf("review sub-case %s: PASS", name);
     else
@@ -6158,6 +6251,7 @@ class rebuild_bench;
   endfunction
 
   real period_argument;
+  int bound_argument;
   real cfg_phase_ns;
   int core_high_ps;
   int core_low_ps;
@@ -6173,6 +6267,11 @@ class rebuild_bench;
     if (test_name == "review")
       max_errors = 1000;
     void'($value$plusargs("max_errors=%d", max_errors));
+
+    // Take a lower idle bound, to see the check fail
+    if ($value$plusargs("busy_bound=%d", bound_argument))
+      busy_bound = minimum(bound_argument, BUSY_IDLE_BOUND);
+
     debug = $test$plusargs("debug");
     random_state = hash_name(test_name) ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15) ^ 64'h1;
     for (int i = 0; i < 8; i++)
@@ -6236,6 +6335,8 @@ class rebuild_bench;
     endcase
     note($sformatf("done after %0d cycles, %0d swaps checked, %0d rebuilds, %0d updates dropped",
                    cycle, swaps_checked, rebuilds_seen, updates_dropped));
+    end_idle_stretch();
+    note(idle_summary());
 
     // Throughput runs never fill the pool, so a rebuild there is a fault
     if (test_name inside {"workload", "full", "latency"} && rebuilds_seen != 0)
