@@ -216,6 +216,12 @@ run16          parked blocks only for  +74.7     0         n/a       n/a       n
 run16          clock tree              +48.5     0         +7.9      n/a       n/a     46.79%
 run16          global route, hold      +45.2     0         +7.4      0         n/a     129,346 cells, 46.81%
                room 8 ps
+run16          detailed route          n/a       n/a       n/a       n/a       0       0 router violations,
+                                                                                       11,649 s, 35.53 GB
+run16          ECO, route repair,      +19.9     0         +4.7      n/a       0       17 instances changed, 33
+               final                                                                   nets routed again, 2,856 s,
+                                                                                       38.35 GB; 129,362 cells,
+                                                                                       46.81%
 =============  ======================  ========  ========  ========  ========  ======  ==========================
 
 Records: ``sizing.rst`` (synth-1), ``place_1.rst`` (place-1), ``place_2.rst``
@@ -234,8 +240,9 @@ route-5's RC misses), ``route_6.rst`` (run6), ``grt_loss_1.rst`` (run6's
 loss to extraction, and eco-7), ``ir_3.rst`` (ir-3), ``route_7.rst`` (run7), ``route_8.rst`` (run8), ``route_9.rst`` (run9), ``route_10.rst``
 (run10, run9's routed block through the route repair and sign-off) and
 ``route_11.rst`` (run11, the clean rebuild of release 1.0) and
-``route_12.rst`` (run12, the repaired RTL) and ``park_15.rst`` (run14 to
-run16, the allocator's park). Runs
+``route_12.rst`` (run12, the repaired RTL), ``park_15.rst`` (run14 to
+run16 up to global route, the allocator's park) and ``route_16.rst`` (run16
+from the detailed route to sign-off). Runs
 cts-1 and route-1 used the placed database of place-2, cts-3 to cts-11 that
 of place-12, cts-12 that of route-2, drt-1 the global-route checkpoint of
 cts-12, and cts-14 the placed database of route-3. Runs cts-3, cts-4, cts-6, cts-7, cts-8, cts-10 and cts-11 were

@@ -11,37 +11,36 @@ through the project's own Yosys and OpenROAD Tcl flow.
 
 **Status: not signed off.** The RTL is frozen at commit e539115, which adds
 the allocator's park of freed blocks to the four repairs of the RTL of
-release 1.0 (see RTL freeze). No layout of this RTL has been signed off:
-run16, a `make views` of commit a6ed1ac from an empty build folder, has
-reached global route, and its detailed route, ECO, views and sign-off run
-are still to come (`runs/park_15.rst`). The layout and sign-off figures
-below are of run12 and the RTL of commit 76883e2, so they do not hold for
-the frozen RTL, and so are the views in `views/` and the figures of the
+release 1.0 (see RTL freeze). Run16 is its layout: a `make views` of commit
+a6ed1ac from an empty build folder in a fresh clone, made over two sessions
+of the machine (the first detailed route was cut off and ran again from the
+global-route database), and then `make signoff` of commit 0c254d6, which
+holds run16's views (`runs/route_16.rst`). Its final stage reads setup
++19.9 ps at SS and hold +4.7 ps at FF at 46.81% utilization. Its sign-off run
+was still running when this was written, so the sign-off figures below are
+still run12's, of the RTL of commit 76883e2, and so are the figures of the
 integration notes. The RC correlation of requirement 9 (E2) is also missed
 after three attempts, and the design counts as signed off only when
 sign-off and the project's own checks pass on the same run. That miss
 stands in `signoff/pending` under the project's key `rc_correlation`.
 
 Run12 is a `make signoff` of the RTL of commit 76883e2 from an empty build
-folder in a fresh clone: every stage from the technology set-up to the views was built from
-the committed files, and its sign-off run (with `--record`) ended in
+folder in a fresh clone, whose sign-off run (with `--record`) ended in
 SIGNOFF PASS in both modes (29 checks passed; frozen, antenna, levels,
-faults and record not applicable), at 1.1 GHz, with no margin override.
-Every stage margin of requirement 10 holds. The run was made in parts over
-two sessions of the machine, and its ECO and later stages were run again
-after the flow changes of commits d2dcd2c and 0d6c69c (a hold miss that the
-first ECO left; `runs/route_12.rst`). The sign-off run is of commit f3e4039,
-whose committed views are run12's. Release 1.0 (commit 6b4e5a3) is of the
-RTL of commit 87be668, laid out in run11 (`runs/route_11.rst`).
+faults and record not applicable), at 1.1 GHz, with no margin override
+(`runs/route_12.rst`). Release 1.0 (commit 6b4e5a3) is of the RTL of commit
+87be668, laid out in run11 (`runs/route_11.rst`).
 
-![routed layout of run12, cells by unit](runs/route_12.png)
+![routed layout of run16, cells by unit](runs/route_16.png)
 
 ## Targets and results
 
 Testbench, mutant and coverage figures are of the frozen RTL (commit
 e539115) and its testbench, from `make bench`, `make mutants` and `make
-coverage` as `make ci` ran them at commit 2c79ef2. Every other figure is of run12 (RTL of commit
-76883e2) unless another source is named. Sign-off figures are `signoff run`
+coverage` as `make ci` ran them at commit 2c79ef2 (the same figures at commit
+e250342). Stage figures marked run16 are of the frozen RTL's layout. Every
+other figure is of run12 (RTL of commit 76883e2) unless another source is
+named. Sign-off figures are `signoff run`
 with extracted parasitics, in the functional (func) and scan shift (shift)
 modes.
 
@@ -59,10 +58,11 @@ modes.
 | gate-level simulation | every run passes | 24 of 24 items, synthesized and final netlist (RTL of commit 76883e2) | run12 sign-off |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | `make mutants` |
 | coverage | 90% of lines and branches | 99.90% of lines, 99.62% of branches | `make coverage` |
-| setup at SS after placement | margin of 70 ps | +75.0 ps | run12 |
-| setup at SS after the clock tree | margin of 40 ps | +49.1 ps | run12 |
-| setup at SS at global route | margin of 20 ps | +31.4 ps; hold +6.7 ps at FF | run12 |
-| global-route overflow | none | 0 on every layer | run12 |
+| setup at SS after placement | margin of 70 ps | +74.7 ps | run16 |
+| setup at SS after the clock tree | margin of 40 ps | +48.5 ps | run16 |
+| setup at SS at global route | margin of 20 ps | +45.2 ps; hold +7.4 ps at FF | run16 |
+| global-route overflow | none | 0 on every layer | run16 |
+| setup and hold, final stage | margin of 0 | +19.9 ps at SS, TNS 0; hold +4.7 ps at FF, +7.2 ps at SS (flow constraints, extracted) | run16 final stage |
 | setup after extraction, func | margin of 0 | WNS +13.2 ps at SS, TNS 0; +179.1 ps at TT; +242.4 ps at FF | run12 sign-off |
 | hold after extraction, func | met | +5.3 ps at FF, +13.8 ps at SS, +11.6 ps at TT | run12 sign-off |
 | setup after extraction, shift | margin of 0 | +7,174.3 ps at SS, TNS 0; +7,266.6 ps at TT; +7,319.9 ps at FF | run12 sign-off |
@@ -79,8 +79,8 @@ modes.
 | timing models and abstract | agree with the block | 62 of 62 items within 2 ps; fails on the damaged copies | run12 (`make view_check`, `make view_check_bad`) |
 | RC correlation at global route | 95% of nets over 2 fF within 10%; 200 worst slacks within 20 ps | 77.5% of 49,582 nets; 152 of 200, up to 50.2 ps (missed; 20.8% of nets miss on coupling) | run12 (`make rc_correlation`) |
 | power | reported | 104.4 mW at TT on the workload run (SRAM power only as their views and the assumed figures state, an estimate) | run12 sign-off |
-| utilization | 46%, floorplan check 45 to 47% | 46.91%; the frozen RTL 46.81% at global route | run12 sign-off, floorplan check; run16 |
-| SLVT share | at most 25% of cells | 1.8% (2,333 cells) | run12 final stage |
+| utilization | 46%, floorplan check 45 to 47% | 46.81% (run12: 46.91%) | run16 final stage |
+| SLVT share | at most 25% of cells | 2.2% (2,851 cells) | run16 final stage |
 | cells | about 50,000 (estimate), 100,000 ceiling in the limits | 130,653 placed with taps; 101,096 logic cells by sign-off's count (limit 150,000) | run12 sign-off |
 | outline | 2:1, long edge north | die 419.04 x 209.52 um (87,797 um2), core 410.4 x 205.2 um | run12 sign-off |
 | flow time | a clean `make signoff` under 6 h, no stage above 40 GB | stages 4 h 0 min (14,409 s, summed from each stage's log), sign-off run 59 min: 4 h 59 min, in parts; peak 38.26 GB (ECO) | run12 logs |
@@ -170,7 +170,13 @@ now builds the frozen outline (`flow/outline.tcl`), first in run route-5.
   seven of eight seeds; sign-off runs only the former.
 - `status_busy` can fall for a cycle or more and rise again for four, once for
   each refill of a ready register after the last block is returned, as the
-  interface description states.
+  interface description states. Every test holds `status_busy` to the
+  interface's idle bound of 1,375 cycles after the last acknowledge; the
+  largest figure seen is 484 cycles (`+test=review +seed=2`, in
+  `swap_lane_upper_free`, over review seeds 1 to 4 and every other test with
+  seed 1, at commit e250342). No test comes near the allocator's worst case
+  behind the bound, and stretches after which a reserve rebuild may follow
+  are not measured.
 - The testbench's runs took 70 s in all in `make bench` beside a layout run
   (`+test=review` alone about 37 s), over the 40 s after which sign-off notes
   that gate-level simulation and mutants slow down. The cases of the
@@ -193,11 +199,12 @@ now builds the frozen outline (`flow/outline.tcl`), first in run route-5.
   47.17% at global route. Run16 (commit a6ed1ac) stood at 42.48% after
   global placement and 46.81% at global route, and CI now holds the global
   placement to 41.67% +- 1, the target less run16's 4.33 points of later
-  growth, which rest on global route and not on a final block. Global
-  route's hold room is 8 ps
-  instead of 12 since commit a6ed1ac, so more of the hold loss from global
-  route to extraction falls to the ECO; no run has yet gone through the ECO
-  with it.
+  growth to global route. Run16's final block also stands at 46.81%, 0.19
+  points under the bound. Global route's hold room is 8 ps instead of 12
+  since commit a6ed1ac, so more of the hold loss from global route to
+  extraction falls to the ECO. In run16, extraction read -0.8 ps of hold at
+  FF, and the ECO's 12 hold buffers took it to +4.7 ps, 0.3 ps under the
+  ECO's own margin of 5 ps; no stage fails on that.
 - Between global route and extraction, setup lost 46 ps in run6 on the stall
   register `datapath_enable`'s fanout (`runs/grt_loss_1.rst`); replicating it
   in the RTL is the fix at the cause, not done, since the RTL is frozen.
