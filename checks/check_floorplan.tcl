@@ -70,8 +70,8 @@ set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
 # against that target. A placed database before the tree lacks the cells
 # that the later stages add, so it is judged against the target lowered by
 # their share. In run16 the block grew from 42.48% at global placement and
-# 42.75% after placement to 46.81% at global route, the last stage that adds
-# cells in numbers (run12's ECO added 0.00 points).
+# 42.75% after placement to 46.81% at global route, and its ECO added 0.00
+# points (46.81% in the final block).
 set later_growth {gpl 4.33 place 4.06}
 set tree 0
 foreach inst [$block getInsts] { if {[string match clkbuf_* [$inst getName]]} { incr tree } }
