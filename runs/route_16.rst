@@ -86,7 +86,27 @@ Sign-off
 --------
 
 ``signoff run signoff/rebuild_engine.toml -j 14 --record`` from ``make
-signoff`` of commit 0c254d6 was running when this record was written.
+signoff`` of commit 0c254d6 had been running for 75 minutes when this record
+was written, and had no verdict yet. By then these checks had passed: lock,
+rebuilt (3 of 3, with run16's views committed), size, structure, design,
+equiv, rtl, coverage, bench (16 of 16), mutants, gatesim (24 of 24, 2,315 s),
+crossings, placement, grid, lvs, drc (3 of 3), electrical, parasitics, slack
+(36 of 36), corners and power; frozen and antenna were not applicable. The
+routing, IR, clock and constraint checks were still running, and
+``runs/signoff.csv`` is still run12's.
+
+The project's checks ran beside it:
+
+- Floorplan check on ``6_final.odb``: 10 of 10 passed (46.81% utilization,
+  north order of 357 pins, chains of 3,886 and 3,887 flip-flops and one of 73).
+- RC correlation: 78.3% of 48,890 nets over 2 fF within 10% and 172 of 200
+  worst slacks within 20 ps, FAIL (run12: 77.5% and 152 of 200).
+- Scan shift on the final netlist: FAIL, the simulation timed out after
+  1,800 s beside the sign-off run (run12's took 1,133 s). A second run alone
+  with a time-out of 3,600 s was started afterwards and had not ended when
+  this was written.
+- Four-state reset: 5 of 5 control outputs known within 200 core cycles.
+- View check: 62 of 62 items within 2 ps.
 
 What stays open
 ---------------
@@ -95,4 +115,6 @@ What stays open
 - The final hold, +4.7 ps at FF, is the run's smallest margin (run12:
   +5.3 ps), and 0.3 ps under the ECO's own hold margin. No stage fails on a
   hold miss.
-- The flow's time was made in parts, so no single run has shown it.
+- The flow's time was made in parts, so no single run has shown it, and
+  the stages alone summed 5 h 12 min.
+- The scan shift of the final netlist timed out beside the sign-off run.

@@ -17,9 +17,10 @@ of the machine (the first detailed route was cut off and ran again from the
 global-route database), and then `make signoff` of commit 0c254d6, which
 holds run16's views (`runs/route_16.rst`). Its final stage reads setup
 +19.9 ps at SS and hold +4.7 ps at FF at 46.81% utilization. Its sign-off run
-was still running when this was written, so the sign-off figures below are
-still run12's, of the RTL of commit 76883e2, and so are the figures of the
-integration notes. The RC correlation of requirement 9 (E2) is also missed
+had no verdict yet when this was written (21 checks passed by then, among
+them slack, gatesim, drc and lvs), and its scan shift simulation timed out
+beside it, so the sign-off figures below are still run12's, of the RTL of
+commit 76883e2, and so are the figures of the integration notes. The RC correlation of requirement 9 (E2) is also missed
 after three attempts, and the design counts as signed off only when
 sign-off and the project's own checks pass on the same run. That miss
 stands in `signoff/pending` under the project's key `rc_correlation`.
