@@ -43,11 +43,13 @@ early: build/flow/3_gpl.odb
 #
 # SCAN_NETLIST may also name a placed database, whose netlist is written
 # first. The _bad targets damage a copy of the netlist and pass only when the
-# check fails on it.
+# check fails on it. SIM_TIMEOUT bounds each simulation, in seconds: the
+# final netlist's scan shift runs beside `signoff run` in `make signoff`,
+# and there it took over 1,800 s on the routed block of run16.
 SCAN_NETLIST ?= build/flow/6_final.v
 FOUR_STATE_NETLIST ?= build/synth/$(TOP).v
 SIM_MODELS := build/checks/models/asap7_models.v
-SIM_TIMEOUT ?= 1800
+SIM_TIMEOUT ?= 3600
 STDCELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v) \
   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
 RAM_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/,fakeram7_256x256.v fakeram_256x128.v fakeram_256x64.v)
