@@ -222,6 +222,11 @@ run16          ECO, route repair,      +19.9     0         +4.7      n/a       0
                final                                                                   nets routed again, 2,856 s,
                                                                                        38.35 GB; 129,362 cells,
                                                                                        46.81%
+run17          clean rebuild, global   +45.2     0         +7.4      0         n/a     every figure as run16's;
+               route                                                                   4,020 s to global route
+run17          detailed route          n/a       n/a       n/a       n/a       n/a     39,169 violations after the
+                                                                                       first iteration, as run16;
+                                                                                       stopped in the second
 =============  ======================  ========  ========  ========  ========  ======  ==========================
 
 Records: ``sizing.rst`` (synth-1), ``place_1.rst`` (place-1), ``place_2.rst``
@@ -242,7 +247,8 @@ loss to extraction, and eco-7), ``ir_3.rst`` (ir-3), ``route_7.rst`` (run7), ``r
 ``route_11.rst`` (run11, the clean rebuild of release 1.0) and
 ``route_12.rst`` (run12, the repaired RTL), ``park_15.rst`` (run14 to
 run16 up to global route, the allocator's park) and ``route_16.rst`` (run16
-from the detailed route to sign-off). Runs
+from the detailed route to sign-off) and ``route_17.rst`` (run17, the clean
+rebuild cut off in the detailed route). Runs
 cts-1 and route-1 used the placed database of place-2, cts-3 to cts-11 that
 of place-12, cts-12 that of route-2, drt-1 the global-route checkpoint of
 cts-12, and cts-14 the placed database of route-3. Runs cts-3, cts-4, cts-6, cts-7, cts-8, cts-10 and cts-11 were
