@@ -1,5 +1,5 @@
 Run17: a clean make signoff of the frozen RTL on a new machine, cut off in the detailed route
-==========================================================================================
+=============================================================================================
 
 Run17 is ``make signoff NUM_CORES=8 ROUTE_CORES=14 JOBS=14
 SIGNOFF_ARGS=--record SIM_TIMEOUT=3600`` in a fresh clone of main at
@@ -7,7 +7,7 @@ commit 0465678, on an empty build folder, on a machine that had none of
 run16's build. Its stage inputs are those of run16 (commit a6ed1ac, the RTL
 frozen at commit e539115). The machine has 15 cores of an Intel Xeon at
 2.0 GHz and 47 GB. It was meant to give run16's sign-off verdict from a
-single uninterrupted run, and it ended in the detailed route's second
+single uninterrupted run, and it ended in the detailed route's third
 iteration when the session stopped, so it gives no sign-off verdict.
 
 Stages
@@ -33,14 +33,16 @@ cts_repair     918                 752                 setup +48.5 ps (margin 40
                                                        at FF, 46.79%, SLVT 2.2%
 global_route   1,021               662                 setup +45.2 ps (margin 20), hold +7.4 ps
                                                        at FF, overflow 0, 46.81%, 129,346 cells
-detail_route   stopped             11,649              first iteration: 39,169 violations in
-                                                       both runs
+detail_route   over 15,900,        11,649              39,169 violations after the first
+               stopped                                 iteration and 4,906 after the second,
+                                                       in both runs
 =============  ==================  ==================  ============================================
 
 Up to global route the stages took 4,020 s against run16's 2,958 s. Global
 route, which ran alone, took 1.54 times as long. The detailed route's first
-iteration took 84 minutes, and its second had reached 40% after 58 minutes
-(``Completing 40% with 28894 violations``).
+iteration took 84 minutes and its second 144 minutes, and the third had
+begun when the run was stopped, 4 h 25 min after the detailed route started
+(run16's whole detailed route took 3 h 14 min).
 
 The first iteration's violations, from the router's log (``Number of
 violations = 39169``), lie mostly on M2:
@@ -65,7 +67,7 @@ run is still unfinished. Its routing and IR checks had not ended, and
 run17 did not reach them.
 
 On this machine, a clean ``make signoff`` does not fit in six hours. The
-stages up to global route take about 67 minutes, and the detailed route
-took 3 h 14 min on run16's machine, so at this machine's pace the stages
-alone would take about seven hours before the sign-off run (about an hour
-and a half in run16).
+stages up to global route took 67 minutes and the detailed route more than
+4 h 25 min. With the stages after it at the same pace as the earlier ones
+(1.4 times run16's 68 minutes, an estimate), the stages alone would take
+about seven and a half hours before the sign-off run.

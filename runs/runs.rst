@@ -224,9 +224,10 @@ run16          ECO, route repair,      +19.9     0         +4.7      n/a       0
                                                                                        46.81%
 run17          clean rebuild, global   +45.2     0         +7.4      0         n/a     every figure as run16's;
                route                                                                   4,020 s to global route
-run17          detailed route          n/a       n/a       n/a       n/a       n/a     39,169 violations after the
-                                                                                       first iteration, as run16;
-                                                                                       stopped in the second
+run17          detailed route          n/a       n/a       n/a       n/a       n/a     39,169 and 4,906
+                                                                                       violations after the first
+                                                                                       two iterations, as run16;
+                                                                                       stopped in the third
 =============  ======================  ========  ========  ========  ========  ======  ==========================
 
 Records: ``sizing.rst`` (synth-1), ``place_1.rst`` (place-1), ``place_2.rst``

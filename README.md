@@ -23,7 +23,7 @@ beside it, so the sign-off figures below are still run12's, of the RTL of
 commit 76883e2, and so are the figures of the integration notes. Run17, a
 clean `make signoff` of the same stage inputs on another machine, matched
 every stage figure of run16 up to global route and the detailed route's first
-iteration, and was cut off in the detailed route (`runs/route_17.rst`). The RC correlation of requirement 9 (E2) is also missed
+two iterations, and was cut off in the detailed route (`runs/route_17.rst`). The RC correlation of requirement 9 (E2) is also missed
 after three attempts, and the design counts as signed off only when
 sign-off and the project's own checks pass on the same run. That miss
 stands in `signoff/pending` under the project's key `rc_correlation`.
@@ -87,7 +87,7 @@ modes.
 | SLVT share | at most 25% of cells | 2.2% (2,851 cells) | run16 final stage |
 | cells | about 50,000 (estimate), 100,000 ceiling in the limits | 130,653 placed with taps; 101,096 logic cells by sign-off's count (limit 150,000) | run12 sign-off |
 | outline | 2:1, long edge north | die 419.04 x 209.52 um (87,797 um2), core 410.4 x 205.2 um | run12 sign-off |
-| flow time | a clean `make signoff` under 6 h, no stage above 40 GB | run12: stages 4 h 0 min (14,409 s, summed from each stage's log), sign-off run 59 min: 4 h 59 min, in parts; peak 38.26 GB (ECO). Run16: stages 5 h 12 min. Run17: 67 min to global route, first detailed-route iteration 84 min, not finished (missed on that machine) | run12, run16 and run17 logs |
+| flow time | a clean `make signoff` under 6 h, no stage above 40 GB | run12: stages 4 h 0 min (14,409 s, summed from each stage's log), sign-off run 59 min: 4 h 59 min, in parts; peak 38.26 GB (ECO). Run16: stages 5 h 12 min. Run17: 67 min to global route, detailed route over 4 h 25 min, not finished (missed on that machine) | run12, run16 and run17 logs |
 
 `runs/signoff.csv` holds run12's main figures, as `signoff run --record`
 wrote them in `make signoff SIGNOFF_ARGS=--record`; it is generated, and is
@@ -153,9 +153,9 @@ now builds the frozen outline (`flow/outline.tcl`), first in run route-5.
   sign-off run, is under the six-hour target, but the run was made in parts
   over two sessions, so no single run has shown it. Run16's stages alone
   took 5 h 12 min. Run17, a clean `make signoff` on a machine of 15 cores
-  at 2.0 GHz, took 67 minutes to global route (run16 49) and 84 minutes for
-  the detailed route's first iteration, and had not finished the detailed
-  route after 2 h 50 min, so the target is missed there. The detailed
+  at 2.0 GHz, took 67 minutes to global route (run16 49), and its detailed route
+  had not finished after 4 h 25 min (run16 3 h 14 min), so the target is
+  missed there. The detailed
   route's time goes mostly to the first two iterations, which start from
   39,169 violations, half of them on M2 (`runs/route_17.rst`). The ECO's peak was
   38.26 GB (run11's route repair, which routed 685 nets again, 39.89 GB).
