@@ -154,8 +154,8 @@ and global route read exactly as run18's: setup +74.7, +48.5 and +46.5 ps,
 hold +8.0 ps at FF at global route, no overflow, 129,296 cells and 46.81%.
 The global route's resources are the same on every layer, since M8 carries
 no signals. ``flow/bumps.tcl`` on run19's ``2_pdn.odb`` writes the committed
-feed points unchanged. Run19's detailed route was started after this
-record.
+feed points unchanged. Run19's detailed route is recorded in
+``route_19.rst``.
 
 Not checked
 -----------

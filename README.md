@@ -29,8 +29,8 @@ had one via up, 5.2 um from that clock buffer, and its M8 straps stand twice
 as dense, every 10.8 um (`runs/ir_4.rst`). The new grid gives a new layout,
 run19, whose placement and clock tree read as run16's and whose global
 route reads setup +46.5 ps at SS and hold +8.0 ps at FF with no overflow
-(run16: +45.2 and +7.4 ps), and which has not been routed or signed off
-yet. The views in `views/`
+(run16: +45.2 and +7.4 ps). Its detailed route is running and has not
+ended (`runs/route_19.rst`); it has not been signed off. The views in `views/`
 are still run16's, so run19's views must be released (`make release_views`)
 and committed before its sign-off can pass the rebuilt-view check. The sign-off figures below are still run12's, of the
 RTL of commit 76883e2, unless another run is named, and so are the figures
@@ -101,7 +101,7 @@ modes.
 | SLVT share | at most 25% of cells | 2.2% (2,851 cells) | run16 final stage |
 | cells | about 50,000 (estimate), 100,000 ceiling in the limits | 130,653 placed with taps; 101,096 logic cells by sign-off's count (limit 150,000) | run12 sign-off |
 | outline | 2:1, long edge north | die 419.04 x 209.52 um (87,797 um2), core 410.4 x 205.2 um | run12 sign-off |
-| flow time | a clean `make signoff` under 6 h, no stage above 40 GB | run12: stages 4 h 0 min (14,409 s, summed from each stage's log), sign-off run 59 min: 4 h 59 min, in parts; peak 38.26 GB (ECO). Run16: stages 5 h 12 min. Run17: 67 min to global route, detailed route over 4 h 25 min, not finished (missed on that machine) | run12, run16 and run17 logs |
+| flow time | a clean `make signoff` under 6 h, no stage above 40 GB | run12: stages 4 h 0 min (14,409 s, summed from each stage's log), sign-off run 59 min: 4 h 59 min, in parts; peak 38.26 GB (ECO). Run16: stages 5 h 12 min. Run17: 67 min to global route, detailed route over 4 h 25 min, not finished (missed on that machine). Run19: first two detailed-route iterations 97 and 160 min | run12, run16, run17 and run19 logs |
 
 `runs/signoff.csv` holds run12's layout figures, as `signoff run --record`
 wrote them in `make signoff SIGNOFF_ARGS=--record`, and the frozen RTL's
