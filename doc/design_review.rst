@@ -359,7 +359,8 @@ alone with ``+case=NAME``. Every sub-case was first run on the RTL of commit
 60b230f, the earlier freeze, and each one that passed there was also seen to
 fail on a copy of that RTL with the fault put in. Two failed there (C2 and C5)
 and pass on the RTL of commit 87be668, whose changes they are the reason
-for. Every sub-case passes on the frozen RTL of commit 76883e2. C1 and C4 did not hold: the RTL was already right, and only the
+for. Every sub-case passes on the RTL of commit 76883e2, and on the frozen
+RTL of commit e539115 in ``make bench`` of commit 2c79ef2. C1 and C4 did not hold: the RTL was already right, and only the
 documents changed.
 
 Rows C10 to C15 come from a later review of the base-register rule, after the

@@ -616,11 +616,13 @@ The outline is a 2:1 rectangle with its long edge north, at 46% utilization of
 the core by standard cells and macros. The macros take 18,194 um2 (four 33.25 by
 84 um, four 16.72 by 84 um and two 16.72 by 42 um).
 
-The RTL is frozen at commit 76883e2, and the outline is fixed from the cell
-area measured on the RTL of commit b430a14. The frozen RTL adds the writer's
-two-beat output buffer and the intake's store of the last two closed
-bitmaps to it, which grow the synthesized netlist by 1.8% of its area
-(32,466.6 to 33,047.2 um2, 108,805 cells, run6). At global route of run cts-12 the standard cells and
+The RTL is frozen at commit e539115, and the outline is fixed from the cell
+area measured on the RTL of commit b430a14. The RTL of commit 76883e2 added
+the writer's two-beat output buffer and the intake's store of the last two
+closed bitmaps to it, which grew the synthesized netlist by 1.8% of its area
+(32,466.6 to 33,047.2 um2, 108,805 cells, run6). The frozen RTL adds the
+allocator's park of freed blocks, and synthesizes to 33,112.0 um2 in 109,545
+cells (run16). At global route of run cts-12 the standard cells and
 taps take 20,512 um2, after the clock tree, the hold buffers and repair. At
 46% the core then needs 84,144 um2:
 

@@ -29,10 +29,11 @@ had one via up, 5.2 um from that clock buffer, and its M8 straps stand twice
 as dense, every 10.8 um (`runs/ir_4.rst`). The new grid gives a new layout,
 run19, whose placement and clock tree read as run16's and whose global
 route reads setup +46.5 ps at SS and hold +8.0 ps at FF with no overflow
-(run16: +45.2 and +7.4 ps). Its detailed route is running and has not
-ended (`runs/route_19.rst`); it has not been signed off. The views in `views/`
-are still run16's, so run19's views must be released (`make release_views`)
-and committed before its sign-off can pass the rebuilt-view check. The sign-off figures below are still run12's, of the
+(run16: +45.2 and +7.4 ps). Run19 was built from an empty build folder to
+its views, and its final stage reads setup +13.2 ps at SS and hold +5.2 ps
+at FF at 46.81% utilization (`runs/route_19.rst`). The views in `views/`
+are run19's (`make release_views`); its `make signoff` has not ended, so
+run19 is not signed off. The sign-off figures below are still run12's, of the
 RTL of commit 76883e2, unless another run is named, and so are the figures
 of the integration notes. Run17, a clean `make signoff` of run16's stage
 inputs on another machine, matched every stage figure of run16 up to global
