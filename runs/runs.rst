@@ -237,10 +237,14 @@ run18          end straps, global      +46.5     0         +8.0      0         n
                                                                                        as run16's
 run19          end straps and M8 at    +46.5     0         +8.0      0         n/a     every figure as run18's
                10.8 um, global route
-run19          detailed route          n/a       n/a       n/a       n/a       n/a     39,219 and 5,370
-                                                                                       violations after the first
-                                                                                       two iterations (run16
-                                                                                       39,169 and 4,906); running
+run19          detailed route (first   n/a       n/a       n/a       n/a       0       26,848 s; stopped in the
+               build)                                                                  ECO by the session's end
+run19          rebuilt from an empty   +13.2     0         +5.2      0         0       every figure to the
+               build folder, final                                                     detailed route as the
+                                                                                       first build's; detailed
+                                                                                       route 9,353 s, ECO
+                                                                                       39.50 GB; 129,317 cells,
+                                                                                       46.81%
 =============  ======================  ========  ========  ========  ========  ======  ==========================
 
 Records: ``sizing.rst`` (synth-1), ``place_1.rst`` (place-1), ``place_2.rst``
@@ -263,8 +267,8 @@ loss to extraction, and eco-7), ``ir_3.rst`` (ir-3), ``route_7.rst`` (run7), ``r
 run16 up to global route, the allocator's park) and ``route_16.rst`` (run16
 from the detailed route to sign-off) and ``route_17.rst`` (run17, the clean
 rebuild cut off in the detailed route) and ``ir_4.rst`` (ir-4, run18 and run19, the
-grid's rail end straps and M8 pitch) and ``route_19.rst`` (run19's
-detailed route). Runs
+grid's rail end straps and M8 pitch) and ``route_19.rst`` (run19 from
+an empty build folder to sign-off). Runs
 cts-1 and route-1 used the placed database of place-2, cts-3 to cts-11 that
 of place-12, cts-12 that of route-2, drt-1 the global-route checkpoint of
 cts-12, and cts-14 the placed database of route-3. Runs cts-3, cts-4, cts-6, cts-7, cts-8, cts-10 and cts-11 were

@@ -50,14 +50,14 @@ faults and record not applicable), at 1.1 GHz, with no margin override
 (`runs/route_12.rst`). Release 1.0 (commit 6b4e5a3) is of the RTL of commit
 87be668, laid out in run11 (`runs/route_11.rst`).
 
-![routed layout of run16, cells by unit](runs/route_16.png)
+![routed layout of run19, cells by unit](runs/route_19.png)
 
 ## Targets and results
 
 Testbench, mutant and coverage figures are of the frozen RTL (commit
 e539115) and its testbench, from `make bench`, `make mutants` and `make
 coverage` as `make ci` ran them at commit 2c79ef2 (the same figures at commit
-e250342). Stage figures marked run16 are of the frozen RTL's layout. Every
+e250342). Stage figures marked run19 are of the frozen RTL's layout with the present grid. Every
 other figure is of run12 (RTL of commit 76883e2) unless another source is
 named. Sign-off figures are `signoff run`
 with extracted parasitics, in the functional (func) and scan shift (shift)
@@ -77,11 +77,11 @@ modes.
 | gate-level simulation | every run passes | 24 of 24 items, synthesized and final netlist (RTL of commit 76883e2) | run12 sign-off |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | `make mutants` |
 | coverage | 90% of lines and branches | 99.90% of lines, 99.62% of branches | `make coverage` |
-| setup at SS after placement | margin of 70 ps | +74.7 ps | run16 |
-| setup at SS after the clock tree | margin of 40 ps | +48.5 ps | run16 |
-| setup at SS at global route | margin of 20 ps | +45.2 ps; hold +7.4 ps at FF | run16 |
-| global-route overflow | none | 0 on every layer | run16 |
-| setup and hold, final stage | margin of 0 | +19.9 ps at SS, TNS 0; hold +4.7 ps at FF, +7.2 ps at SS (flow constraints, extracted) | run16 final stage |
+| setup at SS after placement | margin of 70 ps | +74.7 ps | run19 |
+| setup at SS after the clock tree | margin of 40 ps | +48.5 ps | run19 |
+| setup at SS at global route | margin of 20 ps | +46.5 ps; hold +8.0 ps at FF | run19 |
+| global-route overflow | none | 0 on every layer | run19 |
+| setup and hold, final stage | margin of 0 | +13.2 ps at SS, TNS 0; hold +5.2 ps at FF, +6.8 ps at SS (flow constraints, extracted) | run19 final stage |
 | setup after extraction, func | margin of 0 | WNS +13.2 ps at SS, TNS 0; +179.1 ps at TT; +242.4 ps at FF | run12 sign-off |
 | hold after extraction, func | met | +5.3 ps at FF, +13.8 ps at SS, +11.6 ps at TT | run12 sign-off |
 | setup after extraction, shift | margin of 0 | +7,174.3 ps at SS, TNS 0; +7,266.6 ps at TT; +7,319.9 ps at FF | run12 sign-off |
@@ -98,17 +98,17 @@ modes.
 | timing models and abstract | agree with the block | 62 of 62 items within 2 ps; fails on the damaged copies | run12 (`make view_check`, `make view_check_bad`) |
 | RC correlation at global route | 95% of nets over 2 fF within 10%; 200 worst slacks within 20 ps | 77.5% of 49,582 nets; 152 of 200, up to 50.2 ps (missed; 20.8% of nets miss on coupling) | run12 (`make rc_correlation`) |
 | power | reported | 104.4 mW at TT on the workload run (SRAM power only as their views and the assumed figures state, an estimate) | run12 sign-off |
-| utilization | 46%, floorplan check 45 to 47% | 46.81% (run12: 46.91%) | run16 final stage |
-| SLVT share | at most 25% of cells | 2.2% (2,851 cells) | run16 final stage |
+| utilization | 46%, floorplan check 45 to 47% | 46.81% (run12: 46.91%) | run19 final stage |
+| SLVT share | at most 25% of cells | 2.2% (2,863 cells) | run19 final stage |
 | cells | about 50,000 (estimate), 100,000 ceiling in the limits | 130,653 placed with taps; 101,096 logic cells by sign-off's count (limit 150,000) | run12 sign-off |
 | outline | 2:1, long edge north | die 419.04 x 209.52 um (87,797 um2), core 410.4 x 205.2 um | run12 sign-off |
-| flow time | a clean `make signoff` under 6 h, no stage above 40 GB | run12: stages 4 h 0 min (14,409 s, summed from each stage's log), sign-off run 59 min: 4 h 59 min, in parts; peak 38.26 GB (ECO). Run16: stages 5 h 12 min. Run17: 67 min to global route, detailed route over 4 h 25 min, not finished (missed on that machine). Run19: first two detailed-route iterations 97 and 160 min | run12, run16, run17 and run19 logs |
+| flow time | a clean `make signoff` under 6 h, no stage above 40 GB | run12: stages 4 h 0 min (14,409 s, summed from each stage's log), sign-off run 59 min: 4 h 59 min, in parts; peak 38.26 GB (ECO). Run16: stages 5 h 12 min. Run17: 67 min to global route, detailed route over 4 h 25 min, not finished (missed on that machine). Run19, from an empty build folder to its views: 3 h 52 min (13,944 s, detailed route 9,353 s), peak 39.50 GB (ECO); its first build's detailed route took 26,848 s on a machine of 2.0 GHz | run12, run16, run17 and run19 logs |
 
 `runs/signoff.csv` holds run12's layout figures, as `signoff run --record`
 wrote them in `make signoff SIGNOFF_ARGS=--record`, and the frozen RTL's
 bench figures, as `signoff run --only bench --record` renewed them. It is
-generated, and is renewed only by such runs. The worst setup and hold paths of run12 are in
-`runs/route_12_paths.txt`.
+generated, and is renewed only by such runs. The worst setup and hold paths of run19's
+final stage are in `runs/route_19_paths.txt` (run12's in `runs/route_12_paths.txt`).
 
 ## RTL freeze
 
@@ -147,7 +147,8 @@ now builds the frozen outline (`flow/outline.tcl`), first in run route-5.
 ## Open items
 
 - Static IR drop of the new grid (rail end straps, M8 every 10.8 um) has not
-  been measured by sign-off, since no run with it has been routed. The run16
+  been measured by sign-off: run19 is routed with it, and its `make signoff`
+  has not ended. The run16
   layout missed the 2% limit on both rails at the first run bank's SRAM clock
   buffer. On the clock-tree database of the run16 layout, OpenROAD's own grid
   analysis with default switching activity reads 23.1 mV on VDD and 25.6 mV
@@ -234,12 +235,13 @@ now builds the frozen outline (`flow/outline.tcl`), first in run route-5.
   47.17% at global route. Run16 (commit a6ed1ac) stood at 42.48% after
   global placement and 46.81% at global route, and CI now holds the global
   placement to 41.67% +- 1, the target less run16's 4.33 points of later
-  growth to global route. Run16's final block also stands at 46.81%, 0.19
+  growth to global route. Run19's final block stands at 46.81%, 0.19
   points under the bound. Global route's hold room is 8 ps instead of 12
   since commit a6ed1ac, so more of the hold loss from global route to
-  extraction falls to the ECO. In run16, extraction read -0.8 ps of hold at
-  FF, and the ECO's 12 hold buffers took it to +4.7 ps, 0.3 ps under the
-  ECO's own margin of 5 ps; no stage fails on that.
+  extraction falls to the ECO. In run19, extraction read -0.8 ps of hold at
+  FF and +4.1 ps of setup at SS, and the ECO's 15 hold buffers took hold to
+  +5.2 ps, 0.2 ps over the ECO's own margin of 5 ps (run16: +4.7 ps, under
+  it; no stage fails on that).
 - Between global route and extraction, setup lost 46 ps in run6 on the stall
   register `datapath_enable`'s fanout (`runs/grt_loss_1.rst`); replicating it
   in the RTL is the fix at the cause, not done, since the RTL is frozen.
