@@ -143,7 +143,52 @@ Sign-off
 --------
 
 ``make signoff NUM_CORES=12 ROUTE_CORES=14 JOBS=14 SIGNOFF_ARGS=--record``
-in a fresh clone of commit 7ad2ed9, with the second build's folder, found
-every stage's stamp unchanged and started the sign-off run and the
-project's checks. It had passed lock, rebuilt (3 of 3) and size when this
-record was written, and had no verdict yet.
+in a fresh clone of commit 7ad2ed9 (beside the main checkout, so that the
+lock comparison ran), with the second build's folder, found every stage's
+stamp unchanged and ran the sign-off run and the project's checks in 72
+minutes. The sign-off run ended in ``SIGNOFF PASS rebuild_engine: 29
+passed; not applicable: frozen, antenna, levels, faults, record``. Its
+figures:
+
+=============================  ================================================
+item                           run19
+=============================  ================================================
+setup, func                    +13.2 ps at SS, +175.4 ps at TT, +233.5 ps at FF
+hold, func and shift           +5.2 ps at FF, +6.8 ps at SS, +13.6 ps at TT
+setup, shift                   +7,166.6 ps at SS
+static IR drop, VDD            1.57% (11.0 mV) at ``clkdelay_529``, (325.1,
+                               152.6) um
+static IR drop, VSS            1.26% (8.8 mV) at a clk_core tree buffer,
+                               (217.6, 157.7) um
+clock slew                     46.2 ps at TT
+port-register skew, clk_core   22.8 ps at SS (limit 45.5)
+routing                        0 violations, opens and shorts; 1,122,456 um,
+                               1,381,230 vias
+DRC                            0 judged markers on 177 of 882 windows
+power                          104.0 mW at TT on the workload run
+logic cells                    101,942 (limit 150,000)
+=============================  ================================================
+
+The static IR drop at ``clkbuf_sram_u_run_bank0_u_macro``, where run16
+read 2.11% and 2.02%, is no longer the worst point on either rail. The
+project's checks: floorplan check on ``6_final.odb`` 11 of 11 passed; scan
+shift of the final netlist passed on all 8 chains (3,886 to 3,887
+flip-flops on ``clk_core``, 73 on ``clk_cfg``) in 1,529 s of simulation;
+four-state reset passed (5 of 5 outputs known); view check passed 62 of 62
+items; the RC correlation failed as in ``signoff/pending``: 78.6% of 48,922
+nets within 10% and 180 of 200 slacks within 20 ps, largest difference
+47.3 ps (``rc_correlation_run19.txt``, ``rc_causes_run19.txt``). ``make
+signoff`` therefore exited with an error. ``runs/signoff.csv`` holds the
+figures that this run recorded.
+
+What it shows, and what it leaves
+---------------------------------
+
+The new grid brings the static IR drop under 2% on both rails and leaves
+the timing, routing and DRC clean. The stages repeat exactly with the thread
+counts pinned: the two builds gave the same figures on two machines. On the
+2.0 GHz machine the detailed route alone took 7 h 27 min, so a clean ``make
+signoff`` fits in six hours only on the faster one, and even there it was
+made of two commands with the views' commit between. The ECO's peak, 39.50
+GB, is 0.5 GB under the 40 GB bound. ``make view_check_bad`` was not run on
+run19's views.

@@ -13,16 +13,16 @@ rebuild_engine,bench_rotation_interval_cycles,9.9
 rebuild_engine,bench_rotation_steady_interval_cycles,10
 rebuild_engine,bench_steady_interval_cycles,10
 rebuild_engine,bench_sustained_interval_cycles,10
-rebuild_engine,cell_area_um2,20999.3
+rebuild_engine,cell_area_um2,20915
 rebuild_engine,core_area_um2,84214.1
 rebuild_engine,die_area_um2,87797.3
 rebuild_engine,excepted_endpoints,1804
 rebuild_engine,exceptions,8
-rebuild_engine,hold_slack_ns,0.005335
+rebuild_engine,hold_slack_ns,0.0052
 rebuild_engine,max_delays_ns,10.909
 rebuild_engine,period_ns,0.909
-rebuild_engine,power_mw,104.368
-rebuild_engine,setup_slack_ns,0.013194
-rebuild_engine,synth_cells,108637
-rebuild_engine,timed_endpoints,114932
-rebuild_engine,wire_length_um,1.12905e+06
+rebuild_engine,power_mw,104.041
+rebuild_engine,setup_slack_ns,0.013157
+rebuild_engine,synth_cells,109535
+rebuild_engine,timed_endpoints,115168
+rebuild_engine,wire_length_um,1.12246e+06

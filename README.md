@@ -9,45 +9,32 @@ are freed once the lookup pipeline acknowledges the swap. The block is one flat
 level in ASAP7 at 1.1 GHz, with ten SRAM macros, built from SystemVerilog
 through the project's own Yosys and OpenROAD Tcl flow.
 
-**Status: not signed off.** The RTL is frozen at commit e539115, which adds
-the allocator's park of freed blocks to the four repairs of the RTL of
-release 1.0 (see RTL freeze). Run16 is its layout: a `make views` of commit
-a6ed1ac from an empty build folder in a fresh clone, made over two sessions
-of the machine (the first detailed route was cut off and ran again from the
-global-route database), and then `make signoff` of commit 0c254d6, which
-holds run16's views (`runs/route_16.rst`). Its final stage reads setup
-+19.9 ps at SS and hold +4.7 ps at FF at 46.81% utilization. A clean `make
-signoff` of commit 719b7c5, which holds the same stage inputs and views,
-ended in SIGNOFF FAIL on three items outside the pending list: the static IR
-drop, 2.11% on VDD (14.8 mV) and 2.02% on VSS (14.2 mV) against 2%, at the
-clock buffer of the first run bank's SRAM, and the record figure
-`bench_link_accesses_per_update`, which `runs/signoff.csv` still held at
-run12's 1.75 against the frozen RTL's 0.18. The record's bench figures are
-now the frozen RTL's. The power grid has gained M5 straps at the rail ends
-beside the macros, since the rails in the channel east of the first run bank
-had one via up, 5.2 um from that clock buffer, and its M8 straps stand twice
-as dense, every 10.8 um (`runs/ir_4.rst`). The new grid gives a new layout,
-run19, whose placement and clock tree read as run16's and whose global
-route reads setup +46.5 ps at SS and hold +8.0 ps at FF with no overflow
-(run16: +45.2 and +7.4 ps). Run19 was built from an empty build folder to
-its views, and its final stage reads setup +13.2 ps at SS and hold +5.2 ps
-at FF at 46.81% utilization (`runs/route_19.rst`). The views in `views/`
-are run19's (`make release_views`); its `make signoff` has not ended, so
-run19 is not signed off. The sign-off figures below are still run12's, of the
-RTL of commit 76883e2, unless another run is named, and so are the figures
-of the integration notes. Run17, a clean `make signoff` of run16's stage
-inputs on another machine, matched every stage figure of run16 up to global
-route and the detailed route's first two iterations, and was cut off in the
-detailed route (`runs/route_17.rst`). The RC correlation of requirement 9 (E2) is also missed
-after three attempts, and the design counts as signed off only when
-sign-off and the project's own checks pass on the same run. That miss
-stands in `signoff/pending` under the project's key `rc_correlation`.
+**Status: sign-off passes; RC correlation missed.** The RTL is frozen at
+commit e539115, which adds the allocator's park of freed blocks to the four
+repairs of the RTL of release 1.0 (see RTL freeze). Run19 is its layout with
+the present power grid (M5 straps at the rail ends beside the macros, M8
+straps every 10.8 um): a `make views` of commit bd96355 from an empty build
+folder in a fresh clone, whose views are committed (commit 7ad2ed9), and
+then `make signoff NUM_CORES=12 ROUTE_CORES=14 JOBS=14
+SIGNOFF_ARGS=--record` in a fresh clone of commit 7ad2ed9 on that build
+folder, whose stage stamps all stood (`runs/route_19.rst`). Its sign-off run
+ended in SIGNOFF PASS in both modes (29 checks passed; frozen, antenna,
+levels, faults and record not applicable), at 1.1 GHz, with no margin
+override: setup +13.2 ps at SS, hold +5.2 ps at FF, static IR drop 1.57% on
+VDD and 1.26% on VSS. The project's checks of the same run passed (floorplan
+11 of 11, scan shift of the final netlist through all 8 chains, four-state
+reset, view check 62 of 62) except the RC correlation of requirement 9
+(E2), 78.6% of nets within 10% against 95%, which is missed after three
+attempts and stands in `signoff/pending` under the project's key
+`rc_correlation`. The design counts as signed off only when sign-off and
+the project's own checks pass on the same run, so `make signoff` exits with
+an error and the block is not signed off.
 
-Run12 is a `make signoff` of the RTL of commit 76883e2 from an empty build
-folder in a fresh clone, whose sign-off run (with `--record`) ended in
-SIGNOFF PASS in both modes (29 checks passed; frozen, antenna, levels,
-faults and record not applicable), at 1.1 GHz, with no margin override
-(`runs/route_12.rst`). Release 1.0 (commit 6b4e5a3) is of the RTL of commit
+Run12 (RTL of commit 76883e2, views of commit f3e4039) is the last earlier
+layout whose sign-off passed (`runs/route_12.rst`); its RTL loses cycles in
+a two-chunk alternation near 64 runs. Run16 (the frozen RTL with the earlier
+grid) missed the static IR drop, 2.11% on VDD and 2.02% on VSS
+(`runs/route_16.rst`). Release 1.0 (commit 6b4e5a3) is of the RTL of commit
 87be668, laid out in run11 (`runs/route_11.rst`).
 
 ![routed layout of run19, cells by unit](runs/route_19.png)
@@ -74,7 +61,7 @@ modes.
 | latency, acceptance to swap | at most 40 cycles | 38 cycles | `make bench` |
 | link-RAM accesses per update | 8 on average (plan) | 0.18 | `make bench` |
 | testbench | every run passes | 16 of 16 items | `make bench` |
-| gate-level simulation | every run passes | 24 of 24 items, synthesized and final netlist (RTL of commit 76883e2) | run12 sign-off |
+| gate-level simulation | every run passes | 24 of 24 items, synthesized and final netlist | run19 sign-off |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | `make mutants` |
 | coverage | 90% of lines and branches | 99.90% of lines, 99.62% of branches | `make coverage` |
 | setup at SS after placement | margin of 70 ps | +74.7 ps | run19 |
@@ -82,31 +69,30 @@ modes.
 | setup at SS at global route | margin of 20 ps | +46.5 ps; hold +8.0 ps at FF | run19 |
 | global-route overflow | none | 0 on every layer | run19 |
 | setup and hold, final stage | margin of 0 | +13.2 ps at SS, TNS 0; hold +5.2 ps at FF, +6.8 ps at SS (flow constraints, extracted) | run19 final stage |
-| setup after extraction, func | margin of 0 | WNS +13.2 ps at SS, TNS 0; +179.1 ps at TT; +242.4 ps at FF | run12 sign-off |
-| hold after extraction, func | met | +5.3 ps at FF, +13.8 ps at SS, +11.6 ps at TT | run12 sign-off |
-| setup after extraction, shift | margin of 0 | +7,174.3 ps at SS, TNS 0; +7,266.6 ps at TT; +7,319.9 ps at FF | run12 sign-off |
-| hold after extraction, shift | met | +5.3 ps at FF, +13.8 ps at SS, +11.6 ps at TT | run12 sign-off |
-| port registers' clock skew | within 45.5 ps of the mean | clk_core 22.8 ps at SS, 17.5 ps at TT, 15.0 ps at FF (648 registers); clk_cfg 17.0, 15.8, 15.2 ps (68; limit 250 ps) | run12 sign-off |
-| clock slew | at most 60 ps | 50.8 ps at TT | run12 sign-off |
-| slew and capacitance | Liberty's limits | 0 pins over; worst slew 301.5 ps at SS (limit 320) | run12 sign-off |
-| static IR drop | at most 2% | run16 layout: VDD 2.11% (14.8 mV), VSS 2.02% (14.2 mV), missed, at `clkbuf_sram_u_run_bank0_u_macro`; the grid with rail end straps and M8 every 10.8 um is not yet measured by sign-off (run12: VDD 1.88%, VSS 1.89%) | `make signoff` of commit 719b7c5 |
-| routing rules | clean | 0 violations, 0 opens, 0 shorts; 1,129,051 um of wire, 1,391,553 vias | run12 sign-off |
-| DRC | clean | 0 judged markers on 177 of 882 windows; 106,208 more in 18 rules that stock blocks break too, not judged | run12 sign-off |
-| LVS, RTL comparison, equivalence | pass | pass (7, 6 and 6 items; compared with scan_en = 0) | run12 sign-off |
-| scan shift, final netlist | every chain shifts | 8 of 8 chains, 64 bits each | run12 (`make scan_shift`) |
-| four-state reset | no control output unknown | 5 of 5 known within 200 core cycles after reset (synthesized netlist) | run12 (`make four_state`) |
-| timing models and abstract | agree with the block | 62 of 62 items within 2 ps; fails on the damaged copies | run12 (`make view_check`, `make view_check_bad`) |
-| RC correlation at global route | 95% of nets over 2 fF within 10%; 200 worst slacks within 20 ps | 77.5% of 49,582 nets; 152 of 200, up to 50.2 ps (missed; 20.8% of nets miss on coupling) | run12 (`make rc_correlation`) |
-| power | reported | 104.4 mW at TT on the workload run (SRAM power only as their views and the assumed figures state, an estimate) | run12 sign-off |
+| setup after extraction, func | margin of 0 | WNS +13.2 ps at SS, TNS 0; +175.4 ps at TT; +233.5 ps at FF (outputs included) | run19 sign-off |
+| hold after extraction, func | met | +5.2 ps at FF, +6.8 ps at SS, +13.6 ps at TT | run19 sign-off |
+| setup after extraction, shift | margin of 0 | +7,166.6 ps at SS, TNS 0; +7,262.0 ps at TT; +7,316.0 ps at FF | run19 sign-off |
+| hold after extraction, shift | met | +5.2 ps at FF, +6.8 ps at SS, +13.6 ps at TT | run19 sign-off |
+| port registers' clock skew | within 45.5 ps of the mean | clk_core 22.8 ps at SS, 18.0 ps at TT, 15.0 ps at FF (648 registers); clk_cfg 16.0, 14.1, 13.4 ps (68; limit 250 ps) | run19 sign-off |
+| clock slew | at most 60 ps | 46.2 ps at TT | run19 sign-off |
+| slew and capacitance | Liberty's limits | 0 pins over; worst slew 299.5 ps at SS (limit 320) | run19 sign-off |
+| static IR drop | at most 2% | VDD 1.57% (11.0 mV) at `clkdelay_529` (325.1, 152.6 um); VSS 1.26% (8.8 mV) at a clk_core tree buffer (217.6, 157.7 um) (run16, earlier grid: 2.11% and 2.02%, missed) | run19 sign-off |
+| routing rules | clean | 0 violations, 0 opens, 0 shorts; 1,122,456 um of wire, 1,381,230 vias | run19 sign-off |
+| DRC | clean | 0 judged markers on 177 of 882 windows; 119,066 more in 18 rules that stock blocks break too, not judged | run19 sign-off |
+| LVS, RTL comparison, equivalence | pass | pass (7, 6 and 6 items; compared with scan_en = 0) | run19 sign-off |
+| scan shift, final netlist | every chain shifts | 8 of 8 chains, 64 bits each, simulated in 1,529 s | run19 (`make scan_shift` in `make signoff`) |
+| four-state reset | no control output unknown | 5 of 5 known within 200 core cycles after reset (synthesized netlist) | run19 (`make four_state` in `make signoff`) |
+| timing models and abstract | agree with the block | 62 of 62 items within 2 ps (run19, `make view_check` in `make signoff`); fails on the damaged copies (run12's views, `make view_check_bad`) | run19, run12 |
+| RC correlation at global route | 95% of nets over 2 fF within 10%; 200 worst slacks within 20 ps | 78.6% of 48,922 nets; 180 of 200, up to 47.3 ps (missed; 20.0% of nets miss on coupling) | run19 (`make rc_correlation` in `make signoff`) |
+| power | reported | 104.0 mW at TT on the workload run (SRAM power only as their views and the assumed figures state, an estimate) | run19 sign-off |
 | utilization | 46%, floorplan check 45 to 47% | 46.81% (run12: 46.91%) | run19 final stage |
 | SLVT share | at most 25% of cells | 2.2% (2,863 cells) | run19 final stage |
-| cells | about 50,000 (estimate), 100,000 ceiling in the limits | 130,653 placed with taps; 101,096 logic cells by sign-off's count (limit 150,000) | run12 sign-off |
-| outline | 2:1, long edge north | die 419.04 x 209.52 um (87,797 um2), core 410.4 x 205.2 um | run12 sign-off |
-| flow time | a clean `make signoff` under 6 h, no stage above 40 GB | run12: stages 4 h 0 min (14,409 s, summed from each stage's log), sign-off run 59 min: 4 h 59 min, in parts; peak 38.26 GB (ECO). Run16: stages 5 h 12 min. Run17: 67 min to global route, detailed route over 4 h 25 min, not finished (missed on that machine). Run19, from an empty build folder to its views: 3 h 52 min (13,944 s, detailed route 9,353 s), peak 39.50 GB (ECO); its first build's detailed route took 26,848 s on a machine of 2.0 GHz | run12, run16, run17 and run19 logs |
+| cells | about 50,000 (estimate), 100,000 ceiling in the limits | 129,317 in the final stage's count; 101,942 logic cells by sign-off's count (limit 150,000) | run19 final stage and sign-off |
+| outline | 2:1, long edge north | die 419.04 x 209.52 um (87,797 um2), core 410.4 x 205.2 um | run19 sign-off |
+| flow time | a clean `make signoff` under 6 h, no stage above 40 GB | run12: stages 4 h 0 min (14,409 s, summed from each stage's log), sign-off run 59 min: 4 h 59 min, in parts; peak 38.26 GB (ECO). Run16: stages 5 h 12 min. Run17: 67 min to global route, detailed route over 4 h 25 min, not finished (missed on that machine). Run19: `make views` from an empty build folder 3 h 52 min (13,944 s, detailed route 9,353 s), then `make signoff` on that build 72 min: 5 h 5 min in two commands with the views' commit between; peak 39.50 GB (ECO); its first build's detailed route took 26,848 s on a machine of 2.0 GHz | run12, run16, run17 and run19 logs |
 
-`runs/signoff.csv` holds run12's layout figures, as `signoff run --record`
-wrote them in `make signoff SIGNOFF_ARGS=--record`, and the frozen RTL's
-bench figures, as `signoff run --only bench --record` renewed them. It is
+`runs/signoff.csv` holds run19's figures, as `signoff run --record`
+wrote them in its `make signoff SIGNOFF_ARGS=--record`. It is
 generated, and is renewed only by such runs. The worst setup and hold paths of run19's
 final stage are in `runs/route_19_paths.txt` (run12's in `runs/route_12_paths.txt`).
 
@@ -146,22 +132,16 @@ now builds the frozen outline (`flow/outline.tcl`), first in run route-5.
 
 ## Open items
 
-- Static IR drop of the new grid (rail end straps, M8 every 10.8 um) has not
-  been measured by sign-off: run19 is routed with it, and its `make signoff`
-  has not ended. The run16
-  layout missed the 2% limit on both rails at the first run bank's SRAM clock
-  buffer. On the clock-tree database of the run16 layout, OpenROAD's own grid
-  analysis with default switching activity reads 23.1 mV on VDD and 25.6 mV
-  on VSS at that buffer on the old grid and 9.7 and 9.6 mV on the new one,
-  and 27.9 and 33.6 mV against 22.4 and 24.0 mV at the worst cell of the
-  whole block. These are relative figures of a probe at 2.3 times the
-  workload's power, not sign-off's (`runs/ir_4.rst`).
-- RC correlation (requirement 9) is missed: 77.5% of 49,582 nets within 10%
-  and 152 of 200 slacks within 20 ps (largest difference 50.2 ps) on
-  run12's full route before the ECO (`make rc_correlation`,
-  `runs/rc_correlation_run12.txt`); by `make rc_causes`, 10,333 nets
-  (20.8%) miss on coupling and 817 on short nets, a changed layer or a
-  detour (`runs/rc_causes_run12.txt`). Run11 gave 77.5% and 122 of 200. In
+- The static IR drop of run19, 1.57% on VDD and 1.26% on VSS, rests on
+  feed points held ideal at the bumps and on SRAM power that only their
+  typical views and assumed figures state (see the integration notes).
+- RC correlation (requirement 9) is missed: 78.6% of 48,922 nets within 10%
+  and 180 of 200 slacks within 20 ps (largest difference 47.3 ps) on
+  run19's full route before the ECO (`make rc_correlation`,
+  `runs/rc_correlation_run19.txt`); by `make rc_causes`, 9,794 nets
+  (20.0%) miss on coupling and 694 on short nets or a changed layer
+  (`runs/rc_causes_run19.txt`). Run16 gave 78.3% and 172 of 200, run12
+  77.5% and 152 of 200, run11 77.5% and 122 of 200. In
   run6's records, 93% of the missed nets followed their global route in
   length and layer, and no set of per-layer values fitted to route-5 brings
   more than 78.2% within 10% (`runs/rc_2.rst`). It is missed after three
