@@ -74,17 +74,17 @@ clock           period      mean arrival at the port        largest distance of 
                             registers, SS, TT, FF           register from that mean, SS,
                                                             TT, FF
 ==============  ==========  ==============================  ==============================
-``clk_core``    909 ps      489.3, 372.5, 307.8 ps          22.8, 17.5, 15.0 ps
+``clk_core``    909 ps      476.6, 362.1, 298.8 ps          22.8, 18.0, 15.0 ps
                                                             (648 registers)
-``clk_cfg``     5 ns        201.2, 147.5, 118.8 ps          17.0, 15.8, 15.2 ps
+``clk_cfg``     5 ns        206.3, 152.0, 122.9 ps          16.0, 14.1, 13.4 ps
                                                             (68 registers)
 ==============  ==========  ==============================  ==============================
 
 Arrivals count from the block's clock pin, with extracted parasitics, and are
-sign-off's figures for run12 (its clock check, in both modes). The port
+sign-off's figures for run19 (its clock check, in both modes). The port
 registers are the registers that the ports reach or that drive them. The
-largest clock slew at a register pin is 50.8 ps at TT. Sign-off's clock
-skew figure over the whole tree is 66.4 ps; only the port registers are held
+largest clock slew at a register pin is 46.2 ps at TT. Sign-off's clock
+skew figure over the whole tree is 60.4 ps; only the port registers are held
 to the mean. Both shift clocks run at up to
 100 MHz.
 
@@ -104,8 +104,9 @@ ports                                           clock     outside delay
 Drive every input with at least a ``BUFx4_ASAP7_75t_R`` and load every output
 with at most 3 fF. Balance the chip's clock tree so that the lookup
 pipeline's registers are clocked with the engine's mean port-register
-arrival, 489.3 ps after the engine's ``clk_core`` pin at SS, 372.5 ps at TT
-and 307.8 ps at FF, or the budgets no longer hold. (The views of release
+arrival, 476.6 ps after the engine's ``clk_core`` pin at SS, 362.1 ps at TT
+and 298.8 ps at FF, or the budgets no longer hold. (Run12's views had 489.3,
+372.5 and 307.8 ps.) (The views of release
 1.0, run10, had 466.1, 355.9 and 294.7 ps.)
 
 Resets
@@ -168,16 +169,14 @@ VSS     27.92 + 43.2k um, k = 0 to 8           the same
 The block's own drop, from these points to its cells, is held to 2% of the
 supply. The drops of the levels add, and a level is signed off at 5% by
 default, so the chip's package, bumps and grid may drop at most 3% (21 mV at
-0.7 V) up to the feed points. Sign-off measured run12 at 1.88% on VDD
-(13.2 mV), worst at the clock buffer of the first run bank's SRAM, near
-(232.7, 86.1) um, and 1.89% on VSS (13.2 mV), worst at a clk_core tree
-buffer near (224.4, 146.3) um, with these feed points held ideal. The run16
-layout missed the limit at that clock buffer, with 2.11% on VDD (14.8 mV)
-and 2.02% on VSS (14.2 mV). The grid has since gained M5 straps at the rail
-ends beside the macros and M8 straps twice as dense, with the same M9 pins,
-and sign-off has not yet measured its drop.
+0.7 V) up to the feed points. Sign-off measured run19 at 1.57% on VDD
+(11.0 mV), worst at the cell ``clkdelay_529`` near (325.1,
+152.6) um, and 1.26% on VSS (8.8 mV), worst at a clk_core tree buffer near
+(217.6, 157.7) um, with these feed points held ideal. Its grid has M5
+straps at the rail ends beside the macros and M8 straps every 10.8 um,
+with the same M9 pins as earlier runs.
 
-On the workload run of the testbench, run12 draws 104.4 mW at the typical
+On the workload run of the testbench, run19 draws 104.0 mW at the typical
 corner (sign-off's power check), about 149 mA per rail at 0.7 V. It is an
 estimate, because the SRAM power is only what their typical-only views and
 the assumed 2.5, 1.5 and 0.8 mW per macro state, and glitches are not
@@ -186,11 +185,11 @@ counted.
 ===============  =========
 part             mW
 ===============  =========
-clock            33.6
-sequential       14.6
-combinational    7.6
+clock            33.4
+sequential       14.7
+combinational    7.4
 SRAM macros      48.6
-total            104.4
+total            104.0
 ===============  =========
 
 Leakage is 1.5 mW of the total.
