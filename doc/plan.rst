@@ -8,9 +8,9 @@ to a new block of the run pool and swaps the chunk's pointer. The chip carries
 two copies, one beside each lookup pipeline, placed in the same orientation. The
 block is one flat level with ten SRAM macros, at 1.1 GHz in ASAP7, on a die of
 419.040 by 209.520 um. It was planned at about 50,000 placed cells. The frozen
-RTL synthesizes to 108,805 cells, and with the scan swap, taps, clock tree,
-hold buffers and repair the block holds 131,504 cells at global route
-(run9) and 131,529 placed cells in its signed-off final block (run10).
+RTL synthesizes to 109,545 cells, and with the scan swap, taps, clock tree,
+hold buffers and repair the block holds 129,296 cells at global route and
+129,317 in its final block (run19).
 
 Everything seen at the ports and registers is given in the interface
 description (Rebuild engine interface). This document gives the structure

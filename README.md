@@ -155,16 +155,16 @@ now builds the frozen outline (`flow/outline.tcl`), first in run route-5.
   0 ps on the routed wires. The route repair's timing repair has run only
   up to its route, on the first ECO's database; its route, and a hold
   check that fails a stage, have not run.
-- Run12's flow time, 4 h 59 min summed from its stages' logs and the
-  sign-off run, is under the six-hour target, but the run was made in parts
-  over two sessions, so no single run has shown it. Run16's stages alone
-  took 5 h 12 min. Run17, a clean `make signoff` on a machine of 15 cores
-  at 2.0 GHz, took 67 minutes to global route (run16 49), and its detailed route
-  had not finished after 4 h 25 min (run16 3 h 14 min), so the target is
-  missed there. The detailed
-  route's time goes mostly to the first two iterations, which start from
-  39,169 violations, half of them on M2 (`runs/route_17.rst`). The ECO's peak was
-  38.26 GB (run11's route repair, which routed 685 nets again, 39.89 GB).
+- Run19's flow time, 5 h 5 min (`make views` from an empty build folder
+  3 h 52 min, then `make signoff` on that build 72 min), is under the
+  six-hour target on a machine of 15 EPYC cores, but it took two commands
+  with the views' commit between, so no single uninterrupted `make signoff`
+  has shown it. On a machine of 15 cores at 2.0 GHz the same detailed route
+  took 7 h 27 min, and run17's clean `make signoff` there was cut off in the
+  detailed route, so the target is missed on that machine
+  (`runs/route_17.rst`, `runs/route_19.rst`). The ECO's peak was 39.50 GB
+  in run19, 0.5 GB under the 40 GB bound (run11's route repair, which routed
+  685 nets again, 39.89 GB).
 - The clock-tree stage's `repair_design` crashed (signal 11) on run12's tree
   in the session that built and edited the tree, twice. The repairs now run
   in a session of their own, which ran through; the cause inside the tool
