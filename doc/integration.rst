@@ -258,8 +258,7 @@ early clock-to-output, not in the model              15.0 to 174.2 ps    7.9 to 
 
 The check passed on all 62 items, and failed on copies with the setup of
 ``upd_valid`` moved by 10 ps and two north pins swapped
-(``make view_check_bad``, run after run12's ``make signoff`` on its views;
-not run on run19's). The early clock-to-output of ``tw_data[0]`` lies 174.1
+(``make view_check_bad``, run after run19's ``make signoff`` on its views). The early clock-to-output of ``tw_data[0]`` lies 174.1
 to 174.2 ps below the late one at SS and 91.2 to 96.8 ps at FF, between the
 shortest and the longest path from the group read pointer through the output
 multiplexer; ``tw_valid``, ``cfg_ack`` and ``cfg_rdata[0]`` differ by 7.9 to

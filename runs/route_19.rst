@@ -190,5 +190,6 @@ counts pinned: the two builds gave the same figures on two machines. On the
 2.0 GHz machine the detailed route alone took 7 h 27 min, so a clean ``make
 signoff`` fits in six hours only on the faster one, and even there it was
 made of two commands with the views' commit between. The ECO's peak, 39.50
-GB, is 0.5 GB under the 40 GB bound. ``make view_check_bad`` was not run on
-run19's views.
+GB, is 0.5 GB under the 40 GB bound. ``make view_check_bad``, run after the
+sign-off on run19's views, caught every planted fault (the setup of
+``upd_valid`` at SS, rise and fall, and the north pin order).

@@ -82,7 +82,7 @@ modes.
 | LVS, RTL comparison, equivalence | pass | pass (7, 6 and 6 items; compared with scan_en = 0) | run19 sign-off |
 | scan shift, final netlist | every chain shifts | 8 of 8 chains, 64 bits each, simulated in 1,529 s | run19 (`make scan_shift` in `make signoff`) |
 | four-state reset | no control output unknown | 5 of 5 known within 200 core cycles after reset (synthesized netlist) | run19 (`make four_state` in `make signoff`) |
-| timing models and abstract | agree with the block | 62 of 62 items within 2 ps (run19, `make view_check` in `make signoff`); fails on the damaged copies (run12's views, `make view_check_bad`) | run19, run12 |
+| timing models and abstract | agree with the block | 62 of 62 items within 2 ps; fails on the damaged copies | run19 (`make view_check` in `make signoff`, `make view_check_bad` after it) |
 | RC correlation at global route | 95% of nets over 2 fF within 10%; 200 worst slacks within 20 ps | 78.6% of 48,922 nets; 180 of 200, up to 47.3 ps (missed; 20.0% of nets miss on coupling) | run19 (`make rc_correlation` in `make signoff`) |
 | power | reported | 104.0 mW at TT on the workload run (SRAM power only as their views and the assumed figures state, an estimate) | run19 sign-off |
 | utilization | 46%, floorplan check 45 to 47% | 46.81% (run12: 46.91%) | run19 final stage |
